@@ -1,0 +1,246 @@
+Kasama-NIF interface
+====================
+
+This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone.
+
+Conventions
+-----------
+
+Every stream is valid/ready. A beat moves in a cycle in which valid and ready are both high at the rising edge of ``clk``. A sender never withdraws valid or changes the payload before the beat moves. Every output of ``nif_top`` and ``nif_plane`` is driven by a register, except ``axi_clk`` and the scan outputs.
+
+A column is one 64-bit word (8 bytes). A page has 2,048 logical columns (16 KiB) stored in 2,176 physical columns, so 128 columns are spare. Logical columns are 11 bits, physical columns 12 bits and page addresses 16 bits. A command carries an issue tag of 3 bits, which is the index of its entry in the in-flight table of the top.
+
+Top ports (``nif_top``)
+-----------------------
+
+South edge, clocks, resets and test:
+
+============== ===== ======= =======================================================
+Port           Dir   Width   Function
+============== ===== ======= =======================================================
+clk            in    1       core clock, 133.3 MHz
+por_n          in    1       power-on reset, asynchronous, resets every domain
+rst_n          in    1       core reset (assertion and release synchronized to clk)
+test_mode      in    1       scan test mode
+scan_en        in    1       scan shift enable
+scan_in        in    20      chain inputs: [3:0] top, [4p+7:4p+4] plane p
+scan_out       out   20      chain outputs, numbered as scan_in
+============== ===== ======= =======================================================
+
+South edge, command-address and DQ (all on ``clk``):
+
+============== ===== ======= =======================================================
+ca_valid       in    1       CA word valid
+ca_ready       out   1       CA word accepted
+ca_data        in    16      CA word
+dqi_valid      in    1       program data word valid
+dqi_ready      out   1       program data word accepted
+dqi_data       in    64      program data word
+dqo_valid      out   1       read data word valid
+dqo_ready      in    1       read data word accepted
+dqo_data       out   64      read data word
+============== ===== ======= =======================================================
+
+South edge, AXI4-Lite (on ``axi_clk``) and power handshake:
+
+============== ===== ======= =======================================================
+axi_clk        out   1       ``clk`` divided by two, rising with a rising ``clk`` edge
+axi_rst_n      in    1       AXI reset (assertion and release synchronized)
+axi_awvalid    in    1
+axi_awready    out   1
+axi_awaddr     in    16      byte address
+axi_awprot     in    3       ignored
+axi_wvalid     in    1
+axi_wready     out   1
+axi_wdata      in    32
+axi_wstrb      in    4       a register takes only the bytes whose strobe is set
+axi_bvalid     out   1
+axi_bready     in    1
+axi_bresp      out   2       OKAY 0, SLVERR 2, DECERR 3
+axi_arvalid    in    1
+axi_arready    out   1
+axi_araddr     in    16
+axi_arprot     in    3       ignored
+axi_rvalid     out   1
+axi_rready     in    1
+axi_rdata      out   32
+axi_rresp      out   2
+pwr_sw_req     out   1       request for VDD_PL on, to the die's power manager
+pwr_sw_ack     in    1       VDD_PL is on, asynchronous
+============== ===== ======= =======================================================
+
+The block grants no access by protection level, so the prot inputs are left unread.
+
+North edge, one group for each plane ``N`` (0 to 3), above that plane:
+
+============== ===== ======= =======================================================
+pbN_tx_valid   out   1       page-buffer request valid
+pbN_tx_ready   in    1       page-buffer request accepted
+pbN_tx_kind    out   2       0 write word, 1 read word, 2 read verify word
+pbN_tx_col     out   12      physical column
+pbN_tx_data    out   64      write data (0 for a read request)
+pbN_rx_valid   in    1       page-buffer answer valid
+pbN_rx_ready   out   1       page-buffer answer accepted
+pbN_rx_kind    in    1       0 read data, 1 verify data
+pbN_rx_data    in    64      answer word
+pbN_flush      out   1       drop every request and answer in progress
+acN_valid      out   1       array command valid
+acN_ready      in    1       array command accepted
+acN_op         out   2       1 read page, 2 program page, 3 erase block
+acN_page       out   16      page address (erase uses bits [15:6])
+acN_busy       in    1       array operation in progress
+============== ===== ======= =======================================================
+
+The page buffer answers read and verify requests in the order of the requests, one answer word for each. ``pbN_flush`` is high while the plane is in reset (also during power-down and a core reset). While it is high the page buffer must discard every request it holds and every answer not yet accepted. The array controller raises ``acN_busy`` in the cycle after it accepts a command and holds it until the operation ends, for at least one cycle, and keeps ``acN_ready`` low while busy.
+
+Plane ports (``nif_plane``)
+---------------------------
+
+South edge, towards the top:
+
+============== ===== ======= =======================================================
+clk            in    1       gated core clock
+rst_n          in    1       synchronous reset, active low
+scan_en        in    1
+scan_in        in    4
+scan_out       out   4
+cmd_valid      in    1       command from the sequencer
+cmd_ready      out   1
+cmd_op         in    3       1 read page, 2 program, 3 erase, 4 data in, 5 data out, 6 verify
+cmd_tag        in    3       issue tag
+cmd_page       in    16
+cmd_col        in    11      first logical column (transfers)
+cmd_count      in    11      number of columns minus one (transfers)
+xw_valid       in    1       program data from the crossbar
+xw_ready       out   1
+xw_data        in    64
+xr_valid       out   1       read data to the crossbar
+xr_ready       in    1
+xr_data        out   64
+ptr_drain_active out 1       a transfer is draining
+ptr_drain_tag  out   3       its tag
+ptr_drain_col  out   11      logical column of the next word to drain
+ptr_array_busy out   1       an array command is with the array controller
+ptr_array_tag  out   3       its tag
+ptr_done_valid out   1       one cycle: a transfer has ended
+ptr_done_tag   out   3       its tag
+sts_idle       out   1       no command held, no transfer, array command register empty, array idle
+reg_valid      in    1       register access, one cycle
+reg_write      in    1
+reg_addr       in    10      word address in the plane window
+reg_wdata      in    32
+reg_tag        in    2
+reg_rvalid     out   1       one cycle: access complete
+reg_rerr       out   1       the access failed (SLVERR)
+reg_rtag       out   2       tag of the access
+reg_rdata      out   32      read data (0 for a write)
+============== ===== ======= =======================================================
+
+North edge: ``pb_tx_*``, ``pb_rx_*`` and ``ac_*`` as the top's ``pbN_`` and ``acN_`` groups, without ``flush``, which the top drives.
+
+Every ``ptr_`` output is a register updated each cycle. ``ptr_done_valid`` is high for exactly one cycle per transfer. A data-in ends when its last word has been accepted on ``pb_tx``; a data-out ends when its last word has moved on ``xr``; a verify ends when its last verify word has been counted.
+
+Links between the levels
+------------------------
+
+Every stream between the top and a plane (``cmd``, ``xw``, ``xr``) has a register at the sender and a two-entry buffer at the receiver. The receiver's ready is a register output, high while its buffer holds fewer than two words, and it drives the sender's hold directly. A word that arrives while the receiver's own output is stalled takes the second entry, so the link moves one beat per cycle under any stall pattern and never drops a beat. The register bus and the ``ptr_`` bundle have no ready. A plane takes a register access in any cycle, and the top takes every pointer update.
+
+The write data, command fields and register writes go on one bus for each side (planes 0 and 1 west, 2 and 3 east) with a valid for each plane. Read data, pointers, status and register responses run separately for each plane.
+
+Command-address words
+---------------------
+
+A command is one to four CA words. The first word names the operation and the plane:
+
+=========== ============================================
+Bits        Field
+=========== ============================================
+[15:12]     opcode
+[11:10]     plane
+[9:0]       reserved, ignored
+=========== ============================================
+
+The words that follow carry the page address (bits [15:0]), the first logical column (bits [10:0]) and the column count minus one (bits [10:0]), in that order, as the opcode needs them:
+
+====== ============== ======= ================================================
+Opcode Command        Words   Action
+====== ============== ======= ================================================
+0      no operation   1       none
+1      read page      2       array read of the page into the page buffer
+2      program page   2       array program of the page from the page buffer
+3      erase block    2       array erase of the block that holds the page
+4      data in        4       program data from DQ into the page buffer columns
+5      data out       4       page buffer columns to DQ
+6      verify         4       count the fail bits of the columns
+7-15   illegal        1       dropped, CA_ERROR bit 0 set
+====== ============== ======= ================================================
+
+A transfer (opcodes 4 to 6) whose first column plus count minus one exceeds 2,047 is dropped, and CA_ERROR bit 1 is set. A data in takes exactly count plus one words from ``dqi_``, in the order in which data-in commands were accepted. A data out gives exactly count plus one words on ``dqo_``, in the order in which data-out commands were accepted. Data-in words may arrive before or after their command, but ``dqi_ready`` stays low until the command has been issued to its plane.
+
+Top registers
+-------------
+
+The AXI4-Lite port has one transaction at a time. When a read and a write are both pending, the write is served first. A write needs both its address and data beats, which may arrive in either order. Addresses with bits [15:12] of 0 select the top's registers and 1 to 4 the windows of planes 0 to 3. Other addresses complete with DECERR, and so do unused offsets of the top.
+
+======= ============== ====== ===========================================================
+Offset  Name           Access Fields
+======= ============== ====== ===========================================================
+0x000   ID             RO     0x4E49_4601
+0x004   PWR_CTRL       RW     bit 0 ON: 1 requests VDD_PL on, 0 off. Reset by por_n only
+0x008   PWR_STATUS     RO     [1:0] state (0 off, 1 powering up, 2 on, 3 powering down),
+                              bit 4 synchronized pwr_sw_ack, bit 5 iso_en, bit 6 plane reset
+0x00C   PLANE_READY    RW     [3:0] ready bit of each plane
+0x010   QUEUE_STATUS   RO     [3:0] queued commands, [11:8] commands in flight,
+                              bit 16 head held by a hazard, bit 17 head held by a ready bit
+0x014   CA_ERROR       W1C    bit 0 illegal opcode, bit 1 column range past the page
+0x018   ISSUE_COUNT    RO     commands issued since the core reset, modulo 2^32
+======= ============== ====== ===========================================================
+
+A write of 1 to a PLANE_READY bit takes effect only while PWR_STATUS reads on; otherwise that bit stays 0 and the write completes OKAY. The bits are cleared when a power-down starts and by a core reset.
+
+Plane registers
+---------------
+
+Each plane window holds these registers. Offsets are within the window (byte address bits [11:0]).
+
+=============== ============== ====== ===========================================================
+Offset          Name           Access Fields
+=============== ============== ====== ===========================================================
+0x000 + 4i      REMAP[i]       RW     [11:0] physical column of the i-th bad column, i < REMAP_ENTRIES
+0x400           REMAP_COUNT    RW     [6:0] number of valid REMAP entries, at most REMAP_ENTRIES
+0x404           FAIL_COUNT     RO     [19:0] fail bits counted on FAIL_PAGE
+0x408           FAIL_PAGE      RO     [15:0] page of the last verify, bit 31 set once a verify ran
+0x40C           PLANE_STATUS   RO     bit 0 idle, bit 1 filling, bit 2 draining, bit 3 array busy,
+                                      [15:8] REMAP_ENTRIES
+=============== ============== ====== ===========================================================
+
+Other offsets complete with SLVERR. The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR. After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0 and FAIL_PAGE bit 31 is clear.
+
+Requests that meet
+------------------
+
+=================================================== ===================================================================
+Case                                                Outcome
+=================================================== ===================================================================
+Remap write while a pointer walks the table         SLVERR, table unchanged (the plane is not idle)
+AXI access to a plane that is off, in reset or in   SLVERR at acceptance, the plane is not reached
+a power sequence
+Plane access outstanding when the core reset,       SLVERR, the plane's late answer is dropped by its tag
+a power-down or the plane reset starts
+Plane access outstanding when the AXI reset asserts the access is dropped, its late answer is dropped by its tag, and
+                                                    the first access after the reset gets its own answer
+Command to a plane whose ready bit is clear         held at the queue head until software sets the bit, and every later
+                                                    command waits behind it
+Two AXI writes to one register                      served in order of acceptance, the second wins
+AXI read and write pending in one cycle             the write first
+PWR_CTRL written to off while traffic is in flight  issue stops, every issued command and register access completes,
+                                                    then the clamps close and the rail is released
+PWR_CTRL written while a power sequence runs        the new request is kept and acted on when the sequence ends
+Data out on columns that an earlier data in to the  held at the queue head until those columns have drained to the page
+same page and plane has not yet drained             buffer
+Any command to the page of an in-flight array       held until the plane reports the array command busy
+command on the same plane
+Transfer behind an array command on one plane       waits in the plane until the array controller is idle again
+Program behind a data in on one plane               issued at once, waits in the plane until the data in has drained
+AXI access while the core domain is in reset        not accepted (the ready outputs stay low)
+=================================================== ===================================================================

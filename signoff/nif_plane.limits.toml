@@ -1,0 +1,28 @@
+# Plane partition (nif_plane), instantiated four times in nif_top.
+# Port budgets of the partition are derived in the plan and kept in the
+# partition's own configuration.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000                      # twice the estimate of 14,000 cells
+
+[limits]
+ir_drop_pct = 0.6                  # partition share of the 1.6% (2% at 1.25x power)
+
+[timing]
+max_delay_ns = 7.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
