@@ -1,0 +1,98 @@
+{
+  "top": "nif_plane",
+  "files": [
+    "rtl/nif_pkg.sv",
+    "rtl/lib/link_buffer.sv",
+    "rtl/lib/sram_256x64.sv",
+    "rtl/plane/col_cache.sv",
+    "rtl/plane/col_pointer.sv",
+    "rtl/plane/col_remap.sv",
+    "rtl/plane/col_walker.sv",
+    "rtl/plane/fail_counter.sv",
+    "rtl/plane/nif_plane.sv",
+    "rtl/plane/plane_ctrl.sv",
+    "rtl/plane/plane_regs.sv",
+    "rtl/plane/prefix_length.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nif_top_tb",
+    "files": [
+      "rtl/lib/clock_gate.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/lib/sync_2ff.sv",
+      "rtl/top/axi_port.sv",
+      "rtl/top/axi_regs.sv",
+      "rtl/top/ca_decoder.sv",
+      "rtl/top/clock_div.sv",
+      "rtl/top/cmd_queue.sv",
+      "rtl/top/dq_xbar.sv",
+      "rtl/top/hazard_check.sv",
+      "rtl/top/iso_clamp_and.sv",
+      "rtl/top/iso_clamp_or.sv",
+      "rtl/top/nif_top.sv",
+      "rtl/top/order_list.sv",
+      "rtl/top/power_ctrl.sv",
+      "rtl/top/reg_file.sv",
+      "rtl/top/sequencer.sv",
+      "tb/nif_bench_pkg.sv",
+      "tb/ref_model.sv",
+      "tb/axi_master.sv",
+      "tb/array_model.sv",
+      "tb/page_buffer_model.sv",
+      "tb/power_switch_model.sv",
+      "tb/stream_checker.sv",
+      "tb/nif_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_plane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=readstream",
+      "+test=latency",
+      "+test=hazards",
+      "+test=remap",
+      "+test=failcount",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_por",
+      "+test=power_cycle",
+      "+test=random"
+    ]
+  },
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "flow/nif_plane/settings.tcl",
+    "sdc": [
+      "constraints/nif_plane/nif_plane.sdc"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ref_model.sv",
+  "platform": "ihp-sg13g2",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,55 @@
+include = "signoff/nif_plane.limits.toml"
+design = "designs/nif_plane.json"
+
+[files]
+synth = "build/synth/nif_plane/synth.v"
+def = "build/nif_plane/final.def"
+gds = "build/nif_plane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nif_plane/func.sdc", "constraints/nif_plane/nif_plane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nif_plane/shift.sdc"]
+
+# Port budgets of the partition, from the Port budgets table of the specification
+[[timing.port]]
+name = ["cmd_*", "xw_*", "xr_*", "ptr_*", "sts_*", "reg_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["pb_*", "ac_*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by placement; the RTL ties the scan outputs low"
+
+# The plane is tested where it stands, so its power is that of the top's workload
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

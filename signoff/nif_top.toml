@@ -1,0 +1,71 @@
+include = "signoff/nif_top.limits.toml"
+design = "designs/nif_top.json"
+
+# axi_clk is clk divided by two, with a fixed phase
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/nif_top/synth.v"
+def = "build/nif_top/final.def"
+gds = "build/nif_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nif_top/func.sdc", "constraints/nif_top/nif_top.sdc"]
+
+[[mode]]
+name = "pl_off"
+sdc = ["constraints/nif_top/pl_off.sdc", "constraints/nif_top/nif_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nif_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "nif_plane"
+lef = "build/nif_plane/nif_plane.lef"
+gds = "build/nif_plane/final.gds"
+lib = { slow = "build/nif_plane/nif_plane_slow.lib", typical = "build/nif_plane/nif_plane_typ.lib", fast = "build/nif_plane/nif_plane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by placement; the RTL ties the top's scan outputs low and holds its test logic off with test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n"]
+modes = ["func", "pl_off"]
+reason = "power-on reset, asserted asynchronously and released through a synchronizer on each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func", "pl_off"]
+reason = "core reset from outside, synchronized to clk in assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+modes = ["func", "pl_off"]
+reason = "AXI reset from outside, synchronized to axi_clk in assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_ack"]
+modes = ["func", "pl_off"]
+reason = "switch acknowledge from the die's power manager, synchronized to clk"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "the block grants no access by protection level, so the prot inputs are left unread"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
