@@ -1,0 +1,344 @@
+# Plane instances at the top
+
+proc top_plane_index {inst} {
+  if {![regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index]} {
+    error "plane [$inst getName] has no number in its name"
+  }
+  return [scan $index %d]
+}
+
+# Return the plane instances by their number, 0 first.
+proc top_planes {} {
+  set numbered {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::PLANE_CELL} {
+      lappend numbered [list [top_plane_index $inst] $inst]
+    }
+  }
+  set numbered [lsort -integer -index 0 $numbered]
+  set indexes {}
+  set planes {}
+  foreach entry $numbered {
+    lappend indexes [lindex $entry 0]
+    lappend planes [lindex $entry 1]
+  }
+  if {$indexes ne {0 1 2 3}} {
+    error "expected planes 0 to 3 of $::PLANE_CELL, found [llength $planes] numbered $indexes"
+  }
+  return $planes
+}
+
+# Signal pins of a placed plane on its north or south edge.
+proc top_plane_edge_pins {plane edge} {
+  set box [$plane getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pins {}
+  foreach iterm [$plane getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set y [[$iterm getBBox] yCenter]
+    if {($edge eq "north") == ($y > $middle)} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Span of pins along x, in database units.
+proc top_pin_span {iterms} {
+  set low ""
+  set high ""
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    if {$low eq "" || [$box xMin] < $low} {
+      set low [$box xMin]
+    }
+    if {$high eq "" || [$box xMax] > $high} {
+      set high [$box xMax]
+    }
+  }
+  return [list $low $high]
+}
+
+proc top_is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set cell [get_lib_cells -quiet */[$master getName]]
+  return [expr {[llength $cell] > 0 && ![get_property [lindex $cell 0] is_sequential]}]
+}
+
+# Cells on a net other than the plane, combinational only.
+proc top_net_logic {net plane} {
+  set cells {}
+  if {$net eq "NULL"} {
+    return $cells
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $plane && [top_is_logic $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# The clamps of a plane's outputs on one edge: the loads of each output
+# pin. On the north edge also the buffers of the plane's north ports.
+proc top_clamp_cells {plane edge} {
+  set cells {}
+  foreach iterm [top_plane_edge_pins $plane $edge] {
+    if {$edge eq "north" || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend cells {*}[top_net_logic [$iterm getNet] $plane]
+    }
+  }
+  if {$edge eq "north"} {
+    foreach bterm [top_north_ports [top_plane_index $plane]] {
+      lappend cells {*}[top_net_logic [$bterm getNet] $plane]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc top_north_ports {index} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $::NORTH_PINS {
+      if {[string match [format $pattern $index] [$bterm getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# Nets from a plane output to its clamp, which must stay unbuffered.
+proc top_clamp_nets {} {
+  set nets {}
+  foreach plane [top_planes] {
+    foreach iterm [$plane getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Largest clock insertion delay that a plane's timing view gives.
+proc top_plane_insertion {lib_file} {
+  set handle [open $lib_file r]
+  set text [read $handle]
+  close $handle
+  set insertion ""
+  set start 0
+  while {[regexp -start $start -indices {max_clock_tree_path} $text where]} {
+    set start [lindex $where 1]
+    foreach edge {cell_rise cell_fall} {
+      if {[regexp -start $start "$edge\[^\{\]*\{\[^\}\]*values\\s*\\((\[^)\]*)\\)" $text -> values]} {
+        set numbers [regexp -all -inline {[-0-9.eE+]+} $values]
+        set least [lindex [lsort -real $numbers] 0]
+        if {$insertion eq "" || $least > $insertion} {
+          set insertion $least
+        }
+      }
+    }
+  }
+  if {$insertion eq ""} {
+    error "$lib_file gives no clock insertion delay"
+  }
+  return $insertion
+}
+
+# The clock pin of the plane, as its timing view marks it.
+proc top_plane_clock_pin {} {
+  set clock_pins {}
+  foreach port [get_lib_pins */$::PLANE_CELL/*] {
+    if {[get_property $port is_clock]} {
+      lappend clock_pins [get_name $port]
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {[llength $clock_pins] != 1} {
+    error "$::PLANE_CELL has clock pins {$clock_pins}, expected one"
+  }
+  return $clock_pins
+}
+
+# Ideal clock arrival at a pin: the clock delay of the worst setup check
+# there.
+proc top_ideal_clock_arrival {pin} {
+  set ends [find_timing_paths -to $pin -path_delay max]
+  if {[llength $ends] == 0} {
+    error "no timed path ends at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] target_clk_delay]]
+}
+
+# Before the clock tree, clock each plane early by its insertion delay,
+# as the tree will, so that its ports are timed against the registers.
+# The latency is set relative to the arrival that the timer already
+# gives the pin, since some timers take a block's tree into account.
+proc top_plane_clock_latency {} {
+  set insertion [top_plane_insertion $::PLANE_LIBS($::SETUP_CORNER)]
+  set clock_pin [top_plane_clock_pin]
+  set data_pins {}
+  foreach port [get_lib_pins */$::PLANE_CELL/*] {
+    if {![get_property $port is_clock] && [get_property $port direction] eq "input"} {
+      lappend data_pins [get_name $port]
+    }
+  }
+  foreach plane [top_planes] {
+    set name [$plane getName]
+    set probe ""
+    foreach data_pin [lsort -unique $data_pins] {
+      set pin [get_pins -quiet $name/$data_pin]
+      if {[llength $pin] > 0 && [llength [find_timing_paths -to $pin -path_delay max]] > 0} {
+        set probe $pin
+        break
+      }
+    }
+    if {$probe eq ""} {
+      error "no timed input of $name to measure its clock"
+    }
+    set before [top_ideal_clock_arrival $probe]
+    set_clock_latency [expr {-$insertion - $before}] [get_pins $name/$clock_pin]
+    set after [top_ideal_clock_arrival $probe]
+    if {abs($after + $insertion) > 0.001} {
+      error [format "%s clock arrives at %.3f ns, not at -%.3f ns" $name $after $insertion]
+    }
+  }
+  puts [format "planes: clock pins early by %.3f ns, the insertion delay of %s" \
+    $insertion [file tail $::PLANE_LIBS($::SETUP_CORNER)]]
+  return $insertion
+}
+
+proc top_port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "no port matches $patterns"
+  }
+  return $names
+}
+
+# Utilization of the center between planes 1 and 2, over its full height.
+proc top_center_utilization {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set planes [top_planes]
+  set low [[[lindex $planes 1] getBBox] xMax]
+  set high [[[lindex $planes 2] getBBox] xMin]
+  set core [$block getCoreArea]
+  set cell_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
+      continue
+    }
+    set x [[$inst getBBox] xCenter]
+    if {$x >= $low && $x < $high} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr cells
+    }
+  }
+  set area [expr {double($high - $low) * [$core dy] / $dbu / $dbu}]
+  set summary [format "center: %s, %.2f x %.2f um, %d cells, cell area %.0f um2, utilization %.1f%%" \
+    $stage [expr {($high - $low) / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+    $cells $cell_area [expr {100.0 * $cell_area / $area}]]
+  puts $summary
+  set report [open [report_file ${stage}_center.rpt] w]
+  puts $report $summary
+  close $report
+}
+
+# The port that a plane pin meets directly or through one cell, its clamp
+# or a buffer.
+proc top_pin_port {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq [$iterm getInst] || ![top_is_logic $inst]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        foreach bterm [[$output getNet] getBTerms] {
+          return $bterm
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Compare each plane's clock pin with the mean arrival at the top's own
+# registers; the tree should reach the pin early by the plane's insertion
+# delay. Needs the tree, propagated clocks and the signoff SDC helpers.
+proc top_report_plane_clocks {stage clock corner lib_file} {
+  set insertion [top_plane_insertion $lib_file]
+  set mean [mean_clock_arrival $clock $corner]
+  set clock_pin [top_plane_clock_pin]
+  set report [open [report_file ${stage}_plane_clocks.rpt] w]
+  set worst 0.0
+  foreach plane [top_planes] {
+    set pin [get_pins [$plane getName]/$clock_pin]
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e+\]+):(\[-0-9.e+\]+)" $text -> early late]} {
+      error "no rising $clock arrival at [get_full_name $pin]"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    set lead [expr {$mean - $arrival}]
+    set worst [expr {max($worst, abs($lead - $insertion))}]
+    set line [format "%s: %s clock pin at %.3f ns, registers at %.3f ns, early by %.3f ns for an insertion delay of %.3f ns" \
+      $stage [$plane getName] $arrival $mean $lead $insertion]
+    puts $line
+    puts $report $line
+  }
+  close $report
+  return $worst
+}
+
+# Put every cell's supply pins on the top's own supplies. A cell added
+# for a plane pin, such as an antenna diode, can take the plane's VDD_PL,
+# which global_connect does not undo.
+proc top_connect_cell_supplies {} {
+  set block [ord::get_db_block]
+  set nets [dict create POWER [$block findNet $::POWER_NET] GROUND [$block findNet $::GROUND_NET]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::PLANE_CELL} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind in {POWER GROUND} && [$iterm getNet] ne [dict get $nets $kind]} {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect [dict get $nets $kind]
+        incr moved
+      }
+    }
+  }
+  if {$moved > 0} {
+    puts "supplies: $moved cell supply pins moved to $::POWER_NET and $::GROUND_NET"
+  }
+}

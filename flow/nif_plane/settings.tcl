@@ -1,0 +1,131 @@
+# Plane partition settings
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. common flow.tcl]
+
+# design
+set DESIGN_NAME nif_plane
+set BUILD_DIR [flow_env LAYOUT_DIR build/nif_plane]
+set NETLIST [flow_env LAYOUT_NETLIST build/synth/nif_plane/synth.v]
+set SDC_FILE [flow_env LAYOUT_SDC constraints/nif_plane/nif_plane.sdc]
+set PLATFORM_DIR [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+
+# kit
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set BANK_CELL RM_IHPSG13_1P_256x64_c2_bm_bist
+set ADDITIONAL_LEFS [list $PLATFORM_DIR/lef/$BANK_CELL.lef]
+set CORNERS {slow fast}
+# The banks' Liberty comes from the kit's own views, because the platform's
+# copies give A_DOUT a capacitance limit of 6.4e-14 pF, which buffers every
+# read output.
+set BANK_LIB_DIR [flow_env PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set LIB_FILES(slow) [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $BANK_LIB_DIR/${BANK_CELL}_slow_1p08V_125C.lib]
+set LIB_FILES(fast) [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $BANK_LIB_DIR/${BANK_CELL}_fast_1p32V_m55C.lib]
+set LIB_FILES(typ) [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $BANK_LIB_DIR/${BANK_CELL}_typ_1p20V_25C.lib]
+set SETRC_FILE $PLATFORM_DIR/setRC.tcl
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+set PLACE_SITE CoreSite
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set BUFFER_CELL sg13g2_buf_2
+
+# supplies
+set POWER_NET VDD
+set GROUND_NET VSS
+set SUPPLY_PINS {
+  VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}
+  VSS {^VSS$ ^VSS!$}
+}
+
+# timing
+set SETUP_CORNER slow
+set HOLD_CORNER fast
+# A placed WNS within 5% of the 7.5 ns period.
+set PLACE_WNS_LIMIT -0.375
+# Keep edges within a tenth of the period, far below Liberty's 2.5 ns,
+# so that repair drives long wires with strong cells.
+set MAX_TRANSITION 0.75
+
+# floorplan
+# The outline is derived from the netlist in floorplan.tcl. CELL_GROWTH
+# allows for the clock tree and repair buffers still to come, so that the
+# routed partition lands on CORE_UTILIZATION; routed runs grew the cells
+# by 15 to 20% from the swapped netlist.
+set CORE_UTILIZATION 52
+set CELL_GROWTH 1.20
+set FIRST_CUT {1120 855}
+set CORE_MARGIN {4.8 3.78}
+set TRACK_PITCH {0.48 0.42}
+set MACRO_PLACE_HALO {10 10}
+set BANK_CHANNEL 80
+set BANK_ORIENT {R0 MX}
+set CENTER_WIDTH 335
+set PIN_EDGES {
+  bottom {cmd_* xw_* xr_* ptr_* sts_* reg_* clk rst_n scan_*}
+  top {pb_tx_* pb_rx_* ac_*}
+}
+set IO_PLACER_H Metal3
+set IO_PLACER_V {Metal2 Metal4}
+set PIN_CORNER_GAP 10
+
+# routing layers
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set SUPPLY_PIN_LAYER TopMetal1
+
+# scan
+set SCAN_CHAINS 4
+set SCAN_ENABLE scan_en
+set SCAN_IN scan_in
+set SCAN_OUT scan_out
+set SCAN_CELLS {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set SCAN_DATA_PIN SCD
+set SCAN_ENABLE_PIN SCE
+set SCAN_OUTPUT_PIN Q
+set SCAN_BAND 40
+
+# power grid
+set PDN_RAIL_WIDTH 0.44
+set PDN_TOP_WIDTH 2.2
+set PDN_TOP_PITCH 75.6
+set PDN_TOP_OFFSET 13.6
+set PDN_BANK_WIDTH 2.0
+set PDN_BANK_PITCH 20.0
+set PDN_BANK_OFFSET 4.0
+
+# place
+set PLACE_DENSITY 0.60
+set SLEW_MARGIN 20
+set CAP_MARGIN 30
+
+# clock tree
+set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUF sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 50
+set CTS_BUF_DISTANCE 100
+# Repair aims 0.4 ns past zero, because routed paths have read up to
+# 0.4 ns slower than on the estimates that the repair sees.
+set HOLD_SLACK_MARGIN 0.1
+set SETUP_SLACK_MARGIN 0.4
+
+# global route
+set ROUTING_LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ANTENNA_CELL sg13g2_antennanp
+
+# detailed route
+set DETAILED_ROUTE_ITERATIONS 64
+
+# final
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

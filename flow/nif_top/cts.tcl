@@ -1,0 +1,44 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+stage_begin cts
+
+open_checkpoint place
+read_constraints
+
+# IHP's fanout limit of 8 binds the leaves of the tree too
+clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST \
+  -sink_clustering_size $CTS_CLUSTER_SIZE \
+  -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+  -distance_between_buffers $CTS_BUF_DISTANCE
+global_connect
+report_cts > [report_file cts_tree.rpt]
+
+# Repair setup in the functional mode, and hold with test_mode and scan_en
+# free, so that shift paths get hold cells too.
+read_constraints_with_tree
+read_constraints $FUNC_SDC_FILE
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+read_constraints $FUNC_SDC_FILE
+detailed_placement
+global_connect
+top_connect_cell_supplies
+check_placed
+top_check_clamps $CLAMP_DISTANCE_LIMIT
+check_supplies [list $POWER_NET $GROUND_NET $PLANE_POWER_NET]
+
+estimate_parasitics -placement
+report_clock_skew > [report_file cts_skew.rpt]
+foreach corner $CORNERS {
+  top_report_plane_clocks cts clk $corner $PLANE_LIBS($corner)
+}
+report_area_summary cts
+top_center_utilization cts
+report_timing_summary cts
+
+save_checkpoint cts
+stage_end

@@ -1,0 +1,45 @@
+# Top global route
+
+source [file join [file dirname [info script]] settings.tcl]
+stage_begin grt
+
+open_checkpoint cts
+read_constraints_with_tree
+read_constraints $FUNC_SDC_FILE
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENT {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [report_file grt_congestion.rpt]
+
+# repair on the routes as after the tree, then mend antennas
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+read_constraints $FUNC_SDC_FILE
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file grt_congestion.rpt]
+global_connect
+
+repair_antennas $ANTENNA_CELL -iterations 5 -ratio_margin 30
+global_connect
+top_connect_cell_supplies
+check_placed
+top_check_clamps $CLAMP_DISTANCE_LIMIT
+check_supplies [list $POWER_NET $GROUND_NET $PLANE_POWER_NET]
+report_congestion [report_file grt_congestion.rpt]
+set antennas [check_antennas -report_file [report_file grt_antennas.rpt]]
+puts "routing: $antennas antenna violations on the global routes"
+
+estimate_parasitics -global_routing
+report_area_summary grt
+top_center_utilization grt
+report_timing_summary grt
+
+save_checkpoint grt
+stage_end

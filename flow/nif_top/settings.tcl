@@ -1,0 +1,151 @@
+# Top layout settings
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. common flow.tcl]
+source [file join $flow_dir .. common top_planes.tcl]
+source [file join $flow_dir .. common top_scan.tcl]
+source [file join $flow_dir .. common top_checks.tcl]
+
+# design
+set DESIGN_NAME nif_top
+set BUILD_DIR [flow_env TOP_LAYOUT_DIR build/nif_top]
+set NETLIST [flow_env TOP_LAYOUT_NETLIST build/synth/nif_top/synth.v]
+set SDC_FILE [flow_env TOP_LAYOUT_SDC constraints/nif_top/nif_top.sdc]
+# Setup is repaired in the functional mode, with test_mode and scan_en held
+# low, since scan shift runs at 40 ns; hold repair reads SDC_FILE alone.
+set FUNC_SDC_FILE [flow_env TOP_LAYOUT_FUNC_SDC constraints/nif_top/func.sdc]
+set PLATFORM_DIR [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+
+# planes
+set PLANE_CELL nif_plane
+set PLANE_LEF [flow_env TOP_LAYOUT_PLANE_LEF build/nif_plane/nif_plane.lef]
+set PLANE_LIBS(slow) [flow_env TOP_LAYOUT_PLANE_LIB_SLOW build/nif_plane/nif_plane_slow.lib]
+set PLANE_LIBS(fast) [flow_env TOP_LAYOUT_PLANE_LIB_FAST build/nif_plane/nif_plane_fast.lib]
+
+# kit
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set ADDITIONAL_LEFS [list $PLANE_LEF]
+set CORNERS {slow fast}
+set LIB_FILES(slow) [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PLANE_LIBS(slow)]
+set LIB_FILES(fast) [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $PLANE_LIBS(fast)]
+set SETRC_FILE $PLATFORM_DIR/setRC.tcl
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+set PLACE_SITE CoreSite
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set BUFFER_CELL sg13g2_buf_2
+
+# supplies
+set POWER_NET VDD_AON
+set PLANE_POWER_NET VDD_PL
+set GROUND_NET VSS
+set SUPPLY_PINS {
+  VDD_AON {^VDD$}
+  VSS {^VSS$}
+}
+set PLANE_SUPPLY_PINS {
+  VDD_PL {^VDD$}
+  VSS {^VSS$}
+}
+
+# timing
+set SETUP_CORNER slow
+set HOLD_CORNER fast
+# A placed WNS within 5% of the 7.5 ns period.
+set PLACE_WNS_LIMIT -0.375
+
+# floorplan
+# The strip is derived in floorplan.tcl from the plane abstract: four
+# planes, two channels and the center across, the south channel, a plane
+# and the north rows up.
+set FIRST_CUT {5110 1022}
+set CENTER_MIN_WIDTH 550
+set PLANE_CHANNEL 40
+set SOUTH_CHANNEL_MIN 160
+# Seven north rows, because with four the clamps and buffers of 169 ports
+# a plane overflowed global routing along the edge.
+set NORTH_ROWS 7
+set EDGE_ROWS 1
+set PLANE_ORIENT {R0 R0 MY MY}
+set TRACK_PITCH {0.48 0.42}
+# One row is lost next to each plane edge, so that no rail runs on a
+# plane's obstruction.
+set MACRO_PLACE_HALO {2 1}
+# A fence under each plane's south pins and one in the north rows over its
+# north pins, each wider than the pin span by its margin. The north fence
+# also holds the port buffers, so it spreads further.
+set CLAMP_FENCE_MARGIN {south 30 north 100}
+set SOUTH_FENCE_ROWS 8
+# Longest wire from a plane output to its clamp, which cannot be buffered
+set CLAMP_DISTANCE_LIMIT 150
+set SOUTH_CHANNEL_DENSITY 20
+set SOUTH_PINS {ca_* dqi_* dqo_* axi_* pwr_* clk por_n rst_n test_mode scan_*}
+set NORTH_PINS {pb%d_* ac%d_*}
+set NORTH_PIN_MARGIN 20
+set IO_PLACER_H Metal3
+set IO_PLACER_V {Metal2 Metal4}
+set PIN_CORNER_GAP 10
+
+# routing layers
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set PLANE_PIN_LAYER TopMetal1
+
+# scan
+set SCAN_CHAINS 4
+set SCAN_ENABLE scan_en
+set SCAN_IN scan_in
+set SCAN_OUT scan_out
+set SCAN_CELLS {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set SCAN_DATA_PIN SCD
+set SCAN_ENABLE_PIN SCE
+set SCAN_OUTPUT_PIN Q
+set SCAN_CLOCK_PIN CLK
+set SCAN_BAND 40
+
+# power grid
+# TopMetal2 runs east to west in groups of VDD_PL, VDD_AON and VSS, placed
+# from the planes' north edge, so that the last VDD_PL strap runs just
+# inside the planes and VDD_AON and VSS over the north rows.
+set PDN_RAIL_WIDTH 0.44
+set PDN_TOP1_WIDTH 2.2
+set PDN_TOP1_PITCH 75.6
+set PDN_TOP1_OFFSET 13.6
+set PDN_TOP2_NETS {VDD_PL VDD_AON VSS}
+set PDN_TOP2_WIDTH 4.0
+set PDN_TOP2_SPACING 3.0
+set PDN_TOP2_PITCH 30.0
+set PDN_TOP2_PLANE_GAP 4.6
+set SUPPLY_TAPS 5
+
+# place
+set PLACE_DENSITY 0.60
+set MAX_WIRE_LENGTH 600
+
+# clock tree
+set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUF sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 50
+set CTS_BUF_DISTANCE 100
+set HOLD_SLACK_MARGIN 0.1
+# Setup repair aims past zero, since sign-off times the long links to the
+# planes somewhat worse than the flow's own extraction does.
+set SETUP_SLACK_MARGIN 0.1
+
+# global route
+set ROUTING_LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set SLEW_MARGIN 20
+set CAP_MARGIN 20
+set ANTENNA_CELL sg13g2_antennanp
+
+# detailed route
+set DETAILED_ROUTE_ITERATIONS 64
+
+# final
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
