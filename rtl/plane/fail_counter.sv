@@ -1,0 +1,92 @@
+// Fail-bit counter
+
+module fail_counter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [15:0] start_page,
+  input  logic        word_valid,
+  input  logic [63:0] word,
+  input  logic        word_last,
+  output logic        busy,
+  output logic        done,
+  output logic [19:0] fail_count,
+  output logic [15:0] fail_page,
+  output logic        fail_ran
+);
+
+  logic             stage1_valid;
+  logic             stage1_last;
+  logic [7:0][3:0]  stage1_bytes;
+  logic             stage2_valid;
+  logic             stage2_last;
+  logic [6:0]       stage2_count;
+  logic [7:0][3:0]  byte_ones;
+  logic [6:0]       word_ones;
+  logic [20:0]      total;
+
+  // ones in each byte
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      byte_ones[b] = '0;
+      for (int i = 0; i < 8; i++) begin
+        byte_ones[b] = byte_ones[b] + 4'(word[8*b+i]);
+      end
+    end
+  end
+
+  // ones in the word
+  always_comb begin
+    word_ones = '0;
+    for (int b = 0; b < 8; b++) begin
+      word_ones = word_ones + 7'(stage1_bytes[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_last <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage2_last <= 1'b0;
+    end else begin
+      stage1_valid <= word_valid;
+      stage1_last <= word_valid && word_last;
+      stage2_valid <= stage1_valid;
+      stage2_last <= stage1_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_bytes <= byte_ones;
+    stage2_count <= word_ones;
+  end
+
+  // page total, held at the top of its range
+  assign total = {1'b0, fail_count} + 21'(stage2_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_count <= '0;
+      fail_page <= '0;
+      fail_ran <= 1'b0;
+    end else if (start) begin
+      if (!fail_ran || start_page != fail_page) fail_count <= '0;
+      fail_page <= start_page;
+      fail_ran <= 1'b1;
+    end else if (stage2_valid) begin
+      fail_count <= total[20] ? '1 : total[19:0];
+    end
+  end
+
+  assign busy = stage1_valid || stage2_valid;
+  assign done = stage2_last;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && busy));
+    end
+  end
+
+endmodule

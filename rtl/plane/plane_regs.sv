@@ -1,0 +1,124 @@
+// Plane register window
+
+module plane_regs #(
+  parameter int ENTRIES = 64,
+  localparam int INDEX_W = $clog2(ENTRIES + 1)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // register bus
+  input  logic               reg_valid,
+  input  logic               reg_write,
+  input  logic [9:0]         reg_addr,
+  // no writable field reaches above bit 11
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]        reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]         reg_tag,
+  output logic               reg_rvalid,
+  output logic               reg_rerr,
+  output logic [1:0]         reg_rtag,
+  output logic [31:0]        reg_rdata,
+
+  // bad-column table
+  output logic               table_write_entry,
+  output logic               table_write_count,
+  output logic [INDEX_W-1:0] table_index,
+  output logic [11:0]        table_column,
+  output logic [INDEX_W-1:0] table_length,
+  input  logic [11:0]        table_read_column,
+  input  logic [INDEX_W-1:0] table_count,
+
+  // plane state
+  input  logic               table_idle,
+  input  logic [19:0]        fail_count,
+  input  logic [15:0]        fail_page,
+  input  logic               fail_ran,
+  input  logic               sts_idle,
+  input  logic               filling,
+  input  logic               draining,
+  input  logic               array_busy
+);
+
+  // word addresses
+  localparam logic [9:0] ADDR_REMAP_COUNT = 10'h100;
+  localparam logic [9:0] ADDR_FAIL_COUNT = 10'h101;
+  localparam logic [9:0] ADDR_FAIL_PAGE = 10'h102;
+  localparam logic [9:0] ADDR_PLANE_STATUS = 10'h103;
+
+  logic        access_valid;
+  logic        access_write;
+  logic [9:0]  access_addr;
+  logic [11:0] access_data;
+  logic [1:0]  access_tag;
+  logic        at_entry;
+  logic        at_count;
+  logic        at_fail_count;
+  logic        at_fail_page;
+  logic        at_status;
+  logic        count_legal;
+  logic        table_change;
+  logic        error;
+  logic [31:0] read_data;
+
+  // take the access into registers first
+  always_ff @(posedge clk) begin
+    if (!rst_n) access_valid <= 1'b0;
+    else access_valid <= reg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      access_write <= reg_write;
+      access_addr <= reg_addr;
+      access_data <= reg_wdata[11:0];
+      access_tag <= reg_tag;
+    end
+  end
+
+  // decode
+  assign at_entry = access_addr < 10'(ENTRIES);
+  assign at_count = access_addr == ADDR_REMAP_COUNT;
+  assign at_fail_count = access_addr == ADDR_FAIL_COUNT;
+  assign at_fail_page = access_addr == ADDR_FAIL_PAGE;
+  assign at_status = access_addr == ADDR_PLANE_STATUS;
+  assign count_legal = access_data[6:0] <= 7'(ENTRIES);
+
+  // the table changes only while the plane is idle, read-only registers ignore writes
+  assign table_change = access_write && (at_entry || at_count);
+  assign error = !(at_entry || at_count || at_fail_count || at_fail_page || at_status)
+              || (table_change && !table_idle)
+              || (access_write && at_count && !count_legal);
+
+  assign table_write_entry = access_valid && access_write && at_entry && table_idle;
+  assign table_write_count = access_valid && access_write && at_count && table_idle && count_legal;
+  assign table_index = access_addr[INDEX_W-1:0];
+  assign table_column = access_data[11:0];
+  assign table_length = access_data[INDEX_W-1:0];
+
+  always_comb begin
+    read_data = '0;
+    if (at_entry) read_data[11:0] = table_read_column;
+    if (at_count) read_data[INDEX_W-1:0] = table_count;
+    if (at_fail_count) read_data[19:0] = fail_count;
+    if (at_fail_page) read_data = {fail_ran, 15'd0, fail_page};
+    if (at_status) read_data = {16'd0, 8'(ENTRIES), 4'd0, array_busy, draining, filling, sts_idle};
+  end
+
+  // answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_rvalid <= 1'b0;
+      reg_rerr <= 1'b0;
+      reg_rtag <= '0;
+      reg_rdata <= '0;
+    end else begin
+      reg_rvalid <= access_valid;
+      reg_rerr <= access_valid && error;
+      if (access_valid) reg_rtag <= access_tag;
+      reg_rdata <= (access_valid && !access_write && !error) ? read_data : '0;
+    end
+  end
+
+endmodule
