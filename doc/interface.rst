@@ -6,7 +6,7 @@ This page gives every port and register of the block, at both levels, and the ou
 Conventions
 -----------
 
-Every stream is valid/ready. A beat moves in a cycle in which valid and ready are both high at the rising edge of ``clk``. A sender never withdraws valid or changes the payload before the beat moves. Every output of ``nif_top`` and ``nif_plane`` is driven by a register, except ``axi_clk`` and the scan outputs.
+Every stream is valid/ready. A beat moves in a cycle in which valid and ready are both high at the rising edge of ``clk``. A sender never withdraws valid or changes the payload before the beat moves. Every output of ``nif_top`` and ``nif_plane`` is driven by a register, except ``axi_clk``, the scan outputs, ``pwr_sw_req`` (a test-mode gate follows its register) and the north outputs of the top (a clamp follows the plane's register).
 
 A column is one 64-bit word (8 bytes). A page has 2,048 logical columns (16 KiB) stored in 2,176 physical columns, so 128 columns are spare. Logical columns are 11 bits, physical columns 12 bits and page addresses 16 bits. A command carries an issue tag of 3 bits, which is the index of its entry in the in-flight table of the top.
 
@@ -15,81 +15,81 @@ Top ports (``nif_top``)
 
 South edge, clocks, resets and test:
 
-============== ===== ======= =======================================================
-Port           Dir   Width   Function
-============== ===== ======= =======================================================
-clk            in    1       core clock, 133.3 MHz
-por_n          in    1       power-on reset, asynchronous, resets every domain
-rst_n          in    1       core reset (assertion and release synchronized to clk)
-test_mode      in    1       scan test mode
-scan_en        in    1       scan shift enable
-scan_in        in    20      chain inputs: [3:0] top, [4p+7:4p+4] plane p
-scan_out       out   20      chain outputs, numbered as scan_in
-============== ===== ======= =======================================================
+================== ===== ======= =======================================================
+Port               Dir   Width   Function
+================== ===== ======= =======================================================
+clk                in    1       core clock, 133.3 MHz
+por_n              in    1       power-on reset, asynchronous, resets every domain
+rst_n              in    1       core reset (assertion and release synchronized to clk)
+test_mode          in    1       scan test mode
+scan_en            in    1       scan shift enable
+scan_in            in    20      chain inputs: [3:0] top, [4p+7:4p+4] plane p
+scan_out           out   20      chain outputs, numbered as scan_in
+================== ===== ======= =======================================================
 
 South edge, command-address and DQ (all on ``clk``):
 
-============== ===== ======= =======================================================
-ca_valid       in    1       CA word valid
-ca_ready       out   1       CA word accepted
-ca_data        in    16      CA word
-dqi_valid      in    1       program data word valid
-dqi_ready      out   1       program data word accepted
-dqi_data       in    64      program data word
-dqo_valid      out   1       read data word valid
-dqo_ready      in    1       read data word accepted
-dqo_data       out   64      read data word
-============== ===== ======= =======================================================
+================== ===== ======= =======================================================
+ca_valid           in    1       CA word valid
+ca_ready           out   1       CA word accepted
+ca_data            in    16      CA word
+dqi_valid          in    1       program data word valid
+dqi_ready          out   1       program data word accepted
+dqi_data           in    64      program data word
+dqo_valid          out   1       read data word valid
+dqo_ready          in    1       read data word accepted
+dqo_data           out   64      read data word
+================== ===== ======= =======================================================
 
 South edge, AXI4-Lite (on ``axi_clk``) and power handshake:
 
-============== ===== ======= =======================================================
-axi_clk        out   1       ``clk`` divided by two, rising with a rising ``clk`` edge
-axi_rst_n      in    1       AXI reset (assertion and release synchronized)
-axi_awvalid    in    1
-axi_awready    out   1
-axi_awaddr     in    16      byte address
-axi_awprot     in    3       ignored
-axi_wvalid     in    1
-axi_wready     out   1
-axi_wdata      in    32
-axi_wstrb      in    4       a register takes only the bytes whose strobe is set
-axi_bvalid     out   1
-axi_bready     in    1
-axi_bresp      out   2       OKAY 0, SLVERR 2, DECERR 3
-axi_arvalid    in    1
-axi_arready    out   1
-axi_araddr     in    16
-axi_arprot     in    3       ignored
-axi_rvalid     out   1
-axi_rready     in    1
-axi_rdata      out   32
-axi_rresp      out   2
-pwr_sw_req     out   1       request for VDD_PL on, to the die's power manager
-pwr_sw_ack     in    1       VDD_PL is on, asynchronous
-============== ===== ======= =======================================================
+================== ===== ======= =======================================================
+axi_clk            out   1       ``clk`` divided by two, rising with a rising ``clk`` edge
+axi_rst_n          in    1       AXI reset (assertion and release synchronized)
+axi_awvalid        in    1
+axi_awready        out   1
+axi_awaddr         in    16      byte address
+axi_awprot         in    3       ignored
+axi_wvalid         in    1
+axi_wready         out   1
+axi_wdata          in    32
+axi_wstrb          in    4       a register takes only the bytes whose strobe is set
+axi_bvalid         out   1
+axi_bready         in    1
+axi_bresp          out   2       OKAY 0, SLVERR 2, DECERR 3
+axi_arvalid        in    1
+axi_arready        out   1
+axi_araddr         in    16
+axi_arprot         in    3       ignored
+axi_rvalid         out   1
+axi_rready         in    1
+axi_rdata          out   32
+axi_rresp          out   2
+pwr_sw_req         out   1       request for VDD_PL on, to the die's power manager
+pwr_sw_ack         in    1       VDD_PL is on, asynchronous
+================== ===== ======= =======================================================
 
 The block grants no access by protection level, so the prot inputs are left unread.
 
 North edge, one group for each plane ``N`` (0 to 3), above that plane:
 
-============== ===== ======= =======================================================
-pbN_tx_valid   out   1       page-buffer request valid
-pbN_tx_ready   in    1       page-buffer request accepted
-pbN_tx_kind    out   2       0 write word, 1 read word, 2 read verify word
-pbN_tx_col     out   12      physical column
-pbN_tx_data    out   64      write data (0 for a read request)
-pbN_rx_valid   in    1       page-buffer answer valid
-pbN_rx_ready   out   1       page-buffer answer accepted
-pbN_rx_kind    in    1       0 read data, 1 verify data
-pbN_rx_data    in    64      answer word
-pbN_flush      out   1       drop every request and answer in progress
-acN_valid      out   1       array command valid
-acN_ready      in    1       array command accepted
-acN_op         out   2       1 read page, 2 program page, 3 erase block
-acN_page       out   16      page address (erase uses bits [15:6])
-acN_busy       in    1       array operation in progress
-============== ===== ======= =======================================================
+================== ===== ======= =======================================================
+pbN_tx_valid       out   1       page-buffer request valid
+pbN_tx_ready       in    1       page-buffer request accepted
+pbN_tx_kind        out   2       0 write word, 1 read word, 2 read verify word
+pbN_tx_col         out   12      physical column
+pbN_tx_data        out   64      write data (0 for a read request)
+pbN_rx_valid       in    1       page-buffer answer valid
+pbN_rx_ready       out   1       page-buffer answer accepted
+pbN_rx_kind        in    1       0 read data, 1 verify data
+pbN_rx_data        in    64      answer word
+pbN_flush          out   1       drop every request and answer in progress
+acN_valid          out   1       array command valid
+acN_ready          in    1       array command accepted
+acN_op             out   2       1 read page, 2 program page, 3 erase block
+acN_page           out   16      page address (erase uses bits [15:6])
+acN_busy           in    1       array operation in progress
+================== ===== ======= =======================================================
 
 The page buffer answers read and verify requests in the order of the requests, one answer word for each. ``pbN_flush`` is high while the plane is in reset (also during power-down and a core reset). While it is high the page buffer must discard every request it holds and every answer not yet accepted. The array controller raises ``acN_busy`` in the cycle after it accepts a command and holds it until the operation ends, for at least one cycle, and keeps ``acN_ready`` low while busy.
 
@@ -98,43 +98,43 @@ Plane ports (``nif_plane``)
 
 South edge, towards the top:
 
-============== ===== ======= =======================================================
-clk            in    1       gated core clock
-rst_n          in    1       synchronous reset, active low
-scan_en        in    1
-scan_in        in    4
-scan_out       out   4
-cmd_valid      in    1       command from the sequencer
-cmd_ready      out   1
-cmd_op         in    3       1 read page, 2 program, 3 erase, 4 data in, 5 data out, 6 verify
-cmd_tag        in    3       issue tag
-cmd_page       in    16
-cmd_col        in    11      first logical column (transfers)
-cmd_count      in    11      number of columns minus one (transfers)
-xw_valid       in    1       program data from the crossbar
-xw_ready       out   1
-xw_data        in    64
-xr_valid       out   1       read data to the crossbar
-xr_ready       in    1
-xr_data        out   64
-ptr_drain_active out 1       a transfer is draining
-ptr_drain_tag  out   3       its tag
-ptr_drain_col  out   11      logical column of the next word to drain
-ptr_array_busy out   1       an array command is with the array controller
-ptr_array_tag  out   3       its tag
-ptr_done_valid out   1       one cycle: a transfer has ended
-ptr_done_tag   out   3       its tag
-sts_idle       out   1       no command held, no transfer, array command register empty, array idle
-reg_valid      in    1       register access, one cycle
-reg_write      in    1
-reg_addr       in    10      word address in the plane window
-reg_wdata      in    32
-reg_tag        in    2
-reg_rvalid     out   1       one cycle: access complete
-reg_rerr       out   1       the access failed (SLVERR)
-reg_rtag       out   2       tag of the access
-reg_rdata      out   32      read data (0 for a write)
-============== ===== ======= =======================================================
+================== ===== ======= =======================================================
+clk                in    1       gated core clock
+rst_n              in    1       synchronous reset, active low
+scan_en            in    1
+scan_in            in    4
+scan_out           out   4
+cmd_valid          in    1       command from the sequencer
+cmd_ready          out   1
+cmd_op             in    3       1 read page, 2 program, 3 erase, 4 data in, 5 data out, 6 verify
+cmd_tag            in    3       issue tag
+cmd_page           in    16
+cmd_col            in    11      first logical column (transfers)
+cmd_count          in    11      number of columns minus one (transfers)
+xw_valid           in    1       program data from the crossbar
+xw_ready           out   1
+xw_data            in    64
+xr_valid           out   1       read data to the crossbar
+xr_ready           in    1
+xr_data            out   64
+ptr_drain_active   out   1       a transfer is draining
+ptr_drain_tag      out   3       its tag
+ptr_drain_col      out   11      logical column of the next word to drain
+ptr_array_busy     out   1       an array command is with the array controller
+ptr_array_tag      out   3       its tag
+ptr_done_valid     out   1       one cycle: a transfer has ended
+ptr_done_tag       out   3       its tag
+sts_idle           out   1       no command held, no transfer, array command register empty, array idle
+reg_valid          in    1       register access, one cycle
+reg_write          in    1
+reg_addr           in    10      word address in the plane window
+reg_wdata          in    32
+reg_tag            in    2
+reg_rvalid         out   1       one cycle: access complete
+reg_rerr           out   1       the access failed (SLVERR)
+reg_rtag           out   2       tag of the access
+reg_rdata          out   32      read data (0 for a write)
+================== ===== ======= =======================================================
 
 North edge: ``pb_tx_*``, ``pb_rx_*`` and ``ac_*`` as the top's ``pbN_`` and ``acN_`` groups, without ``flush``, which the top drives.
 
@@ -180,7 +180,7 @@ A transfer (opcodes 4 to 6) whose first column plus count minus one exceeds 2,04
 Top registers
 -------------
 
-The AXI4-Lite port has one transaction at a time. When a read and a write are both pending, the write is served first. A write needs both its address and data beats, which may arrive in either order. Addresses with bits [15:12] of 0 select the top's registers and 1 to 4 the windows of planes 0 to 3. Other addresses complete with DECERR, and so do unused offsets of the top.
+The AXI4-Lite port has one transaction at a time. When a read and a write are both pending, or either beat of a write is waiting, the write is served first. A write needs both its address and data beats, which may arrive in either order. Addresses with bits [15:12] of 0 select the top's registers and 1 to 4 the windows of planes 0 to 3. Other addresses complete with DECERR, and so do unused offsets and unaligned addresses of the top. An unaligned address in a plane window completes with SLVERR without reaching the plane. A write to a read-only top register completes OKAY and changes nothing.
 
 ======= ============== ====== ===========================================================
 Offset  Name           Access Fields
@@ -214,7 +214,7 @@ Offset          Name           Access Fields
                                       [15:8] REMAP_ENTRIES
 =============== ============== ====== ===========================================================
 
-Other offsets complete with SLVERR. The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR. After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0 and FAIL_PAGE bit 31 is clear.
+Other offsets complete with SLVERR. A write to a read-only register completes OKAY and changes nothing. A plane answers two cycles after ``reg_valid``. FAIL_COUNT stops at 2^20 - 1. The plane bus has no byte strobes, so the top performs a plane write with partial strobes as a read, a merge and a full write. The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle, or in a cycle in which a command arrives at the plane, completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR. After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0 and FAIL_PAGE bit 31 is clear. The REMAP entries themselves are not reset and read back undefined until written.
 
 Requests that meet
 ------------------

@@ -34,7 +34,7 @@ The sequencer issues the queue head when all of these hold:
 - the plane's command link can take a beat,
 - the hazard check finds no conflict.
 
-At issue the command takes the index of a free in-flight entry as its tag. The entry keeps the plane, opcode, page, first column and last column. It stays until the plane reports the command:
+At issue the command takes the index of a free in-flight entry as its tag. A tag that any plane still reports as draining or array-busy is not reused, so that a late report can never retire a newer command. The sequencer issues only into an empty command register of its side, which costs one idle cycle between two commands to planes of the same side. The entry keeps the plane, opcode, page, first column and last column. It stays until the plane reports the command:
 
 - a transfer retires on ``ptr_done_valid`` with its tag,
 - an array command retires when the plane shows ``ptr_array_busy`` with its tag.
@@ -51,7 +51,7 @@ The head is held when an in-flight entry on the same plane and page meets one of
 1. The entry is an array command (any head opcode).
 2. The head is a data out or a verify, the entry is a data in, and the entry's undrained range overlaps the head's range. The undrained range runs from the live drain pointer to the entry's last column when the plane's ``ptr_drain_tag`` names the entry and ``ptr_drain_active`` is high, and from the entry's first column otherwise.
 
-Pointers carry logical columns, because the head's range is logical. Physical columns stay in the plane.
+Pointers carry logical columns, because the head's range is logical. Physical columns stay in the plane. A data-in word counts as drained once it is in the plane's ``pb_tx`` register, since every later page-buffer request of that plane leaves behind it. After its last word the drain pointer stays on the transfer's last column. An erase is compared on its full page address.
 
 A data out behind a data in on the same plane is needed, because the plane starts the data out's page-buffer reads as soon as the data in's fill has ended, and alternates them with the data in's page-buffer writes. Without the hold the data out could read columns that the data in has not written yet.
 
@@ -77,14 +77,14 @@ Each bank output goes straight into a capture register beside the macro, because
 Bad-column skip
 ---------------
 
-``col_remap`` holds ``REMAP_ENTRIES`` entries (32 to 96, chosen after the first synthesis) of bad physical columns in ascending order. Logical column L lives in the L-th good physical column. ``col_pointer`` keeps two walkers, one for the page-buffer side of each cache side. A walker is loaded with the physical column of a transfer's first logical column, found by comparing L against every valid entry in parallel: the physical column is L + k, where k is the number of entries i with REMAP[i] - i not above L. It then gives one physical column per cycle, skipping bad columns with a window of the next two table entries.
+``col_remap`` holds ``REMAP_ENTRIES`` entries (32 to 96, chosen after the first synthesis) of bad physical columns in ascending order. Logical column L lives in the L-th good physical column. ``col_pointer`` keeps two walkers, one for the page-buffer side of each cache side. A walker is loaded with the physical column of a transfer's first logical column, found by comparing L against every valid entry in parallel: the physical column is L + k, where k is the number of entries i with REMAP[i] - i not above L. The start compare is made on the command as it arrives at the plane, so the first page-buffer request leaves one cycle after the command, and the walker then gives one physical column per cycle. Each entry stores REMAP[i] - i and a flag that marks the next entry as the adjacent column, which gives the walker a window of three entries.
 
-A run of up to two consecutive bad columns is skipped without a bubble. Each further bad column in a run costs one cycle on that walker.
+A run of up to two consecutive bad columns is skipped without a bubble. A longer run of n bad columns costs at most n - 2 cycles on that walker. A table that is not in ascending order gives undefined columns.
 
 Fail-bit count
 --------------
 
-A verify requests the verify word of each column in its range. ``fail_counter`` adds the population count of each verify word in a pipeline of three stages. The count accumulates over verify commands on the same page. A verify on another page restarts it at zero. FAIL_COUNT and FAIL_PAGE give the result.
+A verify requests the verify word of each column in its range. It reserves no cache word, because its answers go to the counter, which never stalls, and it holds the fill side until its last word is counted. ``fail_counter`` adds the population count of each verify word in a pipeline of three stages. The count accumulates over verify commands on the same page. A verify on another page restarts it at zero. FAIL_COUNT and FAIL_PAGE give the result.
 
 Data-out latency
 ----------------
@@ -138,19 +138,30 @@ Resets
 
 ``por_n`` is asserted asynchronously and released through a synchronizer. ``rst_n`` and ``axi_rst_n`` are synchronized in both assertion and release, to ``clk`` and ``axi_clk``, so that a domain never sees some of its bits cleared before others while the other domain runs. The planes take a synchronous reset from ``power_ctrl``. A transfer accepted in the two cycles between the assertion of ``rst_n`` and its synchronized assertion is discarded by the reset.
 
-================ ============================== ================================ ==============================================
-Reset            VDD_PL off                     Power sequence running           VDD_PL on
-================ ============================== ================================ ==============================================
-``por_n``        everything resets: requested state off, ``pwr_sw_req`` 0, ``iso_en`` 1, plane reset and flush asserted
-``rst_n``        queue, in-flight table,        as on the left, and the          as on the left, and the planes are reset
-                 crossbar, sequencer, register  sequence is dropped; on release  (remap tables lost); on release the tail of
-                 bus and PLANE_READY reset;     the controller decides from      the power-up sequence runs, so the planes
-                 ``pwr_sw_req`` and PWR_CTRL    ``pwr_sw_req`` and the           come back with empty tables
-                 kept; stays off                synchronized acknowledge
-``axi_rst_n``    AXI domain only: an outstanding access is dropped, a late plane answer is dropped by its tag; the power
-                 state, PWR_CTRL and PLANE_READY are unchanged
-plane reset      asserted by ``power_ctrl`` while off, during a core reset, and for 16 cycles of a power-up
-================ ============================== ================================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Reset
+     - VDD_PL off
+     - Power sequence running
+     - VDD_PL on
+   * - ``por_n``
+     - everything resets: requested state off, ``pwr_sw_req`` 0, ``iso_en`` 1, plane reset and flush asserted
+     - as when off
+     - as when off
+   * - ``rst_n``
+     - queue, in-flight table, crossbar, sequencer, register bus and PLANE_READY are reset, ``pwr_sw_req`` and PWR_CTRL are kept, and the block stays off
+     - as when off, and the sequence is dropped; on release the controller decides from ``pwr_sw_req`` and the synchronized acknowledge
+     - as when off, and the planes are reset (remap tables lost); on release the tail of the power-up sequence runs, so the planes come back with empty tables
+   * - ``axi_rst_n``
+     - AXI domain only: an outstanding access is dropped and a late plane answer is dropped by its tag
+     - as when off, and the sequence goes on
+     - as when off; the power state, PWR_CTRL and PLANE_READY are unchanged
+   * - plane reset
+     - asserted
+     - asserted for the 16 cycles of the power-up tail, and from step 4 of a power-down
+     - released, except during a core reset
 
 While the core reset is asserted, ``iso_en`` is high, the plane reset and flush are asserted and the plane clocks run. After the release, ``power_ctrl`` reads ``pwr_sw_req`` and the synchronized acknowledge together:
 
@@ -241,4 +252,18 @@ other plane ports               40%          40%          of the clock
 Sizes
 -----
 
-The plan estimates 14,000 cells for each plane and 15,000 for the top. The size table for ``REMAP_ENTRIES`` is filled in from the first synthesis.
+The plan estimates 14,000 cells for each plane and 15,000 for the top. The remap table moves the plane's size most, by about 147 cells an entry, so ``REMAP_ENTRIES`` was set from the first synthesis at the slow corner (``make synth-plane`` with the entry count overridden for the trial). The two banks add 186,361 um2 to every plane.
+
+=============== ======== ========================== =========== ===============
+REMAP_ENTRIES   Cells    Without buffers and ties   Registers   Cell area um2
+=============== ======== ========================== =========== ===============
+32              11,188   10,547                     1,953       179,334
+50              13,650   12,893                     2,223       214,107
+52              13,845   13,333                     2,253       216,506
+53              14,089   13,289                     2,268       219,793
+54              14,070   13,626                     2,283       219,624
+64              15,896   15,130                     2,436       241,098
+96              20,194   19,325                     2,916       300,070
+=============== ======== ========================== =========== ===============
+
+``REMAP_ENTRIES`` is 54, the value whose count comes nearest 14,000 cells. The top synthesizes to 12,281 cells (11,535 without buffers and ties, 2,600 registers, 212,060 um2) against the estimate of 15,000. The throughput does not depend on the entry count.

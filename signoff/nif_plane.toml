@@ -53,3 +53,8 @@ reason = "scan flops are swapped in after the floorplan and chained by placement
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]", "reg_wdata[19]", "reg_wdata[18]", "reg_wdata[17]", "reg_wdata[16]", "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[13]", "reg_wdata[12]"]
+reason = "the register bus is 32 bits wide, and no writable plane field reaches above bit 11"

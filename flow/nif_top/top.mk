@@ -39,26 +39,32 @@ $(addprefix $(TOP_LAYOUT_DIR)/placeholder/nif_plane,.lef _slow.lib _typ.lib _fas
 	@echo "top: writing a stand-in for the planes"
 	$(PYTHON) flow/nif_top/placeholder.py $(TOP_LAYOUT_DIR)/placeholder
 
-$(TOP_LAYOUT_DIR)/floorplan.odb: $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) $(TOP_LAYOUT_FUNC_SDC) $(TOP_LAYOUT_PLANE_FILES) flow/nif_top/floorplan.tcl $(TOP_LAYOUT_SCRIPTS)
-	$(call top_stage,floorplan)
+# Inputs of each stage beyond its own script and the shared ones
+TOP_LAYOUT_STAGES = floorplan pdn place cts grt drt final
+top_inputs_floorplan = $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) $(TOP_LAYOUT_FUNC_SDC) $(TOP_LAYOUT_PLANE_FILES)
+top_inputs_pdn = $(TOP_LAYOUT_DIR)/floorplan.odb
+top_inputs_place = $(TOP_LAYOUT_DIR)/pdn.odb
+top_inputs_cts = $(TOP_LAYOUT_DIR)/place.odb
+top_inputs_grt = $(TOP_LAYOUT_DIR)/cts.odb
+top_inputs_drt = $(TOP_LAYOUT_DIR)/grt.odb
+top_inputs_final = $(TOP_LAYOUT_DIR)/drt.odb
 
-$(TOP_LAYOUT_DIR)/pdn.odb: $(TOP_LAYOUT_DIR)/floorplan.odb flow/nif_top/pdn.tcl
-	$(call top_stage,pdn)
+# A stage depends on a sum of its inputs' content, rewritten only when the
+# content changes, so a new date alone redoes nothing
+define top_content
+$(TOP_LAYOUT_DIR)/sums/$(1).md5: $(2) top-inputs
+	@mkdir -p $$(@D)
+	@md5sum $$(filter-out top-inputs,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top: $(1) inputs changed"; fi
 
-$(TOP_LAYOUT_DIR)/place.odb: $(TOP_LAYOUT_DIR)/pdn.odb flow/nif_top/place.tcl
-	$(call top_stage,place)
+$(TOP_LAYOUT_DIR)/$(1).odb: $(TOP_LAYOUT_DIR)/sums/$(1).md5
+	$$(call top_stage,$(1))
+endef
 
-$(TOP_LAYOUT_DIR)/cts.odb: $(TOP_LAYOUT_DIR)/place.odb flow/nif_top/cts.tcl
-	$(call top_stage,cts)
+top-inputs:
 
-$(TOP_LAYOUT_DIR)/grt.odb: $(TOP_LAYOUT_DIR)/cts.odb flow/nif_top/grt.tcl
-	$(call top_stage,grt)
-
-$(TOP_LAYOUT_DIR)/drt.odb: $(TOP_LAYOUT_DIR)/grt.odb flow/nif_top/drt.tcl
-	$(call top_stage,drt)
-
-$(TOP_LAYOUT_DIR)/final.odb: $(TOP_LAYOUT_DIR)/drt.odb flow/nif_top/final.tcl
-	$(call top_stage,final)
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval $(call top_content,$(stage),\
+    $(top_inputs_$(stage)) flow/nif_top/$(stage).tcl $(TOP_LAYOUT_SCRIPTS))))
 
 # GDS of the final layout, merged with the kit's cells and the planes
 TOP_LAYOUT_GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_LAYOUT_PLANE_DIR)/final.gds
@@ -91,4 +97,4 @@ top-final: $(TOP_LAYOUT_DIR)/final.odb
 top-gds: $(TOP_LAYOUT_DIR)/final.gds
 top-picture: $(TOP_LAYOUT_DIR)/place.png
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-drt top-final top-gds top-picture
+.PHONY: top-inputs top-floorplan top-pdn top-place top-cts top-grt top-drt top-final top-gds top-picture

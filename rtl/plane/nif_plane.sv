@@ -3,7 +3,7 @@
 module nif_plane
   import nif_pkg::*;
 #(
-  parameter int REMAP_ENTRIES = 64
+  parameter int REMAP_ENTRIES = 54
 ) (
   // clock, reset and test
   input  logic                clk,

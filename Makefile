@@ -1,0 +1,58 @@
+# Kasama-NIF build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/nif_plane/plane.mk
+include flow/nif_top/top.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+CI_DIR ?= build/ci
+
+# Everything from committed files: both levels to GDS and the hand-off views
+all: handoff
+
+handoff: plane-gds plane-abstract top-gds
+	@echo "handoff: GDS, LEF, Liberty, netlists and SPEF under build/nif_plane and build/nif_top"
+
+# Function checks of one level, in a folder of their own
+define function_checks
+	@echo "ci: sign-off $(2) of $(1)"
+	@$(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(CI_DIR)/$(1).function \
+	    > $(CI_DIR)/$(1).function.log 2>&1; status=$$?; \
+	    tail -n 25 $(CI_DIR)/$(1).function.log; exit $$status
+endef
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	$(call function_checks,nif_plane,$(CI_FUNCTION_CHECKS))
+	$(call function_checks,nif_top,$(CI_FUNCTION_CHECKS))
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# Plane through global placement, with its floorplan check, and the placed
+# netlist proved equal to the RTL
+ci-plane: plane-ci
+	$(MAKE) equiv-plane EQUIV_NETLIST=$(PLANE_LAYOUT_DIR)/place.v
+
+# Early constraint checks: the placed plane and the synthesized top
+ci-early: plane-place synth-top
+	@mkdir -p $(CI_DIR)
+	@echo "ci: early sign-off of nif_plane on its placement"
+	@$(SIGNOFF) run signoff/nif_plane.toml --early $(PLANE_LAYOUT_DIR)/place.def \
+	    > $(CI_DIR)/nif_plane.early.log 2>&1; status=$$?; tail -n 15 $(CI_DIR)/nif_plane.early.log; exit $$status
+	@echo "ci: early sign-off of nif_top on its synthesized netlist"
+	@$(SIGNOFF) run signoff/nif_top.toml --early $(TOP_SYNTH_DIR)/synth.v \
+	    > $(CI_DIR)/nif_top.early.log 2>&1; status=$$?; tail -n 15 $(CI_DIR)/nif_top.early.log; exit $$status
+
+ci: ci-function ci-plane ci-early
+	@echo "ci: every step passed"
+
+# Whole sign-off of each level, the plane first, one at a time
+signoff: handoff
+	$(SIGNOFF) run signoff/nif_plane.toml
+	$(SIGNOFF) run signoff/nif_top.toml
+
+.PHONY: all handoff ci ci-function ci-plane ci-early signoff
