@@ -37,6 +37,13 @@ endef
 # A target that is never made, so that every key is worked out afresh
 tools-content-check:
 
+# Every tool that the build and its checks call must be installed
+tools-check:
+	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) \
+	    signoff openroad klayout verilator; do \
+	    command -v $$command >/dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done; echo "tools: every tool is installed"
+
 # Synthesis of the plane; a trial sets PLANE_SYNTH_PARAMS and its own folder
 PLANE_SYNTH_DIR ?= build/synth/nif_plane
 PLANE_SYNTH_PARAMS ?=
