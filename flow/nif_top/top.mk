@@ -1,6 +1,5 @@
 # Top layout flow
 
-PNR ?= laypnr
 PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
