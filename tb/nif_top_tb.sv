@@ -1,0 +1,2863 @@
+// Top-level testbench of nif_top
+
+module nif_top_tb;
+
+  import nif_bench_pkg::*;
+
+  // clock, resets and test
+  real         period_ns;
+  logic        clk;
+  logic        por_n;
+  logic        rst_n;
+  logic        axi_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  wire  [19:0] scan_out;
+
+  // command-address and DQ
+  logic        ca_valid;
+  wire         ca_ready;
+  logic [15:0] ca_data;
+  logic        dqi_valid;
+  wire         dqi_ready;
+  logic [63:0] dqi_data;
+  wire         dqo_valid;
+  logic        dqo_ready;
+  wire  [63:0] dqo_data;
+
+  // AXI4-Lite and power switch
+  wire         axi_clk;
+  wire         axi_awvalid;
+  wire         axi_awready;
+  wire  [15:0] axi_awaddr;
+  wire  [2:0]  axi_awprot;
+  wire         axi_wvalid;
+  wire         axi_wready;
+  wire  [31:0] axi_wdata;
+  wire  [3:0]  axi_wstrb;
+  wire         axi_bvalid;
+  wire         axi_bready;
+  wire  [1:0]  axi_bresp;
+  wire         axi_arvalid;
+  wire         axi_arready;
+  wire  [15:0] axi_araddr;
+  wire  [2:0]  axi_arprot;
+  wire         axi_rvalid;
+  wire         axi_rready;
+  wire  [31:0] axi_rdata;
+  wire  [1:0]  axi_rresp;
+  wire         pwr_sw_req;
+  wire         pwr_sw_ack;
+
+  // north ports of the four planes
+  wire         pb_tx_valid [PLANES];
+  wire         pb_tx_ready [PLANES];
+  wire  [1:0]  pb_tx_kind [PLANES];
+  wire  [11:0] pb_tx_col [PLANES];
+  wire  [63:0] pb_tx_data [PLANES];
+  wire         pb_rx_valid [PLANES];
+  wire         pb_rx_ready [PLANES];
+  wire         pb_rx_kind [PLANES];
+  wire  [63:0] pb_rx_data [PLANES];
+  wire         pb_flush [PLANES];
+  wire         ac_valid [PLANES];
+  wire         ac_ready [PLANES];
+  wire  [1:0]  ac_op [PLANES];
+  wire  [15:0] ac_page [PLANES];
+  wire         ac_busy [PLANES];
+
+  nif_top dut (
+    .clk          (clk),
+    .por_n        (por_n),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .ca_valid     (ca_valid),
+    .ca_ready     (ca_ready),
+    .ca_data      (ca_data),
+    .dqi_valid    (dqi_valid),
+    .dqi_ready    (dqi_ready),
+    .dqi_data     (dqi_data),
+    .dqo_valid    (dqo_valid),
+    .dqo_ready    (dqo_ready),
+    .dqo_data     (dqo_data),
+    .axi_clk      (axi_clk),
+    .axi_rst_n    (axi_rst_n),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awprot   (axi_awprot),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_arprot   (axi_arprot),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .pwr_sw_req   (pwr_sw_req),
+    .pwr_sw_ack   (pwr_sw_ack),
+    .pb0_tx_valid (pb_tx_valid[0]),
+    .pb0_tx_ready (pb_tx_ready[0]),
+    .pb0_tx_kind  (pb_tx_kind[0]),
+    .pb0_tx_col   (pb_tx_col[0]),
+    .pb0_tx_data  (pb_tx_data[0]),
+    .pb0_rx_valid (pb_rx_valid[0]),
+    .pb0_rx_ready (pb_rx_ready[0]),
+    .pb0_rx_kind  (pb_rx_kind[0]),
+    .pb0_rx_data  (pb_rx_data[0]),
+    .pb0_flush    (pb_flush[0]),
+    .ac0_valid    (ac_valid[0]),
+    .ac0_ready    (ac_ready[0]),
+    .ac0_op       (ac_op[0]),
+    .ac0_page     (ac_page[0]),
+    .ac0_busy     (ac_busy[0]),
+    .pb1_tx_valid (pb_tx_valid[1]),
+    .pb1_tx_ready (pb_tx_ready[1]),
+    .pb1_tx_kind  (pb_tx_kind[1]),
+    .pb1_tx_col   (pb_tx_col[1]),
+    .pb1_tx_data  (pb_tx_data[1]),
+    .pb1_rx_valid (pb_rx_valid[1]),
+    .pb1_rx_ready (pb_rx_ready[1]),
+    .pb1_rx_kind  (pb_rx_kind[1]),
+    .pb1_rx_data  (pb_rx_data[1]),
+    .pb1_flush    (pb_flush[1]),
+    .ac1_valid    (ac_valid[1]),
+    .ac1_ready    (ac_ready[1]),
+    .ac1_op       (ac_op[1]),
+    .ac1_page     (ac_page[1]),
+    .ac1_busy     (ac_busy[1]),
+    .pb2_tx_valid (pb_tx_valid[2]),
+    .pb2_tx_ready (pb_tx_ready[2]),
+    .pb2_tx_kind  (pb_tx_kind[2]),
+    .pb2_tx_col   (pb_tx_col[2]),
+    .pb2_tx_data  (pb_tx_data[2]),
+    .pb2_rx_valid (pb_rx_valid[2]),
+    .pb2_rx_ready (pb_rx_ready[2]),
+    .pb2_rx_kind  (pb_rx_kind[2]),
+    .pb2_rx_data  (pb_rx_data[2]),
+    .pb2_flush    (pb_flush[2]),
+    .ac2_valid    (ac_valid[2]),
+    .ac2_ready    (ac_ready[2]),
+    .ac2_op       (ac_op[2]),
+    .ac2_page     (ac_page[2]),
+    .ac2_busy     (ac_busy[2]),
+    .pb3_tx_valid (pb_tx_valid[3]),
+    .pb3_tx_ready (pb_tx_ready[3]),
+    .pb3_tx_kind  (pb_tx_kind[3]),
+    .pb3_tx_col   (pb_tx_col[3]),
+    .pb3_tx_data  (pb_tx_data[3]),
+    .pb3_rx_valid (pb_rx_valid[3]),
+    .pb3_rx_ready (pb_rx_ready[3]),
+    .pb3_rx_kind  (pb_rx_kind[3]),
+    .pb3_rx_data  (pb_rx_data[3]),
+    .pb3_flush    (pb_flush[3]),
+    .ac3_valid    (ac_valid[3]),
+    .ac3_ready    (ac_ready[3]),
+    .ac3_op       (ac_op[3]),
+    .ac3_page     (ac_page[3]),
+    .ac3_busy     (ac_busy[3])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Models
+
+  bit checks_on = 1'b0;
+  bit stream_on = 1'b0;
+  bit score_on = 1'b0;
+
+  int pb_latency_min [PLANES];
+  int pb_latency_max [PLANES];
+  int pb_ready_pct [PLANES];
+  int pb_gap_pct [PLANES];
+  int ac_busy_min [PLANES];
+  int ac_busy_max [PLANES];
+  int ac_ready_pct [PLANES];
+
+  wire        pb_log_valid [PLANES];
+  wire [1:0]  pb_log_kind [PLANES];
+  wire [11:0] pb_log_col [PLANES];
+  wire [63:0] pb_log_data [PLANES];
+  int         pb_pending [PLANES];
+  int         pb_errors [PLANES];
+  wire        ac_log_valid [PLANES];
+  wire [1:0]  ac_log_op [PLANES];
+  wire [15:0] ac_log_page [PLANES];
+  int         ac_accepted [PLANES];
+  int         ac_errors [PLANES];
+  int         tx_check_errors [PLANES];
+  int         tx_check_beats [PLANES];
+  int         ac_check_errors [PLANES];
+  int         ac_check_beats [PLANES];
+
+  ref_model u_ref ();
+
+  for (genvar gp = 0; gp < PLANES; gp++) begin : g_plane
+    wire        op_valid;
+    wire [1:0]  op;
+    wire [15:0] op_page;
+
+    page_buffer_model #(.PLANE(gp)) u_pb (
+      .clk         (clk),
+      .check_on    (checks_on),
+      .tx_valid    (pb_tx_valid[gp]),
+      .tx_ready    (pb_tx_ready[gp]),
+      .tx_kind     (pb_tx_kind[gp]),
+      .tx_col      (pb_tx_col[gp]),
+      .tx_data     (pb_tx_data[gp]),
+      .rx_valid    (pb_rx_valid[gp]),
+      .rx_ready    (pb_rx_ready[gp]),
+      .rx_kind     (pb_rx_kind[gp]),
+      .rx_data     (pb_rx_data[gp]),
+      .flush       (pb_flush[gp]),
+      .array_busy  (ac_busy[gp]),
+      .op_valid    (op_valid),
+      .op          (op),
+      .op_page     (op_page),
+      .latency_min (pb_latency_min[gp]),
+      .latency_max (pb_latency_max[gp]),
+      .ready_pct   (pb_ready_pct[gp]),
+      .gap_pct     (pb_gap_pct[gp]),
+      .log_valid   (pb_log_valid[gp]),
+      .log_kind    (pb_log_kind[gp]),
+      .log_col     (pb_log_col[gp]),
+      .log_data    (pb_log_data[gp]),
+      .pending     (pb_pending[gp]),
+      .errors      (pb_errors[gp])
+    );
+
+    array_model #(.PLANE(gp)) u_ac (
+      .clk       (clk),
+      .check_on  (checks_on),
+      .ac_valid  (ac_valid[gp]),
+      .ac_ready  (ac_ready[gp]),
+      .ac_op     (ac_op[gp]),
+      .ac_page   (ac_page[gp]),
+      .ac_busy   (ac_busy[gp]),
+      .busy_min  (ac_busy_min[gp]),
+      .busy_max  (ac_busy_max[gp]),
+      .ready_pct (ac_ready_pct[gp]),
+      .op_valid  (op_valid),
+      .op        (op),
+      .op_page   (op_page),
+      .log_valid (ac_log_valid[gp]),
+      .log_op    (ac_log_op[gp]),
+      .log_page  (ac_log_page[gp]),
+      .accepted  (ac_accepted[gp]),
+      .errors    (ac_errors[gp])
+    );
+
+    stream_checker #(.WIDTH(78), .NAME($sformatf("pb%0d_tx", gp))) u_tx_check (
+      .clk     (clk),
+      .axi_clk (1'b0),
+      .enable  (stream_on),
+      .valid   (pb_tx_valid[gp]),
+      .ready   (pb_tx_ready[gp]),
+      .payload ({pb_tx_kind[gp], pb_tx_col[gp], pb_tx_data[gp]}),
+      .beats   (tx_check_beats[gp]),
+      .errors  (tx_check_errors[gp])
+    );
+
+    stream_checker #(.WIDTH(18), .NAME($sformatf("ac%0d", gp))) u_ac_check (
+      .clk     (clk),
+      .axi_clk (1'b0),
+      .enable  (stream_on),
+      .valid   (ac_valid[gp]),
+      .ready   (ac_ready[gp]),
+      .payload ({ac_op[gp], ac_page[gp]}),
+      .beats   (ac_check_beats[gp]),
+      .errors  (ac_check_errors[gp])
+    );
+  end
+
+  int on_delay;
+  int off_delay;
+
+  power_switch_model u_switch (
+    .clk       (clk),
+    .req       (pwr_sw_req),
+    .ack       (pwr_sw_ack),
+    .on_delay  (on_delay),
+    .off_delay (off_delay)
+  );
+
+  int axi_ready_pct;
+  int axi_errors;
+  int b_check_errors, r_check_errors, dqo_check_errors;
+  int b_check_beats, r_check_beats, dqo_check_beats;
+
+  axi_master u_axi (
+    .clk       (clk),
+    .axi_clk   (axi_clk),
+    .reset_n   (axi_rst_n && por_n),
+    .awvalid   (axi_awvalid),
+    .awready   (axi_awready),
+    .awaddr    (axi_awaddr),
+    .awprot    (axi_awprot),
+    .wvalid    (axi_wvalid),
+    .wready    (axi_wready),
+    .wdata     (axi_wdata),
+    .wstrb     (axi_wstrb),
+    .bvalid    (axi_bvalid),
+    .bready    (axi_bready),
+    .bresp     (axi_bresp),
+    .arvalid   (axi_arvalid),
+    .arready   (axi_arready),
+    .araddr    (axi_araddr),
+    .arprot    (axi_arprot),
+    .rvalid    (axi_rvalid),
+    .rready    (axi_rready),
+    .rdata     (axi_rdata),
+    .rresp     (axi_rresp),
+    .check_on  (checks_on),
+    .ready_pct (axi_ready_pct),
+    .errors    (axi_errors)
+  );
+
+  stream_checker #(.WIDTH(2), .NAME("axi_b"), .ON_AXI_CLOCK(1'b1)) u_b_check (
+    .clk     (clk),
+    .axi_clk (axi_clk),
+    .enable  (stream_on && axi_rst_n),
+    .valid   (axi_bvalid),
+    .ready   (axi_bready),
+    .payload (axi_bresp),
+    .beats   (b_check_beats),
+    .errors  (b_check_errors)
+  );
+
+  stream_checker #(.WIDTH(34), .NAME("axi_r"), .ON_AXI_CLOCK(1'b1)) u_r_check (
+    .clk     (clk),
+    .axi_clk (axi_clk),
+    .enable  (stream_on && axi_rst_n),
+    .valid   (axi_rvalid),
+    .ready   (axi_rready),
+    .payload ({axi_rresp, axi_rdata}),
+    .beats   (r_check_beats),
+    .errors  (r_check_errors)
+  );
+
+  stream_checker #(.WIDTH(64), .NAME("dqo")) u_dqo_check (
+    .clk     (clk),
+    .axi_clk (1'b0),
+    .enable  (stream_on),
+    .valid   (dqo_valid),
+    .ready   (dqo_ready),
+    .payload (dqo_data),
+    .beats   (dqo_check_beats),
+    .errors  (dqo_check_errors)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clock, errors and progress
+
+  string  test_name;
+  int     seed;
+  longint cycle;
+  int     errors;
+  string  first_error;
+  bit     stop_requested = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle++;
+
+  // Each process draws from a stream of its own, so a run is the same in
+  // every simulator whatever order it gives processes within a time step.
+  localparam int STREAM_RUN = 0;
+  localparam int STREAM_PORTS = 1;
+  localparam int STREAM_TRAFFIC = 2;
+  localparam int STREAM_POLL = 3;
+
+  logic [31:0] rng [4];
+
+  function automatic int draw(int stream, int limit);
+    rng[stream] = xorshift32(rng[stream]);
+    return (limit <= 0) ? 0 : int'(rng[stream] % 32'(limit));
+  endfunction
+
+  function automatic int draw_range(int stream, int low, int high);
+    return low + draw(stream, high - low + 1);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return draw(STREAM_RUN, limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return draw_range(STREAM_RUN, low, high);
+  endfunction
+
+  string error_log [$];
+
+  function automatic void fail(string text);
+    error_log.push_back(text);
+  endfunction
+
+  // print the first errors, and end a run that has shown enough of them
+  always @(posedge clk) begin
+    while (error_log.size() != 0) begin
+      errors++;
+      if (first_error == "") first_error = error_log[0];
+      if (errors <= 30) $display("ERROR %0d ns: %s", longint'($realtime), error_log[0]);
+      void'(error_log.pop_front());
+    end
+    if (errors + model_errors() >= 100) stop_requested = 1;
+  end
+
+  function automatic void note(string text);
+    $display("[%0d ns] %s: %s", longint'($realtime), test_name, text);
+  endfunction
+
+  function automatic int model_errors();
+    int total;
+    total = axi_errors + b_check_errors + r_check_errors + dqo_check_errors;
+    for (int p = 0; p < PLANES; p++)
+      total += pb_errors[p] + ac_errors[p] + tx_check_errors[p] + ac_check_errors[p];
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    total = errors + error_log.size() + model_errors();
+    if (first_error == "" && error_log.size() != 0) first_error = error_log[0];
+    if (first_error == "") first_error = u_axi.first_error;
+    if (total == 0) begin
+      note("done");
+      $display("BENCH PASS");
+    end else begin
+      if (first_error == "") first_error = "a model or checker reported an error";
+      $display("BENCH FAIL %s (%0d errors)", first_error, total);
+    end
+    $finish;
+  endtask
+
+  // end the run from anywhere; the closing process prints the verdict
+
+  task automatic give_up();
+    stop_requested = 1;
+    forever @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // a quarter cycle after the next rising edge, where the resets move
+  task automatic reset_point();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // South ports: CA source, DQ sources and sink, beat checks
+
+  typedef struct {
+    logic [15:0] word;
+    bit          last;
+    int          din_words;
+  } ca_item_t;
+
+  ca_item_t ca_q [$];
+  int       ca_gap_pct;
+  int       dqi_gap_pct;
+  int       dqo_ready_pct;
+  logic     ca_ready_s;
+  logic     dqi_ready_s;
+  logic     dqo_valid_s;
+  logic [63:0] dqo_data_s;
+  longint   ca_last_cycle;
+  longint   din_words_allowed;
+  longint   dqi_moved;
+  longint   dqo_moved;
+  longint   ca_moved;
+
+  // beat log of the throughput window
+  bit       log_dqi;
+  bit       log_dqo;
+  longint   beat_cycle [$];
+  realtime  beat_time [$];
+
+  // latency probe
+  bit       probe_armed;
+  longint   probe_first;
+
+  // reset bookkeeping, counted in falling edges
+  int       core_low;
+  int       core_low_last;
+  int       core_high;
+  int       por_low;
+  int       axi_low;
+  int       axi_low_last;
+  int       axi_high;
+  int       ack_high;
+  logic     axi_clk_s;
+
+  always @(negedge clk) begin
+    bit fire;
+    bit tick;
+    string text;
+
+    // command-address words
+    fire = ca_valid && (ca_ready_s === 1'b1);
+    if (fire) begin
+      ca_moved++;
+      if (ca_q.size() != 0) begin
+        if (ca_q[0].last) begin
+          ca_last_cycle = cycle;
+          din_words_allowed += ca_q[0].din_words;
+        end
+        void'(ca_q.pop_front());
+      end
+    end
+    ca_ready_s = ca_ready;
+    if (!(ca_valid && !fire && ca_q.size() != 0)) ca_valid <= ca_q.size() != 0 && draw(STREAM_PORTS, 100) >= ca_gap_pct;
+    ca_data <= (ca_q.size() != 0) ? ca_q[0].word : 16'd0;
+
+    // program data
+    fire = dqi_valid && (dqi_ready_s === 1'b1);
+    if (fire) begin
+      dqi_moved++;
+      if (u_ref.dqi_q.size() != 0) begin
+        void'(u_ref.dqi_q.pop_front());
+        u_ref.seen_dqi++;
+      end else if (score_on) fail("dqi word accepted with no data-in command");
+      if (score_on && dqi_moved > din_words_allowed)
+        fail($sformatf("dqi word %0d accepted before its data-in command", dqi_moved));
+      if (log_dqi) begin
+        beat_cycle.push_back(cycle);
+        beat_time.push_back($realtime);
+      end
+    end
+    dqi_ready_s = dqi_ready;
+    if (!(dqi_valid && !fire && u_ref.dqi_q.size() != 0))
+      dqi_valid <= u_ref.dqi_q.size() != 0 && draw(STREAM_PORTS, 100) >= dqi_gap_pct;
+    dqi_data <= (u_ref.dqi_q.size() != 0) ? u_ref.dqi_q[0] : 64'd0;
+
+    // read data
+    fire = (dqo_valid_s === 1'b1) && dqo_ready;
+    if (fire) begin
+      dqo_moved++;
+      if (score_on) begin
+        text = u_ref.check_dqo(dqo_data_s);
+        if (text != "") fail(text);
+      end
+      if (log_dqo) begin
+        beat_cycle.push_back(cycle);
+        beat_time.push_back($realtime);
+      end
+    end
+    if (probe_armed && dqo_valid === 1'b1 && probe_first < 0) probe_first = cycle + 1;
+    dqo_valid_s = dqo_valid;
+    dqo_data_s = dqo_data;
+    dqo_ready <= draw(STREAM_PORTS, 100) < dqo_ready_pct;
+
+    // page-buffer requests and array commands against the reference
+    for (int p = 0; p < PLANES; p++) begin
+      if (pb_log_valid[p] && score_on) begin
+        text = u_ref.check_pb(p, pb_log_kind[p], pb_log_col[p], pb_log_data[p]);
+        if (text != "") fail(text);
+      end
+      if (ac_log_valid[p] && score_on) begin
+        text = u_ref.check_ac(p, ac_log_op[p], ac_log_page[p]);
+        if (text != "") fail(text);
+      end
+    end
+
+    // reset ages
+    tick = (axi_clk === 1'b1 && axi_clk_s !== 1'b1);
+    axi_clk_s = axi_clk;
+    if (rst_n === 1'b0 || por_n === 1'b0) begin
+      core_low++;
+      core_high = 0;
+    end else begin
+      if (core_low != 0) core_low_last = core_low;
+      core_low = 0;
+      core_high++;
+    end
+    por_low = (por_n === 1'b0) ? por_low + 1 : 0;
+    if (tick) begin
+      if (axi_rst_n === 1'b0 || por_n === 1'b0) begin
+        axi_low++;
+        axi_high = 0;
+      end else begin
+        if (axi_low != 0) axi_low_last = axi_low;
+        axi_low = 0;
+        axi_high++;
+      end
+    end
+    ack_high = (pwr_sw_ack === 1'b1) ? ack_high + 1 : 0;
+
+    if (checks_on) check_reset_ports(tick);
+  end
+
+  // No port takes a beat while the logic behind it is in reset. The resets
+  // move a quarter cycle after a rising edge, so the first falling edge that
+  // sees one is before the first rising edge that can. The two edges after an
+  // assertion of rst_n are the synchronizer's, and so are the two after a
+  // release. The AXI side gets two more cycles of its own clock, since no
+  // number is given for it.
+  function automatic void check_reset_ports(bit tick);
+    bit core_held;
+    bit north_held;
+    bit axi_core_held;
+    bit axi_held;
+    bit released;
+    released = core_high >= 1 && core_high <= 2 && test_mode !== 1'b1;
+    core_held = core_low >= 3 || por_low >= 1 || (released && core_low_last >= 3);
+    north_held = core_low >= 4 || por_low >= 1;
+    axi_core_held = core_low >= 6 || por_low >= 1 || (released && core_low_last >= 6);
+    axi_held = tick && (axi_low >= 4 || (axi_high >= 1 && axi_high <= 2 && axi_low_last >= 4));
+    if (core_held) begin
+      if (ca_ready !== 1'b0) fail("ca_ready high while the core is in reset");
+      if (dqi_ready !== 1'b0) fail("dqi_ready high while the core is in reset");
+    end
+    if (axi_core_held || axi_held) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        fail($sformatf("AXI ready high (aw %b w %b ar %b) while in reset", axi_awready, axi_wready, axi_arready));
+    end
+    if (north_held && test_mode !== 1'b1) begin
+      for (int p = 0; p < PLANES; p++) begin
+        if (pb_rx_ready[p] !== 1'b0) fail($sformatf("pb%0d_rx_ready high while the core is in reset", p));
+        if (pb_flush[p] !== 1'b1) fail($sformatf("pb%0d_flush low while the core is in reset", p));
+      end
+    end
+    check_clamps(north_held);
+  endfunction
+
+  // While the rail is off or being switched, flush is high and every plane
+  // output is at its clamp value. Test mode opens the clamps.
+  function automatic void check_clamps(bit in_reset);
+    bit clamped;
+    if (test_mode !== 1'b0) return;
+    clamped = in_reset || pwr_sw_req !== 1'b1 || pwr_sw_ack !== 1'b1;
+    for (int p = 0; p < PLANES; p++) begin
+      if (clamped) begin
+        if (pb_flush[p] !== 1'b1) fail($sformatf("pb%0d_flush low while the rail is not on", p));
+        if (pb_tx_valid[p] !== 1'b0 || pb_tx_kind[p] !== 2'd0 || pb_tx_col[p] !== 12'd0 || pb_tx_data[p] !== 64'd0 ||
+            pb_rx_ready[p] !== 1'b0 || ac_valid[p] !== 1'b0 || ac_op[p] !== 2'd0 || ac_page[p] !== 16'd0)
+          fail($sformatf("plane %0d outputs not clamped: tx %b %0d %0d %h rx_ready %b ac %b %0d %h", p,
+                         pb_tx_valid[p], pb_tx_kind[p], pb_tx_col[p], pb_tx_data[p], pb_rx_ready[p], ac_valid[p],
+                         ac_op[p], ac_page[p]));
+        if (scan_out[4*p+7 -: 4] !== 4'd0) fail($sformatf("plane %0d scan outputs not clamped", p));
+      end else if (pb_flush[p] === 1'b0 && ack_high < 16) begin
+        fail($sformatf("pb%0d_flush released %0d cycles after the acknowledge", p, ack_high));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register access
+
+  // The master checks the answers and gives up on a lost one, so these wait
+  // only.
+  task automatic axi_wait(int id);
+    while (!u_axi.done(id)) @(negedge clk);
+  endtask
+
+  // Register accesses of the runs go through one queue, served by one
+  // process, which keeps each call small in the build.
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          want;
+    logic [31:0] mask;
+    string       what;
+  } reg_request_t;
+
+  reg_request_t reg_q [$];
+  int           reg_taken = 0;
+  int           reg_served = 0;
+  logic [31:0]  reg_data [int];
+
+  task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] data, logic [3:0] strb, int want,
+                            logic [31:0] mask, string what, output logic [31:0] result);
+    int ticket;
+    ticket = reg_taken++;
+    reg_q.push_back('{write, addr, data, strb, want, mask, what});
+    while (reg_served <= ticket) @(negedge clk);
+    result = reg_data[ticket];
+    reg_data.delete(ticket);
+  endtask
+
+  initial begin
+    reg_request_t request;
+    int id;
+    forever begin
+      @(negedge clk);
+      while (reg_q.size() != 0) begin
+        request = reg_q.pop_front();
+        if (request.write) id = u_axi.start_write(request.addr, request.data, request.strb, 0, 0, request.want,
+                                                  request.what);
+        else id = u_axi.start_read(request.addr, 0, request.want, request.data, request.mask, request.what);
+        axi_wait(id);
+        reg_data[reg_served] = u_axi.result_data[id];
+        reg_served++;
+      end
+    end
+  end
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, int want = RESP_OKAY, logic [3:0] strb = 4'hF);
+    logic [31:0] result;
+    reg_access(1, addr, data, strb, want, '0, "write", result);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data, input int want = RESP_OKAY);
+    reg_access(0, addr, '0, '0, want, '0, "read", data);
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF,
+                            string what = "");
+    logic [31:0] result;
+    reg_access(0, addr, want, '0, RESP_OKAY, mask, what, result);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Power, tables and ready bits
+
+  int remap_entries;
+  int ready_mask;
+  int table_plan [PLANES][$];
+
+  task automatic read_power(output int state, output logic [31:0] status);
+    reg_read(REG_PWR_STATUS, status);
+    state = int'(status[1:0]);
+  endtask
+
+  task automatic wait_power(int want, int limit = 20000);
+    int state;
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_power(state, status);
+      if (state == want) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("power state %0d not reached, PWR_STATUS %h", want, status));
+        give_up();
+      end
+    end
+  endtask
+
+  task automatic do_power_up();
+    reg_write(REG_PWR_CTRL, 32'h1);
+    wait_power(PWR_ON);
+    reg_expect(REG_PWR_STATUS, 32'h12, 32'h73, "PWR_STATUS when on");
+    note("planes on");
+  endtask
+
+  task automatic do_power_down();
+    reg_write(REG_PWR_CTRL, 32'h0);
+    wait_power(PWR_OFF);
+    while (pwr_sw_ack !== 1'b0) @(negedge clk);
+    wait_cycles(4);
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS when off");
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    ready_mask = 0;
+    note("planes off");
+  endtask
+
+  task automatic set_ready(int mask);
+    reg_write(REG_PLANE_READY, 32'(mask));
+    ready_mask = mask;
+  endtask
+
+  task automatic read_remap_entries();
+    logic [31:0] data;
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(plane_addr(p, REG_PLANE_STATUS), data);
+      if (p == 0) remap_entries = int'(data[15:8]);
+      else if (int'(data[15:8]) != remap_entries)
+        fail($sformatf("plane %0d reports %0d REMAP entries, plane 0 %0d", p, data[15:8], remap_entries));
+    end
+    if (remap_entries < 32 || remap_entries > 96) begin
+      fail($sformatf("REMAP_ENTRIES reads %0d, outside 32 to 96", remap_entries));
+      if (remap_entries < 1 || remap_entries > MAX_REMAP) remap_entries = 32;
+    end
+  endtask
+
+  // table kinds
+  localparam int TABLE_EMPTY = 0;
+  localparam int TABLE_RANDOM = 1;
+  localparam int TABLE_FULL = 2;
+  localparam int TABLE_PAIRS = 3;
+
+  // Plan a table of bad columns. A full table has a bad column at 0, runs of
+  // one, two, three and more, the column where logical 2047 would land, and
+  // the last physical column.
+  function automatic void plan_table(int plane, int kind);
+    bit used [int];
+    int column;
+    int run;
+    int want;
+    int key;
+    table_plan[plane].delete();
+    case (kind)
+      TABLE_EMPTY: want = 0;
+      TABLE_RANDOM: want = random_range(0, remap_entries);
+      default: want = remap_entries;
+    endcase
+    if (kind == TABLE_FULL) begin
+      used[0] = 1;
+      used[9] = 1;
+      used[10] = 1;
+      used[30] = 1;
+      used[31] = 1;
+      used[32] = 1;
+      for (int c = 100; c < 106; c++) used[c] = 1;
+      for (int c = 259; c < 262; c++) used[c] = 1;
+      used[PAGE_COLS - 1 + want - 2] = 1;
+      used[PHYS_COLS - 1] = 1;
+    end
+    if (kind == TABLE_PAIRS) begin
+      for (int c = 1500; c < 1508; c++) used[c] = 1;
+      for (int c = 1; c < 1400 && used.num() < want; c += 40) begin
+        used[c] = 1;
+        used[c + 1] = 1;
+      end
+    end
+    while (used.num() < want) begin
+      column = random_range(300, 1990);
+      run = (kind == TABLE_FULL) ? random_range(1, 5) : random_range(1, 3);
+      for (int c = column; c < column + run && used.num() < want; c++) used[c] = 1;
+    end
+    while (used.num() > want) begin
+      void'(used.last(key));
+      used.delete(key);
+    end
+    if (used.first(key))
+      do table_plan[plane].push_back(key);
+      while (used.next(key));
+  endfunction
+
+  // write the planned table, then its count, as software does
+  task automatic load_table(int plane);
+    for (int i = 0; i < table_plan[plane].size(); i++) begin
+      reg_write(plane_addr(plane, REG_REMAP + 12'(4 * i)), 32'(table_plan[plane][i]));
+      u_ref.set_entry(plane, i, 12'(table_plan[plane][i]));
+    end
+    reg_write(plane_addr(plane, REG_REMAP_COUNT), 32'(table_plan[plane].size()));
+    if (!u_ref.set_count(plane, table_plan[plane].size()))
+      fail($sformatf("bench planned an unusable table for plane %0d", plane));
+  endtask
+
+  task automatic do_load_tables(int kind);
+    for (int p = 0; p < PLANES; p++) begin
+      plan_table(p, kind);
+      load_table(p);
+    end
+    note($sformatf("tables loaded: %0d %0d %0d %0d entries of %0d", table_plan[0].size(), table_plan[1].size(),
+                   table_plan[2].size(), table_plan[3].size(), remap_entries));
+  endtask
+
+  // power the planes up, load the tables and set the ready bits
+  task automatic do_bring_up(int kind);
+    do_power_up();
+    read_remap_entries();
+    do_load_tables(kind);
+    set_ready(4'hF);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Commands
+
+  int cur_page [PLANES];
+  bit traffic_stop;
+  bit traffic_running = 1'b0;
+
+  typedef struct {
+    int op;
+    int plane;
+    int page;
+    int col;
+    int count;
+    int fill;
+  } command_t;
+
+  command_t send_q [$];
+  int       ca_serial = 0;
+
+  // queue a command; the reference takes it and its CA words are queued
+  // at the next falling edge, in order
+  function automatic void send(int op, int plane, int page, int col = 0, int count = 0, int fill = FILL_MIXED);
+    send_q.push_back('{op, plane, page, col, count, fill});
+  endfunction
+
+  always @(negedge clk) begin
+    command_t command;
+    ca_item_t item;
+    int words;
+    while (send_q.size() != 0) begin
+      command = send_q.pop_front();
+      void'(u_ref.submit(command.op, command.plane, command.page, command.col, command.count, command.fill));
+      words = u_ref.words_of(command.op);
+      item.word = {4'(command.op), 2'(command.plane), 10'(mix64(64'(ca_serial++)))};
+      item.last = words == 1;
+      item.din_words = 0;
+      ca_q.push_back(item);
+      if (words >= 2) begin
+        item.word = 16'(command.page);
+        item.last = words == 2;
+        ca_q.push_back(item);
+      end
+      if (words == 4) begin
+        item.word = 16'(command.col);
+        item.last = 0;
+        ca_q.push_back(item);
+        item.word = 16'(command.count);
+        item.last = 1;
+        item.din_words = (command.op == OP_DATA_IN && command.col + command.count <= PAGE_COLS - 1) ?
+                         command.count + 1 : 0;
+        ca_q.push_back(item);
+      end
+    end
+  end
+
+  // keep the bench's own queues short
+  task automatic throttle();
+    while (!traffic_stop && (ca_q.size() > 24 || u_ref.dqi_q.size() > 4096 || u_ref.dqo_q.size() > 4096))
+      @(negedge clk);
+  endtask
+
+  function automatic bit models_idle();
+    for (int p = 0; p < PLANES; p++)
+      if (ac_busy[p] !== 1'b0 || pb_pending[p] != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit bench_idle();
+    return send_q.size() == 0 && ca_q.size() == 0 && !ca_valid && u_ref.streams_empty() && models_idle();
+  endfunction
+
+  // wait until every command has completed and the block reads idle
+  task automatic do_drain(string what, int limit);
+    longint start;
+    logic [31:0] data;
+    bit busy;
+    start = cycle;
+    while (!bench_idle()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s does not complete: %s", what, u_ref.stream_state()));
+        give_up();
+      end
+    end
+    do begin
+      busy = 0;
+      reg_read(REG_QUEUE_STATUS, data);
+      if (data[3:0] != 0 || data[11:8] != 0) busy = 1;
+      for (int p = 0; p < PLANES && !busy; p++) begin
+        if ((ready_mask & (1 << p)) == 0) continue;
+        reg_read(plane_addr(p, REG_PLANE_STATUS), data);
+        if (!data[0]) busy = 1;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: block not idle, QUEUE_STATUS %h", what, data));
+        give_up();
+      end
+    end while (busy);
+    if (!bench_idle()) fail($sformatf("%s: traffic after the block read idle: %s", what, u_ref.stream_state()));
+  endtask
+
+  // The models' contents against the reference, and back after a reset. The
+  // macros name each plane's models, since generate blocks take constant
+  // indices only.
+`define NIF_TB_COMPARE(P) \
+    for (int c = 0; c < PHYS_COLS && text == ""; c++) \
+      if (g_plane[P].u_pb.pbuf[c] !== u_ref.pbuf[P][c]) \
+        text = $sformatf("plane %0d page buffer column %0d holds %h, expected %h", P, c, g_plane[P].u_pb.pbuf[c], \
+                         u_ref.pbuf[P][c]); \
+    if (text == "" && g_plane[P].u_pb.page_state.first(key)) \
+      do \
+        for (int c = 0; c < PHYS_COLS && text == ""; c++) \
+          if (g_plane[P].u_pb.array_word(key, c) !== u_ref.array_word(P, key, c)) \
+            text = $sformatf("plane %0d page %h column %0d holds %h, expected %h", P, key, c, \
+                             g_plane[P].u_pb.array_word(key, c), u_ref.array_word(P, key, c)); \
+      while (g_plane[P].u_pb.page_state.next(key)); \
+    if (text == "" && u_ref.page_state[P].num() != g_plane[P].u_pb.page_state.num()) \
+      text = $sformatf("plane %0d has %0d pages written, expected %0d", P, g_plane[P].u_pb.page_state.num(), \
+                       u_ref.page_state[P].num()); \
+    if (text != "") fail(text); \
+    text = "";
+
+`define NIF_TB_RESYNC(P) \
+    u_ref.cells[P] = g_plane[P].u_pb.cells; \
+    u_ref.page_state[P] = g_plane[P].u_pb.page_state; \
+    for (int c = 0; c < PHYS_COLS; c++) u_ref.pbuf[P][c] = g_plane[P].u_pb.pbuf[c];
+
+  task automatic compare_storage();
+    string text;
+    int key;
+    text = "";
+    `NIF_TB_COMPARE(0)
+    `NIF_TB_COMPARE(1)
+    `NIF_TB_COMPARE(2)
+    `NIF_TB_COMPARE(3)
+  endtask
+
+  task automatic resync_storage();
+    `NIF_TB_RESYNC(0)
+    `NIF_TB_RESYNC(1)
+    `NIF_TB_RESYNC(2)
+    `NIF_TB_RESYNC(3)
+  endtask
+
+  // registers of the reference after the block went idle
+  task automatic do_check_counters();
+    logic [31:0] data;
+    for (int p = 0; p < PLANES; p++) begin
+      if ((ready_mask & (1 << p)) == 0) continue;
+      reg_expect(plane_addr(p, REG_FAIL_COUNT), 32'(u_ref.fail_count[p]), 32'hF_FFFF, $sformatf("FAIL_COUNT %0d", p));
+      reg_expect(plane_addr(p, REG_FAIL_PAGE), {u_ref.fail_valid[p], 15'd0, 16'(u_ref.fail_page[p])},
+                 u_ref.fail_valid[p] ? 32'h8000_FFFF : 32'h8000_0000, $sformatf("FAIL_PAGE %0d", p));
+    end
+    reg_expect(REG_CA_ERROR, 32'(u_ref.ca_error), 32'h3, "CA_ERROR");
+    if (!u_ref.nop_sent) reg_expect(REG_ISSUE_COUNT, 32'(u_ref.issue_count), '1, "ISSUE_COUNT");
+  endtask
+
+  // the end of every run: beat counts, contents and counters
+  task automatic do_final_checks();
+    note($sformatf("beats: ca %0d dqi %0d dqo %0d, pb %0d %0d %0d %0d, ac %0d %0d %0d %0d", ca_moved, dqi_moved,
+                   dqo_moved, tx_check_beats[0], tx_check_beats[1], tx_check_beats[2], tx_check_beats[3],
+                   ac_accepted[0], ac_accepted[1], ac_accepted[2], ac_accepted[3]));
+    if (u_ref.seen_dqi != u_ref.expected_dqi || u_ref.seen_dqo != u_ref.expected_dqo)
+      fail($sformatf("DQ beats: in %0d of %0d, out %0d of %0d", u_ref.seen_dqi, u_ref.expected_dqi, u_ref.seen_dqo,
+                     u_ref.expected_dqo));
+    for (int p = 0; p < PLANES; p++)
+      if (u_ref.seen_pb[p] != u_ref.expected_pb[p] || u_ref.seen_ac[p] != u_ref.expected_ac[p])
+        fail($sformatf("plane %0d beats: pb %0d of %0d, ac %0d of %0d", p, u_ref.seen_pb[p], u_ref.expected_pb[p],
+                       u_ref.seen_ac[p], u_ref.expected_ac[p]));
+    compare_storage();
+  endtask
+
+  // The long checks run in one process, so each stands once in the build.
+  localparam int SERVE_DRAIN = 1;
+  localparam int SERVE_COUNTERS = 2;
+  localparam int SERVE_FINAL = 3;
+  localparam int SERVE_POWER_UP = 4;
+  localparam int SERVE_POWER_DOWN = 5;
+  localparam int SERVE_TABLES = 6;
+  localparam int SERVE_BRING_UP = 7;
+
+  int    serve_code;
+  string serve_what;
+  int    serve_limit;
+  bit    serve_busy = 1'b0;
+
+  task automatic serve(int code, string what, int limit);
+    while (serve_busy) @(negedge clk);
+    serve_code = code;
+    serve_what = what;
+    serve_limit = limit;
+    serve_busy = 1;
+    while (serve_busy) @(negedge clk);
+  endtask
+
+  task automatic drain(string what, int limit = 100000);
+    serve(SERVE_DRAIN, what, limit);
+  endtask
+
+  task automatic check_counters();
+    serve(SERVE_COUNTERS, "", 0);
+  endtask
+
+  task automatic final_checks();
+    serve(SERVE_FINAL, "", 0);
+  endtask
+
+  task automatic power_up();
+    serve(SERVE_POWER_UP, "", 0);
+  endtask
+
+  task automatic power_down();
+    serve(SERVE_POWER_DOWN, "", 0);
+  endtask
+
+  task automatic load_tables(int kind);
+    serve(SERVE_TABLES, "", kind);
+  endtask
+
+  task automatic bring_up(int kind);
+    serve(SERVE_BRING_UP, "", kind);
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (serve_busy) begin
+        case (serve_code)
+          SERVE_DRAIN: do_drain(serve_what, serve_limit);
+          SERVE_COUNTERS: do_check_counters();
+          SERVE_POWER_UP: do_power_up();
+          SERVE_POWER_DOWN: do_power_down();
+          SERVE_TABLES: do_load_tables(serve_limit);
+          SERVE_BRING_UP: do_bring_up(serve_limit);
+          default: do_final_checks();
+        endcase
+        serve_busy = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Throughput
+
+  task automatic start_beat_log(bit dq_out);
+    beat_cycle.delete();
+    beat_time.delete();
+    log_dqi = !dq_out;
+    log_dqo = dq_out;
+  endtask
+
+  // Beats per cycle over the steady window, from the first beat of the second
+  // transfer to some way before the end. The first transfer has no stream
+  // ahead of it to fill its cache behind, so a bad-column run shows there.
+  task automatic report_throughput(string what, int skip_start, int skip_end, bit power_window);
+    int first;
+    int last;
+    int gaps;
+    int longest;
+    real rate;
+    log_dqi = 0;
+    log_dqo = 0;
+    first = skip_start;
+    last = beat_cycle.size() - 1 - skip_end;
+    if (last - first < 1000) begin
+      fail($sformatf("%s: only %0d beats logged", what, beat_cycle.size()));
+      return;
+    end
+    rate = real'(last - first) / real'(beat_cycle[last] - beat_cycle[first]);
+    gaps = 0;
+    longest = 0;
+    for (int i = first + 1; i <= last; i++)
+      if (beat_cycle[i] - beat_cycle[i-1] > 1) begin
+        gaps++;
+        if (beat_cycle[i] - beat_cycle[i-1] - 1 > longest) longest = int'(beat_cycle[i] - beat_cycle[i-1] - 1);
+        if (gaps <= 12) note($sformatf("%s: %0d idle cycles after beat %0d", what, beat_cycle[i] - beat_cycle[i-1] - 1,
+                                       i - 1));
+      end
+    note($sformatf("%s: %0d beats in %0d cycles, %.5f per cycle, %0d gaps, the longest %0d cycles", what,
+                   last - first, beat_cycle[last] - beat_cycle[first], rate, gaps, longest));
+    $display("FIGURE dq_beats_per_cycle %.2f", rate);
+    if (power_window) begin
+      $display("FIGURE power_from_ns %.1f", beat_time[first]);
+      $display("FIGURE power_to_ns %.1f", beat_time[last]);
+    end
+    if (rate < 0.995) fail($sformatf("%s: %.4f DQ beats per cycle, below 1.0", what, rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+
+  function automatic int random_count();
+    int pick;
+    pick = draw(STREAM_TRAFFIC, 100);
+    if (pick < 55) return draw(STREAM_TRAFFIC, 64);
+    if (pick < 90) return draw_range(STREAM_TRAFFIC, 64, 511);
+    return draw_range(STREAM_TRAFFIC, 512, PAGE_COLS - 1);
+  endfunction
+
+  function automatic int random_plane(int mask);
+    int plane;
+    do plane = draw(STREAM_TRAFFIC, PLANES);
+    while ((mask & (1 << plane)) == 0);
+    return plane;
+  endfunction
+
+  // One command. Transfers use the plane's current page, which only an array
+  // command changes, so a data out never races a data in to another page.
+  task automatic random_command(int mask, bit with_errors);
+    int plane;
+    int pick;
+    int count;
+    int col;
+    plane = random_plane(mask);
+    pick = draw(STREAM_TRAFFIC, 100);
+    count = random_count();
+    col = draw(STREAM_TRAFFIC, PAGE_COLS - count);
+    if (pick < 30) send(OP_DATA_IN, plane, cur_page[plane], col, count, draw(STREAM_TRAFFIC, 4));
+    else if (pick < 57) send(OP_DATA_OUT, plane, cur_page[plane], col, count);
+    else if (pick < 65) send(OP_VERIFY, plane, cur_page[plane], col, count);
+    else if (pick < 77) begin
+      cur_page[plane] = draw(STREAM_TRAFFIC, 65536);
+      send(OP_READ_PAGE, plane, cur_page[plane]);
+    end else if (pick < 89) send(OP_PROGRAM, plane, cur_page[plane]);
+    else if (pick < 93) send(OP_ERASE, plane, draw(STREAM_TRAFFIC, 2) ? cur_page[plane] : draw(STREAM_TRAFFIC, 65536));
+    else if (pick < 96 || !with_errors) send(OP_DATA_IN, plane, cur_page[plane], col, draw(STREAM_TRAFFIC, 8));
+    else if (pick < 98) send(draw_range(STREAM_TRAFFIC, 7, 15), plane, 0);
+    else send(draw_range(STREAM_TRAFFIC, OP_DATA_IN, OP_VERIFY), plane, cur_page[plane], draw_range(STREAM_TRAFFIC, 1, PAGE_COLS - 1),
+              PAGE_COLS - 1);
+  endtask
+
+  // Random traffic runs in a process of its own, started here and stopped by
+  // stop_traffic.
+  int traffic_commands;
+  int traffic_mask;
+  bit traffic_errors;
+  int traffic_pause;
+
+  task automatic start_traffic(int commands, int mask, bit with_errors, int pause_pct = 20);
+    while (traffic_running) @(negedge clk);
+    traffic_commands = commands;
+    traffic_mask = mask;
+    traffic_errors = with_errors;
+    traffic_pause = pause_pct;
+    traffic_running = 1;
+  endtask
+
+  task automatic random_traffic(int commands, int mask, bit with_errors, int pause_pct = 20);
+    start_traffic(commands, mask, with_errors, pause_pct);
+    while (traffic_running) @(negedge clk);
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (traffic_running) begin
+        for (int n = 0; n < traffic_commands && !traffic_stop; n++) begin
+          random_command(traffic_mask, traffic_errors);
+          throttle();
+          if (draw(STREAM_TRAFFIC, 100) < traffic_pause) wait_cycles(draw_range(STREAM_TRAFFIC, 1, 40));
+        end
+        traffic_running = 0;
+      end
+    end
+  end
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running) @(negedge clk);
+    traffic_stop = 0;
+  endtask
+
+  // backpressure on every port
+  task automatic random_backpressure();
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = random_range(1, 3);
+      pb_latency_max[p] = pb_latency_min[p] + random_below(8);
+      pb_ready_pct[p] = random_range(40, 95);
+      pb_gap_pct[p] = random_below(40);
+      ac_busy_min[p] = random_range(1, 20);
+      ac_busy_max[p] = ac_busy_min[p] + random_below(300);
+      ac_ready_pct[p] = random_range(30, 100);
+    end
+    ca_gap_pct = random_below(40);
+    dqi_gap_pct = random_below(40);
+    dqo_ready_pct = random_range(40, 95);
+    axi_ready_pct = random_range(30, 100);
+  endtask
+
+  task automatic quiet_backpressure();
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 2;
+      pb_latency_max[p] = 2;
+      pb_ready_pct[p] = 100;
+      pb_gap_pct[p] = 0;
+      ac_busy_min[p] = 40;
+      ac_busy_max[p] = 40;
+      ac_ready_pct[p] = 100;
+    end
+    ca_gap_pct = 0;
+    dqi_gap_pct = 0;
+    dqo_ready_pct = 100;
+    axi_ready_pct = 100;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  // The reset of a run: every reset asserted, por_n released first.
+  task automatic power_on_reset();
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    checks_on = 0;
+    stream_on = 0;
+    score_on = 0;
+    wait_cycles(10);
+    reset_point();
+    por_n = 1'b1;
+    wait_cycles(4);
+    reset_point();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(8);
+    checks_on = 1;
+    stream_on = 1;
+    score_on = 1;
+    note("reset released");
+  endtask
+
+  // forget the traffic of the bench, as a core reset does in the block
+  task automatic drop_traffic();
+    stop_traffic();
+    @(posedge clk);
+    send_q.delete();
+    ca_q.delete();
+    ca_valid = 1'b0;
+    dqi_valid = 1'b0;
+    u_ref.core_reset();
+    din_words_allowed = 0;
+    dqi_moved = 0;
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    ready_mask = 0;
+  endtask
+
+  // wait for the array controllers and page buffers, then take their contents
+  task automatic settle_models();
+    longint start;
+    start = cycle;
+    while (!models_idle()) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("array or page buffer does not settle during a reset");
+        give_up();
+      end
+    end
+    resync_storage();
+  endtask
+
+  // Assert rst_n in the middle of whatever runs. The beats of the next two
+  // edges may still move; after that nothing is scored until the release.
+  task automatic core_reset_begin();
+    note("core reset asserted");
+    reset_point();
+    rst_n = 1'b0;
+    wait_cycles(3);
+    stream_on = 0;
+    score_on = 0;
+    drop_traffic();
+    wait_cycles(16);
+    settle_models();
+  endtask
+
+  task automatic core_reset_end();
+    reset_point();
+    rst_n = 1'b1;
+    wait_cycles(3);
+    stream_on = 1;
+    score_on = 1;
+    note("core reset released");
+  endtask
+
+  task automatic axi_reset_pulse(int ticks);
+    reset_point();
+    axi_rst_n = 1'b0;
+    repeat (2 * ticks) @(negedge clk);
+    reset_point();
+    axi_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // four-plane interleaved program stream with full-page data ins
+  task automatic test_workload();
+    int page;
+    bring_up(TABLE_RANDOM);
+    for (int p = 0; p < PLANES; p++) begin
+      ac_busy_min[p] = 300;
+      ac_busy_max[p] = 300;
+    end
+    start_beat_log(0);
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < PLANES; p++) begin
+        page = 64 * (round + 1) + p;
+        send(OP_DATA_IN, p, page, 0, PAGE_COLS - 1);
+        send(OP_PROGRAM, p, page);
+      end
+    note("8 data ins of 2048 words and their programs queued");
+    drain("program stream");
+    report_throughput("program stream", PAGE_COLS, 512, 1);
+    final_checks();
+    check_counters();
+  endtask
+
+  // four-plane interleaved read stream, then the same with stalls
+  task automatic test_readstream();
+    int page;
+    int count;
+    bring_up(TABLE_RANDOM);
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 3;
+      pb_latency_max[p] = 3;
+      ac_busy_min[p] = 150;
+      ac_busy_max[p] = 150;
+    end
+    start_beat_log(1);
+    for (int round = 0; round < 2; round++)
+      for (int p = 0; p < PLANES; p++) begin
+        page = 16'h0200 + 16 * round + p;
+        send(OP_READ_PAGE, p, page);
+        send(OP_DATA_OUT, p, page, 0, PAGE_COLS - 1);
+      end
+    note("8 read pages with full-page data outs queued");
+    drain("read stream");
+    report_throughput("read stream", PAGE_COLS, 512, 0);
+
+    note("read stream with stalls");
+    dqo_ready_pct = 55;
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 8;
+      pb_gap_pct[p] = 20;
+      pb_ready_pct[p] = 70;
+      ac_busy_min[p] = 20;
+      ac_busy_max[p] = 200;
+      ac_ready_pct[p] = 70;
+    end
+    for (int round = 0; round < 3; round++)
+      for (int p = 0; p < PLANES; p++) begin
+        page = 16'h0300 + 16 * round + p;
+        send(OP_READ_PAGE, p, page);
+        count = random_range(100, 1200);
+        send(OP_DATA_OUT, p, page, random_below(PAGE_COLS - count), count);
+        send(OP_DATA_OUT, p, page, random_below(PAGE_COLS - 64), 63);
+        throttle();
+      end
+    drain("read stream with stalls");
+    final_checks();
+  endtask
+
+  // data-out latency without contention
+  task automatic test_latency();
+    int worst;
+    int latency;
+    int col;
+    power_up();
+    read_remap_entries();
+    plan_table(0, TABLE_EMPTY);
+    plan_table(1, TABLE_EMPTY);
+    plan_table(2, TABLE_FULL);
+    plan_table(3, TABLE_RANDOM);
+    for (int p = 0; p < PLANES; p++) load_table(p);
+    set_ready(4'hF);
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 1;
+      send(OP_READ_PAGE, p, 16'h0100 + p);
+    end
+    drain("read pages");
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      col = (trial * 263) % (PAGE_COLS - 16);
+      probe_first = -1;
+      probe_armed = 1;
+      send(OP_DATA_OUT, trial % PLANES, 16'h0100 + trial % PLANES, col, 15);
+      drain("latency probe");
+      probe_armed = 0;
+      latency = int'(probe_first - ca_last_cycle);
+      note($sformatf("plane %0d column %0d: first dqo beat %0d cycles after the last CA word", trial % PLANES, col,
+                     latency));
+      if (probe_first < 0) fail("latency probe saw no dqo beat");
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE read_latency_cycles %0d", worst);
+    if (worst > 12) fail($sformatf("data-out latency %0d cycles, above 12", worst));
+    final_checks();
+  endtask
+
+  function automatic int op_by_name(string name);
+    case (name)
+      "rp": return OP_READ_PAGE;
+      "pp": return OP_PROGRAM;
+      "er": return OP_ERASE;
+      "di": return OP_DATA_IN;
+      "do": return OP_DATA_OUT;
+      "vf": return OP_VERIFY;
+      "nop": return OP_NOP;
+      default: return name.atoi();
+    endcase
+  endfunction
+
+  // Ordering cases kept as text: pb, busy, dqo and cmd lines set up a case,
+  // drain completes and checks it.
+  task automatic run_case_file(string path);
+    int fd;
+    int fields;
+    int cases;
+    string line;
+    string word;
+    string name;
+    string op_name;
+    int plane, first, second, third;
+    int page, col, count;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    cases = 0;
+    name = "";
+    while ($fgets(line, fd) != 0) begin
+      word = "";
+      fields = $sscanf(line, "%s", word);
+      if (fields < 1 || word.len() == 0 || word.getc(0) == "#") continue;
+      case (word)
+        "case": begin
+          void'($sscanf(line, "%s %s", word, name));
+          note($sformatf("case %s", name));
+          cases++;
+        end
+        "pb": begin
+          fields = $sscanf(line, "%s %d %d %d %d", word, plane, first, second, third);
+          if (fields != 5 || plane < 0 || plane >= PLANES) fail($sformatf("%s: cannot read '%s'", path, line));
+          else begin
+            pb_latency_min[plane] = first;
+            pb_latency_max[plane] = second;
+            pb_ready_pct[plane] = third;
+          end
+        end
+        "busy": begin
+          fields = $sscanf(line, "%s %d %d", word, first, second);
+          if (fields != 3) fail($sformatf("%s: cannot read '%s'", path, line));
+          for (int p = 0; p < PLANES; p++) begin
+            ac_busy_min[p] = first;
+            ac_busy_max[p] = second;
+          end
+        end
+        "dqo": begin
+          fields = $sscanf(line, "%s %d", word, first);
+          if (fields != 2) fail($sformatf("%s: cannot read '%s'", path, line));
+          dqo_ready_pct = first;
+        end
+        "cmd": begin
+          fields = $sscanf(line, "%s %s %d %h", word, op_name, plane, page);
+          if (fields != 4 || plane < 0 || plane >= PLANES) fail($sformatf("%s: cannot read '%s'", path, line));
+          else begin
+            col = 0;
+            count = 0;
+            if (op_by_name(op_name) >= OP_DATA_IN && op_by_name(op_name) <= OP_VERIFY &&
+                $sscanf(line, "%s %s %d %h %d %d", word, op_name, plane, page, col, count) != 6)
+              fail($sformatf("%s: transfer without columns '%s'", path, line));
+            send(op_by_name(op_name), plane, page, col, count);
+          end
+        end
+        "drain": begin
+          drain($sformatf("case %s", name));
+          quiet_backpressure();
+        end
+        default: fail($sformatf("%s: unknown line '%s'", path, line));
+      endcase
+    end
+    $fclose(fd);
+    if (cases == 0) fail($sformatf("%s holds no case", path));
+    note($sformatf("%0d cases from %s", cases, path));
+  endtask
+
+  task automatic wait_dqi_taken();
+    longint start;
+    start = cycle;
+    while (u_ref.dqi_q.size() != 0 || send_q.size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("program data not taken");
+        give_up();
+      end
+    end
+  endtask
+
+  // let a stalled page buffer take a number of requests, then stall it again
+  task automatic release_requests(int plane, int count);
+    longint target;
+    target = u_ref.seen_pb[plane] + count;
+    pb_ready_pct[plane] = 100;
+    while (u_ref.seen_pb[plane] < target) @(negedge clk);
+    pb_ready_pct[plane] = 0;
+    wait_cycles(60);
+  endtask
+
+  // The queue head is held or issued as the drain pointer of the data in
+  // ahead of it says. QUEUE_STATUS shows which, with the page buffer stalled.
+  task automatic pointer_cases();
+    pb_ready_pct[2] = 0;
+    send(OP_DATA_IN, 2, 16'h00A0, 0, 255);
+    wait_dqi_taken();
+    release_requests(2, 100);
+    send(OP_DATA_OUT, 2, 16'h00A0, 0, 63);
+    wait_cycles(60);
+    reg_expect(REG_QUEUE_STATUS, 32'h0_0200, 32'h3_0F0F, "QUEUE_STATUS, data out behind the drain pointer");
+    send(OP_DATA_OUT, 2, 16'h00A0, 200, 10);
+    wait_cycles(60);
+    reg_expect(REG_QUEUE_STATUS, 32'h1_0201, 32'h3_0F0F, "QUEUE_STATUS, data out ahead of the drain pointer");
+    pb_ready_pct[2] = 100;
+    drain("data outs around the drain pointer");
+
+    // the pointer belongs to the first data in only
+    pb_ready_pct[3] = 0;
+    send(OP_DATA_IN, 3, 16'h00A1, 200, 99);
+    wait_dqi_taken();
+    release_requests(3, 50);
+    send(OP_DATA_IN, 3, 16'h00A1, 0, 99);
+    wait_dqi_taken();
+    send(OP_DATA_OUT, 3, 16'h00A1, 10, 10);
+    wait_cycles(60);
+    reg_expect(REG_QUEUE_STATUS, 32'h1_0201, 32'h3_0F0F, "QUEUE_STATUS, data out on the second data in");
+    pb_ready_pct[3] = 100;
+    drain("data out on the second data in");
+
+    // a program waiting in the plane holds commands to its page only
+    pb_ready_pct[1] = 0;
+    send(OP_DATA_IN, 1, 16'h00A2, 0, 63);
+    send(OP_PROGRAM, 1, 16'h00A2);
+    send(OP_DATA_IN, 1, 16'h00A3, 0, 7);
+    wait_cycles(80);
+    reg_expect(REG_QUEUE_STATUS, 32'h0_0300, 32'h3_0F0F, "QUEUE_STATUS, transfer to another page");
+    send(OP_DATA_IN, 1, 16'h00A2, 1000, 7);
+    wait_cycles(60);
+    reg_expect(REG_QUEUE_STATUS, 32'h1_0301, 32'h3_0F0F, "QUEUE_STATUS, transfer to the page of a waiting program");
+    pb_ready_pct[1] = 100;
+    drain("transfers behind a waiting program");
+  endtask
+
+  // A data in whose drain lags, then a read of a few columns at one of its
+  // edges, mostly on the edge column itself, so that any bit lost in a
+  // comparison of the hazard check shows.
+  task automatic boundary_pairs();
+    int plane;
+    int first, last;
+    int head_first, head_last;
+    int edge_offset;
+    for (int pair = 0; pair < 48; pair++) begin
+      plane = pair % PLANES;
+      pb_ready_pct[plane] = 15;
+      first = random_range(0, PAGE_COLS - 64);
+      last = first + random_range(8, 40);
+      case (random_below(5))
+        0, 1, 2: edge_offset = 0;
+        3: edge_offset = random_range(1, 3);
+        default: edge_offset = random_range(4, 40);
+      endcase
+      case (pair % 4)
+        0: begin
+          head_first = last - edge_offset;
+          head_last = head_first + random_below(12);
+        end
+        1: begin
+          head_first = last + 1 + edge_offset % 3;
+          head_last = head_first + random_below(12);
+        end
+        2: begin
+          head_last = first + edge_offset;
+          head_first = head_last - random_below(12);
+        end
+        default: begin
+          head_last = first - 1 - edge_offset % 3;
+          head_first = head_last - random_below(12);
+        end
+      endcase
+      if (head_first < 0) head_first = 0;
+      if (head_last < 0) head_last = 0;
+      if (head_last > PAGE_COLS - 1) head_last = PAGE_COLS - 1;
+      if (head_first > head_last) head_first = head_last;
+      send(OP_DATA_IN, plane, 16'h00B0 + plane, first, last - first);
+      send(pair % 8 < 4 ? OP_DATA_OUT : OP_VERIFY, plane, 16'h00B0 + plane, head_first, head_last - head_first);
+      if (plane == PLANES - 1) drain("reads at the edges of data ins");
+    end
+    check_counters();
+  endtask
+
+  task automatic test_hazards();
+    bring_up(TABLE_RANDOM);
+
+    note("data out and verify behind an undrained data in to the same page");
+    pb_ready_pct[0] = 20;
+    send(OP_DATA_IN, 0, 16'h0040, 100, 300);
+    send(OP_DATA_OUT, 0, 16'h0040, 200, 100);
+    send(OP_VERIFY, 0, 16'h0040, 350, 100);
+    send(OP_DATA_OUT, 0, 16'h0040, 390, 20);
+    send(OP_DATA_IN, 0, 16'h0041, 0, 700);
+    send(OP_DATA_OUT, 0, 16'h0041, 700, 0);
+    send(OP_DATA_OUT, 0, 16'h0041, 0, 0);
+    drain("overlapping ranges");
+
+    note("data out behind a data in to other columns");
+    pb_ready_pct[1] = 20;
+    send(OP_DATA_IN, 1, 16'h0050, 0, 255);
+    send(OP_DATA_OUT, 1, 16'h0050, 256, 255);
+    send(OP_DATA_OUT, 1, 16'h0050, 1000, 10);
+    drain("separate ranges");
+    quiet_backpressure();
+
+    note("read page followed at once by data out, every plane");
+    for (int p = 0; p < PLANES; p++) begin
+      ac_busy_min[p] = 150;
+      ac_busy_max[p] = 250;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send(OP_READ_PAGE, p, 16'h0060 + p);
+      send(OP_DATA_OUT, p, 16'h0060 + p, 0, 511);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send(OP_DATA_IN, p, 16'h0070, 0, 63);
+      send(OP_PROGRAM, p, 16'h0070);
+      send(OP_READ_PAGE, p, 16'h0061);
+      send(OP_READ_PAGE, p, 16'h0070);
+      send(OP_DATA_OUT, p, 16'h0070, 0, 63);
+    end
+    drain("read page then data out");
+
+    note("transfers behind array commands");
+    for (int p = 0; p < PLANES; p++) begin
+      ac_busy_min[p] = 100;
+      ac_busy_max[p] = 300;
+      ac_ready_pct[p] = 60;
+      pb_ready_pct[p] = 80;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send(OP_PROGRAM, p, 16'h0080);
+      send(OP_DATA_IN, p, 16'h0081, 0, 31);
+      send(OP_ERASE, p, 16'h0080);
+      send(OP_DATA_OUT, p, 16'h0081, 0, 31);
+      send(OP_READ_PAGE, p, 16'h0080);
+      send(OP_DATA_OUT, p, 16'h0080, 5, 10);
+      send(OP_VERIFY, p, 16'h0080, 0, 99);
+    end
+    drain("array commands");
+    quiet_backpressure();
+
+    note("two data ins on one page, drain of the first under the fill of the second");
+    pb_ready_pct[3] = 30;
+    send(OP_DATA_IN, 3, 16'h0090, 0, 511);
+    send(OP_DATA_IN, 3, 16'h0090, 600, 511);
+    send(OP_DATA_OUT, 3, 16'h0090, 0, 511);
+    send(OP_DATA_OUT, 3, 16'h0090, 600, 511);
+    send(OP_DATA_IN, 3, 16'h0091, 0, 400);
+    send(OP_DATA_IN, 3, 16'h0091, 200, 400);
+    send(OP_DATA_OUT, 3, 16'h0091, 0, 600);
+    send(OP_VERIFY, 3, 16'h0091, 100, 300);
+    drain("two data ins");
+    quiet_backpressure();
+
+    note("data outs and verifies at the edges of an undrained data in");
+    boundary_pairs();
+    quiet_backpressure();
+
+    note("data outs against the live drain pointer");
+    pointer_cases();
+    quiet_backpressure();
+
+    run_case_file("tests/cases/hazards.txt");
+    final_checks();
+    check_counters();
+  endtask
+
+  // logical columns next to the bad-column runs of a plane's table
+  function automatic void run_edges(int plane, ref int starts[$]);
+    int entry;
+    starts.delete();
+    for (int i = 0; i < u_ref.remap_count[plane]; i++) begin
+      entry = int'(u_ref.remap_table[plane][i]);
+      if (i == 0 || int'(u_ref.remap_table[plane][i-1]) != entry - 1) begin
+        starts.push_back(entry - i - 1);
+        starts.push_back(entry - i);
+      end
+    end
+  endfunction
+
+  task automatic test_remap();
+    int starts [$];
+    int start;
+    int count;
+    int page;
+    int chosen;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    power_up();
+    read_remap_entries();
+    note($sformatf("REMAP_ENTRIES %0d", remap_entries));
+
+    // full tables on planes 0 and 3, pairs and a long run on 1, and on 2 a
+    // full table cut short, with stale entries behind its count
+    plan_table(0, TABLE_FULL);
+    plan_table(1, TABLE_PAIRS);
+    plan_table(2, TABLE_FULL);
+    plan_table(3, TABLE_FULL);
+    for (int i = 0; i < 4; i++) void'(table_plan[2].pop_back());
+    for (int i = table_plan[2].size(); i < remap_entries; i++)
+      reg_write(plane_addr(2, REG_REMAP + 12'(4 * i)), 32'(12'hFFF - i));
+    for (int p = 0; p < PLANES; p++) load_table(p);
+    for (int i = 0; i < remap_entries; i++)
+      reg_expect(plane_addr(0, REG_REMAP + 12'(4 * i)), 32'(table_plan[0][i]), 32'hFFF, $sformatf("REMAP[%0d]", i));
+    reg_expect(plane_addr(0, REG_REMAP_COUNT), 32'(remap_entries), 32'h7F, "REMAP_COUNT");
+    for (int p = 0; p < PLANES; p++)
+      for (int l = 0; l < PAGE_COLS; l++)
+        if (int'(u_ref.phys_of[p][l]) != u_ref.phys_by_count(p, l))
+          fail($sformatf("reference column map of plane %0d differs at %0d", p, l));
+    note($sformatf("plane 0 maps logical 0 to %0d and 2047 to %0d", u_ref.phys_of[0][0],
+                   u_ref.phys_of[0][PAGE_COLS-1]));
+    set_ready(4'hF);
+
+    // Transfers start at and around every run and at the page ends. The
+    // stalls stop the walkers in front of runs now and then.
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 4;
+      pb_ready_pct[p] = 60;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      page = 16'h0A00 + p;
+      send(OP_DATA_IN, p, page, 0, PAGE_COLS - 1);
+      send(OP_DATA_OUT, p, page, 0, PAGE_COLS - 1);
+      send(OP_VERIFY, p, page, 0, PAGE_COLS - 1);
+      send(OP_DATA_OUT, p, page, 0, 0);
+      send(OP_DATA_OUT, p, page, PAGE_COLS - 1, 0);
+      send(OP_DATA_IN, p, page, PAGE_COLS - 8, 7);
+      send(OP_VERIFY, p, page, PAGE_COLS - 8, 7);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      page = 16'h0A00 + p;
+      run_edges(p, starts);
+      chosen = 0;
+      foreach (starts[i]) begin
+        start = starts[i];
+        if (start < 0 || start >= PAGE_COLS) continue;
+        count = random_below(4) == 0 ? random_range(8, 40) : random_below(4);
+        if (start + count > PAGE_COLS - 1) count = PAGE_COLS - 1 - start;
+        send(OP_DATA_IN, p, page, start, count);
+        send(OP_DATA_OUT, p, page, start, count);
+        send(OP_VERIFY, p, page, start, count);
+        chosen++;
+        throttle();
+      end
+      note($sformatf("plane %0d: %0d ranges at bad-column runs", p, chosen));
+    end
+    drain("ranges at bad columns");
+
+    note("table writes while the planes are busy");
+    for (int p = 0; p < PLANES; p++) begin
+      pb_ready_pct[p] = 0;
+      send(OP_DATA_IN, p, 16'h0B00, 0, 1023);
+    end
+    wait_cycles(3000);
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(plane_addr(p, REG_PLANE_STATUS), 32'h6, 32'h7, "PLANE_STATUS while filling and draining");
+      reg_read(plane_addr(p, REG_REMAP + 12'd12), old_value);
+      reg_write(plane_addr(p, REG_REMAP + 12'd12), old_value + 1, RESP_SLVERR);
+      reg_write(plane_addr(p, REG_REMAP_COUNT), 32'd0, RESP_SLVERR);
+      reg_expect(plane_addr(p, REG_REMAP + 12'd12), old_value, 32'hFFF, "REMAP[3] after a refused write");
+      pb_ready_pct[p] = 100;
+    end
+    drain("stalled data ins");
+    for (int p = 0; p < PLANES; p++)
+      reg_expect(plane_addr(p, REG_REMAP_COUNT), 32'(table_plan[p].size()), 32'h7F, "REMAP_COUNT after a refused write");
+
+    ac_busy_min[2] = 1500;
+    ac_busy_max[2] = 1500;
+    send(OP_READ_PAGE, 2, 16'h0B10);
+    wait_cycles(200);
+    reg_expect(plane_addr(2, REG_PLANE_STATUS), 32'h8, 32'hF, "PLANE_STATUS while the array is busy");
+    reg_write(plane_addr(2, REG_REMAP), 32'd1, RESP_SLVERR);
+    drain("array busy");
+    reg_expect(plane_addr(2, REG_REMAP), 32'(table_plan[2].size() != 0 ? table_plan[2][0] : 12'hFFF), 32'hFFF,
+               "REMAP[0] after a refused write");
+
+    // the cut entries are the highest columns, so the upper half shows them
+    note("tables cut to other counts");
+    for (int cut = 0; cut < 4; cut++) begin
+      for (int p = 0; p < PLANES; p++) begin
+        case (cut)
+          0: count = table_plan[p].size() - 1 - p;
+          1: count = table_plan[p].size() - 16 - p;
+          2: count = table_plan[p].size() - 17 - p;
+          default: count = table_plan[p].size();
+        endcase
+        if (count < 0) count = 0;
+        reg_write(plane_addr(p, REG_REMAP_COUNT), 32'(count));
+        if (!u_ref.set_count(p, count)) fail($sformatf("bench cut the table of plane %0d badly", p));
+        send(OP_DATA_OUT, p, 16'h0A00 + p, PAGE_COLS / 2, PAGE_COLS / 2 - 1);
+      end
+      drain("upper half pages through a cut table");
+    end
+
+    note("REMAP_COUNT above REMAP_ENTRIES");
+    reg_write(plane_addr(0, REG_REMAP_COUNT), 32'(remap_entries + 1), RESP_SLVERR);
+    reg_expect(plane_addr(0, REG_REMAP_COUNT), 32'(remap_entries), 32'h7F, "REMAP_COUNT after a refused write");
+    send(OP_DATA_OUT, 0, 16'h0A00, 0, PAGE_COLS - 1);
+    drain("read back");
+    quiet_backpressure();
+    final_checks();
+    check_counters();
+  endtask
+
+  task automatic test_failcount();
+    bring_up(TABLE_RANDOM);
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 5;
+      pb_ready_pct[p] = 80;
+    end
+
+    note("accumulation on one page and restart on another");
+    send(OP_DATA_IN, 0, 5, 0, PAGE_COLS - 1, FILL_SPARSE);
+    send(OP_VERIFY, 0, 5, 0, 99);
+    drain("first verify");
+    check_counters();
+    send(OP_VERIFY, 0, 5, 100, 199);
+    drain("second verify");
+    check_counters();
+    send(OP_VERIFY, 0, 6, 0, 9);
+    drain("verify of another page");
+    check_counters();
+    send(OP_VERIFY, 0, 5, 0, PAGE_COLS - 1);
+    drain("verify back on the first page");
+    check_counters();
+
+    note("full pages on three planes at once");
+    for (int p = 1; p < PLANES; p++) begin
+      send(OP_DATA_IN, p, 16'h0100 + p, 0, PAGE_COLS - 1, FILL_ZERO);
+      send(OP_VERIFY, p, 16'h0100 + p, 0, PAGE_COLS - 1);
+    end
+    for (int p = 1; p < PLANES; p++) send(OP_VERIFY, p, 16'h0100 + p, 0, PAGE_COLS - 1);
+    drain("full-page verifies");
+    check_counters();
+    send(OP_VERIFY, 2, 16'h0102, 7, 0);
+    send(OP_VERIFY, 3, 16'h0200, 0, 0);
+    drain("one-column verifies");
+    check_counters();
+
+    note("verify ends beside data-out and data-in ends");
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 1;
+      pb_ready_pct[p] = 100;
+    end
+    for (int round = 0; round < 8; round++)
+      for (int p = 0; p < PLANES; p++) begin
+        send(OP_DATA_OUT, p, 16'h0100 + p, 16 * round, 12 + round);
+        send(OP_VERIFY, p, 16'h0100 + p, 300 + round, round);
+        send(OP_DATA_IN, p, 16'h0100 + p, 600 + 16 * round, 12 + round, FILL_SPARSE);
+        send(OP_VERIFY, p, 16'h0100 + p, 900 + round, round / 2);
+      end
+    drain("verify ends");
+    check_counters();
+
+    note("erased page");
+    send(OP_ERASE, 1, 16'h0140);
+    send(OP_READ_PAGE, 1, 16'h0141);
+    send(OP_VERIFY, 1, 16'h0141, 0, PAGE_COLS - 1);
+    send(OP_DATA_IN, 2, 16'h0102, 0, 63, FILL_SPARSE);
+    send(OP_VERIFY, 2, 16'h0102, 0, 63);
+    drain("erase and verify");
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic reg_write_any(logic [15:0] addr, logic [31:0] data, logic [3:0] strb, output int resp);
+    int id;
+    id = u_axi.start_write(addr, data, strb);
+    axi_wait(id);
+    resp = u_axi.result_resp[id];
+  endtask
+
+  // poll PWR_STATUS until a state shows, and check the other bits with it
+  task automatic catch_power_state(int want, logic [31:0] status_want, int limit = 3000);
+    int state;
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      read_power(state, status);
+      if (cycle - start > limit) begin
+        fail($sformatf("power state %0d never seen, PWR_STATUS %h", want, status));
+        return;
+      end
+    end while (state != want);
+    if ((status & 32'h73) !== status_want)
+      fail($sformatf("PWR_STATUS %h in state %0d, expected %h under mask 73", status, want, status_want));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int resp;
+    int write_a, write_b, read_c;
+    int page;
+    logic [15:0] top_holes [7] = '{16'h001C, 16'h0020, 16'h0100, 16'h0FFC, 16'h5000, 16'h9004, 16'hF40C};
+    logic [11:0] plane_holes [4] = '{12'h410, 12'h414, 12'h800, 12'hFFC};
+
+    note("reset values");
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(REG_PWR_CTRL, 0, 32'h1, "PWR_CTRL");
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS");
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY");
+    reg_expect(REG_QUEUE_STATUS, 0, 32'h3_0F0F, "QUEUE_STATUS");
+    reg_expect(REG_CA_ERROR, 0, 32'h3, "CA_ERROR");
+    reg_expect(REG_ISSUE_COUNT, 0, '1, "ISSUE_COUNT");
+
+    note("accesses while the planes are off");
+    reg_write(REG_PLANE_READY, 32'hF);
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY written while off");
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(plane_addr(p, REG_REMAP_COUNT), data, RESP_SLVERR);
+      reg_write(plane_addr(p, REG_REMAP), 32'd5, RESP_SLVERR);
+    end
+    reg_write_any(REG_ID, 32'h0, 4'hF, resp);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    foreach (top_holes[i]) begin
+      reg_read(top_holes[i], data, RESP_DECERR);
+      reg_write(top_holes[i], '1, RESP_DECERR);
+    end
+    reg_write(REG_PWR_CTRL, 32'h1, RESP_OKAY, 4'h0);
+    wait_cycles(60);
+    reg_expect(REG_PWR_CTRL, 0, 32'h1, "PWR_CTRL after a write with no strobe");
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS after a write with no strobe");
+
+    note("accesses during power up");
+    on_delay = 300;
+    reg_write(REG_PWR_CTRL, 32'h1);
+    catch_power_state(PWR_UP, 32'h61);
+    reg_read(plane_addr(0, REG_REMAP_COUNT), data, RESP_SLVERR);
+    reg_write(REG_PLANE_READY, 32'hF);
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY written during power up");
+    wait_power(PWR_ON);
+    reg_expect(REG_PWR_STATUS, 32'h12, 32'h73, "PWR_STATUS when on");
+    reg_expect(REG_PWR_CTRL, 1, 32'h1, "PWR_CTRL when on");
+    on_delay = 8;
+    read_remap_entries();
+
+    note("plane registers");
+    for (int p = 0; p < PLANES; p++) begin
+      for (int i = 0; i < remap_entries; i++)
+        reg_write(plane_addr(p, REG_REMAP + 12'(4 * i)), 32'hFFFF_F000 | 32'(3 * i + p));
+      for (int i = 0; i < remap_entries; i++)
+        reg_expect(plane_addr(p, REG_REMAP + 12'(4 * i)), 32'(3 * i + p), 32'hFFF, $sformatf("REMAP[%0d] of %0d", i, p));
+      reg_read(plane_addr(p, REG_REMAP + 12'(4 * remap_entries)), data, RESP_SLVERR);
+      reg_write(plane_addr(p, REG_REMAP + 12'(4 * remap_entries)), 32'd1, RESP_SLVERR);
+      reg_read(plane_addr(p, 12'h3FC), data, RESP_SLVERR);
+      foreach (plane_holes[i]) begin
+        reg_read(plane_addr(p, plane_holes[i]), data, RESP_SLVERR);
+        reg_write(plane_addr(p, plane_holes[i]), '1, RESP_SLVERR);
+      end
+      reg_write(plane_addr(p, REG_REMAP_COUNT), 32'(remap_entries));
+      reg_expect(plane_addr(p, REG_REMAP_COUNT), 32'(remap_entries), 32'h7F, "REMAP_COUNT");
+      reg_write(plane_addr(p, REG_REMAP_COUNT), 32'(remap_entries + 1), RESP_SLVERR);
+      reg_expect(plane_addr(p, REG_REMAP_COUNT), 32'(remap_entries), 32'h7F, "REMAP_COUNT after a refused write");
+      reg_write(plane_addr(p, REG_REMAP_COUNT), 32'd0);
+      reg_expect(plane_addr(p, REG_FAIL_COUNT), 0, 32'hF_FFFF, "FAIL_COUNT");
+      reg_expect(plane_addr(p, REG_FAIL_PAGE), 0, 32'h8000_0000, "FAIL_PAGE");
+      reg_expect(plane_addr(p, REG_PLANE_STATUS), {16'd0, 8'(remap_entries), 8'h1}, 32'hFF0F, "PLANE_STATUS");
+      reg_write_any(plane_addr(p, REG_FAIL_COUNT), '1, 4'hF, resp);
+      reg_write_any(plane_addr(p, REG_FAIL_PAGE), '1, 4'hF, resp);
+      reg_write_any(plane_addr(p, REG_PLANE_STATUS), '0, 4'hF, resp);
+      reg_expect(plane_addr(p, REG_FAIL_COUNT), 0, 32'hF_FFFF, "FAIL_COUNT after a write");
+      reg_expect(plane_addr(p, REG_FAIL_PAGE), 0, 32'h8000_0000, "FAIL_PAGE after a write");
+      reg_expect(plane_addr(p, REG_PLANE_STATUS), {16'd0, 8'(remap_entries), 8'h1}, 32'hFF0F,
+                 "PLANE_STATUS after a write");
+    end
+
+    note("byte strobes");
+    reg_write(plane_addr(1, REG_REMAP + 12'd4), 32'h0000_0ABC, RESP_OKAY, 4'b0010);
+    reg_expect(plane_addr(1, REG_REMAP + 12'd4), 32'h0A04, 32'hFFF, "REMAP[1] after a write of byte 1");
+    reg_write(plane_addr(1, REG_REMAP + 12'd4), 32'h0000_0ABC, RESP_OKAY, 4'b0001);
+    reg_expect(plane_addr(1, REG_REMAP + 12'd4), 32'h0ABC, 32'hFFF, "REMAP[1] after a write of byte 0");
+    reg_write(plane_addr(1, REG_REMAP + 12'd4), 32'h0000_0123, RESP_OKAY, 4'b1100);
+    reg_expect(plane_addr(1, REG_REMAP + 12'd4), 32'h0ABC, 32'hFFF, "REMAP[1] after a write of bytes 2 and 3");
+    reg_write(REG_PLANE_READY, 32'hF, RESP_OKAY, 4'b0000);
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY after a write with no strobe");
+    reg_write(REG_PLANE_READY, 32'h5, RESP_OKAY, 4'b0001);
+    reg_expect(REG_PLANE_READY, 32'h5, 32'hF, "PLANE_READY after a write of byte 0");
+    for (int p = 0; p < PLANES; p++) begin
+      plan_table(p, TABLE_RANDOM);
+      load_table(p);
+    end
+    set_ready(4'hF);
+
+    note("CA_ERROR and ISSUE_COUNT");
+    page = 16'h0321;
+    cur_page[0] = page;
+    send(9, 0, 0);
+    send(OP_DATA_IN, 0, page, 10, 20);
+    send(OP_DATA_OUT, 1, page, 2000, 100);
+    send(15, 3, 0);
+    send(OP_DATA_OUT, 0, page, 10, 20);
+    send(OP_VERIFY, 2, page, 1, PAGE_COLS - 1);
+    send(OP_READ_PAGE, 3, page);
+    drain("commands among errors");
+    reg_expect(REG_CA_ERROR, 32'h3, 32'h3, "CA_ERROR after both errors");
+    check_counters();
+    reg_write(REG_CA_ERROR, 32'h1, RESP_OKAY, 4'b0000);
+    reg_expect(REG_CA_ERROR, 32'h3, 32'h3, "CA_ERROR after a write with no strobe");
+    reg_write(REG_CA_ERROR, 32'h1);
+    reg_expect(REG_CA_ERROR, 32'h2, 32'h3, "CA_ERROR after clearing bit 0");
+    reg_write(REG_CA_ERROR, 32'h2);
+    reg_expect(REG_CA_ERROR, 32'h0, 32'h3, "CA_ERROR after clearing bit 1");
+    u_ref.ca_error = 0;
+    send(OP_NOP, 2, 0);
+    send(OP_DATA_IN, 2, page, 40, 3);
+    send(OP_NOP, 0, 0);
+    send(OP_DATA_OUT, 2, page, 40, 3);
+    drain("commands among no-operations");
+
+    note("QUEUE_STATUS");
+    set_ready(4'hB);
+    send(OP_DATA_OUT, 2, page, 0, 31);
+    send(OP_DATA_OUT, 0, page, 0, 31);
+    wait_cycles(60);
+    reg_expect(REG_QUEUE_STATUS, 32'h2_0002, 32'h3_0F0F, "QUEUE_STATUS held by a ready bit");
+    set_ready(4'hF);
+    drain("held commands");
+    pb_ready_pct[0] = 0;
+    send(OP_DATA_IN, 0, page, 0, 63);
+    send(OP_DATA_OUT, 0, page, 32, 31);
+    wait_cycles(200);
+    reg_expect(REG_QUEUE_STATUS, 32'h1_0101, 32'h3_0F0F, "QUEUE_STATUS held by a hazard");
+    pb_ready_pct[0] = 100;
+    drain("hazard");
+    reg_expect(REG_QUEUE_STATUS, 0, 32'h3_0F0F, "QUEUE_STATUS when idle");
+
+    note("two writes to one register, and a read with a write");
+    write_a = u_axi.start_write(REG_PLANE_READY, 32'h5, 4'hF, 0, 0);
+    write_b = u_axi.start_write(REG_PLANE_READY, 32'hA, 4'hF, 0, 0);
+    axi_wait(write_b);
+    if (u_axi.result_resp[write_a] != RESP_OKAY || u_axi.result_resp[write_b] != RESP_OKAY)
+      fail("two writes to PLANE_READY not both OKAY");
+    reg_expect(REG_PLANE_READY, 32'hA, 32'hF, "PLANE_READY after two writes");
+    write_a = u_axi.start_write(plane_addr(1, REG_REMAP + 12'd8), 32'h111, 4'hF, 0, 0);
+    write_b = u_axi.start_write(plane_addr(1, REG_REMAP + 12'd8), 32'h222, 4'hF, 3, 0);
+    axi_wait(write_b);
+    reg_expect(plane_addr(1, REG_REMAP + 12'd8), 32'h222, 32'hFFF, "REMAP[2] after two writes");
+    read_c = u_axi.start_read(plane_addr(1, REG_REMAP + 12'd8), 0);
+    write_a = u_axi.start_write(plane_addr(1, REG_REMAP + 12'd8), 32'h333, 4'hF, 0, 0);
+    axi_wait(read_c);
+    axi_wait(write_a);
+    if (u_axi.result_order[write_a] > u_axi.result_order[read_c] || u_axi.result_data[read_c][11:0] !== 12'h333)
+      fail($sformatf("read and write pending together: read returned %h before the write",
+                     u_axi.result_data[read_c]));
+    read_c = u_axi.start_read(REG_PLANE_READY, 0);
+    write_a = u_axi.start_write(REG_PLANE_READY, 32'h3, 4'hF, 0, 0);
+    axi_wait(read_c);
+    axi_wait(write_a);
+    if (u_axi.result_order[write_a] > u_axi.result_order[read_c] || u_axi.result_data[read_c][3:0] !== 4'h3)
+      fail($sformatf("PLANE_READY read beside a write returned %h", u_axi.result_data[read_c]));
+    write_a = u_axi.start_write(REG_PLANE_READY, 32'hF, 4'hF, 4, 0);
+    axi_wait(write_a);
+    reg_expect(REG_PLANE_READY, 32'hF, 32'hF, "PLANE_READY after a late address");
+    write_a = u_axi.start_write(REG_PLANE_READY, 32'h7, 4'hF, 0, 5);
+    axi_wait(write_a);
+    reg_expect(REG_PLANE_READY, 32'h7, 32'hF, "PLANE_READY after late data");
+    set_ready(4'hF);
+    for (int p = 0; p < PLANES; p++) u_ref.set_entry(p, 2, 12'(table_plan[p].size() > 2 ? table_plan[p][2] : 0));
+    reg_write(plane_addr(1, REG_REMAP + 12'd8), 32'(table_plan[1].size() > 2 ? table_plan[1][2] : 12'h222));
+
+    note("accesses during power down and off");
+    off_delay = 300;
+    reg_write(REG_PWR_CTRL, 32'h0);
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY during power down");
+    while (pwr_sw_req !== 1'b0) @(negedge clk);
+    catch_power_state(PWR_DOWN, 32'h73);
+    reg_read(plane_addr(3, REG_FAIL_PAGE), data, RESP_SLVERR);
+    reg_write(plane_addr(3, REG_REMAP), 32'd1, RESP_SLVERR);
+    wait_power(PWR_OFF);
+    reg_read(plane_addr(2, REG_PLANE_STATUS), data, RESP_SLVERR);
+    reg_expect(REG_PWR_CTRL, 0, 32'h1, "PWR_CTRL when off");
+    while (pwr_sw_ack !== 1'b0) @(negedge clk);
+    wait_cycles(4);
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS when off");
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    ready_mask = 0;
+
+    note("test mode while off");
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    if (pwr_sw_req !== 1'b1) fail("pwr_sw_req not forced high in test mode");
+    wait_cycles(20);
+    core_reset_begin();
+    core_reset_end();
+    wait_cycles(20);
+    test_mode = 1'b0;
+    wait_cycles(2);
+    if (pwr_sw_req !== 1'b0) fail("pwr_sw_req not back low after test mode");
+    while (pwr_sw_ack !== 1'b0) @(negedge clk);
+    wait_cycles(4);
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS after test mode");
+    final_checks();
+  endtask
+
+  // wait for pwr_sw_req to reach a level
+  task automatic wait_request(logic level, string what, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (pwr_sw_req !== level) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("pwr_sw_req does not reach %b %s", level, what));
+        give_up();
+      end
+    end
+  endtask
+
+  // pwr_sw_req must hold a level while the acknowledge moves to its own
+  task automatic hold_request_until_ack(logic level, logic ack_level, string what, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (pwr_sw_ack !== ack_level) begin
+      if (pwr_sw_req !== level) begin
+        fail($sformatf("pwr_sw_req left %b %s", level, what));
+        return;
+      end
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("acknowledge never reached %b %s", ack_level, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_flush_release(string what, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (pb_flush[0] !== 1'b0 || pb_flush[1] !== 1'b0 || pb_flush[2] !== 1'b0 || pb_flush[3] !== 1'b0) begin
+      if (pwr_sw_req !== 1'b1) fail($sformatf("pwr_sw_req low %s", what));
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("plane flush not released %s", what));
+        give_up();
+      end
+    end
+  endtask
+
+  task automatic expect_empty_planes(string what);
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(plane_addr(p, REG_REMAP_COUNT), 0, 32'h7F, $sformatf("REMAP_COUNT %s", what));
+      reg_expect(plane_addr(p, REG_FAIL_COUNT), 0, 32'hF_FFFF, $sformatf("FAIL_COUNT %s", what));
+      reg_expect(plane_addr(p, REG_FAIL_PAGE), 0, 32'h8000_0000, $sformatf("FAIL_PAGE %s", what));
+      u_ref.plane_reset(p);
+    end
+  endtask
+
+  // wait until every plane holds a request, or an array command, on its port
+  task automatic wait_north_valid(bit array);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      all = 1;
+      for (int p = 0; p < PLANES; p++)
+        if ((array ? ac_valid[p] : pb_tx_valid[p]) !== 1'b1) all = 0;
+      if (cycle - start > 2000) begin
+        fail("planes do not present their north requests");
+        return;
+      end
+    end while (!all);
+    wait_cycles(4);
+  endtask
+
+  task automatic test_reset_core();
+    int outstanding;
+    int probe;
+    logic [31:0] data;
+
+    bring_up(TABLE_RANDOM);
+    random_backpressure();
+    axi_ready_pct = 100;
+
+    note("core reset in mid-traffic with a plane access outstanding");
+    start_traffic(400, 4'hF, 0);
+    wait_cycles(3000);
+    outstanding = u_axi.start_read(plane_addr(1, REG_REMAP_COUNT), 0);
+    while (!u_axi.sent(outstanding)) @(negedge clk);
+    core_reset_begin();
+    quiet_backpressure();
+    send(OP_DATA_IN, 0, 16'h0C00, 0, 31);
+    send(OP_DATA_OUT, 0, 16'h0C00, 0, 31);
+    probe = u_axi.start_read(REG_ID, 0);
+    wait_cycles(6);
+    core_reset_end();
+    axi_wait(outstanding);
+    if (u_axi.result_resp[outstanding] != RESP_SLVERR)
+      fail($sformatf("plane read outstanding at the core reset answered %0d, expected SLVERR",
+                     u_axi.result_resp[outstanding]));
+    axi_wait(probe);
+    if (u_axi.result_resp[probe] != RESP_OKAY || u_axi.result_data[probe] !== ID_VALUE)
+      fail($sformatf("first read after the core reset: %0d %h", u_axi.result_resp[probe], u_axi.result_data[probe]));
+    wait_power(PWR_ON);
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY after the core reset");
+    reg_expect(REG_QUEUE_STATUS, 32'h2_0002, 32'h3_0F0F, "QUEUE_STATUS after the core reset");
+    expect_empty_planes("after the core reset");
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+    drain("commands given during the reset");
+
+    note("core reset while off");
+    power_down();
+    core_reset_begin();
+    send(OP_DATA_OUT, 1, 16'h0C01, 0, 15);
+    probe = u_axi.start_read(REG_PWR_CTRL, 0);
+    wait_cycles(6);
+    core_reset_end();
+    axi_wait(probe);
+    if (u_axi.result_resp[probe] != RESP_OKAY || u_axi.result_data[probe][0] !== 1'b0)
+      fail("PWR_CTRL not kept through a core reset while off");
+    wait_cycles(100);
+    if (pwr_sw_req !== 1'b0) fail("pwr_sw_req rose after a core reset while off");
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS after a core reset while off");
+    reg_expect(REG_QUEUE_STATUS, 32'h2_0001, 32'h3_0F0F, "QUEUE_STATUS after a core reset while off");
+    bring_up(TABLE_RANDOM);
+    drain("command given during the reset");
+
+    note("core reset during power down, request already dropped");
+    off_delay = 600;
+    reg_write(REG_PWR_CTRL, 32'h0);
+    ready_mask = 0;
+    wait_request(1'b0, "in the power down");
+    wait_cycles(40);
+    core_reset_begin();
+    core_reset_end();
+    hold_request_until_ack(1'b0, 1'b0, "after the core reset, before the acknowledge fell");
+    wait_power(PWR_OFF);
+    if (pwr_sw_req !== 1'b0) fail("pwr_sw_req rose after a core reset during power down");
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS after a core reset during power down");
+    off_delay = 8;
+
+    note("core reset during power down, waiting for idle");
+    bring_up(TABLE_RANDOM);
+    pb_ready_pct[2] = 0;
+    send(OP_DATA_IN, 2, 16'h0C02, 0, 100);
+    wait_cycles(300);
+    reg_write(REG_PWR_CTRL, 32'h0);
+    ready_mask = 0;
+    wait_cycles(100);
+    catch_power_state(PWR_DOWN, 32'h13);
+    core_reset_begin();
+    pb_ready_pct[2] = 100;
+    core_reset_end();
+    wait_flush_release("after a core reset during power down with the request high");
+    wait_cycles(200);
+    reg_read(REG_PWR_STATUS, data);
+    note($sformatf("PWR_STATUS %h 200 cycles after the tail, PWR_CTRL 0", data));
+    if (data[1:0] == PWR_ON) reg_write(REG_PWR_CTRL, 32'h0);
+    wait_power(PWR_OFF);
+
+    note("core reset during power up, waiting for the acknowledge");
+    on_delay = 600;
+    reg_write(REG_PWR_CTRL, 32'h1);
+    wait_cycles(100);
+    if (pwr_sw_req !== 1'b1 || pwr_sw_ack !== 1'b0) fail("power up not waiting for the acknowledge");
+    core_reset_begin();
+    core_reset_end();
+    hold_request_until_ack(1'b1, 1'b1, "after a core reset during power up");
+    wait_power(PWR_ON);
+    on_delay = 8;
+    expect_empty_planes("after a core reset during power up");
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+
+    note("core reset with every plane driving its page-buffer request");
+    for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 0;
+    send(OP_DATA_IN, 0, 16'h0C10, PAGE_COLS - 1, 0, FILL_ONES);
+    send(OP_DATA_IN, 1, 16'h0C11, PAGE_COLS - 2, 1, FILL_ONES);
+    send(OP_VERIFY, 2, 16'h0C12, PAGE_COLS - 1, 0);
+    send(OP_DATA_OUT, 3, 16'h0C13, PAGE_COLS - 1, 0);
+    wait_north_valid(0);
+    core_reset_begin();
+    core_reset_end();
+    wait_power(PWR_ON);
+    expect_empty_planes("after a core reset with requests waiting");
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+
+    note("core reset with every plane offering an array command");
+    for (int p = 0; p < PLANES; p++) begin
+      ac_ready_pct[p] = 0;
+      send(OP_ERASE, p, 16'hFFFF);
+    end
+    wait_north_valid(1);
+    core_reset_begin();
+    core_reset_end();
+    wait_power(PWR_ON);
+    expect_empty_planes("after a core reset with array commands waiting");
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+
+    note("traffic after the resets");
+    random_backpressure();
+    random_traffic(40, 4'hF, 0);
+    drain("traffic after the resets");
+    final_checks();
+    check_counters();
+  endtask
+
+  task automatic test_reset_axi();
+    int outstanding;
+    int first;
+    int plane;
+    int index;
+    logic [31:0] data;
+
+    power_up();
+    read_remap_entries();
+    for (int p = 0; p < PLANES; p++) begin
+      table_plan[p].delete();
+      for (int i = 0; i < 4; i++) table_plan[p].push_back(256 * p + 16 * i + 1);
+      for (int i = 4; i < remap_entries; i++) reg_write(plane_addr(p, REG_REMAP + 12'(4 * i)), 32'(256 * p + 16 * i + 1));
+      load_table(p);
+    end
+    set_ready(4'hF);
+    random_backpressure();
+    axi_ready_pct = 100;
+    start_traffic(100000, 4'hF, 0);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      plane = trial % PLANES;
+      index = 4 + 3 * trial;
+      wait_cycles(200);
+      if (trial % 2 == 1)
+        outstanding = u_axi.start_write(plane_addr(plane, REG_REMAP + 12'(4 * (remap_entries - 1))),
+                                        32'(256 * plane + 16 * (remap_entries - 1) + 1), 4'hF, 0, 0);
+      else outstanding = u_axi.start_read(plane_addr(plane, REG_REMAP + 12'(4 * index)), 0);
+      while (!u_axi.sent(outstanding)) @(negedge clk);
+      wait_cycles(trial);
+      note($sformatf("AXI reset %0d cycles after a plane %0d access", trial, plane));
+      axi_reset_pulse(3 + trial % 3);
+      plane = (plane + 1) % PLANES;
+      index++;
+      first = u_axi.start_read(plane_addr(plane, REG_REMAP + 12'(4 * index)), 0);
+      axi_wait(first);
+      if (u_axi.result_resp[first] != RESP_OKAY || u_axi.result_data[first][11:0] !== 12'(256 * plane + 16 * index + 1))
+        fail($sformatf("first read after the AXI reset: %0d %h, expected %h", u_axi.result_resp[first],
+                       u_axi.result_data[first], 12'(256 * plane + 16 * index + 1)));
+      if (u_axi.result_resp[outstanding] != RESP_DROPPED && u_axi.result_resp[outstanding] != RESP_OKAY)
+        fail($sformatf("access outstanding at the AXI reset answered %0d", u_axi.result_resp[outstanding]));
+    end
+
+    note("power state after the AXI resets");
+    reg_expect(REG_PWR_STATUS, 32'h12, 32'h73, "PWR_STATUS after the AXI resets");
+    reg_expect(REG_PWR_CTRL, 32'h1, 32'h1, "PWR_CTRL after the AXI resets");
+    reg_expect(REG_PLANE_READY, 32'hF, 32'hF, "PLANE_READY after the AXI resets");
+    stop_traffic();
+    drain("traffic across the AXI resets");
+    final_checks();
+    check_counters();
+  endtask
+
+  task automatic test_reset_por();
+    int outstanding;
+    int probe;
+
+    bring_up(TABLE_RANDOM);
+    random_backpressure();
+    axi_ready_pct = 100;
+    start_traffic(400, 4'hF, 0);
+    wait_cycles(2500);
+    outstanding = u_axi.start_read(plane_addr(2, REG_FAIL_PAGE), 0);
+    while (!u_axi.sent(outstanding)) @(negedge clk);
+
+    note("power-on reset in mid-traffic");
+    @(posedge clk);
+    #(period_ns * 0.3);
+    por_n = 1'b0;
+    #(period_ns * 0.1);
+    if (pwr_sw_req !== 1'b0) fail("pwr_sw_req not cleared at once by por_n");
+    if (ca_ready !== 1'b0 || dqi_ready !== 1'b0 || dqo_valid !== 1'b0)
+      fail("CA or DQ handshake not cleared at once by por_n");
+    if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+        axi_rvalid !== 1'b0)
+      fail("AXI handshake not cleared at once by por_n");
+    check_clamps(1'b1);
+    stream_on = 0;
+    score_on = 0;
+    drop_traffic();
+    u_axi.drop_all();
+    wait_cycles(20);
+    settle_models();
+    send(OP_DATA_OUT, 0, 16'h0E00, 0, 15);
+    wait_cycles(4);
+    reset_point();
+    por_n = 1'b1;
+    probe = u_axi.start_read(REG_ID, 0);
+    wait_cycles(3);
+    stream_on = 1;
+    score_on = 1;
+    axi_wait(probe);
+    if (u_axi.result_resp[probe] != RESP_OKAY || u_axi.result_data[probe] !== ID_VALUE)
+      fail($sformatf("first read after the power-on reset: %0d %h", u_axi.result_resp[probe], u_axi.result_data[probe]));
+    if (u_axi.result_resp[outstanding] != RESP_DROPPED)
+      fail($sformatf("access outstanding at the power-on reset answered %0d", u_axi.result_resp[outstanding]));
+
+    note("reset values");
+    reg_expect(REG_PWR_CTRL, 0, 32'h1, "PWR_CTRL after por_n");
+    while (pwr_sw_ack !== 1'b0) @(negedge clk);
+    wait_cycles(4);
+    reg_expect(REG_PWR_STATUS, 32'h60, 32'h73, "PWR_STATUS after por_n");
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY after por_n");
+    reg_expect(REG_QUEUE_STATUS, 32'h2_0001, 32'h3_0F0F, "QUEUE_STATUS after por_n");
+    reg_expect(REG_CA_ERROR, 0, 32'h3, "CA_ERROR after por_n");
+    reg_expect(REG_ISSUE_COUNT, 0, '1, "ISSUE_COUNT after por_n");
+    power_up();
+    expect_empty_planes("after por_n");
+    read_remap_entries();
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+    random_traffic(60, 4'hF, 0);
+    drain("traffic after the power-on reset");
+    final_checks();
+    check_counters();
+  endtask
+
+  task automatic test_power_cycle();
+    int read_id;
+    int write_id;
+    longint mark_ac [PLANES];
+    longint mark_pb [PLANES];
+    longint mark_dqo;
+    longint dqi_before;
+    logic [31:0] data;
+
+    note("power up through a slow switch");
+    on_delay = 150;
+    off_delay = 120;
+    reg_write(REG_PWR_CTRL, 32'h1);
+    catch_power_state(PWR_UP, 32'h61);
+    wait_power(PWR_ON);
+    reg_expect(REG_PWR_STATUS, 32'h12, 32'h73, "PWR_STATUS when on");
+    read_remap_entries();
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+
+    note("slow traffic on every plane, with a program waiting behind a data in on plane 0");
+    for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 15;
+    send(OP_DATA_IN, 0, 16'h0D00, 0, 1023);
+    send(OP_PROGRAM, 0, 16'h0D00);
+    send(OP_READ_PAGE, 1, 16'h0D01);
+    send(OP_DATA_OUT, 1, 16'h0D01, 0, 1023);
+    send(OP_DATA_IN, 2, 16'h0D02, 0, 1023);
+    send(OP_PROGRAM, 2, 16'h0D02);
+    send(OP_READ_PAGE, 3, 16'h0D03);
+    send(OP_DATA_OUT, 3, 16'h0D03, 100, 1500);
+    while (u_ref.seen_dqi < 1100) @(negedge clk);
+    if (u_ref.seen_ac[0] != 0) fail("program on plane 0 sent before its data in drained");
+
+    do reg_read(REG_QUEUE_STATUS, data);
+    while (data[3:0] != 0);
+    note("power down with a plane read outstanding");
+    read_id = u_axi.start_read(plane_addr(3, REG_PLANE_STATUS), 0);
+    write_id = u_axi.start_write(REG_PWR_CTRL, 32'h0, 4'hF, 2, 2);
+    axi_wait(read_id);
+    axi_wait(write_id);
+    if (u_axi.result_resp[read_id] != RESP_OKAY) fail("plane read taken before the power down not OKAY");
+    if (u_axi.result_order[read_id] > u_axi.result_order[write_id]) fail("plane read answered after the power-down write");
+    mark_dqo = u_ref.expected_dqo;
+    for (int p = 0; p < PLANES; p++) begin
+      mark_ac[p] = u_ref.expected_ac[p];
+      mark_pb[p] = u_ref.expected_pb[p];
+    end
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY in the power down");
+    catch_power_state(PWR_DOWN, 32'h13);
+    send(OP_DATA_OUT, 2, 16'h0D02, 0, 63);
+    wait_request(1'b0, "after the traffic", 60000);
+    if (u_ref.seen_dqo < mark_dqo) fail("power down before the data outs completed");
+    for (int p = 0; p < PLANES; p++) begin
+      if (u_ref.seen_ac[p] < mark_ac[p]) fail($sformatf("power down before the array command of plane %0d", p));
+      if (u_ref.seen_pb[p] < mark_pb[p]) fail($sformatf("power down before the requests of plane %0d", p));
+    end
+    note("rail released after every issued command completed");
+    catch_power_state(PWR_DOWN, 32'h73);
+    wait_power(PWR_OFF);
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    ready_mask = 0;
+
+    note("commands queued while off");
+    send(OP_DATA_IN, 1, 16'h0D11, 0, 255);
+    send(OP_PROGRAM, 1, 16'h0D11);
+    dqi_before = dqi_moved;
+    wait_cycles(200);
+    if (dqi_moved != dqi_before) fail("dqi words taken while off");
+    reg_expect(REG_QUEUE_STATUS, 32'h2_0003, 32'h3_0F0F, "QUEUE_STATUS while off");
+    reg_read(plane_addr(1, REG_REMAP_COUNT), data, RESP_SLVERR);
+    reg_write(plane_addr(0, REG_REMAP), 32'd1, RESP_SLVERR);
+    reg_write(REG_PLANE_READY, 32'hF);
+    reg_expect(REG_PLANE_READY, 0, 32'hF, "PLANE_READY written while off");
+
+    note("power up, tables reloaded, ready bits set");
+    reg_write(REG_PWR_CTRL, 32'h1);
+    catch_power_state(PWR_UP, 32'h61);
+    wait_power(PWR_ON);
+    if (dqi_moved != dqi_before) fail("dqi words taken before the ready bits were set");
+    expect_empty_planes("after the power cycle");
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+    quiet_backpressure();
+    drain("commands queued while off");
+
+    note("PWR_CTRL written while a sequence runs");
+    on_delay = 100;
+    off_delay = 100;
+    reg_write(REG_PWR_CTRL, 32'h0);
+    ready_mask = 0;
+    catch_power_state(PWR_DOWN, 32'h73, 3000);
+    reg_write(REG_PWR_CTRL, 32'h1);
+    wait_request(1'b0, "in the power down");
+    wait_request(1'b1, "from the request kept during the power down");
+    wait_power(PWR_ON);
+    reg_write(REG_PWR_CTRL, 32'h0);
+    wait_power(PWR_OFF);
+    reg_write(REG_PWR_CTRL, 32'h1);
+    catch_power_state(PWR_UP, 32'h61);
+    reg_write(REG_PWR_CTRL, 32'h0);
+    wait_flush_release("for the power up that ran on");
+    wait_request(1'b0, "from the request kept during the power up");
+    wait_power(PWR_OFF);
+    reg_expect(REG_PWR_CTRL, 0, 32'h1, "PWR_CTRL after the sequences");
+
+    note("traffic resumes");
+    on_delay = 8;
+    off_delay = 8;
+    power_up();
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+    random_backpressure();
+    random_traffic(40, 4'hF, 0);
+    drain("traffic after the power cycles");
+    final_checks();
+    check_counters();
+  endtask
+
+  bit poll_stop;
+
+  // register reads and ready-bit changes beside the traffic
+  bit poll_running = 1'b0;
+
+  task automatic register_poller();
+    logic [31:0] data;
+    int plane;
+    poll_running = 1;
+    while (!poll_stop) begin
+      case (draw(STREAM_POLL, 6))
+        0: reg_expect(REG_ID, ID_VALUE, '1, "ID");
+        1: reg_read(REG_QUEUE_STATUS, data);
+        2: reg_read(plane_addr(draw(STREAM_POLL, PLANES), REG_PLANE_STATUS), data);
+        3: reg_read(plane_addr(draw(STREAM_POLL, PLANES), REG_FAIL_COUNT), data);
+        4: reg_expect(REG_PWR_STATUS, 32'h12, 32'h73, "PWR_STATUS");
+        default: begin
+          plane = draw(STREAM_POLL, PLANES);
+          reg_write(REG_PLANE_READY, 32'(4'hF & ~(1 << plane)));
+          wait_cycles(draw_range(STREAM_POLL, 50, 400));
+          reg_write(REG_PLANE_READY, 32'hF);
+        end
+      endcase
+      wait_cycles(draw_range(STREAM_POLL, 0, 100));
+    end
+    poll_running = 0;
+  endtask
+
+  task automatic test_random();
+    bring_up(TABLE_RANDOM);
+    poll_stop = 0;
+    fork
+      register_poller();
+    join_none
+    for (int phase = 0; phase < 3; phase++) begin
+      random_backpressure();
+      note($sformatf("phase %0d: pb ready %0d %0d %0d %0d, dqo ready %0d, dqi gaps %0d", phase, pb_ready_pct[0],
+                     pb_ready_pct[1], pb_ready_pct[2], pb_ready_pct[3], dqo_ready_pct, dqi_gap_pct));
+      random_traffic(110, 4'hF, 1);
+    end
+    poll_stop = 1;
+    while (poll_running) @(negedge clk);
+    drain("random traffic");
+    final_checks();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+
+  int watchdog_cycles = 400000;
+  bit run_go = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    for (int s = 0; s < 4; s++) rng[s] = 32'(seed) * 32'h2545_F491 + 32'(s) * 32'h9E37_79B9 + 32'h7;
+    errors = 0;
+    first_error = "";
+    checks_on = 0;
+    stream_on = 0;
+    score_on = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ca_valid = 1'b0;
+    ca_data = '0;
+    dqi_valid = 1'b0;
+    dqi_data = '0;
+    dqo_ready = 1'b0;
+    ca_ready_s = 1'b0;
+    dqi_ready_s = 1'b0;
+    dqo_valid_s = 1'b0;
+    dqo_data_s = '0;
+    ca_last_cycle = 0;
+    din_words_allowed = 0;
+    dqi_moved = 0;
+    dqo_moved = 0;
+    ca_moved = 0;
+    log_dqi = 0;
+    log_dqo = 0;
+    probe_armed = 0;
+    probe_first = -1;
+    core_low = 0;
+    core_low_last = 0;
+    core_high = 0;
+    por_low = 0;
+    axi_low = 0;
+    axi_low_last = 0;
+    axi_high = 0;
+    ack_high = 0;
+    axi_clk_s = 1'b1;
+    traffic_stop = 0;
+    poll_stop = 1;
+    poll_running = 0;
+    ready_mask = 0;
+    remap_entries = 32;
+    on_delay = 8;
+    off_delay = 8;
+    for (int p = 0; p < PLANES; p++) cur_page[p] = 16'h0010 * (p + 1);
+    quiet_backpressure();
+    u_ref.reset_all();
+    note($sformatf("seed %0d, clock period %.3f ns", seed, period_ns));
+
+    power_on_reset();
+    run_go = 1;
+  end
+
+  // Each run is a process of its own, which keeps the build small.
+  initial begin
+    wait (run_go);
+    if (!(test_name inside {"workload", "readstream", "latency", "hazards", "remap", "failcount", "registers",
+                            "reset_core", "reset_axi", "reset_por", "power_cycle", "random"})) begin
+      fail($sformatf("no run named %s", test_name));
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      test_workload();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "readstream") begin
+      test_readstream();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "latency") begin
+      test_latency();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "hazards") begin
+      test_hazards();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "remap") begin
+      test_remap();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "failcount") begin
+      test_failcount();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "registers") begin
+      test_registers();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_por") begin
+      test_reset_por();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "power_cycle") begin
+      test_power_cycle();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "random") begin
+      test_random();
+      stop_requested = 1;
+    end
+  end
+
+  initial begin
+    @(posedge clk);
+    while (!stop_requested) @(posedge clk);
+    finish_run();
+  end
+
+  initial begin
+    repeat (watchdog_cycles) @(posedge clk);
+    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+    stop_requested = 1;
+  end
+
+endmodule
