@@ -8,7 +8,7 @@ include flow/nif_plane/plane.mk
 include flow/nif_top/top.mk
 -include model/model.mk
 include checks/netsim.mk
--include checks/checks.mk
+include checks/checks.mk
 
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci

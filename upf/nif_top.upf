@@ -57,7 +57,7 @@ foreach plane $planes {
     set_isolation iso_plane${plane}_low -domain u_plane$plane/PD_PLANE \
         -elements $low_elements -clamp_value 0 \
         -isolation_power_net VDD_AON -isolation_ground_net VSS \
-        -isolation_signal u_power_ctrl/iso_en[$plane] -isolation_sense high \
+        -isolation_signal "u_power_ctrl/iso_en\[$plane\]" -isolation_sense high \
         -location parent -instance $low_cells
 
     set high_elements [lmap port $clamp_high_ports {string cat u_plane$plane/ $port}]
@@ -65,6 +65,6 @@ foreach plane $planes {
     set_isolation iso_plane${plane}_high -domain u_plane$plane/PD_PLANE \
         -elements $high_elements -clamp_value 1 \
         -isolation_power_net VDD_AON -isolation_ground_net VSS \
-        -isolation_signal u_power_ctrl/iso_en[$plane] -isolation_sense high \
+        -isolation_signal "u_power_ctrl/iso_en\[$plane\]" -isolation_sense high \
         -location parent -instance $high_cells
 }

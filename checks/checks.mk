@@ -1,0 +1,177 @@
+# Static checks of the project
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+PNR ?= laypnr
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELL ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_PLANE_DIR ?= build/nif_plane
+CHECK_TOP_DIR ?= build/nif_top
+CHECK_SIGNOFF_DIR ?= build/signoff
+CHECK_CASES = tests/cases
+# no bytecode folders in the work tree
+CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+
+# Kit views of each corner, and the cells' functions for the netlist checks
+CHECK_CORNERS ?= slow fast
+CHECK_LIBS_slow = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+CHECK_LIBS_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+CHECK_CELL_LIB = $(firstword $(CHECK_LIBS_slow))
+CHECK_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(KIT_REF)/sg13g2_sram/lef/$(SRAM_CELL).lef $(CHECK_PLANE_DIR)/nif_plane.lef
+
+# Modes of the top and their constraints, as the sign-off configuration lists them
+CHECK_SIGNOFF_CONFIG = signoff/nif_top.toml
+check_modes_of = $(shell $(PYTHON) -c 'import sys, tomllib; \
+    print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(1))
+check_mode_sdc = $(shell $(PYTHON) -c 'import sys, tomllib; \
+    modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]}; \
+    print(" ".join(modes[sys.argv[2]]))' $(CHECK_SIGNOFF_CONFIG) $(1))
+CHECK_MODES ?= $(call check_modes_of,$(CHECK_SIGNOFF_CONFIG))
+# Modes in which the plane clocks are stopped
+CHECK_STOPPED_MODES ?= pl_off
+
+# Run a check on a bad input: it must fail, and on every item that the
+# case's .expected file lists.
+define check_must_fail
+	@mkdir -p $(CHECK_DIR)/bad
+	@echo "checks: $(1) on a bad input, which must fail"
+	@status=0; $(2) > $(CHECK_DIR)/bad/$(1).log 2>&1 || status=$$?; \
+	    grep '^FAIL\|passed,' $(CHECK_DIR)/bad/$(1).log | cut -c1-200; \
+	    if [ $$status -eq 0 ]; then echo "checks: $(1) passed a bad input"; exit 1; fi; \
+	    for name in $$(cat $(CHECK_CASES)/static_$(1)_bad.expected); do \
+	        grep -q "^FAIL $$name:" $(CHECK_DIR)/bad/$(1).log || { echo "checks: $(1) did not fail $$name"; exit 1; }; \
+	    done; \
+	    echo "checks: $(1) failed the bad input as expected"
+endef
+
+# The checks read the layouts as they are and never name them as
+# prerequisites, since the layout flows' own rules would then rebuild them.
+# A missing input fails the check instead.
+
+# Top parasitics, extracted as the top's final stage does, and again
+# whenever the final layout is newer
+CHECK_TOP_SPEF = $(CHECK_DIR)/nif_top/final.spef
+
+check-top-spef:
+	@test -f $(CHECK_TOP_DIR)/final.odb || { echo "checks: $(CHECK_TOP_DIR)/final.odb is missing"; exit 1; }
+	@mkdir -p $(dir $(CHECK_TOP_SPEF))
+	@if [ ! -f $(CHECK_TOP_SPEF) ] || [ $(CHECK_TOP_DIR)/final.odb -nt $(CHECK_TOP_SPEF) ] || \
+	    [ checks/extract_top.tcl -nt $(CHECK_TOP_SPEF) ]; then \
+	    echo "checks: extracting the top's parasitics, log in $(dir $(CHECK_TOP_SPEF))extract.log"; \
+	    CHECK_TOP_ODB=$(CHECK_TOP_DIR)/final.odb CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) $(PNR) -threads $(CHECK_THREADS) \
+	        -no_splash -exit checks/extract_top.tcl > $(dir $(CHECK_TOP_SPEF))extract.log 2>&1 || \
+	        { tail -n 20 $(dir $(CHECK_TOP_SPEF))extract.log; exit 1; }; \
+	    grep '^extract:' $(dir $(CHECK_TOP_SPEF))extract.log; \
+	fi
+
+# Flat timing: one session for each mode and corner, one after another,
+# so that no more than CHECK_THREADS threads run
+CHECK_FLAT_INPUTS = check-top-spef checks/flat_timing.tcl checks/flat_timing.py
+
+# Time one mode at one corner: mode, corner, output folder, constraint files
+define check_flat_session
+	@mkdir -p $(3) && rm -f $(3)/summary.tsv
+	@echo "checks: flat timing of $(1) at $(2), log in $(3)/session.log"
+	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" \
+	    CHECK_PLANE_NETLIST=$(CHECK_PLANE_DIR)/final.v CHECK_PLANE_SPEF=$(CHECK_PLANE_DIR)/final.spef \
+	    CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SDC="$(4)" \
+	    $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl > $(3)/session.log 2>&1 \
+	    || { tail -n 15 $(3)/session.log; echo "checks: flat timing of $(1) at $(2) did not finish"; }
+
+endef
+
+check-flat-timing: $(CHECK_FLAT_INPUTS)
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	    $(call check_flat_session,$(mode),$(corner),$(CHECK_DIR)/flat/$(mode)_$(corner),$(call check_mode_sdc,$(mode)))))
+	@$(CHECK_PYTHON) checks/flat_timing.py --dir $(CHECK_DIR)/flat --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+	    --stopped $(CHECK_STOPPED_MODES) | tee $(CHECK_DIR)/flat/verdict.log; exit $${PIPESTATUS[0]}
+
+CHECK_FLAT_BAD_DIR = $(CHECK_DIR)/bad/flat
+CHECK_FLAT_BAD = $(CHECK_PYTHON) checks/flat_timing.py --dir $(CHECK_FLAT_BAD_DIR) --modes func --corners slow
+
+check-flat-timing-bad: $(CHECK_FLAT_INPUTS) $(CHECK_CASES)/static_flat_timing_bad.sdc $(CHECK_CASES)/static_flat_timing_bad.expected
+	$(call check_flat_session,func,slow,$(CHECK_FLAT_BAD_DIR)/func_slow,\
+	    $(call check_mode_sdc,func) $(CHECK_CASES)/static_flat_timing_bad.sdc)
+	$(call check_must_fail,flat_timing,$(CHECK_FLAT_BAD))
+
+# Clamps of the plane outputs in the top netlist
+CHECK_CLAMPS = $(CHECK_PYTHON) checks/clamps.py --plane-lef $(CHECK_PLANE_DIR)/nif_plane.lef --liberty $(CHECK_CELL_LIB)
+
+check-clamps: checks/clamps.py checks/netlist.py
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_CLAMPS) --netlist $(CHECK_TOP_DIR)/final.v | tee $(CHECK_DIR)/clamps.log; exit $${PIPESTATUS[0]}
+
+check-clamps-bad: checks/clamps.py checks/netlist.py \
+    $(CHECK_CASES)/static_clamps_bad.py $(CHECK_CASES)/static_clamps_bad.expected
+	@mkdir -p $(CHECK_DIR)/bad
+	@$(CHECK_PYTHON) $(CHECK_CASES)/static_clamps_bad.py --netlist $(CHECK_TOP_DIR)/final.v \
+	    --plane-lef $(CHECK_PLANE_DIR)/nif_plane.lef --liberty $(CHECK_CELL_LIB) --out $(CHECK_DIR)/bad/clamps_bad.v
+	$(call check_must_fail,clamps,$(CHECK_CLAMPS) --netlist $(CHECK_DIR)/bad/clamps_bad.v)
+
+# Isolation strategies of the UPF against the netlist
+CHECK_UPF_READER = $(OPENROAD) -no_init -no_splash -exit
+check_upf = $(CHECK_PYTHON) checks/upf_clamps.py --upf $(1) --reader "$(CHECK_UPF_READER)" --records $(2) \
+    --netlist $(CHECK_TOP_DIR)/final.v --design designs/nif_top.json \
+    --plane-lef $(CHECK_PLANE_DIR)/nif_plane.lef --liberty $(CHECK_CELL_LIB)
+CHECK_UPF_INPUTS = upf/nif_plane.upf checks/upf_clamps.py checks/upf_records.tcl checks/netlist.py
+
+check-upf: upf/nif_top.upf $(CHECK_UPF_INPUTS)
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_upf,upf/nif_top.upf,$(CHECK_DIR)/upf.jsonl) | tee $(CHECK_DIR)/upf.log; exit $${PIPESTATUS[0]}
+
+check-upf-bad: $(CHECK_CASES)/static_upf_bad.upf $(CHECK_CASES)/static_upf_bad.expected $(CHECK_UPF_INPUTS)
+	$(call check_must_fail,upf,$(call check_upf,$(CHECK_CASES)/static_upf_bad.upf,$(CHECK_DIR)/bad/upf.jsonl))
+
+# IR drop of both levels together, from their sign-off reports
+check_ir = $(CHECK_PYTHON) checks/ir_total.py --plane $(1) --top $(2)
+
+check-ir: checks/ir_total.py
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_ir,$(CHECK_SIGNOFF_DIR)/nif_plane/report.json,$(CHECK_SIGNOFF_DIR)/nif_top/report.json) \
+	    | tee $(CHECK_DIR)/ir.log; exit $${PIPESTATUS[0]}
+
+check-ir-bad: checks/ir_total.py $(CHECK_CASES)/static_ir_bad.expected
+	@echo "checks: ir total on the passing reports of $(CHECK_CASES)"
+	@$(call check_ir,$(CHECK_CASES)/static_ir_pass_plane.json,$(CHECK_CASES)/static_ir_pass_top.json) \
+	    | grep '^PASS\|^FAIL\|passed,'; exit $${PIPESTATUS[0]}
+	$(call check_must_fail,ir,$(call check_ir,$(CHECK_CASES)/static_ir_bad_plane.json,$(CHECK_CASES)/static_ir_bad_top.json))
+
+# Floorplan measures of the plane and the strip
+check_floorplan = $(CHECK_PYTHON) checks/floorplan.py --plane-def $(1) --top-def $(2) --lef $(CHECK_LEFS)
+
+check-floorplan: checks/floorplan.py
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_floorplan,$(CHECK_PLANE_DIR)/final.def,$(CHECK_TOP_DIR)/final.def) \
+	    | tee $(CHECK_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+
+check-floorplan-bad: checks/floorplan.py $(CHECK_CASES)/static_floorplan_bad_plane.def \
+    $(CHECK_CASES)/static_floorplan_bad_top.def $(CHECK_CASES)/static_floorplan_bad.expected
+	$(call check_must_fail,floorplan,$(call check_floorplan,$(CHECK_CASES)/static_floorplan_bad_plane.def,\
+	    $(CHECK_CASES)/static_floorplan_bad_top.def))
+
+# Every check, going on past a failure, then the bad inputs
+CHECK_TARGETS = check-flat-timing check-clamps check-upf check-ir check-floorplan
+
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: every check passed"
+
+checks-bad: $(addsuffix -bad,$(CHECK_TARGETS))
+	@echo "checks: every check failed its bad input"
+
+$(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS)): SHELL := /bin/bash
+
+.PHONY: check-top-spef checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+
+# Leave the including Makefile's default goal as it was
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,162 @@
+# Flat timing of one mode and corner
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat: $name is not set"
+  }
+  return $::env($name)
+}
+
+set mode [setting CHECK_MODE]
+set corner [setting CHECK_CORNER]
+set out_dir [setting CHECK_OUT]
+file mkdir $out_dir
+puts "flat: $mode at $corner into $out_dir"
+
+# libraries of this corner only
+foreach lib [setting CHECK_LIBS] {
+  read_liberty $lib
+}
+
+# both levels' netlists, linked at the top
+read_verilog [setting CHECK_PLANE_NETLIST]
+read_verilog [setting CHECK_TOP_NETLIST]
+link_design nif_top
+
+# parasitics: each plane instance, then the top's own nets
+set planes {}
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] eq "nif_plane"} {
+    lappend planes [get_full_name $inst]
+  }
+}
+set planes [lsort $planes]
+if {$planes ne {u_plane0 u_plane1 u_plane2 u_plane3}} {
+  error "flat: expected u_plane0 to u_plane3, found $planes"
+}
+foreach plane $planes {
+  puts "flat: parasitics of $plane"
+  read_spef -path $plane [setting CHECK_PLANE_SPEF]
+}
+puts "flat: parasitics of the top"
+read_spef [setting CHECK_TOP_SPEF]
+
+# Stop on a net without parasitics, since a wrong -path or a stale SPEF
+# leaves nets unannotated without an error.
+with_output_to_variable annotation {
+  report_parasitic_annotation
+}
+puts [string trim $annotation]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "flat: the annotation report was not understood"
+}
+set partly 0
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partly
+if {$unannotated > 0 || $partly > 0} {
+  error "flat: $unannotated drivers have no parasitics and $partly have some missing"
+}
+
+# Read the mode's constraints behind the tree, counting object queries
+# that match nothing, because read_sdc only warns about them.
+set ::clock_tree_built 1
+set ::missed_queries {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename ::$query ::flat_$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set found [uplevel 1 [list ::flat_QUERY {*}$args]]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      lappend ::missed_queries "QUERY $args"
+    }
+    return $found
+  }]
+}
+foreach sdc [setting CHECK_SDC] {
+  puts "flat: constraints $sdc"
+  if {[catch {read_sdc $sdc} message]} {
+    error "flat: $sdc: $message"
+  }
+}
+foreach query $queries {
+  rename ::$query {}
+  rename ::flat_$query ::$query
+}
+if {[llength $::missed_queries] > 0} {
+  puts [join $::missed_queries \n]
+  error "flat: [llength $::missed_queries] constraint queries match nothing"
+}
+set_propagated_clock [all_clocks]
+
+# whole-design reports
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+  -digits 3 > [file join $out_dir setup.rpt]
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} \
+  -digits 3 > [file join $out_dir hold.rpt]
+
+proc finite {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return [format %.4f $value]
+}
+
+set summary [open [file join $out_dir summary.tsv] w]
+puts $summary "mode\t$mode"
+puts $summary "corner\t$corner"
+puts $summary "setup_wns\t[finite [expr {min(0.0, [worst_slack -max])}]]"
+puts $summary "setup_worst\t[finite [worst_slack -max]]"
+puts $summary "setup_tns\t[finite [total_negative_slack -max]]"
+puts $summary "hold_worst\t[finite [worst_slack -min]]"
+puts $summary "hold_tns\t[finite [total_negative_slack -min]]"
+
+# Registers by name pattern, as their clock or data pins
+proc registers_named {pattern} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {[regexp $pattern [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+# Worst slack of the paths between two sets of registers, or none
+proc worst_between {from to side} {
+  set worst none
+  foreach path [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [finite $worst]
+}
+
+# The pointer bundles leave registers in each plane and are registered
+# again in the sequencer, which then runs the hazard check into its issue
+# register in one cycle.
+set pointers [registers_named {^u_plane[0-3]/.*ptr_[a-z_]+(\[[0-9]+\])?\$}]
+set bundle [registers_named {^u_sequencer\.(drain_active|drain_tag|drain_col|array_busy|array_tag|done_valid|done_tag)_q}]
+set head [registers_named {^u_cmd_queue\.head(_valid)?_q}]
+set issue [registers_named {^u_sequencer\.cmd_[a-z]+_q}]
+puts "flat: [llength $pointers] plane pointer registers, [llength $bundle] sequencer pointer registers,\
+  [llength $head] head registers, [llength $issue] issue registers"
+if {[llength $pointers] == 0 || [llength $bundle] == 0 || [llength $head] == 0 || [llength $issue] == 0} {
+  error "flat: the registers of the hazard-check path were not found"
+}
+
+set hazard [file join $out_dir hazard.rpt]
+set report [open $hazard w]
+close $report
+foreach {stage from to} [list link $pointers $bundle hazard [concat $bundle $head] $issue direct $pointers $issue] {
+  foreach side {max min} {
+    set name [expr {$side eq "max" ? "setup" : "hold"}]
+    puts $summary "${stage}_${name}\t[worst_between $from $to $side]"
+    set report [open $hazard a]
+    puts $report "== $stage $name"
+    close $report
+    report_checks -from $from -to $to -path_delay $side -group_path_count 3 -digits 3 >> $hazard
+  }
+}
+close $summary
+puts "flat: wrote [file join $out_dir summary.tsv]"
