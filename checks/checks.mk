@@ -4,7 +4,6 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 PYTHON ?= python3
 OPENROAD ?= openroad
-PNR ?= laypnr
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_CELL ?= RM_IHPSG13_1P_256x64_c2_bm_bist
 
