@@ -19,6 +19,13 @@ all: handoff
 handoff: plane-gds plane-abstract top-gds
 	@echo "handoff: GDS, LEF, Liberty, netlists and SPEF under build/nif_plane and build/nif_top"
 
+# Small picture of the whole block for the README
+runs/nif_top.png: $(TOP_LAYOUT_DIR)/final.gds flow/common/gds_picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/gds_picture.py -rd gds=$< -rd out=$@ \
+	    -rd width=1200 -rd height=250
+
+picture: runs/nif_top.png
+
 # Function checks of one level, in a folder of their own
 define function_checks
 	@echo "ci: sign-off $(2) of $(1)"
@@ -57,4 +64,4 @@ signoff: handoff
 	$(SIGNOFF) run signoff/nif_plane.toml
 	$(SIGNOFF) run signoff/nif_top.toml
 
-.PHONY: all handoff ci ci-function ci-plane ci-early signoff
+.PHONY: all handoff picture ci ci-function ci-plane ci-early signoff
