@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/nif_plane/plane.mk
 include flow/nif_top/top.mk
 -include model/model.mk
+include tb/bench.mk
 include checks/netsim.mk
 include checks/checks.mk
 

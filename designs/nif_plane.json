@@ -57,7 +57,9 @@
       "tb/nif_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/hazards.txt"
+    ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_plane0",
     "plusargs": [

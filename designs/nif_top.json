@@ -69,7 +69,9 @@
       "tb/nif_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/hazards.txt"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

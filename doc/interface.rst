@@ -175,7 +175,7 @@ Opcode Command        Words   Action
 7-15   illegal        1       dropped, CA_ERROR bit 0 set
 ====== ============== ======= ================================================
 
-A transfer (opcodes 4 to 6) whose first column plus count minus one exceeds 2,047 is dropped, and CA_ERROR bit 1 is set. A data in takes exactly count plus one words from ``dqi_``, in the order in which data-in commands were accepted. A data out gives exactly count plus one words on ``dqo_``, in the order in which data-out commands were accepted. Data-in words may arrive before or after their command, but ``dqi_ready`` stays low until the command has been issued to its plane.
+A no operation is consumed by the decoder and never reaches the queue, so ISSUE_COUNT does not count it. A transfer (opcodes 4 to 6) whose first column plus count minus one exceeds 2,047 is dropped, and CA_ERROR bit 1 is set. A data in takes exactly count plus one words from ``dqi_``, in the order in which data-in commands were accepted. A data out gives exactly count plus one words on ``dqo_``, in the order in which data-out commands were accepted. Data-in words may arrive before or after their command, but ``dqi_ready`` stays low until the command has been issued to its plane.
 
 Top registers
 -------------

@@ -107,7 +107,7 @@ Cycle   Step
 10      first ``dqo_`` beat valid
 ======= ==============================================
 
-The target is at most 12 cycles. The testbench's latency run measures it.
+The target is at most 12 cycles. The RTL takes 11, one cycle more than this budget, because the plane makes its start compare as the command enters its command buffer and sends the first read request in the cycle after (cycle 6), so every later step moves one cycle on. The testbench's latency run measures it.
 
 Throughput
 ----------
@@ -179,7 +179,7 @@ No port accepts a transfer while the logic behind it is in reset. The AXI port a
 Power sequences
 ---------------
 
-Power down starts when PWR_CTRL.ON is written to 0 while on:
+PWR_CTRL.ON is the requested state. Whenever no sequence runs, the controller compares it with the state and starts the sequence that leads there, so a request written during a sequence, or kept through a core reset, is acted on once the running sequence ends. Power down runs while ON is 0 and the state is on:
 
 1. Clear PLANE_READY, so that no command is issued to any plane.
 2. Wait until the in-flight table is empty, the crossbar's order lists are empty, no register access is outstanding, and every plane reports ``sts_idle`` (no command held, no transfer, array command register empty, array idle). Commands still in the queue stay there.
@@ -187,7 +187,7 @@ Power down starts when PWR_CTRL.ON is written to 0 while on:
 4. Gate the plane clocks, assert the plane reset and ``pbN_flush``.
 5. Drop ``pwr_sw_req`` and wait for the synchronized ``pwr_sw_ack`` low. The state is then off.
 
-Power up starts when PWR_CTRL.ON is written to 1 while off:
+Power up runs while ON is 1 and the state is off:
 
 1. Raise ``pwr_sw_req`` and wait for the synchronized ``pwr_sw_ack`` high.
 2. Run the plane clocks with the plane reset and flush held for 16 cycles.

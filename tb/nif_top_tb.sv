@@ -2536,7 +2536,11 @@ module nif_top_tb;
     set_ready(4'hF);
 
     note("slow traffic on every plane, with a program waiting behind a data in on plane 0");
-    for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 15;
+    for (int p = 0; p < PLANES; p++) begin
+      pb_ready_pct[p] = 15;
+      ac_busy_min[p] = 600;
+      ac_busy_max[p] = 600;
+    end
     send(OP_DATA_IN, 0, 16'h0D00, 0, 1023);
     send(OP_PROGRAM, 0, 16'h0D00);
     send(OP_READ_PAGE, 1, 16'h0D01);
@@ -2567,6 +2571,7 @@ module nif_top_tb;
     send(OP_DATA_OUT, 2, 16'h0D02, 0, 63);
     wait_request(1'b0, "after the traffic", 60000);
     if (u_ref.seen_dqo < mark_dqo) fail("power down before the data outs completed");
+    if (!models_idle()) fail("power down while an array operation runs");
     for (int p = 0; p < PLANES; p++) begin
       if (u_ref.seen_ac[p] < mark_ac[p]) fail($sformatf("power down before the array command of plane %0d", p));
       if (u_ref.seen_pb[p] < mark_pb[p]) fail($sformatf("power down before the requests of plane %0d", p));
