@@ -61,10 +61,17 @@ module array_model #(
     ac_page_s = '0;
   end
 
+  // The clock's start value can make a falling edge at time 0, before por_n
+  // has reached the clamps, so the model takes nothing before the first rising
+  // edge.
+  bit started = 1'b0;
+
+  always @(posedge clk) started <= 1'b1;
+
   // Busy rises in the cycle after acceptance. The operation is handed to the
   // page buffer one cycle before busy falls, so it has landed by the time the
   // plane sees the array idle.
-  always @(negedge clk) begin
+  always @(negedge clk) if (started) begin
     bit fire;
     fire = (ac_valid_s === 1'b1) && ac_ready;
     log_valid <= 1'b0;

@@ -118,9 +118,16 @@ module page_buffer_model #(
     flush_s = 1'b1;
   end
 
+  // The clock's start value can make a falling edge at time 0, before por_n
+  // has reached the clamps and the flush, so the model takes nothing before the
+  // first rising edge.
+  bit started = 1'b0;
+
+  always @(posedge clk) started <= 1'b1;
+
   // Inputs are sampled and outputs driven on the falling edge, so the beat of
   // the rising edge just past is the sampled valid with the ready we drove.
-  always @(negedge clk) begin
+  always @(negedge clk) if (started) begin
     bit tx_fire;
     bit rx_fire;
     answer_t answer;
