@@ -77,7 +77,7 @@ Each bank output goes straight into a capture register beside the macro, because
 Bad-column skip
 ---------------
 
-``col_remap`` holds ``REMAP_ENTRIES`` entries (32 to 96, chosen after the first synthesis) of bad physical columns in ascending order. Logical column L lives in the L-th good physical column. ``col_pointer`` keeps two walkers, one for the page-buffer side of each cache side. A walker is loaded with the physical column of a transfer's first logical column, found by comparing L against every valid entry in parallel: the physical column is L + k, where k is the number of entries i with REMAP[i] - i not above L. The start compare is made on the command as it arrives at the plane, so the first page-buffer request leaves one cycle after the command, and the walker then gives one physical column per cycle. Each entry stores REMAP[i] - i and a flag that marks the next entry as the adjacent column, which gives the walker a window of three entries.
+``col_remap`` holds ``REMAP_ENTRIES`` entries (32 to 96, chosen after the first synthesis) of bad physical columns in ascending order. Logical column L lives in the L-th good physical column. ``col_pointer`` keeps two walkers, one for the page-buffer side of each cache side. A walker is loaded with the physical column of a transfer's first logical column, found by comparing L against every valid entry in parallel: the physical column is L + k, where k is the number of entries i with REMAP[i] - i not above L. The start compare is made on the command as it arrives at the plane, so the first page-buffer request leaves one cycle after the command. The walker takes over the cycle after that request, which leaves one idle cycle before the second request, and then gives one physical column per cycle. The cache holds the data out's words ahead of DQ, so the idle cycle never reaches ``dqo_``. Each entry stores REMAP[i] - i and a flag that marks the next entry as the adjacent column, which gives the walker a window of three entries.
 
 A run of up to two consecutive bad columns is skipped without a bubble. A longer run of n bad columns costs at most n - 2 cycles on that walker. A table that is not in ascending order gives undefined columns.
 

@@ -662,6 +662,31 @@ module nif_top_tb;
     end
   endfunction
 
+  // Request spacing on pb_tx: the idle cycles before each request that
+  // moved, counted from the one before it. A request held by a low ready
+  // is not idle.
+  bit          spacing_on = 1'b0;
+  logic        spacing_valid [PLANES];
+  logic [11:0] spacing_col_s [PLANES];
+  int          spacing_idle [PLANES];
+  int          spacing_gap [PLANES][$];
+  int          spacing_col [PLANES][$];
+
+  always @(negedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (spacing_on) begin
+        if (spacing_valid[p] !== 1'b1) spacing_idle[p]++;
+        else if (pb_tx_ready[p] === 1'b1) begin
+          spacing_gap[p].push_back(spacing_idle[p]);
+          spacing_col[p].push_back(spacing_col_s[p]);
+          spacing_idle[p] = 0;
+        end
+      end
+      spacing_valid[p] = pb_tx_valid[p];
+      spacing_col_s[p] = pb_tx_col[p];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Register access
 
@@ -799,6 +824,7 @@ module nif_top_tb;
   localparam int TABLE_RANDOM = 1;
   localparam int TABLE_FULL = 2;
   localparam int TABLE_PAIRS = 3;
+  localparam int TABLE_RUNS = 4;
 
   // Plan a table of bad columns. A full table has a bad column at 0, runs of
   // one, two, three and more, the column where logical 2047 would land, and
@@ -832,6 +858,14 @@ module nif_top_tb;
       for (int c = 1; c < 1400 && used.num() < want; c += 40) begin
         used[c] = 1;
         used[c + 1] = 1;
+      end
+    end
+    if (kind == TABLE_RUNS) begin
+      column = random_range(20, 60);
+      for (int r = 0; used.num() < want; r++) begin
+        run = (r % 2 == 0) ? 3 : 1 + (r / 2) % 5;
+        for (int c = column; c < column + run && used.num() < want; c++) used[c] = 1;
+        column += run + random_range(4, 40);
       end
     end
     while (used.num() < want) begin
@@ -901,33 +935,38 @@ module nif_top_tb;
     send_q.push_back('{op, plane, page, col, count, fill});
   endfunction
 
-  always @(negedge clk) begin
-    command_t command;
+  // CA words of one command, in order
+  function automatic void queue_words(command_t command);
     ca_item_t item;
     int words;
+    words = u_ref.words_of(command.op);
+    item.word = {4'(command.op), 2'(command.plane), 10'(mix64(64'(ca_serial++)))};
+    item.last = words == 1;
+    item.din_words = 0;
+    ca_q.push_back(item);
+    if (words >= 2) begin
+      item.word = 16'(command.page);
+      item.last = words == 2;
+      ca_q.push_back(item);
+    end
+    if (words == 4) begin
+      item.word = 16'(command.col);
+      item.last = 0;
+      ca_q.push_back(item);
+      item.word = 16'(command.count);
+      item.last = 1;
+      item.din_words = (command.op == OP_DATA_IN && command.col + command.count <= PAGE_COLS - 1) ?
+                       command.count + 1 : 0;
+      ca_q.push_back(item);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    command_t command;
     while (send_q.size() != 0) begin
       command = send_q.pop_front();
       void'(u_ref.submit(command.op, command.plane, command.page, command.col, command.count, command.fill));
-      words = u_ref.words_of(command.op);
-      item.word = {4'(command.op), 2'(command.plane), 10'(mix64(64'(ca_serial++)))};
-      item.last = words == 1;
-      item.din_words = 0;
-      ca_q.push_back(item);
-      if (words >= 2) begin
-        item.word = 16'(command.page);
-        item.last = words == 2;
-        ca_q.push_back(item);
-      end
-      if (words == 4) begin
-        item.word = 16'(command.col);
-        item.last = 0;
-        ca_q.push_back(item);
-        item.word = 16'(command.count);
-        item.last = 1;
-        item.din_words = (command.op == OP_DATA_IN && command.col + command.count <= PAGE_COLS - 1) ?
-                         command.count + 1 : 0;
-        ca_q.push_back(item);
-      end
+      queue_words(command);
     end
   end
 
@@ -1675,6 +1714,139 @@ module nif_top_tb;
     check_counters();
   endtask
 
+  // open a stalled page buffer for a number of cycles and return the
+  // requests that moved; the model reads its ready percentage on the
+  // falling edge, so it changes here on the rising one
+  task automatic pass_requests(int plane, int cycles, output int moved);
+    longint base;
+    base = u_ref.seen_pb[plane];
+    if (cycles > 0) begin
+      @(posedge clk);
+      pb_ready_pct[plane] = 100;
+      repeat (cycles) @(posedge clk);
+      pb_ready_pct[plane] = 0;
+    end
+    wait_cycles(4);
+    moved = int'(u_ref.seen_pb[plane] - base);
+  endtask
+
+  // wait until the bench has nothing outstanding, without register reads
+  task automatic settle(string what, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!bench_idle()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s does not complete: %s", what, u_ref.stream_state()));
+        give_up();
+      end
+    end
+    wait_cycles(12);
+  endtask
+
+  // a small offset from an edge, mostly the edge itself
+  function automatic int edge_offset();
+    int pick;
+    pick = random_below(100);
+    if (pick < 70) return 0;
+    if (pick < 80) return 1;
+    if (pick < 90) return random_range(2, 3);
+    return random_range(4, 63);
+  endfunction
+
+  // The head is held or issued as the undrained range of a data in on its
+  // plane and page says, read from QUEUE_STATUS while that plane's page
+  // buffer is stalled. The data in drains with some of its words passed, or
+  // waits behind a data in to another page and has not started to drain.
+  // The head's range ends at one edge of the undrained range, on either
+  // side of it. One-column verifies stalled on the other planes take
+  // in-flight entries first, up to three a plane, so the data in lands on
+  // every entry in turn. The data in that it waits behind takes an entry
+  // too, so a verify alone on a plane goes out before that one and is let
+  // go after it, which opens the lower entry.
+  task automatic hold_sweep(int cases);
+    int plane, target, fillers, count, first, last, passed, undrained, moved;
+    int head_first, head_last, head_page, op, page, ahead, held, spare;
+    int others [$];
+    bit behind, hole, at_last, overlapping, hold;
+    string what;
+    held = 0;
+    for (int n = 0; n < cases; n++) begin
+      plane = n % PLANES;
+      target = (n / PLANES) % 8;
+      behind = (n / 32) % 2;
+      at_last = (n / 64) % 2;
+      overlapping = (n / 128) % 2;
+      hole = behind && target < 7;
+      fillers = (behind && !hole) ? target - 1 : target;
+      page = 16'h00D0 + plane;
+      for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 0;
+
+      // entries ahead of the data in
+      others.delete();
+      for (int p = 0; p < PLANES; p++) if (p != plane) others.push_back(p);
+      for (int i = 0; i < fillers; i++)
+        send(OP_VERIFY, others[hole ? i % 2 : i % 3], 16'h00E0, random_below(PAGE_COLS), 0);
+      if (hole) send(OP_VERIFY, others[2], 16'h00E0, random_below(PAGE_COLS), 0);
+      if (behind) send(OP_DATA_IN, plane, page ^ 16'hC000, random_below(PAGE_COLS), 0);
+      if (hole) begin
+        while (send_q.size() != 0 || ca_q.size() != 0 || ca_valid) @(negedge clk);
+        wait_cycles(16);
+        pass_requests(others[2], 1, moved);
+        wait_cycles(16);
+      end
+      ahead = fillers + behind;
+
+      count = random_below(4) == 0 ? random_range(41, 300) : random_below(41);
+      first = random_below(PAGE_COLS - count);
+      last = first + count;
+      send(OP_DATA_IN, plane, page, first, count);
+      wait_dqi_taken();
+      wait_cycles(12);
+
+      // the word held in pb_tx counts as drained, and the pointer stops on the last column
+      if (behind) begin
+        undrained = first;
+      end else begin
+        pass_requests(plane, random_below(3) == 0 ? count : random_below(count + 1), passed);
+        undrained = (first + passed + 1 > last) ? last : first + passed + 1;
+      end
+
+      // the head's first column at the data in's last, or its last at the undrained start
+      spare = random_below(2) ? random_below(4) : random_below(64);
+      if (at_last) begin
+        head_first = overlapping ? last - edge_offset() : last + 1 + edge_offset();
+        head_last = head_first + spare;
+      end else begin
+        head_last = overlapping ? undrained + edge_offset() : undrained - 1 - edge_offset();
+        head_first = head_last - spare;
+      end
+      if (head_first < 0) head_first = 0;
+      if (head_last > PAGE_COLS - 1) head_last = PAGE_COLS - 1;
+      if (head_first > PAGE_COLS - 1) head_first = PAGE_COLS - 1;
+      if (head_last < head_first) head_last = head_first;
+
+      // a data out of another page is not held, and its words race the data in
+      head_page = random_below(8) == 0 ? page ^ (1 << random_below(16)) : page;
+      op = (n % 2 && head_page == page) ? OP_VERIFY : OP_DATA_OUT;
+      send(op, plane, head_page, head_first, head_last - head_first);
+      while (send_q.size() != 0 || ca_q.size() != 0 || ca_valid) @(negedge clk);
+      if (head_page != page) u_ref.open_last_words(head_last - head_first + 1);
+      wait_cycles(16);
+
+      hold = head_page == page && head_first <= last && head_last >= undrained;
+      held += hold;
+      what = op == OP_VERIFY ? "verify" : "data out";
+      reg_expect(REG_QUEUE_STATUS, {15'd0, hold, 12'd0, 4'(hold || ahead + 1 >= 8)}, 32'h3_000F,
+                 $sformatf("QUEUE_STATUS, %s %0d..%0d page %h behind data in %0d..%0d undrained from %0d, %0d entries ahead",
+                           what, head_first, head_last, head_page, first, last, undrained, ahead));
+      for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 100;
+      settle("hold sweep case");
+    end
+    note($sformatf("%0d heads against undrained data ins, %0d of them held", cases, held));
+    drain("hold sweep");
+  endtask
+
   task automatic test_hazards();
     bring_up(TABLE_RANDOM);
 
@@ -1755,6 +1927,10 @@ module nif_top_tb;
     pointer_cases();
     quiet_backpressure();
 
+    note("heads against undrained data ins on every in-flight entry");
+    hold_sweep(256);
+    quiet_backpressure();
+
     run_case_file("tests/cases/hazards.txt");
     final_checks();
     check_counters();
@@ -1772,6 +1948,118 @@ module nif_top_tb;
       end
     end
   endfunction
+
+  // A REMAP write and a data out to one plane, the offset between them
+  // swept so that in one case both reach the plane in the same cycle. The
+  // write completes OKAY and the command follows the new table, or it
+  // completes with SLVERR and the command follows the old one. The first
+  // entry moves across the command's first column, so the two tables give
+  // other columns from the first on. The page buffer holds the requests
+  // until the answer tells the reference which table to use.
+  task automatic remap_race(int plane, int low, int high);
+    command_t command;
+    int column;
+    int other;
+    int id;
+    int resp;
+    int okay;
+    int refused;
+    string outcomes;
+    table_plan[plane] = '{400, 2000};
+    load_table(plane);
+    column = 400;
+    okay = 0;
+    refused = 0;
+    outcomes = "";
+    for (int offset = low; offset <= high; offset++) begin
+      other = column == 400 ? 600 : 400;
+      command = '{OP_DATA_OUT, plane, 16'h0A00 + plane, 500, 3, FILL_MIXED};
+      pb_ready_pct[plane] = 0;
+      @(posedge axi_clk);
+      @(negedge clk);
+      if (offset < 0) begin
+        queue_words(command);
+        wait_cycles(-offset);
+      end
+      id = u_axi.start_write(plane_addr(plane, REG_REMAP), 32'(other), 4'hF);
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        queue_words(command);
+      end
+      axi_wait(id);
+      resp = u_axi.result_resp[id];
+      if (resp == RESP_OKAY) begin
+        okay++;
+        column = other;
+        u_ref.set_entry(plane, 0, 12'(column));
+        void'(u_ref.set_count(plane, 2));
+      end else if (resp == RESP_SLVERR) begin
+        refused++;
+      end else begin
+        fail($sformatf("REMAP write beside a command on plane %0d answered %0d", plane, resp));
+      end
+      outcomes = {outcomes, resp == RESP_OKAY ? "O" : "S"};
+      void'(u_ref.submit(command.op, command.plane, command.page, command.col, command.count, command.fill));
+      pb_ready_pct[plane] = 100;
+      settle("data out beside a REMAP write");
+      reg_expect(plane_addr(plane, REG_REMAP), 32'(column), 32'hFFF, "REMAP[0] after a write beside a command");
+    end
+    table_plan[plane] = '{column, 2000};
+    note($sformatf("plane %0d, data out from %0d cycles before to %0d after the REMAP write: %s (O OKAY, S SLVERR)",
+                   plane, -low, high, outcomes));
+    if (okay == 0 || refused == 0)
+      fail($sformatf("REMAP writes on plane %0d never met the command: %0d OKAY, %0d SLVERR", plane, okay, refused));
+  endtask
+
+  // Gaps between the requests of one transfer. A run of n bad columns
+  // between two requests allows n - 2 idle cycles, a shorter run none. The
+  // walker takes one cycle to check the column after a first request sent
+  // straight from the command, so one idle cycle may follow that request.
+  function automatic void check_spacing(int plane, string what);
+    int bad;
+    int allowed;
+    for (int i = 1; i < spacing_gap[plane].size(); i++) begin
+      bad = int'(spacing_col[plane][i]) - int'(spacing_col[plane][i-1]) - 1;
+      allowed = bad > 2 ? bad - 2 : 0;
+      if (i == 1) allowed++;
+      if (spacing_gap[plane][i] > allowed)
+        fail($sformatf("%s on plane %0d: %0d idle cycles between columns %0d and %0d, %0d allowed", what, plane,
+                       spacing_gap[plane][i], spacing_col[plane][i-1], spacing_col[plane][i], allowed));
+    end
+  endfunction
+
+  // Verifies and data outs across runs of one to five bad columns, one at a
+  // time on each plane, with the page buffers stalling at random.
+  task automatic spacing_cases(int trials);
+    int op [PLANES];
+    int start;
+    int count;
+    for (int p = 0; p < PLANES; p++) begin
+      plan_table(p, TABLE_RUNS);
+      load_table(p);
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 4;
+      pb_ready_pct[p] = 50;
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      for (int p = 0; p < PLANES; p++) begin
+        spacing_gap[p].delete();
+        spacing_col[p].delete();
+        spacing_idle[p] = 0;
+      end
+      spacing_on = 1;
+      for (int p = 0; p < PLANES; p++) begin
+        op[p] = (trial + p) % 2 ? OP_VERIFY : OP_DATA_OUT;
+        count = random_range(20, 150);
+        start = random_below(table_plan[p][table_plan[p].size() - 1] - table_plan[p].size());
+        send(op[p], p, 16'h0A00 + p, start, count);
+      end
+      settle("transfers across bad-column runs");
+      spacing_on = 0;
+      for (int p = 0; p < PLANES; p++) check_spacing(p, op[p] == OP_VERIFY ? "verify" : "data out");
+    end
+    drain("transfers across bad-column runs");
+  endtask
 
   task automatic test_remap();
     int starts [$];
@@ -1888,6 +2176,14 @@ module nif_top_tb;
       drain("upper half pages through a cut table");
     end
 
+    note("REMAP writes beside commands");
+    for (int p = 0; p < PLANES; p++) remap_race(p, -8, 8);
+    quiet_backpressure();
+
+    note("requests across runs of bad columns");
+    spacing_cases(16);
+    quiet_backpressure();
+
     note("REMAP_COUNT above REMAP_ENTRIES");
     reg_write(plane_addr(0, REG_REMAP_COUNT), 32'(remap_entries + 1), RESP_SLVERR);
     reg_expect(plane_addr(0, REG_REMAP_COUNT), 32'(remap_entries), 32'h7F, "REMAP_COUNT after a refused write");
@@ -1895,6 +2191,31 @@ module nif_top_tb;
     drain("read back");
     quiet_backpressure();
     final_checks();
+    check_counters();
+  endtask
+
+  // A verify behind a data in on each plane, both in the plane before its
+  // stalled page buffer is let go. The verify's requests then alternate with
+  // the drain's writes, and its end moves past the drain's end as its
+  // length and the answer latency change, so that some pairs end in the
+  // same cycle.
+  task automatic end_sweep();
+    for (int latency = 1; latency <= 3; latency++)
+      for (int length = 0; length < 12; length++) begin
+        for (int p = 0; p < PLANES; p++) begin
+          pb_latency_min[p] = latency;
+          pb_latency_max[p] = latency;
+          pb_ready_pct[p] = 0;
+          send(OP_DATA_IN, p, 16'h0180 + p, 64 * length, 11, FILL_SPARSE);
+          send(OP_VERIFY, p, 16'h0180 + p, 1024 + 64 * length, length);
+        end
+        wait_dqi_taken();
+        wait_cycles(20);
+        @(posedge clk);
+        for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 100;
+        settle("data in and verify");
+      end
+    drain("data ins and verifies", 20000);
     check_counters();
   endtask
 
@@ -1929,6 +2250,26 @@ module nif_top_tb;
     for (int p = 1; p < PLANES; p++) send(OP_VERIFY, p, 16'h0100 + p, 0, PAGE_COLS - 1);
     drain("full-page verifies");
     check_counters();
+
+    note("fail counts stop at 2^20 - 1");
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 1;
+      pb_ready_pct[p] = 100;
+    end
+    send(OP_DATA_IN, 0, 16'h0100, 0, PAGE_COLS - 1, FILL_ZERO);
+    for (int round = 0; round < 8; round++)
+      for (int p = 0; p < PLANES; p++)
+        if (p == 0 || round < 6) send(OP_VERIFY, p, 16'h0100 + p, 0, PAGE_COLS - 1);
+    drain("verifies past the top of the count");
+    for (int p = 0; p < PLANES; p++)
+      reg_expect(plane_addr(p, REG_FAIL_COUNT), 32'hF_FFFF, 32'hF_FFFF, $sformatf("FAIL_COUNT %0d at its top", p));
+    check_counters();
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 5;
+      pb_ready_pct[p] = 80;
+    end
     send(OP_VERIFY, 2, 16'h0102, 7, 0);
     send(OP_VERIFY, 3, 16'h0200, 0, 0);
     drain("one-column verifies");
@@ -1950,6 +2291,9 @@ module nif_top_tb;
     drain("verify ends");
     check_counters();
 
+    note("verify ends against data-in drain ends");
+    end_sweep();
+
     note("erased page");
     send(OP_ERASE, 1, 16'h0140);
     send(OP_READ_PAGE, 1, 16'h0141);
@@ -1959,6 +2303,10 @@ module nif_top_tb;
     drain("erase and verify");
     check_counters();
     final_checks();
+
+    // a command that never retired would hold the power down
+    note("power down after the verifies");
+    power_down();
   endtask
 
   task automatic reg_write_any(logic [15:0] addr, logic [31:0] data, logic [3:0] strb, output int resp);
@@ -2515,6 +2863,59 @@ module nif_top_tb;
     check_counters();
   endtask
 
+  // A power down written while the array operation of one plane runs, after
+  // its command has retired, waits for acN_busy to fall. Until then the
+  // request stays high and no plane output takes its clamp value.
+  task automatic busy_power_down(int plane);
+    logic [31:0] data;
+    longint start;
+    int page;
+    bit seen;
+    power_up();
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    set_ready(4'hF);
+    page = 16'h0D40 + plane;
+    ac_busy_min[plane] = 400;
+    ac_busy_max[plane] = 400;
+    send(OP_READ_PAGE, plane, page);
+    start = cycle;
+    while (ac_busy[plane] !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("read page on plane %0d never reaches the array", plane));
+        give_up();
+      end
+    end
+    do reg_read(REG_QUEUE_STATUS, data);
+    while (data[11:8] != 0 || data[3:0] != 0);
+    reg_write(REG_PWR_CTRL, 32'h0);
+    ready_mask = 0;
+    if (ac_busy[plane] !== 1'b1) fail($sformatf("array operation of plane %0d ended before the power down", plane));
+    seen = 0;
+    while (ac_busy[plane] === 1'b1 && !seen) begin
+      if (pwr_sw_req !== 1'b1) begin
+        fail($sformatf("pwr_sw_req fell while ac%0d_busy is high", plane));
+        seen = 1;
+      end
+      for (int q = 0; q < PLANES && !seen; q++)
+        if (pb_rx_ready[q] !== 1'b1 || pb_flush[q] !== 1'b0) begin
+          fail($sformatf("plane %0d clamped or flushed (rx_ready %b flush %b) while ac%0d_busy is high", q,
+                         pb_rx_ready[q], pb_flush[q], plane));
+          seen = 1;
+        end
+      if (!seen && (ac_op[plane] !== 2'(OP_READ_PAGE) || ac_page[plane] !== 16'(page))) begin
+        fail($sformatf("ac%0d_op %0d page %h clamped while ac%0d_busy is high", plane, ac_op[plane], ac_page[plane],
+                       plane));
+        seen = 1;
+      end
+      @(negedge clk);
+    end
+    wait_power(PWR_OFF);
+    for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+    ac_busy_min[plane] = 40;
+    ac_busy_max[plane] = 40;
+  endtask
+
   task automatic test_power_cycle();
     int read_id;
     int write_id;
@@ -2625,9 +3026,12 @@ module nif_top_tb;
     wait_power(PWR_OFF);
     reg_expect(REG_PWR_CTRL, 0, 32'h1, "PWR_CTRL after the sequences");
 
-    note("traffic resumes");
+    note("power down while an array operation runs, on each plane");
     on_delay = 8;
     off_delay = 8;
+    for (int p = 0; p < PLANES; p++) busy_power_down(p);
+
+    note("traffic resumes");
     power_up();
     for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
     load_tables(TABLE_RANDOM);

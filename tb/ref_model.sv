@@ -11,6 +11,7 @@ module ref_model;
 
   localparam byte PAGE_ERASED = 1;
   localparam byte PAGE_PROGRAMMED = 2;
+  localparam int FAIL_COUNT_MAX = 2 ** 20 - 1;
 
   // bad-column tables and the column map they give
   logic [11:0] remap_table [PLANES][MAX_REMAP];
@@ -206,6 +207,7 @@ module ref_model;
     if (op == OP_VERIFY) begin
       if (!fail_valid[plane] || fail_page[plane] != page) fail_count[plane] = 0;
       fail_count[plane] += total;
+      if (fail_count[plane] > FAIL_COUNT_MAX) fail_count[plane] = FAIL_COUNT_MAX;
       fail_page[plane] = page;
       fail_valid[plane] = 1;
     end
@@ -248,12 +250,23 @@ module ref_model;
     return "";
   endfunction
 
+  // The last words expected on dqo take any value. A data out that races a
+  // data in to another page of its plane reads either word.
+  bit dqo_open [longint];
+
+  function automatic void open_last_words(int count);
+    for (longint i = expected_dqo - count; i < expected_dqo; i++) dqo_open[i] = 1;
+  endfunction
+
   function automatic string check_dqo(logic [63:0] data);
     logic [63:0] want;
+    bit open;
     if (dqo_q.size() == 0) return $sformatf("dqo: word %h not expected", data);
     want = dqo_q.pop_front();
+    open = dqo_open.exists(seen_dqo);
+    if (open) dqo_open.delete(seen_dqo);
     seen_dqo++;
-    if (data !== want) return $sformatf("dqo: word %0d is %h, expected %h", seen_dqo - 1, data, want);
+    if (data !== want && !open) return $sformatf("dqo: word %0d is %h, expected %h", seen_dqo - 1, data, want);
     return "";
   endfunction
 
