@@ -607,6 +607,23 @@ module nif_top_tb;
     if (checks_on) check_reset_ports(tick);
   end
 
+  // AXI clock rhythm
+  // The divider is reset by por_n alone, so axi_clk must change at every
+  // falling clk edge through a core or AXI reset as well. Test mode runs it
+  // on clk, so the rhythm is judged again from the second edge after test
+  // mode ends, when the clock select has settled.
+  logic     axi_clk_last;
+  int       por_high;
+  int       test_low;
+
+  always @(negedge clk) begin
+    por_high = (por_n === 1'b1) ? por_high + 1 : 0;
+    test_low = (test_mode === 1'b0) ? test_low + 1 : 0;
+    if (checks_on && por_high > 4 && test_low > 2 && axi_clk === axi_clk_last)
+      fail($sformatf("axi_clk missed a cycle (rst_n %b, axi_rst_n %b)", rst_n, axi_rst_n));
+    axi_clk_last = axi_clk;
+  end
+
   // No port takes a beat while the logic behind it is in reset. The resets
   // move a quarter cycle after a rising edge, so the first falling edge that
   // sees one is before the first rising edge that can. The two edges after an
