@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/nif_plane/plane.mk
 include flow/nif_top/top.mk
--include model/model.mk
+include model/model.mk
 include tb/bench.mk
 include checks/netsim.mk
 include checks/checks.mk
