@@ -236,8 +236,8 @@ AXI read and write pending in one cycle             the write first
 PWR_CTRL written to off while traffic is in flight  issue stops, every issued command and register access completes,
                                                     then the clamps close and the rail is released
 PWR_CTRL written while a power sequence runs        the new request is kept and acted on when the sequence ends
-Data out on columns that an earlier data in to the  held at the queue head until those columns have drained to the page
-same page and plane has not yet drained             buffer
+Data out or verify on columns that an earlier data  held at the queue head until those columns have drained to the page
+in to the same plane, to any page, has not drained  buffer
 Any command to the page of an in-flight array       held until the plane reports the array command busy
 command on the same plane
 Transfer behind an array command on one plane       waits in the plane until the array controller is idle again

@@ -46,14 +46,27 @@ Hazard check
 
 The check is one cycle, from the registered head and the registered pointer bundles into the issue register. It is never made multicycle. Pointers reach the top several cycles after the plane moves them, so the check always sees a pointer that is behind the real one, which is safe.
 
-The head is held when an in-flight entry on the same plane and page meets one of these conditions:
+The head is held when an in-flight entry on the same plane meets one of these conditions:
 
-1. The entry is an array command (any head opcode).
-2. The head is a data out or a verify, the entry is a data in, and the entry's undrained range overlaps the head's range. The undrained range runs from the live drain pointer to the entry's last column when the plane's ``ptr_drain_tag`` names the entry and ``ptr_drain_active`` is high, and from the entry's first column otherwise.
+1. The entry is an array command on the same page (any head opcode).
+2. The head is a data out or a verify, the entry is a data in to any page, and the entry's undrained range overlaps the head's range. The undrained range runs from the live drain pointer to the entry's last column when the plane's ``ptr_drain_tag`` names the entry and ``ptr_drain_active`` is high, and from the entry's first column otherwise.
+
+Condition 2 ignores the page, because a plane's page buffer holds one page and ``pb_tx`` carries no page address, so a data out to another page behind a data in still reads the columns that the data in writes. The ordering models found this case (the counterexample named PAGE_IN_DATA_HOLD in the Kasama-NIF ordering models).
 
 Pointers carry logical columns, because the head's range is logical. Physical columns stay in the plane. A data-in word counts as drained once it is in the plane's ``pb_tx`` register, since every later page-buffer request of that plane leaves behind it. After its last word the drain pointer stays on the transfer's last column. An erase is compared on its full page address.
 
 A data out behind a data in on the same plane is needed, because the plane starts the data out's page-buffer reads as soon as the data in's fill has ended, and alternates them with the data in's page-buffer writes. Without the hold the data out could read columns that the data in has not written yet.
+
+Ordering rules
+--------------
+
+The ordering of commands against live pointers was model-checked before the RTL was trusted with it (Kasama-NIF ordering models). These rules come from that work and hold for the RTL:
+
+- A transfer retires on its own done event, and the drain pointer carries its own tag, so the top never mistakes one side's transfer for the other's.
+- A tag that a plane still reports as draining or array-busy is not reused. The next array command may reach ``ac_`` in the cycle in which the busy flag of the previous one clears, so ``ptr_array_busy`` can stay high across two tags, and an array command retires on the level of that flag with its tag.
+- ``sts_idle`` reaches the top with the pointer delay, so a power-down also waits for an empty in-flight table.
+- The page buffer applies requests in the order it accepts them, and an array command sees every write accepted before it.
+- When the drain side and the fill side both want ``pb_tx``, the drain side goes first. After it wins, the turn passes to the fill side and then back, and a stall keeps the turn where it is.
 
 Plane execution
 ---------------

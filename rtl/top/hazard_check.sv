@@ -26,6 +26,7 @@ module hazard_check
   logic                live_active;
   logic [TAG_W-1:0]    live_tag;
   logic [COL_W-1:0]    live_col;
+  logic [7:0]          same_plane;
   logic [7:0]          same_page;
   logic [7:0]          live;
   logic [7:0]          start_below_head;
@@ -44,7 +45,8 @@ module hazard_check
   // compare every in-flight entry with the head
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      same_page[e] = entry_valid[e] & (entry_plane[e] == head_plane) & (entry_page[e] == head_page);
+      same_plane[e] = entry_valid[e] & (entry_plane[e] == head_plane);
+      same_page[e] = same_plane[e] & (entry_page[e] == head_page);
       live[e] = live_active & (live_tag == TAG_W'(e));
       head_below_entry[e] = (head_first <= entry_last[e]);
       if (live[e]) begin
@@ -55,7 +57,9 @@ module hazard_check
         start_below_entry[e] = 1'b1;
       end
       overlap[e] = start_below_head[e] & start_below_entry[e] & head_below_entry[e];
-      hold[e] = same_page[e] & (entry_array[e] | (head_reads & entry_data_in[e] & overlap[e]));
+      // A plane's page buffer holds one page and pb_tx carries no page, so a
+      // read behind an undrained data in is held whatever page it names.
+      hold[e] = (same_page[e] & entry_array[e]) | (same_plane[e] & head_reads & entry_data_in[e] & overlap[e]);
     end
   end
 
