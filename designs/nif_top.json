@@ -70,7 +70,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/hazards.txt"
+      "tests/cases/hazards.txt",
+      "tests/cases/ordering_01.txt",
+      "tests/cases/ordering_02.txt",
+      "tests/cases/ordering_03.txt",
+      "tests/cases/ordering_04.txt",
+      "tests/cases/ordering_05.txt",
+      "tests/cases/ordering_06.txt",
+      "tests/cases/ordering_07.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

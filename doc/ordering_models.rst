@@ -128,8 +128,8 @@ Point                               Choice                                      
 Page in hazard condition 2          A data out or verify is compared with the in-flight data  ``PAGE_IN_DATA_HOLD``
                                     ins of its plane whatever their page, because the page
                                     buffer holds one page for each plane and ``pb_tx``
-                                    carries no page. The specification and the RTL still
-                                    compare the page.
+                                    carries no page. The specification and the RTL follow
+                                    this choice.
 Busy across two array commands      The next array command may move on ``ac_`` in the cycle   ``NO_TAG_BLOCK``
                                     in which the busy flag of the one before clears, so
                                     ``ptr_array_busy`` can stay high across two tags. An

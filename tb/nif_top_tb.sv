@@ -1531,6 +1531,56 @@ module nif_top_tb;
     final_checks();
   endtask
 
+  typedef string words_t [$];
+
+  // Tab, line feed and carriage return are compared as byte values, because
+  // one simulator reads "\t" in a comparison as the letter t.
+  localparam byte CHAR_TAB = 8'd9;
+  localparam byte CHAR_LF = 8'd10;
+  localparam byte CHAR_CR = 8'd13;
+
+  function automatic words_t split_line(string line);
+    words_t words;
+    string word;
+    byte c;
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      c = line.getc(i);
+      if (c == " " || c == CHAR_TAB || c == CHAR_LF || c == CHAR_CR) begin
+        if (word.len() != 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, line.substr(i, i)};
+      end
+    end
+    if (word.len() != 0) words.push_back(word);
+    return words;
+  endfunction
+
+  // a word of decimal or hex digits, -1 for anything else
+  function automatic int number_of(string word, bit hex = 0);
+    int value;
+    int digit;
+    byte c;
+    if (word.len() == 0 || word.len() > 8) return -1;
+    value = 0;
+    for (int i = 0; i < word.len(); i++) begin
+      c = word.getc(i);
+      if (c >= "0" && c <= "9") digit = c - "0";
+      else if (hex && c >= "a" && c <= "f") digit = c - "a" + 10;
+      else if (hex && c >= "A" && c <= "F") digit = c - "A" + 10;
+      else return -1;
+      value = value * (hex ? 16 : 10) + digit;
+    end
+    return value;
+  endfunction
+
+  function automatic int plane_of(string word);
+    int plane;
+    plane = number_of(word);
+    return (plane >= 0 && plane < PLANES) ? plane : -1;
+  endfunction
+
   function automatic int op_by_name(string name);
     case (name)
       "rp": return OP_READ_PAGE;
@@ -1540,81 +1590,424 @@ module nif_top_tb;
       "do": return OP_DATA_OUT;
       "vf": return OP_VERIFY;
       "nop": return OP_NOP;
-      default: return name.atoi();
+      default: return number_of(name) <= 15 ? number_of(name) : -1;
     endcase
   endfunction
 
-  // Ordering cases kept as text: pb, busy, dqo and cmd lines set up a case,
-  // drain completes and checks it.
+  function automatic bit issues(command_t command);
+    if (command.op < OP_READ_PAGE || command.op > OP_VERIFY) return 0;
+    return command.op < OP_DATA_IN || command.col + command.count <= PAGE_COLS - 1;
+  endfunction
+
+  // The case that runs. Its commands are numbered from 0, and the block
+  // counts only those it issues, so each command keeps the issue count at
+  // which it is the queue head, and the count once it has issued.
+  string       case_name;
+  command_t    case_cmd [$];
+  int          case_head_at [$];
+  int          case_issued_at [$];
+  int          case_sent;
+  logic [31:0] case_issue_base;
+  int          case_power_offs;
+  bit          case_watch = 1'b0;
+
+  // what the case expects, by command
+  bit          case_held_want [int];
+  bit          case_held_seen [int];
+  int          case_data_from [int];
+  bit          case_keep [int];
+  bit          case_off_want [int];
+  bit          case_off_judged [int];
+  longint      case_ac_index [int];
+  int          case_fail_want [int];
+  int          case_fail_offs [int];
+  logic [63:0] case_store [int];
+
+  // page-buffer stalls, each ended on a rising edge by the process below
+  longint      stall_end [PLANES];
+  int          stall_pct [PLANES];
+
+  always @(posedge clk)
+    for (int p = 0; p < PLANES; p++)
+      if (stall_end[p] != 0 && cycle >= stall_end[p]) begin
+        pb_ready_pct[p] = stall_pct[p];
+        stall_end[p] = 0;
+      end
+
+  // Watch the queue head while a case expects a hold. The head is the
+  // command whose place in issue order equals the issue count, taken when
+  // two reads of the count around QUEUE_STATUS agree.
+  initial begin
+    logic [31:0] first_count;
+    logic [31:0] status;
+    logic [31:0] second_count;
+    int head;
+    forever begin
+      @(negedge clk);
+      while (case_watch) begin
+        reg_read(REG_ISSUE_COUNT, first_count);
+        reg_read(REG_QUEUE_STATUS, status);
+        reg_read(REG_ISSUE_COUNT, second_count);
+        head = int'(first_count - case_issue_base);
+        if (case_watch && first_count == second_count && status[16] && status[3:0] != 0)
+          foreach (case_held_want[n])
+            if (n < case_sent && case_head_at[n] == head) case_held_seen[n] = 1;
+      end
+    end
+  end
+
+  // wait until the commands of the case have reached an issue count
+  task automatic wait_issued(int count, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_ISSUE_COUNT, data);
+      if (int'(data - case_issue_base) >= count) break;
+      if (cycle - start > 20000) begin
+        fail($sformatf("case %s: %s never issued", case_name, what));
+        give_up();
+      end
+    end
+  endtask
+
+  // Read a case and check its lines. Returns the number of lines that
+  // cannot be run.
+  function automatic int scan_case(string path, words_t lines, output bit ordered);
+    words_t words;
+    command_t command;
+    int bad_lines;
+    int verifies [PLANES];
+    int head;
+    int n, m;
+    bit bad;
+    int expect_n [$];
+    int expect_m [$];
+    string expect_kind [$];
+    string expect_line [$];
+    case_cmd.delete();
+    case_head_at.delete();
+    case_issued_at.delete();
+    case_held_want.delete();
+    case_held_seen.delete();
+    case_data_from.delete();
+    case_keep.delete();
+    case_off_want.delete();
+    case_off_judged.delete();
+    case_ac_index.delete();
+    case_fail_want.delete();
+    case_fail_offs.delete();
+    case_store.delete();
+    ordered = 0;
+    bad_lines = 0;
+    head = 0;
+    foreach (lines[i]) begin
+      words = split_line(lines[i]);
+      bad = 0;
+      case (words[0])
+        "pb": bad = words.size() != 5 || plane_of(words[1]) < 0 || number_of(words[2]) < 1 ||
+                    number_of(words[3]) < number_of(words[2]) || number_of(words[4]) < 0 || number_of(words[4]) > 100;
+        "busy": bad = words.size() != 3 || number_of(words[1]) < 1 || number_of(words[2]) < number_of(words[1]);
+        "dqo": bad = words.size() != 2 || number_of(words[1]) < 1 || number_of(words[1]) > 100;
+        "remap": begin
+          bad = words.size() < 2 || plane_of(words[1]) < 0 || case_cmd.size() != 0;
+          for (int w = 2; w < words.size(); w++) if (number_of(words[w]) < 0) bad = 1;
+        end
+        "stall": bad = words.size() != 3 || plane_of(words[1]) < 0 || number_of(words[2]) < 1 || case_cmd.size() == 0;
+        "power": bad = words.size() != 2 || (words[1] != "on" && words[1] != "off");
+        "ready": bad = words.size() != 2 || plane_of(words[1]) < 0;
+        "drain": bad = words.size() != 1;
+        "cmd": begin
+          command = '{op_by_name(words.size() > 1 ? words[1] : ""), -1, -1, 0, 0, FILL_MIXED};
+          bad = command.op < 0 || words.size() != (command.op >= OP_DATA_IN && command.op <= OP_VERIFY ? 6 : 4);
+          if (!bad) begin
+            command.plane = plane_of(words[2]);
+            command.page = number_of(words[3], 1);
+            if (words.size() == 6) begin
+              command.col = number_of(words[4]);
+              command.count = number_of(words[5]);
+            end
+            bad = command.plane < 0 || command.page < 0 || command.page > 16'hFFFF || command.col < 0 ||
+                  command.count < 0;
+          end
+          if (!bad) begin
+            case_cmd.push_back(command);
+            case_head_at.push_back(head);
+            head += issues(command);
+            case_issued_at.push_back(head);
+          end
+        end
+        "expect": begin
+          ordered = 1;
+          if (words.size() == 2 && words[1] == "complete") bad = 0;
+          else if (words.size() == 3 && (words[1] == "held" || words[1] == "before_off") && number_of(words[2]) >= 0) begin
+            expect_line.push_back(lines[i]);
+            expect_kind.push_back(words[1]);
+            expect_n.push_back(number_of(words[2]));
+            expect_m.push_back(0);
+          end else if (words.size() == 4 && words[1] == "data" && number_of(words[2]) >= 0 && number_of(words[3]) >= 0) begin
+            expect_line.push_back(lines[i]);
+            expect_kind.push_back(words[1]);
+            expect_n.push_back(number_of(words[2]));
+            expect_m.push_back(number_of(words[3]));
+          end else begin
+            bad = 1;
+          end
+        end
+        default: bad = 1;
+      endcase
+      if (bad) begin
+        fail($sformatf("%s: cannot run '%s'", path, lines[i]));
+        bad_lines++;
+      end
+    end
+
+    // A held command must issue, a compared transfer must read the page
+    // buffer of the command named, a verify is compared through FAIL_COUNT
+    // so it must be the last on its plane, and only an array command goes on
+    // ac before the rail goes off.
+    foreach (verifies[p]) verifies[p] = -1;
+    foreach (case_cmd[c]) if (case_cmd[c].op == OP_VERIFY) verifies[case_cmd[c].plane] = c;
+    foreach (expect_n[e]) begin
+      n = expect_n[e];
+      m = expect_m[e];
+      bad = n >= case_cmd.size();
+      if (!bad) begin
+        case (expect_kind[e])
+          "held": begin
+            bad = !issues(case_cmd[n]);
+            case_held_want[n] = 1;
+          end
+          "before_off": begin
+            bad = case_cmd[n].op < OP_READ_PAGE || case_cmd[n].op > OP_ERASE;
+            case_off_want[n] = 1;
+          end
+          default: begin
+            bad = m >= n || !issues(case_cmd[n]) || case_cmd[n].plane != case_cmd[m].plane ||
+                  (case_cmd[n].op != OP_DATA_OUT && case_cmd[n].op != OP_VERIFY) ||
+                  (case_cmd[n].op == OP_VERIFY && verifies[case_cmd[n].plane] != n);
+            case_data_from[n] = m;
+            case_keep[m] = 1;
+          end
+        endcase
+      end
+      if (bad) begin
+        fail($sformatf("%s: cannot check '%s' against the commands", path, expect_line[e]));
+        bad_lines++;
+      end
+    end
+    return bad_lines;
+  endfunction
+
+  // An ordering case starts with the planes on and ready and their tables
+  // empty, so the page buffer holds each word where the case's columns say.
+  task automatic start_ordered_case();
+    int state;
+    logic [31:0] status;
+    read_power(state, status);
+    if (state != PWR_ON) power_up();
+    for (int p = 0; p < PLANES; p++)
+      if (u_ref.remap_count[p] != 0) begin
+        reg_write(plane_addr(p, REG_REMAP_COUNT), 32'd0);
+        void'(u_ref.set_count(p, 0));
+      end
+    if (ready_mask != 4'hF) set_ready(4'hF);
+  endtask
+
+  task automatic load_case_table(string path, words_t words);
+    int plane;
+    plane = plane_of(words[1]);
+    if (words.size() - 2 > remap_entries) begin
+      fail($sformatf("%s: %0d bad columns for plane %0d, the table holds %0d", path, words.size() - 2, plane,
+                     remap_entries));
+      return;
+    end
+    for (int w = 2; w < words.size(); w++) begin
+      reg_write(plane_addr(plane, REG_REMAP + 12'(4 * (w - 2))), 32'(number_of(words[w])));
+      u_ref.set_entry(plane, w - 2, 12'(number_of(words[w])));
+    end
+    reg_write(plane_addr(plane, REG_REMAP_COUNT), 32'(words.size() - 2));
+    if (!u_ref.set_count(plane, words.size() - 2)) fail($sformatf("%s: unusable table for plane %0d", path, plane));
+    note($sformatf("case %s: %0d bad columns on plane %0d", case_name, words.size() - 2, plane));
+  endtask
+
+  // Send the next command of the case, and note what its expectations need
+  // from the reference before and after it takes the command.
+  task automatic send_case_command();
+    command_t command;
+    longint dqo_base;
+    longint ac_base;
+    int fail_base;
+    int n, m, total;
+    n = case_sent;
+    command = case_cmd[n];
+    dqo_base = u_ref.expected_dqo;
+    ac_base = u_ref.expected_ac[command.plane];
+    fail_base = (u_ref.fail_valid[command.plane] && u_ref.fail_page[command.plane] == command.page) ?
+                u_ref.fail_count[command.plane] : 0;
+    send(command.op, command.plane, command.page, command.col, command.count);
+    while (send_q.size() != 0) @(negedge clk);
+    case_sent++;
+    if (case_off_want.exists(n)) case_ac_index[n] = ac_base;
+    if (case_keep.exists(n))
+      for (int c = 0; c < PHYS_COLS; c++) case_store[(n << 12) | c] = u_ref.pbuf[command.plane][c];
+    if (!case_data_from.exists(n)) return;
+    m = case_data_from[n];
+    total = 0;
+    for (int i = 0; i <= command.count; i++) begin
+      if (command.op == OP_DATA_OUT)
+        u_ref.expect_case_word(dqo_base + i, case_store[(m << 12) | u_ref.phys_of[command.plane][command.col + i]], m);
+      else total += $countones(~case_store[(m << 12) | u_ref.phys_of[command.plane][command.col + i]]);
+    end
+    if (command.op == OP_VERIFY) begin
+      case_fail_want[n] = fail_base + total > 2 ** 20 - 1 ? 2 ** 20 - 1 : fail_base + total;
+      case_fail_offs[n] = case_power_offs;
+    end
+  endtask
+
+  // The clamps hold ac_valid low from the rise of iso_en, so an array
+  // command seen on ac once the rail is off moved before the clamps closed.
+  task automatic case_power_off();
+    longint waiting;
+    waiting = 0;
+    for (int p = 0; p < PLANES; p++) waiting += u_ref.expected_ac[p] - u_ref.seen_ac[p];
+    note($sformatf("case %s: power off with %0d array commands not yet on ac", case_name, waiting));
+    power_down();
+    case_power_offs++;
+    foreach (case_off_want[n])
+      if (n < case_sent && !case_off_judged.exists(n)) begin
+        case_off_judged[n] = 1;
+        if (u_ref.seen_ac[case_cmd[n].plane] > case_ac_index[n])
+          note($sformatf("case %s: command %0d moved on ac before the clamps closed", case_name, n));
+        else fail($sformatf("case %s: command %0d not on ac when the rail went off", case_name, n));
+      end
+  endtask
+
+  // Drain the case, and once every command is sent judge what it expects.
+  task automatic complete_case();
+    drain($sformatf("case %s", case_name));
+    case_watch = 0;
+    quiet_backpressure();
+    for (int p = 0; p < PLANES; p++) stall_end[p] = 0;
+    if (case_sent < case_cmd.size()) begin
+      case_watch = case_held_want.num() != 0;
+      return;
+    end
+    foreach (case_held_want[n])
+      if (case_held_seen.exists(n)) note($sformatf("case %s: command %0d held at the queue head", case_name, n));
+      else fail($sformatf("case %s: command %0d never seen held at the queue head", case_name, n));
+    foreach (case_off_want[n])
+      if (!case_off_judged.exists(n)) fail($sformatf("case %s: no power off after command %0d", case_name, n));
+    foreach (case_fail_want[n])
+      if (case_fail_offs[n] != case_power_offs)
+        fail($sformatf("case %s: the count of verify %0d was lost to a power off", case_name, n));
+      else reg_expect(plane_addr(case_cmd[n].plane, REG_FAIL_COUNT), 32'(case_fail_want[n]), 32'hF_FFFF,
+                      $sformatf("case %s: FAIL_COUNT after verify %0d", case_name, n));
+    case_held_want.delete();
+    case_off_want.delete();
+    case_fail_want.delete();
+  endtask
+
+  // Run the lines of one case: pb, busy, dqo and remap set it up, cmd sends
+  // a command, stall, power and ready act once the command before has issued,
+  // and drain or expect complete finish it.
+  task automatic run_case(string path, string name, words_t lines);
+    words_t words;
+    bit ordered;
+    int plane;
+    int completed;
+    case_name = name;
+    if (scan_case(path, lines, ordered) != 0) return;
+    note($sformatf("case %s: %0d commands", name, case_cmd.size()));
+    if (ordered) start_ordered_case();
+    reg_read(REG_ISSUE_COUNT, case_issue_base);
+    case_sent = 0;
+    case_power_offs = 0;
+    completed = 0;
+    case_watch = case_held_want.num() != 0;
+    foreach (lines[i]) begin
+      words = split_line(lines[i]);
+      plane = words.size() > 1 ? plane_of(words[1]) : -1;
+      case (words[0])
+        "pb": begin
+          pb_latency_min[plane] = number_of(words[2]);
+          pb_latency_max[plane] = number_of(words[3]);
+          pb_ready_pct[plane] = number_of(words[4]);
+        end
+        "busy":
+          for (int p = 0; p < PLANES; p++) begin
+            ac_busy_min[p] = number_of(words[1]);
+            ac_busy_max[p] = number_of(words[2]);
+          end
+        "dqo": dqo_ready_pct = number_of(words[1]);
+        "remap": load_case_table(path, words);
+        "cmd": send_case_command();
+        "stall": begin
+          if (stall_end[plane] == 0) stall_pct[plane] = pb_ready_pct[plane];
+          pb_ready_pct[plane] = 0;
+          wait_issued(case_issued_at[case_sent - 1], $sformatf("command %0d", case_sent - 1));
+          stall_end[plane] = cycle + number_of(words[2]);
+        end
+        "power": begin
+          if (case_sent > 0) wait_issued(case_issued_at[case_sent - 1], $sformatf("command %0d", case_sent - 1));
+          if (words[1] == "off") case_power_off();
+          else power_up();
+        end
+        "ready": set_ready(ready_mask | (1 << plane));
+        default:
+          if (words[0] == "drain" || words[1] == "complete") begin
+            complete_case();
+            completed = case_sent;
+          end
+      endcase
+    end
+    if (completed != case_sent || case_sent == 0) complete_case();
+    case_watch = 0;
+  endtask
+
+  // A case file holds cases that each start with "case NAME", or one case
+  // named after the file.
   task automatic run_case_file(string path);
     int fd;
-    int fields;
     int cases;
     string line;
-    string word;
     string name;
-    string op_name;
-    int plane, first, second, third;
-    int page, col, count;
+    words_t words;
+    words_t lines;
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot read %s", path));
       return;
     end
+    name = path;
+    for (int i = path.len() - 1; i >= 0; i--)
+      if (path.getc(i) == "/") begin
+        name = path.substr(i + 1, path.len() - 1);
+        break;
+      end
+    if (name.len() > 4 && name.substr(name.len() - 4, name.len() - 1) == ".txt") name = name.substr(0, name.len() - 5);
     cases = 0;
-    name = "";
     while ($fgets(line, fd) != 0) begin
-      word = "";
-      fields = $sscanf(line, "%s", word);
-      if (fields < 1 || word.len() == 0 || word.getc(0) == "#") continue;
-      case (word)
-        "case": begin
-          void'($sscanf(line, "%s %s", word, name));
-          note($sformatf("case %s", name));
+      words = split_line(line);
+      if (words.size() == 0 || words[0].getc(0) == "#") continue;
+      if (words[0] == "case") begin
+        if (lines.size() != 0) begin
+          run_case(path, name, lines);
           cases++;
         end
-        "pb": begin
-          fields = $sscanf(line, "%s %d %d %d %d", word, plane, first, second, third);
-          if (fields != 5 || plane < 0 || plane >= PLANES) fail($sformatf("%s: cannot read '%s'", path, line));
-          else begin
-            pb_latency_min[plane] = first;
-            pb_latency_max[plane] = second;
-            pb_ready_pct[plane] = third;
-          end
-        end
-        "busy": begin
-          fields = $sscanf(line, "%s %d %d", word, first, second);
-          if (fields != 3) fail($sformatf("%s: cannot read '%s'", path, line));
-          for (int p = 0; p < PLANES; p++) begin
-            ac_busy_min[p] = first;
-            ac_busy_max[p] = second;
-          end
-        end
-        "dqo": begin
-          fields = $sscanf(line, "%s %d", word, first);
-          if (fields != 2) fail($sformatf("%s: cannot read '%s'", path, line));
-          dqo_ready_pct = first;
-        end
-        "cmd": begin
-          fields = $sscanf(line, "%s %s %d %h", word, op_name, plane, page);
-          if (fields != 4 || plane < 0 || plane >= PLANES) fail($sformatf("%s: cannot read '%s'", path, line));
-          else begin
-            col = 0;
-            count = 0;
-            if (op_by_name(op_name) >= OP_DATA_IN && op_by_name(op_name) <= OP_VERIFY &&
-                $sscanf(line, "%s %s %d %h %d %d", word, op_name, plane, page, col, count) != 6)
-              fail($sformatf("%s: transfer without columns '%s'", path, line));
-            send(op_by_name(op_name), plane, page, col, count);
-          end
-        end
-        "drain": begin
-          drain($sformatf("case %s", name));
-          quiet_backpressure();
-        end
-        default: fail($sformatf("%s: unknown line '%s'", path, line));
-      endcase
+        lines.delete();
+        name = words.size() > 1 ? words[1] : "";
+        continue;
+      end
+      while (line.len() != 0 && (line.getc(line.len() - 1) == CHAR_LF || line.getc(line.len() - 1) == CHAR_CR))
+        line = line.substr(0, line.len() - 2);
+      lines.push_back(line);
     end
     $fclose(fd);
+    if (lines.size() != 0) begin
+      run_case(path, name, lines);
+      cases++;
+    end
     if (cases == 0) fail($sformatf("%s holds no case", path));
     note($sformatf("%0d cases from %s", cases, path));
   endtask
@@ -1771,10 +2164,11 @@ module nif_top_tb;
     return random_range(4, 63);
   endfunction
 
-  // The head is held or issued as the undrained range of a data in on its
-  // plane and page says, read from QUEUE_STATUS while that plane's page
-  // buffer is stalled. The data in drains with some of its words passed, or
-  // waits behind a data in to another page and has not started to drain.
+  // The head is held or issued as the undrained ranges of the data ins on
+  // its plane say, whatever page it names, read from QUEUE_STATUS while that
+  // plane's page buffer is stalled. The data in drains with some of its words
+  // passed, or waits behind a one-column data in to another page and has not
+  // started to drain.
   // The head's range ends at one edge of the undrained range, on either
   // side of it. One-column verifies stalled on the other planes take
   // in-flight entries first, up to three a plane, so the data in lands on
@@ -1783,11 +2177,12 @@ module nif_top_tb;
   // go after it, which opens the lower entry.
   task automatic hold_sweep(int cases);
     int plane, target, fillers, count, first, last, passed, undrained, moved;
-    int head_first, head_last, head_page, op, page, ahead, held, spare;
+    int head_first, head_last, head_page, op, page, ahead, held, held_other, spare, behind_col;
     int others [$];
     bit behind, hole, at_last, overlapping, hold;
     string what;
     held = 0;
+    held_other = 0;
     for (int n = 0; n < cases; n++) begin
       plane = n % PLANES;
       target = (n / PLANES) % 8;
@@ -1805,7 +2200,10 @@ module nif_top_tb;
       for (int i = 0; i < fillers; i++)
         send(OP_VERIFY, others[hole ? i % 2 : i % 3], 16'h00E0, random_below(PAGE_COLS), 0);
       if (hole) send(OP_VERIFY, others[2], 16'h00E0, random_below(PAGE_COLS), 0);
-      if (behind) send(OP_DATA_IN, plane, page ^ 16'hC000, random_below(PAGE_COLS), 0);
+      if (behind) begin
+        behind_col = random_below(PAGE_COLS);
+        send(OP_DATA_IN, plane, page ^ 16'hC000, behind_col, 0);
+      end
       if (hole) begin
         while (send_q.size() != 0 || ca_q.size() != 0 || ca_valid) @(negedge clk);
         wait_cycles(16);
@@ -1843,16 +2241,19 @@ module nif_top_tb;
       if (head_first > PAGE_COLS - 1) head_first = PAGE_COLS - 1;
       if (head_last < head_first) head_last = head_first;
 
-      // a data out of another page is not held, and its words race the data in
+      // A data out to another page is held all the same and returns the data
+      // in's words, because the page buffer holds one page.
       head_page = random_below(8) == 0 ? page ^ (1 << random_below(16)) : page;
       op = (n % 2 && head_page == page) ? OP_VERIFY : OP_DATA_OUT;
       send(op, plane, head_page, head_first, head_last - head_first);
       while (send_q.size() != 0 || ca_q.size() != 0 || ca_valid) @(negedge clk);
-      if (head_page != page) u_ref.open_last_words(head_last - head_first + 1);
       wait_cycles(16);
 
-      hold = head_page == page && head_first <= last && head_last >= undrained;
+      // the pointer of the data in ahead stays on its one column until it is accepted
+      hold = (head_first <= last && head_last >= undrained) ||
+             (behind && head_first <= behind_col && head_last >= behind_col);
       held += hold;
+      held_other += hold && head_page != page;
       what = op == OP_VERIFY ? "verify" : "data out";
       reg_expect(REG_QUEUE_STATUS, {15'd0, hold, 12'd0, 4'(hold || ahead + 1 >= 8)}, 32'h3_000F,
                  $sformatf("QUEUE_STATUS, %s %0d..%0d page %h behind data in %0d..%0d undrained from %0d, %0d entries ahead",
@@ -1860,12 +2261,23 @@ module nif_top_tb;
       for (int p = 0; p < PLANES; p++) pb_ready_pct[p] = 100;
       settle("hold sweep case");
     end
-    note($sformatf("%0d heads against undrained data ins, %0d of them held", cases, held));
+    note($sformatf("%0d heads against undrained data ins, %0d of them held, %0d of those to another page", cases, held,
+                   held_other));
+    if (held_other == 0) fail("hold sweep held no data out to another page");
     drain("hold sweep");
   endtask
 
   task automatic test_hazards();
+    string path;
     bring_up(TABLE_RANDOM);
+
+    // +case=FILE runs that case file alone
+    if ($value$plusargs("case=%s", path)) begin
+      run_case_file(path);
+      final_checks();
+      check_counters();
+      return;
+    end
 
     note("data out and verify behind an undrained data in to the same page");
     pb_ready_pct[0] = 20;
@@ -1949,6 +2361,9 @@ module nif_top_tb;
     quiet_backpressure();
 
     run_case_file("tests/cases/hazards.txt");
+
+    note("ordering cases from the models' counterexamples");
+    for (int n = 1; n <= 7; n++) run_case_file($sformatf("tests/cases/ordering_%02d.txt", n));
     final_checks();
     check_counters();
   endtask
@@ -2933,6 +3348,74 @@ module nif_top_tb;
     ac_busy_max[plane] = 40;
   endtask
 
+  // A power down written around the issue of a read page to an idle plane,
+  // the offset swept so that in some trials the command has just issued while
+  // the plane's idle flag still reaches the top. A command issued before the
+  // ready bits clear must go on ac before the rail goes off, and one that was
+  // not stays queued until the ready bits are set again.
+  task automatic power_down_race(int low, int high);
+    int plane;
+    int id;
+    longint mark;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] data;
+    bit issued;
+    int issued_trials;
+    int queued_trials;
+    string outcomes;
+    outcomes = "";
+    issued_trials = 0;
+    queued_trials = 0;
+    for (int offset = low; offset <= high; offset++) begin
+      plane = (offset - low) % PLANES;
+      power_up();
+      for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+      set_ready(4'hF);
+      reg_read(REG_ISSUE_COUNT, count_before);
+      mark = u_ref.expected_ac[plane];
+
+      // the read page's CA words and the PWR_CTRL write, the offset apart
+      @(posedge axi_clk);
+      @(negedge clk);
+      if (offset < 0) begin
+        send(OP_READ_PAGE, plane, 16'h0E40 + plane);
+        wait_cycles(-offset);
+      end
+      id = u_axi.start_write(REG_PWR_CTRL, 32'h0, 4'hF);
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        send(OP_READ_PAGE, plane, 16'h0E40 + plane);
+      end
+      axi_wait(id);
+      ready_mask = 0;
+      wait_power(PWR_OFF);
+      while (pwr_sw_ack !== 1'b0) @(negedge clk);
+      for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
+
+      // issued means on ac before the rail went off
+      reg_read(REG_ISSUE_COUNT, count_after);
+      issued = count_after != count_before;
+      outcomes = {outcomes, issued ? "I" : "Q"};
+      if (issued) issued_trials++;
+      else queued_trials++;
+      if (issued && u_ref.seen_ac[plane] <= mark)
+        fail($sformatf("read page on plane %0d, %0d cycles from the PWR_CTRL write, issued but not on ac when the rail went off",
+                       plane, offset));
+      if (!issued) begin
+        reg_read(REG_QUEUE_STATUS, data);
+        if (data[3:0] != 1) fail($sformatf("read page on plane %0d not kept in the queue, QUEUE_STATUS %h", plane, data));
+      end
+      power_up();
+      set_ready(4'hF);
+      drain("read page around a power down", 5000);
+      power_down();
+    end
+    note($sformatf("read page from %0d cycles before to %0d after the PWR_CTRL write: %s (I issued, Q queued)", -low,
+                   high, outcomes));
+    if (issued_trials == 0 || queued_trials == 0) fail("power down never met the issue of the read page");
+  endtask
+
   task automatic test_power_cycle();
     int read_id;
     int write_id;
@@ -3048,6 +3531,9 @@ module nif_top_tb;
     off_delay = 8;
     for (int p = 0; p < PLANES; p++) busy_power_down(p);
 
+    note("power down written around the issue of a read page");
+    power_down_race(-12, 6);
+
     note("traffic resumes");
     power_up();
     for (int p = 0; p < PLANES; p++) u_ref.plane_reset(p);
@@ -3159,7 +3645,11 @@ module nif_top_tb;
     remap_entries = 32;
     on_delay = 8;
     off_delay = 8;
-    for (int p = 0; p < PLANES; p++) cur_page[p] = 16'h0010 * (p + 1);
+    for (int p = 0; p < PLANES; p++) begin
+      cur_page[p] = 16'h0010 * (p + 1);
+      stall_end[p] = 0;
+      stall_pct[p] = 100;
+    end
     quiet_backpressure();
     u_ref.reset_all();
     note($sformatf("seed %0d, clock period %.3f ns", seed, period_ns));

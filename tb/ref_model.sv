@@ -26,6 +26,11 @@ module ref_model;
   logic [63:0] dqo_q [$];
   logic [63:0] dqi_q [$];
 
+  // Words that an ordering case expects on dqo, by their place in the stream,
+  // and the command that left each in the page buffer
+  logic [63:0] case_word [longint];
+  int case_source [longint];
+
   // register state
   int fail_count [PLANES];
   int fail_page [PLANES];
@@ -84,6 +89,8 @@ module ref_model;
     end
     dqo_q.delete();
     dqi_q.delete();
+    case_word.delete();
+    case_source.delete();
     ca_error = 0;
     issue_count = 0;
     nop_sent = 0;
@@ -250,24 +257,26 @@ module ref_model;
     return "";
   endfunction
 
-  // The last words expected on dqo take any value. A data out that races a
-  // data in to another page of its plane reads either word.
-  bit dqo_open [longint];
-
-  function automatic void open_last_words(int count);
-    for (longint i = expected_dqo - count; i < expected_dqo; i++) dqo_open[i] = 1;
+  // an ordering case's own expectation of a dqo word
+  function automatic void expect_case_word(longint index, logic [63:0] word, int source);
+    case_word[index] = word;
+    case_source[index] = source;
   endfunction
 
   function automatic string check_dqo(logic [63:0] data);
     logic [63:0] want;
-    bit open;
+    string text;
     if (dqo_q.size() == 0) return $sformatf("dqo: word %h not expected", data);
     want = dqo_q.pop_front();
-    open = dqo_open.exists(seen_dqo);
-    if (open) dqo_open.delete(seen_dqo);
+    text = "";
+    if (data !== want) text = $sformatf("dqo: word %0d is %h, expected %h", seen_dqo, data, want);
+    else if (case_word.exists(seen_dqo) && data !== case_word[seen_dqo])
+      text = $sformatf("dqo: word %0d is %h, command %0d of the case left %h", seen_dqo, data, case_source[seen_dqo],
+                       case_word[seen_dqo]);
+    case_word.delete(seen_dqo);
+    case_source.delete(seen_dqo);
     seen_dqo++;
-    if (data !== want && !open) return $sformatf("dqo: word %0d is %h, expected %h", seen_dqo - 1, data, want);
-    return "";
+    return text;
   endfunction
 
   function automatic bit streams_empty();
