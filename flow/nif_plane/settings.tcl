@@ -123,6 +123,9 @@ set SETUP_SLACK_MARGIN 0.4
 # global route
 set ROUTING_LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ANTENNA_CELL sg13g2_antennanp
+# Ratio margin in percent on the detailed routes, which the top needs to
+# bridge its wires to the ports
+set PORT_ANTENNA_MARGIN 15
 
 # detailed route
 set DETAILED_ROUTE_ITERATIONS 64
