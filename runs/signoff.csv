@@ -1,0 +1,17 @@
+name,figure,value
+nif_plane,bench_dq_beats_per_cycle,1
+nif_plane,bench_power_from_ns,25740
+nif_plane,bench_power_to_ns,129412
+nif_plane,bench_read_latency_cycles,11
+nif_plane,cell_area_um2,301493
+nif_plane,core_area_um2,943913
+nif_plane,die_area_um2,960547
+nif_plane,excepted_endpoints,0
+nif_plane,exceptions,2
+nif_plane,hold_slack_ns,0.041688
+nif_plane,period_ns,7.5
+nif_plane,power_mw,19.937
+nif_plane,setup_slack_ns,0.078633
+nif_plane,synth_cells,14070
+nif_plane,timed_endpoints,9870
+nif_plane,wire_length_um,1.40135e+06
