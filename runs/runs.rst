@@ -10,6 +10,12 @@ P-01   nif_plane  (work)   final       0 (+0.70)    0          +0.091         64
 P-02   nif_plane  4ea10f3  final       0 (+0.249)   0          +0.099         366        0             301,477 (place 281,519)
 T-01   nif_top    (work)   place       -0.314       n/a        n/a            n/a        n/a           stand-in planes
 T-02   nif_top    4ea10f3  final       0 (+0.807)   0          -0.055         490        0             331,311 (place 302,491)
+P-03   nif_plane  (work)   final       0 (+0.249)   0          +0.099         366        0             301,493
+T-03   nif_top    (work)   final       0 (+0.248)   0          +0.090         513        0             329,998 (place 299,498)
+T-04   nif_top    (work)   final       0 (+0.092)   0          +0.093         437        0             342,617 (place 306,559)
+T-05   nif_top    (work)   final       0 (+0.084)   0          +0.086         445        0             347,209 (place 306,559)
+T-06   nif_top    9faa30a  final       0 (+0.606)   0          +0.086         1,014      0             345,709
+S-01   nif_plane  (work)   sign-off    0 (+0.079)   0          +0.042         366        0             301,493 (PASS)
 ====== ========== ======== =========== ============ ========== ============== ========== ============= =============================
 
-The worst setup slack is given in parentheses where WNS is 0. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. Every figure in the README comes from P-02 and T-02.
+The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 on P-03 and S-02 on T-05, with the command's own worst slack over all corners and its verdict after the area. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip in the top flow's README is that of T-05.

@@ -1,5 +1,7 @@
 include = "signoff/nif_top.limits.toml"
 design = "designs/nif_top.json"
+# The top holds four planes in its GDS, so its decks run several times longer than the plane's
+patience = 3
 
 # axi_clk is clk divided by two, with a fixed phase
 related_clocks = [["clk", "axi_clk"]]
@@ -69,3 +71,8 @@ reason = "the block grants no access by protection level, so the prot inputs are
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+# Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
+# and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
+sources.VDD_AON = [["TopMetal2", 518.785, 20.880], ["TopMetal2", 1556.350, 20.880], ["TopMetal2", 2593.920, 20.880], ["TopMetal2", 3631.490, 20.880], ["TopMetal2", 4669.055, 20.880]]
+sources.VSS = [["TopMetal2", 518.785, 30.880], ["TopMetal2", 1556.350, 30.880], ["TopMetal2", 2593.920, 30.880], ["TopMetal2", 3631.490, 30.880], ["TopMetal2", 4669.055, 30.880]]
+sources.VDD_PL = [["TopMetal2", 518.785, 1000.880], ["TopMetal2", 1556.350, 1000.880], ["TopMetal2", 2593.920, 1000.880], ["TopMetal2", 3631.490, 1000.880], ["TopMetal2", 4669.055, 1000.880]]

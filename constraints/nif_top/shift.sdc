@@ -25,13 +25,23 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports axi_* -filter "direction == output"]
 
-# Every port at 40% of the shift clock
+# Every synchronous port at 40% of the shift clock
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set budget [expr {0.4 * $period}]
-set inputs [all_inputs -no_clocks]
+set inputs [get_ports * -filter "direction == input && name != clk && name != por_n \
+  && name != rst_n && name != axi_rst_n && name != pwr_sw_ack"]
 set outputs [get_ports * -filter "direction == output && name != axi_clk"]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0.0 $outputs
+
+# Asynchronous inputs
+# Bound each by one core period, as in the functional mode, instead of timing
+# it to the shift clock, because each enters a synchronizer or, in test mode,
+# reaches the registers' asynchronous clears directly.
+set asynchronous [get_ports {por_n rst_n axi_rst_n pwr_sw_ack}]
+set_max_delay 7.5 -ignore_clock_latency -from $asynchronous
+# Leave out their hold and removal for the same reason.
+set_false_path -hold -from $asynchronous

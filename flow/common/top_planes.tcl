@@ -342,3 +342,43 @@ proc top_connect_cell_supplies {} {
     puts "supplies: $moved cell supply pins moved to $::POWER_NET and $::GROUND_NET"
   }
 }
+
+# Put an antenna diode beside each plane input but the clock, in the first
+# free row beside the plane and in the fence of that edge, and return the
+# count. The legalizer spreads them along the edge.
+proc top_plane_input_diodes {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set clock_pin [top_plane_clock_pin]
+  set count 0
+  foreach plane [top_planes] {
+    set index [top_plane_index $plane]
+    set box [$plane getBBox]
+    foreach iterm [$plane getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getNet] eq "NULL" || [$mterm getIoType] ne "INPUT" ||
+          [$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq $clock_pin} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yCenter] > [$box yCenter]} {
+        set edge north
+        set y [expr {[$box yMax] + $row_height}]
+      } else {
+        set edge south
+        set y [expr {[$box yMin] - 2 * $row_height}]
+      }
+      set diode [odb::dbInst_create $block $master plane_diode_${index}_$count]
+      $diode setLocation [expr {[$pin xCenter] - [$master getWidth] / 2}] $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$iterm getNet]
+      [$block findRegion ${edge}_clamps_$index] addInst $diode
+      incr count
+    }
+  }
+  return $count
+}

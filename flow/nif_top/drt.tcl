@@ -6,9 +6,27 @@ stage_begin drt
 open_checkpoint grt
 read_constraints_with_tree
 
-detailed_route -output_drc [report_file drt_violations.rpt] \
+set route_args [list -output_drc [report_file drt_violations.rpt] \
   -droute_end_iter $DETAILED_ROUTE_ITERATIONS \
-  -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+  -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
+detailed_route {*}$route_args
+set antennas [check_antennas]
+puts "routing: $antennas antenna violations after the first detailed routing"
+
+# Mend the antennas that the router left, with diodes or bridges on the
+# detailed routes, and route again.
+set round 0
+while {$antennas > 0 && $round < $ANTENNA_ROUNDS} {
+  incr round
+  repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
+  global_connect
+  top_connect_cell_supplies
+  check_placed
+  detailed_route {*}$route_args
+  set antennas [check_antennas]
+  puts "routing: $antennas antenna violations after repair round $round"
+}
+
 puts "routing: [detailed_route_num_drvs] router violations after detailed routing"
 set antennas [check_antennas -report_file [report_file drt_antennas.rpt]]
 puts "routing: $antennas antenna violations after detailed routing"

@@ -20,7 +20,12 @@ report_area_summary final
 save_checkpoint final
 write_verilog [file join $BUILD_DIR final.v]
 
+# Extract with couplings and time from the SPEF, because the timer sees
+# no wires of an extraction until its SPEF is read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $RCX_RULES
+set spef [file join $BUILD_DIR final.spef]
+write_spef $spef
+read_spef $spef
 report_timing_summary final
 stage_end

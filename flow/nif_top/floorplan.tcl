@@ -31,7 +31,8 @@ puts [format "strip: plane abstract %s is %.2f x %.2f um, rows %.2f um on sites 
 
 # derive the strip
 lassign $FIRST_CUT first_width first_height
-set channel [expr {ceil($PLANE_CHANNEL / $site_width) * $site_width}]
+# Round the channel down to whole sites, since PLANE_CHANNEL is its upper bound.
+set channel [expr {floor($PLANE_CHANNEL / $site_width + 1e-6) * $site_width}]
 set center_cut [expr {$first_width - 4 * $plane_width - 2 * $channel}]
 set center [expr {ceil(max($CENTER_MIN_WIDTH, $center_cut) / $site_width) * $site_width}]
 set die_width [expr {4 * $plane_width + 2 * $channel + $center}]
@@ -42,7 +43,8 @@ if {$south < $SOUTH_CHANNEL_MIN} {
   set south [expr {$south + $row_height}]
 }
 set die_height [expr {$south + $plane_height + $north}]
-puts [format "strip: channel %.1f um on the site grid = %.2f um" $PLANE_CHANNEL $channel]
+puts [format "strip: channel at most %.1f um, %d sites = %.2f um" $PLANE_CHANNEL \
+  [expr {round($channel / $site_width)}] $channel]
 puts [format "strip: center = max(%.1f, first cut %.1f - 4 x %.2f - 2 x %.2f = %.2f) on the site grid = %.2f um" \
   $CENTER_MIN_WIDTH $first_width $plane_width $channel $center_cut $center]
 puts [format "strip: width = 4 x %.2f + 2 x %.2f + %.2f = %.2f um" $plane_width $channel $center $die_width]

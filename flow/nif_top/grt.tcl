@@ -7,6 +7,15 @@ open_checkpoint cts
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 
+# Protect every plane input with a diode before routing. The abstract puts
+# the gate of many inputs on an upper layer, and the router's antenna check
+# then leaves out the top's wires below it, which sign-off counts.
+set diodes [top_plane_input_diodes $ANTENNA_CELL]
+detailed_placement
+global_connect
+top_connect_cell_supplies
+puts "routing: $diodes antenna diodes beside the plane inputs"
+
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $adjustment

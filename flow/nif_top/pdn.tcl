@@ -58,7 +58,7 @@ foreach net $PDN_TOP2_NETS {
     $net $PDN_TOP2_WIDTH $PDN_TOP2_PITCH [dict get $first_strap $net]]
   set offset [expr {$offset + $step}]
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $PDN_RAIL_STACK_COLUMNS
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # reach the planes' TopMetal1 supply pins from TopMetal2

@@ -53,6 +53,10 @@ set SETUP_CORNER slow
 set HOLD_CORNER fast
 # A placed WNS within 5% of the 7.5 ns period.
 set PLACE_WNS_LIMIT -0.375
+# Keep edges within a tenth of the period, as in the plane, so that repair
+# drives the long links with strong cells. Routed and extracted at the slow
+# corner, such wires carry about 30% more capacitance than the estimates.
+set MAX_TRANSITION 0.75
 
 # floorplan
 # The strip is derived in floorplan.tcl from the plane abstract: four
@@ -60,6 +64,7 @@ set PLACE_WNS_LIMIT -0.375
 # and the north rows up.
 set FIRST_CUT {5110 1022}
 set CENTER_MIN_WIDTH 550
+# Widest channel between two planes, rounded down to whole sites
 set PLANE_CHANNEL 40
 set SOUTH_CHANNEL_MIN 160
 # Seven north rows, because with four the clamps and buffers of 169 ports
@@ -112,12 +117,19 @@ set SCAN_BAND 40
 # TopMetal2 runs east to west in groups of VDD_PL, VDD_AON and VSS, placed
 # from the planes' north edge, so that the last VDD_PL strap runs just
 # inside the planes and VDD_AON and VSS over the north rows.
+# VSS carries the current of both rails to five taps on the south edge, and
+# the first grid (TopMetal1 2.2 um every 75.6 um, TopMetal2 4 um) dropped
+# 35 mV on it at sign-off, three times the top's share. TopMetal1 is now
+# wider and twice as dense for the north to south current, TopMetal2 wider
+# for the run along the edge to a tap, and the stacks down to Metal1 stay
+# two cuts wide so that they take no more routing tracks than before.
 set PDN_RAIL_WIDTH 0.44
-set PDN_TOP1_WIDTH 2.2
-set PDN_TOP1_PITCH 75.6
+set PDN_TOP1_WIDTH 6.0
+set PDN_TOP1_PITCH 37.8
 set PDN_TOP1_OFFSET 13.6
+set PDN_RAIL_STACK_COLUMNS 2
 set PDN_TOP2_NETS {VDD_PL VDD_AON VSS}
-set PDN_TOP2_WIDTH 4.0
+set PDN_TOP2_WIDTH 7.0
 set PDN_TOP2_SPACING 3.0
 set PDN_TOP2_PITCH 30.0
 set PDN_TOP2_PLANE_GAP 4.6
@@ -146,6 +158,8 @@ set ANTENNA_CELL sg13g2_antennanp
 
 # detailed route
 set DETAILED_ROUTE_ITERATIONS 64
+set ANTENNA_ROUNDS 3
+set ANTENNA_MARGIN 10
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
