@@ -17,8 +17,8 @@ CI_DIR ?= build/ci
 # Everything from committed files: both levels to GDS and the hand-off views
 all: handoff
 
-handoff: plane-gds plane-abstract top-gds
-	@echo "handoff: GDS, LEF, Liberty, netlists and SPEF under build/nif_plane and build/nif_top"
+handoff: plane-gds plane-abstract top-gds top-abstract
+	@echo "handoff: GDS, LEF, Liberty, netlists and SPEF of both levels under build/nif_plane and build/nif_top"
 
 # Small picture of the whole block for the README
 runs/nif_top.png: $(TOP_LAYOUT_DIR)/final.gds flow/common/gds_picture.py
@@ -40,7 +40,7 @@ ci-function:
 	$(call function_checks,nif_plane,$(CI_FUNCTION_CHECKS))
 	$(call function_checks,nif_top,$(CI_FUNCTION_CHECKS))
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Plane through global placement, with its floorplan check, and the placed
 # netlist proved equal to the RTL
@@ -60,9 +60,11 @@ ci-early: plane-place synth-top
 ci: ci-function ci-plane ci-early
 	@echo "ci: every step passed"
 
-# Whole sign-off of each level, the plane first, one at a time
+# Whole sign-off of each level, the plane first, one at a time, then the
+# project's own checks of what the sign-off command does not measure
 signoff: handoff
 	$(SIGNOFF) run signoff/nif_plane.toml
 	$(SIGNOFF) run signoff/nif_top.toml
+	$(MAKE) netsim checks
 
 .PHONY: all handoff picture ci ci-function ci-plane ci-early signoff

@@ -6,57 +6,59 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 ======= ============================================ ======== =============================================== ==================================== ==========
 ID      Failing case                                 Severity Fix                                             Covered by                           State
 ======= ============================================ ======== =============================================== ==================================== ==========
-DR-01   Links registered at both ends with a         high     Register at the sender, two-entry buffer at     ``random`` (backpressure on every    open
+DR-01   Links registered at both ends with a         high     Register at the sender, two-entry buffer at     ``random`` (backpressure on every    closed
         two-entry receive buffer lose three words                 the receiver, ready registered once and         link, no beat dropped or
         at each plane switch, or run at 0.5 to 0.67               driving the sender's hold                       duplicated), ``readstream``
         beat per cycle with a grant-only ready
-DR-02   Cut-through reads on a single-port bank      high     Segment interleaved by word over two banks,     ``readstream`` with ``dqo_ready``    open
+DR-02   Cut-through reads on a single-port bank      high     Segment interleaved by word over two banks,     ``readstream`` with ``dqo_ready``    closed
         still being filled idle DQ for about 190              a holding register and a bypass                 stalls
         cycles after a stall
-DR-03   A program at the queue head waits for its    high     The program is issued at once and waits in the  ``workload`` (1.0 beat per cycle)    open
+DR-03   A program at the queue head waits for its    high     The program is issued at once and waits in the  ``workload`` (1.0 beat per cycle)    closed
         plane's drain and holds the next plane's              plane's array command register
         data in behind it (0.885 to 0.97 beat per
         cycle)
-DR-04   Read page then data out on one plane: the    medium   Array busy in the pointer bundle, array         ``hazards``, ordering models         open
+DR-04   Read page then data out on one plane: the    medium   Array busy in the pointer bundle, array         ``hazards``, ordering models         closed
         data out is issued during the array read              commands in flight until reported busy, the
         and returns the old page buffer                       plane executes in order
-DR-05   The hazard check compares logical head       medium   Pointers carry logical columns                  ``hazards`` and ``remap`` (a bad     open
+DR-05   The hazard check compares logical head       medium   Pointers carry logical columns                  ``hazards`` and ``remap`` (a bad     closed
         columns with remapped pointers and passes                                                             run below the compared range)
         a data in over an undrained range
-DR-06   After power-up a queued program issues       high     Ready bit per plane in the top, set by          ``power_cycle``, netlist off/on      open
+DR-06   After power-up a queued program issues       high     Ready bit per plane in the top, set by          ``power_cycle``, netlist off/on      closed
         before software has reloaded the remap                software after the reload                       simulation
         table
-DR-07   Power state in flops that one domain's       high     ``por_n`` alone resets the switch request and   ``reset_core``, ``reset_axi``        open
+DR-07   Power state in flops that one domain's       high     ``por_n`` alone resets the switch request and   ``reset_core``, ``reset_axi``        closed
         reset clears: a core reset drops ``iso_en``           requested state, PWR_CTRL lives in the power
         with VDD_PL off, an AXI reset undoes a                controller
         power-down
-DR-08   Register bus across resets and isolation     high     One outstanding plane access with a tag,        ``registers``, ``reset_core``,       open
+DR-08   Register bus across resets and isolation     high     One outstanding plane access with a tag,        ``registers``, ``reset_core``,       closed
         hangs the AXI port or returns stale data              SLVERR for a plane that is off, in reset or in  ``reset_axi``, ``power_cycle``
                                                               a sequence, drain waits for the register bus
-DR-09   Scan shift shifts ``pwr_sw_req``, ``iso_en`` high     Forced after their registers in test mode,      scan shift simulation of every       open
+DR-09   Scan shift shifts ``pwr_sw_req``, ``iso_en`` high     Forced after their registers in test mode,      scan shift simulation of every       closed
         and the reset synchronizers                           resets bypass the synchronizers                 chain at both levels
-DR-10   A 300 um center for 15,000 cells is 111%     high     Center at least 550 um wide, block about        first synthesis counts, placed       open
+DR-10   A 300 um center for 15,000 cells is 111%     high     Center at least 550 um wide, block about        first synthesis counts, placed       closed
         full                                                  5,110 x 1,022 um, size table for                utilization of both levels
                                                               ``REMAP_ENTRIES``
-DR-11   North ports wired straight from plane pins   high     Clamp and buffer in a strip of top rows, the    top sign-off electrical and slack,   open
+DR-11   North ports wired straight from plane pins   high     Clamp and buffer in a strip of top rows, the    top sign-off electrical and slack,   closed
         fail the port-buffer check and miss hold              top's tree clocks each plane pin early by its   flat timing at the fast corner
         by about 0.3 ns                                       insertion delay
-DR-12   A 40 um bank channel with 692 macro pins is  medium   80 um bank channel with capture registers,      plane global route, hold at the      open
+DR-12   A 40 um bank channel with 692 macro pins is  medium   80 um bank channel with capture registers,      plane global route, hold at the      closed
         67% full and fails global route                       ties and hold cells only                        fast corner on the bank inputs
-DR-13   A core reset during power-down reads the     high     After a core reset the controller decides from  ``reset_core`` (reset during a        open
+DR-13   A core reset during power-down reads the     high     After a core reset the controller decides from  ``reset_core`` (reset during a        closed
         acknowledge alone and opens the clamps                ``pwr_sw_req`` and the acknowledge together     power-down, switch still on)
         while VDD_PL collapses
-DR-14   Power-down loses an array command that a     high     Power-down also waits for every plane's         ``power_cycle`` (program waiting     open
+DR-14   Power-down loses an array command that a     high     Power-down also waits for every plane's         ``power_cycle`` (program waiting     closed
         plane has accepted but not yet sent                   ``sts_idle``                                    in the array command register)
-DR-15   After a core reset in mid-read, old page     high     ``pbN_flush`` with the plane reset, ``iso_en``  ``reset_core`` (page buffer model    open
+DR-15   After a core reset in mid-read, old page     high     ``pbN_flush`` with the plane reset, ``iso_en``  ``reset_core`` (page buffer model    closed
         buffer words enter the next read                      lowered before the plane reset is released      keeps its words unless flushed)
-DR-16   Asynchronous assertion of one domain's       medium   ``rst_n`` and ``axi_rst_n`` synchronized in     crossings check of the top,          open
+DR-16   Asynchronous assertion of one domain's       medium   ``rst_n`` and ``axi_rst_n`` synchronized in     crossings check of the top,          closed
         reset corrupts the other, running domain              assertion and release, ``por_n`` alone          ``reset_axi``
                                                               asynchronous
-DR-17   A core reset cuts the AXI clock short and    medium   The divider and its phase are reset by          ``reset_core`` (an AXI access        open
+DR-17   A core reset cuts the AXI clock short and    medium   The divider and its phase are reset by          ``reset_core`` (an AXI access        closed
         stops it                                              ``por_n`` only                                  outstanding across the reset)
-DR-18   One tag per plane cannot tell the fill and   medium   Each transfer retires on its own done event,    ``hazards``, ordering models         open
+DR-18   One tag per plane cannot tell the fill and   medium   Each transfer retires on its own done event,    ``hazards``, ordering models         closed
         drain sides apart                                     the drain pointer carries its own tag
 ======= ============================================ ======== =============================================== ==================================== ==========
+
+The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing at the fast corner passes, while the flat check at the slow corner still finds one south input 0.04 ns short, listed in the README.
 
 Not changed by the review: the targets, the limits and the levels.

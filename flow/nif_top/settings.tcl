@@ -21,6 +21,7 @@ set PLANE_CELL nif_plane
 set PLANE_LEF [flow_env TOP_LAYOUT_PLANE_LEF build/nif_plane/nif_plane.lef]
 set PLANE_LIBS(slow) [flow_env TOP_LAYOUT_PLANE_LIB_SLOW build/nif_plane/nif_plane_slow.lib]
 set PLANE_LIBS(fast) [flow_env TOP_LAYOUT_PLANE_LIB_FAST build/nif_plane/nif_plane_fast.lib]
+set PLANE_LIBS(typ) [flow_env TOP_LAYOUT_PLANE_LIB_TYP build/nif_plane/nif_plane_typ.lib]
 
 # kit
 set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
@@ -29,6 +30,7 @@ set ADDITIONAL_LEFS [list $PLANE_LEF]
 set CORNERS {slow fast}
 set LIB_FILES(slow) [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PLANE_LIBS(slow)]
 set LIB_FILES(fast) [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $PLANE_LIBS(fast)]
+set LIB_FILES(typ) [list $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib $PLANE_LIBS(typ)]
 set SETRC_FILE $PLATFORM_DIR/setRC.tcl
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 set PLACE_SITE CoreSite

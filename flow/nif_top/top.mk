@@ -97,3 +97,22 @@ top-gds: $(TOP_LAYOUT_DIR)/final.gds
 top-picture: $(TOP_LAYOUT_DIR)/place.png
 
 .PHONY: top-inputs top-floorplan top-pdn top-place top-cts top-grt top-drt top-final top-gds top-picture
+
+# Views of the block for chip integration: the abstract, and one timing
+# view for each corner, each written in a session of its own
+TOP_VIEWS = lef slow typ fast
+top_view_file = $(if $(filter lef,$(1)),$(TOP_LAYOUT_DIR)/nif_top.lef,$(TOP_LAYOUT_DIR)/nif_top_$(1).lib)
+
+define top_view
+$(call top_view_file,$(1)): $(TOP_LAYOUT_DIR)/final.odb flow/nif_top/abstract.tcl $(TOP_LAYOUT_SCRIPTS)
+	@echo "top: view $(1), log in $(TOP_LAYOUT_DIR)/logs/view_$(1).log"
+	@$(TOP_LAYOUT_ENV) TOP_LAYOUT_PLANE_LIB_TYP=$(TOP_LAYOUT_PLANE_DIR)/nif_plane_typ.lib LAYOUT_VIEW=$(1) \
+	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -exit flow/nif_top/abstract.tcl \
+	    > $(TOP_LAYOUT_DIR)/logs/view_$(1).log 2>&1 || { tail -n 30 $(TOP_LAYOUT_DIR)/logs/view_$(1).log; exit 1; }
+endef
+
+$(foreach view,$(TOP_VIEWS),$(eval $(call top_view,$(view))))
+
+top-abstract: $(foreach view,$(TOP_VIEWS),$(call top_view_file,$(view)))
+
+.PHONY: top-abstract
