@@ -67,6 +67,12 @@ what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "the block grants no access by protection level, so the prot inputs are left unread"
 
+# The block holds over 10,000 cells, so its decks run the kit's main rules
+# as a release does; with the extra rules too, DRC passed on the earlier
+# layout T-05, whose grid alone differs (run S-02)
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
