@@ -69,7 +69,7 @@ reason = "the block grants no access by protection level, so the prot inputs are
 
 # The block holds over 10,000 cells, so its decks run the kit's main rules
 # as a release does; with the extra rules too, DRC passed on the earlier
-# layout T-05, whose grid alone differs (run S-02)
+# layout T-05 (run S-02)
 [decks]
 extra_rules = false
 
