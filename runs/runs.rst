@@ -17,6 +17,8 @@ T-05   nif_top    (work)   final       0 (+0.084)   0          +0.086         44
 T-06   nif_top    9faa30a  final       0 (+0.606)   0          +0.086         1,014      0             345,709
 S-01   nif_plane  (work)   sign-off    0 (+0.079)   0          +0.042         366        0             301,493 (PASS)
 S-02   nif_top    (work)   sign-off    0 (+0.031)   0          +0.075         445        0             347,209 (FAIL: ir, levels)
+S-03   nif_plane  9faa30a  sign-off    0 (+0.079)   0          +0.042         366        0             301,493 (PASS)
+S-04   nif_top    a5c3107  sign-off    0 (+0.517)   0          +0.072         1,014      0             345,709 (PASS)
 ====== ========== ======== =========== ============ ========== ============== ========== ============= =============================
 
-The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 on P-03 and S-02 on T-05, with the command's own worst slack over all corners and its verdict after the area. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip in the top flow's README is that of T-05.
+The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 and S-03 on P-03, S-02 on T-05 and S-04 on T-06, with the command's own worst slack over all corners and its verdict after the area. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip and grid in the top flow's README are those of T-06.

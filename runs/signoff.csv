@@ -15,3 +15,20 @@ nif_plane,setup_slack_ns,0.078633
 nif_plane,synth_cells,14070
 nif_plane,timed_endpoints,9870
 nif_plane,wire_length_um,1.40135e+06
+nif_top,bench_dq_beats_per_cycle,1
+nif_top,bench_power_from_ns,25740
+nif_top,bench_power_to_ns,129412
+nif_top,bench_read_latency_cycles,11
+nif_top,cell_area_um2,345709
+nif_top,core_area_um2,5.31432e+06
+nif_top,die_area_um2,5.35354e+06
+nif_top,excepted_endpoints,542
+nif_top,exceptions,12
+nif_top,hold_slack_ns,0.0722
+nif_top,max_delays_ns,7.5
+nif_top,period_ns,7.5
+nif_top,power_mw,106.381
+nif_top,setup_slack_ns,0.516501
+nif_top,synth_cells,12281
+nif_top,timed_endpoints,18927
+nif_top,wire_length_um,2.36795e+06
