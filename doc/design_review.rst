@@ -59,6 +59,6 @@ DR-18   One tag per plane cannot tell the fill and   medium   Each transfer reti
         drain sides apart                                     the drain pointer carries its own tag
 ======= ============================================ ======== =============================================== ==================================== ==========
 
-The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing at the fast corner passes, while the flat check at the slow corner still finds one south input 0.04 ns short, listed in the README.
+The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-03 and S-04 in the runs table).
 
 Not changed by the review: the targets, the limits and the levels.
