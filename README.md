@@ -24,7 +24,7 @@ The RTL is frozen at commit 9faa30a. A later RTL change needs a reason from a re
 | Aspect ratio | 5:1 | 5.03:1 | T-06 |
 | Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 13.5 mV, VDD_PL 10.9 mV, VDD_AON 3.6 mV | `make check-ir` on S-03 and S-04 |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | `make check-clamps` |
-| Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes, 541 clamped cycles | `make netsim-power` |
+| Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes, 549 clamped cycles | `make netsim-power` |
 | Scan shift | every chain | 20 chains (650 in the top, 571 or 570 in a plane) | `make netsim-scan` |
 | Cells a plane | about 14,000 | 14,070 synthesized (REMAP_ENTRIES 54) | synthesis |
 | Cells at the top | about 15,000 | 12,281 synthesized | synthesis |
