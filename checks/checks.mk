@@ -286,5 +286,27 @@ check-kit-markers-bad: checks/kit_markers.py checks/verdict.py $(CHECK_CASES)/st
 
 .PHONY: check-kit-markers check-kit-markers-bad
 
+# Area markers of the top's DRC run that keeps the planes as black boxes
+# (make signoff-drc-extra), which must lie on a plane's metal and meet the
+# rule where the plane's shapes are merged in the top's GDS
+CHECK_FRAGMENT_RUN ?= build/signoff_extra/nif_top
+CHECK_METAL_LAYERS = Metal1=8/0 Metal2=10/0 Metal3=30/0 Metal4=50/0 Metal5=67/0 TopMetal1=126/0 TopMetal2=134/0
+check_plane_fragments = $(CHECK_PYTHON) checks/plane_fragments.py --report $(1)/report.json --drc-dir $(1)/drc \
+    --gds $(2) --top-def $(CHECK_TOP_DIR)/final.def --lef $(CHECK_PLANE_DIR)/nif_plane.lef --layer $(CHECK_METAL_LAYERS)
+
+check-plane-fragments: checks/plane_fragments.py checks/kit_markers.py checks/verdict.py
+	@test -f $(CHECK_FRAGMENT_RUN)/report.json || { echo "checks: $(CHECK_FRAGMENT_RUN)/report.json is missing"; exit 1; }
+	@$(call check_plane_fragments,$(CHECK_FRAGMENT_RUN),$(CHECK_TOP_DIR)/final.gds)
+
+check-plane-fragments-bad: checks/plane_fragments.py checks/kit_markers.py checks/verdict.py \
+    $(CHECK_CASES)/static_plane_fragments_bad.py $(CHECK_CASES)/static_plane_fragments_bad.lyrdb \
+    $(CHECK_CASES)/static_plane_fragments_bad.json $(CHECK_CASES)/static_plane_fragments_bad.expected
+	@rm -rf $(CHECK_DIR)/bad/plane_fragments
+	@$(CHECK_PYTHON) $(CHECK_CASES)/static_plane_fragments_bad.py $(CHECK_DIR)/bad/plane_fragments
+	$(call check_must_fail,plane_fragments,$(call check_plane_fragments,$(CHECK_DIR)/bad/plane_fragments,\
+	    $(CHECK_DIR)/bad/plane_fragments/merged.gds))
+
+.PHONY: check-plane-fragments check-plane-fragments-bad
+
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(checks_default_goal)
