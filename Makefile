@@ -8,6 +8,7 @@ include flow/nif_plane/plane.mk
 include flow/nif_top/top.mk
 include model/model.mk
 include tb/bench.mk
+include tb/rejected.mk
 include checks/netsim.mk
 include checks/checks.mk
 include flow/handoff.mk

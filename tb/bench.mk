@@ -20,15 +20,19 @@ BENCH_CELL_VIEWS ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_WORDS = --timescale 1ns/1ps -DFUNCTIONAL
 
+# file list and build command, shared with the rejected designs
+bench_file_list = $(1) $(BENCH_SRAM_VIEWS) $(addprefix -v ,$(BENCH_CELL_VIEWS)) $(BENCH_FILES)
+bench_build = $(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style $(BENCH_WORDS) --top-module $(BENCH_TOP) \
+    -o $(BENCH_TOP) -j 2 -Mdir $(1) -f $(2)
+
 $(BENCH_DIR)/files.f: designs/nif_top.json tb/bench.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_SRAM_VIEWS) $(addprefix -v ,$(BENCH_CELL_VIEWS)) $(BENCH_FILES) > $@
+	@printf '%s\n' $(call bench_file_list,$(BENCH_RTL)) > $@
 
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES)
 	@echo "bench: building $(BENCH_TOP) in $(@D)"
 	@rm -rf $(@D)
-	@$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style $(BENCH_WORDS) --top-module $(BENCH_TOP) -o $(BENCH_TOP) \
-	    -j 2 -Mdir $(@D) -f $< > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+	@$(call bench_build,$(@D),$<) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
