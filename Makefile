@@ -82,7 +82,20 @@ signoff: plane-gds plane-abstract top-gds top-abstract cell-kinds
 # leaves out at this size, from a copy of the configuration made here
 SIGNOFF_EXTRA_DIR ?= build/signoff_extra
 
+# The command keeps the planes as black boxes only where it finds a run of
+# the plane in which drc and lvs passed on the same GDS. Stop otherwise,
+# because it then reads the planes flat and checks inside the kit's banks.
+SIGNOFF_PLANE_REPORT ?= build/signoff/nif_plane/report.json
+
 signoff-drc-extra:
+	@$(PYTHON) -c 'import hashlib, json, sys; \
+	    report = json.load(open(sys.argv[1])); gds = sys.argv[2]; \
+	    digest = hashlib.sha256(open(gds, "rb").read()).hexdigest(); \
+	    checks = report["checks"]; \
+	    ok = report["inputs"].get(gds) == digest and all(checks.get(name, {}).get("status") == "pass" for name in ("drc", "lvs")); \
+	    print("signoff: the plane run " + sys.argv[1] + (" passed drc and lvs on " if ok else " did not pass drc and lvs on ") + gds); \
+	    sys.exit(0 if ok else 1)' $(SIGNOFF_PLANE_REPORT) $(PLANE_LAYOUT_DIR)/final.gds || \
+	    { echo "signoff: run the plane's whole sign-off on this GDS first"; exit 1; }
 	@mkdir -p $(SIGNOFF_EXTRA_DIR)
 	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/nif_top.toml > $(SIGNOFF_EXTRA_DIR)/nif_top.toml
 	@grep -q '^extra_rules = true$$' $(SIGNOFF_EXTRA_DIR)/nif_top.toml || { echo "signoff: extra_rules not found"; exit 1; }

@@ -121,12 +121,17 @@ def main():
     if not markers:
         verdict.stop(f"{arguments.drc_dir} holds no marker to judge")
 
-    # the report's count of each failing rule must be the markers read
+    # every marker that the report counts must be among the markers read
     counted = {}
     for category, _ in markers:
         counted[category] = counted.get(category, 0) + 1
-    verdict.item("counts", counted == failing,
-                 f"the report's failing rules {failing} and the markers of {len(paths)} reports {counted}")
+    missing = {rule: count for rule, count in failing.items() if counted.get(rule, 0) < count}
+    set_aside = len(markers) - sum(failing.values())
+    verdict.item("counts", not missing,
+                 f"the report counts {sum(failing.values())} markers" + (f" {failing}" if failing else "") +
+                 f", and {len(paths)} reports hold {len(markers)} {counted}, of which {set_aside} "
+                 f"are not counted by the command" +
+                 (f"; missing from the reports: {missing}" if missing else ""))
 
     width, height = sizes[arguments.plane_cell]
     planes = [(name, box_of(x, y, orient, width, height))
