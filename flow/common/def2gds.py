@@ -38,5 +38,8 @@ if empty:
     print("gds: cells without layout: " + ", ".join(sorted(empty)[:10]))
     sys.exit(1)
 
-layout.write(gds_file)
+# write no dates, so that the same DEF gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}, top cell {top.name}, {top.child_instances()} instances")
