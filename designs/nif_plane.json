@@ -65,7 +65,9 @@
       "tests/cases/ordering_04.txt",
       "tests/cases/ordering_05.txt",
       "tests/cases/ordering_06.txt",
-      "tests/cases/ordering_07.txt"
+      "tests/cases/ordering_07.txt",
+      "tests/cases/ordering_08.txt",
+      "tests/cases/ordering_09.txt"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_plane0",

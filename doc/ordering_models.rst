@@ -174,7 +174,7 @@ Neither model checks the fail count, the latency or the throughput.
 Counterexamples
 ---------------
 
-Each rejected design ends in a counterexample, found by ``make model-variants``. The test cases ``tests/cases/ordering_NN.txt`` turn each into a CA sequence at full column counts, with the outcome that the design must show. Their format is given in the first line of each file.
+Each rejected design ends in a counterexample, found by ``make model-variants``. The test cases ``tests/cases/ordering_NN.txt`` turn each into a CA sequence at full column counts, with the outcome that the design must show. Their format is given in the first line of each file. ``ordering_06`` and ``ordering_07`` follow the last two traces, but the RTL built with those designs passes them, because it reaches the failing state only within a few cycles of an issue. ``ordering_08`` and ``ordering_09`` are the cases that fail on them, the first on the hold behind the erase and the second on a power-down started within two cycles of an issue (Testbench, section Rejected designs).
 
 ====================== ============= ==================================================================== ===================
 Constant               Model         Shortest failing trace                                               Test case
@@ -195,12 +195,12 @@ Constant               Model         Shortest failing trace                     
 ``PAGE_IN_DATA_HOLD``  messages      A data in to page 0 and a data out to page 1 of the same plane and   ``ordering_05``
                                      columns: the data out is not held and reads the page buffer before
                                      the data in has written it.
-``NO_TAG_BLOCK``       both          A read page retires on its busy, and the next array command of the   ``ordering_06``
-                                     plane is issued with the freed tag while the bundle still shows
+``NO_TAG_BLOCK``       both          A read page retires on its busy, and the next array command of the   ``ordering_06``,
+                                     plane is issued with the freed tag while the bundle still shows      ``ordering_08``
                                      that tag busy. The second command retires at once, still in the
                                      issue register, and its tag is free for a third command.
-``POWER_DOWN_ON_IDLE`` messages      The rail goes off on the planes' idle alone, while a command sits    ``ordering_07``
-                                     in the issue register and the top still reads the plane idle.
+``POWER_DOWN_ON_IDLE`` messages      The rail goes off on the planes' idle alone, while a command sits    ``ordering_07``,
+                                     in the issue register and the top still reads the plane idle.        ``ordering_09``
 ====================== ============= ==================================================================== ===================
 
 The cases raised against the plan

@@ -1804,6 +1804,8 @@ module nif_top_tb;
     int head;
     int n, m;
     bit bad;
+    bit race_open;
+    bit follows_race;
     int expect_n [$];
     int expect_m [$];
     string expect_kind [$];
@@ -1824,8 +1826,10 @@ module nif_top_tb;
     ordered = 0;
     bad_lines = 0;
     head = 0;
+    race_open = 0;
     foreach (lines[i]) begin
       words = split_line(lines[i]);
+      follows_race = race_open;
       bad = 0;
       case (words[0])
         "pb": bad = words.size() != 5 || plane_of(words[1]) < 0 || number_of(words[2]) < 1 ||
@@ -1837,7 +1841,11 @@ module nif_top_tb;
           for (int w = 2; w < words.size(); w++) if (number_of(words[w]) < 0) bad = 1;
         end
         "stall": bad = words.size() != 3 || plane_of(words[1]) < 0 || number_of(words[2]) < 1 || case_cmd.size() == 0;
-        "power": bad = words.size() != 2 || (words[1] != "on" && words[1] != "off");
+        "power": begin
+          bad = !(words.size() == 2 && (words[1] == "on" || words[1] == "off")) &&
+                !(words.size() == 3 && words[1] == "off" && number_of(words[2]) >= 0);
+          if (!bad && words.size() == 3) race_open = 1;
+        end
         "ready": bad = words.size() != 2 || plane_of(words[1]) < 0;
         "drain": bad = words.size() != 1;
         "cmd": begin
@@ -1854,6 +1862,7 @@ module nif_top_tb;
                   command.count < 0;
           end
           if (!bad) begin
+            race_open = 0;
             case_cmd.push_back(command);
             case_head_at.push_back(head);
             head += issues(command);
@@ -1879,10 +1888,15 @@ module nif_top_tb;
         end
         default: bad = 1;
       endcase
+      if (follows_race && words[0] != "cmd") bad = 1;
       if (bad) begin
         fail($sformatf("%s: cannot run '%s'", path, lines[i]));
         bad_lines++;
       end
+    end
+    if (race_open) begin
+      fail($sformatf("%s: no command after the timed power off", path));
+      bad_lines++;
     end
 
     // A held command must issue, a compared transfer must read the page
@@ -2006,6 +2020,24 @@ module nif_top_tb;
       end
   endtask
 
+  // Start the PWR_CTRL write on an axi_clk edge and queue the command's CA
+  // words a set number of cycles later, so that the write can reach the
+  // power controller just as the command issues. The write is queued on a
+  // rising edge, so that the master takes it on the same falling edge in the
+  // two-state and the four-state run. The CA words still reach the port one
+  // cycle later in the four-state run, because the send queue and the CA
+  // source share a falling edge. The write in the power down that follows
+  // finds ON already clear and changes nothing.
+  task automatic race_case_command(int offset);
+    int id;
+    @(posedge axi_clk);
+    id = u_axi.start_write(REG_PWR_CTRL, 32'h0, 4'hF);
+    repeat (offset) @(posedge clk);
+    send_case_command();
+    axi_wait(id);
+    case_power_off();
+  endtask
+
   // Drain the case, and once every command is sent judge what it expects.
   task automatic complete_case();
     drain($sformatf("case %s", case_name));
@@ -2033,12 +2065,14 @@ module nif_top_tb;
 
   // Run the lines of one case: pb, busy, dqo and remap set it up, cmd sends
   // a command, stall, power and ready act once the command before has issued,
-  // and drain or expect complete finish it.
+  // a timed power off goes with the next cmd, and drain or expect complete
+  // finish it.
   task automatic run_case(string path, string name, words_t lines);
     words_t words;
     bit ordered;
     int plane;
     int completed;
+    int race_offset;
     case_name = name;
     if (scan_case(path, lines, ordered) != 0) return;
     note($sformatf("case %s: %0d commands", name, case_cmd.size()));
@@ -2047,6 +2081,7 @@ module nif_top_tb;
     case_sent = 0;
     case_power_offs = 0;
     completed = 0;
+    race_offset = -1;
     case_watch = case_held_want.num() != 0;
     foreach (lines[i]) begin
       words = split_line(lines[i]);
@@ -2064,7 +2099,13 @@ module nif_top_tb;
           end
         "dqo": dqo_ready_pct = number_of(words[1]);
         "remap": load_case_table(path, words);
-        "cmd": send_case_command();
+        "cmd":
+          if (race_offset >= 0) begin
+            race_case_command(race_offset);
+            race_offset = -1;
+          end else begin
+            send_case_command();
+          end
         "stall": begin
           if (stall_end[plane] == 0) stall_pct[plane] = pb_ready_pct[plane];
           pb_ready_pct[plane] = 0;
@@ -2073,7 +2114,8 @@ module nif_top_tb;
         end
         "power": begin
           if (case_sent > 0) wait_issued(case_issued_at[case_sent - 1], $sformatf("command %0d", case_sent - 1));
-          if (words[1] == "off") case_power_off();
+          if (words.size() == 3) race_offset = number_of(words[2]);
+          else if (words[1] == "off") case_power_off();
           else power_up();
         end
         "ready": set_ready(ready_mask | (1 << plane));
@@ -2486,7 +2528,7 @@ module nif_top_tb;
     run_case_file("tests/cases/hazards.txt");
 
     note("ordering cases from the models' counterexamples");
-    for (int n = 1; n <= 7; n++) run_case_file($sformatf("tests/cases/ordering_%02d.txt", n));
+    for (int n = 1; n <= 9; n++) run_case_file($sformatf("tests/cases/ordering_%02d.txt", n));
     final_checks();
     check_counters();
   endtask

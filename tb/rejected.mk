@@ -3,15 +3,15 @@
 REJECTED_DIR ?= build/bench_rejected
 REJECTED_PATCHES ?= tests/cases
 REJECTED_VARIANTS ?= no_hazard_hold one_tag physical_pointer page_in_data_hold no_tag_block power_down_on_idle
-REJECTED_CASES ?= 01 02 03 04 05 06 07
+REJECTED_CASES ?= 01 02 03 04 05 06 07 08 09
 
 # ordering cases that each variant must fail
 REJECTED_FAIL_no_hazard_hold = 01 03
 REJECTED_FAIL_one_tag = 02 03
 REJECTED_FAIL_physical_pointer = 04
 REJECTED_FAIL_page_in_data_hold = 05
-REJECTED_FAIL_no_tag_block = 06
-REJECTED_FAIL_power_down_on_idle = 07
+REJECTED_FAIL_no_tag_block = 08
+REJECTED_FAIL_power_down_on_idle = 09
 
 .PRECIOUS: $(REJECTED_DIR)/%/patched $(REJECTED_DIR)/%/files.f
 
