@@ -78,8 +78,8 @@ DR-23   A clamp input whose plane side runs long     medium   A diode beside eac
 DR-24   The sign-off command's antenna check sees    medium   A strict reading of the top's merged GDS at run ``check-antenna-strict`` on T-07     closed
         neither level's nets across a plane's edge            time, each marker placed on a plane pin
         whole
-DR-25   The top's extra DRC rules last ran on T-05,  low      The extra rules run once on the layout that     ``make signoff-drc-extra`` on T-07   open
-        before the grid changed                               ships, the release setting kept for release
+DR-25   The top's extra DRC rules last ran on T-05,  low      The extra rules run once on the layout that     E-03 (``make signoff-drc-extra``) on  closed
+        before the grid changed                               ships, the release setting kept for release     T-07
                                                               runs
 DR-26   Mutant draws at other seeds leave the top    medium   Directed cases for every survivor that a port   mutants at seeds 1 to 3 (27, 30, 27  closed
         below the bar (24 of 30)                              can see, the rest argued in the testbench's     of 30), S-05, S-06
@@ -89,6 +89,6 @@ DR-27   The outer planes' command links take up to   low      None: the top time
         budget the plane was closed to                        paths
 ======= ============================================ ======== =============================================== ==================================== ==========
 
-The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 stays open: the top's extra-rule run E-01 failed on the kit's SRAM pin shapes inside the planes, and stands in ``signoff/pending``. DR-27 stays open as a listed weakness.
+The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness.
 
 Not changed by the review: the targets, the limits and the levels.

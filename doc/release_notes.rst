@@ -22,10 +22,12 @@ A-01      nif_top     no ratio over 220, highest on a plane pin 174.0       stri
 
 S-05 and S-06 come from one ``make signoff`` on a fresh clone of commit 02ddb44 with an empty build folder, which also ran the project's checks (scan shift, four-state reset, off/on simulation, flat timing, clock skew, clamps, UPF clamps, IR total and floorplan) and the hand-off views, all passing. The release commit differs from 02ddb44 in documents, run records and checks, in a fix that lets ``make handoff`` run on its own, and in one change to the layout scripts that moved the layout tool's own options into ``tools/``, after which both levels' final DEFs are byte for byte those of the clean run.
 
-Open item
-^^^^^^^^^
+Open item at release
+^^^^^^^^^^^^^^^^^^^^
 
-The design is not signed off in the closure issue's terms, because one of its items stays open. The top's DRC with the kit's extra rules (E-01) ended with no marker in any part of the extra rules, but read the planes flat and failed the main rule ``metal1_pin_Offgrid`` 8,192 times, every time on a Metal1 pin shape of the kit's SRAM banks, whose own GDS holds such shapes off the 5 nm grid. A second run with the planes as black boxes (E-02) had not ended at release, and its one marker so far lies on a fragment of a plane's Metal4 shape that E-01 did not flag. The item stands in ``signoff/pending`` as ``drc_extra_top``, and ``make check-kit-markers`` stands in for it. The sign-off of record (S-05, S-06, R-01 and R-02) passes.
+At release, one item of the closure issue stayed open. The top's DRC with the kit's extra rules (E-01) ended with no marker in any part of the extra rules, but read the planes flat and failed the main rule ``metal1_pin_Offgrid`` 8,192 times, every time on a Metal1 pin shape of the kit's SRAM banks, whose own GDS holds such shapes off the 5 nm grid. A second run with the planes as black boxes (E-02) had not ended. The item stood in ``signoff/pending`` as ``drc_extra_top``. The sign-off of record (S-05, S-06, R-01 and R-02) passes.
+
+After the release, the black-box run was repeated on the release layouts (E-03) and passed, so the item is closed and ``signoff/pending`` is empty. Its one marker lies inside plane 1, where the command does not count it, on a Metal4 rectangle that merges with two via enclosures of the plane into a polygon that meets the rule. ``make signoff-drc-extra`` now stops unless the plane's passing run matches the plane's GDS, since the command reads the planes flat without one.
 
 Known weaknesses
 ^^^^^^^^^^^^^^^^

@@ -1,5 +1,5 @@
-E-01 and A-01: the top's extra DRC rules and the strict antenna reading
-=======================================================================
+E-01 to E-03 and A-01: the top's extra DRC rules and the strict antenna reading
+===============================================================================
 
 Both ran on the top layout T-07, whose final DEF equals that of the clean run S-05/S-06 byte for byte, with the GDS streamed from it by the flow.
 
@@ -42,6 +42,31 @@ The cause lies in the kit's macro, which the project may neither change nor copy
 E-02: the same with the planes as black boxes
 ---------------------------------------------
 
-``make signoff-drc-extra`` ran again in the clean run's own clone, after S-05, so that the command found the plane's passing run and kept the planes as black boxes (a GDS of 79.6 MB to check against 104.6 MB). It had not ended when this record was written. Of its parts, extra1, extra2 and extra3 ended with no marker, front and wells with none, and extra5 with one: ``M4.d`` (Metal4 area at least 0.144 um2) on a Metal4 rectangle of 0.2 x 0.71 um (0.142 um2) at (1886.82, 1002.605) in the top's coordinates, 2.2 um inside plane 1's north edge, under a Metal5 wire of the top. In E-01, which read the planes flat, the same rule found no marker there, so that rectangle is part of a larger Metal4 shape of the plane and stands alone only in the black box that the command builds. The parts extra0 and extra4 and the main back-end part were still running.
+``make signoff-drc-extra`` ran again in the clean run's own clone, after S-05, so that the command found the plane's passing run and kept the planes as black boxes (a GDS of 79.6 MB to check against 104.6 MB). It had not ended when this record was written. Of its parts, extra1, extra2 and extra3 ended with no marker, front and wells with none, and extra5 with one: ``M4.d`` (Metal4 area at least 0.144 um2) on a Metal4 rectangle of 0.2 x 0.71 um (0.142 um2) at (1886.82, 1002.605) in the top's coordinates, 2.2 um inside plane 1's north edge, where a Metal3 wire of the plane climbs through Via3 and Via4 to a Metal5 wire of the plane. In E-01, which read the planes flat, the same rule found no marker there, so that rectangle is part of a larger Metal4 shape of the plane and stands alone only in the black box that the command builds. The parts extra0 and extra4 and the main back-end part were still running.
 
-Neither configuration gives the command's pass, so the item stays open. Read together, the extra rules found no marker on the complete layout (E-01), and the main rules fail only on the kit's SRAM pin shapes (E-01) where the planes are read flat.
+E-02 ended with the session that ran it, before its verdict.
+
+E-03: the black-box run to its end
+----------------------------------
+
+``make signoff-drc-extra`` ran once more in the same clone, on the same layouts and with the same sign-off command (1.6d), and ended. It took 35 minutes 57 seconds, of which the DRC took 2,138 s, with the longest parts extra4 (31 minutes) and extra0 (28 minutes)::
+
+    PASS  drc          3 of 3 items passed, 2138 s
+            note: black boxes, not checked inside: nif_plane (passed in build/signoff/nif_plane/report.json)
+            note: density was not checked
+
+=============== ======== ==================================================
+Part            Markers  Rules
+=============== ======== ==================================================
+extra0 to 4     0        the kit's extra rules
+extra5          1        the kit's extra rules: ``M4.d`` inside plane 1
+front           0        main front-end rules
+wells           0        well rules
+back            0        main back-end rules
+=============== ======== ==================================================
+
+The command counts no marker (``drc_violations`` 0). The one marker of extra5 is E-02's ``M4.d`` inside plane 1, which the command leaves uncounted because it lies inside a black box. ``make check-plane-fragments`` measures it on the top's merged GDS. In the plane, the rectangle of 0.142 um2 merges with the Metal4 enclosures of the Via3 and Via4 that stand on it into one polygon of 0.1449 um2, which meets the rule's 0.144 um2. The black box that the command checks holds the rectangle without those enclosures. The plane's own sign-off (S-05) ran the same rule on its full GDS with no marker.
+
+The top's DRC with the kit's extra rules therefore passes on the layout that ships, and nothing stands in ``signoff/pending``. E-01's failure came from the build folder of the work tree, where the command found no passing run of the current plane GDS and read the planes flat. ``make signoff-drc-extra`` now stops before the run unless ``build/signoff/nif_plane/report.json`` passed drc and lvs on the plane's current GDS (its SHA-256 in the report's inputs), and in the work tree's folder it stops.
+
+Not run: the kit's density rules, at either level, since neither level is filled.

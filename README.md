@@ -8,7 +8,7 @@ The block is 5,187.84 x 1,031.94 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 1.0. One `make signoff` from a fresh clone with an empty build folder, at commit 02ddb44, rebuilt both levels from committed files and gave SIGNOFF PASS for `nif_plane` (run S-05) and `nif_top` (run S-06), and the project's own checks and the hand-off views passed (`runs/s05_s06_clean_signoff.rst`). The release runs of the sign-off command on the same layouts, R-01 and R-02, give `SIGNOFF PASS nif_plane: 30 passed` and `SIGNOFF PASS nif_top: 31 passed` (`runs/r01_r02_release.rst`). The release commit, tagged `v1.0`, differs from 02ddb44 in documents, run records and checks, in a fix that lets `make handoff` run on its own, and in one change to the layout scripts that moved the layout tool's own options into `tools/`, after which both levels' final DEFs are byte for byte those of the clean run. Every figure below therefore holds for it. The design is not signed off in the closure's terms, because the top's DRC with the kit's extra rules stays open (see Open).
+Release 1.0. One `make signoff` from a fresh clone with an empty build folder, at commit 02ddb44, rebuilt both levels from committed files and gave SIGNOFF PASS for `nif_plane` (run S-05) and `nif_top` (run S-06), and the project's own checks and the hand-off views passed (`runs/s05_s06_clean_signoff.rst`). The release runs of the sign-off command on the same layouts, R-01 and R-02, give `SIGNOFF PASS nif_plane: 30 passed` and `SIGNOFF PASS nif_top: 31 passed` (`runs/r01_r02_release.rst`). The release commit, tagged `v1.0`, differs from 02ddb44 in documents, run records and checks, in a fix that lets `make handoff` run on its own, and in one change to the layout scripts that moved the layout tool's own options into `tools/`, after which both levels' final DEFs are byte for byte those of the clean run. Every figure below therefore holds for it. The top's DRC with the kit's extra rules, which the release setting leaves out, passes on the same layouts (run E-03), so no item of the closure stays open.
 
 The RTL is frozen at commit 9faa30a. A later RTL change needs a reason from a report, a review row or a failing test.
 
@@ -33,7 +33,7 @@ The RTL is frozen at commit 9faa30a. A later RTL change needs a reason from a re
 | Global-route overflow before detailed routing | none, or a written reason | plane 118 gcells, all with free tracks; top 0 | P-04, T-07 |
 | Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 13.89 mV, VDD_PL 11.04 mV, VDD_AON 3.59 mV | `make check-ir`, S-05/S-06 |
 | Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 174.0 (gate at the top), 143.8 (gate in a plane) | A-01 |
-| Top DRC with the kit's extra rules | no marker | extra rules: none; main rule `metal1_pin_Offgrid`: 8,192, all inside the kit's SRAM banks | E-01 (open, `signoff/pending`) |
+| Top DRC with the kit's extra rules | no marker | none counted; the one marker inside a plane's black box lies on plane metal that meets its rule | E-03, `make check-plane-fragments` |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | `make check-clamps` |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | `make netsim-power` |
 | Scan shift | every chain | 20 chains (650 in the top, 571 or 570 in a plane) | `make netsim-scan` |
@@ -45,13 +45,11 @@ P-04 and T-07 are the plane and top layouts of the clean run, S-05 and S-06 its 
 
 ## Decks
 
-The plane's DRC runs the kit's main and extra rules in its whole runs (S-05) and the main rules in its release run (R-01). The top's DRC runs the main rules (`[decks] extra_rules = false`, as a release of over 10,000 cells does) in S-06 and R-02. The top's extra rules passed on T-05 (S-02). On T-07 (run E-01, `make signoff-drc-extra`, 2 hours 41 minutes) all six parts of the extra rules ended with no marker, but the run failed: it read the planes flat and found 8,192 markers of the main rule `metal1_pin_Offgrid`, every one on a Metal1 pin shape of the kit's SRAM banks, whose own GDS holds such shapes off the 5 nm grid (`runs/e01_a01_decks.rst`). Density rules were not run at either level.
+The plane's DRC runs the kit's main and extra rules in its whole runs (S-05) and the main rules in its release run (R-01). The top's DRC runs the main rules (`[decks] extra_rules = false`, as a release of over 10,000 cells does) in S-06 and R-02, and `make signoff-drc-extra` runs it with the extra rules as well. On T-07 that run passed (E-03, 36 minutes), with the planes kept as black boxes because the plane's passing run S-05 was found for the same GDS. Its one marker, `M4.d` inside plane 1, is not counted by the command, and `make check-plane-fragments` shows that it lies on a Metal4 rectangle that merges in the plane with two via enclosures into 0.1449 um2, against the rule's 0.144 um2. An earlier run on the same layout (E-01) found no plane run for the current GDS in its build folder, read the planes flat and failed on 8,192 off-grid Metal1 pin shapes of the kit's SRAM banks (`make check-kit-markers`). The target now stops unless the plane's passing run matches the plane's GDS. The records are in `runs/e01_a01_decks.rst`. Density rules were not run at either level.
 
 ## Open
 
-The closure of the layout leaves one item open, so the design is not signed off in the closure issue's terms, although the sign-off of record passes:
-
-- `drc_extra_top` in `signoff/pending` (reason `tool:`): the top's DRC with the extra rules (E-01) failed on the kit's SRAM pin shapes inside the planes, as above. `make check-kit-markers` shows that all 8,192 markers lie inside the kit's banks. A second run that keeps the planes as black boxes (E-02) had not ended at release; of its parts that had, one marker (`M4.d`) lies on a Metal4 rectangle that is part of a larger shape of the plane, which E-01, reading the planes flat, did not flag.
+No item of the closure stays open, and `signoff/pending` is empty.
 
 These weaknesses are known:
 
@@ -60,7 +58,7 @@ These weaknesses are known:
 - One top mutant survives in the default draw and at seed 1: the acknowledge synchronizer's second flop loses its reset, which no port can see. Fourteen survivors of the seeded draws are argued in `tb/README.rst`, two of them without a proof or a test.
 - The plane starts detailed routing with 118 gcells over its adjusted capacity, at the bank channel's mouth and west of the upper bank. The global router finds free tracks for every one, and counting every track slowed a plane input path by 0.18 ns.
 - The skew check's spread over all 2,481 top registers is 0.223 ns at the slow corner. It is reported and not judged, because most of those registers share no path.
-- The ordering cases of the rejected tag and pointer choices pass on the RTL but were not run on RTL built with those choices.
+- Two ordering cases do not see the rejected design that they came from (06 for the tag block, 07 for the power-down drain), because other logic covers those traces in the RTL. Cases 08 and 09 see them, and `make bench-rejected` fails each of the six rejected designs on its cases. Case 09 depends on the cycle at which the power-down write lands, and sees the design with the write up to two cycles late (one in four states).
 - DRC density rules were not run, and the kit's banks and the planes are black boxes in the DRC and LVS of the level above.
 
 ## Building
@@ -75,11 +73,13 @@ Every result is rebuilt from committed files with make, from the repository's ro
 | `make netsim` | scan shift, four-state reset and off/on netlist simulations |
 | `make checks` | flat timing, clock skew, clamp, UPF, IR total and floorplan checks |
 | `make check-antenna-strict` | the strict antenna reading of the top's GDS (about 25 minutes) |
-| `make check-kit-markers` | places every marker of the top's extra-rule DRC run on the kit's SRAM banks |
+| `make check-kit-markers` | places every marker of a top extra-rule DRC run that read the planes flat on the kit's SRAM banks |
+| `make check-plane-fragments` | measures every area marker of the top's extra-rule DRC run inside a plane on the merged GDS |
+| `make bench-rejected` | the ordering cases on RTL built with each rejected design of the ordering models, which must fail |
 | `make cell-kinds` | placed cells of both levels by kind |
 | `make model` | the ordering models |
 | `make signoff` | both levels to GDS, the whole sign-off of the plane and then the top, the project's checks and the hand-off views (about an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make signoff-drc-extra` | the top's DRC with the kit's extra rules (over an hour) |
+| `make signoff-drc-extra` | the top's DRC with the kit's extra rules (about 40 minutes), after the plane's whole sign-off on the same GDS |
 
 The test command is `bash .ci/run`. It runs the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the plane's flow through placement with its floorplan check (and that check on a broken layout), equivalence of the placed plane netlist with the RTL, and the early constraint checks of both levels. It ends with a line `N passed, N failed`.
 
