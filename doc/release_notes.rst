@@ -29,6 +29,8 @@ At release, one item of the closure issue stayed open. The top's DRC with the ki
 
 After the release, the black-box run was repeated on the release layouts (E-03) and passed, so the item is closed and ``signoff/pending`` is empty. Its one marker lies inside plane 1, where the command does not count it, on a Metal4 rectangle that merges with two via enclosures of the plane into a polygon that meets the rule. ``make signoff-drc-extra`` now stops unless the plane's passing run matches the plane's GDS, since the command reads the planes flat without one.
 
+A second clean ``make signoff`` at commit 479b1b5 rebuilt the same layouts byte for byte and passed at both levels (S-07, S-08), as did the release runs R-03 and R-04 and the extra-rule DRC E-04 on them. Between the tag and that commit, the testbench gained the ordering cases 08 and 09, which see the two rejected designs that cases 06 and 07 miss (``make bench-rejected``), and the GDS is written without dates, so that a rebuilt level keeps its digest.
+
 Known weaknesses
 ^^^^^^^^^^^^^^^^
 

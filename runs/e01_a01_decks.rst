@@ -1,4 +1,4 @@
-E-01 to E-03 and A-01: the top's extra DRC rules and the strict antenna reading
+E-01 to E-04 and A-01: the top's extra DRC rules and the strict antenna reading
 ===============================================================================
 
 Both ran on the top layout T-07, whose final DEF equals that of the clean run S-05/S-06 byte for byte, with the GDS streamed from it by the flow.
@@ -68,5 +68,7 @@ back            0        main back-end rules
 The command counts no marker (``drc_violations`` 0). The one marker of extra5 is E-02's ``M4.d`` inside plane 1, which the command leaves uncounted because it lies inside a black box. ``make check-plane-fragments`` measures it on the top's merged GDS. In the plane, the rectangle of 0.142 um2 merges with the Metal4 enclosures of the Via3 and Via4 that stand on it into one polygon of 0.1449 um2, which meets the rule's 0.144 um2. The black box that the command checks holds the rectangle without those enclosures. The plane's own sign-off (S-05) ran the same rule on its full GDS with no marker.
 
 The top's DRC with the kit's extra rules therefore passes on the layout that ships, and nothing stands in ``signoff/pending``. E-01's failure came from the build folder of the work tree, where the command found no passing run of the current plane GDS and read the planes flat. ``make signoff-drc-extra`` now stops before the run unless ``build/signoff/nif_plane/report.json`` passed drc and lvs on the plane's current GDS (its SHA-256 in the report's inputs), and in the work tree's folder it stops.
+
+E-04 repeated the run in the clone of the clean run S-07/S-08 (commit 479b1b5), whose layouts equal these, after the target's new check of the plane run had passed. It took 40 minutes 14 seconds beside the release runs R-03 and R-04, passed (``PASS drc, 3 of 3 items passed, 2401 s``) and left the same single marker inside plane 1 (``drc_extra_nif_top.txt``).
 
 Not run: the kit's density rules, at either level, since neither level is filled.

@@ -17,4 +17,4 @@ drc                  main rules, 666 s           main rules, 756 s
 verdict              PASS, 30 passed             PASS, 31 passed
 ==================== =========================== ===========================
 
-The check lines are in ``release_nif_plane.txt`` and ``release_nif_top.txt``. The extra rules ran on the plane in S-05 and on the top in E-01.
+The check lines equal those of R-03 and R-04 on the same layouts, now in ``release_nif_plane.txt`` and ``release_nif_top.txt`` (record ``s07_s08_clean_signoff.rst``). The extra rules ran on the plane in S-05 and on the top in E-03 and E-04.

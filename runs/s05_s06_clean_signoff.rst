@@ -15,7 +15,7 @@ Verdicts
     SIGNOFF PASS nif_plane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS nif_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The check lines of both runs are in ``signoff_nif_plane.txt`` and ``signoff_nif_top.txt``. The project's checks passed: scan shift of 20 chains, four-state reset, off/on simulation, flat timing (24 items), clock skew (20), clamps (21), UPF clamps (29), IR total (5) and floorplan (6). The hand-off constraints gave the sign-off constraints' port slacks within 0.052 ps in every mode and corner.
+The check lines of both runs equal those of S-07 and S-08, now in ``signoff_nif_plane.txt`` and ``signoff_nif_top.txt``, apart from the record check, which S-05 and S-06 wrote and S-07 and S-08 compared. The project's checks passed: scan shift of 20 chains, four-state reset, off/on simulation, flat timing (24 items), clock skew (20), clamps (21), UPF clamps (29), IR total (5) and floorplan (6). The hand-off constraints gave the sign-off constraints' port slacks within 0.052 ps in every mode and corner.
 
 Figures
 -------

@@ -8,44 +8,44 @@ The block is 5,187.84 x 1,031.94 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 1.0. One `make signoff` from a fresh clone with an empty build folder, at commit 02ddb44, rebuilt both levels from committed files and gave SIGNOFF PASS for `nif_plane` (run S-05) and `nif_top` (run S-06), and the project's own checks and the hand-off views passed (`runs/s05_s06_clean_signoff.rst`). The release runs of the sign-off command on the same layouts, R-01 and R-02, give `SIGNOFF PASS nif_plane: 30 passed` and `SIGNOFF PASS nif_top: 31 passed` (`runs/r01_r02_release.rst`). The release commit, tagged `v1.0`, differs from 02ddb44 in documents, run records and checks, in a fix that lets `make handoff` run on its own, and in one change to the layout scripts that moved the layout tool's own options into `tools/`, after which both levels' final DEFs are byte for byte those of the clean run. Every figure below therefore holds for it. The top's DRC with the kit's extra rules, which the release setting leaves out, passes on the same layouts (run E-03), so no item of the closure stays open.
+Release 1.0, with every item of the closure closed. The sign-off of record is one `make signoff` from a fresh clone with an empty build folder, at commit 479b1b5: it rebuilt both levels from committed files and gave SIGNOFF PASS for `nif_plane` (run S-07, 30 passed) and `nif_top` (run S-08, 31 passed), with every figure within 2% of the record, and the project's own checks and the hand-off views passed (`runs/s07_s08_clean_signoff.rst`). On the same layouts the release runs R-03 and R-04 give `SIGNOFF PASS nif_plane: 30 passed` and `SIGNOFF PASS nif_top: 31 passed`, and the top's DRC with the kit's extra rules passes (E-04). The layouts are byte for byte those of the first clean run at commit 02ddb44 (S-05, S-06, layouts P-04 and T-07), from which release 1.0 was tagged `v1.0`. Since the tag, the testbench gained two ordering cases, the extra-rule DRC target gained a check of the plane run that it relies on, and the GDS is written without dates. Every figure below holds for both commits.
 
 The RTL is frozen at commit 9faa30a. A later RTL change needs a reason from a report, a review row or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, every mode, slow and fast corners | 7.5 ns | plane setup +0.613 ns, hold +0.077 ns; top setup +0.208 ns, hold +0.099 ns (sign-off, extracted) | S-05, S-06 |
-| Flat timing of both levels | no negative slack | setup +0.288 ns (slow), hold +0.056 ns (fast) | `make check-flat-timing`, S-05/S-06 |
-| Clock skew inside a plane | well under 0.2 ns | 0.070 ns (slow), 0.028 ns (fast) | `make check-clock-skew`, S-05/S-06 |
+| Core clock, every mode, slow and fast corners | 7.5 ns | plane setup +0.613 ns, hold +0.077 ns; top setup +0.208 ns, hold +0.099 ns (sign-off, extracted) | S-07, S-08 |
+| Flat timing of both levels | no negative slack | setup +0.288 ns (slow), hold +0.056 ns (fast) | `make check-flat-timing`, S-07/S-08 |
+| Clock skew inside a plane | well under 0.2 ns | 0.070 ns (slow), 0.028 ns (fast) | `make check-clock-skew`, S-07/S-08 |
 | Skew between top registers joined by a path | at most 0.22 ns | 0.201 ns (slow) | `make check-clock-skew` |
 | Skew between plane and top registers joined by a path | at most 0.22 ns | 0.154 ns (slow) | `make check-clock-skew` |
 | Plane insertion against the top's lead | equal | 1.519 ns against 1.547 to 1.579 ns (slow) | `make check-clock-skew` |
-| Hazard check in one cycle | registered head and pointers | one cycle, +1.028 ns at the slow corner | flat timing, S-05/S-06 |
+| Hazard check in one cycle | registered head and pointers | one cycle, +1.028 ns at the slow corner | flat timing, S-07/S-08 |
 | DQ throughput | 1 beat per cycle | 1.0 (workload and readstream runs) | bench |
 | Data-out latency | at most 12 cycles | 11 cycles | bench, latency run |
-| Placed cells | about 71,000 | 98,289 placed, 68,561 synthesized (Sizes section of the specification) | `make cell-kinds`, S-05/S-06 |
+| Placed cells | about 71,000 | 98,289 placed, 68,561 synthesized (Sizes section of the specification) | `make cell-kinds`, S-07/S-08 |
 | Cells a plane | about 14,000 | 14,070 synthesized (REMAP_ENTRIES 54), 18,981 placed | synthesis, P-04 |
 | Cells at the top | about 15,000 | 12,281 synthesized, 22,365 placed | synthesis, T-07 |
-| Outline, plane / top | at most 973,000 / 5,420,000 um2 | 960,547 / 5,353,540 um2 | S-05, S-06 |
+| Outline, plane / top | at most 973,000 / 5,420,000 um2 | 960,547 / 5,353,540 um2 | S-07, S-08 |
 | Plane utilization | 52% | 51.16% (cells and banks over the core, routed) | P-04 |
 | Channels between partitions | at most 40 um | 39.84 um | T-07 |
 | Aspect ratio | 5:1 | 5.03:1 | T-07 |
 | Global-route overflow before detailed routing | none, or a written reason | plane 118 gcells, all with free tracks; top 0 | P-04, T-07 |
-| Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 13.89 mV, VDD_PL 11.04 mV, VDD_AON 3.59 mV | `make check-ir`, S-05/S-06 |
+| Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 13.89 mV, VDD_PL 11.04 mV, VDD_AON 3.59 mV | `make check-ir`, S-07/S-08 |
 | Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 174.0 (gate at the top), 143.8 (gate in a plane) | A-01 |
 | Top DRC with the kit's extra rules | no marker | none counted; the one marker inside a plane's black box lies on plane metal that meets its rule | E-03, `make check-plane-fragments` |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | `make check-clamps` |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | `make netsim-power` |
 | Scan shift | every chain | 20 chains (650 in the top, 571 or 570 in a plane) | `make netsim-scan` |
-| Mutants, default draw | 26 of 30, 14 of 20 | plane 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | S-05, S-06 |
+| Mutants, default draw | 26 of 30, 14 of 20 | plane 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | S-07, S-08 |
 | Mutants, seeds 1 to 3 | the same bars | top 27, 30, 27 of 30; plane 30, 29, 29 of 30 | `runs/m01_mutant_draws.rst` |
-| Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | S-05, S-06 |
+| Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | S-07, S-08 |
 
-P-04 and T-07 are the plane and top layouts of the clean run, S-05 and S-06 its sign-off runs, and A-01 the strict antenna reading on the same layouts. All are recorded in `runs/`.
+P-04 and T-07 are the plane and top layouts of the clean runs, S-07 and S-08 (and S-05 and S-06 before them) their sign-off runs, E-04 the extra-rule DRC, and A-01 the strict antenna reading on the same layouts. All are recorded in `runs/`.
 
 ## Decks
 
-The plane's DRC runs the kit's main and extra rules in its whole runs (S-05) and the main rules in its release run (R-01). The top's DRC runs the main rules (`[decks] extra_rules = false`, as a release of over 10,000 cells does) in S-06 and R-02, and `make signoff-drc-extra` runs it with the extra rules as well. On T-07 that run passed (E-03, 36 minutes), with the planes kept as black boxes because the plane's passing run S-05 was found for the same GDS. Its one marker, `M4.d` inside plane 1, is not counted by the command, and `make check-plane-fragments` shows that it lies on a Metal4 rectangle that merges in the plane with two via enclosures into 0.1449 um2, against the rule's 0.144 um2. An earlier run on the same layout (E-01) found no plane run for the current GDS in its build folder, read the planes flat and failed on 8,192 off-grid Metal1 pin shapes of the kit's SRAM banks (`make check-kit-markers`). The target now stops unless the plane's passing run matches the plane's GDS. The records are in `runs/e01_a01_decks.rst`. Density rules were not run at either level.
+The plane's DRC runs the kit's main and extra rules in its whole runs (S-07) and the main rules in its release run (R-03). The top's DRC runs the main rules (`[decks] extra_rules = false`, as a release of over 10,000 cells does) in S-08 and R-04, and `make signoff-drc-extra` runs it with the extra rules as well. On T-07 that run passed twice (E-03, 36 minutes, and E-04, 40 minutes), with the planes kept as black boxes because the plane's passing run was found for the same GDS. Its one marker, `M4.d` inside plane 1, is not counted by the command, and `make check-plane-fragments` shows that it lies on a Metal4 rectangle that merges in the plane with two via enclosures into 0.1449 um2, against the rule's 0.144 um2. An earlier run on the same layout (E-01) found no plane run for the current GDS in its build folder, read the planes flat and failed on 8,192 off-grid Metal1 pin shapes of the kit's SRAM banks (`make check-kit-markers`). The target now stops unless the plane's passing run matches the plane's GDS. The records are in `runs/e01_a01_decks.rst`. Density rules were not run at either level.
 
 ## Open
 
