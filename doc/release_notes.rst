@@ -31,6 +31,8 @@ After the release, the black-box run was repeated on the release layouts (E-03) 
 
 A second clean ``make signoff`` at commit 479b1b5 rebuilt the same layouts byte for byte and passed at both levels (S-07, S-08), as did the release runs R-03 and R-04 and the extra-rule DRC E-04 on them. Between the tag and that commit, the testbench gained the ordering cases 08 and 09, which see the two rejected designs that cases 06 and 07 miss (``make bench-rejected``), and the GDS is written without dates, so that a rebuilt level keeps its digest.
 
+Later, the ``registers`` run gained a check of the power-up request's latency, which catches the inverted AXI phase of the register engine, one of the two seeded survivors that had neither a proof nor a test. The other, the hold compare of the plane's column cache, is now argued from the RTL.
+
 Known weaknesses
 ^^^^^^^^^^^^^^^^
 

@@ -82,7 +82,7 @@ Other survivors changed behaviour that the models never offered: an array that r
     top 3, 103:  BENCH FAIL pb0_flush low for 4 cycles between a power up and the power down behind it, expected 3
     plane 2, 24: BENCH FAIL dqo: word 15758 is c7558ced7473dcf8, expected 3082652bf5b18b4a
 
-The survivors that are left are argued in the testbench's report (Testbench, Remaining survivors). Of the fourteen, ten are argued from the RTL as unable to change a port, or as moving only the cycle of an internal event (the inverted bank clock, the walker's extra cycle of ``drain_ready`` low). The cache prefetch of plane 1 (nos. 100 and 101) moves only the cycle in which later words reach the drain queue, which no rule of the specification fixes. Two are open, with no proof and no test: the register engine's ``axi_phase`` inverted (top 3, no. 26) and the hold compare of ``word_written`` (plane 2, no. 6).
+The survivors that are left are argued in the testbench's report (Testbench, Remaining survivors). Of the fourteen, ten are argued from the RTL as unable to change a port, or as moving only the cycle of an internal event (the inverted bank clock, the walker's extra cycle of ``drain_ready`` low). The cache prefetch of plane 1 (nos. 100 and 101) moves only the cycle in which later words reach the drain queue, which no rule of the specification fixes. Two were left open, with no proof and no test: the register engine's ``axi_phase`` inverted (top 3, no. 26) and the hold compare of ``word_written`` (plane 2, no. 6). The ``registers`` run now checks that ``pwr_sw_req`` rises exactly five clk cycles after the write beats of a power up, which the inverted phase makes four (``ERROR 3956 ns: power up from off: pwr_sw_req rose 4 cycles after the write beats, expected 5``), and the draw at seed 3 then caught 28 of 30 (20 of 20), with 0 and 25 left. The hold compare is argued from the RTL: a word waits in the holding register only at an odd distance ahead of the drain, so the compared term is never true. A probe run of all twelve runs held a word in about 35,000 cycles, always at an odd distance, and the draw at seed 2 is unchanged.
 
 No plusargs entry was added, since the bench already has the twelve runs that the command allows, and the configurations were not changed. After the changes the bench and coverage checks passed at both levels:
 

@@ -2965,6 +2965,36 @@ module nif_top_tb;
       fail($sformatf("PWR_STATUS %h in state %0d, expected %h under mask 73", status, want, status_want));
   endtask
 
+  // edges of the last write beats and of the last rise of pwr_sw_req
+  longint aw_beat_edge = 0;
+  longint w_beat_edge = 0;
+  longint request_rise_edge = 0;
+  logic   request_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (axi_clk === 1'b0 && test_mode !== 1'b1) begin
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1) aw_beat_edge = cycle + 1;
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1) w_beat_edge = cycle + 1;
+    end
+    if (pwr_sw_req === 1'b1 && request_before !== 1'b1) request_rise_edge = cycle;
+    request_before = pwr_sw_req;
+  end
+
+  // A power up written while off raises pwr_sw_req exactly five clk cycles
+  // after the later write beat. The port hands the write on at the next
+  // axi_clk edge, the engine takes it at the one after, which is a clk edge
+  // as well, and the power controller raises the request one cycle later.
+  // An engine that takes on the other clk edge is one cycle early.
+  localparam int REQUEST_LATENCY = 5;
+
+  function automatic void check_request_latency(string what);
+    longint beat_edge;
+    beat_edge = (aw_beat_edge > w_beat_edge) ? aw_beat_edge : w_beat_edge;
+    if (request_rise_edge - beat_edge != REQUEST_LATENCY)
+      fail($sformatf("%s: pwr_sw_req rose %0d cycles after the write beats, expected %0d", what,
+                     request_rise_edge - beat_edge, REQUEST_LATENCY));
+  endfunction
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] pattern;
@@ -3004,6 +3034,7 @@ module nif_top_tb;
     note("accesses during power up");
     on_delay = 300;
     reg_write(REG_PWR_CTRL, 32'h1);
+    check_request_latency("power up from off");
     catch_power_state(PWR_UP, 32'h61);
     reg_read(plane_addr(0, REG_REMAP_COUNT), data, RESP_SLVERR);
     reg_write(REG_PLANE_READY, 32'hF);

@@ -55,7 +55,7 @@ These weaknesses are known:
 
 - The top alone has +0.208 ns of setup slack at sign-off, 0.31 ns less than S-04, on a path from the AXI clock into the core clock: the two cells that align the top's registers with the planes' also delay the AXI clock's divider. Flat timing, which sees the planes' registers, has more margin than before.
 - The outer planes' command links take up to 3.56 ns at the top, against the 3.0 ns input budget to which the plane was closed. The top times them against the planes' own views, which pass.
-- One top mutant survives in the default draw and at seed 1: the acknowledge synchronizer's second flop loses its reset, which no port can see. Fourteen survivors of the seeded draws are argued in `tb/README.rst`, two of them without a proof or a test.
+- One top mutant survives in the default draw and at seed 1: the acknowledge synchronizer's second flop loses its reset, which no port can see. The survivors of the seeded draws are argued in `tb/README.rst`. One of them, the register engine's inverted AXI phase, is now caught by the `registers` run, and the hold compare of the plane's column cache is argued from the RTL with a probe run, without a formal proof.
 - The plane starts detailed routing with 118 gcells over its adjusted capacity, at the bank channel's mouth and west of the upper bank. The global router finds free tracks for every one, and counting every track slowed a plane input path by 0.18 ns.
 - The skew check's spread over all 2,481 top registers is 0.223 ns at the slow corner. It is reported and not judged, because most of those registers share no path.
 - Two ordering cases do not see the rejected design that they came from (06 for the tag block, 07 for the power-down drain), because other logic covers those traces in the RTL. Cases 08 and 09 see them, and `make bench-rejected` fails each of the six rejected designs on its cases. Case 09 depends on the cycle at which the power-down write lands, and sees the design with the write up to two cycles late (one in four states).
