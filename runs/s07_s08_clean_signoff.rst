@@ -34,3 +34,13 @@ On the same layouts, the release runs R-03 and R-04 (``--release``, each with it
 The check lines are in ``release_nif_plane.txt``, ``release_nif_top.txt`` and ``drc_extra_nif_top.txt``. E-04 found the same single marker as E-03, ``M4.d`` inside plane 1, which the command does not count, and ``make check-plane-fragments`` measured it at 0.1449 um2 against 0.144 um2 on the merged GDS.
 
 Not run in this clone: the strict antenna reading, whose A-01 ran on the same layouts.
+
+The testbench after the clean run
+---------------------------------
+
+Commit bc54a35 changed only the testbench and documents after 479b1b5: the ``registers`` run checks the latency of the power-up request. The sign-off command's design, bench and gatesim checks ran again on the same layouts in the clone of the clean run, each level with its own output folder (F-01), and CI on a fresh clone of bc54a35 ran lock, design, bench, mutants and coverage at both levels (8 minutes 17 seconds, ``3 passed, 0 failed``)::
+
+    nif_plane  PASS design 14 of 14, PASS bench 15 of 15 (56 s), PASS gatesim 24 of 24 (171 s)
+    nif_top    PASS design 14 of 14, PASS bench 15 of 15 (64 s), PASS gatesim 24 of 24 (118 s)
+
+Mutants and coverage came out as in S-07 and S-08: plane 30 of 30 and 20 of 20, 100% and 99.412%; top 29 of 30 and 20 of 20, 99.419% and 99.282%. The other checks read nothing that changed.

@@ -8,7 +8,7 @@ The block is 5,187.84 x 1,031.94 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 1.0, with every item of the closure closed. The sign-off of record is one `make signoff` from a fresh clone with an empty build folder, at commit 479b1b5: it rebuilt both levels from committed files and gave SIGNOFF PASS for `nif_plane` (run S-07, 30 passed) and `nif_top` (run S-08, 31 passed), with every figure within 2% of the record, and the project's own checks and the hand-off views passed (`runs/s07_s08_clean_signoff.rst`). On the same layouts the release runs R-03 and R-04 give `SIGNOFF PASS nif_plane: 30 passed` and `SIGNOFF PASS nif_top: 31 passed`, and the top's DRC with the kit's extra rules passes (E-04). The layouts are byte for byte those of the first clean run at commit 02ddb44 (S-05, S-06, layouts P-04 and T-07), from which release 1.0 was tagged `v1.0`. Since the tag, the testbench gained two ordering cases, the extra-rule DRC target gained a check of the plane run that it relies on, and the GDS is written without dates. Every figure below holds for both commits.
+Release 1.0, with every item of the closure closed. The sign-off of record is one `make signoff` from a fresh clone with an empty build folder, at commit 479b1b5: it rebuilt both levels from committed files and gave SIGNOFF PASS for `nif_plane` (run S-07, 30 passed) and `nif_top` (run S-08, 31 passed), with every figure within 2% of the record, and the project's own checks and the hand-off views passed (`runs/s07_s08_clean_signoff.rst`). On the same layouts the release runs R-03 and R-04 give `SIGNOFF PASS nif_plane: 30 passed` and `SIGNOFF PASS nif_top: 31 passed`, and the top's DRC with the kit's extra rules passes (E-04). The layouts are byte for byte those of the first clean run at commit 02ddb44 (S-05, S-06, layouts P-04 and T-07), from which release 1.0 was tagged `v1.0`. Since the tag, the testbench gained two ordering cases, the extra-rule DRC target gained a check of the plane run that it relies on, and the GDS is written without dates. Every figure below holds for both commits. The head of main (bc54a35 and the records after it) adds a latency check to the testbench's `registers` run, after which the command's design, bench, gatesim, mutants and coverage checks passed again at both levels with the same figures (F-01 and CI, in the same record).
 
 The RTL is frozen at commit 9faa30a. A later RTL change needs a reason from a report, a review row or a failing test.
 
