@@ -33,7 +33,7 @@ The RTL is frozen at commit 9faa30a. A later RTL change needs a reason from a re
 | Global-route overflow before detailed routing | none, or a written reason | plane 118 gcells, all with free tracks; top 0 | P-04, T-07 |
 | Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 13.89 mV, VDD_PL 11.04 mV, VDD_AON 3.59 mV | `make check-ir`, S-07/S-08 |
 | Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 174.0 (gate at the top), 143.8 (gate in a plane) | A-01 |
-| Top DRC with the kit's extra rules | no marker | none counted; the one marker inside a plane's black box lies on plane metal that meets its rule | E-03, `make check-plane-fragments` |
+| Top DRC with the kit's extra rules | no marker | none counted; the one marker inside a plane's black box lies on plane metal that meets its rule | E-03, E-04, `make check-plane-fragments` |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | `make check-clamps` |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | `make netsim-power` |
 | Scan shift | every chain | 20 chains (650 in the top, 571 or 570 in a plane) | `make netsim-scan` |
