@@ -1,10 +1,12 @@
 # Synthesis of one level
 
 # Words: -top NAME -out FOLDER -threads N, then -lib, -lef, -sdc, -sdc_dir,
-# -param NAME=VALUE, -blackbox MODULE and -rtl FILE, each as often as needed
-set settings [dict create -threads 1 -lib {} -lef {} -sdc {} -sdc_dir {} -param {} -blackbox {} -rtl {}]
+# -param NAME=VALUE, -blackbox MODULE and -rtl FILE, each as often as needed.
+# For an ECO, -choices FILE records how the operators were built and -like
+# FILE builds them as a recorded run did.
+set settings [dict create -threads 1 -lib {} -lef {} -sdc {} -sdc_dir {} -param {} -blackbox {} -rtl {} -choices {} -like {}]
 foreach {key value} $argv {
-    if {$key in {-top -out -threads}} {
+    if {$key in {-top -out -threads -choices -like}} {
         dict set settings $key $value
     } elseif {[dict exists $settings $key]} {
         dict lappend settings $key $value
@@ -69,7 +71,14 @@ foreach file [dict get $settings -sdc] {
 
 # Build, keeping the inner stages for the equivalence check
 puts "synth: synthesizing"
-synthesize -stages $out/stages
+set like {}
+if {[dict get $settings -like] ne ""} {
+    set like [list -like [dict get $settings -like]]
+}
+synthesize -stages $out/stages {*}$like
+if {[dict get $settings -choices] ne ""} {
+    report_choices > [dict get $settings -choices]
+}
 
 # Reports
 report_results > $out/results.txt

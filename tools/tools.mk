@@ -106,5 +106,35 @@ equiv-plane: $(EQUIV_NETLIST) tools/equiv.yaml.in tools/drop_ports.py
 	cd $(EQUIV_PLANE_DIR) && $(EQUIV) --config job.yaml
 	@echo "equiv: nif_plane netlist proved equal to the RTL"
 
+# ECO synthesis of the plane: the start RTL again, recording how its
+# operators were built (the netlist must equal the start's), then the
+# patched RTL built like it. ECO_DIR and ECO_SRC come from the ECO's make.
+ECO_SYNTH_START_DIR = $(ECO_DIR)/synth/nif_plane_start
+ECO_SYNTH_DIR = $(ECO_DIR)/synth/nif_plane
+ECO_PLANE_RTL = $(addprefix $(ECO_SRC)/,$(PLANE_RTL))
+eco_synth_words = -top nif_plane -out $(1) -threads $(TOOL_THREADS) \
+    $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -lef ,$(SYNTH_LEFS)) \
+    -sdc_dir $(SDC_HELPERS) $(addprefix -sdc ,$(PLANE_SDC)) $(2)
+
+$(ECO_SYNTH_START_DIR)/synth.v: $(PLANE_SYNTH_DIR)/synth.v tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synth: nif_plane release 1.0 again into $(@D), recording its choices"
+	@$(SYNTH) tools/synth.tcl $(call eco_synth_words,$(@D),-choices $(@D)/choices.txt $(addprefix -rtl ,$(PLANE_RTL))) \
+	    > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@cmp -s $@ $(PLANE_SYNTH_DIR)/synth.v || { echo "synth: the rerun differs from $(PLANE_SYNTH_DIR)/synth.v"; exit 1; }
+
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_START_DIR)/synth.v $(ECO_SRC)/applied tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synth: nif_plane with the ECO into $(@D), log in synth.log"
+	@$(SYNTH) tools/synth.tcl $(call eco_synth_words,$(@D),-like $(ECO_SYNTH_START_DIR)/choices.txt $(addprefix -rtl ,$(ECO_PLANE_RTL))) \
+	    > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@grep -h '^synth:\|FLOW-04[012]\|FLOW-063' $(@D)/synth.log
+
+# Equivalence points of the ECO, and the SAT solver that its plan proves
+# matches with
+ECO_EQUIV_POINTS = EQUIV="$(EQUIV)" $(PYTHON) tools/equiv_points.py --top nif_plane --lib $(SYNTH_LIBS) \
+    --threads $(TOOL_THREADS)
+export ECO_SAT := $(EQUIV) sat
+
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(tools_default_goal)
