@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# The ECO that release 1.1 applies to the routed release 1.0 layouts
+ECO ?= eco1
+ECO_DIR ?= build/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+
 include tools/tools.mk
 include flow/nif_plane/plane.mk
 include flow/nif_top/top.mk
@@ -12,6 +17,7 @@ include tb/rejected.mk
 include checks/netsim.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 SIGNOFF ?= signoff
 # --record renews runs/signoff.csv after a change that moves the figures
