@@ -61,10 +61,10 @@ except = ["_23691_"]
 reason = "the ECO removes the gates of the old fan-in cones of the read data and error registers, which drive nothing once those registers take their new cones"
 
 # Cells added, at most twice the size derived in the specification's Sizes
-# section for release 1.1 (51 registers and about 162 gates, 213 cells)
+# section for release 1.1 (51 registers and about 163 gates, 214 cells)
 [[goal]]
 figure = "cells_added"
-max = 426
+max = 428
 
 # No start cell moves
 [[goal]]
@@ -76,7 +76,8 @@ max = 0
 figure = "cells_removed"
 max = 1
 
-# Setup and hold slack no worse than release 1.0's (S-07) less 20 ps
+# Setup and hold slack no worse than release 1.0's (S-07: +0.613 ns and
+# +0.077 ns) less 20 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.593

@@ -20,6 +20,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $registers] registers in $ECO_START"
 
+# Names as the database keeps those read from a netlist, with the brackets
+# of a flattened name escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Nets of the plan's references
 set ties 0
 set ECO_TIE_LOADS 8
@@ -35,11 +41,30 @@ proc reference_net {ref} {
       return $net
     }
     port {
+      # take an input through its port buffer, and give it one if it has none
+      global port_nets
+      if {[info exists port_nets($value)]} {
+        return $port_nets($value)
+      }
       set bterm [$block findBTerm $value]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "port $value not found"
       }
-      return [$bterm getNet]
+      set net [$bterm getNet]
+      set loads [eco_loads $net]
+      if {[llength $loads] == 1 && [llength [eco_signal_iterms [[lindex $loads 0] getInst] INPUT]] == 1 &&
+          [llength [eco_signal_iterms [[lindex $loads 0] getInst] OUTPUT]] == 1} {
+        set net [[lindex [eco_signal_iterms [[lindex $loads 0] getInst] OUTPUT] 0] getNet]
+      } elseif {[llength $loads] == 0} {
+        set buffer [odb::dbInst_create $block [$db findMaster $::BUFFER_CELL] "${ECO_PREFIX}_input_[regsub -all {\W} $value _]"]
+        eco_mark $buffer
+        [lindex [eco_signal_iterms $buffer INPUT] 0] connect $net
+        eco_touch $net
+        set net [odb::dbNet_create $block "${ECO_PREFIX}_input_[regsub -all {\W} $value _]_net"]
+        [lindex [eco_signal_iterms $buffer OUTPUT] 0] connect $net
+      }
+      set port_nets($value) $net
+      return $net
     }
     register {
       if {![dict exists $registers $value]} {
@@ -117,7 +142,7 @@ foreach entry $eco_added {
   if {![dict exists $SCAN_CELLS $master]} {
     error "register $name ($master) has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $SCAN_CELLS $master]] $name]
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $SCAN_CELLS $master]] [db_name $name]]
   eco_mark $inst
   dict set registers $register $inst
 }
@@ -127,7 +152,7 @@ foreach cell $eco_cells {
 }
 foreach entry $eco_added {
   lassign $entry name register master pins clocks
-  connect_pins [$block findInst $name] $pins
+  connect_pins [dict get $registers $register] $pins
 }
 puts "eco: [llength $eco_cells] gates, [llength $eco_added] registers and $ties ties added"
 

@@ -72,7 +72,10 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: [llength $new_cells] new cells started beside their pins"
 
-# Hang each new register on the nearest clock leaf with room
+# Legalize the new cells alone
+eco_legalize
+
+# Hang each new register, where it landed, on the nearest clock leaf with room
 set leaves {}
 foreach net [$block getNets] {
   if {[string match clknet_leaf* [$net getName]] && [llength [eco_loads $net]] < $leaf_limit} {
@@ -105,8 +108,6 @@ foreach inst $flops {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Legalize the new cells alone
-eco_legalize
 eco_save_touched
 
 save_checkpoint eco_place
