@@ -156,8 +156,9 @@ check-clamps-bad: checks/clamps.py checks/netlist.py \
 
 # Isolation strategies of the UPF against the netlist
 CHECK_UPF_READER = $(OPENROAD) -no_init -no_splash -exit
+CHECK_TOP_DESIGN ?= designs/nif_top.json
 check_upf = $(CHECK_PYTHON) checks/upf_clamps.py --upf $(1) --reader "$(CHECK_UPF_READER)" --records $(2) \
-    --netlist $(CHECK_TOP_DIR)/final.v --design designs/nif_top.json \
+    --netlist $(CHECK_TOP_DIR)/final.v --design $(CHECK_TOP_DESIGN) \
     --plane-lef $(CHECK_PLANE_DIR)/nif_plane.lef --liberty $(CHECK_CELL_LIB)
 CHECK_UPF_INPUTS = upf/nif_plane.upf checks/upf_clamps.py checks/upf_records.tcl checks/netlist.py
 
@@ -169,11 +170,13 @@ check-upf-bad: $(CHECK_CASES)/static_upf_bad.upf $(CHECK_CASES)/static_upf_bad.e
 	$(call check_must_fail,upf,$(call check_upf,$(CHECK_CASES)/static_upf_bad.upf,$(CHECK_DIR)/bad/upf.jsonl))
 
 # IR drop of both levels together, from their sign-off reports
+CHECK_PLANE_REPORT ?= $(CHECK_SIGNOFF_DIR)/nif_plane/report.json
+CHECK_TOP_REPORT ?= $(CHECK_SIGNOFF_DIR)/nif_top/report.json
 check_ir = $(CHECK_PYTHON) checks/ir_total.py --plane $(1) --top $(2)
 
 check-ir: checks/ir_total.py
 	@mkdir -p $(CHECK_DIR)
-	@$(call check_ir,$(CHECK_SIGNOFF_DIR)/nif_plane/report.json,$(CHECK_SIGNOFF_DIR)/nif_top/report.json) \
+	@$(call check_ir,$(CHECK_PLANE_REPORT),$(CHECK_TOP_REPORT)) \
 	    | tee $(CHECK_DIR)/ir.log; exit $${PIPESTATUS[0]}
 
 check-ir-bad: checks/ir_total.py $(CHECK_CASES)/static_ir_bad.expected
@@ -244,7 +247,7 @@ check-antenna-strict: checks/antenna_strict.py checks/verdict.py
 	    echo "checks: strict antenna deck on $(CHECK_TOP_DIR)/final.gds, log in $(CHECK_ANTENNA_DIR)/klayout.log"; \
 	    start=$$(date +%s); status=0; \
 	    timeout $(CHECK_ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(CHECK_ANTENNA_DIR)/strict.drc -rd input=$(CHECK_TOP_DIR)/final.gds \
-	        -rd topcell=nif_top -rd report=$(CHECK_ANTENNA_LYRDB).part -rd threads=$(CHECK_THREADS) \
+	        -rd topcell=nif_top -rd report=$(abspath $(CHECK_ANTENNA_LYRDB).part) -rd threads=$(CHECK_THREADS) \
 	        -rd drc_json_default=$(abspath $(CHECK_ANTENNA_DIR)/rules.json) \
 	        > $(CHECK_ANTENNA_DIR)/klayout.log 2>&1 || status=$$?; \
 	    echo "status=$$status seconds=$$(( $$(date +%s) - start )) ended=$$(date -u +%Y-%m-%dT%H:%M:%SZ)" \

@@ -20,10 +20,13 @@ NETSIM_PLANE_CHAINS ?= $(NETSIM_PLANE_LAYOUT)/reports/scan_chains.rpt
 NETSIM_ROUTED = $(NETSIM_TOP_LAYOUT)/final.odb $(NETSIM_PLANE_LAYOUT)/final.odb
 NETSIM_TOP_SYNTH ?= $(or $(TOP_SYNTH_DIR),build/synth/nif_top)/synth.v
 
-# the planes of the reset run are RTL
-NETSIM_PLANE_RTL = $(call design_files,nif_plane)
-NETSIM_BENCH_MODELS = tb/nif_bench_pkg.sv tb/ref_model.sv tb/axi_master.sv tb/array_model.sv \
-                      tb/page_buffer_model.sv tb/power_switch_model.sv tb/stream_checker.sv
+# the planes of the reset run are RTL, as their design file lists it
+NETSIM_PLANE_DESIGN ?= designs/nif_plane.json
+NETSIM_PLANE_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(NETSIM_PLANE_DESIGN))
+NETSIM_BENCH_DIR ?= tb
+NETSIM_BENCH_MODELS = $(addprefix $(NETSIM_BENCH_DIR)/,nif_bench_pkg.sv ref_model.sv axi_master.sv array_model.sv \
+                      page_buffer_model.sv power_switch_model.sv stream_checker.sv)
 
 netsim_common = --out $(NETSIM_DIR)/$(1) --timeout $(NETSIM_TIMEOUT) --kit $(NETSIM_KIT) \
     $(if $(2),--case tests/cases/$(2))

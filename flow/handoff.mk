@@ -14,6 +14,12 @@ HANDOFF_PLANE_SYNTH ?= $(PLANE_SYNTH_DIR)/synth.v
 HANDOFF_TOP_SYNTH ?= $(TOP_SYNTH_DIR)/synth.v
 # the sign-off command's drop analysis of each level, run for the hand-off
 HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_DIR)/work/signoff
+# each level's sign-off configuration, and the name of its run, which is
+# the run's folder under HANDOFF_SIGNOFF_DIR
+HANDOFF_PLANE_CONFIG ?= signoff/nif_plane.toml
+HANDOFF_TOP_CONFIG ?= signoff/nif_top.toml
+HANDOFF_PLANE_RUN ?= nif_plane
+HANDOFF_TOP_RUN ?= nif_top
 SIGNOFF ?= signoff
 # threads of the extraction; the timing sessions take one each
 HANDOFF_THREADS ?= 4
@@ -42,6 +48,10 @@ handoff_layout_nif_plane = $(HANDOFF_PLANE_DIR)
 handoff_layout_nif_top = $(HANDOFF_TOP_DIR)
 handoff_synth_nif_plane = $(HANDOFF_PLANE_SYNTH)
 handoff_synth_nif_top = $(HANDOFF_TOP_SYNTH)
+handoff_config_nif_plane = $(HANDOFF_PLANE_CONFIG)
+handoff_config_nif_top = $(HANDOFF_TOP_CONFIG)
+handoff_run_nif_plane = $(HANDOFF_PLANE_RUN)
+handoff_run_nif_top = $(HANDOFF_TOP_RUN)
 handoff_env_nif_plane = HANDOFF_LEVEL=nif_plane LAYOUT_DIR=$(HANDOFF_PLANE_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 handoff_env_nif_top = HANDOFF_LEVEL=nif_top TOP_LAYOUT_DIR=$(HANDOFF_TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
     TOP_LAYOUT_PLANE_LEF=$(HANDOFF_PLANE_DIR)/nif_plane.lef \
@@ -52,10 +62,10 @@ handoff_scripts_nif_plane = flow/nif_plane/settings.tcl flow/common/flow.tcl
 handoff_scripts_nif_top = flow/nif_top/settings.tcl flow/common/flow.tcl $(HANDOFF_PLANE_DIR)/nif_plane.lef \
     $(addprefix $(HANDOFF_PLANE_DIR)/nif_plane_,slow.lib typ.lib fast.lib)
 handoff_modes_of = $(shell $(PYTHON) -c 'import sys, tomllib; \
-    print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).toml)
+    print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(handoff_config_$(1)))
 handoff_mode_sdc = $(shell $(PYTHON) -c 'import sys, tomllib; \
     modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]}; \
-    print(" ".join(modes[sys.argv[2]]))' signoff/$(1).toml $(2))
+    print(" ".join(modes[sys.argv[2]]))' $(handoff_config_$(1)) $(2))
 handoff_modes_nif_plane := $(call handoff_modes_of,nif_plane)
 handoff_modes_nif_top := $(call handoff_modes_of,nif_top)
 
@@ -246,8 +256,8 @@ handoff_views_nif_top += $(call handoff_out,nif_top)/nif_top_scan_chains.txt
 
 # IR drop at 1.25 times the workload's power, from the IR runs of each
 # level's sign-off; the top's adds the plane's drop to its own
-HANDOFF_IR_PLANE = $(HANDOFF_SIGNOFF_DIR)/nif_plane/ir
-HANDOFF_IR_TOP = $(HANDOFF_SIGNOFF_DIR)/nif_top/ir
+HANDOFF_IR_PLANE = $(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_PLANE_RUN)/ir
+HANDOFF_IR_TOP = $(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_TOP_RUN)/ir
 handoff_ir_files = $(foreach net,$(2),$(1)/$(net).log $(1)/$(net).voltage.csv)
 HANDOFF_IR_INPUTS_nif_plane = $(call handoff_ir_files,$(HANDOFF_IR_PLANE),VDD VSS) $(HANDOFF_PLANE_DIR)/final.def
 HANDOFF_IR_INPUTS_nif_top = $(HANDOFF_IR_INPUTS_nif_plane) $(call handoff_ir_files,$(HANDOFF_IR_TOP),VDD_AON VDD_PL VSS) \
@@ -258,11 +268,11 @@ handoff_ir_layout_nif_plane = $(HANDOFF_PLANE_DIR)/final.odb
 handoff_ir_layout_nif_top = $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_PLANE_DIR)/final.odb
 
 define handoff_ir_run
-$(call handoff_ir_files,$(HANDOFF_SIGNOFF_DIR)/$(1)/ir,$(2)) &: $(handoff_ir_layout_$(1)) signoff/$(1).toml
+$(call handoff_ir_files,$(HANDOFF_SIGNOFF_DIR)/$(handoff_run_$(1))/ir,$(2)) &: $(handoff_ir_layout_$(1)) $(handoff_config_$(1))
 	@mkdir -p $(HANDOFF_SIGNOFF_DIR)
-	@echo "handoff: drop analysis of $(1), log in $(HANDOFF_SIGNOFF_DIR)/$(1).log"
-	@$(SIGNOFF) run signoff/$(1).toml --only ir --out $(HANDOFF_SIGNOFF_DIR)/$(1) > $(HANDOFF_SIGNOFF_DIR)/$(1).log 2>&1; \
-	    status=$$$$?; grep -i "ir\b\|SIGNOFF" $(HANDOFF_SIGNOFF_DIR)/$(1).log | tail -n 5; exit $$$$status
+	@echo "handoff: drop analysis of $(1), log in $(HANDOFF_SIGNOFF_DIR)/$(handoff_run_$(1)).log"
+	@$(SIGNOFF) run $(handoff_config_$(1)) --only ir --out $(HANDOFF_SIGNOFF_DIR)/$(handoff_run_$(1)) > $(HANDOFF_SIGNOFF_DIR)/$(handoff_run_$(1)).log 2>&1; \
+	    status=$$$$?; grep -i "ir\b\|SIGNOFF" $(HANDOFF_SIGNOFF_DIR)/$(handoff_run_$(1)).log | tail -n 5; exit $$$$status
 endef
 
 $(eval $(call handoff_ir_run,nif_plane,VDD VSS))

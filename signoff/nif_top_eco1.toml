@@ -69,6 +69,22 @@ what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "the block grants no access by protection level, so the prot inputs are left unread"
 
+# The top keeps the routed layout of release 1.0 (T-07): its netlist,
+# placement and base layers stay, and only the plane's views change under it
+[frozen]
+start = "build/nif_top/final.def"
+keep = ["netlist", "placement", "base_layers", "pins", "outline"]
+
+# Setup and hold slack no worse than release 1.0's (S-08: +0.208 ns and
+# +0.099 ns) less 20 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.188
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.079
+
 # The block holds over 10,000 cells, so its decks run the kit's main rules
 # as a release does; with the extra rules too, DRC passed on the earlier
 # layout T-05 (run S-02)

@@ -122,3 +122,4 @@ $(foreach view,lef $(PLANE_CORNERS),$(eval $(call eco_view,$(view))))
 eco-plane: $(ECO_PLANE_DIR)/final.gds $(foreach view,lef $(PLANE_CORNERS),$(call eco_view_file,$(view)))
 
 .PHONY: eco-plan eco-plane $(addprefix eco-plane-,$(ECO_STEPS))
+include flow/eco/top.mk
