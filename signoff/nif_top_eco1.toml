@@ -69,11 +69,14 @@ what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "the block grants no access by protection level, so the prot inputs are left unread"
 
-# The top keeps the routed layout of release 1.0 (T-07): its netlist,
-# placement and base layers stay, and only the plane's views change under it
+# The top keeps the routed layout of release 1.0 (T-07), and only the
+# plane's views change under it. The command refuses a start DEF that
+# equals the final one, so it judges ports, netlist and clock tree from
+# T-07's netlist here, and make check-eco-top judges placement, base
+# layers, pins and outline by comparing every kept file with T-07's.
 [frozen]
-start = "build/nif_top/final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline"]
+start = "build/nif_top/final.v"
+keep = ["ports", "netlist", "clock_tree"]
 
 # Setup and hold slack no worse than release 1.0's (S-08: +0.208 ns and
 # +0.099 ns) less 20 ps

@@ -132,9 +132,37 @@ ECO_HANDOFF_SETTINGS = HANDOFF_DIR=build/handoff/$(ECO) HANDOFF_PLANE_DIR=$(ECO_
 
 eco-checks: eco-top
 	@failed=""; \
+	$(MAKE) --no-print-directory check-eco-top check-eco-top-bad || failed="$$failed top"; \
 	$(MAKE) --no-print-directory netsim checks $(ECO_NETSIM_SETTINGS) $(ECO_CHECK_SETTINGS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "eco: failed:$$failed"; exit 1; fi; \
 	echo "eco: the project's checks and the hand-off views of $(ECO) passed"
 
 .PHONY: eco-top-inputs eco-top eco-checks
+
+# The top's layout against T-07, file by file. The sign-off command judges
+# the netlist from T-07's netlist, but refuses a start DEF that equals the
+# final one, which is what a top kept as it was gives, so placement, base
+# layers, pins and outline are judged here: each kept file must equal T-07's
+# byte for byte. The second target must fail on a copy with one cell moved.
+eco_top_compare = for file in $(ECO_TOP_KEPT); do \
+	    if cmp -s $(ECO_TOP_BASE_DIR)/$$file $(1)/$$file; then echo "PASS $$file equals T-07's"; \
+	    else echo "FAIL $$file differs from T-07's"; bad=1; fi; \
+	done
+
+check-eco-top: eco-top
+	@bad=0; $(call eco_top_compare,$(ECO_TOP_DIR)); \
+	    if [ $$bad -ne 0 ]; then echo "check: the top of $(ECO) is not T-07's layout"; exit 1; fi; \
+	    echo "check: the top of $(ECO) keeps T-07's database, DEF, netlist, parasitics and views"
+
+check-eco-top-bad: eco-top
+	@rm -rf $(ECO_DIR)/bad/nif_top && mkdir -p $(ECO_DIR)/bad/nif_top/reports
+	@for file in $(ECO_TOP_KEPT); do cp $(ECO_TOP_DIR)/$$file $(ECO_DIR)/bad/nif_top/$$file; done
+	@awk '!moved && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( 480"); moved = 1 } { print }' \
+	    $(ECO_TOP_DIR)/final.def > $(ECO_DIR)/bad/nif_top/final.def
+	@bad=0; $(call eco_top_compare,$(ECO_DIR)/bad/nif_top) > $(ECO_DIR)/bad/nif_top/check.log; \
+	    grep '^FAIL' $(ECO_DIR)/bad/nif_top/check.log; \
+	    if [ $$bad -eq 0 ]; then echo "check: the moved cell was not caught"; exit 1; fi; \
+	    echo "check: the top with one cell moved failed as expected"
+
+.PHONY: check-eco-top check-eco-top-bad
