@@ -75,28 +75,37 @@ puts "eco: [llength $new_cells] new cells started beside their pins"
 # Legalize the new cells alone
 eco_legalize
 
-# Hang each new register, where it landed, on the nearest clock leaf with room
+# Hang each new register, where it landed, on the clock leaf whose driver
+# is nearest, with room under the tree's cluster size. A leaf takes at most
+# ECO_LEAF_SINKS new registers, so that the new loads do not pile up on one
+# leaf and delay its registers.
+set leaf_new_limit [flow_env ECO_LEAF_SINKS 2]
 set leaves {}
 foreach net [$block getNets] {
   if {[string match clknet_leaf* [$net getName]] && [llength [eco_loads $net]] < $leaf_limit} {
-    lappend leaves $net
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        lappend leaves [list $net [eco_center [$iterm getInst]]]
+      }
+    }
   }
 }
+set added_sinks {}
 foreach inst $flops {
   lassign [eco_center $inst] x y
   set best ""
   set best_distance 0
-  foreach net $leaves {
-    if {[llength [eco_loads $net]] >= $leaf_limit} {
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    if {[llength [eco_loads $net]] >= $leaf_limit ||
+        ([dict exists $added_sinks [$net getName]] && [dict get $added_sinks [$net getName]] >= $leaf_new_limit)} {
       continue
     }
-    foreach sink [eco_loads $net] {
-      lassign [eco_center [$sink getInst]] sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    lassign $driver driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
@@ -104,7 +113,8 @@ foreach inst $flops {
   }
   [$inst findITerm CLK] connect $best
   eco_touch $best
-  puts [format "eco: %s clocked by %s, %.1f um from its nearest sink" [$inst getName] [$best getName] \
+  dict incr added_sinks [$best getName]
+  puts [format "eco: %s clocked by %s, %.1f um from its driver" [$inst getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 

@@ -35,11 +35,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $held_nets nets held"
 
-# Repair on placement estimates, with the flow's margins
+# Repair on placement estimates. The new logic aims 0.9 ns past zero, more
+# than the flow's margin, because the plane signed off at +0.613 ns and the
+# ECO's paths must stay clear of that however the routes come out.
+set eco_setup_margin [flow_env ECO_SETUP_MARGIN 0.9]
 estimate_parasitics -placement
 report_timing_summary eco_repair_before
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin 0.0
 
 # Mark what repair added as the ECO's own
