@@ -87,32 +87,32 @@ DR-26   Mutant draws at other seeds leave the top    medium   Directed cases for
 DR-27   The outer planes' command links take up to   low      None: the top times the links against the       S-06 slack, flat timing              open
         3.56 ns at the top, against the 3.0 ns input          planes' own timing views, which carry the inner
         budget the plane was closed to                        paths
-DR-28   A FAIL_LIMIT write that takes effect in the  medium   A verify ends in the cycle after its last word  ``failcount`` (a write taking effect open
+DR-28   A FAIL_LIMIT write that takes effect in the  medium   A verify ends in the cycle after its last word  ``failcount`` (a write taking effect closed
         cycle in which a verify ends leaves open              is counted, and is judged at the end of that    in each cycle around a verify's end,
         which limit judges that verify, and a write           cycle against the limit held before it, so a    and one in mid-verify)
         while the plane is busy could be refused              write in that cycle applies only to later
         like a REMAP write                                    verifies. A write is never refused, and one
                                                               that takes effect earlier applies to the
                                                               verify
-DR-29   A verify on a new page after a failing one   medium   Every verify end writes VERIFY_FAIL with 1 or   ``failcount`` (a passing verify on a open
+DR-29   A verify on a new page after a failing one   medium   Every verify end writes VERIFY_FAIL with 1 or   ``failcount`` (a passing verify on a closed
         reads VERIFY_FAIL 1 beside the new page               0, FAIL_COUNT restarts at zero on a new page,   new page after a failing one, and
         until it ends, and would keep 1 if the flag           and software reads the flag only after the      the reverse)
         were only ever set, or judge a count that             verify has ended
         still held the old page's bits
-DR-30   A plane reset in mid-verify keeps            medium   The plane reset clears VERIFY_FAIL and the      ``reset_core`` (core reset in        open
+DR-30   A plane reset in mid-verify keeps            medium   The plane reset clears VERIFY_FAIL and the      ``reset_core`` (core reset in        closed
         VERIFY_FAIL or FAIL_LIMIT from before the             counter's stage valids and sets FAIL_LIMIT to   mid-verify with a limit below the
         reset, or lets words still in the counter's           0xFFFFF, and ``pbN_flush`` drops the verify     count)
         pipeline write them after it                          answers in flight
-DR-31   A partial-strobe write to FAIL_LIMIT loses   medium   The merge reads the current limit, which only   ``registers`` (byte writes to        open
+DR-31   A partial-strobe write to FAIL_LIMIT loses   medium   The merge reads the current limit, which only   ``registers`` (byte writes to        closed
         its unstrobed bytes if the top's merge reads          register writes change. The AXI port takes one  FAIL_LIMIT, back to back)
         a stale limit, or if another write lands              transaction at a time, so a second write waits
         between the merge's read and its full write           until the first's full write has completed and
                                                               merges with the new limit
-DR-32   Software written for release 1.0 never       low      FAIL_LIMIT resets to 0xFFFFF, which FAIL_COUNT  ``registers`` (register map after a  open
+DR-32   Software written for release 1.0 never       low      FAIL_LIMIT resets to 0xFFFFF, which FAIL_COUNT  ``registers`` (register map after a  closed
         writes FAIL_LIMIT and must see the behaviour          cannot exceed, so VERIFY_FAIL stays 0. Only     plane reset)
         of release 1.0                                        offset 0x410 changes, from SLVERR to OKAY
 ======= ============================================ ======== =============================================== ==================================== ==========
 
-The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 stay open until their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs pass on the RTL of ECO 1.
+The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
 Not changed by the review: the targets, the limits and the levels.

@@ -1,10 +1,40 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit bdb6745, tagged ``v1.1``. It gives the die's firmware a pass or fail for every verify: each plane judges the page's fail-bit count against a new register, FAIL_LIMIT (offset 0x410 of each plane window, 0xFFFFF after a plane reset), and reports the result as VERIFY_FAIL in FAIL_PAGE bit 30. Software that does not write FAIL_LIMIT sees release 1.0's behaviour, except that offset 0x410 completes OKAY instead of SLVERR. No port changes at either level. The rules are in the Fail-bit count section of the specification and the registers and the requests that meet them in the interface.
+
+The change is made as an ECO on the routed layouts of release 1.0 (``eco/README.rst``). The frozen RTL, testbench and layout scripts of release 1.0 stay as they were, the RTL and testbench changes are patches that make applies to a copy, and ``flow/eco/`` derives the changed plane from P-04 in six steps, each saving its database. The plane gained 259 cells and lost one, no start cell moved, and the ports, pins and outline stayed. The top keeps T-07's database and takes the changed plane's GDS and timing views. ``make`` builds release 1.1, and ``make release-1.0`` builds release 1.0 byte for byte.
+
+Sign-off
+^^^^^^^^
+
+========= ================ ====================================================== ===========================
+Run       Configuration    Verdict                                                What ran
+========= ================ ====================================================== ===========================
+S-09      nif_plane-eco1   SIGNOFF PASS, 30 passed                                whole run, in the clean run
+S-10      nif_top-eco1     SIGNOFF PASS, 31 passed                                whole run, in the clean run
+R-05      nif_plane-eco1   SIGNOFF PASS, 31 passed                                ``--release``
+R-06      nif_top-eco1     SIGNOFF PASS, 32 passed                                ``--release``
+A-02      nif_top-eco1     no ratio over 220, highest on a plane pin 174.0        strict antenna reading
+========= ================ ====================================================== ===========================
+
+S-09 and S-10 come from one ``make signoff`` on a fresh clone of bdb6745 with an empty build folder, which rebuilt release 1.0's layouts byte for byte, applied the ECO, signed off both ECO configurations with ``--record`` and passed the project's checks and the hand-off views of release 1.1 (``runs/s09_s10_release_1_1.rst``). R-05 and R-06 ran on the same layouts and compared every figure with the record. Commits after bdb6745 add run records and documents only.
+
+Known weaknesses
+^^^^^^^^^^^^^^^^
+
+- The plane's spread of register arrivals is 0.110 ns at the slow corner (0.070 ns in release 1.0), and its worst clock slew 100 ps, because the new registers hang on existing clock leaves.
+- The sign-off command cannot compare the top's unchanged DEF with itself, so ``make check-eco-top`` judges the top's placement and layers against T-07 file by file.
+- The top's DRC with the kit's extra rules was not repeated for release 1.1.
+- Release 1.0's weaknesses below still hold.
+
 Release 1.0
 -----------
 
-Release 1.0 is the Kasama-NIF block at full size, with SIGNOFF PASS at both levels: the always-on top ``nif_top`` with its four ``nif_plane`` partitions on the switched supply VDD_PL, in IHP SG13G2 at 133.3 MHz. It holds the RTL frozen at commit 9faa30a, the testbench and reference model, the ordering models, the constraints of every mode, UPF, the layout flow of both levels and the project's own checks. ``make`` rebuilds every hand-off view from the repository: GDS, LEF, Liberty at the slow, typical and fast corners, routed and synthesized netlists, SPEF for each RC corner, a stand-alone SDC for each mode and corner, scan chains, UPF and IR reports with voltage maps. ``doc/integration.rst`` tells you how to use them.
+Release 1.0 is commit d2d6e49, tagged ``v1.0``. It is the Kasama-NIF block at full size, with SIGNOFF PASS at both levels: the always-on top ``nif_top`` with its four ``nif_plane`` partitions on the switched supply VDD_PL, in IHP SG13G2 at 133.3 MHz. It holds the RTL frozen at commit 9faa30a, the testbench and reference model, the ordering models, the constraints of every mode, UPF, the layout flow of both levels and the project's own checks. ``make`` rebuilds every hand-off view from the repository: GDS, LEF, Liberty at the slow, typical and fast corners, routed and synthesized netlists, SPEF for each RC corner, a stand-alone SDC for each mode and corner, scan chains, UPF and IR reports with voltage maps. ``doc/integration.rst`` tells you how to use them.
 
 Sign-off
 ^^^^^^^^

@@ -329,4 +329,4 @@ offset 0x410 taken out of the error term                0           2
 total                                                   51          163
 ======================================================= =========== ===========
 
-The change thus adds about 214 cells to each plane, 1.5% of the 14,070 synthesized, and the ECO's sign-off target allows twice that, 428 added cells. FAIL_LIMIT and VERIFY_FAIL answer from registers of their own, which are merged after the answer registers of release 1.0, so that the read path of every other register is left as it was and its fan-in cone needs no change in the layout. The first form of the change judged a verify at the edge of its last word, on the adder's output, and muxed the new fields into the cones of the answer registers (29 flip-flops and about 125 gates by the same sizing). On the ECO layout its verify compare missed setup by 0.6 ns after repair, because it followed the adder in the same cycle. Judged a cycle later, the read data path through the new cones still left the plane's setup slack at +0.276 ns at sign-off, against +0.613 ns in release 1.0. The change was therefore made again in this form before release.
+The change thus adds about 214 cells to each plane, 1.5% of the 14,070 synthesized, and the ECO's sign-off target allows twice that, 428 added cells. The ECO of release 1.1 added 259 cells, 39 of them in repair, so each plane places 19,239 cells and the block 99,321. FAIL_LIMIT and VERIFY_FAIL answer from registers of their own, which are merged after the answer registers of release 1.0, so that the read path of every other register is left as it was and its fan-in cone needs no change in the layout. The first form of the change judged a verify at the edge of its last word, on the adder's output, and muxed the new fields into the cones of the answer registers (29 flip-flops and about 125 gates by the same sizing). On the ECO layout its verify compare missed setup by 0.6 ns after repair, because it followed the adder in the same cycle. Judged a cycle later, the read data path through the new cones still left the plane's setup slack at +0.276 ns at sign-off, against +0.613 ns in release 1.0. The change was therefore made again in this form before release.

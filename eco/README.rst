@@ -21,4 +21,6 @@ The layouts of release 1.1 are not placed and routed afresh. The ECO flow in ``f
 
 The patch is written for an ECO. VERIFY_FAIL is judged a cycle after the count, from the registered FAIL_COUNT, so the compare does not follow the counter's adder, and FAIL_LIMIT and VERIFY_FAIL answer from registers of their own that are ORed onto ``reg_rdata`` after release 1.0's answer registers. The fan-in cones of those registers and of the rest of the read path are then left as they are, and the only changed cone of release 1.0 is that of ``reg_rerr``. A first form that muxed the new fields into the answer registers' cones left the plane 0.34 ns short of its release 1.0 setup slack.
 
-The change's size is derived in the Sizes section of the specification. It adds about 214 cells to each plane, and its sign-off target allows 428.
+The change's size is derived in the Sizes section of the specification. It adds about 214 cells to each plane, and its sign-off target allows 428. In the clean run of release 1.1 (S-09) the ECO added 259 cells, among them 39 of repair and 15 tie cells and port buffers, removed 1 and moved none.
+
+The ECO flow is written to serve a later change with another patch. Its steps find what changed from the netlists and the layout alone, and ``ECO`` names the build folder and the prefix of the new cells and nets. A later change keeps its own patches, named in ``flow/eco/eco.mk``, and sign-off configurations of its own.

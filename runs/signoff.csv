@@ -15,6 +15,22 @@ nif_plane,setup_slack_ns,0.613015
 nif_plane,synth_cells,14070
 nif_plane,timed_endpoints,9870
 nif_plane,wire_length_um,1.35171e+06
+nif_plane-eco1,bench_dq_beats_per_cycle,1
+nif_plane-eco1,bench_power_from_ns,25740
+nif_plane-eco1,bench_power_to_ns,129412
+nif_plane-eco1,bench_read_latency_cycles,11
+nif_plane-eco1,cell_area_um2,301562
+nif_plane-eco1,core_area_um2,943913
+nif_plane-eco1,die_area_um2,960547
+nif_plane-eco1,excepted_endpoints,0
+nif_plane-eco1,exceptions,2
+nif_plane-eco1,hold_slack_ns,0.076853
+nif_plane-eco1,period_ns,7.5
+nif_plane-eco1,power_mw,20.4606
+nif_plane-eco1,setup_slack_ns,0.613131
+nif_plane-eco1,synth_cells,14357
+nif_plane-eco1,timed_endpoints,10074
+nif_plane-eco1,wire_length_um,1.38211e+06
 nif_top,bench_dq_beats_per_cycle,1
 nif_top,bench_power_from_ns,25740
 nif_top,bench_power_to_ns,129412
@@ -32,3 +48,20 @@ nif_top,setup_slack_ns,0.207748
 nif_top,synth_cells,12281
 nif_top,timed_endpoints,18924
 nif_top,wire_length_um,2.30936e+06
+nif_top-eco1,bench_dq_beats_per_cycle,1
+nif_top-eco1,bench_power_from_ns,25740
+nif_top-eco1,bench_power_to_ns,129412
+nif_top-eco1,bench_read_latency_cycles,11
+nif_top-eco1,cell_area_um2,350729
+nif_top-eco1,core_area_um2,5.31432e+06
+nif_top-eco1,die_area_um2,5.35354e+06
+nif_top-eco1,excepted_endpoints,536
+nif_top-eco1,exceptions,12
+nif_top-eco1,hold_slack_ns,0.099136
+nif_top-eco1,max_delays_ns,7.5
+nif_top-eco1,period_ns,7.5
+nif_top-eco1,power_mw,108.512
+nif_top-eco1,setup_slack_ns,0.207748
+nif_top-eco1,synth_cells,12281
+nif_top-eco1,timed_endpoints,18988
+nif_top-eco1,wire_length_um,2.30936e+06
