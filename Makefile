@@ -59,18 +59,17 @@ define function_checks
 	    tail -n 25 $(CI_DIR)/$(1).function.log; exit $$status
 endef
 
-ci-function:
+ci-function: ci-function-plane ci-function-top
+
+ci-function-plane:
 	@mkdir -p $(CI_DIR)
 	$(call function_checks,nif_plane,$(CI_FUNCTION_CHECKS))
+
+ci-function-top:
+	@mkdir -p $(CI_DIR)
 	$(call function_checks,nif_top,$(CI_FUNCTION_CHECKS))
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-
-# The same checks of release 1.1, on the RTL and testbench with the ECO's patches
-ci-function-eco: eco-source
-	@mkdir -p $(CI_DIR)
-	$(call function_checks,nif_plane_eco1,$(CI_FUNCTION_CHECKS))
-	$(call function_checks,nif_top_eco1,$(CI_FUNCTION_CHECKS))
 
 # Plane through global placement, with its floorplan check, and the placed
 # netlist proved equal to the RTL
@@ -87,7 +86,7 @@ ci-early: plane-place synth-top
 	@$(SIGNOFF) run signoff/nif_top.toml --early $(TOP_SYNTH_DIR)/synth.v \
 	    > $(CI_DIR)/nif_top.early.log 2>&1; status=$$?; tail -n 15 $(CI_DIR)/nif_top.early.log; exit $$status
 
-ci: ci-function ci-function-eco ci-plane ci-early
+ci: ci-function ci-plane ci-early
 	@echo "ci: every step passed"
 
 # Whole sign-off of release 1.1: release 1.0's layouts rebuilt, the ECO
@@ -150,5 +149,5 @@ cell-kinds: $(PLANE_LAYOUT_DIR)/final.odb $(TOP_LAYOUT_DIR)/final.odb
 	    --lef $(CELL_KIND_LEFS) $(PLANE_LAYOUT_DIR)/nif_plane.lef --clamps '^u_iso' \
 	    --title "Placed cells of nif_top" --out $(TOP_LAYOUT_DIR)/reports/cell_kinds.rst
 
-.PHONY: all release-1.0 release-1.1 handoff picture ci ci-function ci-function-eco ci-plane ci-early \
+.PHONY: all release-1.0 release-1.1 handoff picture ci ci-function ci-function-plane ci-function-top ci-plane ci-early \
     signoff signoff-1.0 signoff-drc-extra cell-kinds

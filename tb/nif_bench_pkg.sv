@@ -43,6 +43,7 @@ package nif_bench_pkg;
   localparam logic [11:0] REG_FAIL_COUNT = 12'h404;
   localparam logic [11:0] REG_FAIL_PAGE = 12'h408;
   localparam logic [11:0] REG_PLANE_STATUS = 12'h40C;
+  localparam logic [11:0] REG_FAIL_LIMIT = 12'h410;
 
   // power states in PWR_STATUS[1:0]
   localparam int PWR_OFF = 0;

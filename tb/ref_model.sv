@@ -35,6 +35,8 @@ module ref_model;
   int fail_count [PLANES];
   int fail_page [PLANES];
   bit fail_valid [PLANES];
+  int fail_limit [PLANES];
+  bit verify_fail [PLANES];
   logic [1:0] ca_error;
   int issue_count;
   bit nop_sent;
@@ -66,7 +68,7 @@ module ref_model;
       seen_pb[p] = 0;
       expected_ac[p] = 0;
       seen_ac[p] = 0;
-      clear_table(p);
+      plane_reset(p);
     end
     expected_dqi = 0;
     expected_dqo = 0;
@@ -102,6 +104,26 @@ module ref_model;
     fail_count[plane] = 0;
     fail_page[plane] = 0;
     fail_valid[plane] = 0;
+    fail_limit[plane] = FAIL_COUNT_MAX;
+    verify_fail[plane] = 0;
+  endfunction
+
+  // FAIL_LIMIT keeps bits [19:0] of a write
+  function automatic void set_fail_limit(int plane, logic [31:0] value);
+    fail_limit[plane] = int'(value[19:0]);
+  endfunction
+
+  // VERIFY_FAIL of the last verify, judged against the limit it met
+  function automatic void judge_verify(int plane, int limit);
+    verify_fail[plane] = fail_count[plane] > limit;
+  endfunction
+
+  // fail bits that a verify of the page buffer would count, before it is sent
+  function automatic int verify_bits(int plane, int col, int count);
+    int total;
+    total = 0;
+    for (int i = 0; i <= count; i++) total += $countones(~pbuf[plane][phys_of[plane][col + i]]);
+    return total;
   endfunction
 
   function automatic void clear_table(int plane);
@@ -217,6 +239,7 @@ module ref_model;
       if (fail_count[plane] > FAIL_COUNT_MAX) fail_count[plane] = FAIL_COUNT_MAX;
       fail_page[plane] = page;
       fail_valid[plane] = 1;
+      judge_verify(plane, fail_limit[plane]);
     end
     return 1;
   endfunction

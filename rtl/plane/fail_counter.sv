@@ -12,7 +12,9 @@ module fail_counter (
   output logic        done,
   output logic [19:0] fail_count,
   output logic [15:0] fail_page,
-  output logic        fail_ran
+  output logic        fail_ran,
+  input  logic [19:0] fail_limit,
+  output logic        verify_fail
 );
 
   logic             stage1_valid;
@@ -24,6 +26,7 @@ module fail_counter (
   logic [7:0][3:0]  byte_ones;
   logic [6:0]       word_ones;
   logic [20:0]      total;
+  logic             verify_end;
 
   // ones in each byte
   always_comb begin
@@ -76,6 +79,18 @@ module fail_counter (
       fail_ran <= 1'b1;
     end else if (stage2_valid) begin
       fail_count <= total[20] ? '1 : total[19:0];
+    end
+  end
+
+  // Judge a verify one cycle after its last word is counted, from the
+  // registered count, so that the compare does not follow the adder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verify_end <= 1'b0;
+      verify_fail <= 1'b0;
+    end else begin
+      verify_end <= stage2_last;
+      if (verify_end) verify_fail <= fail_count > fail_limit;
     end
   end
 

@@ -142,6 +142,8 @@ module nif_plane
   logic [19:0]                   fail_count;
   logic [15:0]                   fail_page;
   logic                          fail_ran;
+  logic [19:0]                   fail_limit;
+  logic                          verify_fail;
   logic                          filling;
   logic                          draining;
 
@@ -326,8 +328,10 @@ module nif_plane
     .busy       (verify_busy),
     .done       (verify_done),
     .fail_count (fail_count),
-    .fail_page  (fail_page),
-    .fail_ran   (fail_ran)
+    .fail_page   (fail_page),
+    .fail_ran    (fail_ran),
+    .fail_limit  (fail_limit),
+    .verify_fail (verify_fail)
   );
 
   // refuse table writes while a command is on the link, because its compare ran on the old table
@@ -344,7 +348,7 @@ module nif_plane
     .reg_rvalid        (reg_rvalid),
     .reg_rerr          (reg_rerr),
     .reg_rtag          (reg_rtag),
-    .reg_rdata         (reg_rdata),
+    .answer_rdata      (reg_rdata),
     .table_write_entry (table_write_entry),
     .table_write_count (table_write_count),
     .table_index       (table_index),
@@ -356,6 +360,8 @@ module nif_plane
     .fail_count        (fail_count),
     .fail_page         (fail_page),
     .fail_ran          (fail_ran),
+    .verify_fail       (verify_fail),
+    .fail_limit        (fail_limit),
     .sts_idle          (sts_idle),
     .filling           (filling),
     .draining          (draining),
