@@ -6,7 +6,7 @@ This page gives every port and register of the block, at both levels, and the ou
 Conventions
 -----------
 
-Every stream is valid/ready. A beat moves in a cycle in which valid and ready are both high at the rising edge of ``clk``. A sender never withdraws valid or changes the payload before the beat moves. Every output of ``nif_top`` and ``nif_plane`` is driven by a register, except ``axi_clk``, the scan outputs, ``pwr_sw_req`` (a test-mode gate follows its register) and the north outputs of the top (a clamp follows the plane's register).
+Every stream is valid/ready. A beat moves in a cycle in which valid and ready are both high at the rising edge of ``clk``. A sender never withdraws valid or changes the payload before the beat moves. Every output of ``nif_top`` and ``nif_plane`` is driven by a register, except ``axi_clk``, the scan outputs, ``pwr_sw_req`` (a test-mode gate follows its register), the plane's ``reg_rdata`` (an OR joins two answer registers) and the north outputs of the top (a clamp follows the plane's register).
 
 A column is one 64-bit word (8 bytes). A page has 2,048 logical columns (16 KiB) stored in 2,176 physical columns, so 128 columns are spare. Logical columns are 11 bits, physical columns 12 bits and page addresses 16 bits. A command carries an issue tag of 3 bits, which is the index of its entry in the in-flight table of the top.
 
@@ -209,15 +209,20 @@ Offset          Name           Access Fields
 0x000 + 4i      REMAP[i]       RW     [11:0] physical column of the i-th bad column, i < REMAP_ENTRIES
 0x400           REMAP_COUNT    RW     [6:0] number of valid REMAP entries, at most REMAP_ENTRIES
 0x404           FAIL_COUNT     RO     [19:0] fail bits counted on FAIL_PAGE
-0x408           FAIL_PAGE      RO     [15:0] page of the last verify, bit 30 VERIFY_FAIL (release
-                                      1.1), bit 31 set once a verify ran
+0x408           FAIL_PAGE      RO     [15:0] page of the last verify, bit 30 VERIFY_FAIL,
+                                      bit 31 set once a verify ran
 0x40C           PLANE_STATUS   RO     bit 0 idle, bit 1 filling, bit 2 draining, bit 3 array busy,
                                       [15:8] REMAP_ENTRIES
 0x410           FAIL_LIMIT     RW     [19:0] largest fail-bit count that passes a verify
-                                      (release 1.1)
 =============== ============== ====== ===========================================================
 
-Other offsets complete with SLVERR, and so does 0x410 in release 1.0. A write to a read-only register completes OKAY and changes nothing. A plane answers two cycles after ``reg_valid``. FAIL_COUNT stops at 2^20 - 1. The plane bus has no byte strobes, so the top performs a plane write with partial strobes as a read, a merge and a full write. The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle, or in a cycle in which a command arrives at the plane, completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR. A FAIL_LIMIT write completes OKAY at any time, also while the plane is busy. Bits [31:20] of the write are ignored and read back as 0. VERIFY_FAIL is 1 when the last verify's count was above FAIL_LIMIT, by the rules in the Fail-bit count section of the Kasama-NIF specification. A read returns the values held in the cycle in which the plane takes it. A verify ends in the cycle after its last word is counted, which is the cycle of its ``ptr_done_valid``, and VERIFY_FAIL changes at the end of that cycle. After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0, FAIL_PAGE bits 30 and 31 are clear and FAIL_LIMIT is 0xFFFFF. The REMAP entries themselves are not reset and read back undefined until written.
+Other offsets complete with SLVERR. A write to a read-only register completes OKAY and changes nothing. A plane answers two cycles after ``reg_valid``, and a read returns the values held in the cycle in which the plane takes it. The plane bus has no byte strobes, so the top performs a plane write with partial strobes as a read, a merge and a full write.
+
+The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle, or in a cycle in which a command arrives at the plane, completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR.
+
+FAIL_COUNT stops at 2^20 - 1. A FAIL_LIMIT write completes OKAY at any time, also while the plane is busy. Bits [31:20] of the write are ignored and read back as 0. VERIFY_FAIL is 1 when the last verify's count was above FAIL_LIMIT, by the rules in the Fail-bit count section of the Kasama-NIF specification. A verify ends in the cycle after its last word is counted, which is the cycle of its ``ptr_done_valid``, and VERIFY_FAIL changes at the end of that cycle.
+
+After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0, FAIL_PAGE bits 30 and 31 are clear and FAIL_LIMIT is 0xFFFFF. The REMAP entries themselves are not reset and read back undefined until written.
 
 Requests that meet
 ------------------
@@ -247,7 +252,7 @@ Transfer behind an array command on one plane       waits in the plane until the
 Program behind a data in on one plane               issued at once, waits in the plane until the data in has drained
 AXI access while the core domain is in reset        not accepted (the ready outputs stay low)
 FAIL_LIMIT write taken by the plane in the cycle in OKAY, the verify is judged against the old limit and the new limit
-which a verify ends (release 1.1)                   applies to verifies that end later
+which a verify ends                                 applies to verifies that end later
 FAIL_LIMIT write while a verify runs, before the    OKAY, also while the plane is busy, and the new limit applies to that
-cycle in which it ends (release 1.1)                verify
+cycle in which it ends                              verify
 =================================================== ===================================================================

@@ -8,6 +8,25 @@ Release 1.1 is commit bdb6745, tagged ``v1.1``. It gives the die's firmware a pa
 
 The change is made as an ECO on the routed layouts of release 1.0 (``eco/README.rst``). The frozen RTL, testbench and layout scripts of release 1.0 stay as they were, the RTL and testbench changes are patches that make applies to a copy, and ``flow/eco/`` derives the changed plane from P-04 in six steps, each saving its database. The plane gained 259 cells and lost one, no start cell moved, and the ports, pins and outline stayed. The top keeps T-07's database and takes the changed plane's GDS and timing views. ``make`` builds release 1.1, and ``make release-1.0`` builds release 1.0 byte for byte.
 
+Size of the change
+^^^^^^^^^^^^^^^^^^
+
+The change was sized from its RTL, with its registers counted exactly (each becomes a scan flip-flop in the scan swap) and its gates estimated for the kit's area-mapped cells. The form that shipped comes to about 214 cells a plane, 1.5% of the 14,070 synthesized, and the ECO's sign-off target allowed twice that, 428 added cells. The ECO added 259 cells, 39 of them in repair, so each plane places 19,239 cells and the block 99,321. A first form judged a verify at the edge of its last word on the adder's output and muxed the new fields into the cones of the answer registers (29 flip-flops and about 125 gates). On the ECO layout its compare missed setup by 0.6 ns after repair, and even judged a cycle later its read cones left the plane's setup slack at +0.276 ns at sign-off, against +0.613 ns in release 1.0. The second form therefore judges a cycle later and answers FAIL_LIMIT and VERIFY_FAIL from registers of their own, merged after release 1.0's answer registers, so that no other register's read cone changed in the layout. It is sized as follows for each plane:
+
+======================================================= =========== ===========
+Part                                                    Flip-flops  Gates
+======================================================= =========== ===========
+FAIL_LIMIT, set by reset, with its load and set         20          40
+decode of offset 0x410 and the write strobe             0           5
+access data register, widened from 12 to 20 bits        8           8
+compare of FAIL_COUNT with FAIL_LIMIT (20 bits)         0           60
+verify end flag, VERIFY_FAIL and its load               2           3
+answer registers of FAIL_LIMIT and VERIFY_FAIL          21          24
+merge of those answers onto read data [19:0] and bit 30 0           21
+offset 0x410 taken out of the error term                0           2
+total                                                   51          163
+======================================================= =========== ===========
+
 Sign-off
 ^^^^^^^^
 

@@ -1,11 +1,11 @@
 Kasama-NIF specification
 ========================
 
+This page describes the design of release 1.2, which has the function of release 1.1 and is built again from its RTL as a new base. The Kasama-NIF release notes give the history of the releases.
+
 Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 133.3 MHz (7.5 ns). It sits in a strip between the I/O and PHY strip to the south and the four planes' page buffers to the north. Program data arrives on an x8 DQ bus at 1,066 MT/s, which the PHY hands over as one 64-bit word per core cycle, and read data leaves the same way. Commands arrive on the command-address bus as one 16-bit word per cycle. Registers sit behind a 32-bit AXI4-Lite port.
 
 The block has two levels. The top, ``nif_top``, holds the command path, the DQ crossbar, the registers and the power controller, and is always on (VDD_AON). The plane partition, ``nif_plane``, is hardened once and placed four times (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. Ports and registers are given in the Kasama-NIF interface document. This page gives the behaviour behind them, the timing and power plan, and the floorplan.
-
-This page describes release 1.1. It adds a pass/fail decision to every verify (see Fail-bit count), made as an ECO on the routed layouts of release 1.0 with no change to the ports of either level. Where release 1.0 behaves otherwise, the text says so.
 
 Data flow
 ---------
@@ -101,13 +101,13 @@ Fail-bit count
 
 A verify requests the verify word of each column in its range. It reserves no cache word, because its answers go to the counter, which never stalls, and it holds the fill side until its last word is counted. ``fail_counter`` adds the population count of each verify word in a pipeline of three stages. The count accumulates over verify commands on the same page. A verify on another page restarts it at zero. FAIL_COUNT and FAIL_PAGE give the result.
 
-In release 1.1 the plane also judges every verify against a limit that software sets in FAIL_LIMIT, so that the die's firmware can read a pass or fail without reading and comparing FAIL_COUNT. A verify ends in the cycle after the edge that counts its last verify word, which is the cycle in which the plane reports it done on ``ptr_done_valid``. At the end of that cycle VERIFY_FAIL is written with 1 if FAIL_COUNT, which then holds the count after the last word, is above FAIL_LIMIT, and with 0 otherwise. The compare is made on the registered count one cycle after the count, so that it does not follow the counter's adder in the same cycle. Because the count accumulates over verifies on the same page, a verify is judged on the page's total.
+The plane judges every verify against a limit that software sets in FAIL_LIMIT, so that the die's firmware can read a pass or fail without reading and comparing FAIL_COUNT. A verify ends in the cycle after the edge that counts its last verify word, which is the cycle in which the plane reports it done on ``ptr_done_valid``. At the end of that cycle VERIFY_FAIL is written with 1 if FAIL_COUNT, which then holds the count after the last word, is above FAIL_LIMIT, and with 0 otherwise. The compare is made on the registered count one cycle after the count, so that it does not follow the counter's adder in the same cycle. Because the count accumulates over verifies on the same page, a verify is judged on the page's total.
 
 VERIFY_FAIL holds between verifies, and the start of a verify does not clear it. While a verify runs, FAIL_PAGE therefore already names the new page and VERIFY_FAIL still gives the result of the verify before it, so you must read VERIFY_FAIL only after the verify has ended (for example once PLANE_STATUS reads idle). A verify on a new page after a failing one restarts FAIL_COUNT at zero and writes VERIFY_FAIL again at its own end.
 
-The plane takes a register access into its registers in the cycle after ``reg_valid``. A FAIL_LIMIT write takes effect at the end of that cycle, and its answer on ``reg_rvalid`` follows one cycle later. A verify that ends in the same cycle in which a FAIL_LIMIT write takes effect is judged against the limit before the write, and the new limit applies to verifies that end in later cycles. A write that takes effect in any earlier cycle, also while the verify runs, applies to that verify. FAIL_LIMIT can be written at any time, also while the plane is busy. Unlike a REMAP write, such a write is never refused with SLVERR. FAIL_LIMIT and VERIFY_FAIL are read like every register, with the values held in the cycle in which the plane takes the access, so a read of FAIL_PAGE taken in the cycle in which a verify ends returns VERIFY_FAIL as it was before that verify.
+The plane takes a register access into its registers in the cycle after ``reg_valid``. A FAIL_LIMIT write takes effect at the end of that cycle, and its answer on ``reg_rvalid`` follows one cycle later. A verify that ends in the same cycle in which a FAIL_LIMIT write takes effect is judged against the limit before the write, and the new limit applies to verifies that end in later cycles. A write that takes effect in any earlier cycle, also while the verify runs, applies to that verify. FAIL_LIMIT can be written at any time, also while the plane is busy. Unlike a REMAP write, such a write is never refused with SLVERR. FAIL_LIMIT and VERIFY_FAIL are read like every register, with the values held in the cycle in which the plane takes the access, so a read of FAIL_PAGE taken in the cycle in which a verify ends returns VERIFY_FAIL as it was before that verify. The two fields have answer registers of their own, loaded on the same edge as the other answer registers and ORed onto ``reg_rdata`` (bits [19:0] and 30) after them.
 
-A plane reset clears VERIFY_FAIL and sets FAIL_LIMIT to 0xFFFFF. It also clears the counter's pipeline and the pending verify end, so words of an aborted verify that are still in flight write neither FAIL_COUNT nor VERIFY_FAIL. FAIL_COUNT stops at 2^20 - 1, so the reset limit can never be exceeded and VERIFY_FAIL stays 0. Software that does not know FAIL_LIMIT therefore sees the behaviour of release 1.0, except that offset 0x410 of the plane window now completes OKAY. In release 1.0 offset 0x410 completes with SLVERR and FAIL_PAGE bit 30 reads 0.
+A plane reset clears VERIFY_FAIL and sets FAIL_LIMIT to 0xFFFFF. It also clears the counter's pipeline and the pending verify end, so words of an aborted verify that are still in flight write neither FAIL_COUNT nor VERIFY_FAIL. FAIL_COUNT stops at 2^20 - 1, so the reset limit can never be exceeded, and VERIFY_FAIL stays 0 until software writes a lower limit.
 
 Data-out latency
 ----------------
@@ -178,7 +178,7 @@ Resets
    * - ``rst_n``
      - queue, in-flight table, crossbar, sequencer, register bus and PLANE_READY are reset, ``pwr_sw_req`` and PWR_CTRL are kept, and the block stays off
      - as when off, and the sequence is dropped; on release the controller decides from ``pwr_sw_req`` and the synchronized acknowledge
-     - as when off, and the planes are reset (remap tables lost, FAIL_LIMIT back to 0xFFFFF in release 1.1); on release the tail of the power-up sequence runs, so the planes come back with empty tables
+     - as when off, and the planes are reset (remap tables lost, FAIL_LIMIT back to 0xFFFFF); on release the tail of the power-up sequence runs, so the planes come back with empty tables
    * - ``axi_rst_n``
      - AXI domain only: an outstanding access is dropped and a late plane answer is dropped by its tag
      - as when off, and the sequence goes on
@@ -219,7 +219,7 @@ Power up runs while ON is 1 and the state is off:
 3. Lower ``iso_en`` while the reset is still held, so that each plane drives its reset values through the open clamps.
 4. Release the plane reset and flush. The state is then on.
 
-The remap tables are lost while off and come back empty. In release 1.1 FAIL_LIMIT also comes back as 0xFFFFF. Software reloads the tables over AXI, writes FAIL_LIMIT again if it uses a limit, and then sets the plane's ready bit. A command queued during the power-down waits at the head until then.
+The remap tables are lost while off and come back empty, and FAIL_LIMIT comes back as 0xFFFFF. Software reloads the tables over AXI, writes FAIL_LIMIT again if it uses a limit, and then sets the plane's ready bit. A command queued during the power-down waits at the head until then.
 
 Test mode
 ---------
@@ -312,21 +312,3 @@ placed standard cells           18,981         22,365         98,289
 =============================== ============== ============== ==============
 
 The block therefore places about 98,300 standard cells and eight banks, of which 68,561 cells come from synthesis (14,070 in each plane and 12,281 at the top). The planned size of about 71,000 placed cells is close to the synthesized count, so the block is about 98,000 cells as placed and about 69,000 as synthesized. Each flop has a reset pin, and the plane's and top's registers without a reset tie it high. Each such pin gets its own tie cell before placement, which repair then merges up to the fanout limit of 8, in place of one tie cell whose net placement buffered across the level (588 buffers in each plane and 412 at the top before).
-
-Release 1.1 adds FAIL_LIMIT and VERIFY_FAIL to each plane. The change is sized from its RTL. Its registers are counted exactly and become scan flip-flops after the scan swap like every other, and its gates are estimates for the kit's area-mapped cells:
-
-======================================================= =========== ===========
-Part                                                    Flip-flops  Gates
-======================================================= =========== ===========
-FAIL_LIMIT, set by reset, with its load and set         20          40
-decode of offset 0x410 and the write strobe             0           5
-access data register, widened from 12 to 20 bits        8           8
-compare of FAIL_COUNT with FAIL_LIMIT (20 bits)         0           60
-verify end flag, VERIFY_FAIL and its load               2           3
-answer registers of FAIL_LIMIT and VERIFY_FAIL          21          24
-merge of those answers onto read data [19:0] and bit 30 0           21
-offset 0x410 taken out of the error term                0           2
-total                                                   51          163
-======================================================= =========== ===========
-
-The change thus adds about 214 cells to each plane, 1.5% of the 14,070 synthesized, and the ECO's sign-off target allows twice that, 428 added cells. The ECO of release 1.1 added 259 cells, 39 of them in repair, so each plane places 19,239 cells and the block 99,321. FAIL_LIMIT and VERIFY_FAIL answer from registers of their own, which are merged after the answer registers of release 1.0, so that the read path of every other register is left as it was and its fan-in cone needs no change in the layout. The first form of the change judged a verify at the edge of its last word, on the adder's output, and muxed the new fields into the cones of the answer registers (29 flip-flops and about 125 gates by the same sizing). On the ECO layout its verify compare missed setup by 0.6 ns after repair, because it followed the adder in the same cycle. Judged a cycle later, the read data path through the new cones still left the plane's setup slack at +0.276 ns at sign-off, against +0.613 ns in release 1.0. The change was therefore made again in this form before release.
