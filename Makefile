@@ -18,6 +18,7 @@ include checks/netsim.mk
 include checks/checks.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/measure.mk
 
 SIGNOFF ?= signoff
 # --record renews runs/signoff.csv after a change that moves the figures
