@@ -3,6 +3,8 @@
 set common_dir [file dirname [file normalize [info script]]]
 source [file join $common_dir checks.tcl]
 source [file join $common_dir scan.tcl]
+source [file join $common_dir ties.tcl]
+source [file join $common_dir spares.tcl]
 
 proc flow_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

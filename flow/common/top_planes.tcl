@@ -541,3 +541,112 @@ proc top_delay_register_branch {cells} {
   puts "clock: [join $cells {, }] ahead of [$branch getName] with $largest registers"
   return $largest
 }
+
+# Clock the AXI clock's divider from the point of the core tree at which
+# the AXI registers, behind the divider, its clock mux and their own tree,
+# come out at the core registers' mean arrival. Built as a sink of the
+# core registers' branch, the divider took the delay that aligns those
+# registers with the planes, and the AXI registers ran 1.8 ns late.
+proc top_align_axi_divider {divider_pin axi_clock core_clock reach_um delay_cell} {
+  set block [ord::get_db_block]
+  set divider [get_pins $divider_pin]
+  if {[llength $divider] != 1} {
+    error "no single divider clock pin $divider_pin"
+  }
+  set mean_of {{pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if {![string match sg13g2_* [get_property [get_property $pin instance] ref_name]]} {
+        continue
+      }
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    list [expr {$count ? $sum / $count : 0.0}] $count
+  }}
+  lassign [apply $mean_of [all_registers -clock $axi_clock -clock_pins]] axi_mean axi_count
+  lassign [apply $mean_of [all_registers -clock $core_clock -clock_pins]] core_mean core_count
+  set divider_arrival [get_property $divider arrival_max_rise]
+  set behind [expr {$axi_mean - $divider_arrival}]
+  set target [expr {$core_mean - $behind}]
+
+  # the tree buffer near the divider whose output arrives nearest the
+  # target, not later
+  set flop [[$block findInst [get_full_name [get_property $divider instance]]] findITerm CLK]
+  set flop_box [[$flop getInst] getBBox]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set best ""
+  set best_arrival 0.0
+  set root [$block findNet $core_clock]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name]} {
+      continue
+    }
+
+    # take only buffers that the clock port reaches through buffers alone
+    set up $inst
+    set free 1
+    while {1} {
+      set net [[$up findITerm A] getNet]
+      if {$net eq $root} {
+        break
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        set free 0
+        break
+      }
+      set up $driver
+    }
+    if {!$free} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xCenter] - [$flop_box xCenter]) + abs([$box yCenter] - [$flop_box yCenter]) > $reach} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/X] arrival_max_rise]
+    if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
+      set best $inst
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree point before $target ns for the divider"
+  }
+
+  # Move the divider's clock pin. The divider stays where it is, beside its
+  # neighbours on the scan chain.
+  $flop disconnect
+  $flop connect [[$best findITerm X] getNet]
+
+  # Put a delay cell ahead of the next register's scan input. The divider
+  # now clocks that far ahead of its chain neighbour, and hold repair would
+  # pad the divider's output, which also starts the AXI clock.
+  set output [[$flop getInst] findITerm Q]
+  set scan_pins {}
+  foreach load [[$output getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      lappend scan_pins [get_pins [[$load getInst] getName]/SCD]
+    }
+  }
+  if {[llength $scan_pins] > 0} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $scan_pins -buffer_name scan_delay_divider
+  }
+  puts [format "clock: %d AXI registers at %.3f ns, %.3f ns behind the divider; %d core registers at %.3f ns" \
+    $axi_count $axi_mean $behind $core_count $core_mean]
+  puts [format "clock: divider moved from %.3f ns to %s at %.3f ns, target %.3f ns" \
+    $divider_arrival [$best getName] $best_arrival $target]
+  return $best_arrival
+}

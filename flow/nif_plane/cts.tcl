@@ -72,14 +72,29 @@ foreach iterm [$clock_net getITerms] {
 puts "clock: taps at x [format %.2f [expr {$tap_x / double($dbu)}]] um with sinks $sinks"
 detailed_placement
 
-# Build each region's tree, then the trunk from the port to the taps, which
-# the tree builder balances against the regions' own latency.
+# Give each clock gate's output its own subtree. A gate's clock pin is a
+# sink of its region's tap, and the tree builder balances the gated
+# branches against the ungated leaves.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $CLOCK_GATE_CELL} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "clock: [llength $gated_nets] gated nets get subtrees of their own"
+
+# Build each region's tree and the gated subtrees, then the trunk from the
+# port to the taps, which the tree builder balances against the regions'
+# own latency.
 # IHP's fanout limit of 8 binds the leaves of the tree too
 clock_tree_synthesis {*}[tool_options clock_tree_synthesis] -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -distance_between_buffers $CTS_BUF_DISTANCE \
-  -clk_nets [lmap net [dict values $tap_nets] {$net getName}]
+  -clk_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $gated_nets]
 report_cts > [report_file cts_regions.rpt]
 
 # Hold the regions' buffers while the trunk is built, because the tree
@@ -95,8 +110,10 @@ report_cts > [report_file cts_tree.rpt]
 
 read_constraints_with_tree
 estimate_parasitics -placement
+hold_spare_flops 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+hold_spare_flops 0
 detailed_placement
 global_connect
 check_placed

@@ -58,23 +58,34 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 lassign $MACRO_PLACE_HALO halo_x halo_y
 lassign $CORE_MARGIN margin_x margin_y
 set core_needed [expr {(($cell_area + $scan_area) * $CELL_GROWTH + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set width_needed [expr {$bank_width + $halo_x + $CENTER_WIDTH}]
-set width_first_cut [expr {[lindex $FIRST_CUT 0] - 2 * $margin_x}]
-set core_width [expr {ceil(max($width_needed, $width_first_cut) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
+
+# Solve the core's sides together: the block is four planes, two channels
+# and the top's center wide, and a plane, the south channel and the north
+# rows tall, at BLOCK_ASPECT to 1.
+set fixed_width [expr {4 * 2 * $margin_x + 2 * $BLOCK_CHANNEL + $BLOCK_CENTER_WIDTH}]
+set fixed_height [expr {2 * $margin_y + $BLOCK_SOUTH + $BLOCK_NORTH}]
+set linear [expr {$BLOCK_ASPECT * $fixed_height - $fixed_width}]
+set height_exact [expr {(-$linear + sqrt($linear * $linear + 4 * $BLOCK_ASPECT * 4 * $core_needed)) / (2 * $BLOCK_ASPECT)}]
+set core_height [expr {ceil($height_exact / $row_height) * $row_height}]
+set core_width [expr {ceil($core_needed / $core_height / $site_width) * $site_width}]
+set center_side [expr {$core_width - $bank_width - $halo_x}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set block_width [expr {4 * $die_width + 2 * $BLOCK_CHANNEL + $BLOCK_CENTER_WIDTH}]
+set block_height [expr {$die_height + $BLOCK_SOUTH + $BLOCK_NORTH}]
 
 puts [format "outline: standard cells %.0f um2, scan cells add %.0f um2, banks %.0f um2" \
   $cell_area $scan_area $macro_area]
 puts [format "outline: core = ((%.0f + %.0f) x %.2f + %.0f) / %.2f = %.0f um2" \
   $cell_area $scan_area $CELL_GROWTH $macro_area [expr {$CORE_UTILIZATION / 100.0}] $core_needed]
-puts [format "outline: core width = max(bank %.2f + halo %.1f + center %.1f, first cut %.2f) = %.2f um" \
-  $bank_width $halo_x $CENTER_WIDTH $width_first_cut $core_width]
-puts [format "outline: core height = %.0f / %.2f in rows of %.2f = %.2f um" \
-  $core_needed $core_width $row_height $core_height]
+puts [format "outline: core height from %.1f h^2 + %.2f h = 4 x %.0f in rows of %.2f = %.2f um" \
+  $BLOCK_ASPECT $linear $core_needed $row_height $core_height]
+puts [format "outline: core width = %.0f / %.2f on sites of %.2f = %.2f um, center side %.2f um" \
+  $core_needed $core_height $site_width $core_width $center_side]
 puts [format "outline: die %.2f x %.2f um with margins of %.2f and %.2f um" \
   $die_width $die_height $margin_x $margin_y]
+puts [format "outline: block %.2f x %.2f um, aspect %.3f" $block_width $block_height \
+  [expr {$block_width / $block_height}]]
 
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
@@ -113,7 +124,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 scan_swap_flops
 
 # put the pins on the center side of each edge
-set pin_low [expr {$die_width - $CENTER_WIDTH}]
+set pin_low [expr {$margin_x + $bank_width + $halo_x + $PIN_CORNER_GAP}]
 set pin_high [expr {$die_width - $PIN_CORNER_GAP}]
 set grouped {}
 foreach {edge patterns} $PIN_EDGES {

@@ -17,9 +17,11 @@ global_route -congestion_report_file [report_file grt_congestion.rpt]
 # repair on the routes, then mend antennas
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_spare_flops 1
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+hold_spare_flops 0
 detailed_placement
 file delete [report_file grt_congestion.rpt]
 global_route -end_incremental -congestion_report_file [report_file grt_congestion.rpt]

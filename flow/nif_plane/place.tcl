@@ -9,24 +9,38 @@ read_constraints
 # put a buffer at each port, which the scan stitch does for its own ports
 buffer_ports -inputs -outputs -buffer_cell $BUFFER_CELL
 
-# Give each constant pin its own tie cell, which repair_design then merges
-# up to the fanout limit. Every flop here has a reset pin, and synthesis
-# ties all of them to one cell, whose net placement otherwise buffered with
-# about 590 cells across the plane.
+# Give each constant pin its own tie cell for now. Every flop here has a
+# reset pin, and synthesis ties all of them to one cell, whose net
+# placement otherwise buffered with about 590 cells across the plane.
 repair_tie_fanout
 
-# place once to find where the scan registers sit
-global_placement -timing_driven -density $PLACE_DENSITY
+# Place once to find where the scan registers sit. Placement weights nets by
+# slack but keeps none of its own buffers, which it sized for slack that the
+# plane has in hand.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY
 scan_stitch_chains
 global_connect
 check_constraints
 
+# make the spares among the placed logic
+make_spares $SPARE_GROUPS clk [lindex $MACRO_PLACE_HALO 0]
+detailed_placement
+fix_spares
+global_connect
+
 # place again around the chains
-global_placement -incremental -timing_driven -density $PLACE_DENSITY
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY
+
+# share the ties among nearby loads on the final placement
+share_ties $TIE_RADIUS $TIE_MAX_LOADS
+set_opt_config -keep_tie_cells 1
+detailed_placement
 
 # repair slew and load, then legalize
 estimate_parasitics -placement
+hold_spare_flops 1
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+hold_spare_flops 0
 detailed_placement
 improve_placement
 check_placed

@@ -53,19 +53,25 @@ set PLACE_WNS_LIMIT -0.375
 set MAX_TRANSITION 0.75
 
 # floorplan
-# The outline is derived from the netlist in floorplan.tcl. CELL_GROWTH
-# allows for the clock tree and repair buffers still to come, so that the
-# routed partition lands on CORE_UTILIZATION; routed runs grew the cells
-# by 15 to 20% from the swapped netlist.
+# The core is derived in floorplan.tcl from the netlist's cell area at
+# CORE_UTILIZATION, and its two sides together so that the block around the
+# four planes is BLOCK_ASPECT to 1. CELL_GROWTH allows for the clock tree,
+# repair and spare cells still to come.
 set CORE_UTILIZATION 52
-set CELL_GROWTH 1.20
-set FIRST_CUT {1120 855}
+set CELL_GROWTH 1.12
+set BLOCK_ASPECT 5.0
+# The block around the planes, as the top's floorplan makes it: its center
+# from the top's own cell area, the channels, the south bus channel and the
+# north rows.
+set BLOCK_CENTER_WIDTH 482.0
+set BLOCK_CHANNEL 39.84
+set BLOCK_SOUTH 162.54
+set BLOCK_NORTH 26.46
 set CORE_MARGIN {4.8 3.78}
 set TRACK_PITCH {0.48 0.42}
 set MACRO_PLACE_HALO {10 10}
 set BANK_CHANNEL 80
 set BANK_ORIENT {R0 MX}
-set CENTER_WIDTH 335
 set PIN_EDGES {
   bottom {cmd_* xw_* xr_* ptr_* sts_* reg_* clk rst_n scan_*}
   top {pb_tx_* pb_rx_* ac_*}
@@ -106,21 +112,32 @@ set PDN_BANK_OFFSET 4.0
 
 # place
 set PLACE_DENSITY 0.60
-set SLEW_MARGIN 20
-set CAP_MARGIN 30
+# One in ten of the plane's nets longer than 100 um was routed 1.36 times
+# its pins' bounding box, so an estimate may read 1 - 1 / 1.36 = 27% low.
+set SLEW_MARGIN 27
+set CAP_MARGIN 27
+# A tie drives up to the kit's fanout limit of 8. Grouped by distance from
+# their first pin, the plane's 3,257 tied pins filled groups of 6.4 on
+# average within 40 um and of 7.6 within 60 um, against 8 at best.
+set TIE_RADIUS 60
+set TIE_MAX_LOADS 8
+# Groups of 20 spare cells, about 1.5% of the placed cells
+set SPARE_GROUPS 10
 
 # clock tree
 set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
+set CLOCK_GATE_CELL sg13g2_slgcp_1
 set CTS_CLUSTER_DIAMETER 50
 set CTS_BUF_DISTANCE 100
 # region taps stand just east of the banks' halo
 set CTS_TAP_GAP 15.0
-# Repair aims 0.4 ns past zero, because routed paths have read up to
-# 0.4 ns slower than on the estimates that the repair sees.
-set HOLD_SLACK_MARGIN 0.1
-set SETUP_SLACK_MARGIN 0.4
+# Repair aims at the sign-off targets of 0.15 ns of setup and 0.05 ns of
+# hold plus the 0.30 ns and 0.013 ns by which sign-off read the plane's
+# slacks below the flow's in release 1.1.
+set SETUP_SLACK_MARGIN 0.45
+set HOLD_SLACK_MARGIN 0.07
 
 # global route
 # Keep back 0.65 of Metal2 and 0.5 of Metal3 for the detailed router. The

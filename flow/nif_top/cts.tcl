@@ -21,11 +21,16 @@ report_cts > [report_file cts_tree.rpt]
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 estimate_parasitics -placement
+top_align_axi_divider $AXI_DIVIDER_CLOCK_PIN axi_clk clk $AXI_DIVIDER_REACH $AXI_DIVIDER_SCAN_DELAY
+detailed_placement
+estimate_parasitics -placement
+hold_spare_flops 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 top_output_hold_margin $OUTPUT_HOLD_PORTS $OUTPUT_HOLD_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+hold_spare_flops 0
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 detailed_placement

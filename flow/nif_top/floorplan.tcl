@@ -29,29 +29,43 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 puts [format "strip: plane abstract %s is %.2f x %.2f um, rows %.2f um on sites of %.2f um" \
   [file tail $PLANE_LEF] $plane_width $plane_height $row_height $site_width]
 
-# derive the strip
-lassign $FIRST_CUT first_width first_height
+# measure the top's own cells, with the scan cells still to come
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $SCAN_CELLS [$master getName]]} {
+    set twin [$db findMaster [dict get $SCAN_CELLS [$master getName]]]
+    set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+  }
+}
+
+# derive the strip: the center holds its share of the top's cells at the
+# density at which it routed
 # Round the channel down to whole sites, since PLANE_CHANNEL is its upper bound.
 set channel [expr {floor($PLANE_CHANNEL / $site_width + 1e-6) * $site_width}]
-set center_cut [expr {$first_width - 4 * $plane_width - 2 * $channel}]
-set center [expr {ceil(max($CENTER_MIN_WIDTH, $center_cut) / $site_width) * $site_width}]
-set die_width [expr {4 * $plane_width + 2 * $channel + $center}]
 set north [expr {$NORTH_ROWS * $row_height}]
-set south_cut [expr {$first_height - $plane_height - $north}]
-set south [expr {round(max($SOUTH_CHANNEL_MIN, $south_cut) / $row_height) * $row_height}]
-if {$south < $SOUTH_CHANNEL_MIN} {
-  set south [expr {$south + $row_height}]
-}
+set south [expr {ceil($SOUTH_CHANNEL_MIN / $row_height) * $row_height}]
 set die_height [expr {$south + $plane_height + $north}]
+set core_height [expr {$die_height - 2 * $EDGE_ROWS * $row_height}]
+set center_cells [expr {$CENTER_SHARE * ($cell_area + $scan_area) * $CELL_GROWTH}]
+set center_exact [expr {$center_cells / ($CENTER_UTILIZATION / 100.0) / $core_height}]
+set center [expr {ceil($center_exact / $site_width) * $site_width}]
+set die_width [expr {4 * $plane_width + 2 * $channel + $center}]
+puts [format "strip: top cells %.0f um2, scan cells add %.0f um2" $cell_area $scan_area]
 puts [format "strip: channel at most %.1f um, %d sites = %.2f um" $PLANE_CHANNEL \
   [expr {round($channel / $site_width)}] $channel]
-puts [format "strip: center = max(%.1f, first cut %.1f - 4 x %.2f - 2 x %.2f = %.2f) on the site grid = %.2f um" \
-  $CENTER_MIN_WIDTH $first_width $plane_width $channel $center_cut $center]
+puts [format "strip: center = %.2f x (%.0f + %.0f) x %.2f / %.1f%% / %.2f on the site grid = %.2f um" \
+  $CENTER_SHARE $cell_area $scan_area $CELL_GROWTH $CENTER_UTILIZATION $core_height $center]
 puts [format "strip: width = 4 x %.2f + 2 x %.2f + %.2f = %.2f um" $plane_width $channel $center $die_width]
 puts [format "strip: north rows = %d x %.2f = %.2f um" $NORTH_ROWS $row_height $north]
-puts [format "strip: south channel = max(%.1f, first cut %.1f - %.2f - %.2f = %.2f) in rows = %.2f um" \
-  $SOUTH_CHANNEL_MIN $first_height $plane_height $north $south_cut $south]
-puts [format "strip: height = %.2f + %.2f + %.2f = %.2f um, aspect %.2f" \
+puts [format "strip: south channel = %.1f in rows = %.2f um" $SOUTH_CHANNEL_MIN $south]
+puts [format "strip: height = %.2f + %.2f + %.2f = %.2f um, aspect %.3f" \
   $south $plane_height $north $die_height [expr {$die_width / $die_height}]]
 
 # The core spans the die from east to west, where the planes meet the

@@ -28,12 +28,14 @@ global_route -congestion_report_file [report_file grt_congestion.rpt]
 # repair on the routes as after the tree, then mend antennas
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_spare_flops 1
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 top_output_hold_margin $OUTPUT_HOLD_PORTS $OUTPUT_HOLD_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+hold_spare_flops 0
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 detailed_placement

@@ -23,8 +23,8 @@ puts "place: $kept plane outputs kept unbuffered up to their clamps"
 # out test_mode and scan_en.
 buffer_ports -inputs -outputs -buffer_cell $BUFFER_CELL
 
-# Give each constant pin its own tie cell, which repair_design then merges
-# up to the fanout limit, as in the plane: every flop has a reset pin.
+# Give each constant pin its own tie cell for now, as in the plane: every
+# flop has a reset pin.
 repair_tie_fanout
 
 read_constraints $FUNC_SDC_FILE
@@ -49,8 +49,31 @@ top_scan_stitch_chains
 global_connect
 top_check_constraints
 
-# place again around the chains
-global_placement -incremental -timing_driven -density $PLACE_DENSITY
+# Make the spares among the placed logic: the center, and the south
+# channel below the clamp fences on either side of it. Then share the ties.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set planes [top_planes]
+set center_low [expr {[[[lindex $planes 1] getBBox] xMax] / double($dbu)}]
+set center_high [expr {[[[lindex $planes 2] getBBox] xMin] / double($dbu)}]
+set core_low [expr {[$core yMin] / double($dbu)}]
+set core_high [expr {[$core yMax] / double($dbu)}]
+set fence_low [expr {[[[lindex $planes 0] getBBox] yMin] / double($dbu) - \
+  $SOUTH_FENCE_ROWS * [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set spare_regions [list \
+  [list $center_low $core_low $center_high $core_high] \
+  [list [expr {[$core xMin] / double($dbu)}] $core_low $center_low $fence_low] \
+  [list $center_high $core_low [expr {[$core xMax] / double($dbu)}] $fence_low]]
+make_spares $SPARE_GROUPS clk [lindex $MACRO_PLACE_HALO 0] $spare_regions
+share_ties $TIE_RADIUS $TIE_MAX_LOADS
+set_opt_config -keep_tie_cells 1
+detailed_placement
+fix_spares
+global_connect
+
+# Place again around the chains. Placement weights nets by slack but keeps
+# none of its own buffers.
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY
 
 # Put each clamp on its plane output, and each plane's clock gate on its
 # clock pin, in the first free row beside the plane, and let the legalizer
@@ -102,6 +125,7 @@ puts "place: $thinned density limits dropped after global placement"
 # buffer the long and wide nets, the scan enable and the isolation enables
 # among them
 estimate_parasitics -placement
+hold_spare_flops 1
 repair_design -max_wire_length $MAX_WIRE_LENGTH
 detailed_placement
 
@@ -123,6 +147,7 @@ improve_placement
 # long isolation and link nets.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+hold_spare_flops 0
 detailed_placement
 check_placed
 top_check_clamps $CLAMP_DISTANCE_LIMIT

@@ -63,9 +63,12 @@ set MAX_TRANSITION 0.75
 # floorplan
 # The strip is derived in floorplan.tcl from the plane abstract: four
 # planes, two channels and the center across, the south channel, a plane
-# and the north rows up.
-set FIRST_CUT {5110 1022}
-set CENTER_MIN_WIDTH 550
+# and the north rows up. The center holds CENTER_SHARE of the top's cells,
+# grown by CELL_GROWTH for the tree, repair and spares, at the density at
+# which release 1.1's center routed (75% of the cells at 46.7%).
+set CENTER_SHARE 0.75
+set CENTER_UTILIZATION 46.7
+set CELL_GROWTH 1.20
 # Widest channel between two planes, rounded down to whole sites
 set PLANE_CHANNEL 40
 set SOUTH_CHANNEL_MIN 160
@@ -140,6 +143,13 @@ set SUPPLY_TAPS 5
 # place
 set PLACE_DENSITY 0.60
 set MAX_WIRE_LENGTH 600
+# A tie drives up to the kit's fanout limit of 8. The top's tied pins lie
+# about half as dense as the plane's (2.0 against 4.5 per 1,000 um2 of
+# free core), so the plane's 60 um grows by the square root of that ratio.
+set TIE_RADIUS 80
+set TIE_MAX_LOADS 8
+# Groups of 20 spare cells, about 1.5% of the placed cells
+set SPARE_GROUPS 13
 
 # clock tree
 set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -152,15 +162,20 @@ set CTS_BUF_DISTANCE 100
 # slow corner; with one buf_8 alone the sequencer's pointer registers by
 # plane 2 still ran 0.222 ns behind the queue's head registers.
 set CTS_REGISTER_DELAY_CELLS {sg13g2_buf_8 sg13g2_buf_16}
-set HOLD_SLACK_MARGIN 0.1
+set AXI_DIVIDER_CLOCK_PIN {u_clock_div.divider_q*/CLK}
+set AXI_DIVIDER_REACH 300
+set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
+# Hold repair aims at the sign-off target of 0.05 ns, because sign-off read
+# the top's hold slack no worse than the flow did in release 1.1.
+set HOLD_SLACK_MARGIN 0.05
 # The PHY strip's outputs, launched by the center's registers, keep 0.15 ns
 # more for the block's mean clock arrival (see top_output_hold_margin):
 # flat timing read their hold 0.15 ns worse than the top alone.
 set OUTPUT_HOLD_PORTS {ca_* dqi_* dqo_*}
 set OUTPUT_HOLD_MARGIN 0.15
-# Setup repair aims past zero, since sign-off times the long links to the
-# planes somewhat worse than the flow's own extraction does.
-set SETUP_SLACK_MARGIN 0.1
+# Setup repair aims at the sign-off target of 0.15 ns plus the 0.19 ns by
+# which sign-off read the top's setup slack below the flow's in release 1.1.
+set SETUP_SLACK_MARGIN 0.34
 
 # global route
 # Count every track. With 0.65 kept back on Metal2 and 0.5 on Metal3 the
@@ -168,8 +183,10 @@ set SETUP_SLACK_MARGIN 0.1
 # router then used without a violation; without them 1 remain, for
 # about 2 minutes more of detailed routing.
 set ROUTING_LAYER_ADJUSTMENT {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-set SLEW_MARGIN 20
-set CAP_MARGIN 20
+# One in ten of the top's nets longer than 100 um was routed 1.22 times its
+# pins' bounding box, so an estimate may read 1 - 1 / 1.22 = 18% low.
+set SLEW_MARGIN 18
+set CAP_MARGIN 18
 set ANTENNA_CELL sg13g2_antennanp
 # A plane output gets a diode when its wires inside the plane hold more
 # than this metal area (um2) below the driver's diffusion, a fifth of what

@@ -22,7 +22,7 @@ TOP_LAYOUT_ENV = TOP_LAYOUT_DIR=$(TOP_LAYOUT_DIR) TOP_LAYOUT_NETLIST=$(TOP_LAYOU
     TOP_LAYOUT_PLANE_LIB_SLOW=$(TOP_LAYOUT_PLANE_DIR)/nif_plane_slow.lib \
     TOP_LAYOUT_PLANE_LIB_FAST=$(TOP_LAYOUT_PLANE_DIR)/nif_plane_fast.lib
 TOP_LAYOUT_SCRIPTS = $(LAYOUT_TOOL_HOOKS) flow/nif_top/settings.tcl flow/common/flow.tcl flow/common/checks.tcl \
-    flow/common/scan.tcl flow/common/top_planes.tcl flow/common/top_scan.tcl flow/common/top_checks.tcl
+    flow/common/scan.tcl flow/common/ties.tcl flow/common/spares.tcl flow/common/top_planes.tcl flow/common/top_scan.tcl flow/common/top_checks.tcl
 
 # Run one stage in the layout tool and keep its log
 define top_stage
