@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# The ECO that release 1.1 applies to the routed release 1.0 layouts
-ECO ?= eco1
+# A functional ECO on the routed layouts, with its patches in eco/
+ECO ?= eco2
 ECO_DIR ?= build/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 
@@ -25,25 +25,14 @@ SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 CI_DIR ?= build/ci
 
-# Everything from committed files: release 1.1, which is release 1.0's
-# layouts with the ECO of eco/ applied, and the hand-off views of both levels
-all: release-1.1
+# Everything from committed files: both levels to GDS and the hand-off views
+all: release
 
-# Release 1.0: both levels to GDS and their hand-off views
-release-1.0: handoff
+release: handoff
 
 handoff: plane-gds plane-abstract top-gds top-abstract
 	@$(MAKE) --no-print-directory handoff-views
 	@echo "handoff: the views of both levels and their manifests under $(HANDOFF_DIR)"
-
-# Release 1.1: the ECO on the layouts of release 1.0, which are built
-# first, and the hand-off views with drop maps of their own
-RELEASE_SIGNOFF_DIR ?= $(ECO_DIR)/handoff_signoff
-
-release-1.1: plane-gds plane-abstract top-gds top-abstract
-	@$(MAKE) --no-print-directory eco-plane eco-top
-	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) HANDOFF_SIGNOFF_DIR=$(RELEASE_SIGNOFF_DIR)
-	@echo "release-1.1: the views of both levels and their manifests under build/handoff/$(ECO)"
 
 # Small picture of the whole block for the README
 runs/nif_top.png: $(TOP_LAYOUT_DIR)/final.gds flow/common/gds_picture.py
@@ -90,22 +79,10 @@ ci-early: plane-place synth-top
 ci: ci-function ci-plane ci-early
 	@echo "ci: every step passed"
 
-# Whole sign-off of release 1.1: release 1.0's layouts rebuilt, the ECO
-# applied, each level's ECO configuration run, the plane first, then the
-# project's checks and the hand-off views of release 1.1, whose drop maps
-# come from these runs
+# Whole sign-off: both levels' layouts, each level's configuration, the
+# plane first, then the project's checks and the hand-off views, whose drop
+# maps come from these runs
 signoff: plane-gds plane-abstract top-gds top-abstract cell-kinds
-	@$(MAKE) --no-print-directory eco-plane eco-top
-	@failed=""; \
-	for level in nif_plane nif_top; do \
-	    $(SIGNOFF) run signoff/$${level}_$(ECO).toml $(SIGNOFF_ARGS) || failed="$$failed $${level}_$(ECO)"; \
-	done; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: release 1.1 at both levels, the project's checks and the hand-off views passed"
-
-# Whole sign-off of release 1.0, as above with its own configurations
-signoff-1.0: plane-gds plane-abstract top-gds top-abstract cell-kinds
 	@failed=""; \
 	for level in nif_plane nif_top; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
@@ -150,5 +127,5 @@ cell-kinds: $(PLANE_LAYOUT_DIR)/final.odb $(TOP_LAYOUT_DIR)/final.odb
 	    --lef $(CELL_KIND_LEFS) $(PLANE_LAYOUT_DIR)/nif_plane.lef --clamps '^u_iso' \
 	    --title "Placed cells of nif_top" --out $(TOP_LAYOUT_DIR)/reports/cell_kinds.rst
 
-.PHONY: all release-1.0 release-1.1 handoff picture ci ci-function ci-function-plane ci-function-top ci-plane ci-early \
-    signoff signoff-1.0 signoff-drc-extra cell-kinds
+.PHONY: all release handoff picture ci ci-function ci-function-plane ci-function-top ci-plane ci-early \
+    signoff signoff-drc-extra cell-kinds

@@ -1,26 +1,10 @@
-ECO 1
-=====
+Functional ECOs
+===============
 
-ECO 1 makes release 1.1 of the plane. The die's firmware wants a pass or fail for each verify against its error-correction budget, so that it need not read and compare FAIL_COUNT itself. The plane therefore compares the page's fail-bit count with a new register, FAIL_LIMIT (offset 0x410 of each plane window), when a verify ends, and gives the result as VERIFY_FAIL in FAIL_PAGE bit 30. The rules are in the Kasama-NIF specification (Fail-bit count) and the registers in the Kasama-NIF interface (Plane registers). Neither level changes its ports.
+A functional change to a released layout is made as an ECO when the release's RTL is frozen and its layouts are signed off. The change is kept as two patches in this folder, an RTL patch and a testbench patch, each for ``patch -p1`` from the project's root. ``make eco-source`` applies them to a copy of ``rtl/`` and ``tb/`` under ``build/ECO/src`` and writes each level's design file for that copy under ``build/ECO/designs``. ``ECO`` names the build folder and the prefix of the new cells and nets (``eco2`` unless you set it). Without a patch in this folder the ECO targets stop at once.
 
-Release 1.0 is signed off and its RTL is frozen, so the change is made as an ECO on the routed 1.0 layouts. ``rtl/``, ``tb/`` and the layout scripts stay as they were for 1.0, and the change is kept as two patches:
+The ECO flow in ``flow/eco/`` starts from the routed layouts that ``make`` builds, which are those of release 1.2. It synthesizes the patched RTL as the release was synthesized, compares the two netlists by their registers and outputs, and brings the changed fan-in cones into the routed database down to nets that it already holds, each reuse proved by the equivalence checker. New cells are placed with every existing cell held, new registers are stitched into their nearest scan chains, repair works on the new logic only, and the router reroutes the changed nets. The steps are ``make eco-plan``, ``make eco-plane`` and ``make eco-top``, and each saves its database. A change needs sign-off configurations of its own, with a ``[frozen]`` section naming the release's layout as its start and ``[[goal]]`` entries for the cells added, moved and removed.
 
-============== ========================================================================
-Patch          Contents
-============== ========================================================================
-``rtl.patch``  FAIL_LIMIT and VERIFY_FAIL in ``fail_counter.sv``, ``plane_regs.sv`` and
-               ``nif_plane.sv``, the access data register widened to 20 bits, and
-               answer registers for the two new fields
-``tb.patch``   directed cases for the new register and flag in the testbench's
-               ``failcount``, ``registers`` and ``reset_core`` runs
-============== ========================================================================
+Release 1.2 places spare cells in both levels for the metal-only change that may follow it. Their kinds, places and ties are given in the Kasama-NIF integration notes (Spare cells). A metal-only change uses only those spares and the metal layers: it disconnects a spare's inputs from their ties, wires them to the logic, and reroutes the changed nets, with no cell added, moved or resized.
 
-``make eco-source`` applies both patches (``patch -p1``) to a copy of ``rtl/`` and ``tb/`` under ``build/eco1/src`` and writes each level's design file for that copy under ``build/eco1/designs``. The copy is made again whenever a patch or a source file changes.
-
-The layouts of release 1.1 are not placed and routed afresh. The ECO flow in ``flow/eco/`` derives them from the routed 1.0 layouts. It compares the synthesized netlists of the frozen and the patched RTL, finds the registers that are new or changed, and brings in their fan-in cones down to logic that the routed database already holds. The top keeps its 1.0 layout with the changed plane in it. Each level is signed off with its own configuration, ``signoff/nif_plane_eco1.toml`` and ``signoff/nif_top_eco1.toml``, which keep the limits of release 1.0.
-
-The patch is written for an ECO. VERIFY_FAIL is judged a cycle after the count, from the registered FAIL_COUNT, so the compare does not follow the counter's adder, and FAIL_LIMIT and VERIFY_FAIL answer from registers of their own that are ORed onto ``reg_rdata`` after release 1.0's answer registers. The fan-in cones of those registers and of the rest of the read path are then left as they are, and the only changed cone of release 1.0 is that of ``reg_rerr``. A first form that muxed the new fields into the answer registers' cones left the plane 0.34 ns short of its release 1.0 setup slack.
-
-The change's size is derived in the Sizes section of the specification. It adds about 214 cells to each plane, and its sign-off target allows 428. In the clean run of release 1.1 (S-09) the ECO added 259 cells, among them 39 of repair and 15 tie cells and port buffers, removed 1 and moved none.
-
-The ECO flow is written to serve a later change with another patch. Its steps find what changed from the netlists and the layout alone, and ``ECO`` names the build folder and the prefix of the new cells and nets. A later change keeps its own patches, named in ``flow/eco/eco.mk``, and sign-off configurations of its own.
+Release 1.1 was made by this flow from release 1.0 (ECO 1, FAIL_LIMIT and VERIFY_FAIL). Its patches were applied to ``rtl/`` and ``tb/`` for release 1.2 and are kept at commit bdb6745, with the configurations that signed it off.

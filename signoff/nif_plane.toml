@@ -56,5 +56,25 @@ to_ns = "power_to_ns"
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]", "reg_wdata[19]", "reg_wdata[18]", "reg_wdata[17]", "reg_wdata[16]", "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[13]", "reg_wdata[12]"]
-reason = "the register bus is 32 bits wide, and no writable plane field reaches above bit 11"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]"]
+reason = "the register bus is 32 bits wide, and no writable plane field reaches above bit 19 (FAIL_LIMIT)"
+
+# Release 1.2 recovers area and power on a new base. Cell area at least
+# 10% and power at least 15% below release 1.1 (S-09: 301,562 um2 and
+# 20.46 mW at the same workload and window)
+[[goal]]
+figure = "cell_area_um2"
+max = 271400
+
+[[goal]]
+figure = "power_mw"
+max = 17.39
+
+# The specification's margins over the sign-off bars
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

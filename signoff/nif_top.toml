@@ -82,3 +82,23 @@ to_ns = "power_to_ns"
 sources.VDD_AON = [["TopMetal2", 518.785, 20.880], ["TopMetal2", 1556.350, 20.880], ["TopMetal2", 2593.920, 20.880], ["TopMetal2", 3631.490, 20.880], ["TopMetal2", 4669.055, 20.880]]
 sources.VSS = [["TopMetal2", 518.785, 30.880], ["TopMetal2", 1556.350, 30.880], ["TopMetal2", 2593.920, 30.880], ["TopMetal2", 3631.490, 30.880], ["TopMetal2", 4669.055, 30.880]]
 sources.VDD_PL = [["TopMetal2", 518.785, 1000.880], ["TopMetal2", 1556.350, 1000.880], ["TopMetal2", 2593.920, 1000.880], ["TopMetal2", 3631.490, 1000.880], ["TopMetal2", 4669.055, 1000.880]]
+
+# Release 1.2 recovers area and power on a new base. Cell area at least
+# 10% and power at least 15% below release 1.1 (S-10: 350,729 um2 and
+# 108.51 mW at the same workload and window, four planes included)
+[[goal]]
+figure = "cell_area_um2"
+max = 315650
+
+[[goal]]
+figure = "power_mw"
+max = 92.23
+
+# The specification's margins over the sign-off bars
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

@@ -1,11 +1,11 @@
-# Functional ECO on the routed release 1.0 layouts
+# Functional ECO on the routed layouts of the release that make builds
 #
 # An ECO is a pair of patches in eco/ (RTL and testbench, for patch -p1).
 # make applies them to a copy of rtl/ and tb/ under build/ECO/src and
-# writes the design files of both levels for that copy. The frozen RTL and
-# the release 1.0 build stay as they are.
+# writes the design files of both levels for that copy. The released RTL
+# and its build stay as they are.
 
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_SOURCES = $(shell find rtl tb -type f | sort)
 
 # Patched copy of the RTL and testbench, redone when a patch or a source
@@ -16,6 +16,7 @@ $(ECO_SRC)/inputs.md5: $(ECO_PATCHES) $(ECO_SOURCES)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.md5 flow/eco/design_json.py
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no patch in eco/"; exit 1; fi
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DIR)/designs
 	@cp -r rtl tb $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \

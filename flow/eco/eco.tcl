@@ -2,7 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] .. nif_plane settings.tcl]
 
-set ECO_PREFIX [flow_env ECO_PREFIX eco1]
+set ECO_PREFIX [flow_env ECO_PREFIX eco2]
 set ECO_PLAN [flow_env ECO_PLAN [file join $BUILD_DIR plan.tcl]]
 set ECO_START [flow_env ECO_START build/nif_plane/final.odb]
 

@@ -2,7 +2,7 @@
 
 ECO_TOP_DIR = $(ECO_DIR)/nif_top
 
-# The routed top of release 1.0 (T-07), kept as it is
+# The routed top of the release, kept as it is
 ECO_TOP_BASE_DIR ?= $(TOP_LAYOUT_DIR)
 ECO_TOP_BASE_PLANE_LEF ?= $(TOP_LAYOUT_PLANE_DIR)/nif_plane.lef
 ECO_TOP_KEPT = final.odb final.def final.v final.spef nif_top.lef reports/scan_chains.rpt reports/power_taps.toml
@@ -29,7 +29,7 @@ endef
 
 eco-top-inputs:
 
-# Layout of release 1.0
+# Layout of the release
 
 # Sum the files of T-07 in the recipe instead of naming them as
 # prerequisites, since the top flow's own rules would then rebuild them.
@@ -112,7 +112,7 @@ eco-top: $(ECO_TOP_FILES)
 # Checks, netlist simulations and hand-off views of the ECO
 
 # Each reads the ECO's layouts, design files and sign-off runs, and
-# writes into a folder of its own beside release 1.0's.
+# writes into a folder of its own beside the release's.
 ECO_SIGNOFF_DIR ?= build/signoff
 # as the ECO's sign-off configurations name their runs
 ECO_PLANE_RUN ?= nif_plane-$(ECO)

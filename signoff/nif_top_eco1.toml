@@ -1,105 +1,0 @@
-# Release 1.1 of the top: the layout of release 1.0 with the changed plane
-include = "signoff/nif_top.limits.toml"
-name = "nif_top-eco1"
-design = "build/eco1/designs/nif_top.json"
-# The top holds four planes in its GDS, so its decks run several times longer than the plane's
-patience = 3
-
-# axi_clk is clk divided by two, with a fixed phase
-related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/synth/nif_top/synth.v"
-def = "build/eco1/nif_top/final.def"
-gds = "build/eco1/nif_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/nif_top/func.sdc", "constraints/nif_top/nif_top.sdc"]
-
-[[mode]]
-name = "pl_off"
-sdc = ["constraints/nif_top/pl_off.sdc", "constraints/nif_top/nif_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nif_top/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "nif_plane"
-lef = "build/eco1/nif_plane/nif_plane.lef"
-gds = "build/eco1/nif_plane/final.gds"
-lib = { slow = "build/eco1/nif_plane/nif_plane_slow.lib", typical = "build/eco1/nif_plane/nif_plane_typ.lib", fast = "build/eco1/nif_plane/nif_plane_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by placement; the RTL ties the top's scan outputs low and holds its test logic off with test_mode low"
-
-[[crossing]]
-scheme = "reset"
-from = ["por_n"]
-modes = ["func", "pl_off"]
-reason = "power-on reset, asserted asynchronously and released through a synchronizer on each clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func", "pl_off"]
-reason = "core reset from outside, synchronized to clk in assertion and release"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["axi_rst_n"]
-modes = ["func", "pl_off"]
-reason = "AXI reset from outside, synchronized to axi_clk in assertion and release"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pwr_sw_ack"]
-modes = ["func", "pl_off"]
-reason = "switch acknowledge from the die's power manager, synchronized to clk"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_awprot", "axi_arprot"]
-reason = "the block grants no access by protection level, so the prot inputs are left unread"
-
-# The top keeps the routed layout of release 1.0 (T-07), and only the
-# plane's views change under it. The command refuses a start DEF that
-# equals the final one, so it judges ports, netlist and clock tree from
-# T-07's netlist here, and make check-eco-top judges placement, base
-# layers, pins and outline by comparing every kept file with T-07's.
-[frozen]
-start = "build/nif_top/final.v"
-keep = ["ports", "netlist", "clock_tree"]
-
-# Setup and hold slack no worse than release 1.0's (S-08: +0.208 ns and
-# +0.099 ns) less 20 ps
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.188
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.079
-
-# The block holds over 10,000 cells, so its decks run the kit's main rules
-# as a release does; with the extra rules too, DRC passed on the earlier
-# layout T-05 (run S-02)
-[decks]
-extra_rules = false
-
-[power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-# Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
-# and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
-sources.VDD_AON = [["TopMetal2", 518.785, 20.880], ["TopMetal2", 1556.350, 20.880], ["TopMetal2", 2593.920, 20.880], ["TopMetal2", 3631.490, 20.880], ["TopMetal2", 4669.055, 20.880]]
-sources.VSS = [["TopMetal2", 518.785, 30.880], ["TopMetal2", 1556.350, 30.880], ["TopMetal2", 2593.920, 30.880], ["TopMetal2", 3631.490, 30.880], ["TopMetal2", 4669.055, 30.880]]
-sources.VDD_PL = [["TopMetal2", 518.785, 1000.880], ["TopMetal2", 1556.350, 1000.880], ["TopMetal2", 2593.920, 1000.880], ["TopMetal2", 3631.490, 1000.880], ["TopMetal2", 4669.055, 1000.880]]
