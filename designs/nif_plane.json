@@ -2,6 +2,7 @@
   "top": "nif_plane",
   "files": [
     "rtl/nif_pkg.sv",
+    "rtl/lib/clock_gate.sv",
     "rtl/lib/link_buffer.sv",
     "rtl/lib/sram_256x64.sv",
     "rtl/plane/col_cache.sv",
@@ -30,7 +31,6 @@
   "bench": {
     "top": "nif_top_tb",
     "files": [
-      "rtl/lib/clock_gate.sv",
       "rtl/lib/reset_sync.sv",
       "rtl/lib/sync_2ff.sv",
       "rtl/top/axi_port.sv",

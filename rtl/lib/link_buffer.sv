@@ -5,6 +5,7 @@ module link_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -13,12 +14,12 @@ module link_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry [2];
-  logic             head;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             push;
-  logic             pop;
+  logic [1:0][WIDTH-1:0] entry;
+  logic                  head;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic                  push;
+  logic                  pop;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
@@ -32,8 +33,22 @@ module link_buffer #(
   end
 
   // store the arriving word behind the one at the head
-  always_ff @(posedge clk) begin
-    if (push) entry[head ^ count[0]] <= in_data;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && (head ^ count[0]) == 1'(i);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= in_data;
+    end
   end
 
   // keep ready a register output, since it drives the sender's hold

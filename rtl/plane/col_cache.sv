@@ -3,6 +3,7 @@
 module col_cache (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // fill side
   output logic        fill_space,
@@ -45,7 +46,7 @@ module col_cache (
   logic             read_bank3;
 
   // drain queue
-  logic [63:0]      queue_word [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][63:0] queue_word;
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
   logic [2:0]       queue_count;
@@ -64,6 +65,7 @@ module col_cache (
   logic             queue_empty;
   logic             queue_push;
   logic             queue_pop;
+  logic             hold_clk;
 
   assign fill_space = (reserved != 10'd512);
 
@@ -92,11 +94,16 @@ module col_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_hold) begin
-      hold_addr <= fill_ptr[8:0];
-      hold_data <= fill_data;
-    end
+  clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (fill_hold),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr <= fill_ptr[8:0];
+    hold_data <= fill_data;
   end
 
   // bank input registers
@@ -198,8 +205,25 @@ module col_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) queue_word[queue_tail] <= arrive_data;
+  // Write the tail slot on every arriving word, also on one that passes an
+  // empty queue, whose slot lies past the count and is never read. The gate's
+  // enable thus leaves out the drain's take, which comes late from the ports.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = queue_push && queue_tail == 2'(i);
+
+    clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue_word[i] <= arrive_data;
+    end
   end
 
   // checks

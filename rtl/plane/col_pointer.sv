@@ -6,6 +6,7 @@ module col_pointer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [ENTRIES-1:0][11:0] entry_key,
   input  logic [ENTRIES-1:0]       entry_valid,
   input  logic [ENTRIES-1:0]       entry_run,
@@ -35,6 +36,8 @@ module col_pointer #(
   logic [10:0]        start_col;
   logic [INDEX_W-1:0] start_index;
   logic [10:0]        fill_load_col;
+  logic               start_load;
+  logic               start_clk;
 
   // first physical column of the head command
   prefix_length #(
@@ -47,11 +50,20 @@ module col_pointer #(
   assign head_physical = {1'b0, head_col} + 12'(head_index);
 
   // keep the start for the drain walker
-  always_ff @(posedge clk) begin
+  assign start_load = start || !rst_n;
+
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (!rst_n) begin
       start_col <= '0;
       start_index <= '0;
-    end else if (start) begin
+    end else begin
       start_col <= head_col;
       start_index <= head_index;
     end

@@ -6,6 +6,7 @@ module col_remap #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // register access
   input  logic                     write_entry,
@@ -31,21 +32,45 @@ module col_remap #(
 
   logic [11:0] write_key;
   logic [11:0] slot_key [SLOTS];
+  logic        valid_load;
+  logic        valid_clk;
 
   // keep REMAP[i] - i, the logical column that the bad column sits in front of
   assign write_key = write_column - 12'(write_index);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (write_entry && write_index == INDEX_W'(i)) entry_key[i] <= write_key;
+  // one clock gate for each entry's key
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_key
+    logic key_load;
+    logic key_clk;
+
+    assign key_load = write_entry && write_index == INDEX_W'(i);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (key_load),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      entry_key[i] <= write_key;
     end
   end
 
-  // valid entries form a prefix
-  always_ff @(posedge clk) begin
+  // valid entries form a prefix, cleared by the reset through their gate
+  assign valid_load = write_count || !rst_n;
+
+  clock_gate u_gate_valid (
+    .clk         (clk),
+    .enable      (valid_load),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-    end else if (write_count) begin
+    end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         entry_valid[i] <= INDEX_W'(i) < write_length;
       end

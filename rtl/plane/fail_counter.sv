@@ -3,6 +3,7 @@
 module fail_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] start_page,
   input  logic        word_valid,
@@ -27,6 +28,11 @@ module fail_counter (
   logic [6:0]       word_ones;
   logic [20:0]      total;
   logic             verify_end;
+  logic             new_page;
+  logic             page_load;
+  logic             page_clk;
+  logic             count_load;
+  logic             count_clk;
 
   // ones in each byte
   always_comb begin
@@ -68,18 +74,40 @@ module fail_counter (
   // page total, held at the top of its range
   assign total = {1'b0, fail_count} + 21'(stage2_count);
 
-  always_ff @(posedge clk) begin
+  // page of the last verify
+  assign page_load = start || !rst_n;
+
+  clock_gate u_gate_page (
+    .clk         (clk),
+    .enable      (page_load),
+    .test_enable (scan_en),
+    .gated_clk   (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
     if (!rst_n) begin
-      fail_count <= '0;
       fail_page <= '0;
       fail_ran <= 1'b0;
-    end else if (start) begin
-      if (!fail_ran || start_page != fail_page) fail_count <= '0;
+    end else begin
       fail_page <= start_page;
       fail_ran <= 1'b1;
-    end else if (stage2_valid) begin
-      fail_count <= total[20] ? '1 : total[19:0];
     end
+  end
+
+  // count, cleared by a verify of another page
+  assign new_page = !fail_ran || start_page != fail_page;
+  assign count_load = (start ? new_page : stage2_valid) || !rst_n;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n || start) fail_count <= '0;
+    else fail_count <= total[20] ? '1 : total[19:0];
   end
 
   // Judge a verify one cycle after its last word is counted, from the

@@ -8,8 +8,8 @@ module nif_plane
   // clock, reset and test
   input  logic                clk,
   input  logic                rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]          scan_out,
@@ -156,6 +156,7 @@ module nif_plane
   ) u_remap (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write_entry  (table_write_entry),
     .write_count  (table_write_count),
     .write_index  (table_index),
@@ -177,6 +178,7 @@ module nif_plane
   ) u_cmd_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (cmd_valid),
     .in_ready  (cmd_ready),
     .in_data   ({cmd_hits, cmd_op, cmd_tag, cmd_page, cmd_col, cmd_count}),
@@ -190,6 +192,7 @@ module nif_plane
   ) u_xw_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (xw_valid),
     .in_ready  (xw_ready),
     .in_data   (xw_data),
@@ -204,6 +207,7 @@ module nif_plane
   ) u_rx_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (pb_rx_valid),
     .in_ready  (pb_rx_ready),
     .in_data   ({pb_rx_kind, pb_rx_data}),
@@ -217,6 +221,7 @@ module nif_plane
   ) u_pointer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .entry_key      (entry_key),
     .entry_valid    (entry_valid),
     .entry_run      (entry_run),
@@ -239,6 +244,7 @@ module nif_plane
   col_cache u_cache (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .fill_space  (cache_space),
     .reserve     (cache_reserve),
     .fill_valid  (cache_fill),
@@ -253,6 +259,7 @@ module nif_plane
   plane_ctrl u_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_pop          (head_pop),
     .head_op           (head_op),
@@ -320,6 +327,7 @@ module nif_plane
   fail_counter u_fail (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (verify_start),
     .start_page (head_page),
     .word_valid (verify_word),
@@ -340,6 +348,7 @@ module nif_plane
   ) u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .reg_valid         (reg_valid),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

@@ -5,6 +5,7 @@ module plane_ctrl
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // command buffer head
   input  logic                head_valid,
@@ -152,6 +153,12 @@ module plane_ctrl
   logic                drain_begin;
   logic                drain_end;
   logic                array_send;
+  logic                tx_clk;
+  logic                xr_clk;
+  logic                fill_load;
+  logic                fill_clk;
+  logic                array_load;
+  logic                array_clk;
 
   // command decode
   assign head_kind = head_op[1:0];
@@ -200,17 +207,22 @@ module plane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_open) begin
-      if (grant_drain) begin
-        pb_tx_kind <= PB_WRITE;
-        pb_tx_col <= drain_physical;
-        pb_tx_data <= cache_drain_word;
-      end else begin
-        pb_tx_kind <= (read_kind == KIND_VERIFY) ? PB_VERIFY : PB_READ;
-        pb_tx_col <= reads_from_head ? head_physical : fill_physical;
-        pb_tx_data <= '0;
-      end
+  clock_gate u_gate_tx (
+    .clk         (clk),
+    .enable      (tx_open),
+    .test_enable (scan_en),
+    .gated_clk   (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (grant_drain) begin
+      pb_tx_kind <= PB_WRITE;
+      pb_tx_col <= drain_physical;
+      pb_tx_data <= cache_drain_word;
+    end else begin
+      pb_tx_kind <= (read_kind == KIND_VERIFY) ? PB_VERIFY : PB_READ;
+      pb_tx_col <= reads_from_head ? head_physical : fill_physical;
+      pb_tx_data <= '0;
     end
   end
 
@@ -229,8 +241,15 @@ module plane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (xr_open) xr_data <= cache_drain_word;
+  clock_gate u_gate_xr (
+    .clk         (clk),
+    .enable      (xr_open),
+    .test_enable (scan_en),
+    .gated_clk   (xr_clk)
+  );
+
+  always_ff @(posedge xr_clk) begin
+    xr_data <= cache_drain_word;
   end
 
   // words that the drain side hands on
@@ -275,17 +294,34 @@ module plane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // fields of the transfer on the fill side
+  assign fill_load = take_transfer || !rst_n;
+
+  clock_gate u_gate_fill (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     if (!rst_n) begin
       fill_kind <= KIND_IN;
       fill_tag <= '0;
       fill_count <= '0;
-      request_left <= '0;
-      word_left <= '0;
-    end else if (take_transfer) begin
+    end else begin
       fill_kind <= head_kind;
       fill_tag <= head_tag;
       fill_count <= head_count;
+    end
+  end
+
+  // remaining counts, ungated, since their loads follow the page-buffer handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_left <= '0;
+      word_left <= '0;
+    end else if (take_transfer) begin
       request_left <= head_count - COUNT_W'(fill_first);
       word_left <= head_count;
     end else begin
@@ -345,12 +381,22 @@ module plane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // array command fields
+  assign array_load = take_array || !rst_n;
+
+  clock_gate u_gate_array (
+    .clk         (clk),
+    .enable      (array_load),
+    .test_enable (scan_en),
+    .gated_clk   (array_clk)
+  );
+
+  always_ff @(posedge array_clk) begin
     if (!rst_n) begin
       array_op <= '0;
       array_page <= '0;
       array_tag <= '0;
-    end else if (take_array) begin
+    end else begin
       array_op <= head_kind;
       array_page <= head_page;
       array_tag <= head_tag;

@@ -6,6 +6,7 @@ module plane_regs #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // register bus
   input  logic               reg_valid,
@@ -68,6 +69,9 @@ module plane_regs #(
   logic [31:0] reg_rdata;
   logic [20:0] added_data;
   logic [20:0] added_rdata;
+  logic        access_clk;
+  logic        limit_load;
+  logic        limit_clk;
 
   // take the access into registers first
   always_ff @(posedge clk) begin
@@ -75,13 +79,18 @@ module plane_regs #(
     else access_valid <= reg_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_valid) begin
-      access_write <= reg_write;
-      access_addr <= reg_addr;
-      access_data <= reg_wdata[19:0];
-      access_tag <= reg_tag;
-    end
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (reg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= reg_write;
+    access_addr <= reg_addr;
+    access_data <= reg_wdata[19:0];
+    access_tag <= reg_tag;
   end
 
   // decode
@@ -106,9 +115,18 @@ module plane_regs #(
   assign table_length = access_data[INDEX_W-1:0];
 
   // the fail-bit limit may change at any time, also while the plane is busy
-  always_ff @(posedge clk) begin
+  assign limit_load = (access_valid && access_write && at_fail_limit) || !rst_n;
+
+  clock_gate u_gate_fail_limit (
+    .clk         (clk),
+    .enable      (limit_load),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
     if (!rst_n) fail_limit <= '1;
-    else if (access_valid && access_write && at_fail_limit) fail_limit <= access_data;
+    else fail_limit <= access_data;
   end
 
   always_comb begin

@@ -6,6 +6,7 @@ module axi_regs (
   input  logic             axi_clk,
   input  logic             axi_rst_n,
   input  logic             axi_phase,
+  input  logic             scan_en,
 
   // AXI4-Lite
   input  logic             axi_awvalid,
@@ -108,6 +109,7 @@ module axi_regs (
   reg_file u_reg_file (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .axi_phase(axi_phase),
     .req_valid(req_valid),
     .req_write(req_write),

@@ -5,6 +5,7 @@ module ca_decoder
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // CA port
   input  logic               ca_valid,
@@ -45,6 +46,12 @@ module ca_decoder
   logic               transfer;
   logic               out_of_page;
   logic [4:0]         occupancy;
+  logic               page_load;
+  logic               first_load;
+  logic               count_load;
+  logic               page_clk;
+  logic               first_clk;
+  logic               count_clk;
 
   assign accept = ca_valid & ca_ready_q;
   assign opcode = ca_data[15:12];
@@ -79,26 +86,43 @@ module ca_decoder
     end
   end
 
-  // capture the fields
+  // capture the opcode and plane
   always_ff @(posedge clk) begin
-    if (accept) begin
-      case (word_q)
-        2'd0: begin
-          op_q <= opcode[2:0];
-          plane_q <= ca_data[11:10];
-        end
-        2'd1: begin
-          page_q <= ca_data;
-        end
-        2'd2: begin
-          first_q <= ca_data[COL_W-1:0];
-        end
-        default: begin
-          count_q <= ca_data[COUNT_W-1:0];
-        end
-      endcase
+    if (accept && (word_q == 2'd0)) begin
+      op_q <= opcode[2:0];
+      plane_q <= ca_data[11:10];
     end
   end
+
+  // capture the page and the columns, each behind its own clock gate
+  assign page_load = accept & (word_q == 2'd1);
+  assign first_load = accept & (word_q == 2'd2);
+  assign count_load = accept & (word_q == 2'd3);
+
+  clock_gate u_gate_page (
+    .clk(clk),
+    .enable(page_load),
+    .test_enable(scan_en),
+    .gated_clk(page_clk)
+  );
+
+  clock_gate u_gate_first (
+    .clk(clk),
+    .enable(first_load),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  clock_gate u_gate_count (
+    .clk(clk),
+    .enable(count_load),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge page_clk) page_q <= ca_data;
+  always_ff @(posedge first_clk) first_q <= ca_data[COL_W-1:0];
+  always_ff @(posedge count_clk) count_q <= ca_data[COUNT_W-1:0];
 
   // check the column range in the cycle after the last word
   assign transfer = ~array_q;

@@ -5,6 +5,7 @@ module cmd_queue
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // from the decoder
   input  logic               write_valid,
@@ -42,13 +43,30 @@ module cmd_queue
   logic [ENTRY_W-1:0]            head_q;
   logic [ENTRY_W-1:0]            write_entry;
   logic                          load_head;
+  logic [DEPTH-1:0]              entry_load;
+  logic [DEPTH-1:0]              entry_clk;
 
   assign write_entry = {write_op, write_plane, write_page, write_first, write_count, write_last};
   assign load_head = (~head_valid_q | head_pop) & (stored_q != 3'd0);
 
-  // store behind the head
-  always_ff @(posedge clk) begin
-    if (write_valid) entry_q[write_ptr_q] <= write_entry;
+  // Store behind the head, one clock gate for each entry. Keep the decoder's
+  // column range adder fast, because write_valid passes it and a gate needs
+  // its enable earlier than an entry needs its data.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_load[i] = write_valid & (write_ptr_q == 3'(i));
+    end
+  end
+
+  clock_gate u_gate_entry [DEPTH-1:0] (
+    .clk(clk),
+    .enable(entry_load),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge entry_clk[i]) entry_q[i] <= write_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

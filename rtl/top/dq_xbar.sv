@@ -5,6 +5,7 @@ module dq_xbar
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // order lists, written at issue
   input  logic                   in_push,
@@ -49,6 +50,11 @@ module dq_xbar
   logic [1:0]             skid_out_plane;
   logic [1:0]             side_free;
   logic                   skid_pop;
+  logic                   skid_slot;
+  logic [1:0]             skid_load;
+  logic [1:0]             skid_clk;
+  logic [1:0]             xw_load;
+  logic [1:0]             xw_clk;
   logic [3:0]             xw_valid_q;
   logic [1:0][WORD_W-1:0] xw_data_q;
 
@@ -62,6 +68,7 @@ module dq_xbar
   logic                   take;
   logic                   dqo_valid_q;
   logic [WORD_W-1:0]      dqo_data_q;
+  logic                   dqo_clk;
 
   order_list u_in_list (
     .clk(clk),
@@ -104,10 +111,22 @@ module dq_xbar
     if (skid_pop & ~dqi_accept) skid_count_next = skid_count_q - 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (dqi_accept) begin
-      skid_data_q[skid_head_q ^ skid_count_q[0]] <= dqi_data;
-      skid_plane_q[skid_head_q ^ skid_count_q[0]] <= in_head_plane;
+  // write the accepted word into the free slot
+  assign skid_slot = skid_head_q ^ skid_count_q[0];
+  assign skid_load[0] = dqi_accept & ~skid_slot;
+  assign skid_load[1] = dqi_accept & skid_slot;
+
+  clock_gate u_gate_skid [1:0] (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    always_ff @(posedge skid_clk[i]) begin
+      skid_data_q[i] <= dqi_data;
+      skid_plane_q[i] <= in_head_plane;
     end
   end
 
@@ -144,18 +163,25 @@ module dq_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (skid_pop && (skid_out_plane[1] == s[0])) begin
-        xw_data_q[s] <= skid_data_q[skid_head_q];
-      end
-    end
+  assign xw_load[0] = skid_pop & ~skid_out_plane[1];
+  assign xw_load[1] = skid_pop & skid_out_plane[1];
+
+  clock_gate u_gate_xw_data [1:0] (
+    .clk(clk),
+    .enable(xw_load),
+    .test_enable(scan_en),
+    .gated_clk(xw_clk)
+  );
+
+  for (genvar s = 0; s < 2; s++) begin : g_xw_data
+    always_ff @(posedge xw_clk[s]) xw_data_q[s] <= skid_data_q[skid_head_q];
   end
 
   // receive buffers of the read streams
   link_buffer #(.WIDTH(WORD_W)) u_xr_buffer0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(xr_valid[0]),
     .in_ready(xr_ready[0]),
     .in_data(xr_data[0]),
@@ -167,6 +193,7 @@ module dq_xbar
   link_buffer #(.WIDTH(WORD_W)) u_xr_buffer1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(xr_valid[1]),
     .in_ready(xr_ready[1]),
     .in_data(xr_data[1]),
@@ -178,6 +205,7 @@ module dq_xbar
   link_buffer #(.WIDTH(WORD_W)) u_xr_buffer2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(xr_valid[2]),
     .in_ready(xr_ready[2]),
     .in_data(xr_data[2]),
@@ -189,6 +217,7 @@ module dq_xbar
   link_buffer #(.WIDTH(WORD_W)) u_xr_buffer3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(xr_valid[3]),
     .in_ready(xr_ready[3]),
     .in_data(xr_data[3]),
@@ -214,9 +243,14 @@ module dq_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) dqo_data_q <= buffer_data[out_head_plane];
-  end
+  clock_gate u_gate_dqo_data (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(dqo_clk)
+  );
+
+  always_ff @(posedge dqo_clk) dqo_data_q <= buffer_data[out_head_plane];
 
   assign dqi_ready = dqi_ready_q;
   assign dqo_valid = dqo_valid_q;

@@ -352,6 +352,7 @@ module nif_top
   ca_decoder u_ca_decoder (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ca_valid(ca_valid),
     .ca_ready(ca_ready),
     .ca_data(ca_data),
@@ -370,6 +371,7 @@ module nif_top
   cmd_queue u_cmd_queue (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write_valid(write_valid),
     .write_op(write_op),
     .write_plane(write_plane),
@@ -432,6 +434,7 @@ module nif_top
   dq_xbar u_dq_xbar (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_push(in_push),
     .out_push(out_push),
     .push_plane(push_plane),
@@ -460,6 +463,7 @@ module nif_top
     .axi_clk(axi_clk),
     .axi_rst_n(axi_domain_rst_n),
     .axi_phase(axi_phase),
+    .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -3,6 +3,7 @@
 module reg_file (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            axi_phase,
 
   // requests from the AXI port, held on axi_clk
@@ -112,6 +113,10 @@ module reg_file (
   logic [3:0]       plane_ready_q;
   logic [1:0]       ca_error_q;
   logic [31:0]      issue_count_q;
+  logic [1:0]       bus_load;
+  logic [1:0]       bus_clk;
+  logic             response_clk;
+  logic             issue_count_clk;
 
   // decode the request
   assign region = req_addr[15:12];
@@ -241,14 +246,23 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (send && (send_plane[1] == s[0])) begin
-        reg_write_q[s] <= send_write;
-        reg_addr_q[s] <= word;
-        reg_wdata_q[s] <= send_wdata;
-        reg_tag_q[s] <= tag_q + 2'd1;
-      end
+  // load the bus registers of the target's side
+  assign bus_load[0] = send & ~send_plane[1];
+  assign bus_load[1] = send & send_plane[1];
+
+  clock_gate u_gate_bus [1:0] (
+    .clk(clk),
+    .enable(bus_load),
+    .test_enable(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  for (genvar s = 0; s < 2; s++) begin : g_bus
+    always_ff @(posedge bus_clk[s]) begin
+      reg_write_q[s] <= send_write;
+      reg_addr_q[s] <= word;
+      reg_wdata_q[s] <= send_wdata;
+      reg_tag_q[s] <= tag_q + 2'd1;
     end
   end
 
@@ -264,11 +278,16 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result) begin
-      rsp_resp_q <= result_resp;
-      rsp_rdata_q <= result_data;
-    end
+  clock_gate u_gate_response (
+    .clk(clk),
+    .enable(result),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_resp_q <= result_resp;
+    rsp_rdata_q <= result_data;
   end
 
   // PLANE_READY, cleared whenever the planes are not on
@@ -296,10 +315,17 @@ module reg_file (
   end
 
   // ISSUE_COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_issue_count (
+    .clk(clk),
+    .enable(issue_pulse),
+    .test_enable(scan_en),
+    .gated_clk(issue_count_clk)
+  );
+
+  always_ff @(posedge issue_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_count_q <= '0;
-    end else if (issue_pulse) begin
+    end else begin
       issue_count_q <= issue_count_q + 32'd1;
     end
   end
