@@ -15,6 +15,7 @@ KINDS = [
     ("hold", "hold repair"),
     ("port", "port buffers"),
     ("antenna", "antenna diodes"),
+    ("spare", "spare cells"),
     ("macro", "macros (banks, planes)"),
 ]
 
@@ -80,13 +81,15 @@ def kind_of(name, master, synth_names, clamp_pattern):
         return "antenna"
     if master.startswith("sg13g2_tie"):
         return "tie"
+    if name.startswith("spare_"):
+        return "spare"
     if "lgcp" in master:
         return "clock_gate"
     if clamp_pattern and clamp_pattern.search(name):
         return "clamp"
     if name.startswith("clkbuf") or name.startswith("clkload") or name.startswith("clkinv"):
         return "clock"
-    if name.startswith("hold"):
+    if name.startswith(("hold", "scan_delay")):
         return "hold"
     if name.startswith(("input", "output")) or re.match(r"scan_(in|out)_buffer", name):
         return "port"

@@ -27,7 +27,7 @@ SIGNOFF_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leaka
 # Count repairs in the layout logs
 LOG_CODES = re.compile(r"\[INFO (RSZ-00(27|28|32|34|35|36|37|38|40|42|59)|CTS-0018|GRT-0015)\]")
 
-INSERTED_KINDS = ("tie", "clock", "setup", "hold", "port", "antenna", "other")
+INSERTED_KINDS = ("tie", "clock", "setup", "hold", "port", "antenna", "spare", "other")
 UNIT_KIND_LABELS = {
     "clock": "clock tree buffers (layout)",
     "setup": "setup and design repair (layout)",
@@ -35,6 +35,7 @@ UNIT_KIND_LABELS = {
     "tie": "tie cells (layout)",
     "port": "port buffers (layout)",
     "antenna": "antenna diodes (layout)",
+    "spare": "spare cells (layout)",
     "other": "cells of no known kind (layout)",
 }
 
@@ -46,7 +47,8 @@ REASONS = [
     ("wire length", ("max_length", "wire", "repeater")),
     ("setup (rebuffer)", ("rebuffer",)),
     ("setup (remap, split, clone)", ("remap", "split", "gate_clone", "clone")),
-    ("hold", ("hold",)),
+    ("hold", ("hold", "scan_delay")),
+    ("spare", ("spare_",)),
     ("tie", ()),
     ("port", ("input", "output", "scan_in_buffer", "scan_out_buffer")),
     ("antenna", ()),

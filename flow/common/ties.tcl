@@ -40,6 +40,11 @@ proc share_ties {radius max_loads {skip {}}} {
     }
     set sink [lindex $sinks 0]
     set load [$sink getInst]
+    # Leave each macro pin its own tie, because a shared tie net's edge at
+    # the banks' BIST pins broke their slew limit of 0.38 ns.
+    if {[[$load getMaster] isBlock]} {
+      continue
+    }
     set skipped 0
     foreach pattern $skip {
       if {[string match $pattern [$load getName]]} {
@@ -55,7 +60,6 @@ proc share_ties {radius max_loads {skip {}}} {
 
   # group the loads of each master by buckets of the radius
   set removed 0
-  set held_nets 0
   dict for {master entries} $loads {
     set buckets {}
     set index 0
@@ -130,22 +134,13 @@ proc share_ties {radius max_loads {skip {}}} {
         odb::dbNet_destroy $old_net
         incr removed
       }
-      # Keep a tie net into a macro whole, since repair otherwise gives every
-      # macro pin a tie of its own.
-      foreach sink [$net getITerms] {
-        if {[[[$sink getInst] getMaster] isBlock]} {
-          $net setDoNotTouch 1
-          incr held_nets
-          break
-        }
-      }
       set count [llength $group]
       $keep_tie setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
       $keep_tie setPlacementStatus PLACED
       incr after
     }
   }
-  puts [format "ties: %d tie cells, %d shared ties within %.1f um of up to %d loads, %d removed, %d nets into macros held" \
-    $before $after $radius $max_loads $removed $held_nets]
+  puts [format "ties: %d tie cells, %d shared ties within %.1f um of up to %d loads, %d removed" \
+    $before $after $radius $max_loads $removed]
   return $removed
 }

@@ -547,46 +547,87 @@ proc top_delay_register_branch {cells} {
 # come out at the core registers' mean arrival. Built as a sink of the
 # core registers' branch, the divider took the delay that aligns those
 # registers with the planes, and the AXI registers ran 1.8 ns late.
-proc top_align_axi_divider {divider_pin axi_clock core_clock reach_um delay_cell} {
+proc top_align_axi_divider {divider_pin mux_test_pin axi_clock core_clock reach_um pad_cell delay_cell} {
   set block [ord::get_db_block]
   set divider [get_pins $divider_pin]
   if {[llength $divider] != 1} {
     error "no single divider clock pin $divider_pin"
   }
-  set mean_of {{pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-      if {![string match sg13g2_* [get_property [get_property $pin instance] ref_name]]} {
-        continue
-      }
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-    list [expr {$count ? $sum / $count : 0.0}] $count
-  }}
-  lassign [apply $mean_of [all_registers -clock $axi_clock -clock_pins]] axi_mean axi_count
-  lassign [apply $mean_of [all_registers -clock $core_clock -clock_pins]] core_mean core_count
+  set divider_name [get_full_name $divider]
+  lassign [top_register_mean [all_registers -clock $axi_clock -clock_pins]] axi_mean axi_count
+  lassign [top_register_mean [all_registers -clock $core_clock -clock_pins]] core_mean core_count
   set divider_arrival [get_property $divider arrival_max_rise]
   set behind [expr {$axi_mean - $divider_arrival}]
   set target [expr {$core_mean - $behind}]
+  puts [format "clock: %d AXI registers at %.3f ns, %.3f ns behind the divider; %d core registers at %.3f ns" \
+    $axi_count $axi_mean $behind $core_count $core_mean]
+  top_clock_from_tree $divider_name $core_clock $target $reach_um $pad_cell divider
 
-  # the tree buffer near the divider whose output arrives nearest the
-  # target, not later
-  set flop [[$block findInst [get_full_name [get_property $divider instance]]] findITerm CLK]
-  set flop_box [[$flop getInst] getBBox]
-  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  # In test mode the clock mux passes the core clock on A1 in place of the
+  # divider's output on A0. Give A1 the arrival that A0 now has, so that
+  # the AXI registers keep their place in shift too.
+  estimate_parasitics -placement
+  set mux_inst [file dirname $mux_test_pin]
+  set divided [get_property [get_pins $mux_inst/A0] arrival_max_rise]
+  top_clock_from_tree $mux_test_pin $core_clock $divided $reach_um $pad_cell "clock mux test input"
+
+  # Put a delay cell ahead of the next register's scan input. The divider
+  # now clocks that far ahead of its chain neighbour, and hold repair would
+  # pad the divider's output, which also starts the AXI clock.
+  set flop [$block findInst [file dirname $divider_name]]
+  set scan_pins {}
+  foreach load [[[$flop findITerm Q] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      lappend scan_pins [get_pins [[$load getInst] getName]/SCD]
+    }
+  }
+  if {[llength $scan_pins] > 0} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $scan_pins -buffer_name scan_delay_divider
+  }
+  estimate_parasitics -placement
+}
+
+# Mean rising arrival at the kit's registers among the given clock pins
+proc top_register_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {![string match sg13g2_* [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
+# Move a clock pin to the latest buffer of the ungated core tree within
+# reach that arrives before the target, then pad it with clock buffers up
+# to the target.
+proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst [file dirname $pin_name]]
+  set iterm [$inst findITerm [file tail $pin_name]]
+  set box [$inst getBBox]
+  set reach [expr {round($reach_um * $dbu)}]
+  set root [$block findNet $core_clock]
+  set before [get_property [get_pins $pin_name] arrival_max_rise]
+
   set best ""
   set best_arrival 0.0
-  set root [$block findNet $core_clock]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf* $name]} {
+  foreach candidate [$block getInsts] {
+    set name [$candidate getName]
+    if {![string match clkbuf* $name] || [string match clkbuf_axi_delay* $name]} {
+      continue
+    }
+    set near [$candidate getBBox]
+    if {abs([$near xCenter] - [$box xCenter]) + abs([$near yCenter] - [$box yCenter]) > $reach} {
       continue
     }
 
     # take only buffers that the clock port reaches through buffers alone
-    set up $inst
+    set up $candidate
     set free 1
     while {1} {
       set net [[$up findITerm A] getNet]
@@ -594,12 +635,12 @@ proc top_align_axi_divider {divider_pin axi_clock core_clock reach_um delay_cell
         break
       }
       set driver ""
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
         }
       }
-      if {$driver eq "" || [$driver findITerm A] eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
         set free 0
         break
       }
@@ -608,45 +649,28 @@ proc top_align_axi_divider {divider_pin axi_clock core_clock reach_um delay_cell
     if {!$free} {
       continue
     }
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {abs([$box xCenter] - [$flop_box xCenter]) + abs([$box yCenter] - [$flop_box yCenter]) > $reach} {
-      continue
-    }
     set arrival [get_property [get_pins $name/X] arrival_max_rise]
     if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-      set best $inst
+      set best $candidate
       set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    error "no clock tree point before $target ns for the divider"
+    error "no clock tree point within $reach_um um before $target ns for the $label"
   }
+  $iterm disconnect
+  $iterm connect [[$best findITerm X] getNet]
+  estimate_parasitics -placement
 
-  # Move the divider's clock pin. The divider stays where it is, beside its
-  # neighbours on the scan chain.
-  $flop disconnect
-  $flop connect [[$best findITerm X] getNet]
-
-  # Put a delay cell ahead of the next register's scan input. The divider
-  # now clocks that far ahead of its chain neighbour, and hold repair would
-  # pad the divider's output, which also starts the AXI clock.
-  set output [[$flop getInst] findITerm Q]
-  set scan_pins {}
-  foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "SCD"} {
-      lappend scan_pins [get_pins [[$load getInst] getName]/SCD]
-    }
+  # pad up to the target, one buffer at a time
+  lassign [$inst getLocation] x y
+  set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set pads 0
+  while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - 0.06 && $pads < 24} {
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -buffer_name clkbuf_axi_delay -location $place
+    estimate_parasitics -placement
+    incr pads
   }
-  if {[llength $scan_pins] > 0} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $scan_pins -buffer_name scan_delay_divider
-  }
-  puts [format "clock: %d AXI registers at %.3f ns, %.3f ns behind the divider; %d core registers at %.3f ns" \
-    $axi_count $axi_mean $behind $core_count $core_mean]
-  puts [format "clock: divider moved from %.3f ns to %s at %.3f ns, target %.3f ns" \
-    $divider_arrival [$best getName] $best_arrival $target]
-  return $best_arrival
+  puts [format "clock: %s moved from %.3f ns to %s at %.3f ns and %d buffers, %.3f ns, target %.3f ns" \
+    $label $before [$best getName] $best_arrival $pads [get_property [get_pins $pin_name] arrival_max_rise] $target]
 }

@@ -86,15 +86,30 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $gated_nets] gated nets get subtrees of their own"
 
-# Build each region's tree and the gated subtrees, then the trunk from the
-# port to the taps, which the tree builder balances against the regions'
-# own latency.
+# Build the gated subtrees first, then each region's tree, which takes a
+# gate's clock pin as a sink as late as the gate and its subtree, and last
+# the trunk from the port to the taps, which the tree builder balances
+# against the regions' own latency.
 # IHP's fanout limit of 8 binds the leaves of the tree too
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis {*}[tool_options clock_tree_synthesis] -root_buf $CTS_GATED_ROOT_BUF -buf_list $CTS_GATED_BUF_LIST \
+    -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -distance_between_buffers $CTS_BUF_DISTANCE \
+    -clk_nets $gated_nets
+}
+set gated_buffers [get_cells -quiet clkbuf_*]
+if {[llength $gated_buffers] > 0} {
+  set_dont_touch $gated_buffers
+}
 clock_tree_synthesis {*}[tool_options clock_tree_synthesis] -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -distance_between_buffers $CTS_BUF_DISTANCE \
-  -clk_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $gated_nets]
+  -clk_nets [lmap net [dict values $tap_nets] {$net getName}]
+if {[llength $gated_buffers] > 0} {
+  unset_dont_touch $gated_buffers
+}
 report_cts > [report_file cts_regions.rpt]
 
 # Hold the regions' buffers while the trunk is built, because the tree

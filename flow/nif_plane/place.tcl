@@ -14,6 +14,10 @@ buffer_ports -inputs -outputs -buffer_cell $BUFFER_CELL
 # placement otherwise buffered with about 590 cells across the plane.
 repair_tie_fanout
 
+# Price the registers' clock pins by their clocks, so that placement lines
+# up the registers behind each clock gate.
+set_opt_config -area_per_power 1
+
 # Place once to find where the scan registers sit. Placement weights nets by
 # slack but keeps none of its own buffers, which it sized for slack that the
 # plane has in hand.

@@ -58,15 +58,15 @@ set MAX_TRANSITION 0.75
 # four planes is BLOCK_ASPECT to 1. CELL_GROWTH allows for the clock tree,
 # repair and spare cells still to come.
 set CORE_UTILIZATION 52
-set CELL_GROWTH 1.12
+set CELL_GROWTH 1.26
 set BLOCK_ASPECT 5.0
 # The block around the planes, as the top's floorplan makes it: its center
 # from the top's own cell area, the channels, the south bus channel and the
 # north rows.
-set BLOCK_CENTER_WIDTH 482.0
+set BLOCK_CENTER_WIDTH 431.04
 set BLOCK_CHANNEL 39.84
 set BLOCK_SOUTH 162.54
-set BLOCK_NORTH 26.46
+set BLOCK_NORTH 30.24
 set CORE_MARGIN {4.8 3.78}
 set TRACK_PITCH {0.48 0.42}
 set MACRO_PLACE_HALO {10 10}
@@ -129,15 +129,22 @@ set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
 set CLOCK_GATE_CELL sg13g2_slgcp_1
-set CTS_CLUSTER_DIAMETER 50
+# A gate drives 8 to 98 registers from the kit's single drive strength, so
+# its subtree starts from a middle-sized buffer.
+set CTS_GATED_ROOT_BUF sg13g2_buf_4
+set CTS_GATED_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Leaf clusters of up to 8 registers over 100 um, which kept the slew at a
+# register under 85 ps and took 716 buffers where 50 um took 971.
+set CTS_CLUSTER_DIAMETER 100
 set CTS_BUF_DISTANCE 100
 # region taps stand just east of the banks' halo
 set CTS_TAP_GAP 15.0
 # Repair aims at the sign-off targets of 0.15 ns of setup and 0.05 ns of
-# hold plus the 0.30 ns and 0.013 ns by which sign-off read the plane's
-# slacks below the flow's in release 1.1.
+# hold plus the 0.30 ns by which sign-off read the plane's setup slack
+# below the flow's in release 1.1, and the 0.025 ns of hold that routing and
+# sign-off took from the gated plane's global-route figure.
 set SETUP_SLACK_MARGIN 0.45
-set HOLD_SLACK_MARGIN 0.07
+set HOLD_SLACK_MARGIN 0.08
 
 # global route
 # Keep back 0.65 of Metal2 and 0.5 of Metal3 for the detailed router. The

@@ -72,9 +72,10 @@ set CELL_GROWTH 1.20
 # Widest channel between two planes, rounded down to whole sites
 set PLANE_CHANNEL 40
 set SOUTH_CHANNEL_MIN 160
-# Seven north rows, because with four the clamps and buffers of 169 ports
-# a plane overflowed global routing along the edge.
-set NORTH_ROWS 7
+# Eight north rows, because the clamps, buffers and hold cells of 169 ports
+# a plane overflowed global routing along the edge with four, and with
+# seven once the planes' pin spans narrowed to about 290 um.
+set NORTH_ROWS 8
 set EDGE_ROWS 1
 set PLANE_ORIENT {R0 R0 MY MY}
 set TRACK_PITCH {0.48 0.42}
@@ -155,7 +156,8 @@ set SPARE_GROUPS 13
 set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
-set CTS_CLUSTER_DIAMETER 50
+# Leaf clusters of up to 8 registers over 100 um, as in the plane
+set CTS_CLUSTER_DIAMETER 100
 set CTS_BUF_DISTANCE 100
 # Two cells ahead of the top registers' branch. Without them flat timing
 # found the planes' registers 0.10 to 0.13 ns later than the top's at the
@@ -163,7 +165,9 @@ set CTS_BUF_DISTANCE 100
 # plane 2 still ran 0.222 ns behind the queue's head registers.
 set CTS_REGISTER_DELAY_CELLS {sg13g2_buf_8 sg13g2_buf_16}
 set AXI_DIVIDER_CLOCK_PIN {u_clock_div.divider_q*/CLK}
+set AXI_MUX_TEST_PIN u_clock_div.u_clock_mux/A1
 set AXI_DIVIDER_REACH 300
+set AXI_DIVIDER_PAD sg13g2_buf_4
 set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
 # Hold repair aims at the sign-off target of 0.05 ns, because sign-off read
 # the top's hold slack no worse than the flow did in release 1.1.
@@ -173,9 +177,10 @@ set HOLD_SLACK_MARGIN 0.05
 # flat timing read their hold 0.15 ns worse than the top alone.
 set OUTPUT_HOLD_PORTS {ca_* dqi_* dqo_*}
 set OUTPUT_HOLD_MARGIN 0.15
-# Setup repair aims at the sign-off target of 0.15 ns plus the 0.19 ns by
-# which sign-off read the top's setup slack below the flow's in release 1.1.
-set SETUP_SLACK_MARGIN 0.34
+# Setup repair aims at the sign-off target of 0.15 ns plus the 0.22 ns by
+# which sign-off read the top's setup slack below the flow's on the first
+# gated layout.
+set SETUP_SLACK_MARGIN 0.37
 
 # global route
 # Count every track. With 0.65 kept back on Metal2 and 0.5 on Metal3 the
