@@ -75,6 +75,15 @@ check-top-spef:
 # so that no more than CHECK_THREADS threads run
 CHECK_FLAT_INPUTS = check-top-spef checks/flat_design.tcl checks/flat_timing.tcl checks/flat_timing.py
 
+# The specification's bounds on flat slack, and the plane's configuration
+# that holds its port budgets
+CHECK_FLAT_BOUNDS ?= --setup-bound 0.15 --hold-bound 0.05 --plane-config signoff/nif_plane.toml
+
+# The plane's south links, and the setup uncertainty of clk in the limits,
+# for the links' delays against the plane's port budgets
+CHECK_SOUTH_PORTS ?= cmd_* xw_* xr_* ptr_* sts_* reg_*
+CHECK_SETUP_UNCERTAINTY ?= 0.22
+
 # Time one mode at one corner: mode, corner, output folder, constraint files
 define check_flat_session
 	@mkdir -p $(3) && rm -f $(3)/summary.tsv
@@ -82,6 +91,7 @@ define check_flat_session
 	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" \
 	    CHECK_PLANE_NETLIST=$(CHECK_PLANE_DIR)/final.v CHECK_PLANE_SPEF=$(CHECK_PLANE_DIR)/final.spef \
 	    CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SDC="$(4)" \
+	    CHECK_SOUTH_PORTS="$(CHECK_SOUTH_PORTS)" CHECK_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) \
 	    $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/flat_timing.tcl > $(3)/session.log 2>&1 \
 	    || { tail -n 15 $(3)/session.log; echo "checks: flat timing of $(1) at $(2) did not finish"; }
 
@@ -91,10 +101,10 @@ check-flat-timing: $(CHECK_FLAT_INPUTS)
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 	    $(call check_flat_session,$(mode),$(corner),$(CHECK_DIR)/flat/$(mode)_$(corner),$(call check_mode_sdc,$(mode)))))
 	@$(CHECK_PYTHON) checks/flat_timing.py --dir $(CHECK_DIR)/flat --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
-	    --stopped $(CHECK_STOPPED_MODES) | tee $(CHECK_DIR)/flat/verdict.log; exit $${PIPESTATUS[0]}
+	    --stopped $(CHECK_STOPPED_MODES) $(CHECK_FLAT_BOUNDS) | tee $(CHECK_DIR)/flat/verdict.log; exit $${PIPESTATUS[0]}
 
 CHECK_FLAT_BAD_DIR = $(CHECK_DIR)/bad/flat
-CHECK_FLAT_BAD = $(CHECK_PYTHON) checks/flat_timing.py --dir $(CHECK_FLAT_BAD_DIR) --modes func --corners slow
+CHECK_FLAT_BAD = $(CHECK_PYTHON) checks/flat_timing.py --dir $(CHECK_FLAT_BAD_DIR) --modes func --corners slow $(CHECK_FLAT_BOUNDS)
 
 check-flat-timing-bad: $(CHECK_FLAT_INPUTS) $(CHECK_CASES)/static_flat_timing_bad.sdc $(CHECK_CASES)/static_flat_timing_bad.expected
 	$(call check_flat_session,func,slow,$(CHECK_FLAT_BAD_DIR)/func_slow,\

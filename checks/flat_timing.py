@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import tomllib
 
 from verdict import Verdict, progress
 
@@ -23,6 +24,39 @@ def slack(values, key):
     return None if value == "none" else float(value)
 
 
+def read_budgets(path):
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    for port in config.get("timing", {}).get("port", []):
+        if "cmd_*" in port.get("name", []):
+            return {"input": float(port["input_ns"][1]), "output": float(port["output_ns"][1])}
+    raise SystemExit(f"flat timing: no south port budget (cmd_*) in {path}")
+
+
+def judge_links(verdict, path, budgets, where):
+    if not os.path.exists(path):
+        verdict.item(f"links/{where}", False, f"{path} is missing")
+        return
+    rows = []
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        for line in stream:
+            if line.strip():
+                rows.append(dict(zip(header, line.rstrip("\n").split("\t"))))
+    if len(rows) != 8:
+        verdict.item(f"links/{where}", False, f"{path} holds {len(rows)} rows, not 8")
+        return
+    for row in rows:
+        key = f"links/{where}/{row['plane']}/{row['direction']}"
+        if row["worst"] == "none":
+            verdict.item(key, False, "no timed south link")
+            continue
+        delay = float(row["worst"])
+        budget = budgets[row["direction"]]
+        verdict.item(key, delay <= budget,
+                     f"longest {row['direction']} link {delay:.3f} ns ({row['port']}), budget {budget:.2f} ns")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder with one MODE_CORNER folder each")
@@ -30,7 +64,14 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--stopped", nargs="*", default=[],
                         help="modes whose plane clocks are stopped, so the pointer link has no path")
+    parser.add_argument("--setup-bound", type=float, default=0.0, help="least setup slack, ns")
+    parser.add_argument("--hold-bound", type=float, default=0.0, help="least hold slack, ns")
+    parser.add_argument("--plane-config", help="the plane's sign-off configuration, for its south port budgets")
     arguments = parser.parse_args()
+
+    budgets = None
+    if arguments.plane_config:
+        budgets = read_budgets(arguments.plane_config)
 
     verdict = Verdict("flat timing")
     rows = []
@@ -57,9 +98,15 @@ def main():
                 continue
 
             rows.append((mode, corner, setup_wns, setup_tns, hold_worst, hold_tns, *stages["link"], *stages["hazard"]))
-            verdict.item(f"setup/{where}", setup_worst >= 0,
-                         f"WNS {setup_wns:.3f} ns, TNS {setup_tns:.3f} ns, worst slack {setup_worst:.3f} ns")
-            verdict.item(f"hold/{where}", hold_worst >= 0, f"worst slack {hold_worst:.3f} ns, TNS {hold_tns:.3f} ns")
+            verdict.item(f"setup/{where}", setup_worst >= arguments.setup_bound,
+                         f"WNS {setup_wns:.3f} ns, TNS {setup_tns:.3f} ns, worst slack {setup_worst:.3f} ns, "
+                         f"bound {arguments.setup_bound:.3f} ns")
+            verdict.item(f"hold/{where}", hold_worst >= arguments.hold_bound,
+                         f"worst slack {hold_worst:.3f} ns, TNS {hold_tns:.3f} ns, bound {arguments.hold_bound:.3f} ns")
+
+            # The south links against the plane's budgets, at the slow corner
+            if budgets is not None and mode == "func" and corner == "slow":
+                judge_links(verdict, os.path.join(arguments.dir, f"{mode}_{corner}", "links.tsv"), budgets, where)
 
             # The link has no path only where the plane clocks are stopped.
             link_setup, link_hold = stages["link"]

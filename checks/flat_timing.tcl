@@ -82,5 +82,72 @@ foreach {stage from to} [list link $pointers $bundle hazard [concat $bundle $hea
     report_checks -from $from -to $to -path_delay $side -group_path_count 3 -digits 3 >> $hazard
   }
 }
+
+# South links of each plane, as delays from the mean clock arrival at the
+# plane's registers, to hold against the plane's port budgets. An input's
+# delay is its arrival at the plane's input buffer; an output's is what
+# the top's path takes beyond the plane's output buffer, setup included.
+set period [get_property [get_clocks clk] period]
+set clock_uncertainty [setting CHECK_SETUP_UNCERTAINTY]
+set south_ports [setting CHECK_SOUTH_PORTS]
+set links [open [file join $out_dir links.tsv] w]
+puts $links "plane\tdirection\tworst\tport\tdelay"
+foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $plane/* [get_full_name $pin]]} {
+      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "flat: no registers in $plane"
+  }
+  set mean [expr {$sum / $count}]
+  foreach direction {input output} {
+    set worst none
+    set worst_port ""
+    foreach pattern $south_ports {
+      foreach port [get_pins -of_objects [get_cells $plane] -filter "direction == $direction"] {
+        set name [lindex [split [get_full_name $port] /] end]
+        if {![string match $pattern $name]} {
+          continue
+        }
+        set net [get_nets -of_objects $port]
+        set delay none
+        foreach leaf [get_pins -of_objects $net -leaf] {
+          set inside [string match $plane/* [get_full_name $leaf]]
+          if {$direction eq "input" && $inside && [get_property $leaf direction] eq "input"} {
+            set arrival [get_property $leaf arrival_max]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+              set value [expr {$arrival - $mean}]
+              if {$delay eq "none" || $value > $delay} {
+                set delay $value
+              }
+            }
+          }
+          if {$direction eq "output" && $inside && [get_property $leaf direction] eq "output"} {
+            set arrival [get_property $leaf arrival_max]
+            set slack [get_property $leaf slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e20} {
+              set value [expr {$period + $mean - $clock_uncertainty - ($arrival + $slack)}]
+              if {$delay eq "none" || $value > $delay} {
+                set delay $value
+              }
+            }
+          }
+        }
+        if {$delay ne "none" && ($worst eq "none" || $delay > $worst)} {
+          set worst $delay
+          set worst_port $name
+        }
+      }
+    }
+    puts $links "$plane\t$direction\t[finite $worst]\t$worst_port\t[format %.4f $mean]"
+  }
+}
+close $links
+
 close $summary
 puts "flat: wrote [file join $out_dir summary.tsv]"

@@ -85,7 +85,9 @@ def main():
     parser.add_argument("--utilization", type=float, default=52.0, help="target in percent")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="in percentage points")
     parser.add_argument("--channel-max", type=float, default=40.0)
-    parser.add_argument("--center-min", type=float, default=550.0)
+    parser.add_argument("--center-utilization", type=float, default=46.7,
+                        help="density in percent at which the top's center routed, which its cells may not pass")
+    parser.add_argument("--center-tolerance", type=float, default=5.0, help="in percentage points")
     parser.add_argument("--aspect", type=float, default=5.0)
     parser.add_argument("--aspect-tolerance", type=float, default=0.05, help="as a share of the aspect")
     parser.add_argument("--planes", type=int, default=4)
@@ -163,8 +165,23 @@ def main():
     for west, east in zip(placed, placed[1:]):
         gap = east[0] - west[2]
         if west is placed[middle - 1]:
-            verdict.item("center_width", gap >= arguments.center_min,
-                         f"{gap:.2f} um between {west[4]} and {east[4]}, at least {arguments.center_min:g} um")
+            center_area = 0.0
+            for master, place in top["components"].values():
+                if place is None or master == arguments.plane_cell or master not in macros:
+                    continue
+                cell_width, cell_height, kind = macros[master]
+                if kind.startswith("BLOCK") or kind == "CORE SPACER" or master.startswith("sg13g2_fill"):
+                    continue
+                x = place[0] / units + cell_width / 2
+                if west[2] <= x < east[0]:
+                    center_area += cell_width * cell_height
+            die_box = top["die"]
+            center_height = (die_box[3] - die_box[1]) / units
+            density = 100.0 * center_area / (gap * center_height)
+            limit = arguments.center_utilization + arguments.center_tolerance
+            verdict.item("center_width", density <= limit,
+                         f"{gap:.2f} um between {west[4]} and {east[4]}, its cells {density:.1f}% of its area, "
+                         f"at most {limit:g}%")
         else:
             verdict.item(f"channel/{west[4]}-{east[4]}", 0 < gap <= arguments.channel_max,
                          f"{gap:.2f} um, at most {arguments.channel_max:g} um")

@@ -18,8 +18,8 @@ sdc = ["constraints/nif_plane/shift.sdc"]
 [[timing.port]]
 name = ["cmd_*", "xw_*", "xr_*", "ptr_*", "sts_*", "reg_*"]
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

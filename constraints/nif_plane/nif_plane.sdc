@@ -23,11 +23,12 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# South links to the top: command, crossbar, pointers, status, register bus
+# South links to the top: command, crossbar, pointers, status, register bus.
+# The budget is the top's longest link (3.56 ns in release 1.1), rounded up.
 set south {cmd_* xw_* xr_* ptr_* sts_* reg_*}
-set_input_delay {*}$core -max 3.0 [get_ports $south -filter "direction == input"]
+set_input_delay {*}$core -max 3.6 [get_ports $south -filter "direction == input"]
 set_input_delay {*}$core -min 0.0 [get_ports $south -filter "direction == input"]
-set_output_delay {*}$core -max 3.0 [get_ports $south -filter "direction == output"]
+set_output_delay {*}$core -max 3.6 [get_ports $south -filter "direction == output"]
 set_output_delay {*}$core -min 0.0 [get_ports $south -filter "direction == output"]
 
 # Page buffer and array controller, through the top's clamps and north buffers
