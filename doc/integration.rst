@@ -209,6 +209,23 @@ plane p (0 to 3) ``scan_in[4p+7:4p+4]``, ``scan_out[4p+7:4p+4]``  571, 571, 571 
 
 The plane chains pass through the planes' clamps and come out true. The chain files list every register in shift order, from the register next to the scan input, with the plane registers named inside their instance (``u_plane1/...``).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change after tape-out. They stand in groups of 20 (four scan flip-flops, inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer), 10 groups spread over each plane's core and 13 over the top's center and the south channel on either side of it. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. The Spare cells section of the Kasama-NIF specification lists the cells of a group.
+
+A spare's inputs are tied, ``RESET_B`` high and every other input low, through tie cells that it shares with up to seven other loads nearby. Its outputs are open. A spare flip-flop is a sink of the clock tree like any register, on its region's tap inside a plane and on the core tree at the top, so it runs on ``clk`` and needs no clock change when you use it. It is not scanned. Its ``SCD`` and ``SCE`` are tied low, its ``D`` low and its ``RESET_B`` high, and it is on no scan chain, so a spare flip-flop that you use stays out of the chain files and the scan test.
+
+To use a spare in a metal-only change:
+
+1. Disconnect each input that you need from its tie net. The tie keeps driving its other loads.
+2. Wire the input to the logic, and the output to its new loads.
+3. Reroute the changed nets.
+
+No cell is added, moved or resized, so the base layers stay as they are. An input that you do not use stays on its tie.
+
+The plane's spares are inside the hardened partition, which is placed four times. A change to a plane is therefore made once, in the plane's layout, and holds for all four planes.
+
 Known limits
 ------------
 

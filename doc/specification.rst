@@ -156,7 +156,405 @@ shift        port ``clk`` in scan shift                     40 ns     0.22 / 0.0
 
 The generated clock is defined on a gate after the divider register, never on the register's output. The AXI port is timed from the forwarded clock at its pin. The planes run on ``clk`` through one clock gate each in ``power_ctrl``, placed beside the plane's clock pin. The top's clock tree reaches each plane's clock pin early by that plane's own insertion delay, so the registers of both levels share one mean arrival and the plane's port budgets hold at the top. In test mode ``axi_clk`` is replaced by ``clk``. The divider and its phase are reset by ``por_n`` only, so ``axi_clk`` runs without a break through a core reset.
 
-Inside a plane the clock enters at the south pin and is split just east of the banks into four taps: one for the rows north of the banks, one for the bank channel with both banks' clock pins, one for the rows south of the banks and one for the center side. Each tap's tree is built on its own and the trunk from the pin is balanced against them, so no clock net joins sinks on both sides of a bank, where the banks block Metal1 to Metal4. The registers of a plane then arrive within 0.07 ns of each other at the slow corner. At the top, one cell ahead of the top registers' branch makes up the 0.1 ns by which the tree builder leads the plane pins short of the planes' insertion delay. The PHY strip's outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does.
+Clock trees
+^^^^^^^^^^^
+
+Inside a plane the clock enters at the south pin and is split just east of the banks into four taps: one for the rows north of the banks, one for the bank channel with both banks' clock pins, one for the rows south of the banks and one for the center side. Each tap's tree is built on its own and the trunk from the pin is balanced against them, so no clock net joins sinks on both sides of a bank, where the banks block Metal1 to Metal4.
+
+Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
+
+At the top, two cells (``sg13g2_buf_8`` and ``sg13g2_buf_16``) stand ahead of the top registers' branch. Without them the top's registers would arrive 0.10 to 0.13 ns ahead of the planes' at the slow corner, because the tree builder reaches the plane pins short of the planes' insertion delay. The PHY strip's outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does.
+
+The AXI clock's divider takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay from the divider through the clock mux and the AXI tree to the AXI registers. The AXI registers then arrive at the core registers' mean. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives with the divider's output, so the AXI registers keep that place in shift. A divider on the core registers' branch sits behind the cells that align the top's registers with the planes'. In release 1.1 it did, and the AXI registers ran 1.8 ns late, which gave the top's worst path (AXI to core, +0.208 ns) and 3.3 ns of hold cells on the paths back.
+
+The divider now clocks ahead of its neighbour on the scan chain, so a delay cell (``sg13g2_dlygate4sd3_1``) stands ahead of that neighbour's scan input. Without it, hold repair would pad the divider's output, which also starts the AXI clock.
+
+Clock gating
+------------
+
+Each register group that loads on an enable of its own runs on a gated clock. Its registers take their data at every edge of the gated clock, with no feedback multiplexer, and the gate closes in every cycle in which the group holds. Gating changes no register's next state and no behaviour at the ports. The four partition gates in ``power_ctrl`` (``u_power_ctrl.u_clock_gate0`` to ``u_clock_gate3``) stay as they are, and their names match the case analysis of the ``pl_off`` mode. Nothing on ``axi_clk`` or in the clock divider is gated.
+
+Every gate is an instance of the ``clock_gate`` wrapper, which places the kit's ``sg13g2_slgcp_1``, a latch that is open while the clock is low followed by an AND gate. The cell is marked dont_use in the kit, so synthesis never infers one. It is placed only through the wrapper, synthesis keeps it as placed, and layout repair never adds one. A gate is named ``u_gate_<group>``. A group with one gate for each entry uses a generate block in the plane (``u_remap.g_key[i].u_gate_entry``) and an instance array at the top (``u_cmd_queue.u_gate_entry[3]``), so the pattern ``*u_gate_*`` finds every gate. Synthesis does not keep the RTL's net names, so you find a gated net on the cell's ``GCLK`` pin.
+
+A gated group keeps to these rules:
+
+- The test enable is the level's ``scan_en``, so every gate is open in shift and every register shifts at every edge of ``clk``. The ``func`` and ``pl_off`` modes hold ``scan_en`` low.
+- The enable comes from a register, a decode of registers, or a port's valid or ready combined with one register. The latch closes at the rising edge at the gate's own clock pin, which the tree reaches earlier than the registers behind it by the gate and its subtree, so a long enable path loses that difference. The top's queue entries are the exception, because ``write_valid`` passes the decoder's 11-bit column range adder, and their gates have the least gating slack (0.87 ns on the synthesized netlist at the slow corner with ideal clocks).
+- The gated always block holds no load condition, only ``q <= d`` or the reset and ``q <= d``. The gate is then the only enable.
+- A group with a synchronous reset takes load or reset as its enable, and the reset stays inside the gated block, so it acts in every cycle in which it is asserted. FAIL_LIMIT therefore reads 0xFFFFF in the first cycle after a plane reset, and the remap table is empty after power-up. A group with an asynchronous reset needs no clock edge to clear, so its gate takes the load alone. A group whose reset cannot join its enable stays ungated.
+
+Gated groups of the plane
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A plane has 75 gates, which clock 1,771 of its 2,334 registers. A gate named with ``g_...[i]`` stands once for each entry. Each removed multiplexer is the ``sg13g2_a22oi_1`` and inverter that held one bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 12 26 8 8 8
+
+   * - Group
+     - Unit
+     - Registers (bits)
+     - Gates
+     - Enable
+     - Reset
+     - Multiplexers removed
+     - Clock power saved (uW)
+   * - remap keys
+     - ``u_remap``
+     - ``entry_key``, 54 x 12 (648)
+     - ``g_key[i].u_gate_entry``, 54
+     - ``key_load``, a register write to the entry while the table is idle, decoded from the access registers of ``u_regs`` and ``cmd_valid``
+     - none
+     - 648
+     - 2,152
+   * - remap valid bits
+     - ``u_remap``
+     - ``entry_valid`` (54)
+     - ``u_gate_valid``, 1
+     - ``valid_load``, a legal write to REMAP_COUNT (``table_write_count``), or reset
+     - in block
+     - 54
+     - 186
+   * - register access
+     - ``u_regs``
+     - ``access_write``, ``access_addr``, ``access_data``, ``access_tag`` (33)
+     - ``u_gate_access``, 1
+     - port ``reg_valid``
+     - none
+     - 33
+     - 113
+   * - FAIL_LIMIT
+     - ``u_regs``
+     - ``fail_limit`` (20)
+     - ``u_gate_fail_limit``, 1
+     - ``limit_load``, a write to FAIL_LIMIT decoded from the access registers, or reset
+     - in block
+     - 20
+     - 68
+   * - command buffer
+     - ``u_cmd_buffer``
+     - ``entry``, 2 x 98 (196)
+     - ``g_entry[i].u_gate_entry``, 2
+     - ``entry_load``, port ``cmd_valid`` with the registered ``in_ready``, at the slot behind the head
+     - none
+     - 196
+     - 679
+   * - program data buffer
+     - ``u_xw_buffer``
+     - ``entry``, 2 x 64 (128)
+     - ``g_entry[i].u_gate_entry``, 2
+     - as above, from port ``xw_valid``
+     - none
+     - 128
+     - 409
+   * - answer buffer
+     - ``u_rx_buffer``
+     - ``entry``, 2 x 65 (130)
+     - ``g_entry[i].u_gate_entry``, 2
+     - as above, from port ``pb_rx_valid``
+     - none
+     - 130
+     - 449
+   * - holding register
+     - ``u_cache``
+     - ``hold_addr``, ``hold_data`` (73)
+     - ``u_gate_hold``, 1
+     - ``fill_hold``, a fill word whose bank is busy, decoded from the fill and drain pointers and the fill registers of ``u_ctrl``
+     - none
+     - 73
+     - 241
+   * - drain queue
+     - ``u_cache``
+     - ``queue_word``, 4 x 64 (256)
+     - ``g_queue[i].u_gate_queue``, 4
+     - ``slot_load``, a word from the banks or the bypass that the drain does not take at once, pushed at the tail slot
+     - none
+     - 256
+     - 850
+   * - page-buffer request
+     - ``u_ctrl``
+     - ``pb_tx_kind``, ``pb_tx_col``, ``pb_tx_data`` (78)
+     - ``u_gate_tx``, 1
+     - ``tx_open``, registered ``pb_tx_valid`` low or port ``pb_tx_ready``
+     - none
+     - 78
+     - -4
+   * - read data
+     - ``u_ctrl``
+     - ``xr_data`` (64)
+     - ``u_gate_xr``, 1
+     - ``xr_open``, registered ``xr_valid`` low or port ``xr_ready``
+     - none
+     - 64
+     - -4
+   * - array command
+     - ``u_ctrl``
+     - ``array_op``, ``array_page``, ``array_tag`` (21)
+     - ``u_gate_array``, 1
+     - ``array_load``, ``take_array`` decoded from the command buffer head and ``array_valid``, or reset
+     - in block
+     - 21
+     - 71
+   * - fill transfer
+     - ``u_ctrl``
+     - ``fill_kind``, ``fill_tag``, ``fill_count`` (16)
+     - ``u_gate_fill``, 1
+     - ``fill_load``, ``take_transfer`` decoded from the command buffer head and the state registers of ``u_ctrl``, or reset
+     - in block
+     - 16
+     - 54
+   * - drain start
+     - ``u_pointer``
+     - ``start_col``, ``start_index`` (17)
+     - ``u_gate_start``, 1
+     - ``start_load``, ``take_transfer``, or reset
+     - in block
+     - 17
+     - 57
+   * - verify page
+     - ``u_fail``
+     - ``fail_page``, ``fail_ran`` (17)
+     - ``u_gate_page``, 1
+     - ``page_load``, the start of a verify, or reset
+     - in block
+     - 17
+     - 57
+   * - fail count
+     - ``u_fail``
+     - ``fail_count`` (20)
+     - ``u_gate_count``, 1
+     - ``count_load``, the start of a verify of another page, else ``stage2_valid``, or reset
+     - in block
+     - 20
+     - 68
+   * - total
+     -
+     - 1,771
+     - 75
+     -
+     -
+     - 1,771
+     - 5,445
+
+The drain queue's enable includes the drain's take, which depends on ``pb_tx_ready`` and ``xr_ready`` through the transmit arbitration. It is the longest enable path of the plane and kept 2.27 ns of gating slack on the synthesized netlist. The page-buffer request and read data gates are open whenever their link is idle and close only under back-pressure, so they save area but no power.
+
+Gated groups of the top
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The top has 27 gates besides the four partition gates, which clock 1,408 of its 2,600 registers. No gated group has a synchronous reset. Each removed multiplexer is the hold path of one bit, and synthesis had merged some of these paths with other selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 14 26 8 8 8
+
+   * - Group
+     - Unit
+     - Registers (bits)
+     - Gates
+     - Enable
+     - Reset
+     - Multiplexers removed
+     - Clock power saved (uW)
+   * - queue entries
+     - ``u_cmd_queue``
+     - 7 x 54 (378)
+     - ``u_gate_entry[0:6]``, 7
+     - ``write_valid & (write_ptr_q == i)``, where the decoder's ``complete_q`` and column range check give ``write_valid``
+     - none
+     - 378
+     - 1,306
+   * - page
+     - ``u_ca_decoder``
+     - 16
+     - ``u_gate_page``, 1
+     - ``accept & (word_q == 1)``, where ``accept`` is ``ca_valid & ca_ready_q``
+     - none
+     - 16
+     - 54
+   * - first column
+     - ``u_ca_decoder``
+     - 11
+     - ``u_gate_first``, 1
+     - ``accept & (word_q == 2)``
+     - none
+     - 11
+     - 37
+   * - word count
+     - ``u_ca_decoder``
+     - 11
+     - ``u_gate_count``, 1
+     - ``accept & (word_q == 3)``
+     - none
+     - 11
+     - 37
+   * - skid slots
+     - ``u_dq_xbar``
+     - 2 x 66 (132), a DQ word and its plane
+     - ``u_gate_skid[0:1]``, 2
+     - ``dqi_accept`` (``dqi_valid & dqi_ready_q``) and the free slot (``skid_head_q ^ skid_count_q[0]``)
+     - none
+     - 132
+     - 225
+   * - write data
+     - ``u_dq_xbar``
+     - 2 x 64 (128)
+     - ``u_gate_xw_data[0:1]``, 2
+     - ``skid_pop`` and the side of the skid head, from ``skid_count_q``, ``xw_valid_q`` and the planes' registered ``xw_ready`` after their clamps
+     - none
+     - 128
+     - 218
+   * - read data
+     - ``u_dq_xbar``
+     - 64
+     - ``u_gate_dqo_data``, 1
+     - ``take``, from the out list's head, the read buffers' counts, ``dqo_valid_q`` and ``dqo_ready``
+     - none
+     - 64
+     - 222
+   * - read buffers
+     - ``u_dq_xbar.u_xr_buffer0`` to ``3``
+     - 4 x 2 x 64 (512)
+     - ``g_entry[i].u_gate_entry``, 8
+     - push into entry i, from the plane's clamped ``xr_valid`` with the registered ``in_ready``
+     - none
+     - 512
+     - 1,771
+   * - register bus
+     - ``u_axi_regs.u_reg_file``
+     - 2 x 45 (90): ``reg_write_q``, ``reg_addr_q``, ``reg_wdata_q``, ``reg_tag_q``
+     - ``u_gate_bus[0:1]``, 2
+     - ``send`` and the side of the target plane, from the engine's state, the AXI port's registered request and the registered plane answer
+     - none
+     - 90
+     - 310
+   * - response
+     - ``u_axi_regs.u_reg_file``
+     - 34: ``rsp_resp_q``, ``rsp_rdata_q``
+     - ``u_gate_response``, 1
+     - ``result``, from the same registers as ``send``
+     - none
+     - 34
+     - 117
+   * - ISSUE_COUNT
+     - ``u_axi_regs.u_reg_file``
+     - 32
+     - ``u_gate_issue_count``, 1
+     - ``issue_pulse``, the sequencer's register ``issue_pulse_q``
+     - asynchronous core reset
+     - 32
+     - 110
+   * - total
+     -
+     - 1,408
+     - 27
+     -
+     -
+     - 1,408
+     - 4,407
+
+The read buffers are the same ``link_buffer`` as the plane's link buffers and are gated inside it.
+
+Clock power saved
+^^^^^^^^^^^^^^^^^
+
+The saving counts the internal energy of the registers' clock pins and of the gate cells, at the typical corner (1.20 V, 25 C) and 133.3 MHz. An ``sg13g2_dfrbpq_1`` that keeps its value takes about 26.2 fJ a cycle on its clock pin, the mean of D and Q both high and both low, or 3.49 uW. A gate takes 14.6 fJ (1.95 uW) on its own clock pin in every cycle and 14.9 fJ (1.99 uW) more in each cycle in which it is open. A group of N bits behind one gate whose enable is on in a fraction a of the cycles therefore saves N x 3.49 uW x (1 - a) - 1.95 uW - 1.99 uW x a.
+
+The fractions were counted at every edge of ``clk`` in the power window of the workload run (25,740 to 129,412.5 ns, 13,823 cycles), on ``u_plane0`` and on the top. In that window a data-in stream runs, the commands are already queued and no data out moves. In the plane the remap table, the register access, FAIL_LIMIT and the fail counter stay closed, the program data buffer is closed in 92.6% of the cycles and the drain queue in 96.3%. At the top each skid slot loads in 50% of the cycles, the write data of sides 0 and 1 in 44% and 56%, ISSUE_COUNT in 8 cycles, and the other enables stay off.
+
+The estimate is about 5.4 mW for each plane and 4.4 mW for the top. It leaves out the clock wires and tree buffers behind each gate, which the gate also stops, and the buffers of the gated subtrees, which run only while their gate is open. The power of the routed layout at sign-off gives the real figure.
+
+Groups left ungated
+^^^^^^^^^^^^^^^^^^^
+
+These groups keep their clock. Groups under 8 bits stay ungated at both levels, because a gate costs about as much as it saves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Group
+     - Unit
+     - Bits
+     - Reason
+   * - bank address and write data (``bank_addr``, ``bank_wdata``)
+     - plane ``u_cache``
+     - 144
+     - load in every cycle
+   * - bank capture registers (``capture``)
+     - plane ``u_cache``
+     - 128
+     - load in every cycle with no logic in front, because of the banks' 5.4 ns clock-to-output
+   * - ring pointers and counts (``fill_ptr``, ``drain_ptr``, ``reserved``, ``issue_left``)
+     - plane ``u_cache``
+     - 42
+     - counters with a reset that load in every cycle
+   * - request and word counts (``request_left``, ``word_left``)
+     - plane ``u_ctrl``
+     - 22
+     - the load follows ``fill_advance`` and ``word_step`` from ``pb_tx_ready`` through the transmit arbitration, too long a path for an enable
+   * - words left to take (``take_left``)
+     - plane ``u_ctrl``
+     - 11
+     - the load follows the drain's take, from ``pb_tx_ready`` and ``xr_ready``
+   * - drain pointer to the top (``ptr_drain_tag``, ``ptr_drain_col``)
+     - plane ``u_ctrl``
+     - 14
+     - load in every cycle
+   * - walker state (``col``, ``index``, ``pending``)
+     - plane ``u_pointer.u_fill``, ``u_pointer.u_drain``
+     - 2 x 18
+     - the advance comes from the page-buffer handshake, too long a path for an enable
+   * - answer registers (``reg_rdata``, ``added_rdata``)
+     - plane ``u_regs``
+     - 53
+     - load in every cycle, cleared when no read answers
+   * - fail-bit adder stages (``stage1_bytes``, ``stage2_count``)
+     - plane ``u_fail``
+     - 39
+     - load in every cycle
+   * - ``reg_rtag``
+     - plane ``u_regs``
+     - under 8
+     - must also be known when ``iso_en`` falls, which its reset on ``clk`` ensures
+   * - queue head (``head_q``)
+     - top ``u_cmd_queue``
+     - 54
+     - ``load_head`` follows the issue decision through the hazard check
+   * - in-flight fields
+     - top ``u_sequencer``
+     - 8 x 42
+     - load on ``issue`` and the free tag
+   * - command registers
+     - top ``u_sequencer``
+     - 2 x 44
+     - load on ``issue`` and the side
+   * - order-list entries
+     - top ``u_dq_xbar.u_in_list``, ``u_out_list``
+     - 2 x 7 x 13
+     - load on ``push``, which is ``issue`` and the command's kind
+   * - order-list head counters
+     - top ``u_dq_xbar.u_in_list``, ``u_out_list``
+     - 2 x 13
+     - the out list's counter ends a path from ``dqo_ready`` through ``take``, and the in list's counts down in every cycle of a data-in stream
+   * - plane answers
+     - top ``u_axi_regs.u_reg_file``
+     - 144
+     - load in every cycle
+   * - pointer bundles
+     - top ``u_sequencer``
+     - 92
+     - load in every cycle
+   * - AXI port
+     - top ``u_axi_regs.u_axi_port``
+     - 117
+     - runs on ``axi_clk``
+   * - power controller
+     - top ``u_power_ctrl``
+     - 30
+     - groups of 1 to 4 bits
+
+The first four groups of the top load on the issue decision, which comes late in the cycle after the hazard check. Trial gates on them had -0.05 to +0.70 ns of slack at their enable pins on the synthesized netlist with ideal clocks, and a gate's clock pin comes ahead of its registers once the tree is built. Their enables are on in at most 8 of the 13,823 cycles of the workload window, so gating them would save about 2.2 mW more, but that needs the issue decision a cycle earlier, which changes the timing at the ports.
 
 Resets
 ------
@@ -236,24 +634,44 @@ The UPF has one file for each level. The plane's file holds its one domain. The 
 Floorplan
 ---------
 
-The block is a strip of 5:1 aspect ratio. The first cut is:
+The block is a strip with an aspect ratio of 5:1 between the I/O and PHY strip and the page buffers:
 
 =============================== ==================================================================
-Item                            Size
+Item                            Arrangement
 =============================== ==================================================================
-block                           about 5,110 x 1,022 um
-plane partition                 about 1,120 x 855 um, below about 15 um of top rows at the north edge
-order, west to east             ``u_plane0``, 40 um channel, ``u_plane1``, top logic, ``u_plane2``,
-                                40 um channel, ``u_plane3``
+order, west to east             ``u_plane0``, channel, ``u_plane1``, the top's center, ``u_plane2``,
+                                channel, ``u_plane3``
 orientation                     planes 0 and 1 as drawn, planes 2 and 3 mirrored about the vertical
                                 axis, so every plane's pins face the center
-top logic                       at least 550 um wide at the center, full height
-south bus channel               about 160 um under the planes, with the clamps beside each plane's pins
+channels                        39.84 um, the widest on the site grid within the limit of 40 um
+south channel                   162.54 um under the planes, owned by the top, with the clamps beside
+                                each plane's south pins
+north rows                      seven rows of the top (26.46 um) above the planes, with the north
+                                clamps and buffers
 =============================== ==================================================================
 
-The final outline follows from the first synthesis at 54 remap entries. The plane's standard cells take 219,744 um2, the scan flops add 33,138 um2, and repair, the clock tree and hold cells were allowed 20% more, so the core is ((219,744 + 33,138) x 1.20 + 186,361) / 0.52 = 941,961 um2. Its width is the bank (784.48 um), a 10 um halo and the 335 um center side, 1,129.92 um on the site grid, so its height is 835.38 um in whole rows. The routed plane fills 51.68% of that core. The die is 1,139.52 x 842.94 um. At the top, four planes, two channels of 39.84 um (the widest on the site grid below 40 um) and a center of 550.08 um make 5,187.84 um, and the south channel (162.54 um), the plane and seven north rows (26.46 um) make 1,031.94 um, an aspect of 5.03:1. The plane's die then covers 960,547 um2 and the top's 5,353,540 um2. The outline limits allow for a core at 51% in place of 52%: the plane's die may cover at most 973,000 um2 and the top's at most 5,420,000 um2, and a change that grows either past that is a fault of the change.
+The partition outline comes from 52% utilization, counted as standard cells plus macros over the core area of the final routed partition. The plane's core area A is derived from the synthesized netlist: its standard cells S with the scan cells swapped in, grown by 1.26 for the clock tree, repair and spare cells still to come, and the two banks B (186,361 um2). Its two sides w and h are solved together, so that the block is 5:1 wide. The block is four plane dies (the core and margins of 4.8 um on each side across and 3.78 um up and down), two channels and the top's center C wide, and a plane die, the south channel and the north rows tall:
 
-The partition outline comes from 52% utilization, counted as standard cells plus macros over the core area of the final routed partition. The banks form a stack against the plane's edge away from the center, bank 0 above with its pins down and bank 1 mirrored below with its pins up, facing each other across an 80 um channel. That channel holds only the read capture registers, ties and the hold cells that the bank inputs need. The write-data and address registers sit on the center side, where the banks' input setup is negative. The center side of the plane, about 335 um wide, stays free of macros from the south pins to the north pins. Signals route on Metal1 to Metal5. Metal1 to Metal4 are blocked over the banks, so horizontal nets that cross them use Metal5 between the power straps.
+::
+
+    A = (S x 1.26 + B) / 0.52,   w h = A
+    W = 4 (w + 9.6) + 2 x 39.84 + C
+    H = (h + 7.56) + 162.54 + 26.46
+    W = 5 H   gives   5 h^2 + (864.72 - C) h - 4 A = 0
+
+The height h is the positive root, rounded up to whole rows (3.78 um), and the width w = A / h is rounded up to whole sites (0.48 um). The center side is what w leaves beside the bank (784.48 um) and its 10 um halo, about 300 um (335 um in release 1.1).
+
+The top's center holds 75% of the top's cells at 46.7%, the share of the cell area and the density at which the center routed in release 1.1. The top's own standard cells S_top, with the scan cells swapped in, are grown by 1.20, and the center takes the top's core height H_core (the die less one row at the north and south edges):
+
+::
+
+    C = 0.75 x 1.20 x S_top / (0.467 x H_core)
+
+C is rounded up to whole sites. The plane takes C as the top's derivation gives it, and the top then builds the strip from the plane's abstract.
+
+The plane's die is PLANE_DIE um, with a center side of CENTER_SIDE um. The top's center is TOP_CENTER um wide, and the top's die is TOP_DIE um. The floorplan check accepts the block's aspect within 5% of 5:1. The locked outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change.
+
+The plane's pins keep their sides and their order, spread over the center side of the south and north edges less 10 um at each corner. The banks form a stack against the plane's edge away from the center, bank 0 above with its pins down and bank 1 mirrored below with its pins up, facing each other across an 80 um channel. That channel holds only the read capture registers, ties and the hold cells that the bank inputs need. The write-data and address registers sit on the center side, where the banks' input setup is negative. The center side stays free of macros from the south pins to the north pins. Signals route on Metal1 to Metal5. Metal1 to Metal4 are blocked over the banks, so horizontal nets that cross them use Metal5 between the power straps.
 
 Power grid and IR drop
 ----------------------
@@ -270,11 +688,63 @@ top ``ca_``, ``dqi_``, ``dqo_`` 3.0 ns       3.0 ns       the specification's
 top ``pbN_``, ``acN_``          3.4 ns       3.4 ns       the specification's
 top ``axi_``                    7.5 ns       7.5 ns       from the ``axi_clk`` pin
 other top ports                 40%          40%          of the clock
-plane south ports               3.0 ns       3.0 ns       a top register at the other end, up to 1.4 mm away
+plane south ports               3.6 ns       3.6 ns       the top's longest link in release 1.1 (3.56 ns),
+                                                          rounded up
 plane ``pb_``, ``ac_``          3.8 ns       3.8 ns       the top's 3.4 ns and 0.4 ns for the clamp, the
                                                           buffer and the top rows
 other plane ports               40%          40%          of the clock
 =============================== ============ ============ ===================================================
+
+Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. A plane's south port has a top register at the other end, up to 1.4 mm away. The project's flat timing check measures each plane's longest south input and output link at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds it against the plane's south budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included.
+
+Layout repair
+-------------
+
+Repair at both levels is aimed at the sign-off targets and the measured wire lengths, and goes no further:
+
+=================================== ============== ==============
+Setting                             ``nif_plane``  ``nif_top``
+=================================== ============== ==============
+slew and capacitance margin         27%            18%
+fanout limit                        8              8
+setup repair margin                 0.45 ns        0.37 ns
+hold repair margin                  0.08 ns        0.05 ns
+tie cell reach, loads               60 um, 8       80 um, 8
+=================================== ============== ==============
+
+Timing-driven global placement weights nets by slack but keeps none of the buffers that it inserts, because it sizes them for slack that the level already has in hand. In release 1.1 it kept 3,066 buffers in each plane and 4,239 at the top.
+
+The slew and capacitance margins cover the detours of the routed nets. One in ten of the nets whose pins span more than 100 um was routed at least 1.36 times its pins' bounding box in the plane and 1.22 times at the top, so an estimate from the placement may read 1 - 1/1.36 = 27% and 1 - 1/1.22 = 18% low. The constraints keep a slew limit of 0.75 ns, a tenth of the period, so that long wires are driven by strong cells. The kit's fanout limit of 8 is used without a margin.
+
+Setup repair aims at the sign-off target of +0.15 ns plus each level's measured gap between the flow's final slack and sign-off's, 0.30 ns in the plane and 0.22 ns at the top. Hold repair aims at the target of +0.05 ns plus the measured gap, which is 0.025 ns in the plane (the margin is rounded up to 0.08 ns) and nothing at the top. The top repairs setup in the functional mode, with ``test_mode`` and ``scan_en`` held low, and hold with both free, so that shift paths get hold cells too.
+
+Each constant pin first gets a tie cell of its own. After global placement the pins tied to the same value are grouped by distance from the group's first pin, and each group of up to 8 pins within the reach shares one tie cell at the pins' center. Grouped this way, the plane's 3,257 tied pins filled groups of 6.4 on average within 40 um and 7.6 within 60 um, against 8 at best, so the plane's reach is 60 um. The top's tied pins lie about half as dense (2.0 against 4.5 for every 1,000 um2 of free core), so its reach grows by about the square root of that ratio. Each macro pin keeps a tie cell of its own, as repair asks, because a shared tie net's edge at the banks' BIST pins broke their slew limit of 0.38 ns at the fast corner.
+
+Every port that switches keeps one ``sg13g2_buf_2``, which sign-off's electrical check asks for.
+
+Spare cells
+-----------
+
+Spare cells stand in groups of 20, in the kinds that ECO 1 used (flip-flops, inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer):
+
+==================== ==========
+Cell                 In a group
+==================== ==========
+``sg13g2_sdfrbpq_1`` 4
+``sg13g2_inv_1``     4
+``sg13g2_buf_2``     3
+``sg13g2_a22oi_1``   2
+``sg13g2_a221oi_1``  1
+``sg13g2_o21ai_1``   1
+``sg13g2_nor2_1``    2
+``sg13g2_or2_1``     1
+``sg13g2_nand2_1``   1
+``sg13g2_mux2_1``    1
+==================== ==========
+
+Each plane holds 10 groups and the top 13, about 1.5% of each level's placed cells. The groups are made after global placement, on a grid of about square tiles over the level's logic, one group at the center of each tile, and a group that would fall on a macro or its halo steps out to its nearest edge. The plane's groups cover its core. The top's cover its center and the south channel on either side of it, shared out by the cells placed in each. A spare is named ``spare_<group>_<cell>_<index>``, for example ``spare_3_nand2_1_0``, with the cell name without the kit's prefix.
+
+Every spare input is tied by the shared ties of the level, ``RESET_B`` high and every other input low, and every output is left open. The combinational spares are placed FIXED and set dont_touch. The spare flip-flops are placed FIXED and are clock sinks like any register, in the plane on their region's tap, so the tree builder balances them with the other leaves. They are not set dont_touch, because a dont_touch register stops the tree builder. Repair holds them only while it runs, so that it never sizes or moves them. They are not stitched into a scan chain.
 
 Sizes
 -----
@@ -311,4 +781,4 @@ antenna diodes                  83             1,131          1,463
 placed standard cells           18,981         22,365         98,289
 =============================== ============== ============== ==============
 
-The block therefore places about 98,300 standard cells and eight banks, of which 68,561 cells come from synthesis (14,070 in each plane and 12,281 at the top). The planned size of about 71,000 placed cells is close to the synthesized count, so the block is about 98,000 cells as placed and about 69,000 as synthesized. Each flop has a reset pin, and the plane's and top's registers without a reset tie it high. Each such pin gets its own tie cell before placement, which repair then merges up to the fanout limit of 8, in place of one tie cell whose net placement buffered across the level (588 buffers in each plane and 412 at the top before).
+The block therefore places about 98,300 standard cells and eight banks, of which 68,561 cells come from synthesis (14,070 in each plane and 12,281 at the top). The planned size of about 71,000 placed cells is close to the synthesized count, so the block is about 98,000 cells as placed and about 69,000 as synthesized. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
