@@ -547,7 +547,7 @@ proc top_delay_register_branch {cells} {
 # come out at the core registers' mean arrival. Built as a sink of the
 # core registers' branch, the divider took the delay that aligns those
 # registers with the planes, and the AXI registers ran 1.8 ns late.
-proc top_align_axi_divider {divider_pin mux_test_pin axi_clock core_clock reach_um pad_cell delay_cell} {
+proc top_align_axi_divider {divider_pin mux_test_pin test_lead axi_clock core_clock reach_um pad_cell delay_cell} {
   set block [ord::get_db_block]
   set divider [get_pins $divider_pin]
   if {[llength $divider] != 1} {
@@ -564,12 +564,13 @@ proc top_align_axi_divider {divider_pin mux_test_pin axi_clock core_clock reach_
   top_clock_from_tree $divider_name $core_clock $target $reach_um $pad_cell divider
 
   # In test mode the clock mux passes the core clock on A1 in place of the
-  # divider's output on A0. Give A1 the arrival that A0 now has, so that
-  # the AXI registers keep their place in shift too.
+  # divider's output on A0. Give A1 the arrival that A0 now has, less the
+  # lead, so that the AXI registers keep their place in shift too.
   estimate_parasitics -placement
   set mux_inst [file dirname $mux_test_pin]
   set divided [get_property [get_pins $mux_inst/A0] arrival_max_rise]
-  top_clock_from_tree $mux_test_pin $core_clock $divided $reach_um $pad_cell "clock mux test input"
+  top_clock_from_tree $mux_test_pin $core_clock [expr {$divided - $test_lead}] $reach_um $pad_cell \
+    "clock mux test input"
 
   # Put a delay cell ahead of the next register's scan input. The divider
   # now clocks that far ahead of its chain neighbour, and hold repair would

@@ -21,7 +21,7 @@ report_cts > [report_file cts_tree.rpt]
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 estimate_parasitics -placement
-top_align_axi_divider $AXI_DIVIDER_CLOCK_PIN $AXI_MUX_TEST_PIN axi_clk clk $AXI_DIVIDER_REACH \
+top_align_axi_divider $AXI_DIVIDER_CLOCK_PIN $AXI_MUX_TEST_PIN $AXI_MUX_TEST_LEAD axi_clk clk $AXI_DIVIDER_REACH \
   $AXI_DIVIDER_PAD $AXI_DIVIDER_SCAN_DELAY
 detailed_placement
 estimate_parasitics -placement

@@ -166,6 +166,11 @@ set CTS_BUF_DISTANCE 100
 set CTS_REGISTER_DELAY_CELLS {sg13g2_buf_8 sg13g2_buf_16}
 set AXI_DIVIDER_CLOCK_PIN {u_clock_div.divider_q*/CLK}
 set AXI_MUX_TEST_PIN u_clock_div.u_clock_mux/A1
+# In shift the AXI inputs count from the core registers' mean with no
+# minimum delay, which hold repair does not see in the functional mode, so
+# the test input leads the divided clock by this much (hold slack -0.025 ns
+# at the AXI inputs with no lead).
+set AXI_MUX_TEST_LEAD 0.15
 set AXI_DIVIDER_REACH 300
 set AXI_DIVIDER_PAD sg13g2_buf_4
 set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
