@@ -42,14 +42,38 @@ proc read_flat_design {} {
   read_spef [setting CHECK_TOP_SPEF]
 
   # Stop on a net without parasitics, since a wrong -path or a stale SPEF
-  # leaves nets unannotated without an error.
+  # leaves nets unannotated without an error. An output that drives nothing
+  # (the spare cells', and a tree buffer that a moved clock pin left) has no
+  # wire to annotate.
   with_output_to_variable annotation {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
   }
-  puts [string trim $annotation]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "$log_tag: the annotation report was not understood"
   }
+  set open_outputs 0
+  set listed 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s*(\S+/\S+)\s*$} $line -> name]} {
+      continue
+    }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $name]] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] ne "output"} {
+          incr loads
+        }
+      }
+    }
+    if {$loads == 0} {
+      incr open_outputs
+    } elseif {$listed < 10} {
+      puts "$log_tag: no parasitics at $name"
+      incr listed
+    }
+  }
+  set unannotated [expr {$unannotated - $open_outputs}]
+  puts "$log_tag: $open_outputs outputs that drive nothing, $unannotated other drivers without parasitics"
   set partly 0
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partly
   if {$unannotated > 0 || $partly > 0} {

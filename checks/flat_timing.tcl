@@ -114,11 +114,13 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
         if {![string match $pattern $name]} {
           continue
         }
-        set net [get_nets -of_objects $port]
+        set net [get_nets -quiet $plane/$name]
         set delay none
-        foreach leaf [get_pins -of_objects $net -leaf] {
-          set inside [string match $plane/* [get_full_name $leaf]]
-          if {$direction eq "input" && $inside && [get_property $leaf direction] eq "input"} {
+        foreach leaf [get_pins -quiet -of_objects $net] {
+          if {[get_property $leaf is_hierarchical]} {
+            continue
+          }
+          if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
             set arrival [get_property $leaf arrival_max]
             if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
               set value [expr {$arrival - $mean}]
@@ -127,7 +129,7 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
               }
             }
           }
-          if {$direction eq "output" && $inside && [get_property $leaf direction] eq "output"} {
+          if {$direction eq "output" && [get_property $leaf direction] eq "output"} {
             set arrival [get_property $leaf arrival_max]
             set slack [get_property $leaf slack_max]
             if {[string is double -strict $slack] && abs($slack) < 1e20} {

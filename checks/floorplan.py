@@ -85,8 +85,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=52.0, help="target in percent")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="in percentage points")
     parser.add_argument("--channel-max", type=float, default=40.0)
-    parser.add_argument("--center-utilization", type=float, default=46.7,
-                        help="density in percent at which the top's center routed, which its cells may not pass")
+    parser.add_argument("--center-utilization", type=float, default=52.0,
+                        help="density in percent that the top's center is sized for")
     parser.add_argument("--center-tolerance", type=float, default=5.0, help="in percentage points")
     parser.add_argument("--aspect", type=float, default=5.0)
     parser.add_argument("--aspect-tolerance", type=float, default=0.05, help="as a share of the aspect")

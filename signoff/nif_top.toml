@@ -79,9 +79,10 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 # Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
 # and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
-sources.VDD_AON = [["TopMetal2", 518.785, 20.880], ["TopMetal2", 1556.350, 20.880], ["TopMetal2", 2593.920, 20.880], ["TopMetal2", 3631.490, 20.880], ["TopMetal2", 4669.055, 20.880]]
-sources.VSS = [["TopMetal2", 518.785, 30.880], ["TopMetal2", 1556.350, 30.880], ["TopMetal2", 2593.920, 30.880], ["TopMetal2", 3631.490, 30.880], ["TopMetal2", 4669.055, 30.880]]
-sources.VDD_PL = [["TopMetal2", 518.785, 1000.880], ["TopMetal2", 1556.350, 1000.880], ["TopMetal2", 2593.920, 1000.880], ["TopMetal2", 3631.490, 1000.880], ["TopMetal2", 4669.055, 1000.880]]
+# (python3 flow/common/ir_sources.py build/nif_top/final.def)
+sources.VDD_AON = [["TopMetal2", 504.528, 24.420], ["TopMetal2", 1513.584, 24.420], ["TopMetal2", 2522.640, 24.420], ["TopMetal2", 3531.696, 24.420], ["TopMetal2", 4540.752, 24.420]]
+sources.VSS = [["TopMetal2", 504.528, 34.420], ["TopMetal2", 1513.584, 34.420], ["TopMetal2", 2522.640, 34.420], ["TopMetal2", 3531.696, 34.420], ["TopMetal2", 4540.752, 34.420]]
+sources.VDD_PL = [["TopMetal2", 504.528, 974.420], ["TopMetal2", 1513.584, 974.420], ["TopMetal2", 2522.640, 974.420], ["TopMetal2", 3531.696, 974.420], ["TopMetal2", 4540.752, 974.420]]
 
 # Release 1.2 recovers area and power on a new base. Cell area at least
 # 10% and power at least 15% below release 1.1 (S-10: 350,729 um2 and
@@ -102,3 +103,9 @@ min = 0.15
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# The outline derived for release 1.2 (5,045.28 x 1,009.26 um), below the
+# locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 5092000

@@ -154,7 +154,7 @@ foreach {left right} $edges {
   foreach {low high} [list 0.0 $center_low $center_high $die_width] {
     set left_part [expr {max($left, $low)}]
     set right_part [expr {min($right, $high)}]
-    if {$right_part > $left_part} {
+    if {$right_part > $left_part + 0.01} {
       lappend thinned [list $left_part $fence_low $right_part $south]
     }
   }
