@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, and a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit. Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
 
 ======= ============================================ ======== =============================================== ==================================== ==========
 ID      Failing case                                 Severity Fix                                             Covered by                           State
@@ -111,8 +111,99 @@ DR-31   A partial-strobe write to FAIL_LIMIT loses   medium   The merge reads th
 DR-32   Software written for release 1.0 never       low      FAIL_LIMIT resets to 0xFFFFF, which FAIL_COUNT  ``registers`` (register map after a  closed
         writes FAIL_LIMIT and must see the behaviour          cannot exceed, so VERIFY_FAIL stays 0. Only     plane reset)
         of release 1.0                                        offset 0x410 changes, from SLVERR to OKAY
+DR-33   A plane tree built on the four region taps   high     Every gated net gets a subtree of its own,      clock skew check (plane spread, top  closed 
+        alone leaves a clock gate's output with no            built before the region trees, which take each  pairs, plane-top pairs), sign-off
+        tree, so one gate drives 12 to 98 clock pins          gate's clock pin as a sink as late as its       clocks and electrical
+        against the kit's fanout limit of 8, and              subtree, so the builder balances gated and
+        gated branches left unbalanced reach 0.27 to          ungated leaves. The top's tree builder balances
+        0.33 ns of skew (plan review RR-01)                   its 27 gated nets by itself, and the top's
+                                                              gates were kept once the skew check passed on
+                                                              the routed top
+DR-34   A gated group with a synchronous reset sees  medium   A gated group with a synchronous reset takes    ``reset_core``, ``power_cycle``      closed 
+        no edge during reset: FAIL_LIMIT not 0xFFFFF          load or reset as its enable and keeps the reset (reads of FAIL_LIMIT and the table
+        after a plane reset, a remap table not empty          in its gated block, so the first cycle after    in the first cycle after reset),
+        after power-up, an unknown reg_rtag at the            each reset reads the reset value. reg_rtag and  four-state reset and off/on netlist
+        clamps (RR-02)                                        the other groups under 8 bits stay ungated      simulations
+DR-35   Keeping the plane's 1,129.92 um width at the medium   The floorplan solves both plane sides from the  floorplan check (aspect,             closed 
+        area goal gives a 790 um tall plane and a             cell area at 52% and the block's 5 to 1, with   utilization, channels, pin sides) on
+        block of 5.30 to 1, outside the 5% band               the top's center derived from its own cells     both levels
+        (RR-03)
+DR-36   A dont_touch spare flop stops the tree       medium   Spares are made after global placement. Spare   clock tree report (spare flops as    closed 
+        builder, and a spare made after the tree              flops are fixed clock sinks without dont_touch  sinks), sign-off clocks and
+        sits on no leaf, so a metal-only change               (in the plane on their region's tap), held from structure, cell kinds
+        cannot clock it (RR-04)                               repair by name only while repair runs. Only
+                                                              combinational spares are dont_touch
+DR-37   Sign-off read the plane 0.30 ns below the    medium   Repair aims at the target plus each level's     sign-off slack and goals at both     closed 
+        flow in release 1.1, so repair aimed at               measured gap. The flat bounds are judged by the levels, flat timing check
+        +0.15 ns ends near -0.15 ns, and a goal on            project's flat timing check
+        flat slack names no figure of the run
+        (RR-05)
+DR-38   A plane path repaired to a 0.05 ns hold      high     The plane's hold margin is 0.08 ns, the target  plane sign-off slack (hold)          closed 
+        margin reads 0.037 ns at sign-off, since the          plus the loss measured from global route to
+        flow read hold 0.013 ns high                          sign-off on the gated plane
+DR-39   The plan leaves the top's worst path (AXI to high     The AXI divider, and the clock mux's test       top sign-off slack, flat timing      closed 
+        core, +0.208 ns) as it is, and a gate on the          input, take the clock from the core tree at the
+        register file's fields would cost it the              point at which the AXI registers come out at
+        gate's delay                                          the core registers' mean arrival. The register
+                                                              file's gates were kept only as the AXI and core
+                                                              paths met +0.15 ns with them built
+DR-40   Plane gating lengthens the plane's insertion medium   The top's tree balances its registers against   clock skew check (plane-top pairs)   closed 
+        delay, which shifts every pair across the             the planes' views of this release, and the
+        plane boundary                                        pairs are judged again
+DR-41   A plane link at the new outline may take     medium   The plane's south budget is 3.6 ns, the top's   flat timing check (links of each     open   
+        longer than the budget to which the plane is          longest link of release 1.1 rounded up, and the plane), plane sign-off slack
+        closed (DR-27); a budget read on the placed           minimum stays 0 ns. The flat timing check
+        top can read low, and one used as a minimum           measures every plane's longest south link at
+        hides hold at the plane's ports                       the slow corner against it: up to 4.44 ns in
+                                                              and 4.23 ns out. A plane closed to 4.5 ns grew
+                                                              by 13,600 um2, so the links over budget stay
+                                                              open
+DR-42   Gating alone cannot reach the plane's area   medium   Release 1.1 was measured first (M-02), and each cell kinds and sign-off cell area at open   
+        target once spares, their ties and the gates          change names the figure it moves: placement     both levels
+        are counted                                           keeps no buffers, ties are shared, gated
+                                                              subtrees start from middle-sized buffers on
+                                                              wider leaf clusters
+DR-43   Slew and capacitance margins of 35% in the   medium   Margins of 1 - 1/detour: 27% in the plane and   sign-off electrical                  closed 
+        plane do not follow from the routed detours           18% at the top
+        quoted (1.36 and 1.22)
+DR-44   With the planes at their target the top's    medium   The top gates 896 of its registers, and each    sign-off power at both levels        closed 
+        own power must fall by 4 mW, which the                level's power is measured by group (M-02 and
+        ungated fallback does not give                        the release record)
+DR-45   A center of 480 um does not follow from the  medium   The top's floorplan derives the center from its floorplan check (aspect)             closed 
+        stated formula at the top's area goal                 own cells, and the plane's floorplan takes that
+                                                              center to solve the block's 5 to 1
+DR-46   A register field gated on its write strobe   medium   No top field behind a gate has a synchronous    ``reset_core``, ``reset_axi``,       closed 
+        alone keeps its value through a reset of its          reset; ISSUE_COUNT's reset is asynchronous and  ``registers``
+        own domain                                            acts without an edge. Every plane group with a
+                                                              reset takes load or reset
+DR-47   Hold repaired after the tree with buffers    medium   The gated subtrees are balanced into the region hold repair counts in the cell kinds closed 
+        alone, as in release 1.1, gave the top 1,272          trees, the AXI registers are aligned with the   of both levels
+        hold buffers                                          core registers, and hold margins follow the
+                                                              measured gaps before buffers are added
+DR-48   224 and 272 spares are not 1.5% of release   low      Groups of 20 cells in ECO 1's kinds (4 flops, 4 cell kinds (spare cells, ties)       closed 
+        1.1's placed cells, and their mix and ties            inverters, 3 buffers, 3 AOI, 1 OAI, 3 NOR or
+        are not counted                                       OR, 1 NAND, 1 multiplexer), 10 in the plane and
+                                                              13 at the top, their ties shared and counted
+DR-49   The gate cell is dont_use in the kit, exists low      The clock_gate wrapper instantiates it,         cell kinds (75 and 19 gates),        closed 
+        only at drive 1, and a step that drops                synthesis keeps instantiated gates, the flow    equivalence
+        dont_use instances would lose the gates               keeps it in DONT_USE_CELLS so repair never adds
+                                                              one, and every gated subtree starts from a
+                                                              buffer
+DR-50   A clock gate in scan shift and at the change low      scan_en drives every gate's test enable, so     scan shift netlist simulation        closed 
+        from shift to capture: the bench holds                every gate is open in shift, and at capture the through every chain, sign-off shift
+        scan_en low, so mutants of the test enable            gates follow enables from scanned registers.    mode timing
+        pass every functional test                            The sign-off command sets test-enable mutants
+                                                              aside as scan-mode only
+DR-51   The plan names a cache row without registers low      The gated groups are listed with their          review of the tables                 closed 
+        and conflicting link-buffer gate counts               registers and gates in the specification (Clock
+                                                              gating)
+DR-52   A spare cell's tied inputs through LVS and   low      Every spare input is tied by a shared tie cell, sign-off lvs and antenna at both     closed 
+        antenna                                               whose diffusion protects the gates, and every   levels, strict antenna reading
+                                                              output is left open
 ======= ============================================ ======== =============================================== ==================================== ==========
 
 The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
+
+DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-11 and S-12) and the project's checks on the same layouts, except DR-41 and DR-42: the plane's south links are measured over their budget, and both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-27 stays open with DR-41.
 
 Not changed by the review: the targets, the limits and the levels.

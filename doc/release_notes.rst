@@ -1,12 +1,35 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit RELEASE_COMMIT, tagged ``v1.2``. It has the function of release 1.1, built again from its RTL as a new base, with no change at the ports of either level and no change of the register map. The RTL and testbench of release 1.1 (ECO 1's patches) are now those of ``rtl/`` and ``tb/``.
+
+Release 1.1 was measured first (M-02): the registers' clock pins took about 12.8 of a plane's 20.46 mW, most registers held their value through a feedback multiplexer, and timing-driven placement kept 3,066 buffers in each plane and 4,239 at the top. Release 1.2 therefore gates the clocks of the register groups that load on an enable (75 gates in each plane and 27 at the top, each with ``scan_en`` as its test enable), keeps no placement buffers, aims repair at the sign-off targets plus each level's measured gap, shares ties, derives the outline again at 52% and 5:1, budgets the plane's south links at 3.6 ns, clocks the AXI divider from the point of the core tree at which the AXI registers meet the core registers' mean, and places spare cells for a later metal-only change. The specification gives each change and its derivation.
+
+=========================== ================= =================
+Figure                      Release 1.1       Release 1.2
+=========================== ================= =================
+plane cell area             301,562 um2       PLANE_AREA um2
+top cell area               350,729 um2       TOP_AREA um2
+plane power                 20.46 mW          PLANE_POWER mW
+top power (its own share)   108.51 (26.67) mW TOP_POWER (TOP_OWN) mW
+plane setup / hold          +0.613 / +0.077   PLANE_SLACK
+top setup / hold            +0.208 / +0.099   TOP_SLACK
+placed cells of the block   99,321            PLACED_TOTAL
+block outline               5,187.84 x        5,045.28 x
+                            1,031.94 um       1,009.26 um
+=========================== ================= =================
+
+The cell area of both levels stays above its goal of 10% below release 1.1, which the README lists with the attempts made and their causes. Releases 1.0 and 1.1 are rebuilt from their commits (d2d6e49 and bdb6745): check out the commit and run ``make`` there.
+
 Release 1.1
 -----------
 
 Release 1.1 is commit bdb6745, tagged ``v1.1``. It gives the die's firmware a pass or fail for every verify: each plane judges the page's fail-bit count against a new register, FAIL_LIMIT (offset 0x410 of each plane window, 0xFFFFF after a plane reset), and reports the result as VERIFY_FAIL in FAIL_PAGE bit 30. Software that does not write FAIL_LIMIT sees release 1.0's behaviour, except that offset 0x410 completes OKAY instead of SLVERR. No port changes at either level. The rules are in the Fail-bit count section of the specification and the registers and the requests that meet them in the interface.
 
-The change is made as an ECO on the routed layouts of release 1.0 (``eco/README.rst``). The frozen RTL, testbench and layout scripts of release 1.0 stay as they were, the RTL and testbench changes are patches that make applies to a copy, and ``flow/eco/`` derives the changed plane from P-04 in six steps, each saving its database. The plane gained 259 cells and lost one, no start cell moved, and the ports, pins and outline stayed. The top keeps T-07's database and takes the changed plane's GDS and timing views. ``make`` builds release 1.1, and ``make release-1.0`` builds release 1.0 byte for byte.
+The change is made as an ECO on the routed layouts of release 1.0 (``eco/README.rst``). The frozen RTL, testbench and layout scripts of release 1.0 stay as they were, the RTL and testbench changes are patches that make applies to a copy, and ``flow/eco/`` derives the changed plane from P-04 in six steps, each saving its database. The plane gained 259 cells and lost one, no start cell moved, and the ports, pins and outline stayed. The top keeps T-07's database and takes the changed plane's GDS and timing views. At that commit ``make`` built release 1.1, and ``make release-1.0`` built release 1.0 byte for byte.
 
 Size of the change
 ^^^^^^^^^^^^^^^^^^

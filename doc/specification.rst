@@ -695,7 +695,7 @@ plane ``pb_``, ``ac_``          3.8 ns       3.8 ns       the top's 3.4 ns and 0
 other plane ports               40%          40%          of the clock
 =============================== ============ ============ ===================================================
 
-Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. A plane's south port has a top register at the other end, up to 1.4 mm away. The project's flat timing check measures each plane's longest south input and output link at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds it against the plane's south budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included.
+Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. A plane's south port has a top register at the other end, up to 1.4 mm away. The project's flat timing check measures each plane's longest south input and output link at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds it against the plane's south budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included. On the layouts of this release the check measures up to 4.44 ns into plane 0 (``xw_data``) and 4.23 ns out of plane 3 (``xw_ready``), over the budget. A plane closed to 4.5 ns grew by 13,600 um2 of repair, so the budget stays at 3.6 ns and the links over it are an open item. The top times them against the planes' own timing views, which pass.
 
 Layout repair
 -------------

@@ -78,3 +78,9 @@ min = 0.15
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# The outline derived for release 1.2 (1,133.28 x 816.48 um), below the
+# locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 925304
