@@ -13,8 +13,10 @@ proc flow_env {name default} {
   return $default
 }
 
-# Options of the layout tool beyond OpenROAD's, keyed by design and command
+# Options and steps of the layout tool beyond OpenROAD's, keyed by design
+# and command or step
 set ::tool_options {}
+set ::tool_steps {}
 if {[flow_env LAYOUT_TOOL_HOOKS ""] ne ""} {
   source $::env(LAYOUT_TOOL_HOOKS)
 }
@@ -25,6 +27,13 @@ proc tool_options {command} {
     return [dict get $::tool_options $key]
   }
   return {}
+}
+
+proc tool_step {step} {
+  set key [list $::DESIGN_NAME $step]
+  if {[dict exists $::tool_steps $key]} {
+    uplevel #0 [dict get $::tool_steps $key]
+  }
 }
 
 proc stage_begin {stage} {

@@ -16,7 +16,7 @@ repair_tie_fanout
 
 # Price the registers' clock pins by their clocks, so that placement lines
 # up the registers behind each clock gate.
-set_opt_config -area_per_power 1
+tool_step price_clock_pins
 
 # Place once to find where the scan registers sit. Placement weights nets by
 # slack but keeps none of its own buffers, which it sized for slack that the
@@ -37,7 +37,7 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 
 # share the ties among nearby loads on the final placement
 share_ties $TIE_RADIUS $TIE_MAX_LOADS
-set_opt_config -keep_tie_cells 1
+tool_step keep_shared_ties
 detailed_placement
 
 # repair slew and load, then legalize

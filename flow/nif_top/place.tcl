@@ -66,7 +66,7 @@ set spare_regions [list \
   [list $center_high $core_low [expr {[$core xMax] / double($dbu)}] $fence_low]]
 make_spares $SPARE_GROUPS clk [lindex $MACRO_PLACE_HALO 0] $spare_regions
 share_ties $TIE_RADIUS $TIE_MAX_LOADS
-set_opt_config -keep_tie_cells 1
+tool_step keep_shared_ties
 detailed_placement
 fix_spares
 global_connect
