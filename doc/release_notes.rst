@@ -18,7 +18,7 @@ top power (its own share)   108.51 (26.67) mW TOP_POWER (TOP_OWN) mW
 plane setup / hold          +0.613 / +0.077   PLANE_SLACK
 top setup / hold            +0.208 / +0.099   TOP_SLACK
 placed cells of the block   99,321            PLACED_TOTAL
-block outline               5,187.84 x        5,045.28 x
+block outline               5,187.84 x        5,046.72 x
                             1,031.94 um       1,009.26 um
 =========================== ================= =================
 

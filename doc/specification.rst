@@ -181,7 +181,7 @@ A gated group keeps to these rules:
 - The test enable is the level's ``scan_en``, so every gate is open in shift and every register shifts at every edge of ``clk``. The ``func`` and ``pl_off`` modes hold ``scan_en`` low.
 - The enable comes from a register, a decode of registers, or a port's valid or ready combined with one register. The latch closes at the rising edge at the gate's own clock pin, which the tree reaches earlier than the registers behind it by the gate and its subtree, so a long enable path loses that difference. The top's queue entries are the exception, because ``write_valid`` passes the decoder's 11-bit column range adder, and their gates have the least gating slack (0.87 ns on the synthesized netlist at the slow corner with ideal clocks).
 - The gated always block holds no load condition, only ``q <= d`` or the reset and ``q <= d``. The gate is then the only enable.
-- A group with a synchronous reset takes load or reset as its enable, and the reset stays inside the gated block, so it acts in every cycle in which it is asserted. FAIL_LIMIT therefore reads 0xFFFFF in the first cycle after a plane reset, and the remap table is empty after power-up. A group with an asynchronous reset needs no clock edge to clear, so its gate takes the load alone. A group whose reset cannot join its enable stays ungated.
+- A group with a synchronous reset takes load or reset as its enable, and the reset stays inside the gated block, so it acts in every cycle in which it is asserted. FAIL_LIMIT therefore reads 0xFFFFF in the first cycle after a plane reset, and the remap table is empty after power-up. A group with an asynchronous reset also opens its gate in reset (ISSUE_COUNT), because a simulation that starts with the reset already asserted brings no edge, and behind a closed gate the register would keep its power-up value. A group whose reset cannot join its enable stays ungated.
 
 Gated groups of the plane
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -342,7 +342,7 @@ The drain queue's enable includes the drain's take, which depends on ``pb_tx_rea
 Gated groups of the top
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The top has 27 gates besides the four partition gates, which clock 1,408 of its 2,600 registers. No gated group has a synchronous reset. Each removed multiplexer is the hold path of one bit, and synthesis had merged some of these paths with other selects.
+The top has 26 gates besides the four partition gates, which clock 1,374 of its 2,600 registers. No gated group has a synchronous reset. Each removed multiplexer is the hold path of one bit, and synthesis had merged some of these paths with other selects.
 
 .. list-table::
    :header-rows: 1
@@ -428,30 +428,22 @@ The top has 27 gates besides the four partition gates, which clock 1,408 of its 
      - none
      - 90
      - 310
-   * - response
-     - ``u_axi_regs.u_reg_file``
-     - 34: ``rsp_resp_q``, ``rsp_rdata_q``
-     - ``u_gate_response``, 1
-     - ``result``, from the same registers as ``send``
-     - none
-     - 34
-     - 117
    * - ISSUE_COUNT
      - ``u_axi_regs.u_reg_file``
      - 32
      - ``u_gate_issue_count``, 1
-     - ``issue_pulse``, the sequencer's register ``issue_pulse_q``
-     - asynchronous core reset
+     - ``issue_pulse``, the sequencer's register ``issue_pulse_q``, or the core reset
+     - asynchronous core reset, with the gate open in reset
      - 32
      - 110
    * - total
      -
-     - 1,408
-     - 27
+     - 1,374
+     - 26
      -
      -
-     - 1,408
-     - 4,407
+     - 1,374
+     - 4,290
 
 The read buffers are the same ``link_buffer`` as the plane's link buffers and are gated inside it.
 
@@ -477,6 +469,10 @@ These groups keep their clock. Groups under 8 bits stay ungated at both levels, 
      - Unit
      - Bits
      - Reason
+   * - register file response (``rsp_resp_q``, ``rsp_rdata_q``)
+     - top ``u_axi_regs.u_reg_file``
+     - 34
+     - its load comes from the AXI side, whose paths would end at the gate's earlier clock pin with the least slack of the top (a gated layout missed setup there by 0.22 ns)
    * - bank address and write data (``bank_addr``, ``bank_wdata``)
      - plane ``u_cache``
      - 144

@@ -80,9 +80,9 @@ to_ns = "power_to_ns"
 # Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
 # and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
 # (python3 flow/common/ir_sources.py build/nif_top/final.def)
-sources.VDD_AON = [["TopMetal2", 504.528, 24.420], ["TopMetal2", 1513.584, 24.420], ["TopMetal2", 2522.640, 24.420], ["TopMetal2", 3531.696, 24.420], ["TopMetal2", 4540.752, 24.420]]
-sources.VSS = [["TopMetal2", 504.528, 34.420], ["TopMetal2", 1513.584, 34.420], ["TopMetal2", 2522.640, 34.420], ["TopMetal2", 3531.696, 34.420], ["TopMetal2", 4540.752, 34.420]]
-sources.VDD_PL = [["TopMetal2", 504.528, 974.420], ["TopMetal2", 1513.584, 974.420], ["TopMetal2", 2522.640, 974.420], ["TopMetal2", 3531.696, 974.420], ["TopMetal2", 4540.752, 974.420]]
+sources.VDD_AON = [["TopMetal2", 504.672, 24.420], ["TopMetal2", 1514.016, 24.420], ["TopMetal2", 2523.360, 24.420], ["TopMetal2", 3532.704, 24.420], ["TopMetal2", 4542.048, 24.420]]
+sources.VSS = [["TopMetal2", 504.672, 34.420], ["TopMetal2", 1514.016, 34.420], ["TopMetal2", 2523.360, 34.420], ["TopMetal2", 3532.704, 34.420], ["TopMetal2", 4542.048, 34.420]]
+sources.VDD_PL = [["TopMetal2", 504.672, 974.420], ["TopMetal2", 1514.016, 974.420], ["TopMetal2", 2523.360, 974.420], ["TopMetal2", 3532.704, 974.420], ["TopMetal2", 4542.048, 974.420]]
 
 # Release 1.2 recovers area and power on a new base. Cell area at least
 # 10% and power at least 15% below release 1.1 (S-10: 350,729 um2 and
@@ -104,8 +104,8 @@ min = 0.15
 figure = "hold_slack_ns"
 min = 0.05
 
-# The outline derived for release 1.2 (5,045.28 x 1,009.26 um), below the
+# The outline derived for release 1.2 (5,046.72 x 1,009.26 um), below the
 # locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 5092000
+max = 5093453

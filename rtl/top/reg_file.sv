@@ -115,8 +115,8 @@ module reg_file (
   logic [31:0]      issue_count_q;
   logic [1:0]       bus_load;
   logic [1:0]       bus_clk;
-  logic             response_clk;
   logic             issue_count_clk;
+  logic             issue_count_load;
 
   // decode the request
   assign region = req_addr[15:12];
@@ -278,16 +278,14 @@ module reg_file (
     end
   end
 
-  clock_gate u_gate_response (
-    .clk(clk),
-    .enable(result),
-    .test_enable(scan_en),
-    .gated_clk(response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
-    rsp_resp_q <= result_resp;
-    rsp_rdata_q <= result_data;
+  // Keep the response ungated. Its load comes from the AXI side, and behind
+  // a gate those paths would end at the gate's earlier clock pin, where the
+  // top has the least slack.
+  always_ff @(posedge clk) begin
+    if (result) begin
+      rsp_resp_q <= result_resp;
+      rsp_rdata_q <= result_data;
+    end
   end
 
   // PLANE_READY, cleared whenever the planes are not on
@@ -315,9 +313,13 @@ module reg_file (
   end
 
   // ISSUE_COUNT
+  // Open the gate in reset too. A reset held from power-up brings no edge,
+  // and with the gate closed the count would keep its power-up value.
+  assign issue_count_load = issue_pulse | ~rst_n;
+
   clock_gate u_gate_issue_count (
     .clk(clk),
-    .enable(issue_pulse),
+    .enable(issue_count_load),
     .test_enable(scan_en),
     .gated_clk(issue_count_clk)
   );
