@@ -116,7 +116,7 @@ DR-33   A plane tree built on the four region taps   high     Every gated net ge
         tree, so one gate drives 12 to 98 clock pins          gate's clock pin as a sink as late as its       clocks and electrical
         against the kit's fanout limit of 8, and              subtree, so the builder balances gated and
         gated branches left unbalanced reach 0.27 to          ungated leaves. The top's tree builder balances
-        0.33 ns of skew (plan review RR-01)                   its 27 gated nets by itself, and the top's
+        0.33 ns of skew (plan review RR-01)                   its 26 gated nets by itself, and the top's
                                                               gates were kept once the skew check passed on
                                                               the routed top
 DR-34   A gated group with a synchronous reset sees  medium   A gated group with a synchronous reset takes    ``reset_core``, ``power_cycle``      closed 
@@ -204,6 +204,6 @@ DR-52   A spare cell's tied inputs through LVS and   low      Every spare input 
 
 The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
-DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-11 and S-12) and the project's checks on the same layouts, except DR-41 and DR-42: the plane's south links are measured over their budget, and both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-27 stays open with DR-41.
+DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42: the plane's south links are measured over their budget, and both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-27 stays open with DR-41.
 
 Not changed by the review: the targets, the limits and the levels.

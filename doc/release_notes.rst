@@ -4,25 +4,25 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit RELEASE_COMMIT, tagged ``v1.2``. It has the function of release 1.1, built again from its RTL as a new base, with no change at the ports of either level and no change of the register map. The RTL and testbench of release 1.1 (ECO 1's patches) are now those of ``rtl/`` and ``tb/``.
+Release 1.2 is commit ad9731a, tagged ``v1.2``. Its sign-off of record is the clean run of dd24077, which differs from it only by one stale row of the pending list (runs S-13 and S-14). It has the function of release 1.1, built again from its RTL as a new base, with no change at the ports of either level and no change of the register map. The RTL and testbench of release 1.1 (ECO 1's patches) are now those of ``rtl/`` and ``tb/``.
 
-Release 1.1 was measured first (M-02): the registers' clock pins took about 12.8 of a plane's 20.46 mW, most registers held their value through a feedback multiplexer, and timing-driven placement kept 3,066 buffers in each plane and 4,239 at the top. Release 1.2 therefore gates the clocks of the register groups that load on an enable (75 gates in each plane and 27 at the top, each with ``scan_en`` as its test enable), keeps no placement buffers, aims repair at the sign-off targets plus each level's measured gap, shares ties, derives the outline again at 52% and 5:1, budgets the plane's south links at 3.6 ns, clocks the AXI divider from the point of the core tree at which the AXI registers meet the core registers' mean, and places spare cells for a later metal-only change. The specification gives each change and its derivation.
+Release 1.1 was measured first (M-02): the registers' clock pins took about 12.8 of a plane's 20.46 mW, most registers held their value through a feedback multiplexer, and timing-driven placement kept 3,066 buffers in each plane and 4,239 at the top. Release 1.2 therefore gates the clocks of the register groups that load on an enable (75 gates in each plane and 26 at the top, each with ``scan_en`` as its test enable), keeps no placement buffers, aims repair at the sign-off targets plus each level's measured gap, shares ties, derives the outline again at 52% and 5:1, budgets the plane's south links at 3.6 ns, clocks the AXI divider from the point of the core tree at which the AXI registers meet the core registers' mean, and places spare cells for a later metal-only change. The specification gives each change and its derivation.
 
 =========================== ================= =================
 Figure                      Release 1.1       Release 1.2
 =========================== ================= =================
-plane cell area             301,562 um2       PLANE_AREA um2
-top cell area               350,729 um2       TOP_AREA um2
-plane power                 20.46 mW          PLANE_POWER mW
-top power (its own share)   108.51 (26.67) mW TOP_POWER (TOP_OWN) mW
-plane setup / hold          +0.613 / +0.077   PLANE_SLACK
-top setup / hold            +0.208 / +0.099   TOP_SLACK
-placed cells of the block   99,321            PLACED_TOTAL
+plane cell area             301,562 um2       283,402 um2
+top cell area               350,729 um2       317,037 um2
+plane power                 20.46 mW          9.11 mW
+top power (its own share)   108.51 (26.67) mW 54.59 (18.13) mW
+plane setup / hold          +0.613 / +0.077   +0.613 / +0.059
+top setup / hold            +0.208 / +0.099   +0.428 / +0.078
+placed cells of the block   99,321            80,164
 block outline               5,187.84 x        5,046.72 x
                             1,031.94 um       1,009.26 um
 =========================== ================= =================
 
-The cell area of both levels stays above its goal of 10% below release 1.1, which the README lists with the attempts made and their causes. Releases 1.0 and 1.1 are rebuilt from their commits (d2d6e49 and bdb6745): check out the commit and run ``make`` there.
+The cell area of both levels stays above its goal of 10% below release 1.1, and the plane's south links, the flat hold bound and the clock skew limits are missed; the README lists each with the attempts made and their causes. Releases 1.0 and 1.1 are rebuilt from their commits (d2d6e49 and bdb6745): check out the commit and run ``make`` there.
 
 Release 1.1
 -----------

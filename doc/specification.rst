@@ -761,20 +761,24 @@ REMAP_ENTRIES   Cells    Without buffers and ties   Registers   Cell area um2
 
 ``REMAP_ENTRIES`` is 54, the value whose count comes nearest 14,000 cells. The top synthesizes to 12,281 cells (11,535 without buffers and ties, 2,600 registers, 212,060 um2) against the estimate of 15,000. The throughput does not depend on the entry count.
 
-Layout adds cells that synthesis does not count. The table gives the placed standard cells of each level by kind (``make cell-kinds``, from the final layouts of run S-05/S-06). Logic from synthesis is what remains of the synthesized netlist after repair has removed or merged some of its buffers and ties. The planes' clock tree holds the four region taps and their trunk. The top's setup repair is mostly repeaters on the links of about 2 mm from the outer planes to the center, and its antenna diodes stand beside every plane input and beside the 192 plane outputs whose wires inside the plane run long below the driver's diffusion.
+``REMAP_ENTRIES`` stays 54 in release 1.2, since the table is part of the function. With the clock gates the plane synthesizes to 10,395 cells and the top to 9,250, because the feedback multiplexers of the gated registers are gone.
+
+Layout adds cells that synthesis does not count. The table gives the placed standard cells of each level by kind (``make cell-kinds``, from the final layouts of the clean run of release 1.2, S-13 and S-14). Logic from synthesis is what remains of the synthesized netlist after repair has removed or merged some of its buffers and ties. Setup and design repair is mostly the buffering of fan-outs over the kit's limit of 8 in the plane and the repeaters of the links of about 2 mm from the outer planes to the center at the top. The top's antenna diodes stand beside every plane input and beside the plane outputs whose wires inside the plane run long below the driver's diffusion.
 
 =============================== ============== ============== ==============
 Kind                            ``nif_plane``  ``nif_top``    Block
 =============================== ============== ============== ==============
-logic from synthesis            13,018         11,226         63,298
-tie cells                       763            449            3,501
-clock tree buffers and gates    714            973            3,829
+logic from synthesis            9,858          8,294          47,726
+tie cells                       786            409            3,553
+clock tree buffers              725            871            3,771
+clock gates                     75             30             330
 isolation clamps                0              920            920
-setup and design repair         3,646          5,420          20,004
-hold repair                     325            1,272          2,572
-port buffers                    432            974            2,702
-antenna diodes                  83             1,131          1,463
-placed standard cells           18,981         22,365         98,289
+setup and design repair         2,856          4,045          15,469
+hold repair                     550            922            3,122
+port buffers                    450            984            2,784
+antenna diodes                  82             1,101          1,429
+spare cells                     200            260            1,060
+placed standard cells           15,582         17,836         80,164
 =============================== ============== ============== ==============
 
-The block therefore places about 98,300 standard cells and eight banks, of which 68,561 cells come from synthesis (14,070 in each plane and 12,281 at the top). The planned size of about 71,000 placed cells is close to the synthesized count, so the block is about 98,000 cells as placed and about 69,000 as synthesized. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
+The block therefore places 80,164 standard cells and eight banks, of which 50,830 cells come from synthesis (10,395 in each plane and 9,250 at the top), against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).

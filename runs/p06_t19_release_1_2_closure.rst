@@ -1,7 +1,7 @@
-P-06 to P-19, T-09 to T-19: closure of release 1.2
+P-06 to P-19, T-09 to T-20: closure of release 1.2
 ===================================================
 
-These runs took release 1.2 from the gated RTL to the layouts that ship, P-14 and T-15. Each ran the whole flow of its level from the synthesized netlist in the work tree (about three minutes a level), and the runs that looked good were timed by the sign-off command's slack, electrical, clocks and power checks alone. Figures are the flow's own, at the slow corner for setup and the fast corner for hold, unless marked as the sign-off command's.
+These runs took release 1.2 from the gated RTL to the layouts that ship, P-14 and T-20. Each ran the whole flow of its level from the synthesized netlist in the work tree (about three minutes a level), and the runs that looked good were timed by the sign-off command's slack, electrical, clocks and power checks alone. Figures are the flow's own, at the slow corner for setup and the fast corner for hold, unless marked as the sign-off command's.
 
 Plane
 -----
@@ -28,11 +28,13 @@ In the first gated top (T-09) the AXI divider took the latest tree buffer within
 - T-18: the kit's slew limit at the top, 302,020 um2. The links kept buf_1 repeaters with 1.4 ns edges, and flow setup was -0.078 ns.
 - T-19: the tree buffers that the moved test input left idle removed, 320,062 um2. Sign-off setup +0.030 ns.
 
-T-19's two idle buffers stay in T-15, and the flat timing check reads an output that drives nothing as having no wire to annotate.
+T-19's two idle buffers stay, and the flat timing check reads an output that drives nothing as having no wire to annotate.
+
+The first clean run of T-15 (S-11 and S-12, commit d2395c8) failed the plane's gate-level runs, which simulate the top from its RTL: from the third random start ISSUE_COUNT read its power-up value (``ISSUE_COUNT at 0018 reads 9552513b, expected 00000010``), because with the core reset held from power-up there was no edge, and its gate stayed closed. The gate now opens in reset too. The top built from that RTL missed setup on the AXI-to-core paths into the register file's gated response (flow -0.088 to -0.224 ns, with and without the register delay cells and with a larger setup aim), so the response went back to its clock, as the plan's review had asked (DR-39). T-20 is that top: 317,037 um2, and at the sign-off command setup +0.428 ns, hold +0.044 ns (on a north input into plane 0 at the typical corner, which the flow does not repair) and 18.16 mW of its own.
 
 Plane links
 -----------
 
-The flat timing check of P-14 and T-15 measured the plane's south links from each plane's own mean clock arrival: up to 4.44 ns into plane 0 (``xw_data[30]``) and 4.23 ns out of plane 3 (``xw_ready``), against the 3.6 ns to which the plane is closed. Closing the plane to 4.5 ns (P-19) cost 13,600 um2, so the budget stays and the links over it stay open. The top times them against the planes' views, and the flat timing of setup and hold passes.
+The flat timing check of P-14 and T-15 (S-12's clean run) measured the plane's south links from each plane's own mean clock arrival: up to 4.44 ns into plane 0 (``xw_data[30]``) and 4.23 ns out of plane 3 (``xw_ready``), against the 3.6 ns to which the plane is closed. Closing the plane to 4.5 ns (P-19) cost 13,600 um2, so the budget stays and the links over it stay open. The top times them against the planes' views, and the flat timing of setup and hold passes.
 
-What was not run: the whole sign-off of any of these layouts (only S-11 and S-12 of the clean build), and the project's netlist simulations on them.
+What was not run: the whole sign-off of any of these layouts but those of the two clean runs (S-11 and S-12 on P-14 and T-15, S-13 and S-14 on P-14 and T-20), and the project's netlist simulations outside them.
