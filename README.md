@@ -1,75 +1,71 @@
 # Kasama-NIF
 
-Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 133.3 MHz. It takes program data from an x8 DQ bus at 1,066 MT/s as one 64-bit word per cycle, decodes 16-bit command-address words into an eight-entry command queue, checks each command against the planes' live column pointers and joins DQ to the four planes' page buffers through a crossbar. Each plane partition (`nif_plane`, four copies on the switched supply VDD_PL) holds a column cache of two 256x64 SRAM banks, a bad-column remap table of 54 entries and a fail-bit counter. The always-on top (`nif_top`) holds the command path, the crossbar, the AXI4-Lite registers, the power controller and one clamp for each of the 920 plane outputs.
+Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 133.3 MHz. It takes program data from an x8 DQ bus at 1,066 MT/s as one 64-bit word per cycle, decodes 16-bit command-address words into an eight-entry command queue, checks each command against the planes' live column pointers and joins DQ to the four planes' page buffers through a crossbar. Each plane partition (`nif_plane`, four copies on the switched supply VDD_PL) holds a column cache of two 256x64 SRAM banks, a bad-column remap table of 54 entries and a fail-bit counter that judges every verify against FAIL_LIMIT. The always-on top (`nif_top`) holds the command path, the crossbar, the AXI4-Lite registers, the power controller and one clamp for each of the 920 plane outputs.
 
 ![nif_top layout](runs/nif_top.png)
 
-The block is 5,187.84 x 1,031.94 um, with the four planes in a row and the top's logic at the center. In release 1.1 it places 99,321 standard cells and eight SRAM banks.
+The block is 5,046.72 x 1,009.26 um, with the four planes in a row and the top's logic at the center. In release 1.2 it places 80,164 standard cells and eight SRAM banks, of which 50,830 come from synthesis.
 
 ## Status
 
-Release 1.1 is commit bdb6745, tagged `v1.1`. It adds FAIL_LIMIT and VERIFY_FAIL to each plane, so that every verify is judged against a fail-bit limit (Fail-bit count in the specification), as an ECO on the routed layouts of release 1.0 (`eco/`). The frozen RTL, testbench and layout scripts of release 1.0 are unchanged, the synthesis script only gained two optional words for the ECO, and `make release-1.0` still rebuilds release 1.0's netlists and layouts byte for byte. Release 1.0 is commit d2d6e49, tagged `v1.0` when it was made (tags do not travel with this history, so the tag is set again on that commit).
+Release 1.2 is commit ad9731a, tagged `v1.2`; it is commit dd24077 with one stale row taken off the pending list. It builds release 1.1's function again as a new base with less area and power: the register groups that load on an enable are clock-gated (75 gates in each plane, 26 at the top), placement keeps no buffers of its own, repair aims at the sign-off targets plus each level's measured gap, ties are shared, the outline is derived again at 52% and 5:1, the plane's south links are budgeted at 3.6 ns, and both levels hold spare cells for a later metal-only change. The changes, their derivations and the figures they moved are in the specification (Clock gating, Clock trees, Floorplan, Layout repair, Port budgets, Spare cells) and in `runs/m02_release_1_1.rst`, which measured release 1.1 first. Releases 1.0 and 1.1 are commits d2d6e49 and bdb6745 (tags `v1.0` and `v1.1`): check out the commit and run `make` or `make signoff` there.
 
-The sign-off of record is one `make signoff` from a fresh clone of bdb6745 with an empty build folder (61 min 42 s). It rebuilt release 1.0's layouts P-04 and T-07 byte for byte, applied the ECO and gave `SIGNOFF PASS nif_plane-eco1: 30 passed` (run S-09) and `SIGNOFF PASS nif_top-eco1: 31 passed` (run S-10), and the project's checks and the hand-off views of release 1.1 passed (`runs/s09_s10_release_1_1.rst`). The ECO added 259 cells to the plane, removed 1 and moved none, against a target of at most 428 (twice the size derived in the Sizes section of the specification), and the top's netlist, placement and layers are T-07's. On the same layouts the release runs give `SIGNOFF PASS nif_plane-eco1: 31 passed` (R-05) and `SIGNOFF PASS nif_top-eco1: 32 passed` (R-06), with every figure within 2% of the record (24 min 44 s for both). Release 1.0's own sign-off runs of record are S-07 and S-08 at commit 479b1b5, and its layouts are those of release 1.1 below the plane's ECO.
+The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of dd24077 with an empty build folder (49 min 44 s): `SIGNOFF OPEN nif_plane: 28 passed; open: goals` (run S-13) and `SIGNOFF FAIL nif_top: 28 passed; failed: goals; open: levels` (run S-14), whose one failure was a pending row for the top's hold goal, which the run met (+0.078 ns) and which was removed after it. The netlist simulations and the clamp, UPF, IR and floorplan checks pass, and the flat timing and clock skew checks fail on the items listed under Open. On the same layouts the release runs give `SIGNOFF FAIL nif_plane: 29 passed; failed: goals` (R-07) and `SIGNOFF FAIL nif_top: 29 passed; failed: levels, goals` (R-08): a release run counts every open item as failed, and the only ones are the cell area goals listed under Open (the top's levels check fails because the plane's verdict does). The record check of both passed (18 of 18, 19 of 19 figures within 2%). The record is `runs/s13_s14_release_1_2.rst`, with a before-and-after table against release 1.1.
 
-| Target | Specification | Measured, release 1.1 | Run |
-|---|---|---|---|
-| Core clock, every mode, slow and fast corners | 7.5 ns | plane setup +0.613 ns, hold +0.077 ns; top setup +0.208 ns, hold +0.099 ns (sign-off, extracted); release 1.0 the same | S-09, S-10 |
-| ECO slack against release 1.0 | no less than 1.0's less 20 ps | plane +0.613 against +0.613 ns, +0.077 against +0.077 ns; top unchanged | S-09, S-10 |
-| ECO size | at most 428 cells added, none moved | 259 added, 1 removed (listed), 0 moved, 0 resized, 678 nets rerouted | S-09 |
-| Flat timing of both levels | no negative slack | setup +0.287 ns (slow), hold +0.060 ns (fast) | `make eco-checks`, S-09/S-10 |
-| Clock skew inside a plane | well under 0.2 ns | 0.110 ns (slow), 0.049 ns (fast); 0.070 ns in release 1.0 | `make eco-checks`, S-09/S-10 |
-| Skew between top registers joined by a path | at most 0.22 ns | 0.201 ns (slow) | `make eco-checks` |
-| Skew between plane and top registers joined by a path | at most 0.22 ns | 0.154 ns (slow) | `make eco-checks` |
-| Plane insertion against the top's lead | equal | 1.522 ns against 1.547 to 1.579 ns (slow) | `make eco-checks` |
-| Hazard check in one cycle | registered head and pointers | one cycle, +1.028 ns at the slow corner | flat timing, S-09/S-10 |
-| DQ throughput | 1 beat per cycle | 1.0 (workload and readstream runs) | bench, S-09 |
-| Data-out latency | at most 12 cycles | 11 cycles | bench, latency run |
-| Placed cells | about 71,000 | 99,321 placed, 69,709 synthesized (Sizes section of the specification) | S-09, S-10 |
-| Cells a plane | about 14,000 | 14,357 synthesized (14,070 in release 1.0), 19,239 placed | S-09 |
-| Cells at the top | about 15,000 | 12,281 synthesized, 22,365 placed | S-10 |
-| Outline, plane / top | at most 973,000 / 5,420,000 um2 | 960,547 / 5,353,540 um2 | S-09, S-10 |
-| Plane utilization | 52% | 51.69% (cells and banks over the core, routed) | P-05 |
-| Channels between partitions | at most 40 um | 39.84 um | T-08 |
-| Aspect ratio | 5:1 | 5.03:1 | T-08 |
-| Global-route overflow before detailed routing | none, or a written reason | plane 118 gcells, all with free tracks (P-04; the ECO routes incrementally); top 0 | P-04, T-07 |
-| Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 14.01 mV, VDD_PL 11.21 mV, VDD_AON 3.59 mV | `make eco-checks`, S-09/S-10 |
-| Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 174.0 (gate at the top), 143.8 (gate in a plane), 560 items passed | A-02, `make check-antenna-strict` with the release 1.1 settings |
-| Top DRC with the kit's extra rules | no marker | not run on release 1.1; release 1.0: none counted (E-03, E-04) | E-04 |
-| Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | `make eco-checks` |
-| Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes, with the patched RTL and testbench | `make eco-checks` |
-| Scan shift | every chain | 20 chains (650 in the top, 596, 597, 571 and 570 in a plane) | `make eco-checks` |
-| Mutants, default draw | 26 of 30, 14 of 20 | plane 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | S-09, S-10 |
-| Mutants, seeds 1 to 3 | the same bars | release 1.0: top 27, 30, 27 of 30; plane 30, 29, 29 of 30 | `runs/m01_mutant_draws.rst` |
-| Coverage | 90% of lines and branches | plane 100% and 99.5%; top 99.4% and 99.3% | S-09, S-10 |
+| Target | Specification | Measured, release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core clock, every mode, slow and fast corners | 7.5 ns, setup at least +0.15 ns, hold at least +0.05 ns | plane setup +0.613 ns, hold +0.059 ns; top setup +0.428 ns, hold +0.078 ns | plane +0.613, +0.077; top +0.208, +0.099 | S-13, S-14 |
+| Cell area | plane at most 271,400 um2, top at most 315,650 um2 (10% below release 1.1) | plane 283,402 um2 (6.0% below), top 317,037 um2 (9.6% below): both open | 301,562; 350,729 | S-13, S-14 |
+| Power at the sign-off workload | plane at most 17.39 mW, top at most 92.23 mW (15% below) | plane 9.11 mW, top 54.59 mW, of which the top's own 18.13 mW | 20.46; 108.51 (26.67) | S-13, S-14 |
+| Outline | derived at 52% and 5:1, under 973,000 / 5,420,000 um2 | plane 1,133.28 x 816.48 um, block 5,046.72 x 1,009.26 um, 5.000:1 (goals met) | 1,139.52 x 842.94; 5,187.84 x 1,031.94 | S-13, S-14, `make checks` |
+| Flat timing of both levels | setup at least +0.15 ns, hold at least +0.05 ns | setup +0.498 ns (slow); hold -0.005 ns at the fast corner in the functional mode: open | +0.287, +0.060 (no bound) | `make checks` |
+| Plane south links at the top | within the plane's 3.6 ns budget | up to 3.837 ns in (plane 3) and 3.607 ns out (plane 0): open | 3.56 ns against 3.0 ns | `make checks` |
+| Register spread inside a plane | at most 0.2 ns | 0.348 ns at the slow corner, 0.196 ns at the fast one: open | 0.110 ns | `make checks` |
+| Skew between registers joined by a path | at most 0.22 ns | planes to top +0.345 ns (slow); top -1.225 ns on the AXI divider, which leads on purpose: open | 0.154; 0.201 ns | `make checks` |
+| Hazard check in one cycle | registered head and pointers | one cycle, +1.056 ns at the slow corner | +1.028 ns | `make checks` |
+| DQ throughput | 1 beat per cycle | 1.0 (workload and readstream runs) | 1.0 | bench, S-13 |
+| Data-out latency | at most 12 cycles | 11 cycles | 11 | bench, S-13 |
+| Placed cells | about 71,000 | 80,164 placed (4 x 15,582 + 17,836), 50,830 synthesized | 99,321; 69,709 | S-13, S-14 |
+| Plane utilization | 52% | 51.68% (cells and banks over the core, routed) | 51.69% | `make checks` |
+| Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make checks` |
+| Global-route overflow before detailed routing | none, or a written reason | plane 141 gcells, all with free tracks (the detailed router finishes with no violation); top 0 | 118; 0 | P-14, T-20 |
+| Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 7.44 mV, VDD_PL 5.69 mV, VDD_AON 2.85 mV | 14.01, 11.21, 3.59 mV | `make checks` |
+| Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 187.7 (gate in a plane), 147.4 (gate at the top), 474 items passed | 143.8, 174.0 | A-03 |
+| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed in 46 min 25 s, the planes as black boxes (log not kept) | not run on 1.1 | E-05 |
+| Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | 920 of 920 | `make checks` |
+| Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | passes | `make netsim` |
+| Scan shift | every chain | 20 chains (650 in the top, 584, 584, 583 and 583 in a plane; spare flip-flops stay off the chains) | 20 chains | `make netsim` |
+| Spare cells | about 1.5% of each level, in ECO 1's kinds | 200 in each plane (1.3%), 260 at the top (1.5%) | none | `make cell-kinds` |
+| Mutants, default draw | 26 of 30, 14 of 20 | plane 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | 30, 20; 29, 20 | S-13, S-14 |
+| Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | the same | S-13, S-14 |
 
-P-05 is the plane's ECO layout and T-08 the top with it, both from the clean run of bdb6745, and S-09 and S-10 their sign-off runs. A-02 is the strict antenna reading of T-08's merged GDS in the same build. P-04, T-07, S-07, S-08, E-04 and A-01 are release 1.0's. All are recorded in `runs/`.
+S-13 and S-14 are the sign-off runs of the plane and the top on the layouts P-14 and T-20 of the clean build of dd24077 (figures in `runs/signoff.csv`); R-07 and R-08 the release runs on them, E-05 the top's extra-rule DRC and A-03 the strict antenna reading of the top's merged GDS. `make checks` and `make netsim` ran in the same build, and M-03 measured it (`runs/m03_release_1_2.rst`). Release 1.1's figures are those of S-09, S-10 and M-02. All are recorded in `runs/`.
 
-## Decks
+## Issues
 
-The plane's DRC runs the kit's main and extra rules in its whole runs (S-07) and the main rules in its release run (R-03). The top's DRC runs the main rules (`[decks] extra_rules = false`, as a release of over 10,000 cells does) in S-08 and R-04, and `make signoff-drc-extra` runs it with the extra rules as well. On T-07 that run passed twice (E-03, 36 minutes, and E-04, 40 minutes), with the planes kept as black boxes because the plane's passing run was found for the same GDS. Its one marker, `M4.d` inside plane 1, is not counted by the command, and `make check-plane-fragments` shows that it lies on a Metal4 rectangle that merges in the plane with two via enclosures into 0.1449 um2, against the rule's 0.144 um2. An earlier run on the same layout (E-01) found no plane run for the current GDS in its build folder, read the planes flat and failed on 8,192 off-grid Metal1 pin shapes of the kit's SRAM banks (`make check-kit-markers`). The target now stops unless the plane's passing run matches the plane's GDS. The records are in `runs/e01_a01_decks.rst`. In release 1.1 the plane's whole run (S-09) ran the main and extra rules on the changed plane and its release run (R-05) the main rules, the top's runs (S-10, R-06) ran the main rules on the merged GDS, and the top's extra-rule run was not repeated. Density rules were not run at either level.
+Issue 15 (release 1.2) stays open on four items of its targets; the rest of it has landed:
+
+- Closed: the mainline and lock (release 1.1's patches applied, one pending list), the measure of release 1.1 (M-02), clock gating, the repair limits and aims, shared ties, port buffers only where needed, the top's AXI path fixed at its cause (+0.208 to +0.428 ns), spare cells, the derived outline, the power goals of both levels, setup and hold at both levels' sign-off, the review table (DR-33 to DR-52), the clean run and release runs.
+- Open: cell area at both levels (three attempts, best figures below), the plane's south links against their budget, the flat hold bound and the clock skew limits, each under Open with its cause.
 
 ## Open
 
-No item of the closure or of release 1.1 stays open, and `signoff/pending` is empty.
+These items of release 1.2 stay open, each with its best figure and cause (`tb/pending` lists the two goals):
 
-These weaknesses are known. Those of release 1.1 come first:
+- Cell area, both levels (DR-42). The plane's best passing layout is 283,402 um2, 6.0% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs (2,856 cells), and the gates, gated subtrees and spares add about 10,000 um2. The top reaches 317,037 um2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Records: `runs/p06_t19_release_1_2_closure.rst`.
+- Plane south links (DR-41, and DR-27 with it). Measured from each plane's own mean clock arrival, the longest links take up to 3.837 ns in and 3.607 ns out, against the 3.6 ns budget. Closing the plane to 4.5 ns cost 13,600 um2 (P-19). The top times the links against the planes' views, and both levels' slack passes.
+- Flat timing holds hold at -0.005 ns in the functional mode and +0.011 ns in shift at the fast corner, against the release's +0.05 ns bound. Each level's own hold passes at sign-off (+0.059 and +0.078 ns).
+- Clock skew: the plane's register spread is 0.348 ns at the slow corner (0.196 ns at the fast one) against 0.2 ns, where the padded ungated leaves and the gated subtrees part most, and plane-top pairs reach +0.345 ns against 0.22 ns. The top's worst pair is the AXI divider, which takes its clock 1.3 ns ahead of the core registers on purpose, against the synchronizer that releases its reset.
 
-- The new registers hang on existing clock leaves, at most two to a leaf, so the plane's spread of register arrivals is 0.110 ns at the slow corner (0.070 ns in release 1.0) and its worst clock slew 100 ps (53 ps), both within their limits of 0.2 ns and 150 ps.
-- The rows near the register window had little room, so the legalizer placed some new cells up to 145 um from where their pins drew them. Timing met its targets with the plane's worst path still one of release 1.0.
-- The sign-off command refuses a `[frozen]` start that equals the final layout, which a top kept as T-07 is. It judges the top's ports, netlist and clock tree from T-07's netlist, and `make check-eco-top` judges placement, base layers, pins and outline by comparing every kept file with T-07's (seen failing on a copy with one cell moved).
-- In one work-tree build the ECO's route step gave a slightly different routed plane (flow slack +0.917 against +0.914 ns) from the same repaired database. Every later build, the clean run's included, gave the same DEF.
-- The top's DRC with the kit's extra rules was not run on release 1.1. The plane's whole run (S-09) ran the extra rules on the changed plane.
-- VERIFY_FAIL is judged one cycle after the last verify word is counted, from the registered count, because the first form of the change, which judged it at the count, missed the plane's setup slack. The specification states the rule, including which limit a verify meets when a FAIL_LIMIT write lands in its last cycle.
-- The change's size in the specification is that of the second form of the patch, derived from its RTL after the first form had been synthesized and laid out. The first form's own derivation (29 flip-flops, about 125 gates) is kept there beside it.
+These weaknesses are known:
 
-- The top alone has +0.208 ns of setup slack at sign-off, 0.31 ns less than S-04, on a path from the AXI clock into the core clock: the two cells that align the top's registers with the planes' also delay the AXI clock's divider. Flat timing, which sees the planes' registers, has more margin than before.
-- The outer planes' command links take up to 3.56 ns at the top, against the 3.0 ns input budget to which the plane was closed. The top times them against the planes' own views, which pass.
-- One top mutant survives in the default draw and at seed 1: the acknowledge synchronizer's second flop loses its reset, which no port can see. The survivors of the seeded draws are argued in `tb/README.rst`. One of them, the register engine's inverted AXI phase, is now caught by the `registers` run, and the hold compare of the plane's column cache is argued from the RTL with a probe run, without a formal proof.
-- The plane starts detailed routing with 118 gcells over its adjusted capacity, at the bank channel's mouth and west of the upper bank. The global router finds free tracks for every one, and counting every track slowed a plane input path by 0.18 ns.
-- The skew check's spread over all 2,481 top registers is 0.223 ns at the slow corner. It is reported and not judged, because most of those registers share no path.
-- Two ordering cases do not see the rejected design that they came from (06 for the tag block, 07 for the power-down drain), because other logic covers those traces in the RTL. Cases 08 and 09 see them, and `make bench-rejected` fails each of the six rejected designs on its cases. Case 09 depends on the cycle at which the power-down write lands, and sees the design with the write up to two cycles late (one in four states).
-- DRC density rules were not run, and the kit's banks and the planes are black boxes in the DRC and LVS of the level above.
+- Layout results move by several thousand um2 and a few tenths of a ns between runs that differ by one gate of the netlist (T-15 against T-19 and T-20). Every figure here is that of the one build of record, which the clean run reproduced byte for byte.
+- Two tree buffers that the clock mux's moved test input left drive nothing in the top, and the flat timing check reads such outputs as having no wire.
+- The top's hold at the typical corner on the north inputs is repaired only through the fast corner's; a partial run read +0.044 ns there, and the whole run +0.078 ns over all corners.
+- Three mutants survive: a remap entry's gate clock inverted (the entry is written half a cycle early with the same value), the plane reset's term lost from the fail count's gate in plane 2 (no locked case resets plane 2 in mid-verify), and the acknowledge synchronizer's unreset second flop of release 1.0.
+- The spare flip-flops are clock sinks that toggle every cycle (about 0.14 mW a plane), and they stay off the scan chains.
+- Density rules were not run, and the kit's banks and the planes are black boxes in the DRC and LVS of the level above.
+- Release 1.0's and 1.1's own weaknesses are in their release notes and their commits' README.
 
 ## Building
 
@@ -77,38 +73,34 @@ Every result is rebuilt from committed files with make, from the repository's ro
 
 | Command | Result |
 |---|---|
-| `make` | release 1.1: release 1.0's layouts, the ECO on them and every hand-off view of both levels, under `build/handoff/eco1` |
-| `make release-1.0` | release 1.0: both levels to GDS and every hand-off view, under `build/handoff` |
-| `make eco-source`, `make eco-plan` | the RTL and testbench with the patches of `eco/`, and the ECO's plan (changed registers, cones, proofs) |
-| `make eco-plane`, `make eco-top` | the plane's ECO steps (edit, place, scan, repair, route, final) with its GDS and views, and the top with the changed plane |
-| `make eco-checks`, `make check-eco-top` | the project's checks, netlist simulations and hand-off views of release 1.1, and the top's layout against T-07 |
+| `make` | release 1.2: both levels to GDS and every hand-off view, under `build/handoff` |
 | `make synth-plane`, `make synth-top` | synthesized netlists |
 | `make plane-place`, `make top-place` | placed databases (other stages: floorplan, pdn, cts, grt, drt, final, gds) |
 | `make netsim` | scan shift, four-state reset and off/on netlist simulations |
-| `make checks` | flat timing, clock skew, clamp, UPF, IR total and floorplan checks |
+| `make checks` | flat timing (with the plane links against their budget), clock skew, clamp, UPF, IR total and floorplan checks |
 | `make check-antenna-strict` | the strict antenna reading of the top's GDS (about 25 minutes) |
-| `make check-kit-markers` | places every marker of a top extra-rule DRC run that read the planes flat on the kit's SRAM banks |
-| `make check-plane-fragments` | measures every area marker of the top's extra-rule DRC run inside a plane on the merged GDS |
+| `make check-kit-markers`, `make check-plane-fragments` | place and measure the markers of a top extra-rule DRC run |
 | `make bench-rejected` | the ordering cases on RTL built with each rejected design of the ordering models, which must fail |
-| `make cell-kinds` | placed cells of both levels by kind |
+| `make cell-kinds` | placed cells of both levels by kind, spares and clock gates included |
+| `make measure` | power by group and unit, area by kind and unit and inserted cells by reason, from the layouts and a sign-off run |
 | `make model` | the ordering models |
-| `make signoff` | release 1.1: release 1.0's layouts, the ECO, the whole sign-off of both ECO configurations, the project's checks and the hand-off views (about an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make signoff-1.0` | the same for release 1.0, with its own configurations |
+| `make signoff` | both layouts, the whole sign-off of both levels, the project's checks and the hand-off views (about an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-drc-extra` | the top's DRC with the kit's extra rules (about 40 minutes), after the plane's whole sign-off on the same GDS |
+| `make eco-source`, `make eco-plan`, `make eco-plane`, `make eco-top` | a functional ECO on these layouts from the patches in `eco/` (none now; see `eco/README.rst`) |
 
-The test command is `bash .ci/run`. It runs the sign-off command's lock, design, bench, mutants and coverage checks at both levels for release 1.0 and, on the patched RTL and testbench, for release 1.1, the plane's flow through placement with its floorplan check (and that check on a broken layout), equivalence of the placed plane netlist with the RTL, and the early constraint checks of both levels. It ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`. It runs the sign-off command's lock, design, bench, mutants and coverage checks at both levels, the plane's flow through placement with its floorplan check (and that check on a broken layout), equivalence of the placed plane netlist with the RTL, and the early constraint checks of both levels. It ends with a line `N passed, N failed`.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout and Verilator. The tools that synthesize, lay out, simulate and prove equivalence, with their versions and the step each runs, are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: behaviour, ordering rules, clocks, resets, power sequences, floorplan, budgets and sizes
+- `doc/specification.rst`: behaviour, ordering rules, clocks, clock gating, resets, power sequences, floorplan, layout repair, budgets, spare cells and sizes
 - `doc/interface.rst`: every port and register, and the outcome where requests meet
-- `doc/integration.rst`: how to place, supply, time and test the block from its hand-off views
+- `doc/integration.rst`: how to place, supply, time and test the block from its hand-off views, and where the spare cells stand
 - `doc/ordering_models.rst`: the Murphi models of command ordering and their counterexamples
-- `doc/design_review.rst`: the review table of the plan and of the closure runs
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 hold
-- `eco/README.rst`: the change of release 1.1 and its patches
+- `doc/design_review.rst`: the review table of the plan, of the closure runs and of release 1.2's plan
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 hold
+- `eco/README.rst`: how a functional ECO is made on these layouts
 - `tb/README.rst`: the testbench's runs and the mutants that survive
 - `runs/runs.rst`: the table of layout and sign-off runs, and a record of each run that decided something
 - `upf/`: power intent of both levels
