@@ -46,4 +46,4 @@ S-13   nif_plane  dd24077  sign-off    0 (+0.613)   0          +0.059         14
 S-14   nif_top    dd24077  sign-off    0 (+0.428)   0          +0.078         0          0             317,037 (FAIL: stale pending row; open: goals, levels)
 ====== ========== ======== =========== ============ ========== ============== ========== ============= =============================
 
-The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 and S-03 on P-03, S-02 on T-05, S-04 on T-06, and S-05 and S-06 on P-04 and T-07, with the command's own worst slack over all corners and its verdict after the area. S-07 and S-08 come from a second clean ``make signoff`` (record ``s07_s08_clean_signoff.rst``), whose layouts equal P-04 and T-07 byte for byte. P-04, T-07, S-05 and S-06 come from one ``make signoff`` on a fresh clone with an empty build folder (record ``s05_s06_clean_signoff.rst``), where the release runs R-01 and R-02 also ran. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip and grid in the top flow's README are those of T-06, which T-07 keeps. The top's extra-rule DRC runs E-01 to E-04 and the strict antenna reading A-01, all on T-07, are recorded in ``e01_a01_decks.rst``. P-05, T-08, S-09 and S-10 are release 1.1 (record ``s09_s10_release_1_1.rst``): P-05 is the plane's ECO on P-04, routed incrementally, so it has no global-route overflow of its own, and T-08 is T-07's database unchanged, with the GDS and timing views of P-05. The release runs R-05 and R-06 and the strict antenna reading A-02 ran on the same layouts. P-06 to P-19 and T-09 to T-20 are the closure of release 1.2 (record ``p06_t19_release_1_2_closure.rst``); the table keeps the runs that decided something. S-11 and S-12 are the first clean run, on P-14 and T-15, whose plane failed its gate-level runs; P-14 and T-20 are the layouts that ship, rebuilt byte for byte in the clean run of S-13 and S-14 (record ``s13_s14_release_1_2.rst``), where the release runs R-07 and R-08, the top's extra-rule DRC E-05 and the strict antenna reading A-03 also ran.
+The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 and S-03 on P-03, S-02 on T-05, S-04 on T-06, and S-05 and S-06 on P-04 and T-07, with the command's own worst slack over all corners and its verdict after the area. S-07 and S-08 come from a second clean ``make signoff`` (record ``s07_s08_clean_signoff.rst``), whose layouts equal P-04 and T-07 byte for byte. P-04, T-07, S-05 and S-06 come from one ``make signoff`` on a fresh clone with an empty build folder (record ``s05_s06_clean_signoff.rst``), where the release runs R-01 and R-02 also ran. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip and grid in the top flow's README are those of T-06, which T-07 keeps. The top's extra-rule DRC runs E-01 to E-04 and the strict antenna reading A-01, all on T-07, are recorded in ``e01_a01_decks.rst``. P-05, T-08, S-09 and S-10 are release 1.1 (record ``s09_s10_release_1_1.rst``): P-05 is the plane's ECO on P-04, routed incrementally, so it has no global-route overflow of its own, and T-08 is T-07's database unchanged, with the GDS and timing views of P-05. The release runs R-05 and R-06 and the strict antenna reading A-02 ran on the same layouts. P-06 to P-19 and T-09 to T-20 are the closure of release 1.2 (record ``p06_t19_release_1_2_closure.rst``); the table keeps the runs that decided something. S-11 and S-12 are the first clean run, on P-14 and T-15, whose plane failed its gate-level runs; P-14 and T-20 are the layouts that ship, rebuilt byte for byte in the clean run of S-13 and S-14 (record ``s13_s14_release_1_2.rst``), where the release runs R-07 and R-08, the top's extra-rule DRC E-05 and the strict antenna reading A-03 also ran. E-06 is the extra-rule DRC again, on a rebuild from 981defa with the same DEFs.

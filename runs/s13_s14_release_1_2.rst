@@ -88,6 +88,6 @@ Two checks fail, and their items stay open:
 
 The plane's register spread passes at the fast corner (0.196 ns) and misses at the slow one (0.348 ns), where the gated subtrees and the padded ungated leaves differ most. The top's worst pair is the AXI divider, which now takes its clock 1.3 ns ahead of the core registers on purpose, against the reset synchronizer that releases it. The flat hold of -0.005 ns at the fast corner is a path that each level's own timing, which the sign-off command judges, does not see. The plane's south links are over their budget as P-14 and T-15 were (DR-41).
 
-The top's DRC with the kit's extra rules (E-05, ``make signoff-drc-extra`` after the plane's whole sign-off on the same GDS) ended ``PASS drc 3 of 3 items passed`` after 2,766 s (46 min 25 s), with the planes as black boxes and density not checked. Its log stayed in the clean run's build folder, which the machine did not keep, so no excerpt of it is committed; the figure is the one read from that log at the time.
+The top's DRC with the kit's extra rules (E-05, ``make signoff-drc-extra`` after the plane's whole sign-off on the same GDS) ended ``PASS drc 3 of 3 items passed`` after 2,766 s (46 min 25 s), with the planes as black boxes and density not checked. Its log stayed in the clean run's build folder, which the machine did not keep. A later ``make signoff`` from commit 981defa rebuilt both layouts with the same DEFs (MD5 6b1e7926 and db77db84) and the same verdicts at both levels (the top's now ``SIGNOFF OPEN nif_top: 29 passed; open: levels, goals``, with the stale row gone), and the extra-rule DRC ran again on that build (E-06, ``drc_extra_nif_top_1_2.txt``): ``PASS drc 3 of 3 items passed, 1076 s``, the planes as black boxes, density not checked.
 
 What was not run: density rules at either level.

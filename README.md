@@ -31,7 +31,7 @@ The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh 
 | Global-route overflow before detailed routing | none, or a written reason | plane 141 gcells, all with free tracks (the detailed router finishes with no violation); top 0 | 118; 0 | P-14, T-20 |
 | Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 7.44 mV, VDD_PL 5.69 mV, VDD_AON 2.85 mV | 14.01, 11.21, 3.59 mV | `make checks` |
 | Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 187.7 (gate in a plane), 147.4 (gate at the top), 474 items passed | 143.8, 174.0 | A-03 |
-| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed in 46 min 25 s, the planes as black boxes (log not kept) | not run on 1.1 | E-05 |
+| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed, the planes as black boxes | not run on 1.1 | E-05, E-06 |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | 920 of 920 | `make checks` |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | passes | `make netsim` |
 | Scan shift | every chain | 20 chains (650 in the top, 584, 584, 583 and 583 in a plane; spare flip-flops stay off the chains) | 20 chains | `make netsim` |
@@ -39,7 +39,7 @@ The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh 
 | Mutants, default draw | 26 of 30, 14 of 20 | plane 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | 30, 20; 29, 20 | S-13, S-14 |
 | Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | the same | S-13, S-14 |
 
-S-13 and S-14 are the sign-off runs of the plane and the top on the layouts P-14 and T-20 of the clean build of dd24077 (figures in `runs/signoff.csv`); R-07 and R-08 the release runs on them, E-05 the top's extra-rule DRC and A-03 the strict antenna reading of the top's merged GDS. `make checks` and `make netsim` ran in the same build, and M-03 measured it (`runs/m03_release_1_2.rst`). Release 1.1's figures are those of S-09, S-10 and M-02. All are recorded in `runs/`.
+S-13 and S-14 are the sign-off runs of the plane and the top on the layouts P-14 and T-20 of the clean build of dd24077 (figures in `runs/signoff.csv`); R-07 and R-08 the release runs on them, E-05 the top's extra-rule DRC (run again as E-06 on a byte-identical rebuild, whose excerpt is committed) and A-03 the strict antenna reading of the top's merged GDS. `make checks` and `make netsim` ran in the same build, and M-03 measured it (`runs/m03_release_1_2.rst`). Release 1.1's figures are those of S-09, S-10 and M-02. All are recorded in `runs/`.
 
 ## Issues
 
