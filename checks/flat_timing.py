@@ -93,6 +93,9 @@ def main():
             except (KeyError, ValueError) as error:
                 verdict.item(f"run/{where}", False, f"{path} is incomplete ({error})")
                 continue
+            if values.get("finished") != "yes":
+                verdict.item(f"run/{where}", False, f"{path} has no closing line: the session did not finish")
+                continue
             if setup_worst is None or hold_worst is None:
                 verdict.item(f"run/{where}", False, "no path was timed")
                 continue

@@ -95,14 +95,29 @@ puts $links "plane\tdirection\tworst\tport\tdelay"
 foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
   set sum 0.0
   set count 0
+  set found 0
   foreach pin [all_registers -clock_pins] {
     if {[string match $plane/* [get_full_name $pin]]} {
-      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      incr found
+      # A stopped plane clock gives no finite arrival: such a plane has no link
+      if {[finite $late] eq "none" || [finite $early] eq "none"} {
+        continue
+      }
+      set sum [expr {$sum + ($late + $early) / 2.0}]
       incr count
     }
   }
-  if {$count == 0} {
+  if {$found == 0} {
     error "flat: no registers in $plane"
+  }
+  if {$count == 0} {
+    puts "flat: the registers of $plane have no clock arrival in mode $mode, so its links are not timed"
+    foreach direction {input output} {
+      puts $links "$plane\t$direction\tnone\t\tnone"
+    }
+    continue
   }
   set mean [expr {$sum / $count}]
   foreach direction {input output} {
@@ -151,5 +166,7 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
 }
 close $links
 
+# The reader takes a summary without this line as a session that failed
+puts $summary "finished\tyes"
 close $summary
 puts "flat: wrote [file join $out_dir summary.tsv]"

@@ -86,7 +86,7 @@ Two checks fail, and their items stay open:
     FAIL crossing/u_plane3/slow: 836 plane and 341 top registers across 273 pins, worst pair +0.345 ns
     FAIL top/slow: 339552 pairs of top registers joined by a path, worst -1.225 ns (capture less launch) from u_por_sync.sync_q$_DFF_PN0_/CLK to u_clock_div.divider_q$_DFF_PP0_/CLK
 
-The plane's register spread passes at the fast corner (0.196 ns) and misses at the slow one (0.348 ns), where the gated subtrees and the padded ungated leaves differ most. The top's worst pair is the AXI divider, which now takes its clock 1.3 ns ahead of the core registers on purpose, against the reset synchronizer that releases it. The flat hold of -0.005 ns at the fast corner is a path that each level's own timing, which the sign-off command judges, does not see. The plane's south links are over their budget as P-14 and T-15 were (DR-41).
+The same run also failed ``hold/pl_off/fast`` at +0.039 ns; its ``pl_off`` sessions had stopped in the link section on the stopped plane clocks (``did not finish``), after their slacks were written, so their links were not judged there. The check now writes a stopped plane's links as not timed and fails a session without its closing line; run again on the same build, the ``pl_off`` sessions finish and read the same slacks (``checks/README.rst``, Flat timing). The plane's register spread passes at the fast corner (0.196 ns) and misses at the slow one (0.348 ns), where the gated subtrees and the padded ungated leaves differ most. The top's worst pair is the AXI divider, which now takes its clock 1.3 ns ahead of the core registers on purpose, against the reset synchronizer that releases it. The flat hold of -0.005 ns at the fast corner is a path that each level's own timing, which the sign-off command judges, does not see. The plane's south links are over their budget as P-14 and T-15 were (DR-41).
 
 The top's DRC with the kit's extra rules (E-05, ``make signoff-drc-extra`` after the plane's whole sign-off on the same GDS) ended ``PASS drc 3 of 3 items passed`` after 2,766 s (46 min 25 s), with the planes as black boxes and density not checked. Its log stayed in the clean run's build folder, which the machine did not keep. A later ``make signoff`` from commit 981defa rebuilt both layouts with the same DEFs (MD5 6b1e7926 and db77db84) and the same verdicts at both levels (the top's now ``SIGNOFF OPEN nif_top: 29 passed; open: levels, goals``, with the stale row gone), and the extra-rule DRC ran again on that build (E-06, ``drc_extra_nif_top_1_2.txt``): ``PASS drc 3 of 3 items passed, 1076 s``, the planes as black boxes, density not checked.
 

@@ -54,7 +54,7 @@ These items of release 1.2 stay open, each with its best figure and cause (`tb/p
 
 - Cell area, both levels (DR-42). The plane's best passing layout is 283,402 um2, 6.0% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs (2,856 cells), and the gates, gated subtrees and spares add about 10,000 um2. The top reaches 317,037 um2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Records: `runs/p06_t19_release_1_2_closure.rst`.
 - Plane south links (DR-41, and DR-27 with it). Measured from each plane's own mean clock arrival, the longest links take up to 3.837 ns in and 3.607 ns out, against the 3.6 ns budget. Closing the plane to 4.5 ns cost 13,600 um2 (P-19). The top times the links against the planes' views, and both levels' slack passes.
-- Flat timing holds hold at -0.005 ns in the functional mode and +0.011 ns in shift at the fast corner, against the release's +0.05 ns bound. Each level's own hold passes at sign-off (+0.059 and +0.078 ns).
+- Flat timing holds hold at -0.005 ns in the functional mode, +0.039 ns with the planes off and +0.011 ns in shift at the fast corner, against the release's +0.05 ns bound. Each level's own hold passes at sign-off (+0.059 and +0.078 ns).
 - Clock skew: the plane's register spread is 0.348 ns at the slow corner (0.196 ns at the fast one) against 0.2 ns, where the padded ungated leaves and the gated subtrees part most, and plane-top pairs reach +0.345 ns against 0.22 ns. The top's worst pair is the AXI divider, which takes its clock 1.3 ns ahead of the core registers on purpose, against the synchronizer that releases its reset.
 
 These weaknesses are known:
