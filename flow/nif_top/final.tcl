@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 stage_begin final
 
-open_checkpoint drt
+open_checkpoint eco
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 

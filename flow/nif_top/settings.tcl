@@ -208,5 +208,28 @@ set DETAILED_ROUTE_ITERATIONS 64
 set ANTENNA_ROUNDS 3
 set ANTENNA_MARGIN 10
 
+# hold ECO on the routed layout
+# Flat timing of both levels reads the hold of the top's ports and plane
+# links against the block's mean clock arrival, which a register of a plane
+# sets, where the top alone reads them against a register of its own: after
+# S-14 it read 0.03 to 0.19 ns less there than the top alone. The ECO times
+# the routed layout flat, at the fast corner in every mode, and delays each
+# load under the sign-off bound of 0.05 ns plus 0.02 ns, the gap allowed
+# between the ECO's wire estimates and the routes that follow.
+set ECO_HOLD_TARGET [flow_env ECO_HOLD_TARGET 0.07]
+set ECO_HOLD_LISTS [flow_env ECO_HOLD_LISTS ""]
+# smallest first; the first whose gain in the top's own timing covers the need
+set ECO_DELAY_CELLS {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# no delay cell takes a load's setup slack below the aim of setup repair
+set ECO_SETUP_FLOOR $SETUP_SLACK_MARGIN
+# The plane's south links, timed the same way at the slow corner against
+# the plane's budget, less a guard of 0.05 ns for the same gap: the top's
+# cells on a link over it are sized up, one step at a time, while the hold
+# slack at the plane's pin stays at least 0.15 ns in the top's own timing,
+# which read up to 0.06 ns more than the flat timing on the plane links.
+set ECO_LINK_LIST [flow_env ECO_LINK_LIST ""]
+set ECO_LINK_HOLD_FLOOR 0.15
+set ECO_LINK_STEPS 12
+
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

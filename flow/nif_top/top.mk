@@ -30,7 +30,7 @@ define top_stage
 	@echo "top: $(1), log in $(TOP_LAYOUT_DIR)/logs/$(1).log"
 	@$(TOP_LAYOUT_ENV) $(PNR) -threads $(TOP_LAYOUT_THREADS) -exit flow/nif_top/$(1).tcl \
 	    > $(TOP_LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_LAYOUT_DIR)/logs/$(1).log; exit 1; }
-	@grep -h '^strip:\|^plane \|^pins:\|^scan:\|^taps:\|^planes:\|^center:\|^clamps:\|^routing:\|clock pin at\|setup at\|hold at\|utilization' \
+	@grep -h '^eco:\|^strip:\|^plane \|^pins:\|^scan:\|^taps:\|^planes:\|^center:\|^clamps:\|^routing:\|clock pin at\|setup at\|hold at\|utilization' \
 	    $(TOP_LAYOUT_DIR)/logs/$(1).log || true
 endef
 
@@ -39,14 +39,15 @@ $(addprefix $(TOP_LAYOUT_DIR)/placeholder/nif_plane,.lef _slow.lib _typ.lib _fas
 	$(PYTHON) flow/nif_top/placeholder.py $(TOP_LAYOUT_DIR)/placeholder
 
 # Inputs of each stage beyond its own script and the shared ones
-TOP_LAYOUT_STAGES = floorplan pdn place cts grt drt final
+TOP_LAYOUT_STAGES = floorplan pdn place cts grt drt eco final
 top_inputs_floorplan = $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) $(TOP_LAYOUT_FUNC_SDC) $(TOP_LAYOUT_PLANE_FILES)
 top_inputs_pdn = $(TOP_LAYOUT_DIR)/floorplan.odb
 top_inputs_place = $(TOP_LAYOUT_DIR)/pdn.odb
 top_inputs_cts = $(TOP_LAYOUT_DIR)/place.odb
 top_inputs_grt = $(TOP_LAYOUT_DIR)/cts.odb
 top_inputs_drt = $(TOP_LAYOUT_DIR)/grt.odb
-top_inputs_final = $(TOP_LAYOUT_DIR)/drt.odb
+top_inputs_eco = $(TOP_LAYOUT_DIR)/drt.odb $(TOP_ECO_LISTS) $(TOP_ECO_DIR)/links.tsv
+top_inputs_final = $(TOP_LAYOUT_DIR)/eco.odb
 
 # A stage depends on a sum of its inputs' content, rewritten only when the
 # content changes, so a new date alone redoes nothing
@@ -59,6 +60,49 @@ $(TOP_LAYOUT_DIR)/sums/$(1).md5: $(2) top-inputs
 $(TOP_LAYOUT_DIR)/$(1).odb: $(TOP_LAYOUT_DIR)/sums/$(1).md5
 	$$(call top_stage,$(1))
 endef
+
+# Hold ECO on the routed layout. The routed layout's netlist and parasitics
+# are timed flat with the planes' final netlist and parasitics, one session
+# for each mode of the top at the fast corner, and the ECO stage delays the
+# loads that these sessions list.
+TOP_ECO_DIR = $(TOP_LAYOUT_DIR)/eco
+TOP_ECO_HOLD_TARGET ?= 0.07
+TOP_ECO_LISTS = $(foreach mode,func shift pl_off,$(TOP_ECO_DIR)/hold_$(mode).tsv)
+TOP_ECO_PLANE_FILES = $(TOP_LAYOUT_PLANE_DIR)/final.v $(TOP_LAYOUT_PLANE_DIR)/final.spef
+TOP_LAYOUT_ENV += ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_HOLD_LISTS="$(TOP_ECO_LISTS)" \
+    ECO_LINK_LIST=$(TOP_ECO_DIR)/links.tsv
+# The plane's south links and their budget, as the flat timing check reads them
+TOP_ECO_LINK_GUARD ?= 0.05
+top_eco_budget = $(shell $(PYTHON) -c 'import sys, tomllib; \
+    ports = tomllib.load(open("signoff/nif_plane.toml", "rb"))["timing"]["port"]; \
+    print([port for port in ports if "cmd_*" in port["name"]][0][sys.argv[1] + "_ns"][1])' $(1))
+
+$(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/drt.odb flow/nif_top/eco_extract.tcl $(TOP_LAYOUT_SCRIPTS)
+	$(call top_stage,eco_extract)
+
+$(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
+    flow/nif_top/eco_flat.tcl checks/flat_design.tcl signoff/nif_top.toml
+	@echo "top: flat hold paths of $* at the fast corner, log in $(TOP_ECO_DIR)/flat_$*.log"
+	@CHECK_LIBS="$(CHECK_LIBS_fast)" CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
+	    CHECK_PLANE_SPEF=$(TOP_LAYOUT_PLANE_DIR)/final.spef CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/drt.v \
+	    CHECK_TOP_SPEF=$(TOP_ECO_DIR)/drt.spef CHECK_SDC="$(call check_mode_sdc,$*)" ECO_MODE=$* \
+	    ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_OUT=$@ \
+	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit flow/nif_top/eco_flat.tcl \
+	    > $(TOP_ECO_DIR)/flat_$*.log 2>&1 || { tail -n 20 $(TOP_ECO_DIR)/flat_$*.log; exit 1; }
+	@grep '^eco:.*hold paths' $(TOP_ECO_DIR)/flat_$*.log
+
+$(TOP_ECO_DIR)/links.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
+    flow/nif_top/eco_links.tcl checks/flat_design.tcl signoff/nif_top.toml signoff/nif_plane.toml
+	@echo "top: flat south links at the slow corner, log in $(TOP_ECO_DIR)/links.log"
+	@CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
+	    CHECK_PLANE_SPEF=$(TOP_LAYOUT_PLANE_DIR)/final.spef CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/drt.v \
+	    CHECK_TOP_SPEF=$(TOP_ECO_DIR)/drt.spef CHECK_SDC="$(call check_mode_sdc,func)" \
+	    ECO_LINK_BUDGET_INPUT=$(call top_eco_budget,input) \
+	    ECO_LINK_BUDGET_OUTPUT=$(call top_eco_budget,output) ECO_LINK_GUARD=$(TOP_ECO_LINK_GUARD) \
+	    ECO_SOUTH_PORTS="$(CHECK_SOUTH_PORTS)" ECO_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) ECO_OUT=$@ \
+	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit flow/nif_top/eco_links.tcl \
+	    > $(TOP_ECO_DIR)/links.log 2>&1 || { tail -n 20 $(TOP_ECO_DIR)/links.log; exit 1; }
+	@grep '^eco:.*south links' $(TOP_ECO_DIR)/links.log
 
 top-inputs:
 
@@ -92,11 +136,12 @@ top-place: $(TOP_LAYOUT_DIR)/place.odb
 top-cts: $(TOP_LAYOUT_DIR)/cts.odb
 top-grt: $(TOP_LAYOUT_DIR)/grt.odb
 top-drt: $(TOP_LAYOUT_DIR)/drt.odb
+top-eco: $(TOP_LAYOUT_DIR)/eco.odb
 top-final: $(TOP_LAYOUT_DIR)/final.odb
 top-gds: $(TOP_LAYOUT_DIR)/final.gds
 top-picture: $(TOP_LAYOUT_DIR)/place.png
 
-.PHONY: top-inputs top-floorplan top-pdn top-place top-cts top-grt top-drt top-final top-gds top-picture
+.PHONY: top-inputs top-floorplan top-pdn top-place top-cts top-grt top-drt top-eco top-final top-gds top-picture
 
 # Views of the block for chip integration: the abstract, and one timing
 # view for each corner, each written in a session of its own

@@ -1,0 +1,99 @@
+# Top link ECO, first step: the plane's south links over their budget, timed
+# flat with the planes at the slow corner in the functional mode as the flat
+# timing check times them, with the top's cells on each link's worst path
+
+set log_tag eco
+source [file join [file dirname [file normalize [info script]]] .. .. checks flat_design.tcl]
+
+set budgets [dict create input [setting ECO_LINK_BUDGET_INPUT] output [setting ECO_LINK_BUDGET_OUTPUT]]
+set guard [setting ECO_LINK_GUARD]
+set patterns [setting ECO_SOUTH_PORTS]
+set out_file [setting ECO_OUT]
+read_flat_design
+
+set period [get_property [get_clocks clk] period]
+set uncertainty [setting ECO_SETUP_UNCERTAINTY]
+
+# a cell of the top's own: its pins carry no hierarchy
+proc top_cell {pin} {
+  set parts [split [get_full_name $pin] /]
+  return [expr {[llength $parts] == 2 && ![string match u_plane? [lindex $parts 0]]}]
+}
+
+set output [open $out_file.new w]
+puts $output "plane\tdirection\tport\tlink\tneed\tcells"
+set over 0
+foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $plane/* [get_full_name $pin]]} {
+      set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no registers in $plane"
+  }
+  set mean [expr {$sum / $count}]
+  foreach port [get_pins -of_objects [get_cells $plane]] {
+    set name [lindex [split [get_full_name $port] /] end]
+    set direction [get_property $port direction]
+    set south 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set south 1
+      }
+    }
+    if {!$south || $direction ni {input output}} {
+      continue
+    }
+    # the link as the flat timing check measures it
+    set link none
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $plane/$name]] {
+      if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} {
+        continue
+      }
+      set arrival [get_property $leaf arrival_max]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        continue
+      }
+      if {$direction eq "input"} {
+        set value [expr {$arrival - $mean}]
+      } else {
+        set slack [get_property $leaf slack_max]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          continue
+        }
+        set value [expr {$period + $mean - $uncertainty - ($arrival + $slack)}]
+      }
+      if {$link eq "none" || $value > $link} {
+        set link $value
+      }
+    }
+    set budget [dict get $budgets $direction]
+    if {$link eq "none" || $link <= $budget - $guard} {
+      continue
+    }
+    # the top's cells on the worst path through the plane's pin
+    set cells {}
+    foreach path [find_timing_paths -through $port -path_delay max -group_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[top_cell $pin]} {
+          set cell [lindex [split [get_full_name $pin] /] 0]
+          if {$cell ni $cells} {
+            lappend cells $cell
+          }
+        }
+      }
+    }
+    puts $output [format "%s\t%s\t%s\t%.4f\t%.4f\t%s" $plane $direction $name $link \
+      [expr {$link - $budget + $guard}] [join $cells " "]]
+    incr over
+  }
+}
+puts $output "finished\t$over"
+close $output
+file rename -force $out_file.new $out_file
+puts "eco: $over south links within $guard ns of their budget ([dict get $budgets input] ns in, [dict get $budgets output] ns out) or over it"
