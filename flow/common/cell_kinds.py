@@ -12,7 +12,7 @@ KINDS = [
     ("clock_gate", "clock gates"),
     ("clamp", "isolation clamps"),
     ("setup", "setup and design repair"),
-    ("hold", "hold repair"),
+    ("hold", "hold repair and ECO"),
     ("port", "port buffers"),
     ("antenna", "antenna diodes"),
     ("spare", "spare cells"),
@@ -89,7 +89,7 @@ def kind_of(name, master, synth_names, clamp_pattern):
         return "clamp"
     if name.startswith("clkbuf") or name.startswith("clkload") or name.startswith("clkinv"):
         return "clock"
-    if name.startswith(("hold", "scan_delay")):
+    if name.startswith(("hold", "scan_delay", "eco_hold")):
         return "hold"
     if name.startswith(("input", "output")) or re.match(r"scan_(in|out)_buffer", name):
         return "port"

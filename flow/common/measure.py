@@ -47,7 +47,7 @@ REASONS = [
     ("wire length", ("max_length", "wire", "repeater")),
     ("setup (rebuffer)", ("rebuffer",)),
     ("setup (remap, split, clone)", ("remap", "split", "gate_clone", "clone")),
-    ("hold", ("hold", "scan_delay")),
+    ("hold", ("hold", "scan_delay", "eco_hold")),
     ("spare", ("spare_",)),
     ("tie", ()),
     ("port", ("input", "output", "scan_in_buffer", "scan_out_buffer")),
