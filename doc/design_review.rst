@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
 
 ======= ============================================ ======== =============================================== ==================================== ==========
 ID      Failing case                                 Severity Fix                                             Covered by                           State
@@ -84,9 +84,9 @@ DR-25   The top's extra DRC rules last ran on T-05,  low      The extra rules ru
 DR-26   Mutant draws at other seeds leave the top    medium   Directed cases for every survivor that a port   mutants at seeds 1 to 3 (27, 30, 27  closed
         below the bar (24 of 30)                              can see, the rest argued in the testbench's     of 30), S-05, S-06
                                                               report
-DR-27   The outer planes' command links take up to   low      None: the top times the links against the       S-06 slack, flat timing              open
-        3.56 ns at the top, against the 3.0 ns input          planes' own timing views, which carry the inner
-        budget the plane was closed to                        paths
+DR-27   The outer planes' command links take up to   low      The plane's south budget is 3.6 ns (DR-41), and flat timing check, top sign-off      closed
+        3.56 ns at the top, against the 3.0 ns input          the top's hold and link ECO closes every link   slack
+        budget the plane was closed to                        to it
 DR-28   A FAIL_LIMIT write that takes effect in the  medium   A verify ends in the cycle after its last word  ``failcount`` (a write taking effect closed
         cycle in which a verify ends leaves open              is counted, and is judged at the end of that    in each cycle around a verify's end,
         which limit judges that verify, and a write           cycle against the limit held before it, so a    and one in mid-verify)
@@ -150,14 +150,14 @@ DR-39   The plan leaves the top's worst path (AXI to high     The AXI divider, a
 DR-40   Plane gating lengthens the plane's insertion medium   The top's tree balances its registers against   clock skew check (plane-top pairs)   closed 
         delay, which shifts every pair across the             the planes' views of this release, and the
         plane boundary                                        pairs are judged again
-DR-41   A plane link at the new outline may take     medium   The plane's south budget is 3.6 ns, the top's   flat timing check (links of each     open   
-        longer than the budget to which the plane is          longest link of release 1.1 rounded up, and the plane), plane sign-off slack
+DR-41   A plane link at the new outline may take     medium   The plane's south budget is 3.6 ns, the top's   flat timing check (links of each     closed
+        longer than the budget to which the plane is          longest link of release 1.1 rounded up, and the plane), top sign-off slack
         closed (DR-27); a budget read on the placed           minimum stays 0 ns. The flat timing check
         top can read low, and one used as a minimum           measures every plane's longest south link at
-        hides hold at the plane's ports                       the slow corner against it: up to 4.44 ns in
-                                                              and 4.23 ns out. A plane closed to 4.5 ns grew
-                                                              by 13,600 um2, so the links over budget stay
-                                                              open
+        hides hold at the plane's ports                       the slow corner against it. The top's hold and
+                                                              link ECO sizes up the top's cells on every link
+                                                              within 0.05 ns of the budget (longest 3.837 ns
+                                                              in and 3.607 ns out before it)
 DR-42   Gating alone cannot reach the plane's area   medium   Release 1.1 was measured first (M-02), and each cell kinds and sign-off cell area at open   
         target once spares, their ties and the gates          change names the figure it moves: placement     both levels
         are counted                                           keeps no buffers, ties are shared, gated
@@ -200,10 +200,17 @@ DR-51   The plan names a cache row without registers low      The gated groups a
 DR-52   A spare cell's tied inputs through LVS and   low      Every spare input is tied by a shared tie cell, sign-off lvs and antenna at both     closed 
         antenna                                               whose diffusion protects the gates, and every   levels, strict antenna reading
                                                               output is left open
+DR-53   Flat timing of both levels reads the hold of medium   The top's hold and link ECO times the routed    flat timing check (hold in every     closed
+        the top's ports and plane links up to 0.19            top flat with the planes in every mode and puts mode at the fast corner)
+        ns below the top alone, because the block's           a delay cell ahead of each load under 0.07 ns
+        mean clock arrival is set by a plane                  (Layout repair)
+        register that shares less of the tree with
+        the launching registers, and three paths
+        miss the 0.05 ns bound at the fast corner
 ======= ============================================ ======== =============================================== ==================================== ==========
 
 The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
-DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42: the plane's south links are measured over their budget, and both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-27 stays open with DR-41.
+DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-15 and S-16. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes.
 
 Not changed by the review: the targets, the limits and the levels.

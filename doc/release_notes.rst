@@ -1,6 +1,24 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit b1e7dfe, tagged ``v1.2.1``, and its sign-off of record is the clean run of that commit (runs S-16 and S-17). It is release 1.2 with a hold and link ECO at the end of the top's routing (specification, Layout repair). The plane, the RTL and the ports are unchanged. The ECO times the routed top flat with the planes, sizes up the top's cells on the plane's south links that came over their 3.6 ns budget, and puts a delay cell ahead of each load whose flat hold came under 0.07 ns, so that the flat timing of both levels now meets its bounds.
+
+=========================== ================= =================
+Figure                      Release 1.2       Release 1.2.1
+=========================== ================= =================
+top cell area               317,037 um2       319,521 um2
+top power (its own share)   54.59 (18.13) mW  54.62 (18.16) mW
+top setup / hold            +0.428 / +0.078   +0.323 / +0.094
+flat hold, worst mode       -0.005 ns         +0.072 ns
+longest south link          3.837 ns          3.491 ns
+placed cells of the block   80,164            80,471
+=========================== ================= =================
+
+The top's cell area moves 2,484 um2 further from its goal. The cell area of both levels and the clock skew limits stay open, as the README lists.
+
 Release 1.2
 -----------
 

@@ -691,7 +691,7 @@ plane ``pb_``, ``ac_``          3.8 ns       3.8 ns       the top's 3.4 ns and 0
 other plane ports               40%          40%          of the clock
 =============================== ============ ============ ===================================================
 
-Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. A plane's south port has a top register at the other end, up to 1.4 mm away. The project's flat timing check measures each plane's longest south input and output link at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds it against the plane's south budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included. On the layouts of this release the check measures up to 4.44 ns into plane 0 (``xw_data``) and 4.23 ns out of plane 3 (``xw_ready``), over the budget. A plane closed to 4.5 ns grew by 13,600 um2 of repair, so the budget stays at 3.6 ns and the links over it are an open item. The top times them against the planes' own timing views, which pass.
+Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. A plane's south port has a top register at the other end, up to 1.4 mm away. The project's flat timing check measures each plane's longest south input and output link at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds it against the plane's south budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included. The top's flow closes the links to the budget in its hold and link ECO (Layout repair), because the top alone times them only against the planes' timing views, which pass with the links well over 3.6 ns. A plane closed to 4.5 ns instead grew by 13,600 um2 of repair.
 
 Layout repair
 -------------
@@ -717,6 +717,16 @@ Setup repair aims at the sign-off target of +0.15 ns plus each level's measured 
 Each constant pin first gets a tie cell of its own. After global placement the pins tied to the same value are grouped by distance from the group's first pin, and each group of up to 8 pins within the reach shares one tie cell at the pins' center. Grouped this way, the plane's 3,257 tied pins filled groups of 6.4 on average within 40 um and 7.6 within 60 um, against 8 at best, so the plane's reach is 60 um. The top's tied pins lie about half as dense (2.0 against 4.5 for every 1,000 um2 of free core), so its reach grows by about the square root of that ratio. Each macro pin keeps a tie cell of its own, as repair asks, because a shared tie net's edge at the banks' BIST pins broke their slew limit of 0.38 ns at the fast corner.
 
 Every port that switches keeps one ``sg13g2_buf_2``, which sign-off's electrical check asks for.
+
+Hold and link ECO
+~~~~~~~~~~~~~~~~~
+
+The top alone times its ports against a top register near its own mean clock arrival and the plane links against the planes' timing views. Flat timing of both levels times the ports against the block's mean, which a plane register sets and which shares less of the tree with the launching registers, so it reads the hold of the ports and plane links 0.03 to 0.19 ns lower than the top alone. It also reads the south links from each plane's own mean arrival, against the plane's budget. The top's flow therefore ends its routing with an ECO stage that times the routed top flat with the planes' final netlists and parasitics:
+
+- Every hold path under 0.07 ns at the fast corner, in each mode, gets a delay cell ahead of its load in the top, the smallest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` whose gain in the top's own timing covers the shortfall, as long as the load's setup slack stays at 0.37 ns or what it was. The target is the bound of 0.05 ns and 0.02 ns for the difference between the estimated and the routed wires of the new cells.
+- Every south link within 0.05 ns of its budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares and hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns.
+
+Only the new and sized cells are placed again, and only their nets are routed again. On the layouts of this release the ECO adds 307 delay cells and sizes up 28 cells, 2,484 um2 in all.
 
 Spare cells
 -----------

@@ -35,19 +35,19 @@ nif_top,bench_dq_beats_per_cycle,1
 nif_top,bench_power_from_ns,25740
 nif_top,bench_power_to_ns,129412
 nif_top,bench_read_latency_cycles,11
-nif_top,cell_area_um2,317037
+nif_top,cell_area_um2,319521
 nif_top,core_area_um2,5.0553e+06
 nif_top,die_area_um2,5.09345e+06
 nif_top,excepted_endpoints,538
 nif_top,exceptions,12
-nif_top,hold_slack_ns,0.078358
+nif_top,hold_slack_ns,0.094055
 nif_top,max_delays_ns,7.5
 nif_top,period_ns,7.5
-nif_top,power_mw,54.5871
-nif_top,setup_slack_ns,0.427738
+nif_top,power_mw,54.6232
+nif_top,setup_slack_ns,0.32315
 nif_top,synth_cells,9250
 nif_top,timed_endpoints,17973
-nif_top,wire_length_um,2.13921e+06
+nif_top,wire_length_um,2.19577e+06
 nif_top-eco1,bench_dq_beats_per_cycle,1
 nif_top-eco1,bench_power_from_ns,25740
 nif_top-eco1,bench_power_to_ns,129412
