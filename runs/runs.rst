@@ -49,8 +49,8 @@ S-15   nif_top    c132955  sign-off    0 (+0.323)   0          +0.094         0 
 S-16   nif_plane  b1e7dfe  sign-off    0 (+0.613)   0          +0.059         141        0             283,402 (OPEN: goals)
 S-17   nif_top    b1e7dfe  sign-off    0 (+0.323)   0          +0.094         0          0             319,521 (OPEN: goals, levels)
 P-20   nif_plane  (work)   final       0 (+0.809)   0          +0.071         n/a        0             282,932 (gated branch round the banks)
-T-22   nif_top    (work)   ECO         n/a          n/a        n/a            0          2,854         T-21's flow on P-20
-T-23   nif_top    (work)   ECO         n/a          n/a        n/a            0          2,437         T-22, port delay cells ahead of the port buffers
+T-22   nif_top    (work)   ECO         n/a          n/a        n/a            118        2,854         T-21's flow on P-20
+T-23   nif_top    (work)   ECO         n/a          n/a        n/a            118        2,437         T-22, port delay cells ahead of the port buffers
 ====== ========== ======== =========== ============ ========== ============== ========== ============= =============================
 
 The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 and S-03 on P-03, S-02 on T-05, S-04 on T-06, and S-05 and S-06 on P-04 and T-07, with the command's own worst slack over all corners and its verdict after the area. S-07 and S-08 come from a second clean ``make signoff`` (record ``s07_s08_clean_signoff.rst``), whose layouts equal P-04 and T-07 byte for byte. P-04, T-07, S-05 and S-06 come from one ``make signoff`` on a fresh clone with an empty build folder (record ``s05_s06_clean_signoff.rst``), where the release runs R-01 and R-02 also ran. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip and grid in the top flow's README are those of T-06, which T-07 keeps. The top's extra-rule DRC runs E-01 to E-04 and the strict antenna reading A-01, all on T-07, are recorded in ``e01_a01_decks.rst``. P-05, T-08, S-09 and S-10 are release 1.1 (record ``s09_s10_release_1_1.rst``): P-05 is the plane's ECO on P-04, routed incrementally, so it has no global-route overflow of its own, and T-08 is T-07's database unchanged, with the GDS and timing views of P-05. The release runs R-05 and R-06 and the strict antenna reading A-02 ran on the same layouts. P-06 to P-19 and T-09 to T-20 are the closure of release 1.2 (record ``p06_t19_release_1_2_closure.rst``); the table keeps the runs that decided something. S-11 and S-12 are the first clean run, on P-14 and T-15, whose plane failed its gate-level runs; P-14 and T-20 are the layouts that ship, rebuilt byte for byte in the clean run of S-13 and S-14 (record ``s13_s14_release_1_2.rst``), where the release runs R-07 and R-08, the top's extra-rule DRC E-05 and the strict antenna reading A-03 also ran. E-06 is the extra-rule DRC again, on a rebuild from 981defa with the same DEFs. T-21 is T-20 with the top's hold and link ECO (release 1.2.1): S-15 is a sign-off of its first build, whose record check failed only on the new wire length, and S-16 and S-17 are the clean run of b1e7dfe, which rebuilt P-14 byte for byte (record ``s16_s17_release_1_2_1.rst``), where the release runs R-09 and R-10, the top's extra-rule DRC E-07 and the strict antenna reading A-04 also ran. P-20 is a plane whose gated registers across a bank from their gate take a branch round the banks (``p20_clock_branch.patch`` against ff9a6ed), and T-22 and T-23 the top on it, whose ECO routing did not converge, so P-20 is not in the release.

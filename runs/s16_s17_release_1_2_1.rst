@@ -84,7 +84,7 @@ These are the only two of the plane's 801 clock nets routed far past their span,
 
 P-20 gives such registers a branch of their own round the banks' east end, through one ``sg13g2_buf_8`` at the taps in the gate's region and one in theirs, built before the gated subtrees and held while the rest of the tree is built (``p20_clock_branch.patch``). The plane alone then spreads 0.188 ns at the slow corner and 0.076 ns at the fast one, with setup +0.809 ns, hold +0.071 ns and 282,932 um2. Two other attempts were judged on the plane alone and dropped: a tree built on wire estimates from the extraction rules (0.230 ns) and the tree builder's skew bound of 0.12 ns (0.123 ns, for 4,540 um2 and 0.236 ns of setup).
 
-The top on P-20 (T-22) listed 322 hold loads and 19 links for its ECO, and the ECO's detailed routing ended with 2,854 violations, shorts and spacing on Metal2 to Metal5 in the north rows at the west ends of the planes' pin spans (``more nets than tracks``), so the final stage's extraction stopped on 867 faults. With the delay cells of the output ports placed ahead of their port buffers, which leaves the nets at the die's edge routed (T-23), 2,437 violations remained. P-20 is therefore not in release 1.2.1, and the spread stays open at 0.348 ns.
+The top on P-20 (T-22) listed 322 hold loads and 19 links for its ECO, and the ECO's detailed routing ended with 2,854 violations, shorts and spacing on Metal2 to Metal5 in the north rows at the west ends of the planes' pin spans (``more nets than tracks``), so the final stage's extraction stopped on 867 faults. With the delay cells of the output ports placed ahead of their port buffers, which leaves the nets at the die's edge routed (T-23), 2,437 violations remained, and with every delay cell placed at its driver the ECO's global routing stopped on congestion (``GRT-0232``). The cause lies before the ECO: T-22's global routes already overflowed 118 gcell edges by 183 tracks near (800, 980) um, at the west end of plane 0's north pins, where T-21's had none. The detailed router mended that in the drt stage, but the ECO's incremental routing starts from those global routes (``GRT-1276``, 374 tracks over). P-20 is therefore not in release 1.2.1, and the spread stays open at 0.348 ns.
 
 Release runs and other checks
 -----------------------------
@@ -99,5 +99,7 @@ The release runs R-09 and R-10 ran on the same build, from a place where the com
 A release run counts every open item as failed. The only ones are the cell area goals of ``tb/pending``, and the top's levels check fails because the plane's verdict does. The lock check passed in both.
 
 The strict antenna reading of the top's merged GDS (A-04, 11 minutes) passed 515 items, with a highest ratio of 187.7 on a plane pin with the gate inside the plane and 147.4 with the gate at the top, against the rule's 200.
+
+The top's DRC with the kit's extra rules (E-07, ``make signoff-drc-extra`` after the plane's whole sign-off on the same GDS) ended ``PASS drc 3 of 3 items passed, 1404 s``, with the planes as black boxes and density not checked (``drc_extra_nif_top_1_2_1.txt``).
 
 What was not run: density rules at either level, and the power measure by group and unit (M-03 holds release 1.2's).

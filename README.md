@@ -33,7 +33,7 @@ The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh 
 | Global-route overflow before detailed routing | none, or a written reason | plane 141 gcells, all with free tracks (the detailed router finishes with no violation); top 0 | 118; 0 | P-14, T-21 |
 | Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 7.45 mV, VDD_PL 5.69 mV, VDD_AON 2.82 mV | 14.01, 11.21, 3.59 mV | `make checks` |
 | Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 187.7 (gate in a plane), 147.4 (gate at the top), 515 items passed | 143.8, 174.0 | A-04 |
-| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed, the planes as black boxes | not run on 1.1 | E-05, E-06 |
+| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed, the planes as black boxes | not run on 1.1 | E-07 |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | 920 of 920 | `make checks` |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | passes | `make netsim` |
 | Scan shift | every chain | 20 chains (650 in the top, 584, 584, 583 and 583 in a plane; spare flip-flops stay off the chains) | 20 chains | `make netsim` |
@@ -55,13 +55,13 @@ Issue 15 (release 1.2) stays open on two items of its targets; the rest of it ha
 These items stay open, each with its best figure and cause (`tb/pending` lists the two goals):
 
 - Cell area, both levels (DR-42). The plane's best passing layout is 283,402 um2, 6.0% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs (2,856 cells), and the gates, gated subtrees and spares add about 10,000 um2. The top reached 317,037 um2 in release 1.2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Release 1.2.1's hold and link ECO adds 2,484 um2 to meet the flat bounds, so the top stands at 319,521 um2 (8.9% below). Dropping the PHY strip outputs' extra hold margin, which the ECO would now cover, could save at most the 539 um2 of hold cells on those outputs, so it was not tried. Records: `runs/p06_t19_release_1_2_closure.rst`, `runs/s16_s17_release_1_2_1.rst`.
-- Register spread inside a plane: 0.348 ns at the slow corner (0.196 ns at the fast one) against 0.2 ns. The cause is one gated subtree: the 73 registers behind `u_cache.u_gate_hold` arrive 0.235 ns late at the slow corner, because the gate stands in the bank channel with 9 of them and the other 64 lie north of the upper bank, and the router took two of the subtree's nets round the bank (1,250 um of wire for 155 um of span, the only such detour among the plane's 801 clock nets). Without that gate the registers spread 0.140 ns. Building a branch of its own round the banks' east end for such registers (P-20) brought the routed plane alone to 0.188 ns at the slow corner and 0.076 ns at the fast one, with setup +0.809 ns, hold +0.071 ns and 282,932 um2. The top on P-20 then failed its ECO's detailed routing with 2,854 violations in the north rows (T-22), and with 2,437 when the output ports' delay cells stood ahead of their port buffers (T-23), so the change is not in release 1.2.1. The release 1.2 figure stands.
+- Register spread inside a plane: 0.348 ns at the slow corner (0.196 ns at the fast one) against 0.2 ns. The cause is one gated subtree: the 73 registers behind `u_cache.u_gate_hold` arrive 0.235 ns late at the slow corner, because the gate stands in the bank channel with 9 of them and the other 64 lie north of the upper bank, and the router took two of the subtree's nets round the bank (1,250 um of wire for 155 um of span, the only such detour among the plane's 801 clock nets). Without that gate the registers spread 0.140 ns. Building a branch of its own round the banks' east end for such registers (P-20) brought the routed plane alone to 0.188 ns at the slow corner and 0.076 ns at the fast one, with setup +0.809 ns, hold +0.071 ns and 282,932 um2. The top on P-20 then failed its ECO's detailed routing with 2,854 violations in the north rows (T-22), and with 2,437 when the output ports' delay cells stood ahead of their port buffers (T-23), so the change is not in release 1.2.1. T-22's global routes already overflowed 118 gcell edges near (800, 980) um, at the west end of plane 0's north pins, and the ECO routes incrementally from them. The release 1.2 figure stands.
 - Skew between registers joined by a path: plane-top pairs reach +0.345 ns against 0.22 ns at the slow corner (plane 3 through `xr_data[21]`), which the late branch above feeds. The top's worst pair is the AXI divider, which takes its clock 1.3 ns ahead of the core registers on purpose, against the synchronizer that releases its reset.
 
 These weaknesses are known:
 
 - Layout results move by several thousand um2 and a few tenths of a ns between runs that differ by one gate of the netlist (T-15 against T-19 and T-20). Every figure here is that of the one build of record.
-- The hold and link ECO judges its delay cells and sizes with the top's own timing, on placement estimates of the new wires, and the flat timing check judges the result. Its routing converged on T-21 and failed on T-22 and T-23, with the violations in the north rows by the planes' pin spans, and the cause of that is not known. Why it moved the top's worst setup path (AXI to core) from +0.428 to +0.323 ns was not traced.
+- The hold and link ECO judges its delay cells and sizes with the top's own timing, on placement estimates of the new wires, and the flat timing check judges the result. Its routing converged on T-21 and failed on T-22 and T-23, whose global routes already overflowed in the north rows by plane 0's pins before the ECO, because the ECO routes incrementally from the global routes of the grt stage. Why it moved the top's worst setup path (AXI to core) from +0.428 to +0.323 ns was not traced.
 - Two tree buffers that the clock mux's moved test input left drive nothing in the top, and the flat timing check reads such outputs as having no wire.
 - The top's hold at the typical corner on the north inputs is repaired only through the fast corner's; a partial run read +0.044 ns there, and the whole run of S-17 +0.094 ns over all corners.
 - Three mutants survive: a remap entry's gate clock inverted (the entry is written half a cycle early with the same value), the plane reset's term lost from the fail count's gate in plane 2 (no locked case resets plane 2 in mid-verify), and the acknowledge synchronizer's unreset second flop of release 1.0.
