@@ -211,6 +211,6 @@ DR-53   Flat timing of both levels reads the hold of medium   The top's hold and
 
 The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
-DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-15 and S-16. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes.
+DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-16 and S-17. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes.
 
 Not changed by the review: the targets, the limits and the levels.

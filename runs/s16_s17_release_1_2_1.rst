@@ -23,7 +23,7 @@ The top's flow gained an ECO stage between detailed routing and the final stage 
 Run
 ---
 
-One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of b1e7dfe with an empty build folder (about 58 minutes). It rebuilt the plane P-14 byte for byte (DEF 6b1e7926) and the top as T-21 (DEF 99a31fe6). The clone stood where the sign-off command found no copy of the specification's lock, so its lock check did not run (``N/A lock``); the release runs below ran it. A first clean run of ff9a6ed stopped before sign-off, because the cell count by kind did not know the ECO's cells (fixed in b1e7dfe).
+One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of b1e7dfe with an empty build folder (about 50 minutes). It rebuilt the plane P-14 byte for byte (DEF 6b1e7926) and the top as T-21 (DEF 99a31fe6). The clone stood where the sign-off command found no copy of the specification's lock, so its lock check did not run (``N/A lock``); the release runs below ran it. A first clean run of ff9a6ed stopped before sign-off, because the cell count by kind did not know the ECO's cells (fixed in b1e7dfe).
 
 ::
 

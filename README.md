@@ -12,7 +12,7 @@ Release 1.2.1 is commit b1e7dfe, tagged `v1.2.1`. It is release 1.2 with a hold 
 
 Release 1.2 is commit ad9731a, tagged `v1.2`; it is commit dd24077 with one stale row taken off the pending list. It builds release 1.1's function again as a new base with less area and power: the register groups that load on an enable are clock-gated (75 gates in each plane, 26 at the top), placement keeps no buffers of its own, repair aims at the sign-off targets plus each level's measured gap, ties are shared, the outline is derived again at 52% and 5:1, the plane's south links are budgeted at 3.6 ns, and both levels hold spare cells for a later metal-only change. The changes, their derivations and the figures they moved are in the specification (Clock gating, Clock trees, Floorplan, Layout repair, Port budgets, Spare cells) and in `runs/m02_release_1_1.rst`, which measured release 1.1 first. Releases 1.0 and 1.1 are commits d2d6e49 and bdb6745 (tags `v1.0` and `v1.1`): check out the commit and run `make` or `make signoff` there.
 
-The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of b1e7dfe with an empty build folder (about 58 minutes): `SIGNOFF OPEN nif_plane: 27 passed; open: goals` (run S-16) and `SIGNOFF OPEN nif_top: 27 passed; open: levels, goals` (run S-17). The clone stood where the command found no copy of the specification's lock, so that run's lock check did not run; the release runs on the same layouts ran it and passed it. The netlist simulations and the flat timing, clamp, UPF, IR and floorplan checks pass, and the clock skew check fails on the items listed under Open. The release runs give `SIGNOFF FAIL nif_plane: 29 passed; failed: goals` (R-09) and `SIGNOFF FAIL nif_top: 29 passed; failed: levels, goals` (R-10): a release run counts every open item as failed, and the only ones are the cell area goals listed under Open (the top's levels check fails because the plane's verdict does). The plane's layout is P-14 of release 1.2, rebuilt byte for byte. Release 1.2's own record is `runs/s13_s14_release_1_2.rst`, with a before-and-after table against release 1.1, and release 1.2.1's is `runs/s16_s17_release_1_2_1.rst`, with one against release 1.2.
+The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of b1e7dfe with an empty build folder (about 50 minutes): `SIGNOFF OPEN nif_plane: 27 passed; open: goals` (run S-16) and `SIGNOFF OPEN nif_top: 27 passed; open: levels, goals` (run S-17). The clone stood where the command found no copy of the specification's lock, so that run's lock check did not run; the release runs on the same layouts ran it and passed it. The netlist simulations and the flat timing, clamp, UPF, IR and floorplan checks pass, and the clock skew check fails on the items listed under Open. The release runs give `SIGNOFF FAIL nif_plane: 29 passed; failed: goals` (R-09) and `SIGNOFF FAIL nif_top: 29 passed; failed: levels, goals` (R-10): a release run counts every open item as failed, and the only ones are the cell area goals listed under Open (the top's levels check fails because the plane's verdict does). The plane's layout is P-14 of release 1.2, rebuilt byte for byte. Release 1.2's own record is `runs/s13_s14_release_1_2.rst`, with a before-and-after table against release 1.1, and release 1.2.1's is `runs/s16_s17_release_1_2_1.rst`, with one against release 1.2.
 
 | Target | Specification | Measured, release 1.2.1 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -56,7 +56,7 @@ These items stay open, each with its best figure and cause (`tb/pending` lists t
 
 - Cell area, both levels (DR-42). The plane's best passing layout is 283,402 um2, 6.0% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs (2,856 cells), and the gates, gated subtrees and spares add about 10,000 um2. The top reached 317,037 um2 in release 1.2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Release 1.2.1's hold and link ECO adds 2,484 um2 to meet the flat bounds, so the top stands at 319,521 um2 (8.9% below). Dropping the PHY strip outputs' extra hold margin, which the ECO would now cover, could save at most the 539 um2 of hold cells on those outputs, so it was not tried. Records: `runs/p06_t19_release_1_2_closure.rst`, `runs/s16_s17_release_1_2_1.rst`.
 - Register spread inside a plane: 0.348 ns at the slow corner (0.196 ns at the fast one) against 0.2 ns. The cause is one gated subtree: the 73 registers behind `u_cache.u_gate_hold` arrive 0.235 ns late at the slow corner, because the gate stands in the bank channel with 9 of them and the other 64 lie north of the upper bank, and the router took two of the subtree's nets round the bank (1,250 um of wire for 155 um of span, the only such detour among the plane's 801 clock nets). Without that gate the registers spread 0.140 ns. Building a branch of its own round the banks' east end for such registers (P-20) brought the routed plane alone to 0.188 ns at the slow corner and 0.076 ns at the fast one, with setup +0.809 ns, hold +0.071 ns and 282,932 um2. The top on P-20 then failed its ECO's detailed routing with 2,854 violations in the north rows (T-22), and with 2,437 when the output ports' delay cells stood ahead of their port buffers (T-23), so the change is not in release 1.2.1. T-22's global routes already overflowed 118 gcell edges near (800, 980) um, at the west end of plane 0's north pins, and the ECO routes incrementally from them. The release 1.2 figure stands.
-- Skew between registers joined by a path: plane-top pairs reach +0.345 ns against 0.22 ns at the slow corner (plane 3 through `xr_data[21]`), which the late branch above feeds. The top's worst pair is the AXI divider, which takes its clock 1.3 ns ahead of the core registers on purpose, against the synchronizer that releases its reset.
+- Skew between registers joined by a path: plane-top pairs reach +0.345 ns against 0.22 ns at the slow corner (plane 3 through `xr_data[21]`). The top's worst pair is the AXI divider, which takes its clock 1.3 ns ahead of the core registers on purpose, against the synchronizer that releases its reset.
 
 These weaknesses are known:
 
