@@ -45,31 +45,85 @@ dict for {region y} $tap_y {
   dict set tap_nets $region $net
 }
 
-# move each sink to its region's tap; the banks' clock pins face the channel
+# Name the region of a sink; the banks' clock pins face the channel
+proc clock_region {inst} {
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[[$inst getMaster] getName] eq $::BANK_CELL} {
+    return channel
+  } elseif {[$box xMin] >= $::banks_east} {
+    return center
+  } elseif {$y >= $::banks_north} {
+    return north
+  } elseif {$y <= $::banks_south} {
+    return south
+  }
+  return channel
+}
+
+# move each sink to its region's tap
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clkbuf_tap_* [$inst getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[[$inst getMaster] getName] eq $BANK_CELL} {
-    set region channel
-  } elseif {[$box xMin] >= $banks_east} {
-    set region center
-  } elseif {$y >= $banks_north} {
-    set region north
-  } elseif {$y <= $banks_south} {
-    set region south
-  } else {
-    set region channel
-  }
+  set region [clock_region $inst]
   $iterm disconnect
   $iterm connect [dict get $tap_nets $region]
   dict incr sinks $region
 }
 puts "clock: taps at x [format %.2f [expr {$tap_x / double($dbu)}]] um with sinks $sinks"
+
+# Take each gated branch that lies across a bank from its gate round the
+# banks' east end, through one buffer at the taps' x in the gate's region
+# and one in the branch's region, and build that branch on its own. A
+# subtree built over the whole gated net joined u_gate_hold's channel
+# registers with those north of the upper bank, and the router took two of
+# its nets round the bank (1,250 um for 155 um of span). The placement
+# estimates never saw it, and the routed branch came 0.23 ns late.
+set cross_master [[ord::get_db] findMaster $CTS_CROSS_BUF]
+set cross_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set home [clock_region $inst]
+  if {$gated_net eq "NULL" || $home eq "center"} {
+    continue
+  }
+  set far {}
+  foreach iterm [$gated_net getITerms] {
+    set region [clock_region [$iterm getInst]]
+    if {![$iterm isOutputSignal] && $region ni [list $home center]} {
+      dict lappend far $region $iterm
+    }
+  }
+  dict for {region iterms} $far {
+    set name cross_[llength $cross_nets]
+    set near_net [odb::dbNet_create $block clk_${name}_$home]
+    set far_net [odb::dbNet_create $block clk_${name}_$region]
+    $near_net setSigType CLOCK
+    $far_net setSigType CLOCK
+    set near [odb::dbInst_create $block $cross_master clkbuf_${name}_$home]
+    $near setLocation $tap_x [dict get $tap_y $home]
+    $near setPlacementStatus PLACED
+    [$near findITerm A] connect $gated_net
+    [$near findITerm X] connect $near_net
+    set far_buf [odb::dbInst_create $block $cross_master clkbuf_${name}_$region]
+    $far_buf setLocation $tap_x [dict get $tap_y $region]
+    $far_buf setPlacementStatus PLACED
+    [$far_buf findITerm A] connect $near_net
+    [$far_buf findITerm X] connect $far_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    lappend cross_nets [$far_net getName]
+    puts "clock: [llength $iterms] sinks of [$inst getName] in the $region rows go round the banks from the $home"
+  }
+}
 detailed_placement
 
 # Give each clock gate's output its own subtree. A gate's clock pin is a
@@ -86,11 +140,21 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $gated_nets] gated nets get subtrees of their own"
 
-# Build the gated subtrees first, then each region's tree, which takes a
-# gate's clock pin as a sink as late as the gate and its subtree, and last
-# the trunk from the port to the taps, which the tree builder balances
-# against the regions' own latency.
+# Build the branches round the banks first, then the gated subtrees, which
+# take a branch's first buffer as a sink as late as the branch, then each
+# region's tree, which takes a gate's clock pin as a sink as late as the
+# gate and its subtree, and last the trunk from the port to the taps, which
+# the tree builder balances against the regions' own latency.
 # IHP's fanout limit of 8 binds the leaves of the tree too
+if {[llength $cross_nets] > 0} {
+  clock_tree_synthesis {*}[tool_options clock_tree_synthesis] -root_buf $CTS_GATED_ROOT_BUF -buf_list $CTS_GATED_BUF_LIST \
+    -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -distance_between_buffers $CTS_BUF_DISTANCE \
+    -clk_nets $cross_nets
+  # hold the branches under the gated subtrees
+  set_dont_touch [get_cells clkbuf_*]
+}
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis {*}[tool_options clock_tree_synthesis] -root_buf $CTS_GATED_ROOT_BUF -buf_list $CTS_GATED_BUF_LIST \
     -sink_clustering_size $CTS_CLUSTER_SIZE \

@@ -139,6 +139,8 @@ set CTS_CLUSTER_DIAMETER 100
 set CTS_BUF_DISTANCE 100
 # region taps stand just east of the banks' halo
 set CTS_TAP_GAP 15.0
+# gated branches across a bank pass two of these at the taps
+set CTS_CROSS_BUF sg13g2_buf_8
 # Repair aims at the sign-off targets of 0.15 ns of setup and 0.05 ns of
 # hold plus the 0.30 ns by which sign-off read the plane's setup slack
 # below the flow's in release 1.1, and the 0.025 ns of hold that routing and
