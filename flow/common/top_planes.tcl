@@ -102,6 +102,26 @@ proc top_clamp_cells {plane edge} {
   return [lsort -unique $cells]
 }
 
+# Fence every cell that repair has put on a net of the north rows since
+# the last call: a plane's north pins and north ports. Outside the fence,
+# the legalizer put such cells beyond its west end, up to 400 um from the
+# pins they serve, and their wires then crowded the rows along the edge.
+proc top_fence_north_cells {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach plane [top_planes] {
+    set region [$block findRegion north_clamps_[top_plane_index $plane]]
+    foreach inst [top_clamp_cells $plane north] {
+      if {[$inst getRegion] eq "NULL"} {
+        $region addInst $inst
+        incr added
+      }
+    }
+  }
+  puts "place: $added more cells on north nets fenced in the north rows"
+  return $added
+}
+
 proc top_north_ports {index} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -476,6 +496,23 @@ proc top_output_hold_margin {patterns margin} {
   set ports [get_ports $patterns -filter "direction == output"]
   set_output_delay {*}$core -min [expr {-$margin}] $ports
   puts [format "hold: %d outputs repaired to a margin of %.3f ns" [llength $ports] $margin]
+}
+
+# Repair hold on the north ports' paths to a margin over the block's mean
+# clock arrival, in and out, as for the PHY strip's outputs. Without it the
+# ECO stage's flat timing found every page-buffer data input of the planes
+# under its target, down to -0.023 ns, and the delay cells that it then put
+# in the north rows did not route. The inputs that the planes' control
+# logic reads (the ready and busy flags) are left out: padded, their flat
+# setup fell to +0.048 ns.
+proc top_north_hold_margin {input_patterns output_patterns margin} {
+  set core [at_mean_arrival clk]
+  set inputs [get_ports $input_patterns -filter "direction == input"]
+  set outputs [get_ports $output_patterns -filter "direction == output"]
+  set_input_delay {*}$core -min [expr {-$margin}] $inputs
+  set_output_delay {*}$core -min [expr {-$margin}] $outputs
+  puts [format "hold: %d north inputs and %d outputs repaired to a margin of %.3f ns" \
+    [llength $inputs] [llength $outputs] $margin]
 }
 
 # Registers and clock gates below a clock buffer of the tree

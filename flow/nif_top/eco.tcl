@@ -272,6 +272,7 @@ foreach name [dict keys $resized] {
 }
 
 # Legalize the new and sized cells alone: every other cell is held in place
+top_fence_north_cells
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {

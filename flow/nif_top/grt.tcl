@@ -34,10 +34,12 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 top_output_hold_margin $OUTPUT_HOLD_PORTS $OUTPUT_HOLD_MARGIN
+top_north_hold_margin $NORTH_HOLD_INPUTS $NORTH_HOLD_OUTPUTS $NORTH_HOLD_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 hold_spare_flops 0
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
+top_fence_north_cells
 detailed_placement
 file delete [report_file grt_congestion.rpt]
 global_route -end_incremental -congestion_report_file [report_file grt_congestion.rpt]

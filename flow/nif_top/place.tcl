@@ -127,6 +127,7 @@ puts "place: $thinned density limits dropped after global placement"
 estimate_parasitics -placement
 hold_spare_flops 1
 repair_design -max_wire_length $MAX_WIRE_LENGTH
+top_fence_north_cells
 detailed_placement
 
 # Hold these cells beside their pins from here on, since setup repair and
@@ -140,6 +141,7 @@ foreach cell $beside {
 # repeaters of long wires, which the repair would otherwise trade away.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+top_fence_north_cells
 detailed_placement
 improve_placement
 
@@ -148,6 +150,7 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 hold_spare_flops 0
+top_fence_north_cells
 detailed_placement
 check_placed
 top_check_clamps $CLAMP_DISTANCE_LIMIT

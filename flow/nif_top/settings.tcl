@@ -182,6 +182,14 @@ set HOLD_SLACK_MARGIN 0.05
 # flat timing read their hold 0.15 ns worse than the top alone.
 set OUTPUT_HOLD_PORTS {ca_* dqi_* dqo_*}
 set OUTPUT_HOLD_MARGIN 0.15
+# The north ports' paths, into the planes' page buffers and out of their
+# isolation cells, keep more for the same reason (see top_north_hold_margin):
+# the worst flat shortfall against the ECO's 0.07 ns target (0.093 ns) and
+# its 0.02 ns for routed wires, rounded up. At 0.08 ns the ECO still added
+# 174 delay cells, and their routing did not converge.
+set NORTH_HOLD_INPUTS {pb*_rx_*}
+set NORTH_HOLD_OUTPUTS {pb* ac*}
+set NORTH_HOLD_MARGIN 0.12
 # Setup repair aims at the sign-off target of 0.15 ns plus the 0.22 ns by
 # which sign-off read the top's setup slack below the flow's on the first
 # gated layout.
