@@ -161,9 +161,9 @@ Clock trees
 
 Inside a plane the clock enters at the south pin and is split just east of the banks into four taps: one for the rows north of the banks, one for the bank channel with both banks' clock pins, one for the rows south of the banks and one for the center side. Each tap's tree is built on its own and the trunk from the pin is balanced against them, so no clock net joins sinks on both sides of a bank, where the banks block Metal1 to Metal4.
 
-Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
+Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. A gated net whose registers lie across a bank from its gate takes a branch of its own round the banks' east end, through one ``sg13g2_buf_8`` at the taps in the gate's region and one in the registers' region, and that branch's tree is built before the gated subtrees. Without it, ``u_cache.u_gate_hold`` drove 9 registers in the bank channel and 64 north of the upper bank through one subtree, the router took two of its nets round the bank (1,250 um of wire for 155 um of span), and those 64 registers came 0.235 ns late at the slow corner, which spread the plane's registers over 0.348 ns. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
 
-At the top, two cells (``sg13g2_buf_8`` and ``sg13g2_buf_16``) stand ahead of the top registers' branch. Without them the top's registers would arrive 0.10 to 0.13 ns ahead of the planes' at the slow corner, because the tree builder reaches the plane pins short of the planes' insertion delay. The PHY strip's outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does.
+At the top, two cells (``sg13g2_buf_8`` and ``sg13g2_buf_16``) stand ahead of the top registers' branch. Without them the top's registers would arrive 0.10 to 0.13 ns ahead of the planes' at the slow corner, because the tree builder reaches the plane pins short of the planes' insertion delay. The PHY strip's outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does. For the same reason the north ports are repaired to 0.12 ns more: every north output, and the page-buffer inputs ``pbN_rx_`` into the planes. The ready and busy inputs, which the planes' control logic reads, are left out, because padded, their flat setup fell to +0.048 ns.
 
 The AXI clock's divider takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay from the divider through the clock mux and the AXI tree to the AXI registers. The AXI registers then arrive at the core registers' mean. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives with the divider's output, so the AXI registers keep that place in shift. A divider on the core registers' branch sits behind the cells that align the top's registers with the planes'. In release 1.1 it did, and the AXI registers ran 1.8 ns late, which gave the top's worst path (AXI to core, +0.208 ns) and 3.3 ns of hold cells on the paths back.
 
@@ -642,8 +642,8 @@ orientation                     planes 0 and 1 as drawn, planes 2 and 3 mirrored
 channels                        39.84 um, the widest on the site grid within the limit of 40 um
 south channel                   162.54 um under the planes, owned by the top, with the clamps beside
                                 each plane's south pins
-north rows                      seven rows of the top (26.46 um) above the planes, with the north
-                                clamps and buffers
+north rows                      eight rows of the top (30.24 um) above the planes, with the north
+                                clamps and buffers, fenced with the repair cells of their nets
 =============================== ==================================================================
 
 The partition outline comes from 52% utilization, counted as standard cells plus macros over the core area of the final routed partition. The plane's core area A is derived from the synthesized netlist: its standard cells S with the scan cells swapped in, grown by 1.26 for the clock tree, repair and spare cells still to come, and the two banks B (186,361 um2). Its two sides w and h are solved together, so that the block is 5:1 wide. The block is four plane dies (the core and margins of 4.8 um on each side across and 3.78 um up and down), two channels and the top's center C wide, and a plane die, the south channel and the north rows tall:
@@ -652,8 +652,8 @@ The partition outline comes from 52% utilization, counted as standard cells plus
 
     A = (S x 1.26 + B) / 0.52,   w h = A
     W = 4 (w + 9.6) + 2 x 39.84 + C
-    H = (h + 7.56) + 162.54 + 26.46
-    W = 5 H   gives   5 h^2 + (864.72 - C) h - 4 A = 0
+    H = (h + 7.56) + 162.54 + 30.24
+    W = 5 H   gives   5 h^2 + (883.62 - C) h - 4 A = 0
 
 The height h is the positive root, rounded up to whole rows (3.78 um), and the width w = A / h is rounded up to whole sites (0.48 um). The center side is what w leaves beside the bank (784.48 um) and its 10 um halo, about 300 um (335 um in release 1.1).
 
