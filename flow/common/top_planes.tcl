@@ -639,10 +639,69 @@ proc top_register_mean {pins} {
   return [list [expr {$count ? $sum / $count : 0.0}] $count]
 }
 
+# Clock each top register that the tree reaches more than late_ns after the
+# top registers' mean from the latest tree buffer within reach_um that
+# arrives by the mean and drives fewer than max_loads pins, padded up to the
+# mean. The tree builder keeps its buffers out of the planes' north fences,
+# and a branch to the power controller's isolation register in the north
+# rows between planes 0 and 1 ran four times across plane 1's fence
+# (450 um each way), which clocked that register 0.53 ns after the mean at
+# sign-off, over the port registers' 0.5 ns.
+proc top_clock_late_sinks {core_clock late_ns reach_um pad_cell max_loads} {
+  lassign [top_register_mean [all_registers -clock $core_clock -clock_pins]] mean count
+  set late {}
+  foreach pin [all_registers -clock $core_clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $mean + $late_ns} {
+      lappend late [get_full_name $pin]
+    }
+  }
+  foreach name $late {
+    top_clock_from_tree $name $core_clock $mean $reach_um $pad_cell "late register [file dirname $name]" \
+      $max_loads clkbuf_late
+  }
+  puts [format "clock: %d of %d registers more than %.3f ns after the mean of %.3f ns moved" \
+    [llength $late] $count $late_ns $mean]
+  top_remove_idle_clock_buffers
+  return [llength $late]
+}
+
+# Remove the tree buffers that drive nothing, and then those that only
+# drove them
+proc top_remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "clock: $removed tree buffers that drove nothing removed"
+  return $removed
+}
+
 # Move a clock pin to the latest buffer of the ungated core tree within
 # reach that arrives before the target, then pad it with clock buffers up
 # to the target.
-proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label} {
+proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label {max_loads 0} {pad_name clkbuf_axi_delay}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst [file dirname $pin_name]]
@@ -656,7 +715,10 @@ proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label} {
   set best_arrival 0.0
   foreach candidate [$block getInsts] {
     set name [$candidate getName]
-    if {![string match clkbuf* $name] || [string match clkbuf_axi_delay* $name]} {
+    if {![string match clkbuf* $name] || [string match clkbuf_axi_delay* $name] || [string match clkbuf_late* $name]} {
+      continue
+    }
+    if {$max_loads > 0 && [llength [[[$candidate findITerm X] getNet] getITerms]] > $max_loads} {
       continue
     }
     set near [$candidate getBBox]
@@ -705,7 +767,7 @@ proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label} {
   set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set pads 0
   while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - 0.06 && $pads < 24} {
-    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -buffer_name clkbuf_axi_delay -location $place
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -buffer_name $pad_name -location $place
     estimate_parasitics -placement
     incr pads
   }

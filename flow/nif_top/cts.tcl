@@ -25,6 +25,9 @@ top_align_axi_divider $AXI_DIVIDER_CLOCK_PIN $AXI_MUX_TEST_PIN $AXI_MUX_TEST_LEA
   $AXI_DIVIDER_PAD $AXI_DIVIDER_SCAN_DELAY
 detailed_placement
 estimate_parasitics -placement
+top_clock_late_sinks clk $CTS_LATE_SINK $AXI_DIVIDER_REACH $AXI_DIVIDER_PAD $CTS_CLUSTER_SIZE
+detailed_placement
+estimate_parasitics -placement
 hold_spare_flops 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -172,6 +172,9 @@ set AXI_MUX_TEST_PIN u_clock_div.u_clock_mux/A1
 # at the AXI inputs with no lead).
 set AXI_MUX_TEST_LEAD 0.15
 set AXI_DIVIDER_REACH 300
+# A top register that the tree reaches this much after the mean is clocked
+# from an earlier tree point: half the sign-off's 0.5 ns for port registers
+set CTS_LATE_SINK 0.25
 set AXI_DIVIDER_PAD sg13g2_buf_4
 set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
 # Hold repair aims at the sign-off target of 0.05 ns, because sign-off read
