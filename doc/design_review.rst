@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run, and DR-54 to DR-56 from the layout runs of release 1.2.2. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
 
 ======= ============================================ ======== =============================================== ==================================== ==========
 ID      Failing case                                 Severity Fix                                             Covered by                           State
@@ -207,10 +207,26 @@ DR-53   Flat timing of both levels reads the hold of medium   The top's hold and
         register that shares less of the tree with
         the launching registers, and three paths
         miss the 0.05 ns bound at the fast corner
+DR-54   A gated subtree joins registers on both      medium   A gated net whose registers lie across a bank   clock skew check (plane register     closed
+        sides of a bank: u_cache.u_gate_hold's 64             from its gate takes a branch of its own round   spread at both corners)
+        registers north of the upper bank came 0.235          the banks' east end, built before the gated
+        ns late, and the plane's registers spread             subtrees (Clock trees)
+        0.348 ns against 0.20 ns
+DR-55   Repair cells on the north rows' nets are     medium   Every repair cell on a north pin's or north     the top's ECO routing (no router     closed
+        legalized outside the north fence, up to 400          port's net joins the plane's north fence, and   violation), flat timing check
+        um from their pins, and the ECO's delay               the north ports are repaired to 0.12 ns more
+        cells then crowd the north rows until its             hold margin, the page-buffer ready and busy
+        routing does not converge (T-22 to T-28)              inputs left out (Clock trees, top flow notes)
+DR-56   The tree builder keeps its buffers out of    medium   A top register that the tree reaches over 0.25  sign-off clocks (port skew)          closed
+        the north fences, and a branch to a register          ns after the mean is clocked from an earlier
+        in the north rows crosses a fence four                tree point nearby, and idle tree buffers are
+        times, so the isolation register of plane 0           removed (Clock trees)
+        runs 0.53 ns late and fails the port skew
+        limit of 0.5 ns (S-19)
 ======= ============================================ ======== =============================================== ==================================== ==========
 
 The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
-DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-16 and S-17. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes.
+DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-16 and S-17. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-54 to DR-56 are closed by release 1.2.2's clean run (S-20 and S-21) and the project's checks in its build; DR-55's row names no state column of its own beyond that, since the ECO's routing is a stage of the flow.
 
 Not changed by the review: the targets, the limits and the levels.

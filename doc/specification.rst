@@ -1,7 +1,7 @@
 Kasama-NIF specification
 ========================
 
-This page describes the design of release 1.2, which has the function of release 1.1 and is built again from its RTL as a new base. The Kasama-NIF release notes give the history of the releases.
+This page describes the design of release 1.2.2: release 1.2, which has the function of release 1.1 and is built again from its RTL as a new base, with the layout changes of releases 1.2.1 and 1.2.2. The Kasama-NIF release notes give the history of the releases.
 
 Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 133.3 MHz (7.5 ns). It sits in a strip between the I/O and PHY strip to the south and the four planes' page buffers to the north. Program data arrives on an x8 DQ bus at 1,066 MT/s, which the PHY hands over as one 64-bit word per core cycle, and read data leaves the same way. Commands arrive on the command-address bus as one 16-bit word per cycle. Registers sit behind a 32-bit AXI4-Lite port.
 
@@ -721,14 +721,14 @@ Each constant pin first gets a tie cell of its own. After global placement the p
 Every port that switches keeps one ``sg13g2_buf_2``, which sign-off's electrical check asks for.
 
 Hold and link ECO
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The top alone times its ports against a top register near its own mean clock arrival and the plane links against the planes' timing views. Flat timing of both levels times the ports against the block's mean, which a plane register sets and which shares less of the tree with the launching registers, so it reads the hold of the ports and plane links 0.03 to 0.19 ns lower than the top alone. It also reads the south links from each plane's own mean arrival, against the plane's budget. The top's flow therefore ends its routing with an ECO stage that times the routed top flat with the planes' final netlists and parasitics:
 
 - Every hold path under 0.07 ns at the fast corner, in each mode, gets a delay cell ahead of its load in the top, the smallest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` whose gain in the top's own timing covers the shortfall, as long as the load's setup slack stays at 0.37 ns or what it was. The target is the bound of 0.05 ns and 0.02 ns for the difference between the estimated and the routed wires of the new cells.
 - Every south link within 0.05 ns of its budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares and hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns.
 
-Only the new and sized cells are placed again, and only their nets are routed again. On the layouts of this release the ECO adds 307 delay cells and sizes up 28 cells, 2,484 um2 in all.
+Only the new and sized cells are placed again, and only their nets are routed again. On the layouts of release 1.2.2 the ECO adds 116 delay cells and sizes up 16 cells (307 and 28 in release 1.2.1).
 
 Spare cells
 -----------
@@ -775,22 +775,22 @@ REMAP_ENTRIES   Cells    Without buffers and ties   Registers   Cell area um2
 
 ``REMAP_ENTRIES`` stays 54 in release 1.2, since the table is part of the function. With the clock gates the plane synthesizes to 10,395 cells and the top to 9,250, because the feedback multiplexers of the gated registers are gone.
 
-Layout adds cells that synthesis does not count. The table gives the placed standard cells of each level by kind (``make cell-kinds``, from the final layouts of the clean run of release 1.2, S-13 and S-14). Logic from synthesis is what remains of the synthesized netlist after repair has removed or merged some of its buffers and ties. Setup and design repair is mostly the buffering of fan-outs over the kit's limit of 8 in the plane and the repeaters of the links of about 2 mm from the outer planes to the center at the top. The top's antenna diodes stand beside every plane input and beside the plane outputs whose wires inside the plane run long below the driver's diffusion.
+Layout adds cells that synthesis does not count. The table gives the placed standard cells of each level by kind (``make cell-kinds``, from the final layouts of the clean run of release 1.2.2, S-20 and S-21). Logic from synthesis is what remains of the synthesized netlist after repair has removed or merged some of its buffers and ties. Setup and design repair is mostly the buffering of fan-outs over the kit's limit of 8 in the plane and the repeaters of the links of about 2 mm from the outer planes to the center at the top. The top's antenna diodes stand beside every plane input and beside the plane outputs whose wires inside the plane run long below the driver's diffusion.
 
 =============================== ============== ============== ==============
 Kind                            ``nif_plane``  ``nif_top``    Block
 =============================== ============== ============== ==============
-logic from synthesis            9,858          8,294          47,726
-tie cells                       786            409            3,553
-clock tree buffers              725            871            3,771
+logic from synthesis            9,850          8,120          47,520
+tie cells                       786            411            3,555
+clock tree buffers              740            982            3,942
 clock gates                     75             30             330
 isolation clamps                0              920            920
-setup and design repair         2,856          4,045          15,469
-hold repair                     550            922            3,122
-port buffers                    450            984            2,784
-antenna diodes                  82             1,101          1,429
+setup and design repair         2,915          4,545          16,205
+hold repair and ECO             410            1,192          2,832
+port buffers                    450            971            2,771
+antenna diodes                  89             1,104          1,460
 spare cells                     200            260            1,060
-placed standard cells           15,582         17,836         80,164
+placed standard cells           15,515         18,535         80,595
 =============================== ============== ============== ==============
 
-The block therefore places 80,164 standard cells and eight banks, of which 50,830 cells come from synthesis (10,395 in each plane and 9,250 at the top), against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
+The block therefore places 80,595 standard cells and eight banks, of which 50,830 cells come from synthesis (10,395 in each plane and 9,250 at the top), against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
