@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is the commit tagged ``v1.2.2``. Its layouts and sign-off of record come from the clean run of db3eaf7 (runs S-20 and S-21); the later commits change only documents, run records and the text of the pending list. It is release 1.2.1 with three changes of the layout flows. The RTL, the ports and the outline are unchanged.
+
+- The plane's clock tree takes a gated net whose registers lie across a bank from its gate round the banks' east end, on a branch of its own (specification, Clock trees). The plane's registers spread 0.187 ns at the slow corner, within the 0.20 ns limit.
+- The top fences every repair cell on a net of the north rows with the north clamps, and repairs the north ports to 0.12 ns more hold margin, so that the hold and link ECO's routing converges on the new plane.
+- The top clocks a register that its tree reaches more than 0.25 ns after the mean from an earlier tree point, which keeps the power controller's isolation registers within sign-off's port skew.
+
+=========================== ================= =================
+Figure                      Release 1.2.1     Release 1.2.2
+=========================== ================= =================
+plane cell area             283,402 um2       282,932 um2
+top cell area               319,521 um2       323,792 um2
+plane power                 9.11 mW           9.23 mW
+top power                   54.62 mW          55.29 mW
+plane setup / hold          +0.613 / +0.059   +0.692 / +0.063
+top setup / hold            +0.323 / +0.094   +0.471 / +0.077
+flat setup / hold           +0.412 / +0.072   +0.309 / +0.067
+plane register spread       0.348 ns          0.187 ns
+plane-top pairs, worst      +0.345 ns         +0.269 ns
+placed cells of the block   80,471            80,595
+=========================== ================= =================
+
+The top's cell area moves 4,271 um2 further from its goal. The cell area of both levels and the skew of the plane-top pairs of planes 2 and 3 stay open, as the README lists.
+
 Release 1.2.1
 -------------
 

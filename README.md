@@ -4,66 +4,71 @@ Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAN
 
 ![nif_top layout](runs/nif_top.png)
 
-The block is 5,046.72 x 1,009.26 um, with the four planes in a row and the top's logic at the center. In release 1.2.1 it places 80,471 standard cells and eight SRAM banks, of which 50,830 come from synthesis.
+The block is 5,046.72 x 1,009.26 um, with the four planes in a row and the top's logic at the center. In release 1.2.2 it places 80,595 standard cells and eight SRAM banks, of which 50,830 come from synthesis.
 
 ## Status
 
-Release 1.2.1 is commit b1e7dfe, tagged `v1.2.1`. It is release 1.2 with a hold and link ECO at the end of the top's routing, which times the routed top flat with the planes and closes the flat hold bound and the plane's south link budget (specification, Layout repair; record `runs/s16_s17_release_1_2_1.rst`). The plane and the RTL are those of release 1.2.
+Release 1.2.2 is the commit tagged `v1.2.2`. Its layouts and its sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of db3eaf7 with an empty build folder (about 25 minutes); the later commits change only documents, run records and the text of the pending list. It is release 1.2.1 with three changes of the layout flows and none of the RTL (record `runs/s20_s21_release_1_2_2.rst`):
 
-Release 1.2 is commit ad9731a, tagged `v1.2`; it is commit dd24077 with one stale row taken off the pending list. It builds release 1.1's function again as a new base with less area and power: the register groups that load on an enable are clock-gated (75 gates in each plane, 26 at the top), placement keeps no buffers of its own, repair aims at the sign-off targets plus each level's measured gap, ties are shared, the outline is derived again at 52% and 5:1, the plane's south links are budgeted at 3.6 ns, and both levels hold spare cells for a later metal-only change. The changes, their derivations and the figures they moved are in the specification (Clock gating, Clock trees, Floorplan, Layout repair, Port budgets, Spare cells) and in `runs/m02_release_1_1.rst`, which measured release 1.1 first. Releases 1.0 and 1.1 are commits d2d6e49 and bdb6745 (tags `v1.0` and `v1.1`): check out the commit and run `make` or `make signoff` there.
+- In the plane, a gated net whose registers lie across a bank from its gate takes a branch of its own round the banks' east end (P-20). The plane's registers now spread 0.187 ns at the slow corner, against 0.348 ns, and the plane-top pairs of planes 0 and 1 meet their 0.22 ns.
+- At the top, every repair cell on a net of the north rows joins the plane's north fence, and the north ports are repaired to 0.12 ns more hold margin. On P-20 the hold and link ECO's routing had not converged without them (T-22 to T-28).
+- At the top, a register that the clock tree reaches more than 0.25 ns after the mean is clocked from an earlier tree point. On the first clean run of these changes (S-19), the isolation register of plane 0 ran 0.53 ns late and failed sign-off's port skew.
 
-The sign-off of record is one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of b1e7dfe with an empty build folder (about 50 minutes): `SIGNOFF OPEN nif_plane: 27 passed; open: goals` (run S-16) and `SIGNOFF OPEN nif_top: 27 passed; open: levels, goals` (run S-17). The clone stood where the command found no copy of the specification's lock, so that run's lock check did not run; the release runs on the same layouts ran it and passed it. The netlist simulations and the flat timing, clamp, UPF, IR and floorplan checks pass, and the clock skew check fails on the items listed under Open. The release runs give `SIGNOFF FAIL nif_plane: 29 passed; failed: goals` (R-09) and `SIGNOFF FAIL nif_top: 29 passed; failed: levels, goals` (R-10): a release run counts every open item as failed, and the only ones are the cell area goals listed under Open (the top's levels check fails because the plane's verdict does). The plane's layout is P-14 of release 1.2, rebuilt byte for byte. Release 1.2's own record is `runs/s13_s14_release_1_2.rst`, with a before-and-after table against release 1.1, and release 1.2.1's is `runs/s16_s17_release_1_2_1.rst`, with one against release 1.2.
+The clean run gives `SIGNOFF OPEN nif_plane: 28 passed; open: goals` (run S-20) and `SIGNOFF OPEN nif_top: 28 passed; open: levels, goals` (run S-21). The netlist simulations and the flat timing, clamp, UPF, IR and floorplan checks pass in the same build. The clock skew check fails on the plane-top pairs of planes 2 and 3 and on the AXI divider's pairs, both listed under Open. The release runs on the same layouts give `SIGNOFF FAIL nif_plane: 29 passed; failed: goals` (R-11) and `SIGNOFF FAIL nif_top: 29 passed; failed: levels, goals` (R-12): a release run counts every open item as failed, and the only ones are the cell area goals listed under Open (the top's levels check fails because the plane's verdict does). On the same GDS the top's DRC with the kit's extra rules passed 3 of 3 items with the planes as black boxes (E-08), and the strict antenna reading passed 420 items (A-05).
 
-| Target | Specification | Measured, release 1.2.1 | Release 1.1 | Run |
+Release 1.2.1 is commit b1e7dfe, tagged `v1.2.1`: release 1.2 with a hold and link ECO at the end of the top's routing, which times the routed top flat with the planes and closes the flat hold bound and the plane's south link budget (specification, Layout repair; record `runs/s16_s17_release_1_2_1.rst`). Release 1.2 is commit ad9731a, tagged `v1.2`; it is commit dd24077 with one stale row taken off the pending list. It builds release 1.1's function again as a new base with less area and power: the register groups that load on an enable are clock-gated (75 gates in each plane, 26 at the top), placement keeps no buffers of its own, repair aims at the sign-off targets plus each level's measured gap, ties are shared, the outline is derived again at 52% and 5:1, the plane's south links are budgeted at 3.6 ns, and both levels hold spare cells for a later metal-only change. The changes, their derivations and the figures they moved are in the specification (Clock gating, Clock trees, Floorplan, Layout repair, Port budgets, Spare cells) and in `runs/m02_release_1_1.rst`, which measured release 1.1 first. Releases 1.0 and 1.1 are commits d2d6e49 and bdb6745 (tags `v1.0` and `v1.1`): check out the commit and run `make` or `make signoff` there. Each release's own record is in `runs/`, with a before-and-after table against the release before it.
+
+| Target | Specification | Measured, release 1.2.2 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Core clock, every mode, slow and fast corners | 7.5 ns, setup at least +0.15 ns, hold at least +0.05 ns | plane setup +0.613 ns, hold +0.059 ns; top setup +0.323 ns, hold +0.094 ns | plane +0.613, +0.077; top +0.208, +0.099 | S-16, S-17 |
-| Cell area | plane at most 271,400 um2, top at most 315,650 um2 (10% below release 1.1) | plane 283,402 um2 (6.0% below), top 319,521 um2 (8.9% below; 317,037 in release 1.2): both open | 301,562; 350,729 | S-16, S-17 |
-| Power at the sign-off workload | plane at most 17.39 mW, top at most 92.23 mW (15% below) | plane 9.11 mW, top 54.62 mW, of which the top's own 18.16 mW | 20.46; 108.51 (26.67) | S-16, S-17 |
-| Outline | derived at 52% and 5:1, under 973,000 / 5,420,000 um2 | plane 1,133.28 x 816.48 um, block 5,046.72 x 1,009.26 um, 5.000:1 (goals met) | 1,139.52 x 842.94; 5,187.84 x 1,031.94 | S-16, S-17, `make checks` |
-| Flat timing of both levels | setup at least +0.15 ns, hold at least +0.05 ns | setup +0.412 ns (slow); hold +0.076, +0.078 and +0.072 ns at the fast corner in the func, pl_off and shift modes (-0.005, +0.039 and +0.011 ns in release 1.2) | +0.287, +0.060 (no bound) | `make checks` |
-| Plane south links at the top | within the plane's 3.6 ns budget | up to 3.469 ns in and 3.491 ns out (plane 0; 3.837 and 3.607 ns in release 1.2) | 3.56 ns against 3.0 ns | `make checks` |
-| Register spread inside a plane | at most 0.2 ns | 0.348 ns at the slow corner, 0.196 ns at the fast one: open | 0.110 ns | `make checks` |
-| Skew between registers joined by a path | at most 0.22 ns | planes to top +0.345 ns (slow); top -1.225 ns on the AXI divider, which leads on purpose: open | 0.154; 0.201 ns | `make checks` |
-| Hazard check in one cycle | registered head and pointers | one cycle, +1.056 ns at the slow corner | +1.028 ns | `make checks` |
-| DQ throughput | 1 beat per cycle | 1.0 (workload and readstream runs) | 1.0 | bench, S-16 |
-| Data-out latency | at most 12 cycles | 11 cycles | 11 | bench, S-16 |
-| Placed cells | about 71,000 | 80,471 placed (4 x 15,582 + 18,143), 50,830 synthesized | 99,321; 69,709 | S-16, S-17 |
-| Plane utilization | 52% | 51.68% (cells and banks over the core, routed) | 51.69% | `make checks` |
+| Core clock, every mode, slow and fast corners | 7.5 ns, setup at least +0.15 ns, hold at least +0.05 ns | plane setup +0.692 ns, hold +0.063 ns; top setup +0.471 ns, hold +0.077 ns | plane +0.613, +0.077; top +0.208, +0.099 | S-20, S-21 |
+| Cell area | plane at most 271,400 um2, top at most 315,650 um2 (10% below release 1.1) | plane 282,932 um2 (6.2% below), top 323,792 um2 (7.7% below; 317,037 in release 1.2, 319,521 in 1.2.1): both open | 301,562; 350,729 | S-20, S-21 |
+| Power at the sign-off workload | plane at most 17.39 mW, top at most 92.23 mW (15% below) | plane 9.23 mW, top 55.29 mW, of which the top's own about 18.37 mW (the top's figure less four planes') | 20.46; 108.51 (26.67) | S-20, S-21 |
+| Outline | derived at 52% and 5:1, under 973,000 / 5,420,000 um2 | plane 1,133.28 x 816.48 um, block 5,046.72 x 1,009.26 um, 5.000:1 (goals met) | 1,139.52 x 842.94; 5,187.84 x 1,031.94 | S-20, S-21, `make checks` |
+| Flat timing of both levels | setup at least +0.15 ns, hold at least +0.05 ns | setup +0.309 ns (slow); hold +0.067, +0.072 and +0.067 ns at the fast corner in the func, pl_off and shift modes | +0.287, +0.060 (no bound) | `make checks` |
+| Plane south links at the top | within the plane's 3.6 ns budget | up to 3.472 ns in and 3.465 ns out (plane 0 in, plane 3 out) | 3.56 ns against 3.0 ns | `make checks` |
+| Register spread inside a plane | at most 0.2 ns | 0.187 ns at the slow corner, 0.076 ns at the fast one (0.348 and 0.196 ns in release 1.2.1) | 0.110 ns | `make checks` |
+| Skew between registers joined by a path | at most 0.22 ns | planes to top: planes 0 and 1 +0.207 and +0.209 ns, planes 2 and 3 +0.248 and +0.269 ns (slow; +0.345 ns in release 1.2.1): open; top -1.258 ns on the AXI divider, which leads on purpose | 0.154; 0.201 ns | `make checks` |
+| Hazard check in one cycle | registered head and pointers | one cycle, +1.179 ns at the slow corner | +1.028 ns | `make checks` |
+| DQ throughput | 1 beat per cycle | 1.0 (workload and readstream runs) | 1.0 | bench, S-20 |
+| Data-out latency | at most 12 cycles | 11 cycles | 11 | bench, S-20 |
+| Placed cells | about 71,000 | 80,595 placed (4 x 15,515 + 18,535), 50,830 synthesized | 99,321; 69,709 | S-20, S-21 |
+| Plane utilization | 52% | 51.63% (cells and banks over the core, routed) | 51.69% | `make checks` |
 | Channels between partitions | at most 40 um | 39.84 um | 39.84 um | `make checks` |
-| Global-route overflow before detailed routing | none, or a written reason | plane 141 gcells, all with free tracks (the detailed router finishes with no violation); top 0 | 118; 0 | P-14, T-21 |
-| Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 7.45 mV, VDD_PL 5.69 mV, VDD_AON 2.82 mV | 14.01, 11.21, 3.59 mV | `make checks` |
-| Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 187.7 (gate in a plane), 147.4 (gate at the top), 515 items passed | 143.8, 174.0 | A-04 |
-| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed, the planes as black boxes | not run on 1.1 | E-07 |
+| Global-route overflow before detailed routing | none, or a written reason | plane 288 gcells, all with free tracks (the detailed router finishes with no violation); top 0 | 118; 0 | S-20, S-21 builds |
+| Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 7.60 mV, VDD_PL 5.22 mV, VDD_AON 2.97 mV | 14.01, 11.21, 3.59 mV | `make checks` |
+| Antennas across the plane edge | at most 220 (rule 200) | highest on a plane pin 192.5 (gate in a plane), 155.3 (gate at the top), 420 items passed | 143.8, 174.0 | A-05 |
+| Top DRC with the kit's extra rules | no marker | no marker: drc 3 of 3 passed, the planes as black boxes | not run on 1.1 | E-08 |
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | 920 of 920 | `make checks` |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes | passes | `make netsim` |
 | Scan shift | every chain | 20 chains (650 in the top, 584, 584, 583 and 583 in a plane; spare flip-flops stay off the chains) | 20 chains | `make netsim` |
 | Spare cells | about 1.5% of each level, in ECO 1's kinds | 200 in each plane (1.3%), 260 at the top (1.5%) | none | `make cell-kinds` |
-| Mutants, default draw | 26 of 30, 14 of 20 | plane 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | 30, 20; 29, 20 | S-16, S-17 |
-| Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | the same | S-16, S-17 |
+| Mutants, default draw | 26 of 30, 14 of 20 | plane 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | 30, 20; 29, 20 | S-20, S-21 |
+| Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | the same | S-20, S-21 |
 
-S-16 and S-17 are the sign-off runs of the plane and the top on the layouts P-14 and T-21 of the clean build of b1e7dfe (figures in `runs/signoff.csv`); R-09 and R-10 the release runs on them, E-07 the top's extra-rule DRC and A-04 the strict antenna reading of the top's merged GDS. `make checks` and `make netsim` ran in the same build. The power by group and unit was measured on release 1.2 (M-03, `runs/m03_release_1_2.rst`) and not again, since the ECO changed only the top's 2,484 um2. Release 1.1's figures are those of S-09, S-10 and M-02. All are recorded in `runs/`.
+S-20 and S-21 are the sign-off runs of the plane and the top on the layouts P-20 and T-31 of the clean build of db3eaf7 (figures in `runs/signoff.csv`); R-11 and R-12 the release runs on them, E-08 the top's extra-rule DRC and A-05 the strict antenna reading of the top's merged GDS. `make checks` and `make netsim` ran in the same build. The power by group and unit was measured on release 1.2 (M-03, `runs/m03_release_1_2.rst`) and not again. Release 1.1's figures are those of S-09, S-10 and M-02. All are recorded in `runs/`.
 
 ## Issues
 
-Issue 15 (release 1.2) stays open on two items of its targets; the rest of it has landed:
+Issue 15 (release 1.2) is resolved with release 1.2.2. Every item has landed, and the targets that three attempts missed stay listed under Open with their best figures and causes, as the issue allows:
 
-- Closed: the mainline and lock (release 1.1's patches applied, one pending list), the measure of release 1.1 (M-02), clock gating, the repair limits and aims, shared ties, port buffers only where needed, the top's AXI path fixed at its cause, spare cells, the derived outline, the power goals of both levels, setup and hold at both levels' sign-off, the review table (DR-33 to DR-53), the clean run and release runs, and in release 1.2.1 the flat hold bound and the plane's south links (S-16, S-17 and the flat timing check in their build).
-- Open: cell area at both levels (three attempts, best figures below) and the clock skew limits, each under Open with its cause. A fix of the plane's register spread was found and is not yet in (below).
+- Closed: the mainline and lock (release 1.1's patches applied, one pending list), the measure of release 1.1 (M-02), clock gating, the repair limits and aims, shared ties, port buffers only where needed, the top's AXI path fixed at its cause, spare cells, the derived outline, the power goals of both levels, setup and hold at both levels' sign-off, the review table (DR-33 to DR-56), the clean run and release runs, the flat hold bound and the plane's south links (release 1.2.1, kept in S-20 and S-21), and the plane's register spread (release 1.2.2, `make checks` in the build of S-20 and S-21).
+- Open and listed: cell area at both levels, and the skew of plane-top pairs of planes 2 and 3, each after three attempts.
+- Wrong for one pair of registers: the 0.22 ns limit on joined pairs cannot hold for the AXI clock's divider, whose clock leads the core registers by the delay through the clock mux and the AXI tree, so that the AXI registers meet the core's mean. That lead is the fix at its cause that the issue asks for on the top's AXI path.
 
 ## Open
 
 These items stay open, each with its best figure and cause (`tb/pending` lists the two goals):
 
-- Cell area, both levels (DR-42). The plane's best passing layout is 283,402 um2, 6.0% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs (2,856 cells), and the gates, gated subtrees and spares add about 10,000 um2. The top reached 317,037 um2 in release 1.2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Release 1.2.1's hold and link ECO adds 2,484 um2 to meet the flat bounds, so the top stands at 319,521 um2 (8.9% below). Dropping the PHY strip outputs' extra hold margin, which the ECO would now cover, could save at most the 539 um2 of hold cells on those outputs, so it was not tried. Records: `runs/p06_t19_release_1_2_closure.rst`, `runs/s16_s17_release_1_2_1.rst`.
-- Register spread inside a plane: 0.348 ns at the slow corner (0.196 ns at the fast one) against 0.2 ns. The cause is one gated subtree: the 73 registers behind `u_cache.u_gate_hold` arrive 0.235 ns late at the slow corner, because the gate stands in the bank channel with 9 of them and the other 64 lie north of the upper bank, and the router took two of the subtree's nets round the bank (1,250 um of wire for 155 um of span, the only such detour among the plane's 801 clock nets). Without that gate the registers spread 0.140 ns. Building a branch of its own round the banks' east end for such registers (P-20) brought the routed plane alone to 0.188 ns at the slow corner and 0.076 ns at the fast one, with setup +0.809 ns, hold +0.071 ns and 282,932 um2. The top on P-20 then failed its ECO's detailed routing with 2,854 violations in the north rows (T-22), and with 2,437 when the output ports' delay cells stood ahead of their port buffers (T-23), so the change is not in release 1.2.1. T-22's global routes already overflowed 118 gcell edges near (800, 980) um, at the west end of plane 0's north pins, and the ECO routes incrementally from them. The release 1.2 figure stands.
-- Skew between registers joined by a path: plane-top pairs reach +0.345 ns against 0.22 ns at the slow corner (plane 3 through `xr_data[21]`). The top's worst pair is the AXI divider, which takes its clock 1.3 ns ahead of the core registers on purpose, against the synchronizer that releases its reset.
+- Cell area, both levels (DR-42). The plane is 282,932 um2 in release 1.2.2, 6.2% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs, and the gates, gated subtrees and spares add about 10,000 um2. The top reached 317,037 um2 in release 1.2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Release 1.2.1's hold and link ECO added 2,484 um2 to meet the flat bounds. In release 1.2.2 the top is 323,792 um2 (7.7% below): against release 1.2.1 its setup and design repair grew by 2,951 um2 and its port buffers by 3,088 um2, most of them the north port buffers that hold repair sized up for the north ports' 0.12 ns margin, and the synthesized logic shrank by 2,299 um2 in sizing. Records: `runs/p06_t19_release_1_2_closure.rst`, `runs/s16_s17_release_1_2_1.rst`, `runs/s20_s21_release_1_2_2.rst`.
+- Skew between registers joined by a path, planes 2 and 3 against the top: +0.248 and +0.269 ns against 0.22 ns at the slow corner, through `cmd_col[0]` (+0.299 and +0.345 ns in release 1.2.1; planes 0 and 1 now pass at +0.207 and +0.209 ns, and every pair passes at the fast corner). The cause: the top's registers spread from 3.99 to 4.40 ns at the slow corner, while the planes' registers lie from 4.07 to 4.28 ns. The two cells ahead of the largest branch of ungated top registers align its 403 registers with the planes' (4.21 against 4.22 ns), and the other 755 ungated top registers, among them the sequencer's column registers that launch `cmd_col`, arrive up to 0.23 ns earlier. Three attempts: those two cells (release 1.2); the plane's clock branch round the banks with the top's north fixes (release 1.2.2, which brought planes 0 and 1 under the limit); and the two cells ahead of each of the 16 ungated branches with 1,160 registers (T-30), whose global routing stopped on congestion by plane 3's north pins (GRT-0232). A tree estimate at the clock tree stage foretells the routed arrivals of the top's registers poorly (correlation 0.49, 0.09 ns of scatter), so a finer alignment would have to follow the routed layout.
+- The AXI divider's pairs (the item that the issue's limit states wrongly, under Issues): -1.258 ns at the slow corner between the divider and the crossbar's write registers.
 
 These weaknesses are known:
 
-- Layout results move by several thousand um2 and a few tenths of a ns between runs that differ by one gate of the netlist (T-15 against T-19 and T-20). Every figure here is that of the one build of record.
-- The hold and link ECO judges its delay cells and sizes with the top's own timing, on placement estimates of the new wires, and the flat timing check judges the result. Its routing converged on T-21 and failed on T-22 and T-23, whose global routes already overflowed in the north rows by plane 0's pins before the ECO, because the ECO routes incrementally from the global routes of the grt stage. Why it moved the top's worst setup path (AXI to core) from +0.428 to +0.323 ns was not traced.
-- Two tree buffers that the clock mux's moved test input left drive nothing in the top, and the flat timing check reads such outputs as having no wire.
-- The top's hold at the typical corner on the north inputs is repaired only through the fast corner's; a partial run read +0.044 ns there, and the whole run of S-17 +0.094 ns over all corners.
+- Layout results move by several thousand um2 and a few tenths of a ns between runs that differ by one gate of the netlist (T-15 against T-19 and T-20) or one step of the flow (T-27 to T-29). Every figure here is that of the one build of record, which a second build reproduced byte for byte (T-31 in the work tree and in the clean run).
+- The hold and link ECO judges its delay cells and sizes with the top's own timing, on placement estimates of the new wires, and the flat timing check judges the result. It routes the changed nets incrementally from the global routes of the grt stage, so it converges only where those leave room: on P-20 it did not until the north rows' repair cells were fenced and the north ports padded (T-22 to T-28). In release 1.2.2 it adds 116 delay cells and sizes up 16 cells.
+- The tree builder keeps its buffers out of the planes' north fences, so a branch to a register in the north rows between two fences runs round them. The flow moves only registers that the tree reaches more than 0.25 ns after the mean, judged on placement estimates at the tree stage (three in release 1.2.2).
+- The top's hold at the typical corner on the north inputs is repaired only through the fast corner's; a partial run of release 1.2 read +0.044 ns there, and the whole run of S-21 +0.077 ns over all corners.
 - Three mutants survive: a remap entry's gate clock inverted (the entry is written half a cycle early with the same value), the plane reset's term lost from the fail count's gate in plane 2 (no locked case resets plane 2 in mid-verify), and the acknowledge synchronizer's unreset second flop of release 1.0.
 - The spare flip-flops are clock sinks that toggle every cycle (about 0.14 mW a plane), and they stay off the scan chains.
 - Density rules were not run, and the kit's banks and the planes are black boxes in the DRC and LVS of the level above.
@@ -75,7 +80,7 @@ Every result is rebuilt from committed files with make, from the repository's ro
 
 | Command | Result |
 |---|---|
-| `make` | release 1.2: both levels to GDS and every hand-off view, under `build/handoff` |
+| `make` | release 1.2.2: both levels to GDS and every hand-off view, under `build/handoff` |
 | `make synth-plane`, `make synth-top` | synthesized netlists |
 | `make plane-place`, `make top-place` | placed databases (other stages: floorplan, pdn, cts, grt, drt, final, gds, and `top-eco`, the top's hold and link ECO) |
 | `make netsim` | scan shift, four-state reset and off/on netlist simulations |
@@ -86,7 +91,7 @@ Every result is rebuilt from committed files with make, from the repository's ro
 | `make cell-kinds` | placed cells of both levels by kind, spares and clock gates included |
 | `make measure` | power by group and unit, area by kind and unit and inserted cells by reason, from the layouts and a sign-off run |
 | `make model` | the ordering models |
-| `make signoff` | both layouts, the whole sign-off of both levels, the project's checks and the hand-off views (about an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both layouts, the whole sign-off of both levels, the project's checks and the hand-off views (25 minutes to an hour); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-drc-extra` | the top's DRC with the kit's extra rules (about 40 minutes), after the plane's whole sign-off on the same GDS |
 | `make eco-source`, `make eco-plan`, `make eco-plane`, `make eco-top` | a functional ECO on these layouts from the patches in `eco/` (none now; see `eco/README.rst`) |
 
@@ -100,8 +105,8 @@ The project needs the installed sign-off command `signoff`, the IHP SG13G2 kit i
 - `doc/interface.rst`: every port and register, and the outcome where requests meet
 - `doc/integration.rst`: how to place, supply, time and test the block from its hand-off views, and where the spare cells stand
 - `doc/ordering_models.rst`: the Murphi models of command ordering and their counterexamples
-- `doc/design_review.rst`: the review table of the plan, of the closure runs and of release 1.2's plan
-- `doc/release_notes.rst`: what releases 1.0, 1.1, 1.2 and 1.2.1 hold
+- `doc/design_review.rst`: the review table of the plan, of the closure runs, of release 1.2's plan and of its later layout runs
+- `doc/release_notes.rst`: what releases 1.0, 1.1, 1.2, 1.2.1 and 1.2.2 hold
 - `eco/README.rst`: how a functional ECO is made on these layouts
 - `tb/README.rst`: the testbench's runs and the mutants that survive
 - `runs/runs.rst`: the table of layout and sign-off runs, and a record of each run that decided something
