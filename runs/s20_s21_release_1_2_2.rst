@@ -85,7 +85,7 @@ plane global-route overflow         141 gcells                    288 gcells (al
                                                                   tracks)
 =================================== ============================= =============================
 
-Against release 1.2.1 the top's setup and design repair grew by 2,951 um2 and its port buffers by 3,088 um2, most of them the north port buffers that hold repair sized up for the 0.12 ns margin, the tree by 732 um2, and its synthesized logic shrank by 2,299 um2 in sizing (``make cell-kinds``). The ECO's cells fell from 2,484 um2 of delay cells and sizing to those of 116 cells and 16 sizings.
+Against release 1.2.1 the top's setup and design repair grew by 2,951 um2 and its port buffers by 3,088 um2, most of them north port buffers that hold repair turned into delay cells for the 0.12 ns margin (296 of the 676 north port buffers are ``sg13g2_dlygate4sd1_1`` to ``sd3_1``, against none on T-21), the tree by 732 um2, and its synthesized logic shrank by 2,299 um2 in sizing (``make cell-kinds``). The ECO's cells fell from 2,484 um2 of delay cells and sizing to those of 116 cells and 16 sizings.
 
 Release runs and other checks
 -----------------------------

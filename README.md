@@ -27,7 +27,7 @@ Release 1.2.1 is commit b1e7dfe, tagged `v1.2.1`: release 1.2 with a hold and li
 | Flat timing of both levels | setup at least +0.15 ns, hold at least +0.05 ns | setup +0.309 ns (slow); hold +0.067, +0.072 and +0.067 ns at the fast corner in the func, pl_off and shift modes | +0.287, +0.060 (no bound) | `make checks` |
 | Plane south links at the top | within the plane's 3.6 ns budget | up to 3.472 ns in and 3.465 ns out (plane 0 in, plane 3 out) | 3.56 ns against 3.0 ns | `make checks` |
 | Register spread inside a plane | at most 0.2 ns | 0.187 ns at the slow corner, 0.076 ns at the fast one (0.348 and 0.196 ns in release 1.2.1) | 0.110 ns | `make checks` |
-| Skew between registers joined by a path | at most 0.22 ns | planes to top: planes 0 and 1 +0.207 and +0.209 ns, planes 2 and 3 +0.248 and +0.269 ns (slow; +0.345 ns in release 1.2.1): open; top -1.258 ns on the AXI divider, which leads on purpose | 0.154; 0.201 ns | `make checks` |
+| Skew between registers joined by a path | at most 0.22 ns | planes to top: planes 0 and 1 +0.207 and +0.209 ns, planes 2 and 3 +0.248 and +0.269 ns (slow; +0.345 ns in release 1.2.1): open; top +1.258 ns on the AXI divider, which leads on purpose | 0.154; 0.201 ns | `make checks` |
 | Hazard check in one cycle | registered head and pointers | one cycle, +1.179 ns at the slow corner | +1.028 ns | `make checks` |
 | DQ throughput | 1 beat per cycle | 1.0 (workload and readstream runs) | 1.0 | bench, S-20 |
 | Data-out latency | at most 12 cycles | 11 cycles | 11 | bench, S-20 |
@@ -59,9 +59,9 @@ Issue 15 (release 1.2) is resolved with release 1.2.2. Every item has landed, an
 
 These items stay open, each with its best figure and cause (`tb/pending` lists the two goals):
 
-- Cell area, both levels (DR-42). The plane is 282,932 um2 in release 1.2.2, 6.2% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs, and the gates, gated subtrees and spares add about 10,000 um2. The top reached 317,037 um2 in release 1.2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Release 1.2.1's hold and link ECO added 2,484 um2 to meet the flat bounds. In release 1.2.2 the top is 323,792 um2 (7.7% below): against release 1.2.1 its setup and design repair grew by 2,951 um2 and its port buffers by 3,088 um2, most of them the north port buffers that hold repair sized up for the north ports' 0.12 ns margin, and the synthesized logic shrank by 2,299 um2 in sizing. Records: `runs/p06_t19_release_1_2_closure.rst`, `runs/s16_s17_release_1_2_1.rst`, `runs/s20_s21_release_1_2_2.rst`.
-- Skew between registers joined by a path, planes 2 and 3 against the top: +0.248 and +0.269 ns against 0.22 ns at the slow corner, through `cmd_col[0]` (+0.299 and +0.345 ns in release 1.2.1; planes 0 and 1 now pass at +0.207 and +0.209 ns, and every pair passes at the fast corner). The cause: the top's registers spread from 3.99 to 4.40 ns at the slow corner, while the planes' registers lie from 4.07 to 4.28 ns. The two cells ahead of the largest branch of ungated top registers align its 403 registers with the planes' (4.21 against 4.22 ns), and the other 755 ungated top registers, among them the sequencer's column registers that launch `cmd_col`, arrive up to 0.23 ns earlier. Three attempts: those two cells (release 1.2); the plane's clock branch round the banks with the top's north fixes (release 1.2.2, which brought planes 0 and 1 under the limit); and the two cells ahead of each of the 16 ungated branches with 1,160 registers (T-30), whose global routing stopped on congestion by plane 3's north pins (GRT-0232). A tree estimate at the clock tree stage foretells the routed arrivals of the top's registers poorly (correlation 0.49, 0.09 ns of scatter), so a finer alignment would have to follow the routed layout.
-- The AXI divider's pairs (the item that the issue's limit states wrongly, under Issues): -1.258 ns at the slow corner between the divider and the crossbar's write registers.
+- Cell area, both levels (DR-42). The plane is 282,932 um2 in release 1.2.2, 6.2% below release 1.1, against 10%. Three attempts went further and were undone: the kit's own slew limit (274,539 to 277,385 um2, which missed setup by 0.144 ns at sign-off and Liberty's slew limit), other core growths and repair aims, and 4.5 ns south links (296,981 um2). The 2,334 scan flip-flops take about 148,000 um2 that no change touches, the kit's fanout limit of 8 buffers the gated design's wide fan-outs, and the gates, gated subtrees and spares add about 10,000 um2. The top reached 317,037 um2 in release 1.2, 9.6% below, against 10%; its links of up to 2 mm keep their repeaters under the 0.75 ns slew limit, and the kit's limit left them too slow (T-18), a longer wire limit and a wider center added repair (T-16, T-17). Release 1.2.1's hold and link ECO added 2,484 um2 to meet the flat bounds. In release 1.2.2 the top is 323,792 um2 (7.7% below): against release 1.2.1 its setup and design repair grew by 2,951 um2 and its port buffers by 3,088 um2, most of them north port buffers that hold repair turned into delay cells for the north ports' 0.12 ns margin (296 of them `sg13g2_dlygate4sd1_1` to `sd3_1`, none before), and the synthesized logic shrank by 2,299 um2 in sizing. Records: `runs/p06_t19_release_1_2_closure.rst`, `runs/s16_s17_release_1_2_1.rst`, `runs/s20_s21_release_1_2_2.rst`.
+- Skew between registers joined by a path, planes 2 and 3 against the top: +0.248 and +0.269 ns against 0.22 ns at the slow corner, through `cmd_col[0]` (+0.299 and +0.345 ns in release 1.2.1; planes 0 and 1 now pass at +0.207 and +0.209 ns, and every pair passes at the fast corner). The cause, measured on T-29: the top's registers spread from 3.99 to 4.40 ns at the slow corner, while the planes' lie from 4.10 to 4.32 ns. The two cells ahead of the largest branch of ungated top registers align its 403 registers with the planes' (4.21 against their mean of 4.22 ns), and the other 755 ungated top registers, among them the sequencer's column registers that launch `cmd_col` at 3.99 to 4.02 ns, arrive up to 0.23 ns earlier. Three attempts: those two cells (release 1.2); the plane's clock branch round the banks with the top's north fixes (release 1.2.2, which brought planes 0 and 1 under the limit); and the two cells ahead of each of the 16 ungated branches with 1,160 registers (T-30), whose global routing stopped on congestion by plane 3's north pins (GRT-0232). A tree estimate at the clock tree stage foretells the routed arrivals of the top's registers poorly (on T-29 a correlation of 0.49 and 0.09 ns of scatter), so a finer alignment would have to follow the routed layout.
+- The AXI divider's pairs (the item that the issue's limit states wrongly, under Issues): +1.258 ns at the slow corner (capture less launch) from the divider to the crossbar's write registers.
 
 These weaknesses are known:
 
