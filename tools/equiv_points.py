@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--constant", nargs="*", default=[], help="inputs held, as NAME=VALUE")
     parser.add_argument("--ignore", nargs="*", default=[], help="outputs whose differences do not count")
+    parser.add_argument("--dead", nargs="*", default=[],
+                        help="candidate registers that may stay without partner where the checker finds them dead")
     arguments = parser.parse_args()
 
     # the checker refuses inputs in its own folder
@@ -64,6 +66,11 @@ def main():
     diagnosis = report.get("diagnosis") or {}
     failing = diagnosis.get("failing") or []
     unmatched = diagnosis.get("unmatched") or []
+    dead = [entry for entry in unmatched if entry.get("design") == "candidate" and entry.get("cause") == "dead" and
+            any(fnmatch.fnmatchcase(entry.get("register", ""), pattern) for pattern in arguments.dead)]
+    if dead:
+        unmatched = [entry for entry in unmatched if entry not in dead]
+        print("equiv: %d dead candidate registers without partner, as allowed (%s)" % (len(dead), " ".join(arguments.dead)))
     if verdict != "NOT-EQUIVALENT" or diagnosis.get("undecided") or \
             diagnosis.get("failing_found", 0) != len(failing) or (not failing and not unmatched):
         print("equiv: verdict %s, exit %d, %s of %s points listed, %s undecided: no complete list" %

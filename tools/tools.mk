@@ -106,35 +106,41 @@ equiv-plane: $(EQUIV_NETLIST) tools/equiv.yaml.in tools/drop_ports.py
 	cd $(EQUIV_PLANE_DIR) && $(EQUIV) --config job.yaml
 	@echo "equiv: nif_plane netlist proved equal to the RTL"
 
-# ECO synthesis of the plane: the start RTL again, recording how its
-# operators were built (the netlist must equal the start's), then the
-# patched RTL built like it. ECO_DIR and ECO_SRC come from the ECO's make.
-ECO_SYNTH_START_DIR = $(ECO_DIR)/synth/nif_plane_start
-ECO_SYNTH_DIR = $(ECO_DIR)/synth/nif_plane
-ECO_PLANE_RTL = $(addprefix $(ECO_SRC)/,$(PLANE_RTL))
-eco_synth_words = -top nif_plane -out $(1) -threads $(TOOL_THREADS) \
+# Reference netlists of a metal-only ECO: the patched RTL synthesized as
+# the release was, for the equivalence checks alone. No layout starts
+# from them.
+ECO_REF_PLANE_DIR = $(ECO_DIR)/synth/nif_plane_ref
+ECO_REF_TOP_DIR = $(ECO_DIR)/synth/nif_top_ref
+ECO_REF_PLANE_WORDS = -top nif_plane -out $(ECO_REF_PLANE_DIR) -threads $(TOOL_THREADS) \
     $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -lef ,$(SYNTH_LEFS)) \
-    -sdc_dir $(SDC_HELPERS) $(addprefix -sdc ,$(PLANE_SDC)) $(2)
+    -sdc_dir $(SDC_HELPERS) $(addprefix -sdc ,$(PLANE_SDC)) $(addprefix -rtl ,$(addprefix $(ECO_SRC)/,$(PLANE_RTL)))
+ECO_REF_TOP_WORDS = -top nif_top -out $(ECO_REF_TOP_DIR) -threads $(TOOL_THREADS) \
+    $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -lef ,$(SYNTH_LEFS)) \
+    -sdc_dir $(SDC_HELPERS) $(addprefix -sdc ,$(TOP_SDC)) \
+    -blackbox nif_plane $(addprefix -rtl ,$(addprefix $(ECO_SRC)/,$(TOP_RTL)))
 
-$(ECO_SYNTH_START_DIR)/synth.v: $(PLANE_SYNTH_DIR)/synth.v tools/synth.tcl
+$(ECO_REF_PLANE_DIR)/synth.v: $(ECO_SRC)/applied tools/synth.tcl $(PLANE_SDC)
 	@mkdir -p $(@D)
-	@echo "synth: nif_plane release 1.0 again into $(@D), recording its choices"
-	@$(SYNTH) tools/synth.tcl $(call eco_synth_words,$(@D),-choices $(@D)/choices.txt $(addprefix -rtl ,$(PLANE_RTL))) \
-	    > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
-	@cmp -s $@ $(PLANE_SYNTH_DIR)/synth.v || { echo "synth: the rerun differs from $(PLANE_SYNTH_DIR)/synth.v"; exit 1; }
+	@echo "synth: nif_plane with $(ECO) as the reference netlist, log in $(@D)/synth.log"
+	@$(SYNTH) tools/synth.tcl $(ECO_REF_PLANE_WORDS) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@grep -h '^synth: [0-9]' $(@D)/synth.log
 
-$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_START_DIR)/synth.v $(ECO_SRC)/applied tools/synth.tcl
+$(ECO_REF_TOP_DIR)/synth.v: $(ECO_SRC)/applied tools/synth.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
-	@echo "synth: nif_plane with the ECO into $(@D), log in synth.log"
-	@$(SYNTH) tools/synth.tcl $(call eco_synth_words,$(@D),-like $(ECO_SYNTH_START_DIR)/choices.txt $(addprefix -rtl ,$(ECO_PLANE_RTL))) \
-	    > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
-	@grep -h '^synth:\|FLOW-04[012]\|FLOW-063' $(@D)/synth.log
+	@echo "synth: nif_top with $(ECO) as the reference netlist, log in $(@D)/synth.log"
+	@$(SYNTH) tools/synth.tcl $(ECO_REF_TOP_WORDS) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@grep -h '^synth: [0-9]' $(@D)/synth.log
 
-# Equivalence points of the ECO, and the SAT solver that its plan proves
-# matches with
-ECO_EQUIV_POINTS = EQUIV="$(EQUIV)" $(PYTHON) tools/equiv_points.py --top nif_plane --lib $(SYNTH_LIBS) \
-    --threads $(TOOL_THREADS)
-export ECO_SAT := $(EQUIV) sat
+eco-reference: $(ECO_REF_PLANE_DIR)/synth.v $(ECO_REF_TOP_DIR)/synth.v
+
+# Equivalence of an edited netlist with its reference, before the layout
+# is touched. The top reads the plane as a cell of its Liberty view.
+ECO_EQUIV_PLANE = EQUIV="$(EQUIV)" $(PYTHON) tools/equiv_points.py --top nif_plane --lib $(SYNTH_LIBS) \
+    --threads $(TOOL_THREADS) --constant scan_en=0 --ignore 'scan_out*'
+ECO_EQUIV_TOP = EQUIV="$(EQUIV)" $(PYTHON) tools/equiv_points.py --top nif_top \
+    --threads $(TOOL_THREADS) --constant scan_en=0 test_mode=0 --ignore 'scan_out*' --lib $(SYNTH_LIBS)
+
+.PHONY: eco-reference
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(tools_default_goal)
