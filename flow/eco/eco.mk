@@ -1,4 +1,4 @@
-# Functional ECO on the routed layouts of the release that make builds
+# Metal-only ECO on the spare cells of the routed layouts that make builds
 #
 # An ECO is a pair of patches in eco/ (RTL and testbench, for patch -p1).
 # make applies them to a copy of rtl/ and tb/ under build/ECO/src and
@@ -33,72 +33,104 @@ eco-source: $(ECO_SRC)/applied
 
 .PHONY: eco-source
 
-# Plan of the plane's ECO: the registers that the patch changes, and the
-# cones to bring into the layout, proved equal to the patched RTL's
-# netlist before the layout is touched. A register whose cone still
-# differs is brought over whole on the next try.
+# Each level: a plan of the changed logic on the spare kinds from the
+# routed netlist, clock arrivals at both corners, the edit of the spares,
+# its proof against the reference netlist, an incremental route of the
+# changed nets and the final database, each step keyed by its inputs'
+# content
 ECO_PLANE_DIR = $(ECO_DIR)/nif_plane
-ECO_START_DIR = $(PLANE_LAYOUT_DIR)
-ECO_PLAN_WORDS = --old $(ECO_START_DIR)/final.v --new $(ECO_SYNTH_DIR)/synth.v --lib $(SYNTH_LIBS) \
-    --top nif_plane --prefix $(ECO) --layout_outputs 'scan_out*'
+ECO_TOP_DIR = $(ECO_DIR)/nif_top
+ECO_FUNCTIONS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_SCRIPTS = flow/eco/eco.tcl $(PLANE_SCRIPTS) $(TOP_LAYOUT_SCRIPTS)
+ECO_PROGRESS = '^== \|^eco:\|^routing:\|setup at\|hold at\|Error\|ERROR'
 
-$(ECO_PLANE_DIR)/plan.tcl: $(ECO_SYNTH_DIR)/synth.v $(ECO_START_DIR)/final.odb flow/eco/eco_diff.py tools/equiv_points.py
-	@mkdir -p $(ECO_PLANE_DIR)/plan
-	@echo "eco: registers that the patch changes, in $(ECO_PLANE_DIR)/plan"
-	@$(ECO_EQUIV_POINTS) --golden $(PLANE_SYNTH_DIR)/synth.v --candidate $(ECO_SYNTH_DIR)/synth.v \
-	    --work $(ECO_PLANE_DIR)/plan/changed --out $(ECO_PLANE_DIR)/plan/changed.txt; \
-	    [ $$? -eq 1 ] || { echo "eco: no list of changed registers"; exit 1; }
-	@: > $(ECO_PLANE_DIR)/plan/whole.txt
-	@for attempt in 1 2 3; do \
-	    $(PYTHON) flow/eco/eco_diff.py $(ECO_PLAN_WORDS) --changed $(ECO_PLANE_DIR)/plan/changed.txt \
-	        --whole $(ECO_PLANE_DIR)/plan/whole.txt --out $(ECO_PLANE_DIR)/plan/plan.json \
-	        --netlist $(ECO_PLANE_DIR)/plan/edited.v > $(ECO_PLANE_DIR)/plan/plan.log || { cat $(ECO_PLANE_DIR)/plan/plan.log; exit 1; }; \
-	    grep -v '^eco: changed\|^eco: added' $(ECO_PLANE_DIR)/plan/plan.log; \
-	    $(ECO_EQUIV_POINTS) --golden $(ECO_SYNTH_DIR)/synth.v --candidate $(ECO_PLANE_DIR)/plan/edited.v \
-	        --constant scan_en=0 --ignore 'scan_out*' --work $(ECO_PLANE_DIR)/plan/check \
-	        --out $(ECO_PLANE_DIR)/plan/differ.txt; status=$$?; \
-	    if [ $$status -eq 0 ]; then cp $(ECO_PLANE_DIR)/plan/plan.tcl $@; exit 0; fi; \
-	    [ $$status -eq 1 ] || exit 1; \
-	    cat $(ECO_PLANE_DIR)/plan/differ.txt >> $(ECO_PLANE_DIR)/plan/whole.txt; \
-	done; echo "eco: the plan is not equivalent after three tries"; exit 1
+eco_dir_nif_plane = $(ECO_PLANE_DIR)
+eco_dir_nif_top = $(ECO_TOP_DIR)
+eco_base_nif_plane = $(PLANE_LAYOUT_DIR)
+eco_base_nif_top = $(TOP_LAYOUT_DIR)
+eco_reference_nif_plane = $(ECO_REF_PLANE_DIR)/synth.v
+eco_reference_nif_top = $(ECO_REF_TOP_DIR)/synth.v
+eco_equiv_nif_plane = $(ECO_EQUIV_PLANE)
+eco_equiv_nif_top = $(ECO_EQUIV_TOP) $(ECO_PLANE_DIR)/nif_plane_slow.lib
+eco_env_nif_plane = LAYOUT_DIR=$(ECO_PLANE_DIR) LAYOUT_SDC=$(PLANE_LAYOUT_SDC)
+eco_env_nif_top = TOP_LAYOUT_DIR=$(ECO_TOP_DIR) TOP_LAYOUT_SDC=$(TOP_LAYOUT_SDC) TOP_LAYOUT_FUNC_SDC=$(TOP_LAYOUT_FUNC_SDC) \
+    TOP_LAYOUT_PLANE_LEF=$(ECO_PLANE_DIR)/nif_plane.lef \
+    TOP_LAYOUT_PLANE_LIB_SLOW=$(ECO_PLANE_DIR)/nif_plane_slow.lib \
+    TOP_LAYOUT_PLANE_LIB_FAST=$(ECO_PLANE_DIR)/nif_plane_fast.lib \
+    TOP_LAYOUT_PLANE_LIB_TYP=$(ECO_PLANE_DIR)/nif_plane_typ.lib
+# the top's arrivals and plan read the release as it was built
+eco_inputs_nif_top = $(addprefix $(ECO_PLANE_DIR)/nif_plane,.lef _slow.lib _fast.lib _typ.lib)
+eco_env = $(eco_env_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) ECO_LEVEL=$(1) ECO_PREFIX=$(ECO) \
+    ECO_START=$(eco_base_$(1))/final.odb ECO_START_SPEF=$(eco_base_$(1))/final.spef
 
-eco-plan: $(ECO_PLANE_DIR)/plan.tcl
-
-# Layout steps of the plane's ECO, each from the database of the one before
-ECO_STEPS = edit place scan repair route final
-eco_step_input = $(if $(filter edit,$(1)),$(ECO_PLANE_DIR)/plan.tcl,$(ECO_PLANE_DIR)/$(2).odb)
-eco_step_db = $(if $(filter final,$(1)),final,eco_$(1))
-eco_env = LAYOUT_DIR=$(ECO_PLANE_DIR) LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/synth.v LAYOUT_SDC=$(PLANE_LAYOUT_SDC) \
-    PLATFORM_DIR=$(PLATFORM_DIR) ECO_PREFIX=$(ECO) ECO_START=$(ECO_START_DIR)/final.odb \
-    ECO_START_CHAINS=$(ECO_START_DIR)/reports/scan_chains.rpt
-ECO_PROGRESS = '^== \|^eco:\|^scan: chain\|^routing:\|setup at\|hold at\|DPL-9537\|Error\|ERROR'
-
-define eco_step
-$(ECO_PLANE_DIR)/sums/$(1).md5: $(call eco_step_input,$(1),$(2)) flow/eco/$(1).tcl flow/eco/eco.tcl $(PLANE_SCRIPTS) \
-    $(PLANE_LAYOUT_SDC) plane-inputs
+eco_sum = $(eco_dir_$(1))/sums/$(2).md5
+define eco_content
+$(call eco_sum,$(1),$(2)): $(3) eco-inputs
 	@mkdir -p $$(@D)
-	@md5sum $$(filter-out plane-inputs,$$^) > $$@.new
+	@md5sum $$(filter-out eco-inputs,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-
-$(ECO_PLANE_DIR)/$(call eco_step_db,$(1)).odb: SHELL := /bin/bash
-$(ECO_PLANE_DIR)/$(call eco_step_db,$(1)).odb: $(ECO_PLANE_DIR)/sums/$(1).md5
-	@mkdir -p $(ECO_PLANE_DIR)/logs $(ECO_PLANE_DIR)/reports
-	@rm -f $$@
-	@echo "eco: nif_plane $(1), log in $(ECO_PLANE_DIR)/logs/$(1).log"
-	@set -o pipefail; $$(eco_env) $$(PNR) -threads $$(PNR_THREADS) -no_splash -exit flow/eco/$(1).tcl 2>&1 | \
-	    tee $(ECO_PLANE_DIR)/logs/$(1).log | grep --line-buffered -v 'clocked by\|joins chain' | grep --line-buffered $(ECO_PROGRESS)
-
-eco-plane-$(1): $(ECO_PLANE_DIR)/$(call eco_step_db,$(1)).odb
 endef
 
-$(eval $(call eco_step,edit,))
-$(eval $(call eco_step,place,eco_edit))
-$(eval $(call eco_step,scan,eco_place))
-$(eval $(call eco_step,repair,eco_scan))
-$(eval $(call eco_step,route,eco_repair))
-$(eval $(call eco_step,final,eco_route))
+# Run one ECO script of a level and keep its log
+define eco_run
+	@mkdir -p $(eco_dir_$(1))/logs $(eco_dir_$(1))/reports
+	@echo "eco: $(1) $(2), log in $(eco_dir_$(1))/logs/$(2).log"
+	@set -o pipefail; $(call eco_env,$(1)) $(3) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/eco/$(4).tcl 2>&1 | \
+	    tee $(eco_dir_$(1))/logs/$(2).log | grep --line-buffered $(ECO_PROGRESS) | grep -v '^eco: .*/.* from '
+endef
 
-# GDS and views of the changed plane, by the plane's own recipes
+define eco_level
+$(call eco_content,$(1),plan,$(eco_base_$(1))/final.v flow/eco/spare_plan.py)
+$(eco_dir_$(1))/plan.tcl: $(call eco_sum,$(1),plan)
+	@mkdir -p $$(@D)
+	@$(PYTHON) flow/eco/spare_plan.py --netlist $(eco_base_$(1))/final.v --liberty $(ECO_FUNCTIONS) \
+	    --level $(1) --out $$@
+
+$(call eco_content,$(1),arrivals_slow,$(eco_base_$(1))/final.odb $(eco_base_$(1))/final.spef flow/eco/arrivals.tcl \
+    $(ECO_SCRIPTS))
+$(call eco_content,$(1),arrivals_fast,$(eco_base_$(1))/final.odb $(eco_base_$(1))/final.spef flow/eco/arrivals.tcl \
+    $(ECO_SCRIPTS))
+$(eco_dir_$(1))/reports/arrivals_%.tsv: $(call eco_sum,$(1),arrivals_%)
+	$$(call eco_run,$(1),arrivals_$$*,ECO_CORNER=$$*,arrivals)
+
+$(call eco_content,$(1),edit,$(eco_dir_$(1))/plan.tcl $(eco_dir_$(1))/reports/arrivals_slow.tsv \
+    $(eco_dir_$(1))/reports/arrivals_fast.tsv flow/eco/edit.tcl $(ECO_SCRIPTS))
+$(eco_dir_$(1))/eco_edit.odb: $(call eco_sum,$(1),edit)
+	@rm -f $$@
+	$$(call eco_run,$(1),edit,,edit)
+
+# Prove the edited netlist equal to the reference before the layout is
+# routed, with the spare registers under the reference's names
+$(eco_dir_$(1))/equiv.txt: $(eco_dir_$(1))/eco_edit.odb $(eco_reference_$(1)) flow/eco/reference_names.py tools/equiv_points.py \
+    $(eco_inputs_$(1))
+	@rm -f $$@
+	@$(PYTHON) flow/eco/reference_names.py --netlist $(eco_dir_$(1))/edited.v --plan $(eco_dir_$(1))/plan.tcl \
+	    --spares $(eco_dir_$(1))/reports/eco_spares.txt --reference $(eco_reference_$(1)) \
+	    --out $(eco_dir_$(1))/edited_named.v
+	@$(eco_equiv_$(1)) --dead 'spare_*' --golden $(eco_reference_$(1)) --candidate $(eco_dir_$(1))/edited_named.v \
+	    --work $(eco_dir_$(1))/equiv --out $$@.new || { echo "eco: the edited $(1) differs from its reference"; exit 1; }
+	@mv $$@.new $$@
+
+$(call eco_content,$(1),route,$(eco_dir_$(1))/eco_edit.odb $(eco_dir_$(1))/equiv.txt flow/eco/route.tcl $(ECO_SCRIPTS))
+$(eco_dir_$(1))/eco_route.odb: $(call eco_sum,$(1),route)
+	@rm -f $$@
+	$$(call eco_run,$(1),route,,route)
+
+$(call eco_content,$(1),final,$(eco_dir_$(1))/eco_route.odb flow/eco/final.tcl $(ECO_SCRIPTS) $(eco_inputs_$(1)))
+$(eco_dir_$(1))/final.odb: $(call eco_sum,$(1),final)
+	@rm -f $$@
+	$$(call eco_run,$(1),final,,final)
+
+eco-$(subst nif_,,$(1))-layout: $(eco_dir_$(1))/final.odb
+endef
+
+eco-inputs:
+
+$(eval $(call eco_level,nif_plane))
+$(eval $(call eco_level,nif_top))
+
+# GDS and views of the changed plane, by the plane's own recipes. Its
+# abstract must equal the release's, since the top's routes reach its pins.
 $(ECO_PLANE_DIR)/final.gds: $(ECO_PLANE_DIR)/final.odb flow/common/def2gds.py
 	@rm -f $@
 	@$(KLAYOUT) -zz -r flow/common/def2gds.py -rd def=$(ECO_PLANE_DIR)/final.def -rd gds=$@ \
@@ -107,20 +139,94 @@ $(ECO_PLANE_DIR)/final.gds: $(ECO_PLANE_DIR)/final.odb flow/common/def2gds.py
 	    { tail -n 20 $(ECO_PLANE_DIR)/logs/gds.log; exit 1; }
 	@grep '^gds:' $(ECO_PLANE_DIR)/logs/gds.log
 
-eco_view_file = $(if $(filter lef,$(1)),$(ECO_PLANE_DIR)/nif_plane.lef,$(ECO_PLANE_DIR)/nif_plane_$(1).lib)
+eco_plane_view_file = $(if $(filter lef,$(1)),$(ECO_PLANE_DIR)/nif_plane.lef,$(ECO_PLANE_DIR)/nif_plane_$(1).lib)
 
-define eco_view
-$(call eco_view_file,$(1)): $(ECO_PLANE_DIR)/final.odb $(PLANE_LAYOUT_SDC) $(PLANE_FLOW)/abstract.tcl $(PLANE_SCRIPTS)
+define eco_plane_view
+$(call eco_plane_view_file,$(1)): $(ECO_PLANE_DIR)/final.odb $(PLANE_LAYOUT_SDC) $(PLANE_FLOW)/abstract.tcl $(PLANE_SCRIPTS)
 	@rm -f $$@
 	@echo "eco: nif_plane view $(1)"
-	@$$(eco_env) LAYOUT_VIEW=$(1) $$(PNR) -threads $$(PNR_THREADS) -no_splash -exit \
-	    $(PLANE_FLOW)/abstract.tcl > $(ECO_PLANE_DIR)/logs/view_$(1).log 2>&1 || \
-	    { tail -n 30 $(ECO_PLANE_DIR)/logs/view_$(1).log; exit 1; }
+	@LAYOUT_DIR=$(ECO_PLANE_DIR) LAYOUT_SDC=$(PLANE_LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_VIEW=$(1) \
+	    $(PNR) -threads $(PNR_THREADS) -no_splash -exit $(PLANE_FLOW)/abstract.tcl \
+	    > $(ECO_PLANE_DIR)/logs/view_$(1).log 2>&1 || { tail -n 30 $(ECO_PLANE_DIR)/logs/view_$(1).log; exit 1; }
 endef
 
-$(foreach view,lef $(PLANE_CORNERS),$(eval $(call eco_view,$(view))))
+$(foreach view,lef $(PLANE_CORNERS),$(eval $(call eco_plane_view,$(view))))
 
-eco-plane: $(ECO_PLANE_DIR)/final.gds $(foreach view,lef $(PLANE_CORNERS),$(call eco_view_file,$(view)))
+$(ECO_PLANE_DIR)/reports/abstract.txt: SHELL := /bin/bash
+$(ECO_PLANE_DIR)/reports/abstract.txt: $(ECO_PLANE_DIR)/nif_plane.lef $(PLANE_LAYOUT_DIR)/nif_plane.lef
+	@diff <(grep -v '^#' $(PLANE_LAYOUT_DIR)/nif_plane.lef) <(grep -v '^#' $(ECO_PLANE_DIR)/nif_plane.lef) > $@.diff || \
+	    { head -n 20 $@.diff; echo "eco: the plane's abstract differs from the release's"; exit 1; }
+	@echo "eco: the plane's abstract equals $(PLANE_LAYOUT_DIR)/nif_plane.lef" | tee $@
+	@rm -f $@.diff
 
-.PHONY: eco-plan eco-plane $(addprefix eco-plane-,$(ECO_STEPS))
-include flow/eco/top.mk
+ECO_PLANE_FILES = $(ECO_PLANE_DIR)/final.gds $(foreach view,lef $(PLANE_CORNERS),$(call eco_plane_view_file,$(view))) \
+    $(ECO_PLANE_DIR)/reports/abstract.txt
+
+eco-plane: $(ECO_PLANE_FILES)
+
+# Merged GDS of the top with the changed plane, and the top's views
+ECO_TOP_GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ECO_PLANE_DIR)/final.gds
+ECO_TOP_LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(ECO_PLANE_DIR)/nif_plane.lef
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(ECO_PLANE_DIR)/final.gds flow/common/def2gds.py
+	@rm -f $@
+	@echo "eco: top GDS with the changed plane, log in $(ECO_TOP_DIR)/logs/gds.log"
+	@$(KLAYOUT) -zz -r flow/common/def2gds.py -rd def=$(ECO_TOP_DIR)/final.def -rd gds=$@ \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(abspath $(ECO_TOP_LEF_FILES))" \
+	    -rd layouts="$(abspath $(ECO_TOP_GDS_FILES))" > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || \
+	    { tail -n 20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_TOP_DIR)/logs/gds.log
+
+eco_top_view_file = $(if $(filter lef,$(1)),$(ECO_TOP_DIR)/nif_top.lef,$(ECO_TOP_DIR)/nif_top_$(1).lib)
+
+define eco_top_view
+$(call eco_top_view_file,$(1)): $(ECO_TOP_DIR)/final.odb flow/nif_top/abstract.tcl $(TOP_LAYOUT_SCRIPTS) $(eco_inputs_nif_top)
+	@rm -f $$@
+	@echo "eco: nif_top view $(1), log in $(ECO_TOP_DIR)/logs/view_$(1).log"
+	@$(eco_env_nif_top) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_VIEW=$(1) \
+	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -exit flow/nif_top/abstract.tcl \
+	    > $(ECO_TOP_DIR)/logs/view_$(1).log 2>&1 || { tail -n 30 $(ECO_TOP_DIR)/logs/view_$(1).log; exit 1; }
+endef
+
+$(foreach view,$(TOP_VIEWS),$(eval $(call eco_top_view,$(view))))
+
+ECO_TOP_FILES = $(ECO_TOP_DIR)/final.gds $(foreach view,$(TOP_VIEWS),$(call eco_top_view_file,$(view)))
+
+eco-top: $(ECO_TOP_FILES)
+
+eco: eco-plane eco-top
+	@echo "eco: $(ECO) on both levels in $(ECO_DIR)"
+
+.PHONY: eco-inputs eco-plane eco-top eco eco-plane-layout eco-top-layout
+
+# Checks, netlist simulations and hand-off views of the ECO
+
+# Each reads the ECO's layouts, design files and sign-off runs, and
+# writes into a folder of its own beside the release's.
+ECO_SIGNOFF_DIR ?= build/signoff
+# as the ECO's sign-off configurations name their runs
+ECO_PLANE_RUN ?= nif_plane-$(ECO)
+ECO_TOP_RUN ?= nif_top-$(ECO)
+
+ECO_NETSIM_SETTINGS = NETSIM_DIR=build/netsim/$(ECO) NETSIM_PLANE_LAYOUT=$(ECO_PLANE_DIR) \
+    NETSIM_TOP_LAYOUT=$(ECO_TOP_DIR) NETSIM_PLANE_DESIGN=$(ECO_DIR)/designs/nif_plane.json \
+    NETSIM_TOP_SYNTH=$(ECO_REF_TOP_DIR)/synth.v NETSIM_BENCH_DIR=$(ECO_SRC)/tb
+ECO_CHECK_SETTINGS = CHECK_DIR=build/checks/$(ECO) CHECK_PLANE_DIR=$(ECO_PLANE_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) \
+    CHECK_SIGNOFF_CONFIG=signoff/nif_top_$(ECO).toml CHECK_TOP_DESIGN=$(ECO_DIR)/designs/nif_top.json \
+    CHECK_PLANE_REPORT=$(ECO_SIGNOFF_DIR)/$(ECO_PLANE_RUN)/report.json \
+    CHECK_TOP_REPORT=$(ECO_SIGNOFF_DIR)/$(ECO_TOP_RUN)/report.json
+ECO_HANDOFF_SETTINGS = HANDOFF_DIR=build/handoff/$(ECO) HANDOFF_PLANE_DIR=$(ECO_PLANE_DIR) HANDOFF_TOP_DIR=$(ECO_TOP_DIR) \
+    HANDOFF_PLANE_SYNTH=$(ECO_REF_PLANE_DIR)/synth.v HANDOFF_TOP_SYNTH=$(ECO_REF_TOP_DIR)/synth.v \
+    HANDOFF_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+    HANDOFF_PLANE_CONFIG=signoff/nif_plane_$(ECO).toml HANDOFF_TOP_CONFIG=signoff/nif_top_$(ECO).toml \
+    HANDOFF_PLANE_RUN=$(ECO_PLANE_RUN) HANDOFF_TOP_RUN=$(ECO_TOP_RUN)
+
+eco-checks: eco
+	@failed=""; \
+	$(MAKE) --no-print-directory netsim checks $(ECO_NETSIM_SETTINGS) $(ECO_CHECK_SETTINGS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "eco: failed:$$failed"; exit 1; fi; \
+	echo "eco: the project's checks and the hand-off views of $(ECO) passed"
+
+.PHONY: eco-checks
