@@ -121,7 +121,13 @@ $(eco_dir_$(1))/final.odb: $(call eco_sum,$(1),final)
 	@rm -f $$@
 	$$(call eco_run,$(1),final,,final)
 
-eco-$(subst nif_,,$(1))-layout: $(eco_dir_$(1))/final.odb
+# The chains are those of the release, since the spare registers stay off
+# them and no chain pin moves
+$(eco_dir_$(1))/reports/scan_chains.rpt: $(eco_dir_$(1))/final.odb $(eco_base_$(1))/reports/scan_chains.rpt
+	@grep -q "SC[DE] from" $(eco_dir_$(1))/logs/edit.log && { echo "eco: a scan pin of a spare moved"; exit 1; } || true
+	@cp $(eco_base_$(1))/reports/scan_chains.rpt $$@
+
+eco-$(subst nif_,,$(1))-layout: $(eco_dir_$(1))/final.odb $(eco_dir_$(1))/reports/scan_chains.rpt
 endef
 
 eco-inputs:
@@ -159,7 +165,20 @@ $(ECO_PLANE_DIR)/reports/abstract.txt: $(ECO_PLANE_DIR)/nif_plane.lef $(PLANE_LA
 	@echo "eco: the plane's abstract equals $(PLANE_LAYOUT_DIR)/nif_plane.lef" | tee $@
 	@rm -f $@.diff
 
-ECO_PLANE_FILES = $(ECO_PLANE_DIR)/final.gds $(foreach view,lef $(PLANE_CORNERS),$(call eco_plane_view_file,$(view))) \
+# The release's congested global-route cells by layer, and whether the
+# changed nets pass through them
+$(ECO_PLANE_DIR)/reports/base_congestion.rpt: $(PLANE_LAYOUT_DIR)/grt.odb flow/eco/congestion.tcl $(ECO_SCRIPTS)
+	$(call eco_run,nif_plane,congestion,ECO_GLOBAL_START=$(PLANE_LAYOUT_DIR)/grt.odb,congestion)
+
+$(ECO_PLANE_DIR)/reports/congestion.txt: $(PLANE_LAYOUT_DIR)/reports/grt_congestion.rpt $(ECO_PLANE_DIR)/final.odb \
+    $(ECO_PLANE_DIR)/reports/base_congestion.rpt flow/eco/congestion.py
+	@$(PYTHON) flow/eco/congestion.py --report $(PLANE_LAYOUT_DIR)/reports/grt_congestion.rpt \
+	    --def $(ECO_PLANE_DIR)/final.def --nets $(ECO_PLANE_DIR)/reports/eco_nets.txt > $@.new
+	@grep -A8 'Final congestion report' $(ECO_PLANE_DIR)/logs/congestion.log >> $@.new
+	@mv $@.new $@
+	@grep 'crossings\|cells over' $@
+
+ECO_PLANE_FILES = $(ECO_PLANE_DIR)/reports/congestion.txt $(ECO_PLANE_DIR)/reports/scan_chains.rpt $(ECO_PLANE_DIR)/final.gds $(foreach view,lef $(PLANE_CORNERS),$(call eco_plane_view_file,$(view))) \
     $(ECO_PLANE_DIR)/reports/abstract.txt
 
 eco-plane: $(ECO_PLANE_FILES)
@@ -191,7 +210,7 @@ endef
 
 $(foreach view,$(TOP_VIEWS),$(eval $(call eco_top_view,$(view))))
 
-ECO_TOP_FILES = $(ECO_TOP_DIR)/final.gds $(foreach view,$(TOP_VIEWS),$(call eco_top_view_file,$(view)))
+ECO_TOP_FILES = $(ECO_TOP_DIR)/reports/scan_chains.rpt $(ECO_TOP_DIR)/final.gds $(foreach view,$(TOP_VIEWS),$(call eco_top_view_file,$(view)))
 
 eco-top: $(ECO_TOP_FILES)
 
@@ -218,14 +237,14 @@ ECO_CHECK_SETTINGS = CHECK_DIR=build/checks/$(ECO) CHECK_PLANE_DIR=$(ECO_PLANE_D
     CHECK_TOP_REPORT=$(ECO_SIGNOFF_DIR)/$(ECO_TOP_RUN)/report.json
 ECO_HANDOFF_SETTINGS = HANDOFF_DIR=build/handoff/$(ECO) HANDOFF_PLANE_DIR=$(ECO_PLANE_DIR) HANDOFF_TOP_DIR=$(ECO_TOP_DIR) \
     HANDOFF_PLANE_SYNTH=$(ECO_REF_PLANE_DIR)/synth.v HANDOFF_TOP_SYNTH=$(ECO_REF_TOP_DIR)/synth.v \
-    HANDOFF_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
     HANDOFF_PLANE_CONFIG=signoff/nif_plane_$(ECO).toml HANDOFF_TOP_CONFIG=signoff/nif_top_$(ECO).toml \
     HANDOFF_PLANE_RUN=$(ECO_PLANE_RUN) HANDOFF_TOP_RUN=$(ECO_TOP_RUN)
 
 eco-checks: eco
 	@failed=""; \
 	$(MAKE) --no-print-directory netsim checks $(ECO_NETSIM_SETTINGS) $(ECO_CHECK_SETTINGS) || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) HANDOFF_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) || \
+	    failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "eco: failed:$$failed"; exit 1; fi; \
 	echo "eco: the project's checks and the hand-off views of $(ECO) passed"
 
