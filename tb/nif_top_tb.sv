@@ -3536,6 +3536,25 @@ module nif_top_tb;
     wait_cycles(4);
   endtask
 
+  // A core reset with every plane idle and a fail count left by its last
+  // verify. The counter's pipeline is empty on the reset edges, so only
+  // the reset itself opens the count's clock gate, and FAIL_COUNT must
+  // still read 0 afterwards.
+  task automatic reset_after_verifies();
+    for (int p = 0; p < PLANES; p++) send(OP_VERIFY, p, 16'h0C30 + 16'(p), 64 * p, 63);
+    drain("verifies before an idle core reset");
+    check_counters();
+    for (int p = 0; p < PLANES; p++)
+      if (u_ref.fail_count[p] == 0) fail($sformatf("verify left no fail count on plane %0d", p));
+    wait_cycles(20);
+    core_reset_begin();
+    core_reset_end();
+    wait_power(PWR_ON);
+    expect_empty_planes("after a core reset with the planes idle");
+    load_tables(TABLE_RANDOM);
+    set_ready(4'hF);
+  endtask
+
   task automatic test_reset_core();
     int outstanding;
     int probe;
@@ -3670,6 +3689,9 @@ module nif_top_tb;
 
     note("core reset in mid-verify, FAIL_PAGE read first after it");
     reset_in_verify(REG_FAIL_PAGE, REG_FAIL_LIMIT);
+
+    note("core reset with fail counts left on every plane");
+    reset_after_verifies();
 
     note("traffic after the resets");
     random_backpressure();
