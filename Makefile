@@ -106,6 +106,7 @@ signoff: plane-gds plane-abstract top-gds top-abstract cell-kinds eco
 	done; \
 	$(MAKE) netsim checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory netsim checks $(ECO_NETSIM_SETTINGS) $(ECO_CHECK_SETTINGS) || failed="$$failed $(ECO)-checks"; \
+	$(MAKE) --no-print-directory check-eco-pairs check-eco-pairs-bad || failed="$$failed $(ECO)-pairs"; \
 	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) HANDOFF_SIGNOFF_DIR=build/signoff || \
 	    failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

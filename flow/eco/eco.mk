@@ -249,3 +249,18 @@ eco-checks: eco
 	echo "eco: the project's checks and the hand-off views of $(ECO) passed"
 
 .PHONY: eco-checks
+
+# Pairs that the top's spare register joins, on the clock skew check's
+# arrivals of the ECO layouts. The plane's new registers are judged by the
+# plane's spread, which bounds every pair inside a plane.
+ECO_PAIRS = $(PYTHON) flow/eco/new_pairs.py --skew-dir build/checks/$(ECO)/skew --spares $(ECO_TOP_DIR)/reports/eco_spares.txt
+
+check-eco-pairs:
+	@$(ECO_PAIRS) --limit 0.22
+
+check-eco-pairs-bad:
+	@$(ECO_PAIRS) --limit 0.05 > build/checks/$(ECO)/pairs_bad.log; status=$$?; grep '^FAIL' build/checks/$(ECO)/pairs_bad.log; \
+	    if [ $$status -ne 1 ]; then echo "check: the pairs check passed a 0.05 ns limit"; exit 1; fi; \
+	    echo "check: the pairs check failed at a 0.05 ns limit, as it must"
+
+.PHONY: check-eco-pairs check-eco-pairs-bad
