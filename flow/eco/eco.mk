@@ -264,3 +264,9 @@ check-eco-pairs-bad:
 	    echo "check: the pairs check failed at a 0.05 ns limit, as it must"
 
 .PHONY: check-eco-pairs check-eco-pairs-bad
+
+# The strict antenna reading of the ECO's merged GDS
+check-antenna-strict-eco:
+	@$(MAKE) --no-print-directory check-antenna-strict $(ECO_CHECK_SETTINGS)
+
+.PHONY: check-antenna-strict-eco
