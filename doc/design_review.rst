@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run, and DR-54 to DR-56 from the layout runs of release 1.2.2. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). Every fix is in the Kasama-NIF specification. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run, and DR-54 to DR-56 from the layout runs of release 1.2.2. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). A sixth set (DR-57 to DR-63) comes from the plan of release 1.3 (ECO 2), a metal-only change on release 1.2.2's layouts: DR-57 to DR-60 are the faults that one reviewer, who had no part in the plan and had the requirements, the plan and the design of record, found by working cases through it (its rows RR-06 to RR-09), and DR-61 to DR-63 are cases of the metal-only change itself. Every fix is in the Kasama-NIF specification, and DR-57's firmware procedure is also in the interface document. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
 
 ======= ============================================ ======== =============================================== ==================================== ==========
 ID      Failing case                                 Severity Fix                                             Covered by                           State
@@ -223,10 +223,80 @@ DR-56   The tree builder keeps its buffers out of    medium   A top register tha
         times, so the isolation register of plane 0           removed (Clock trees)
         runs 0.53 ns late and fails the port skew
         limit of 0.5 ns (S-19)
+DR-57   The first plan of release 1.3 read           high     PLANE_STATUS bits [5:4], VERIFY_ENDS, count the ECO 2 testbench cases: reads in the  closed
+        PLANE_STATUS idle as the end of a verify,             verifies ended since the plane reset, modulo 4, end cycle and the two after, after a
+        with bits 4 and 5 mirroring VERIFY_FAIL and           on the edge that writes VERIFY_FAIL, and bit 6  passing and a failing verify, a wrap
+        FAIL_PAGE bit 31. While plane 0's ready bit           reads VERIFY_FAIL. Firmware polls for a change  of the count, a verify held behind
+        is clear for its table load (about 1,000              of the count, and idle is stated to be no sign  another plane's clear ready bit, a
+        cycles) with a data out to plane 0 at the             of a verify's end. Two spare flip-flops in each plane reset in mid-verify
+        head, a verify of page Q to plane 1 waits             plane, reset through D by the synchronous plane
+        behind it, and every read of plane 1 shows            reset (Verify ends, and the interface's Reading
+        idle with the last verify's passing result,           a verify's result)
+        so firmware takes Q as ended and passed.
+        Without a hold, idle also reads 1 for cycles
+        0 to 5 after the verify's last CA word (plan
+        review RR-06)
+DR-58   FAIL_PAGE bit 31 is set when the plane takes medium   Removed with DR-57: the count moves only at a   As DR-57, with reads during the      closed
+        a verify, not when it ends. After a plane             verify's end, never at its start                first verify after a plane reset
+        reset, every read from the take to the end
+        of the first verify (about 2,050 cycles on a
+        full page) showed bit 5 at 1 and bit 4 at 0
+        under the first plan, which read as ended
+        and passed, also for a verify that then
+        fails (RR-07)
+DR-59   The first plan's cases could not see the new medium   Reference model and compare masks widened to    ECO 2 testbench cases on release     closed
+        clear path. With the clear unwired, or wired          CA_ERROR bit 2 and PLANE_STATUS bits [6:4].     1.2.2's RTL (each must fail), on the
+        to write data bit 1, every listed top case            Added cases: a write of 1 to bit 2 after the    patched RTL and on the netlists of
+        passed, and the CA_ERROR checks masked bit 2          hold has ended, writes of 0x1, 0x2 and one      both ECO layouts (all must pass)
+        out (mask 0x3). The plane's listed reads              without byte 0's strobe while bit 2 is set,
+        (the end cycle and the one after) both had            reads two cycles after a verify's end, and
+        idle 0, and the reset cases read 0 on                 every reset case reads the bit set first
+        release 1.2.2 too, so none of them could
+        fail there (RR-08)
+DR-60   A spare flip-flop picked by distance alone   medium   A spare flip-flop is picked first by its routed clock skew check with the new pairs  closed
+        joins new register pairs (hold_ready_q and            clock arrival at the slow and fast corners,     and flat timing check on the ECO
+        the register engine's request into CA_ERROR           within the pair limit less a margin against     layouts, S-24 and S-25 sign-off
+        bit 2, the bit into the read data register).          every register that it joins, and only then by  clocks
+        The top's registers arrive from 3.99 to 4.40          distance to its fan-in (Release 1.3 metal-only
+        ns at the slow corner, so a spare on a 4.30           change)
+        ns leaf fed from a register at 4.00 ns makes
+        a 0.30 ns pair against the 0.22 ns limit,
+        and the frozen clock tree offers no later
+        fix (RR-09)
+DR-61   A spare input moved off its shared tie net:  high     Only the needed inputs leave their ties, each   S-24 and S-25 sign-off LVS, antenna  closed
+        a tie cell drives up to eight loads, so an            tie keeps its other loads, and every unneeded   and equivalence with the patched
+        edit that deletes the tie net or wires the            input of a used spare stays tied. An antenna    RTL, the strict antenna reading of
+        logic onto it leaves the reset pins and               violation on a changed net is repaired by a     the top's GDS, the four-state reset
+        spare inputs on that tie floating or driven           change of layer (Release 1.3 metal-only change) netlist simulation on the ECO
+        by the new logic, and a needed input left on                                                          layouts
+        neither net floats. A new net of up to 300
+        um on a spare's gate can break the antenna
+        rule, and a metal-only change cannot add a
+        diode
+DR-62   The new flip-flops are scan cells that stay  medium   SCE and SCD of the used spare flip-flops stay   scan shift netlist simulation        closed
+        off the chains, with SCE and SCD tied low,            on their ties and no chain is touched, so the   through every chain on both ECO
+        so scan test loses the two VERIFY_ENDS                chains and chain files stay those of release    layouts, with each chain's length
+        registers of each plane and CA_ERROR bit 2            1.2.2. The registers that scan test does not    and order as in release 1.2.2, S-24
+        of the top. An edit that stitched them into           cover are named (Release 1.3 metal-only change) and S-25 sign-off shift mode
+        the nearest chain, as ECO 1's flow did with
+        its new registers, would change a chain's
+        length and order, and release 1.2.2's chain
+        files and patterns would no longer match
+DR-63   Hold of the new nets at the fast corner: the medium   Hold of every new path is judged at the fast    S-24 and S-25 sign-off hold at the   closed
+        registers of a pair may arrive up to 0.22 ns          corner in every mode and repaired only with     fast corner in every mode, with the
+        apart, more than one gate and a short wire            spare buffers and inverters, an inverter pair   goal of +0.05 ns, and the flat
+        take at the fast corner, so a new path from           where the polarity must stay. The pick by clock timing check on the ECO layouts
+        a register next to the spare (verify_end              arrival (DR-60) keeps each pair's difference
+        into VERIFY_ENDS, hold_ready_q into CA_ERROR          small
+        bit 2) can miss hold, and a metal-only
+        change cannot place the delay cells that
+        hold repair uses
 ======= ============================================ ======== =============================================== ==================================== ==========
 
 The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
 DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-16 and S-17. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-54 to DR-56 are closed by release 1.2.2's clean run (S-20 and S-21) and the project's checks in its build; DR-55's row names no state column of its own beyond that, since the ECO's routing is a stage of the flow.
+
+DR-57 to DR-63 are closed by release 1.3's clean run: the ECO 2 testbench cases, each seen failing on release 1.2.2's RTL, pass in the bench and gate-level runs of S-24 and S-25; sign-off's LVS, antenna, equivalence, frozen, slack and clocks checks pass there; the release runs R-13 and R-14 ran on the same layouts; and the project's checks, the new register pairs and the netlist simulations pass on the ECO layouts. DR-60's pick is the edit step's (worst pair at the pick +0.134 ns at the top and +0.040 ns in a plane, slow corner), and DR-63 needed no hold repair: the hold slack of both levels is that of release 1.2.2.
 
 Not changed by the review: the targets, the limits and the levels.

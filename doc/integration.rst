@@ -226,6 +226,43 @@ No cell is added, moved or resized, so the base layers stay as they are. An inpu
 
 The plane's spares are inside the hardened partition, which is placed four times. A change to a plane is therefore made once, in the plane's layout, and holds for all four planes.
 
+Release 1.3 (ECO 2) uses the spares below. Every other spare is as release 1.2 placed it, with its inputs tied. The used flip-flops keep ``SCD`` and ``SCE`` tied low and stay off the scan chains, so scan test does not cover VERIFY_ENDS of each plane or CA_ERROR bit 2. Places are the cells' origins in the level's own coordinates, and the plane's hold for all four copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 60
+
+   * - Level
+     - Group
+     - Spares used
+     - Function
+   * - ``nif_plane``
+     - 6
+     - ``spare_6_sdfrbpq_1_2``, ``_3``, ``spare_6_inv_1_0`` to ``_3``, ``spare_6_a221oi_1_0``, ``spare_6_nand2_1_0``, ``spare_6_a22oi_1_0``
+     - VERIFY_ENDS bits 1 and 0 (at 975.36 and 992.16, 408.24 um), their increment and bit 0's next state, and bit 6's read term
+   * - ``nif_plane``
+     - 9
+     - ``spare_9_a221oi_1_0``
+     - VERIFY_ENDS bit 1's next state
+   * - ``nif_plane``
+     - 3
+     - ``spare_3_inv_1_0`` to ``_3``, ``spare_3_nor2_1_0``, ``spare_3_a22oi_1_0``, ``_1``
+     - the PLANE_STATUS read select and the read terms of bits 4 to 6
+   * - ``nif_top``
+     - 2
+     - ``spare_2_sdfrbpq_1_1``, ``spare_2_inv_1_2``, ``_3``, ``spare_2_nand2_1_0``, ``spare_2_a221oi_1_0``
+     - CA_ERROR bit 2 (at 2,649.60, 102.06 um), reset by the core reset of CA_ERROR, and its read term
+   * - ``nif_top``
+     - 1
+     - ``spare_1_nand2_1_0``, ``spare_1_inv_1_1``, ``spare_1_a221oi_1_0``
+     - CA_ERROR bit 2's set and write-1 clear
+   * - ``nif_top``
+     - 4
+     - ``spare_4_inv_1_0``
+     - PLANE_READY bit 2's read term, merged with CA_ERROR's
+
+``build/eco2/LEVEL/reports/eco_spares.txt`` lists each spare with its use and place, and ``eco_nets.txt`` the nets that the change rewired.
+
 Known limits
 ------------
 

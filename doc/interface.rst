@@ -1,7 +1,7 @@
 Kasama-NIF interface
 ====================
 
-This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone.
+This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone. It describes release 1.2.2. Release 1.3 adds fields to PLANE_STATUS and CA_ERROR in a metal-only change, and what it adds is marked "from release 1.3".
 
 Conventions
 -----------
@@ -192,11 +192,23 @@ Offset  Name           Access Fields
 0x00C   PLANE_READY    RW     [3:0] ready bit of each plane
 0x010   QUEUE_STATUS   RO     [3:0] queued commands, [11:8] commands in flight,
                               bit 16 head held by a hazard, bit 17 head held by a ready bit
-0x014   CA_ERROR       W1C    bit 0 illegal opcode, bit 1 column range past the page
+0x014   CA_ERROR       W1C    bit 0 illegal opcode, bit 1 column range past the page,
+                              bit 2 HELD_NOT_READY (from release 1.3). Reset by rst_n
 0x018   ISSUE_COUNT    RO     commands issued since the core reset, modulo 2^32
 ======= ============== ====== ===========================================================
 
 A write of 1 to a PLANE_READY bit takes effect only while PWR_STATUS reads on; otherwise that bit stays 0 and the write completes OKAY. The bits are cleared when a power-down starts and by a core reset.
+
+A CA_ERROR bit is set by its event and stays set until it is cleared. A write to CA_ERROR acts on the edge on which the register engine takes it, and only if byte 0's strobe is set. Each bit written with 1 is cleared, unless its event occurs in that same cycle, in which case the event wins and the bit stays 1. Bits written with 0 keep their value. An AXI reset alone leaves CA_ERROR as it is.
+
+Held by a ready bit (from release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+CA_ERROR bit 2, HELD_NOT_READY, records that a command has waited at the queue head because its plane's PLANE_READY bit was clear. It is set at the end of every cycle in which QUEUE_STATUS bit 17 is 1, so it reads 1 from the cycle after the first such cycle. Every PLANE_READY bit is clear while the planes are not on, so a command queued during a power-down, or before software has set the ready bit after a power-up or a core reset, sets bit 2 too. A hold by a hazard (QUEUE_STATUS bit 16) does not set it.
+
+The head stays held until software sets the ready bit. QUEUE_STATUS bit 17 falls two cycles after the register engine takes that PLANE_READY write, and bit 2 is set in both of those cycles. The engine takes its next access later than that, so a write of 1 to bit 2 that follows the PLANE_READY write clears it, unless the head is still, or again, held by a clear ready bit.
+
+Software written for release 1.2.2 knows nothing of bit 2 and will find it set in normal use, for example after commands were sent before a plane's ready bit was set. A test of bits 0 and 1 alone sees the behaviour of release 1.2.2. Software that compares the whole register with 0 reports an error where there is none, and a clear that writes 0x3 leaves bit 2 set, so such software must mask bit 2. A clear that writes back the value read, or writes all ones, clears bit 2 with the others.
 
 Plane registers
 ---------------
@@ -212,6 +224,7 @@ Offset          Name           Access Fields
 0x408           FAIL_PAGE      RO     [15:0] page of the last verify, bit 30 VERIFY_FAIL,
                                       bit 31 set once a verify ran
 0x40C           PLANE_STATUS   RO     bit 0 idle, bit 1 filling, bit 2 draining, bit 3 array busy,
+                                      [5:4] VERIFY_ENDS and bit 6 VERIFY_FAIL (from release 1.3),
                                       [15:8] REMAP_ENTRIES
 0x410           FAIL_LIMIT     RW     [19:0] largest fail-bit count that passes a verify
 =============== ============== ====== ===========================================================
@@ -220,9 +233,46 @@ Other offsets complete with SLVERR. A write to a read-only register completes OK
 
 The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle, or in a cycle in which a command arrives at the plane, completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR.
 
-FAIL_COUNT stops at 2^20 - 1. A FAIL_LIMIT write completes OKAY at any time, also while the plane is busy. Bits [31:20] of the write are ignored and read back as 0. VERIFY_FAIL is 1 when the last verify's count was above FAIL_LIMIT, by the rules in the Fail-bit count section of the Kasama-NIF specification. A verify ends in the cycle after its last word is counted, which is the cycle of its ``ptr_done_valid``, and VERIFY_FAIL changes at the end of that cycle.
+FAIL_COUNT stops at 2^20 - 1. A FAIL_LIMIT write completes OKAY at any time, also while the plane is busy. Bits [31:20] of the write are ignored and read back as 0. VERIFY_FAIL is 1 when the last verify's count was above FAIL_LIMIT, by the rules in the Fail-bit count section of the Kasama-NIF specification. A verify ends in the cycle after its last word is counted, and VERIFY_FAIL changes at the end of that cycle. That is the cycle of the verify's ``ptr_done_valid``, unless the plane reports the end of a drain in the same cycle, in which case the verify's report follows one cycle later.
 
-After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0, FAIL_PAGE bits 30 and 31 are clear and FAIL_LIMIT is 0xFFFFF. The REMAP entries themselves are not reset and read back undefined until written.
+After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0, FAIL_PAGE bits 30 and 31 are clear and FAIL_LIMIT is 0xFFFFF. From release 1.3, PLANE_STATUS bits [6:4] also read 0. The REMAP entries themselves are not reset and read back undefined until written.
+
+Verify ends (from release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+VERIFY_ENDS counts the verifies that have ended on the plane since its last reset, modulo 4. It steps by one on the edge that writes VERIFY_FAIL, at the end of the cycle in which the verify ends, and never at a verify's start. PLANE_STATUS bit 6 reads VERIFY_FAIL, the same flag as FAIL_PAGE bit 30. The count and bit 6 are taken from the same cycle, so a read never shows the new count with the old result, or the reverse. Every verify that reaches the plane ends once, unless a plane reset cuts it short. A verify that the decoder drops (CA_ERROR bit 1) never reaches the plane and is not counted. After the count reads 3, the next end makes it 0, which is a change like any other.
+
+The idle bit is no sign that a verify has ended. A verify that waits at the queue head, or behind a command that waits there (for a hazard or a clear PLANE_READY bit of any plane), leaves its plane idle with the previous result in bit 6, for as long as the hold lasts. Without a hold the plane still reads idle for the first cycles after the verify's last CA word, until the command reaches it.
+
+Let C be the cycle in which a verify ends, the cycle after the edge that counts its last verify word. A plane with no other command answers reads of PLANE_STATUS around it as follows:
+
+================== ============== ============================== =============== ============
+``reg_valid`` high Read taken     VERIFY_ENDS and bit 6          Bit 1 filling   Bit 0 idle
+================== ============== ============================== =============== ============
+C - 1              C              as before the verify           1               0
+C                  C + 1          after the verify               0               0
+C + 1              C + 2          after the verify               0               1
+================== ============== ============================== =============== ============
+
+The read whose ``reg_valid`` is high in cycle C enters the plane's access registers on the edge that steps the count, and it returns the new count with that verify's result. Through the top, a read that the register engine takes in cycle T has ``reg_valid`` in cycle T + 1 and returns the values of cycle T + 2.
+
+Software written for release 1.2.2 found bits [6:4] at 0. A test of bits 0 to 3 sees the behaviour of release 1.2.2, but software that compares the low byte of PLANE_STATUS with a whole value must mask bits [6:4].
+
+Reading a verify's result (from release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To read the result of a verify on plane N:
+
+1. Make sure that no other verify of plane N is outstanding, because bit 6 holds only the last result and four ends between two reads bring the count back to the same value.
+2. Read PLANE_STATUS of plane N and keep VERIFY_ENDS. Wait for the read's response before you send the verify's first CA word.
+3. Send the verify.
+4. Read PLANE_STATUS of plane N until VERIFY_ENDS differs from the value you kept. Bit 6 of that read is the verify's result, 1 for a fail.
+
+The count keeps its value until the next verify of the plane ends, so you can poll at any rate. FAIL_COUNT and FAIL_PAGE still give the count and the page until the next verify of the plane starts.
+
+A core reset, and a power-down followed by a power-up, reset the plane. The count and VERIFY_FAIL restart at 0, and a result not yet read is lost. A core reset also drops a verify that is running or queued, without counting it. A power-down waits for every issued command to end, but keeps the commands that are still queued. After either, the value you kept no longer applies. Read PLANE_STATUS again before you set the plane's PLANE_READY bit, keep that value, and send again every verify whose result you had not read. A read of a plane that is off, in reset or in a power sequence completes with SLVERR.
+
+Bound the poll by a time limit. If it runs out, read CA_ERROR: bit 1 means that a command was dropped, and bit 2 that the queue head has waited for a clear ready bit.
 
 Requests that meet
 ------------------
@@ -255,4 +305,34 @@ FAIL_LIMIT write taken by the plane in the cycle in OKAY, the verify is judged a
 which a verify ends                                 applies to verifies that end later
 FAIL_LIMIT write while a verify runs, before the    OKAY, also while the plane is busy, and the new limit applies to that
 cycle in which it ends                              verify
+=================================================== ===================================================================
+
+From release 1.3 these cases are added:
+
+=================================================== ===================================================================
+Case                                                Outcome
+=================================================== ===================================================================
+PLANE_STATUS read taken by the plane in the cycle   VERIFY_ENDS and bit 6 as before that verify
+in which a verify ends
+PLANE_STATUS read taken in the cycle after, or      the new count and that verify's result
+later
+Verify held at the queue head or behind a held      VERIFY_ENDS does not move, bit 6 keeps the previous result, and idle
+command                                             may read 1
+Plane reset in mid-verify (core reset)              VERIFY_ENDS and VERIFY_FAIL cleared, the verify is dropped and never
+                                                    counted, and the first read after the plane leaves reset returns
+                                                    bits [6:4] as 0
+Verify ends while VERIFY_ENDS is 3                  VERIFY_ENDS becomes 0
+Write to PLANE_STATUS with every strobe             OKAY, nothing changes
+Write to PLANE_STATUS with partial strobes          the top reads PLANE_STATUS, merges and writes the whole word, which
+                                                    the plane ignores: OKAY, nothing changes. A verify that ends between
+                                                    the read and the write steps the count as usual
+Write of 1 to CA_ERROR bit 2 taken in a cycle in    bit 2 stays 1
+which QUEUE_STATUS bit 17 is 1
+Write of 1 to CA_ERROR bit 2 in any other cycle     bit 2 is 0 from the next cycle, until the head is held again
+Write to CA_ERROR with bit 2 written 0 (0x1, 0x2)   bits 0 and 1 cleared where written with 1, bit 2 unchanged
+Write to CA_ERROR without byte 0's strobe           OKAY, no bit changes
+Core reset                                          CA_ERROR reads 0 until a new event, QUEUE_STATUS bit 17 is 0 and the
+                                                    queue is empty
+AXI reset alone                                     CA_ERROR keeps every bit. A CA_ERROR write that the engine took
+                                                    before the reset has acted, though its response is dropped
 =================================================== ===================================================================

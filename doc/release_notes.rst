@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``v1.3``. Its layouts and sign-off of record come from the clean run of COMMIT13 (runs S-24 and S-25); the later commits change only documents and run records. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells. Every cell, its master and place, the fill, the ties, the clock tree, the pins and the grids on TopMetal1 and TopMetal2 are those of release 1.2.2, and sign-off's frozen check finds no change in any of them.
+
+- Each plane counts the verifies that have ended since its reset, modulo 4, in PLANE_STATUS bits [5:4] (VERIFY_ENDS), on the edge that writes VERIFY_FAIL, and reads VERIFY_FAIL in bit 6. Firmware polls for a change of the count to learn that a verify has ended, since the idle bit cannot show it (interface, Reading a verify's result).
+- The top sets CA_ERROR bit 2 (HELD_NOT_READY, write 1 to clear) in every cycle in which the queue head is held by a clear PLANE_READY bit.
+- The plane's change uses 17 spares (two flip-flops) and the top's 9 (one flip-flop), listed in the integration notes. The new registers stay off the scan chains.
+- The plane's abstract is unchanged and its timing views are written again. Software of release 1.2.2 that ignores the new bits sees no other change, except that CA_ERROR can now read 4 where it read 0, which a test of the whole register against 0 takes as an error.
+
+=========================== ================= =================
+Figure                      Release 1.2.2     Release 1.3
+=========================== ================= =================
+spares used, plane / top    none              17 / 9
+nets changed, plane / top   none              35 / 26
+plane setup / hold          +0.692 / +0.063   +0.587 / +0.063
+top setup / hold            +0.471 / +0.077   +0.471 / +0.077
+flat setup / hold           +0.309 / +0.067   +0.302 / +0.067
+plane wire length           1,288,190 um      1,292,300 um
+top wire length             2,096,030 um      2,097,700 um
+plane / top power           9.23 / 55.29 mW   9.23 / 55.30 mW
+cells, added to resized     none              0, 0, 0, 0
+=========================== ================= =================
+
+The plane's setup slack falls by 0.105 ns on the path from ``rst_n`` through the FAIL_LIMIT read's enable into answer bit 6, whose new terms sit in spare groups up to 230 um from it. Release 1.2.2's open items stay open with their figures unchanged, as the README lists.
+
 Release 1.2.2
 -------------
 

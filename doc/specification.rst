@@ -1,7 +1,7 @@
 Kasama-NIF specification
 ========================
 
-This page describes the design of release 1.2.2: release 1.2, which has the function of release 1.1 and is built again from its RTL as a new base, with the layout changes of releases 1.2.1 and 1.2.2. The Kasama-NIF release notes give the history of the releases.
+This page describes the design of release 1.2.2: release 1.2, which has the function of release 1.1 and is built again from its RTL as a new base, with the layout changes of releases 1.2.1 and 1.2.2. Release 1.3 adds a count of ended verifies to each plane and a sticky flag for a head held by a ready bit to the top, made in the metal layers of release 1.2.2's layouts from its spare cells. Its function is marked "from release 1.3" where it is described, and the section Release 1.3 metal-only change gives how it is made. The Kasama-NIF release notes give the history of the releases.
 
 Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 133.3 MHz (7.5 ns). It sits in a strip between the I/O and PHY strip to the south and the four planes' page buffers to the north. Program data arrives on an x8 DQ bus at 1,066 MT/s, which the PHY hands over as one 64-bit word per core cycle, and read data leaves the same way. Commands arrive on the command-address bus as one 16-bit word per cycle. Registers sit behind a 32-bit AXI4-Lite port.
 
@@ -42,6 +42,11 @@ At issue the command takes the index of a free in-flight entry as its tag. A tag
 - an array command retires when the plane shows ``ptr_array_busy`` with its tag.
 
 Commands that hold the head never let a later command pass, so every plane sees its commands in the order in which they were accepted on CA.
+
+Held by a ready bit (from release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sequencer registers its hold reasons for QUEUE_STATUS in every cycle. QUEUE_STATUS bit 17 reads ``hold_ready_q``, which is 1 in the cycle after each cycle in which the head is valid and its plane's ready bit is clear or the power controller does not read on. From release 1.3 the register engine ORs it into CA_ERROR bit 2 (HELD_NOT_READY) at every edge of ``clk``, as it ORs the decoder's two error pulses into bits 0 and 1. A write of 1 to bit 2 clears it on the edge on which the engine takes the write, which is an edge of the AXI phase. The write masks the old value and the hold is ORed in after the mask, so a hold in the same cycle keeps the bit. The bit sits with bits 0 and 1 on the core reset, so a core reset or ``por_n`` clears it and an AXI reset alone does not reach it. The interface gives the cases (Held by a ready bit).
 
 Hazard check
 ------------
@@ -101,13 +106,22 @@ Fail-bit count
 
 A verify requests the verify word of each column in its range. It reserves no cache word, because its answers go to the counter, which never stalls, and it holds the fill side until its last word is counted. ``fail_counter`` adds the population count of each verify word in a pipeline of three stages. The count accumulates over verify commands on the same page. A verify on another page restarts it at zero. FAIL_COUNT and FAIL_PAGE give the result.
 
-The plane judges every verify against a limit that software sets in FAIL_LIMIT, so that the die's firmware can read a pass or fail without reading and comparing FAIL_COUNT. A verify ends in the cycle after the edge that counts its last verify word, which is the cycle in which the plane reports it done on ``ptr_done_valid``. At the end of that cycle VERIFY_FAIL is written with 1 if FAIL_COUNT, which then holds the count after the last word, is above FAIL_LIMIT, and with 0 otherwise. The compare is made on the registered count one cycle after the count, so that it does not follow the counter's adder in the same cycle. Because the count accumulates over verifies on the same page, a verify is judged on the page's total.
+The plane judges every verify against a limit that software sets in FAIL_LIMIT, so that the die's firmware can read a pass or fail without reading and comparing FAIL_COUNT. A verify ends in the cycle after the edge that counts its last verify word, which is the cycle in which the plane reports it done on ``ptr_done_valid``. At the end of that cycle VERIFY_FAIL is written with 1 if FAIL_COUNT, which then holds the count after the last word, is above FAIL_LIMIT, and with 0 otherwise. The compare is made on the registered count one cycle after the count, so that it does not follow the counter's adder in the same cycle. Because the count accumulates over verifies on the same page, a verify is judged on the page's total. When the plane reports the end of a drain in the cycle in which a verify ends, the verify's done report follows one cycle later, because ``ptr_done_valid`` carries one end a cycle. VERIFY_FAIL is still written at the end of the cycle in which the verify ends.
 
-VERIFY_FAIL holds between verifies, and the start of a verify does not clear it. While a verify runs, FAIL_PAGE therefore already names the new page and VERIFY_FAIL still gives the result of the verify before it, so you must read VERIFY_FAIL only after the verify has ended (for example once PLANE_STATUS reads idle). A verify on a new page after a failing one restarts FAIL_COUNT at zero and writes VERIFY_FAIL again at its own end.
+VERIFY_FAIL holds between verifies, and the start of a verify does not clear it. While a verify runs, FAIL_PAGE therefore already names the new page and VERIFY_FAIL still gives the result of the verify before it, so you must read VERIFY_FAIL only after the verify has ended. PLANE_STATUS idle does not show that, because a verify still held at the top leaves the plane idle. From release 1.3 a change of VERIFY_ENDS shows it. A verify on a new page after a failing one restarts FAIL_COUNT at zero and writes VERIFY_FAIL again at its own end.
 
 The plane takes a register access into its registers in the cycle after ``reg_valid``. A FAIL_LIMIT write takes effect at the end of that cycle, and its answer on ``reg_rvalid`` follows one cycle later. A verify that ends in the same cycle in which a FAIL_LIMIT write takes effect is judged against the limit before the write, and the new limit applies to verifies that end in later cycles. A write that takes effect in any earlier cycle, also while the verify runs, applies to that verify. FAIL_LIMIT can be written at any time, also while the plane is busy. Unlike a REMAP write, such a write is never refused with SLVERR. FAIL_LIMIT and VERIFY_FAIL are read like every register, with the values held in the cycle in which the plane takes the access, so a read of FAIL_PAGE taken in the cycle in which a verify ends returns VERIFY_FAIL as it was before that verify. The two fields have answer registers of their own, loaded on the same edge as the other answer registers and ORed onto ``reg_rdata`` (bits [19:0] and 30) after them.
 
 A plane reset clears VERIFY_FAIL and sets FAIL_LIMIT to 0xFFFFF. It also clears the counter's pipeline and the pending verify end, so words of an aborted verify that are still in flight write neither FAIL_COUNT nor VERIFY_FAIL. FAIL_COUNT stops at 2^20 - 1, so the reset limit can never be exceeded, and VERIFY_FAIL stays 0 until software writes a lower limit.
+
+Verify ends (from release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Firmware needs a sign that a verify has ended before it takes VERIFY_FAIL. The plane's idle bit cannot give it. The top holds a verify at the queue head, or behind a command held there, for as long as a hazard or a clear ready bit of any plane lasts (a remap table takes about 1,000 cycles to load), and the plane reads idle meanwhile with the previous verify's result. Even without a hold the plane reads idle for the first cycles after the verify's last CA word. FAIL_PAGE bit 31 cannot give it either, because it is set when the plane takes a verify, not when the verify ends.
+
+From release 1.3, ``fail_counter`` therefore keeps VERIFY_ENDS, a two-bit count that steps on every edge that writes VERIFY_FAIL, that is at the end of each cycle in which the registered verify end is high. A verify steps it once, at its end. The plane reset clears the count with ``verify_end`` and the counter's pipeline, so a verify cut short by a reset is never counted. The reset is synchronous and reaches the count through its ``D`` input, since the flip-flops' asynchronous ``RESET_B`` stays tied high (Release 1.3 metal-only change).
+
+PLANE_STATUS answers the count in bits [5:4] and VERIFY_FAIL in bit 6. Both come from the answer register that already answers FAIL_LIMIT and VERIFY_FAIL and is ORed onto ``reg_rdata`` after the other answer registers, so the read path of release 1.2.2's fields does not change. The register loads 0 unless a read answers, so a write to PLANE_STATUS changes nothing and answers 0 like any write. The count and the result are taken in the same cycle as the rest of the read, so a read taken in the cycle in which a verify ends shows neither the new count nor the new result, and a read taken in the next cycle shows both. The interface gives the reads around a verify's end and the firmware's procedure (Verify ends, Reading a verify's result).
 
 Data-out latency
 ----------------
@@ -572,13 +586,13 @@ Resets
      - as when off
      - as when off
    * - ``rst_n``
-     - queue, in-flight table, crossbar, sequencer, register bus and PLANE_READY are reset, ``pwr_sw_req`` and PWR_CTRL are kept, and the block stays off
+     - queue, in-flight table, crossbar, sequencer, register bus, PLANE_READY and CA_ERROR (bit 2 from release 1.3) are reset, ``pwr_sw_req`` and PWR_CTRL are kept, and the block stays off
      - as when off, and the sequence is dropped; on release the controller decides from ``pwr_sw_req`` and the synchronized acknowledge
-     - as when off, and the planes are reset (remap tables lost, FAIL_LIMIT back to 0xFFFFF); on release the tail of the power-up sequence runs, so the planes come back with empty tables
+     - as when off, and the planes are reset (remap tables lost, FAIL_LIMIT back to 0xFFFFF, VERIFY_FAIL and, from release 1.3, VERIFY_ENDS back to 0); on release the tail of the power-up sequence runs, so the planes come back with empty tables
    * - ``axi_rst_n``
      - AXI domain only: an outstanding access is dropped and a late plane answer is dropped by its tag
      - as when off, and the sequence goes on
-     - as when off; the power state, PWR_CTRL and PLANE_READY are unchanged
+     - as when off; the power state, PWR_CTRL, PLANE_READY and CA_ERROR are unchanged
    * - plane reset
      - asserted
      - asserted for the 16 cycles of the power-up tail, and from step 4 of a power-down
@@ -615,12 +629,12 @@ Power up runs while ON is 1 and the state is off:
 3. Lower ``iso_en`` while the reset is still held, so that each plane drives its reset values through the open clamps.
 4. Release the plane reset and flush. The state is then on.
 
-The remap tables are lost while off and come back empty, and FAIL_LIMIT comes back as 0xFFFFF. Software reloads the tables over AXI, writes FAIL_LIMIT again if it uses a limit, and then sets the plane's ready bit. A command queued during the power-down waits at the head until then.
+The remap tables are lost while off and come back empty, and FAIL_LIMIT comes back as 0xFFFFF. From release 1.3, VERIFY_ENDS comes back as 0. Software reloads the tables over AXI, writes FAIL_LIMIT again if it uses a limit, reads PLANE_STATUS for a new value of VERIFY_ENDS, and then sets the plane's ready bit. A command queued during the power-down waits at the head until then, and from release 1.3 it sets CA_ERROR bit 2.
 
 Test mode
 ---------
 
-With ``test_mode`` high, ``pwr_sw_req`` is forced to 1 and ``iso_en`` to 0 after their registers, and the internal resets come straight from the reset ports, so a scan shift can neither cut VDD_PL nor clamp the plane chains. In shift (``scan_en`` and ``test_mode`` high) every register runs on ``clk`` at 25 MHz and every clock gate is open. Scan chains stay within one rail: four in each plane and four in the top. Plane scan outputs pass through clamps like any other plane output.
+With ``test_mode`` high, ``pwr_sw_req`` is forced to 1 and ``iso_en`` to 0 after their registers, and the internal resets come straight from the reset ports, so a scan shift can neither cut VDD_PL nor clamp the plane chains. In shift (``scan_en`` and ``test_mode`` high) every register runs on ``clk`` at 25 MHz and every clock gate is open. Scan chains stay within one rail: four in each plane and four in the top. Plane scan outputs pass through clamps like any other plane output. The registers that release 1.3 makes from spare flip-flops are on no chain (Release 1.3 metal-only change).
 
 Power intent
 ------------
@@ -754,6 +768,43 @@ Each plane holds 10 groups and the top 13, about 1.5% of each level's placed cel
 
 Every spare input is tied by the shared ties of the level, ``RESET_B`` high and every other input low, and every output is left open. The combinational spares are placed FIXED and set dont_touch. The spare flip-flops are placed FIXED and are clock sinks like any register, in the plane on their region's tap, so the tree builder balances them with the other leaves. They are not set dont_touch, because a dont_touch register stops the tree builder. Repair holds them only while it runs, so that it never sizes or moves them. They are not stitched into a scan chain.
 
+Release 1.3 metal-only change
+-----------------------------
+
+Release 1.3 (ECO 2) is made on the routed layouts of release 1.2.2. Every cell, its master, place and orientation, the fill and the tie cells stay as they are, and only wires and vias on Metal1 to Metal5 change. The grids on TopMetal1 and TopMetal2, the pins, the outline and the clock tree stay too. The new logic is made only from the spare cells (Spare cells), by moving their inputs off the shared tie nets and wiring them in. The RTL change is a patch that make applies to a copy of the RTL, and the patched copy is synthesized only as the reference netlist for the equivalence checker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Level
+     - Logic
+     - Joined registers
+   * - ``nif_plane``
+     - VERIFY_ENDS in two spare flip-flops on their region's tap, a two-bit increment on ``verify_end`` made of two AOI cells, a NAND and four inverters, with the plane reset as the AOIs' third term into ``D``. Three terms into the ``D`` inputs of the answer register's bits 4 to 6, each an AOI and an inverter, selected by a NOR of the read enable and the PLANE_STATUS decode
+     - ``verify_end`` into the count, the count, ``verify_fail`` and the access registers into ``added_rdata``
+   * - ``nif_top``
+     - CA_ERROR bit 2 in one spare flip-flop on the core tree, its ``RESET_B`` moved from the tie to the core reset net of CA_ERROR, ``D`` from an AOI that keeps the bit unless a write of 1 clears it and sets it on a hold. One term into the response's bit 2, a NAND of CA_ERROR's read select and the top read enable merged into PLANE_READY's term by an AOI
+     - ``hold_ready_q``, the register engine's state and the AXI port's request registers into the bit, the bit into ``rsp_rdata_q``
+
+The plane's change uses 17 spares and the top's 9 (integration notes, Spare cells). The plane's change is made once in the plane's layout and holds for all four copies. The plane's LEF and pins do not change. Its Liberty views are written again from the changed layout, because the register read path changes.
+
+The clock tree is frozen, so a spare flip-flop is picked first by its routed clock arrival at the slow and fast corners. Every pair that it joins must stay within the 0.22 ns pair limit less a margin, and only among the spares that meet that is the one nearest its fan-in taken. At the top, registers arrive from 3.99 to 4.40 ns at the slow corner, so the nearest spare can make a pair that no later step can mend. A gate takes the free spare of the right kind nearest its fan-in.
+
+The edit follows these rules:
+
+- Only the inputs that the logic needs leave their tie nets. A tie cell drives up to eight loads, and it keeps driving the others, among them the reset pins of registers without a reset and the inputs of other spares.
+- Every input of a used spare that the logic does not need stays on its tie, so no input is left open.
+- ``SCE`` and ``SCD`` of the used spare flip-flops stay tied low, and no scan chain is touched.
+- The changed nets are routed incrementally from the routed database. A new net can run up to about 300 um, since the spare groups are tiles of about 200 to 375 um on a side. An antenna violation on such a net is repaired by a change of layer, because no diode can be added.
+- Hold and slew are repaired only with spare buffers and inverters (an inverter pair where the polarity must stay).
+
+At 7.5 ns a new net of 300 um costs setup nothing. Hold is the risk, because a new path from a register next to the spare can be shorter than the clock difference of the pair, and it is judged at the fast corner in every mode like any other path.
+
+Scan test does not cover the new registers: the two VERIFY_ENDS registers of each plane and CA_ERROR bit 2 of the top. The chains and chain files stay those of release 1.2.2.
+
+Each level has a sign-off configuration of its own for release 1.3, with the same locked limits. Its frozen start is that level's routed layout of release 1.2.2, with the base layers, ports, pins, pin order, outline and clock tree kept and TopMetal1 and TopMetal2 among the frozen layers. Its goals are setup slack of at least +0.15 ns and hold slack of at least +0.05 ns. Release 1.2's area and power goals are not repeated, since a metal-only change cannot move cell area. The project's checks (flat timing, clock skew with the new pairs, clamps, IR drop and floorplan) and the netlist simulations (four-state reset, off/on and scan shift) run on the ECO layouts.
+
 Sizes
 -----
 
@@ -793,4 +844,4 @@ spare cells                     200            260            1,060
 placed standard cells           15,515         18,535         80,595
 =============================== ============== ============== ==============
 
-The block therefore places 80,595 standard cells and eight banks, of which 50,830 cells come from synthesis (10,395 in each plane and 9,250 at the top), against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
+The block therefore places 80,595 standard cells and eight banks, of which 50,830 cells come from synthesis (10,395 in each plane and 9,250 at the top), against the plan's about 71,000. Release 1.1 placed 99,321. Release 1.3 places the same cells: its spare cells include the 17 of each plane and the 9 of the top that ECO 2 wires in, so that 183 spares stay free in each plane and 251 at the top. The patched RTL synthesizes to 10,369 cells in the plane and 9,243 at the top, as the reference netlists for equivalence only. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
