@@ -6,7 +6,7 @@ Integrating nif_top
 Hand-off views
 --------------
 
-``make handoff`` (also reached from ``make``) builds both levels from the repository and writes their views into ``build/handoff/nif_top`` and ``build/handoff/nif_plane`` (``HANDOFF_DIR`` moves both). Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
+``make handoff`` (also reached from ``make``) builds both levels of release 1.3 from the repository, release 1.2.2's layouts with ECO 2 on them, and writes their views into ``build/handoff/eco2/nif_top`` and ``build/handoff/eco2/nif_plane``. ``make handoff-1.2.2`` writes release 1.2.2's own views into ``build/handoff`` (``HANDOFF_DIR`` moves them). Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
 
 =================== ============================================ ==============================================
 View                ``nif_top``                                  ``nif_plane``

@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is the commit tagged ``v1.3``. Its layouts and sign-off of record come from the clean run of COMMIT13 (runs S-24 and S-25); the later commits change only documents and run records. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells. Every cell, its master and place, the fill, the ties, the clock tree, the pins and the grids on TopMetal1 and TopMetal2 are those of release 1.2.2, and sign-off's frozen check finds no change in any of them.
+Release 1.3 is the commit tagged ``v1.3``. Its layouts and sign-off of record come from the clean run of ae30c78 (runs S-24 and S-25); the later commits change only documents and run records. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells. Every cell, its master and place, the fill, the ties, the clock tree, the pins and the grids on TopMetal1 and TopMetal2 are those of release 1.2.2, and sign-off's frozen check finds no change in any of them.
 
 - Each plane counts the verifies that have ended since its reset, modulo 4, in PLANE_STATUS bits [5:4] (VERIFY_ENDS), on the edge that writes VERIFY_FAIL, and reads VERIFY_FAIL in bit 6. Firmware polls for a change of the count to learn that a verify has ended, since the idle bit cannot show it (interface, Reading a verify's result).
 - The top sets CA_ERROR bit 2 (HELD_NOT_READY, write 1 to clear) in every cycle in which the queue head is held by a clear PLANE_READY bit.
@@ -19,8 +19,8 @@ nets changed, plane / top   none              35 / 26
 plane setup / hold          +0.692 / +0.063   +0.587 / +0.063
 top setup / hold            +0.471 / +0.077   +0.471 / +0.077
 flat setup / hold           +0.309 / +0.067   +0.302 / +0.067
-plane wire length           1,288,190 um      1,292,300 um
-top wire length             2,096,030 um      2,097,700 um
+plane wire length           1,288,190 um      1,292,280 um
+top wire length             2,096,030 um      2,097,680 um
 plane / top power           9.23 / 55.29 mW   9.23 / 55.30 mW
 cells, added to resized     none              0, 0, 0, 0
 =========================== ================= =================

@@ -31,6 +31,22 @@ nif_plane-eco1,setup_slack_ns,0.613131
 nif_plane-eco1,synth_cells,14357
 nif_plane-eco1,timed_endpoints,10074
 nif_plane-eco1,wire_length_um,1.38211e+06
+nif_plane-eco2,bench_dq_beats_per_cycle,1
+nif_plane-eco2,bench_power_from_ns,25740
+nif_plane-eco2,bench_power_to_ns,129412
+nif_plane-eco2,bench_read_latency_cycles,11
+nif_plane-eco2,cell_area_um2,282932
+nif_plane-eco2,core_area_um2,908967
+nif_plane-eco2,die_area_um2,925300
+nif_plane-eco2,excepted_endpoints,0
+nif_plane-eco2,exceptions,2
+nif_plane-eco2,hold_slack_ns,0.062839
+nif_plane-eco2,period_ns,7.5
+nif_plane-eco2,power_mw,9.23255
+nif_plane-eco2,setup_slack_ns,0.587006
+nif_plane-eco2,synth_cells,10369
+nif_plane-eco2,timed_endpoints,10228
+nif_plane-eco2,wire_length_um,1.29228e+06
 nif_top,bench_dq_beats_per_cycle,1
 nif_top,bench_power_from_ns,25740
 nif_top,bench_power_to_ns,129412
@@ -65,3 +81,20 @@ nif_top-eco1,setup_slack_ns,0.207748
 nif_top-eco1,synth_cells,12281
 nif_top-eco1,timed_endpoints,18988
 nif_top-eco1,wire_length_um,2.30936e+06
+nif_top-eco2,bench_dq_beats_per_cycle,1
+nif_top-eco2,bench_power_from_ns,25740
+nif_top-eco2,bench_power_to_ns,129412
+nif_top-eco2,bench_read_latency_cycles,11
+nif_top-eco2,cell_area_um2,323792
+nif_top-eco2,core_area_um2,5.0553e+06
+nif_top-eco2,die_area_um2,5.09345e+06
+nif_top-eco2,excepted_endpoints,540
+nif_top-eco2,exceptions,12
+nif_top-eco2,hold_slack_ns,0.076502
+nif_top-eco2,max_delays_ns,7.5
+nif_top-eco2,period_ns,7.5
+nif_top-eco2,power_mw,55.2986
+nif_top-eco2,setup_slack_ns,0.470742
+nif_top-eco2,synth_cells,9243
+nif_top-eco2,timed_endpoints,17979
+nif_top-eco2,wire_length_um,2.09768e+06
