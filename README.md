@@ -43,6 +43,7 @@ Release 1.2.2 is commit 31cb6bb, tagged `v1.2.2`: release 1.2.1 with a clock bra
 | Clamped VDD_PL outputs | every one | 920 of 920, each straight to its own clamp | the same | `make signoff` checks |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes on the ECO netlists | passes | `make signoff` netsim |
 | Scan shift | every chain | 20 chains of release 1.2.2 (650 in the top, 584, 584, 583 and 583 in a plane); the two new registers of each plane and the top's one are off the chains | 20 chains | `make signoff` netsim |
+| Spare cells | about 1.5% of each level, in ECO 1's kinds | 200 in each plane (1.3%), 260 at the top (1.5%); ECO 2 uses 17 and 9, so 183 and 251 stay free | 200, 260, none used | `make cell-kinds`, edit step |
 | New tests of ECO 2 | each fails on release 1.2.2's RTL, passes on the patched RTL and the ECO netlists | 10 test groups in 5 runs fail on 1.2.2 (eco/README.rst); the bench and gate-level runs pass | (none) | S-24, S-25 |
 | Mutants, default draw | 26 of 30, 14 of 20 | plane 29 of 30, 20 of 20; top 29 of 30, 20 of 20 | 29, 20; 28, 20 | S-24, S-25 |
 | Coverage | 90% of lines and branches | plane 100% and 99.4%; top 99.4% and 99.3% | the same | S-24, S-25 |
