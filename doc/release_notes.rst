@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is the commit tagged ``v1.3``. Its layouts and sign-off of record come from the clean run of ae30c78 (runs S-24 and S-25); the later commits change only documents and run records. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells. Every cell, its master and place, the fill, the ties, the clock tree, the pins and the grids on TopMetal1 and TopMetal2 are those of release 1.2.2, and sign-off's frozen check finds no change in any of them.
+Release 1.3 is commit aa1124a, tagged ``v1.3``. Its layouts and sign-off of record come from the clean run of ae30c78 (runs S-24 and S-25); the later commits change documents, run records and two make targets that the record names. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells. Every cell, its master and place, the fill, the ties, the clock tree, the pins and the grids on TopMetal1 and TopMetal2 are those of release 1.2.2, and sign-off's frozen check finds no change in any of them.
 
 - Each plane counts the verifies that have ended since its reset, modulo 4, in PLANE_STATUS bits [5:4] (VERIFY_ENDS), on the edge that writes VERIFY_FAIL, and reads VERIFY_FAIL in bit 6. Firmware polls for a change of the count to learn that a verify has ended, since the idle bit cannot show it (interface, Reading a verify's result).
 - The top sets CA_ERROR bit 2 (HELD_NOT_READY, write 1 to clear) in every cycle in which the queue head is held by a clear PLANE_READY bit.
@@ -30,7 +30,7 @@ The plane's setup slack falls by 0.105 ns on the path from ``rst_n`` through the
 Release 1.2.2
 -------------
 
-Release 1.2.2 is the commit tagged ``v1.2.2``. Its layouts and sign-off of record come from the clean run of db3eaf7 (runs S-20 and S-21); the later commits change only documents, run records and the text of the pending list. It is release 1.2.1 with three changes of the layout flows. The RTL, the ports and the outline are unchanged.
+Release 1.2.2 is commit 31cb6bb, tagged ``v1.2.2``. Its layouts and sign-off of record come from the clean run of db3eaf7 (runs S-20 and S-21); the later commits change only documents, run records and the text of the pending list. It is release 1.2.1 with three changes of the layout flows. The RTL, the ports and the outline are unchanged.
 
 - The plane's clock tree takes a gated net whose registers lie across a bank from its gate round the banks' east end, on a branch of its own (specification, Clock trees). The plane's registers spread 0.187 ns at the slow corner, within the 0.20 ns limit.
 - The top fences every repair cell on a net of the north rows with the north clamps, and repairs the north ports to 0.12 ns more hold margin, so that the hold and link ECO's routing converges on the new plane.

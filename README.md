@@ -8,7 +8,7 @@ The block is 5,046.72 x 1,009.26 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 1.3 is the commit tagged `v1.3`. Its layouts and its sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of ae30c78 with an empty build folder (about 50 minutes); the later commits change only documents and run records. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells (record `runs/s24_s25_release_1_3.rst`):
+Release 1.3 is commit aa1124a, tagged `v1.3`. Its layouts and its sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of ae30c78 with an empty build folder (about 50 minutes); the later commits change documents, run records and two make targets that the record names (`check-eco-pairs`, `check-antenna-strict-eco`). Commits after aa1124a change only the text that names it. It is release 1.2.2 with ECO 2, a change of function made in the metal layers alone on release 1.2.2's spare cells (record `runs/s24_s25_release_1_3.rst`):
 
 - Each plane counts the verifies that have ended since its reset in PLANE_STATUS bits [5:4] (VERIFY_ENDS) and reads VERIFY_FAIL in bit 6, so that firmware can tell that a verify has ended. The top sets CA_ERROR bit 2 (HELD_NOT_READY) while the queue head is held by a clear PLANE_READY bit. The change is written as patches in `eco/` to release 1.2.2's RTL and testbench, which stay as they are.
 - `make` rebuilds release 1.2.2's layouts byte for byte (P-20 and T-31) and then runs ECO 2 on them as scripted stages (`flow/eco/`): a plan of the new logic in the spares' kinds from nets found by query, spare flip-flops picked by their clock arrival at both corners and then by distance, gates by distance, the edit proved equal to the patched RTL's reference netlist, and an incremental route of the changed nets. The plane uses 17 spares and the top 9 (integration notes, Spare cells). No cell is added, removed, moved or resized.
