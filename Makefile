@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# A functional ECO on the routed layouts, with its patches in eco/
-ECO ?= eco2
+# Metal-only ECO on the spare cells, from patches in eco/
+ECO ?= eco
 ECO_DIR ?= build/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 
@@ -25,23 +25,17 @@ SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 CI_DIR ?= build/ci
 
-# Everything from committed files: release 1.2.2's layouts, ECO 2 on their
-# spare cells, and the hand-off views of release 1.3 from the ECO layouts
+# Release 2.0 from committed files: both layouts and their hand-off views
 all: release
 
 release: handoff
 
-handoff: eco
-	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS)
-	@echo "handoff: the views of release 1.3 and their manifests under build/handoff/$(ECO)"
-
-# Release 1.2.2's own views, from the layouts that ECO 2 starts from
-handoff-1.2.2: plane-gds plane-abstract top-gds top-abstract
+handoff: plane-gds plane-abstract top-gds top-abstract
 	@$(MAKE) --no-print-directory handoff-views
-	@echo "handoff: the views of release 1.2.2 and their manifests under $(HANDOFF_DIR)"
+	@echo "handoff: the views of release 2.0 and their manifests under $(HANDOFF_DIR)"
 
 # Small picture of the whole block for the README
-runs/nif_top.png: $(ECO_TOP_DIR)/final.gds flow/common/gds_picture.py
+runs/nif_top.png: $(TOP_LAYOUT_DIR)/final.gds flow/common/gds_picture.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/gds_picture.py -rd gds=$< -rd out=$@ \
 	    -rd width=1200 -rd height=250
 
@@ -55,18 +49,7 @@ define function_checks
 	    tail -n 25 $(CI_DIR)/$(1).function.log; exit $$status
 endef
 
-ci-function: ci-function-plane ci-function-top ci-function-eco
-
-# Function checks of ECO 2 on the patched copy of the RTL and testbench
-ci-function-eco: ci-function-plane-eco ci-function-top-eco
-
-ci-function-plane-eco: eco-source
-	@mkdir -p $(CI_DIR)
-	$(call function_checks,nif_plane_$(ECO),$(CI_FUNCTION_CHECKS))
-
-ci-function-top-eco: eco-source
-	@mkdir -p $(CI_DIR)
-	$(call function_checks,nif_top_$(ECO),$(CI_FUNCTION_CHECKS))
+ci-function: ci-function-plane ci-function-top
 
 ci-function-plane:
 	@mkdir -p $(CI_DIR)
@@ -96,21 +79,18 @@ ci-early: plane-place synth-top
 ci: ci-function ci-plane ci-early
 	@echo "ci: every step passed"
 
-# Whole sign-off: release 1.2.2's layouts and ECO 2's, each level's
-# configuration, the plane first, then the project's checks of both and the
-# hand-off views of release 1.3, whose drop maps come from these runs
-signoff: plane-gds plane-abstract top-gds top-abstract cell-kinds eco
+# Whole sign-off of both levels, the plane first, then the project's checks
+# and the hand-off views, whose drop maps come from these runs. Note that
+# make -n still runs this recipe, sign-off included, because it calls make.
+signoff: plane-gds plane-abstract top-gds top-abstract cell-kinds
 	@failed=""; \
-	for level in nif_plane nif_top nif_plane_$(ECO) nif_top_$(ECO); do \
+	for level in nif_plane nif_top; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) netsim checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory netsim checks $(ECO_NETSIM_SETTINGS) $(ECO_CHECK_SETTINGS) || failed="$$failed $(ECO)-checks"; \
-	$(MAKE) --no-print-directory check-eco-pairs check-eco-pairs-bad || failed="$$failed $(ECO)-pairs"; \
-	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_SETTINGS) HANDOFF_SIGNOFF_DIR=build/signoff || \
-	    failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_SIGNOFF_DIR=build/signoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both releases' levels, the project's checks and the hand-off views of release 1.3 passed"
+	echo "signoff: both levels, the project's checks and the hand-off views of release 2.0 passed"
 
 # The top's DRC with the kit's extra rules, which the release setting
 # leaves out at this size, from a copy of the configuration made here
@@ -137,12 +117,6 @@ signoff-drc-extra:
 	@grep -q '^extra_rules = true$$' $(SIGNOFF_EXTRA_DIR)/nif_top.toml || { echo "signoff: extra_rules not found"; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_EXTRA_DIR)/nif_top.toml --only drc --out $(SIGNOFF_EXTRA_DIR)/nif_top
 
-# The same on ECO 2's merged GDS, with the changed plane
-signoff-drc-extra-eco:
-	@$(MAKE) --no-print-directory signoff-drc-extra SIGNOFF_EXTRA_DIR=build/signoff_extra/$(ECO) \
-	    SIGNOFF_EXTRA_CONFIG=signoff/nif_top_$(ECO).toml SIGNOFF_EXTRA_PLANE_GDS=$(ECO_PLANE_DIR)/final.gds \
-	    SIGNOFF_PLANE_REPORT=$(ECO_SIGNOFF_DIR)/$(ECO_PLANE_RUN)/report.json
-
 # Placed cells of each level by kind
 KIT_LEF_DIR ?= $(PLATFORM_DIR)/lef
 CELL_KIND_LEFS = $(KIT_LEF_DIR)/sg13g2_tech.lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef \
@@ -155,6 +129,5 @@ cell-kinds: $(PLANE_LAYOUT_DIR)/final.odb $(TOP_LAYOUT_DIR)/final.odb
 	    --lef $(CELL_KIND_LEFS) $(PLANE_LAYOUT_DIR)/nif_plane.lef --clamps '^u_iso' \
 	    --title "Placed cells of nif_top" --out $(TOP_LAYOUT_DIR)/reports/cell_kinds.rst
 
-.PHONY: all release handoff handoff-1.2.2 picture ci ci-function ci-function-plane ci-function-top ci-plane ci-early \
-    ci-function-eco ci-function-plane-eco ci-function-top-eco \
-    signoff signoff-drc-extra signoff-drc-extra-eco cell-kinds
+.PHONY: all release handoff picture ci ci-function ci-function-plane ci-function-top ci-plane ci-early \
+    signoff signoff-drc-extra cell-kinds

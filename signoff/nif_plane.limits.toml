@@ -8,13 +8,14 @@ cells = 28000                      # twice the estimate of 14,000 cells
 [limits]
 ir_drop_pct = 0.6                  # partition share of the 1.6% (2% at 1.25x power)
 
+# The 1,200 MT/s grade: 150 MHz core clock (6.666 ns, rounded down)
 [timing]
-max_delay_ns = 7.5
+max_delay_ns = 6.666
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]

@@ -6,25 +6,27 @@ cells = 30000                      # twice the estimate of 15,000 cells at the t
 [limits]
 ir_drop_pct = 1.0                  # top share of the 1.6% (2% at 1.25x power)
 
+# The 1,200 MT/s grade: 150 MHz core clock (6.666 ns, rounded down) and
+# the AXI clock divided from it by two
 [timing]
-max_delay_ns = 7.5
+max_delay_ns = 6.666
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "pl_off"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
 name = ["axi_clk*"]
 modes = ["func", "pl_off"]
-period_ns = 15.0
+period_ns = 13.332
 uncertainty_ns = [0.05, 0.45]
 
 [[timing.clock]]
 name = ["*"]
 modes = ["func", "pl_off"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -33,7 +35,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
-# Command-address and DQ from the I/O and PHY strip
+# Command-address and DQ from the I/O and PHY strip. The outside budgets
+# stay in ns at the faster grade: they are the neighbours' clock-to-output
+# and wire times, which a shorter period does not shorten
 [[timing.port]]
 name = ["ca_*", "dqi_*", "dqo_*"]
 modes = ["func", "pl_off"]

@@ -37,7 +37,13 @@ module ref_model;
   bit fail_valid [PLANES];
   int fail_limit [PLANES];
   bit verify_fail [PLANES];
-  logic [1:0] ca_error;
+  logic [1:0] verify_ends [PLANES];
+  logic [2:0] ca_error;
+
+  // CA_ERROR bit 2 is set by holds at the queue head, whose cycles the bench
+  // cannot always place. While the bit is expected clear and a hold may have
+  // happened, compares leave it out.
+  bit hold_open;
   int issue_count;
   bit nop_sent;
   int serial;
@@ -94,6 +100,7 @@ module ref_model;
     case_word.delete();
     case_source.delete();
     ca_error = 0;
+    hold_open = 0;
     issue_count = 0;
     nop_sent = 0;
   endfunction
@@ -106,6 +113,7 @@ module ref_model;
     fail_valid[plane] = 0;
     fail_limit[plane] = FAIL_COUNT_MAX;
     verify_fail[plane] = 0;
+    verify_ends[plane] = 0;
   endfunction
 
   // FAIL_LIMIT keeps bits [19:0] of a write
@@ -124,6 +132,33 @@ module ref_model;
     total = 0;
     for (int i = 0; i <= count; i++) total += $countones(~pbuf[plane][phys_of[plane][col + i]]);
     return total;
+  endfunction
+
+  // PLANE_STATUS bits [6:4], VERIFY_FAIL and VERIFY_ENDS
+  function automatic logic [31:0] status_bits(int plane);
+    return {25'd0, verify_fail[plane], verify_ends[plane], 4'd0};
+  endfunction
+
+  // CA_ERROR bits that a compare can rely on
+  function automatic logic [31:0] ca_error_mask();
+    return (hold_open && !ca_error[2]) ? 32'h3 : 32'h7;
+  endfunction
+
+  // a command may have waited at the head for a ready bit
+  function automatic void hold_possible();
+    hold_open = 1;
+  endfunction
+
+  // a hold seen in QUEUE_STATUS bit 17 has set bit 2
+  function automatic void hold_seen();
+    ca_error[2] = 1;
+    hold_open = 0;
+  endfunction
+
+  // bit 2 cleared by a write of 1 while no command can wait for a ready bit
+  function automatic void clear_held();
+    ca_error[2] = 0;
+    hold_open = 0;
   endfunction
 
   function automatic void clear_table(int plane);
@@ -240,6 +275,7 @@ module ref_model;
       fail_page[plane] = page;
       fail_valid[plane] = 1;
       judge_verify(plane, fail_limit[plane]);
+      verify_ends[plane]++;
     end
     return 1;
   endfunction

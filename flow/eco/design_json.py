@@ -1,7 +1,7 @@
 """Write the design file of a level for an ECO: the level's own design file
 with every RTL and testbench path moved into the ECO's patched copy.
 
-    python3 flow/eco/design_json.py designs/nif_plane.json build/eco2/src OUT.json
+    python3 flow/eco/design_json.py designs/nif_plane.json build/ECO/src OUT.json
 """
 
 import json

@@ -1,12 +1,20 @@
-# Metal-only ECO on the spare cells of the routed layouts that make builds
-#
-# An ECO is a pair of patches in eco/ (RTL and testbench, for patch -p1).
-# make applies them to a copy of rtl/ and tb/ under build/ECO/src and
-# writes the design files of both levels for that copy. The released RTL
-# and its build stay as they are.
+# Metal-only ECO on the spare cells
 
+# An ECO is a pair of patches in eco/ (RTL and testbench, for patch -p1),
+# applied to a copy of rtl/ and tb/ under build/ECO/src. The released RTL
+# and its build stay as they are.
 ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_SOURCES = $(shell find rtl tb -type f | sort)
+
+# Stop at once when an ECO target is asked for without a patch, because
+# the plan and arrival steps would first build the release's layouts.
+ECO_GOALS = eco eco-source eco-reference eco-plane eco-top eco-plane-layout eco-top-layout eco-checks \
+    check-eco-pairs check-eco-pairs-bad check-antenna-strict-eco
+ifneq ($(filter $(ECO_GOALS) $(ECO_DIR)/%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES),)
+$(error eco: no patch in eco/, so there is no ECO to make (see flow/eco/README.rst))
+endif
+endif
 
 # Patched copy of the RTL and testbench, redone when a patch or a source
 # changes content
@@ -250,7 +258,7 @@ eco-checks: eco
 
 .PHONY: eco-checks
 
-# Pairs that the top's spare register joins, on the clock skew check's
+# Pairs that the top's spare registers join, on the clock skew check's
 # arrivals of the ECO layouts. The plane's new registers are judged by the
 # plane's spread, which bounds every pair inside a plane.
 ECO_PAIRS = $(PYTHON) flow/eco/new_pairs.py --skew-dir build/checks/$(ECO)/skew --spares $(ECO_TOP_DIR)/reports/eco_spares.txt

@@ -4,7 +4,7 @@ set eco_dir [file dirname [file normalize [info script]]]
 set ECO_LEVEL [expr {[info exists ::env(ECO_LEVEL)] ? $::env(ECO_LEVEL) : "nif_plane"}]
 source [file join $eco_dir .. $ECO_LEVEL settings.tcl]
 
-set ECO_PREFIX [flow_env ECO_PREFIX eco2]
+set ECO_PREFIX [flow_env ECO_PREFIX eco]
 set ECO_START [flow_env ECO_START build/$ECO_LEVEL/final.odb]
 set ECO_START_SPEF [flow_env ECO_START_SPEF build/$ECO_LEVEL/final.spef]
 set ECO_PLAN [flow_env ECO_PLAN [file join $BUILD_DIR plan.tcl]]

@@ -5,7 +5,7 @@ corner and judges every pair with a spare register of the ECO against the
 limit, as capture less launch on the late arrivals. Exits 1 when a pair
 is over the limit or no pair is found.
 
-    python3 flow/eco/new_pairs.py --skew-dir build/checks/eco2/skew --spares eco_spares.txt --limit 0.22
+    python3 flow/eco/new_pairs.py --skew-dir build/checks/ECO/skew --spares eco_spares.txt --limit 0.22
 """
 
 import argparse

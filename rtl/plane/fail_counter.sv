@@ -15,7 +15,8 @@ module fail_counter (
   output logic [15:0] fail_page,
   output logic        fail_ran,
   input  logic [19:0] fail_limit,
-  output logic        verify_fail
+  output logic        verify_fail,
+  output logic [1:0]  verify_ends
 );
 
   logic             stage1_valid;
@@ -120,6 +121,14 @@ module fail_counter (
       verify_end <= stage2_last;
       if (verify_end) verify_fail <= fail_count > fail_limit;
     end
+  end
+
+  // Verifies ended since the plane reset, modulo 4, counted on the edge
+  // that writes VERIFY_FAIL (ECO 2). Firmware polls PLANE_STATUS for a
+  // change of this count, since the idle bit is no sign of a verify's end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) verify_ends <= '0;
+    else if (verify_end) verify_ends <= verify_ends + 2'd1;
   end
 
   assign busy = stage1_valid || stage2_valid;

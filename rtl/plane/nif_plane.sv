@@ -144,6 +144,7 @@ module nif_plane
   logic                          fail_ran;
   logic [19:0]                   fail_limit;
   logic                          verify_fail;
+  logic [1:0]                    verify_ends;
   logic                          filling;
   logic                          draining;
 
@@ -339,7 +340,8 @@ module nif_plane
     .fail_page   (fail_page),
     .fail_ran    (fail_ran),
     .fail_limit  (fail_limit),
-    .verify_fail (verify_fail)
+    .verify_fail (verify_fail),
+    .verify_ends (verify_ends)
   );
 
   // refuse table writes while a command is on the link, because its compare ran on the old table
@@ -370,6 +372,7 @@ module nif_plane
     .fail_page         (fail_page),
     .fail_ran          (fail_ran),
     .verify_fail       (verify_fail),
+    .verify_ends       (verify_ends),
     .fail_limit        (fail_limit),
     .sts_idle          (sts_idle),
     .filling           (filling),

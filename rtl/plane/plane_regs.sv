@@ -37,6 +37,7 @@ module plane_regs #(
   input  logic [15:0]        fail_page,
   input  logic               fail_ran,
   input  logic               verify_fail,
+  input  logic [1:0]         verify_ends,
   output logic [19:0]        fail_limit,
   input  logic               sts_idle,
   input  logic               filling,
@@ -140,11 +141,14 @@ module plane_regs #(
 
   // FAIL_LIMIT and VERIFY_FAIL, which release 1.0 lacks, answer from
   // registers of their own that are merged after the answer registers, so
-  // that the read path of the other registers stays as it was.
+  // that the read path of the other registers stays as it was. PLANE_STATUS
+  // bits [5:4] (VERIFY_ENDS) and 6 (VERIFY_FAIL) of ECO 2 answer from the
+  // same registers' bits 4 to 6.
   always_comb begin
     added_data = '0;
     if (at_fail_limit) added_data[19:0] = fail_limit;
     if (at_fail_page) added_data[20] = verify_fail;
+    if (at_status) added_data[6:4] = {verify_fail, verify_ends};
   end
 
   always_ff @(posedge clk) begin

@@ -111,7 +111,7 @@ module reg_file (
   logic [1:0]       rsp_resp_q;
   logic [31:0]      rsp_rdata_q;
   logic [3:0]       plane_ready_q;
-  logic [1:0]       ca_error_q;
+  logic [2:0]       ca_error_q;
   logic [31:0]      issue_count_q;
   logic [1:0]       bus_load;
   logic [1:0]       bus_clk;
@@ -141,7 +141,7 @@ module reg_file (
       W_PWR_STATUS: top_rdata = {25'd0, plane_reset_status, iso_status, ack_synced, 2'b00, power_state};
       W_PLANE_READY: top_rdata = {28'd0, plane_ready_q};
       W_QUEUE_STATUS: top_rdata = {14'd0, hold_ready, hold_hazard, 4'd0, inflight_count, 4'd0, queue_count};
-      W_CA_ERROR: top_rdata = {30'd0, ca_error_q};
+      W_CA_ERROR: top_rdata = {29'd0, ca_error_q};
       W_ISSUE_COUNT: top_rdata = issue_count_q;
       default: top_rdata = '0;
     endcase
@@ -299,15 +299,17 @@ module reg_file (
     end
   end
 
-  // CA_ERROR, a new error wins over its clear
+  // CA_ERROR, a new error wins over its clear. Bit 2, HELD_NOT_READY (ECO
+  // 2), is set in every cycle in which the queue head is held by a clear
+  // PLANE_READY bit (QUEUE_STATUS bit 17).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ca_error_q <= '0;
     end else begin
       if (top_write && (word == W_CA_ERROR)) begin
-        ca_error_q <= (ca_error_q & ~req_wdata[1:0]) | {error_range, error_opcode};
+        ca_error_q <= (ca_error_q & ~req_wdata[2:0]) | {hold_ready, error_range, error_opcode};
       end else begin
-        ca_error_q <= ca_error_q | {error_range, error_opcode};
+        ca_error_q <= ca_error_q | {hold_ready, error_range, error_opcode};
       end
     end
   end

@@ -1,111 +1,0 @@
-# Release 1.3 of the top: ECO 2 made in the metal layers on the spare
-# cells of the routed release 1.2.2 layout, with the changed plane
-include = "signoff/nif_top.limits.toml"
-name = "nif_top-eco2"
-design = "build/eco2/designs/nif_top.json"
-# The top holds four planes in its GDS, so its decks run several times longer than the plane's
-patience = 3
-
-# axi_clk is clk divided by two, with a fixed phase
-related_clocks = [["clk", "axi_clk"]]
-
-# The patched RTL is synthesized only as the reference for equivalence
-[files]
-synth = "build/eco2/synth/nif_top_ref/synth.v"
-def = "build/eco2/nif_top/final.def"
-gds = "build/eco2/nif_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/nif_top/func.sdc", "constraints/nif_top/nif_top.sdc"]
-
-[[mode]]
-name = "pl_off"
-sdc = ["constraints/nif_top/pl_off.sdc", "constraints/nif_top/nif_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nif_top/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "nif_plane"
-lef = "build/eco2/nif_plane/nif_plane.lef"
-gds = "build/eco2/nif_plane/final.gds"
-lib = { slow = "build/eco2/nif_plane/nif_plane_slow.lib", typical = "build/eco2/nif_plane/nif_plane_typ.lib", fast = "build/eco2/nif_plane/nif_plane_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by placement; the RTL ties the top's scan outputs low and holds its test logic off with test_mode low"
-
-[[crossing]]
-scheme = "reset"
-from = ["por_n"]
-modes = ["func", "pl_off"]
-reason = "power-on reset, asserted asynchronously and released through a synchronizer on each clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func", "pl_off"]
-reason = "core reset from outside, synchronized to clk in assertion and release"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["axi_rst_n"]
-modes = ["func", "pl_off"]
-reason = "AXI reset from outside, synchronized to axi_clk in assertion and release"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pwr_sw_ack"]
-modes = ["func", "pl_off"]
-reason = "switch acknowledge from the die's power manager, synchronized to clk"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_awprot", "axi_arprot"]
-reason = "the block grants no access by protection level, so the prot inputs are left unread"
-
-# The block holds over 10,000 cells, so its decks run the kit's main rules
-# as a release does; with the extra rules too, DRC passed on the earlier
-# layout T-05 (run S-02)
-[decks]
-extra_rules = false
-
-[power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-# Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
-# and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
-# (python3 flow/common/ir_sources.py build/nif_top/final.def; the ECO keeps the grid)
-sources.VDD_AON = [["TopMetal2", 504.672, 24.420], ["TopMetal2", 1514.016, 24.420], ["TopMetal2", 2523.360, 24.420], ["TopMetal2", 3532.704, 24.420], ["TopMetal2", 4542.048, 24.420]]
-sources.VSS = [["TopMetal2", 504.672, 34.420], ["TopMetal2", 1514.016, 34.420], ["TopMetal2", 2523.360, 34.420], ["TopMetal2", 3532.704, 34.420], ["TopMetal2", 4542.048, 34.420]]
-sources.VDD_PL = [["TopMetal2", 504.672, 974.420], ["TopMetal2", 1514.016, 974.420], ["TopMetal2", 2523.360, 974.420], ["TopMetal2", 3532.704, 974.420], ["TopMetal2", 4542.048, 974.420]]
-
-# Every base layer of the routed release 1.2.2 layout stays: the ECO only
-# rewires spare cells in Metal1 to Metal5, so no cell, fill, pin, port or
-# clock tree branch may differ, and the supply grid on TopMetal1 and
-# TopMetal2 stays
-[frozen]
-start = "build/nif_top/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "a metal-only change on the spares of release 1.2.2, whose masks below Metal1 and on the top metals are reused"
-
-# Setup margin of the specification over the sign-off bar, so that the
-# new read path through the spares costs the top no margin
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.15
-
-# Hold margin of the specification over the sign-off bar, which the new
-# nets must keep at the fast corner without new delay cells
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.05
