@@ -4,6 +4,8 @@ include tools/netsim.mk
 
 NETSIM_DIR ?= build/netsim
 NETSIM_TIMEOUT ?= 300
+# Core clock period of the off/on and reset runs, as in designs/*.json
+NETSIM_PERIOD_NS ?= 6.666
 NETSIM_KIT = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -28,7 +30,7 @@ NETSIM_BENCH_DIR ?= tb
 NETSIM_BENCH_MODELS = $(addprefix $(NETSIM_BENCH_DIR)/,nif_bench_pkg.sv ref_model.sv axi_master.sv array_model.sv \
                       page_buffer_model.sv power_switch_model.sv stream_checker.sv)
 
-netsim_common = --out $(NETSIM_DIR)/$(1) --timeout $(NETSIM_TIMEOUT) --kit $(NETSIM_KIT) \
+netsim_common = --out $(NETSIM_DIR)/$(1) --timeout $(NETSIM_TIMEOUT) --period-ns $(NETSIM_PERIOD_NS) --kit $(NETSIM_KIT) \
     $(if $(2),--case tests/cases/$(2))
 
 # Scan shift through the 20 chains, top and planes routed

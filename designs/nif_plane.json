@@ -19,8 +19,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.666,
+      "target_ns": 6.666
     }
   ],
   "reset": {

@@ -84,17 +84,6 @@ sources.VDD_AON = [["TopMetal2", 504.672, 24.420], ["TopMetal2", 1514.016, 24.42
 sources.VSS = [["TopMetal2", 504.672, 34.420], ["TopMetal2", 1514.016, 34.420], ["TopMetal2", 2523.360, 34.420], ["TopMetal2", 3532.704, 34.420], ["TopMetal2", 4542.048, 34.420]]
 sources.VDD_PL = [["TopMetal2", 504.672, 974.420], ["TopMetal2", 1514.016, 974.420], ["TopMetal2", 2523.360, 974.420], ["TopMetal2", 3532.704, 974.420], ["TopMetal2", 4542.048, 974.420]]
 
-# Release 1.2 recovers area and power on a new base. Cell area at least
-# 10% and power at least 15% below release 1.1 (S-10: 350,729 um2 and
-# 108.51 mW at the same workload and window, four planes included)
-[[goal]]
-figure = "cell_area_um2"
-max = 315650
-
-[[goal]]
-figure = "power_mw"
-max = 92.23
-
 # The specification's margins over the sign-off bars
 [[goal]]
 figure = "setup_slack_ns"

@@ -5,7 +5,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_TOP = nif_top_tb
-BENCH_PERIOD_NS = 7.5
+BENCH_PERIOD_NS = 6.666
 BENCH_RUNS = workload readstream latency hazards remap failcount registers \
              reset_core reset_axi reset_por power_cycle random
 BENCH_FILES = tb/nif_bench_pkg.sv tb/ref_model.sv tb/axi_master.sv tb/array_model.sv \

@@ -6,7 +6,16 @@ module power_cycle_tb;
 
   import nif_bench_pkg::*;
 
-  localparam real PERIOD_NS = 7.5;
+  // The core clock's period comes from the make file (+period_ns), so that
+  // the netlist runs at the period of the release being built
+  function automatic real clock_period_ns();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0)
+      $fatal(1, "no +period_ns= given");
+    return period;
+  endfunction
+
+  real PERIOD_NS = clock_period_ns();
   localparam int OFF_CYCLES = 300;
   localparam int SWITCH_CYCLES = 40;
   localparam int WATCHDOG_CYCLES = 200000;
@@ -499,7 +508,7 @@ module power_cycle_tb;
     dqo_ready = 1'b0;
     u_ref.reset_all();
 
-    $display("power: nif_top netlist with four nif_plane netlists, four states, timing off, clk %.1f ns", PERIOD_NS);
+    $display("power: nif_top netlist with four nif_plane netlists, four states, timing off, clk %.3f ns", PERIOD_NS);
     $display("power: models of the testbench: page buffers, array controllers, AXI master, rail switch, reference");
     $display("power: run: power-up, remap tables, traffic on every plane, power-down while it runs, %0d cycles off",
              OFF_CYCLES);

@@ -4,7 +4,16 @@
 
 module reset_x_tb;
 
-  localparam real PERIOD_NS = 7.5;
+  // The core clock's period comes from the make file (+period_ns), so that
+  // the netlist runs at the period of the release being built
+  function automatic real clock_period_ns();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0)
+      $fatal(1, "no +period_ns= given");
+    return period;
+  endfunction
+
+  real PERIOD_NS = clock_period_ns();
   localparam int UNKNOWN_CYCLES = 8;
   localparam int HELD_CYCLES = 16;
   localparam int WATCH_CYCLES = 400;
@@ -79,7 +88,7 @@ module reset_x_tb;
     {pb1_tx_ready, pb1_rx_valid, pb1_rx_kind, pb1_rx_data, ac1_ready, ac1_busy} = '0;
     {pb2_tx_ready, pb2_rx_valid, pb2_rx_kind, pb2_rx_data, ac2_ready, ac2_busy} = '0;
     {pb3_tx_ready, pb3_rx_valid, pb3_rx_kind, pb3_rx_data, ac3_ready, ac3_busy} = '0;
-    $display("reset: nif_top netlist, four states, timing off, clk %.1f ns, every register unknown", PERIOD_NS);
+    $display("reset: nif_top netlist, four states, timing off, clk %.3f ns, every register unknown", PERIOD_NS);
 
     // Run the clock from the unknown state first, so that the reset has
     // to clear what that state spread.

@@ -22,6 +22,8 @@ def arguments(description):
     parser.add_argument("--kit", nargs="+", default=[], help="cell and SRAM models of the kit")
     parser.add_argument("--case", help="bad case, CASE.edits and CASE.expected, which the check must fail")
     parser.add_argument("--timeout", type=int, default=300, help="seconds before the run counts as failed")
+    parser.add_argument("--period-ns", type=float,
+                        help="core clock period, passed to the bench as +period_ns")
     return parser
 
 
@@ -84,7 +86,10 @@ class Check:
             handle.write(f"+incdir+{os.path.abspath(self.args.out)}\n+incdir+{HERE}\n")
             for path in files:
                 handle.write(os.path.abspath(path) + "\n")
-        command = shlex.split(self.args.simulator) + [listing] + list(plusargs)
+        plusargs = list(plusargs)
+        if self.args.period_ns is not None:
+            plusargs.append(f"+period_ns={self.args.period_ns}")
+        command = shlex.split(self.args.simulator) + [listing] + plusargs
         self.say("running " + " ".join(shlex.quote(word) for word in command))
         start = time.time()
         verdict = None

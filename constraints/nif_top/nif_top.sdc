@@ -4,7 +4,7 @@
 # that shift paths get hold repair. Synthesis and sign-off read func.sdc or
 # pl_off.sdc ahead of it, which hold them low.
 
-set period 7.5
+set period 6.666
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]

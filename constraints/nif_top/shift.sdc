@@ -42,6 +42,6 @@ set_output_delay {*}$core -min 0.0 $outputs
 # it to the shift clock, because each enters a synchronizer or, in test mode,
 # reaches the registers' asynchronous clears directly.
 set asynchronous [get_ports {por_n rst_n axi_rst_n pwr_sw_ack}]
-set_max_delay 7.5 -ignore_clock_latency -from $asynchronous
+set_max_delay 6.666 -ignore_clock_latency -from $asynchronous
 # Leave out their hold and removal for the same reason.
 set_false_path -hold -from $asynchronous

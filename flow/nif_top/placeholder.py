@@ -4,7 +4,7 @@
 import argparse
 import os
 
-PERIOD = 7.5
+PERIOD = 6.666
 UNCERTAINTY = 0.22
 SITE = (0.48, 3.78)
 PIN_STEP = 0.96
