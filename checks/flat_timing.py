@@ -2,8 +2,8 @@
 
 import argparse
 import os
-import tomllib
 
+from port_budgets import budget_of, read_budgets
 from verdict import Verdict, progress
 
 
@@ -24,19 +24,13 @@ def slack(values, key):
     return None if value == "none" else float(value)
 
 
-def read_budgets(path):
-    with open(path, "rb") as stream:
-        config = tomllib.load(stream)
-    for port in config.get("timing", {}).get("port", []):
-        if "cmd_*" in port.get("name", []):
-            return {"input": float(port["input_ns"][1]), "output": float(port["output_ns"][1])}
-    raise SystemExit(f"flat timing: no south port budget (cmd_*) in {path}")
-
-
 def judge_links(verdict, path, budgets, where):
-    if not os.path.exists(path):
-        verdict.item(f"links/{where}", False, f"{path} is missing")
-        return
+    """Each plane's south links against the budget of their port's group"""
+    ports_path = os.path.join(os.path.dirname(path), "link_ports.tsv")
+    for needed in (path, ports_path):
+        if not os.path.exists(needed):
+            verdict.item(f"links/{where}", False, f"{needed} is missing")
+            return
     rows = []
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
@@ -46,15 +40,37 @@ def judge_links(verdict, path, budgets, where):
     if len(rows) != 8:
         verdict.item(f"links/{where}", False, f"{path} holds {len(rows)} rows, not 8")
         return
+    links = {}
+    with open(ports_path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        for line in stream:
+            if line.strip():
+                row = dict(zip(header, line.rstrip("\n").split("\t")))
+                links.setdefault((row["plane"], row["direction"]), []).append(row)
     for row in rows:
         key = f"links/{where}/{row['plane']}/{row['direction']}"
-        if row["worst"] == "none":
+        ports = links.get((row["plane"], row["direction"]), [])
+        if row["worst"] == "none" or not ports:
             verdict.item(key, False, "no timed south link")
             continue
-        delay = float(row["worst"])
-        budget = budgets[row["direction"]]
-        verdict.item(key, delay <= budget,
-                     f"longest {row['direction']} link {delay:.3f} ns ({row['port']}), budget {budget:.2f} ns")
+        worst = None
+        for port in ports:
+            if port["link"] == "none":
+                continue
+            budget = budget_of(budgets, port["port"], row["direction"])
+            if budget is None:
+                verdict.item(key, False, f"{port['port']} has no budget in the plane's configuration")
+                worst = None
+                break
+            margin = budget - float(port["link"])
+            if worst is None or margin < worst[0]:
+                worst = (margin, port["port"], float(port["link"]), budget)
+        if worst is None:
+            continue
+        margin, name, delay, budget = worst
+        verdict.item(key, margin >= 0.0,
+                     f"least room {margin:+.3f} ns on {name} ({delay:.3f} ns against {budget:.2f} ns); "
+                     f"longest {row['direction']} link {float(row['worst']):.3f} ns ({row['port']})")
 
 
 def main():

@@ -92,6 +92,9 @@ set clock_uncertainty [setting CHECK_SETUP_UNCERTAINTY]
 set south_ports [setting CHECK_SOUTH_PORTS]
 set links [open [file join $out_dir links.tsv] w]
 puts $links "plane\tdirection\tworst\tport\tdelay"
+# every port's link, for the budgets by port group
+set port_links [open [file join $out_dir link_ports.tsv] w]
+puts $port_links "plane\tdirection\tport\tlink"
 foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
   set sum 0.0
   set count 0
@@ -155,6 +158,9 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
             }
           }
         }
+        if {$delay ne "none"} {
+          puts $port_links "$plane\t$direction\t$name\t[finite $delay]"
+        }
         if {$delay ne "none" && ($worst eq "none" || $delay > $worst)} {
           set worst $delay
           set worst_port $name
@@ -165,6 +171,7 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
   }
 }
 close $links
+close $port_links
 
 # The reader takes a summary without this line as a session that failed
 puts $summary "finished\tyes"

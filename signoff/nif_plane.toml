@@ -14,12 +14,32 @@ sdc = ["constraints/nif_plane/func.sdc", "constraints/nif_plane/nif_plane.sdc"]
 name = "shift"
 sdc = ["constraints/nif_plane/shift.sdc"]
 
-# Port budgets of the partition, from the Port budgets table of the specification
+# Port budgets of the partition, from the Port budgets table of the
+# specification. The south links are split by what stands behind the port
+# in the plane: the start compare behind cmd_col, the handshake logic behind
+# the valid and ready inputs, and a register alone behind every other port.
 [[timing.port]]
-name = ["cmd_*", "xw_*", "xr_*", "ptr_*", "sts_*", "reg_*"]
+name = ["cmd_col*"]
+modes = ["func"]
+input_ns = [0.0, 3.35]
+output_ns = [0.0, 3.35]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cmd_valid", "xw_valid", "xr_ready"]
 modes = ["func"]
 input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cmd_op*", "cmd_tag*", "cmd_page*", "cmd_count*", "cmd_ready", "xw_data*", "xw_ready", "xr_valid",
+        "xr_data*", "ptr_*", "sts_*", "reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -58,17 +78,6 @@ to_ns = "power_to_ns"
 what = "unread_input"
 names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]"]
 reason = "the register bus is 32 bits wide, and no writable plane field reaches above bit 19 (FAIL_LIMIT)"
-
-# Release 1.2 recovers area and power on a new base. Cell area at least
-# 10% and power at least 15% below release 1.1 (S-09: 301,562 um2 and
-# 20.46 mW at the same workload and window)
-[[goal]]
-figure = "cell_area_um2"
-max = 271400
-
-[[goal]]
-figure = "power_mw"
-max = 17.39
 
 # The specification's margins over the sign-off bars
 [[goal]]

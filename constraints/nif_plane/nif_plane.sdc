@@ -4,7 +4,7 @@
 # paths get hold repair. Synthesis and the functional mode of sign-off read
 # func.sdc ahead of it, which holds scan_en low.
 
-set period 7.5
+set period 6.666
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]
@@ -23,12 +23,18 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# South links to the top: command, crossbar, pointers, status, register bus.
-# The budget is the top's longest link (3.56 ns in release 1.1), rounded up.
-set south {cmd_* xw_* xr_* ptr_* sts_* reg_*}
-set_input_delay {*}$core -max 3.6 [get_ports $south -filter "direction == input"]
+# South links to the top, by what stands behind the port in the plane: the
+# start compare behind cmd_col, the handshake logic behind the valid and
+# ready inputs, and a register alone behind the rest (Port budgets)
+set compare {cmd_col*}
+set handshake {cmd_valid xw_valid xr_ready}
+set direct {cmd_op* cmd_tag* cmd_page* cmd_count* cmd_ready xw_data* xw_ready xr_valid xr_data* ptr_* sts_* reg_*}
+set_input_delay {*}$core -max 3.35 [get_ports $compare]
+set_input_delay {*}$core -max 3.6 [get_ports $handshake]
+set_input_delay {*}$core -max 4.4 [get_ports $direct -filter "direction == input"]
+set_output_delay {*}$core -max 4.4 [get_ports $direct -filter "direction == output"]
+set south [concat $compare $handshake $direct]
 set_input_delay {*}$core -min 0.0 [get_ports $south -filter "direction == input"]
-set_output_delay {*}$core -max 3.6 [get_ports $south -filter "direction == output"]
 set_output_delay {*}$core -min 0.0 [get_ports $south -filter "direction == output"]
 
 # Page buffer and array controller, through the top's clamps and north buffers

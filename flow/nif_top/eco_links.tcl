@@ -5,7 +5,16 @@
 set log_tag eco
 source [file join [file dirname [file normalize [info script]]] .. .. checks flat_design.tcl]
 
-set budgets [dict create input [setting ECO_LINK_BUDGET_INPUT] output [setting ECO_LINK_BUDGET_OUTPUT]]
+# budgets by port group: pattern, input and output budget, first match wins
+set budgets [setting ECO_LINK_BUDGETS]
+proc link_budget {name direction} {
+  foreach {pattern input output} $::budgets {
+    if {[string match $pattern $name] || [string match $pattern [lindex [split $name {[}] 0]]} {
+      return [expr {$direction eq "input" ? $input : $output}]
+    }
+  }
+  error "eco: no budget for the south port $name"
+}
 set guard [setting ECO_LINK_GUARD]
 set patterns [setting ECO_SOUTH_PORTS]
 set out_file [setting ECO_OUT]
@@ -71,7 +80,7 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
         set link $value
       }
     }
-    set budget [dict get $budgets $direction]
+    set budget [link_budget $name $direction]
     if {$link eq "none" || $link <= $budget - $guard} {
       continue
     }
@@ -96,4 +105,4 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
 puts $output "finished\t$over"
 close $output
 file rename -force $out_file.new $out_file
-puts "eco: $over south links within $guard ns of their budget ([dict get $budgets input] ns in, [dict get $budgets output] ns out) or over it"
+puts "eco: $over south links within $guard ns of their group's budget or over it"

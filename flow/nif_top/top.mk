@@ -73,9 +73,7 @@ TOP_LAYOUT_ENV += ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_HOLD_LISTS="$(TOP_E
     ECO_LINK_LIST=$(TOP_ECO_DIR)/links.tsv
 # The plane's south links and their budget, as the flat timing check reads them
 TOP_ECO_LINK_GUARD ?= 0.05
-top_eco_budget = $(shell $(PYTHON) -c 'import sys, tomllib; \
-    ports = tomllib.load(open("signoff/nif_plane.toml", "rb"))["timing"]["port"]; \
-    print([port for port in ports if "cmd_*" in port["name"]][0][sys.argv[1] + "_ns"][1])' $(1))
+top_eco_budgets = $(shell $(PYTHON) checks/port_budgets.py signoff/nif_plane.toml --tcl | tr '\n' ' ')
 
 $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/drt.odb flow/nif_top/eco_extract.tcl $(TOP_LAYOUT_SCRIPTS)
 	$(call top_stage,eco_extract)
@@ -92,13 +90,12 @@ $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_EC
 	@grep '^eco:.*hold paths' $(TOP_ECO_DIR)/flat_$*.log
 
 $(TOP_ECO_DIR)/links.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
-    flow/nif_top/eco_links.tcl checks/flat_design.tcl signoff/nif_top.toml signoff/nif_plane.toml
+    flow/nif_top/eco_links.tcl checks/flat_design.tcl checks/port_budgets.py signoff/nif_top.toml signoff/nif_plane.toml
 	@echo "top: flat south links at the slow corner, log in $(TOP_ECO_DIR)/links.log"
 	@CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
 	    CHECK_PLANE_SPEF=$(TOP_LAYOUT_PLANE_DIR)/final.spef CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/drt.v \
 	    CHECK_TOP_SPEF=$(TOP_ECO_DIR)/drt.spef CHECK_SDC="$(call check_mode_sdc,func)" \
-	    ECO_LINK_BUDGET_INPUT=$(call top_eco_budget,input) \
-	    ECO_LINK_BUDGET_OUTPUT=$(call top_eco_budget,output) ECO_LINK_GUARD=$(TOP_ECO_LINK_GUARD) \
+	    ECO_LINK_BUDGETS="$(top_eco_budgets)" ECO_LINK_GUARD=$(TOP_ECO_LINK_GUARD) \
 	    ECO_SOUTH_PORTS="$(CHECK_SOUTH_PORTS)" ECO_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) ECO_OUT=$@ \
 	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit flow/nif_top/eco_links.tcl \
 	    > $(TOP_ECO_DIR)/links.log 2>&1 || { tail -n 20 $(TOP_ECO_DIR)/links.log; exit 1; }
