@@ -121,6 +121,10 @@ CHECK_SKEW_PLANE_NS ?= 0.20
 # The setup margin of clk, since hold cells can absorb skew but setup can only lose it
 CHECK_SKEW_TOP_NS ?= 0.22
 CHECK_SKEW_CROSSING_NS ?= 0.22
+# Top pairs left out of the top's limit, with the reason that the check prints
+CHECK_SKEW_EXCEPTION ?= u_clock_div.divider_q*/CLK
+CHECK_SKEW_EXCEPTION_REASON ?= the divider is clocked early on purpose so that the AXI registers behind it \
+    arrive at the core registers' mean, and its pairs are timed by the sign-off and flat timing checks
 
 # Measure one corner: mode, corner, output folder, constraint files
 define check_skew_session
@@ -136,7 +140,8 @@ endef
 
 check_skew = $(CHECK_PYTHON) checks/clock_skew.py --dir $(1) --mode $(CHECK_SKEW_MODE) --corners $(2) \
     --plane-limit $(CHECK_SKEW_PLANE_NS) --top-limit $(CHECK_SKEW_TOP_NS) --crossing-limit $(CHECK_SKEW_CROSSING_NS) \
-    --plane-def $(CHECK_PLANE_DIR)/final.def
+    --plane-def $(CHECK_PLANE_DIR)/final.def \
+    $(if $(CHECK_SKEW_EXCEPTION),--exception '$(CHECK_SKEW_EXCEPTION)' --exception-reason "$(CHECK_SKEW_EXCEPTION_REASON)") $(3)
 
 check-clock-skew: $(CHECK_SKEW_INPUTS)
 	$(foreach corner,$(CHECK_CORNERS),\
@@ -144,11 +149,20 @@ check-clock-skew: $(CHECK_SKEW_INPUTS)
 	@$(call check_skew,$(CHECK_SKEW_DIR),$(CHECK_CORNERS)) | tee $(CHECK_SKEW_DIR)/verdict.log; exit $${PIPESTATUS[0]}
 
 CHECK_SKEW_BAD_DIR = $(CHECK_DIR)/bad/skew
+# Hand-made arrivals with the divider's pairs, a pair over the limit beside
+# them and an exception that matches no register
+CHECK_SKEW_PAIRS_BAD_DIR = $(CHECK_DIR)/bad/skew_pairs
+CHECK_SKEW_STALE = --exception 'u_axi_div.divider_q*/CLK' --exception-reason 'a register that the design no longer holds'
 
-check-clock-skew-bad: $(CHECK_SKEW_INPUTS) $(CHECK_CASES)/static_clock_skew_bad.sdc $(CHECK_CASES)/static_clock_skew_bad.expected
+check-clock-skew-bad: $(CHECK_SKEW_INPUTS) $(CHECK_CASES)/static_clock_skew_bad.sdc $(CHECK_CASES)/static_clock_skew_bad.expected \
+    $(CHECK_CASES)/static_clock_skew_pairs_bad.py $(CHECK_CASES)/static_clock_skew_pairs_bad.expected
 	$(call check_skew_session,$(CHECK_SKEW_MODE),slow,$(CHECK_SKEW_BAD_DIR)/$(CHECK_SKEW_MODE)_slow,\
 	    $(call check_mode_sdc,$(CHECK_SKEW_MODE)) $(CHECK_CASES)/static_clock_skew_bad.sdc)
 	$(call check_must_fail,clock_skew,$(call check_skew,$(CHECK_SKEW_BAD_DIR),slow))
+	@rm -rf $(CHECK_SKEW_PAIRS_BAD_DIR)
+	@$(CHECK_PYTHON) $(CHECK_CASES)/static_clock_skew_pairs_bad.py $(CHECK_SKEW_PAIRS_BAD_DIR)
+	$(call check_must_fail,clock_skew_pairs,$(call check_skew,$(CHECK_SKEW_PAIRS_BAD_DIR),slow,$(CHECK_SKEW_STALE)))
+	@grep '^EXCEPTION' $(CHECK_DIR)/bad/clock_skew_pairs.log || { echo "checks: clock_skew_pairs left out no pair"; exit 1; }
 
 # Clamps of the plane outputs in the top netlist
 CHECK_CLAMPS = $(CHECK_PYTHON) checks/clamps.py --plane-lef $(CHECK_PLANE_DIR)/nif_plane.lef --liberty $(CHECK_CELL_LIB)
@@ -323,3 +337,63 @@ check-plane-fragments-bad: checks/plane_fragments.py checks/kit_markers.py check
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# Paths by class, with both levels linked flat before the top is routed:
+# the plane's database of CLASS_PLANE_STAGE and the top's of
+# CLASS_TOP_STAGE, each with the parasitics that the layout estimates from
+# its global routes (grt), or from its placement (place and cts); final
+# reads the extracted SPEF instead.
+# Setup at the slow corner and hold at the fast one, in the functional mode.
+CLASS_DIR ?= $(CHECK_DIR)/classes
+CLASS_PLANE_STAGE ?= grt
+CLASS_TOP_STAGE ?= grt
+CLASS_SETRC ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+CLASS_PATH_LIMIT ?= 20000
+# Paths are read up to this slack, so that each class shows its worst path
+# even where it passes
+CLASS_READ_LIMIT ?= 1.5
+CLASS_SETUP_BOUND ?= 0.15
+CLASS_HOLD_BOUND ?= 0.05
+CLASS_PLANE_LIB_slow = $(CHECK_PLANE_DIR)/nif_plane_slow.lib
+CLASS_PLANE_LIB_fast = $(CHECK_PLANE_DIR)/nif_plane_fast.lib
+
+# Netlist and parasitics of one level: level, layout folder, stage,
+# libraries, and the extracted parasitics that a final stage reads
+define class_level
+	@mkdir -p $(CLASS_DIR)
+	@if [ "$(3)" = final ]; then cp $(2)/final.v $(CLASS_DIR)/$(1).v; cp $(5) $(CLASS_DIR)/$(1).spef; \
+	else echo "classes: estimating $(1) at $(3)"; \
+	    CHECK_ODB=$(2)/$(3).odb CHECK_ESTIMATE=$(if $(filter grt,$(3)),global_routing,placement) CHECK_LIBS="$(4)" CHECK_SETRC=$(CLASS_SETRC) \
+	    CHECK_OUT_SPEF=$(CLASS_DIR)/$(1).spef CHECK_OUT_NETLIST=$(CLASS_DIR)/$(1).v \
+	    $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/estimate_level.tcl > $(CLASS_DIR)/$(1).log 2>&1 \
+	    || { tail -n 15 $(CLASS_DIR)/$(1).log; exit 1; }; fi
+endef
+
+# One side at one corner: side, corner, folder
+define class_session
+	@mkdir -p $(3) && rm -f $(3)/paths.tsv $(3)/gates.tsv
+	@echo "classes: $(1) paths at $(2), log in $(3)/session.log"
+	@CHECK_MODE=func CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_SIDE=$(1) \
+	    CHECK_ESTIMATED=$(if $(filter-out final,$(CLASS_PLANE_STAGE) $(CLASS_TOP_STAGE)),1,0) \
+	    CHECK_SLACK_LIMIT=$(CLASS_READ_LIMIT) CHECK_PATH_LIMIT=$(CLASS_PATH_LIMIT) \
+	    CHECK_PLANE_NETLIST=$(CLASS_DIR)/plane.v CHECK_PLANE_SPEF=$(CLASS_DIR)/plane.spef \
+	    CHECK_TOP_NETLIST=$(CLASS_DIR)/top.v CHECK_TOP_SPEF=$(CLASS_DIR)/top.spef \
+	    CHECK_SDC="$(call check_mode_sdc,func)" \
+	    $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/path_classes.tcl > $(3)/session.log 2>&1 \
+	    || { tail -n 15 $(3)/session.log; exit 1; }
+	@grep -q '^classes: done' $(3)/session.log || { echo "classes: the session did not finish"; exit 1; }
+
+endef
+
+path-classes: checks/path_classes.tcl checks/path_classes.py checks/estimate_level.tcl checks/flat_design.tcl \
+    $(if $(filter final,$(CLASS_TOP_STAGE)),check-top-spef)
+	$(call class_level,plane,$(CHECK_PLANE_DIR),$(CLASS_PLANE_STAGE),$(CHECK_LIBS_slow),$(CHECK_PLANE_DIR)/final.spef)
+	$(call class_level,top,$(CHECK_TOP_DIR),$(CLASS_TOP_STAGE),$(CHECK_LIBS_slow) $(CLASS_PLANE_LIB_slow),$(CHECK_TOP_SPEF))
+	$(call class_session,max,slow,$(CLASS_DIR)/setup)
+	$(call class_session,min,fast,$(CLASS_DIR)/hold)
+	@$(CHECK_PYTHON) checks/path_classes.py $(CLASS_DIR)/setup/paths.tsv --bound $(CLASS_SETUP_BOUND) \
+	    --title "setup, slow corner" | tee $(CLASS_DIR)/setup.txt
+	@$(CHECK_PYTHON) checks/path_classes.py $(CLASS_DIR)/hold/paths.tsv --bound $(CLASS_HOLD_BOUND) \
+	    --title "hold, fast corner" | tee $(CLASS_DIR)/hold.txt
+
+.PHONY: path-classes

@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import statistics
@@ -117,7 +118,16 @@ def main():
                         help="ns, a plane register against a top register that a path joins through the plane's pins")
     parser.add_argument("--plane-def", help="placed plane, for the place of the earliest and latest sinks")
     parser.add_argument("--extremes", type=int, default=10)
+    parser.add_argument("--exception", action="append", default=[], metavar="PATTERN",
+                        help="clock pins whose top pairs are left out of --top-limit, as a glob "
+                             "in which [] is a set of characters, so a bus bit needs [[]N[]]")
+    parser.add_argument("--exception-reason", action="append", default=[], metavar="TEXT",
+                        help="the written reason of each --exception, in the same order")
     arguments = parser.parse_args()
+    if len(arguments.exception) != len(arguments.exception_reason):
+        parser.error("each --exception needs its own --exception-reason")
+    if not all(reason.strip() for reason in arguments.exception_reason):
+        parser.error("an --exception-reason is empty")
 
     verdict = Verdict("clock skew")
     summary = []
@@ -157,22 +167,51 @@ def main():
         # 5 mm long and most of its registers share no path.
         pairs = [(arrival[pair["capture"]] - arrival[pair["launch"]], pair["launch"], pair["capture"])
                  for pair in tables["top_pairs"] if pair["launch"] in arrival and pair["capture"] in arrival]
-        worst_pair = max(pairs, key=lambda pair: abs(pair[0])) if pairs else None
+
+        # pairs left out by an exception
+        excepted_pin = {}
+        for pin in arrival:
+            for pattern in arguments.exception:
+                if fnmatch.fnmatchcase(pin, pattern):
+                    excepted_pin[pin] = pattern
+                    break
+        left_out = {pattern: [] for pattern in arguments.exception}
+        judged = []
+        for pair in pairs:
+            pattern = excepted_pin.get(pair[1]) or excepted_pin.get(pair[2])
+            (left_out[pattern] if pattern else judged).append(pair)
+        for pattern, reason in zip(arguments.exception, arguments.exception_reason):
+            if not left_out[pattern]:
+                verdict.item(f"exception/{where}", False,
+                             f"no pair of top registers joined by a path has a clock pin that matches {pattern}, "
+                             f"so the exception is stale ({reason})")
+                continue
+            worst_left = max(left_out[pattern], key=lambda pair: abs(pair[0]))
+            print(f"EXCEPTION top/{where}: {len(left_out[pattern])} pairs of {pattern} left out, "
+                  f"worst {worst_left[0]:+.3f} ns from {worst_left[1]} to {worst_left[2]}: {reason}", flush=True)
+
+        worst_pair = max(judged, key=lambda pair: abs(pair[0])) if judged else None
         if not top:
             verdict.item(f"top/{where}", False, f"no top register on {arguments.clock} has an arrival")
         elif worst_pair is None:
-            verdict.item(f"top/{where}", False, f"no pair of top registers on {arguments.clock} is joined by a path")
+            verdict.item(f"top/{where}", False, f"no pair of top registers on {arguments.clock} is joined by a path"
+                         + (" outside the exceptions" if arguments.exception else ""))
         else:
             verdict.item(f"top/{where}", abs(worst_pair[0]) <= arguments.top_limit,
-                         f"{len(pairs)} pairs of top registers joined by a path, worst {worst_pair[0]:+.3f} ns "
+                         f"{len(judged)} pairs of top registers joined by a path, worst {worst_pair[0]:+.3f} ns "
                          f"(capture less launch) from {worst_pair[1]} to {worst_pair[2]}, against "
                          f"{arguments.top_limit:.3f} ns; all {len(top)} registers spread {top_spread:.3f} ns")
         row("top", "registers", len(top))
         row("top", "register mean", top_mean)
         row("top", "register spread", top_spread)
-        row("top", "pairs joined by a path", len(pairs))
+        row("top", "pairs joined by a path", len(judged))
         row("top", "worst pair", None if worst_pair is None else abs(worst_pair[0]), arguments.top_limit,
             "-" if worst_pair is None else ("PASS" if abs(worst_pair[0]) <= arguments.top_limit else "FAIL"))
+        for pattern, left in left_out.items():
+            if left:
+                row("top", f"pairs of {pattern} left out", len(left))
+                row("top", f"worst pair of {pattern}", max(abs(pair[0]) for pair in left), arguments.top_limit,
+                    "EXCEPTION")
         for clock in sorted({sink["clock"] for sink in clocked if sink["level"] == "top"} - {arguments.clock}):
             others = [sink["arrival"] for sink in clocked if sink["level"] == "top" and sink["clock"] == clock]
             row("top", f"{clock} register spread", spread(others))
@@ -312,6 +351,8 @@ def main():
                      "Cross is the largest difference between a plane and a top register joined through the plane's pins.\n"
                      f"Limits: plane {arguments.plane_limit:.3f}, top {arguments.top_limit:.3f}, "
                      f"cross {arguments.crossing_limit:.3f}.\n")
+        for pattern, reason in zip(arguments.exception, arguments.exception_reason):
+            stream.write(f"Top pairs of {pattern} are left out of the top's limit: {reason}\n")
         for corner, lines in report:
             stream.write(f"\n{corner}\n")
             stream.write("\n".join(lines) + "\n")

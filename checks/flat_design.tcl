@@ -76,7 +76,12 @@ proc read_flat_design {} {
   puts "$log_tag: $open_outputs outputs that drive nothing, $unannotated other drivers without parasitics"
   set partly 0
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partly
-  if {$unannotated > 0 || $partly > 0} {
+  # Parasitics estimated from a placement leave out nets whose pins stand
+  # together (a tie cell beside its pin); those are counted and read as
+  # having no wire.
+  if {[info exists ::env(CHECK_ESTIMATED)] && $::env(CHECK_ESTIMATED) eq "1"} {
+    puts "$log_tag: estimated parasitics: $unannotated drivers without any are read as having no wire"
+  } elseif {$unannotated > 0 || $partly > 0} {
     error "$log_tag: $unannotated drivers have no parasitics and $partly have some missing"
   }
 
