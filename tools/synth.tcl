@@ -2,11 +2,12 @@
 
 # Words: -top NAME -out FOLDER -threads N, then -lib, -lef, -sdc, -sdc_dir,
 # -param NAME=VALUE, -blackbox MODULE and -rtl FILE, each as often as needed.
+# -aim SHARE builds for that share of the period.
 # For an ECO, -choices FILE records how the operators were built and -like
 # FILE builds them as a recorded run did.
-set settings [dict create -threads 1 -lib {} -lef {} -sdc {} -sdc_dir {} -param {} -blackbox {} -rtl {} -choices {} -like {}]
+set settings [dict create -threads 1 -aim 1 -lib {} -lef {} -sdc {} -sdc_dir {} -param {} -blackbox {} -rtl {} -choices {} -like {}]
 foreach {key value} $argv {
-    if {$key in {-top -out -threads -choices -like}} {
+    if {$key in {-top -out -threads -aim -choices -like}} {
         dict set settings $key $value
     } elseif {[dict exists $settings $key]} {
         dict lappend settings $key $value
@@ -67,6 +68,16 @@ foreach folder [dict get $settings -sdc_dir] { lappend words -read_dir $folder }
 foreach file [dict get $settings -sdc] {
     puts "synth: reading $file"
     read_sdc {*}$words $file
+}
+
+# Aim short of the period. gatesyn keeps no margin of its own, and at the
+# full 6.666 ns the layouts lost the deepest paths of both levels (the
+# plane's register answer, the top's register file and output list) to the
+# clock tree's skew and derates and to the routed wires.
+set aim [dict get $settings -aim]
+if {$aim < 1} {
+    set_layout_estimate -figures [list aim $aim]
+    puts "synth: aiming at $aim of the period"
 }
 
 # Build, keeping the inner stages for the equivalence check

@@ -51,7 +51,9 @@ PLANE_SYNTH_DIR ?= build/synth/nif_plane
 PLANE_SYNTH_PARAMS ?=
 PLANE_RTL = $(call design_files,nif_plane)
 PLANE_SDC = constraints/nif_plane/func.sdc constraints/nif_plane/nif_plane.sdc
-PLANE_SYNTH_WORDS = -top nif_plane -out $(PLANE_SYNTH_DIR) -threads $(TOOL_THREADS) \
+# Share of the period that synthesis builds for
+SYNTH_AIM ?= 0.9
+PLANE_SYNTH_WORDS = -top nif_plane -out $(PLANE_SYNTH_DIR) -threads $(TOOL_THREADS) -aim $(SYNTH_AIM) \
     $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -lef ,$(SYNTH_LEFS)) \
     -sdc_dir $(SDC_HELPERS) $(addprefix -sdc ,$(PLANE_SDC)) \
     $(addprefix -param ,$(PLANE_SYNTH_PARAMS)) $(addprefix -rtl ,$(PLANE_RTL))
@@ -70,7 +72,7 @@ synth-plane: $(PLANE_SYNTH_DIR)/synth.v
 TOP_SYNTH_DIR ?= build/synth/nif_top
 TOP_RTL = $(call design_files,nif_top)
 TOP_SDC = constraints/nif_top/func.sdc constraints/nif_top/nif_top.sdc
-TOP_SYNTH_WORDS = -top nif_top -out $(TOP_SYNTH_DIR) -threads $(TOOL_THREADS) \
+TOP_SYNTH_WORDS = -top nif_top -out $(TOP_SYNTH_DIR) -threads $(TOOL_THREADS) -aim $(SYNTH_AIM) \
     $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -lef ,$(SYNTH_LEFS)) \
     -sdc_dir $(SDC_HELPERS) $(addprefix -sdc ,$(TOP_SDC)) \
     -blackbox nif_plane $(addprefix -rtl ,$(TOP_RTL))
