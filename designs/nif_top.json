@@ -66,7 +66,8 @@
       "tb/page_buffer_model.sv",
       "tb/power_switch_model.sv",
       "tb/stream_checker.sv",
-      "tb/nif_top_tb.sv"
+      "tb/nif_top_tb.sv",
+      "tb/iso_check.sv"
     ],
     "inc": [],
     "data": [

@@ -71,4 +71,19 @@ bench-rejected: $(foreach v,$(REJECTED_VARIANTS),$(REJECTED_DIR)/$(v)/obj/$(BENC
 	if [ -n "$$wrong" ]; then echo "rejected: cases not failed as they must:$$wrong"; exit 1; fi; \
 	echo "rejected: every variant failed each of its cases"
 
-.PHONY: bench-rejected
+
+# The isolation check on a design that clamps a plane before it has
+# drained: the off/on run must fail on the check
+ISO_BAD_VARIANT = iso_before_drain
+
+bench-iso-bad: $(REJECTED_DIR)/$(ISO_BAD_VARIANT)/obj/$(BENCH_TOP)
+	@log=$(REJECTED_DIR)/$(ISO_BAD_VARIANT)/power_cycle.log; \
+	$(REJECTED_DIR)/$(ISO_BAD_VARIANT)/obj/$(BENCH_TOP) +test=power_cycle +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'Error.*iso_check: clamp enable' $$log; then \
+	  echo "rejected: $(ISO_BAD_VARIANT) fails the isolation check as it must"; \
+	  grep -m1 'iso_check: clamp enable' $$log; \
+	else \
+	  echo "rejected: $(ISO_BAD_VARIANT) passed the isolation check, see $$log"; exit 1; \
+	fi
+
+.PHONY: bench-rejected bench-iso-bad
