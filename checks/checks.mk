@@ -88,7 +88,7 @@ CHECK_SETUP_UNCERTAINTY ?= 0.22
 define check_flat_session
 	@mkdir -p $(3) && rm -f $(3)/summary.tsv
 	@echo "checks: flat timing of $(1) at $(2), log in $(3)/session.log"
-	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" \
+	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SPEF_DIR=$(CHECK_DIR)/spef CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" \
 	    CHECK_PLANE_NETLIST=$(CHECK_PLANE_DIR)/final.v CHECK_PLANE_SPEF=$(CHECK_PLANE_DIR)/final.spef \
 	    CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SDC="$(4)" \
 	    CHECK_SOUTH_PORTS="$(CHECK_SOUTH_PORTS)" CHECK_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) \
@@ -130,7 +130,7 @@ CHECK_SKEW_EXCEPTION_REASON ?= the divider is clocked early on purpose so that t
 define check_skew_session
 	@mkdir -p $(3) && rm -f $(3)/*.tsv
 	@echo "checks: clock arrivals of $(1) at $(2), log in $(3)/session.log"
-	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_BANK_CELL=$(SRAM_CELL) \
+	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SPEF_DIR=$(CHECK_DIR)/spef CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_BANK_CELL=$(SRAM_CELL) \
 	    CHECK_PLANE_NETLIST=$(CHECK_PLANE_DIR)/final.v CHECK_PLANE_SPEF=$(CHECK_PLANE_DIR)/final.spef \
 	    CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SDC="$(4)" \
 	    $(PNR) -threads $(CHECK_THREADS) -no_splash -exit checks/clock_skew.tcl > $(3)/session.log 2>&1 \
@@ -373,7 +373,7 @@ endef
 define class_session
 	@mkdir -p $(3) && rm -f $(3)/paths.tsv $(3)/gates.tsv
 	@echo "classes: $(1) paths at $(2), log in $(3)/session.log"
-	@CHECK_MODE=func CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_SIDE=$(1) \
+	@CHECK_MODE=func CHECK_CORNER=$(2) CHECK_SPEF_DIR=$(CHECK_DIR)/spef CHECK_OUT=$(3) CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_SIDE=$(1) \
 	    CHECK_ESTIMATED=$(if $(filter-out final,$(CLASS_PLANE_STAGE) $(CLASS_TOP_STAGE)),1,0) \
 	    CHECK_SLACK_LIMIT=$(CLASS_READ_LIMIT) CHECK_PATH_LIMIT=$(CLASS_PATH_LIMIT) \
 	    CHECK_PLANE_NETLIST=$(CLASS_DIR)/plane.v CHECK_PLANE_SPEF=$(CLASS_DIR)/plane.spef \

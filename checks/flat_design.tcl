@@ -7,6 +7,30 @@ proc setting {name} {
   return $::env($name)
 }
 
+# Capacitance of each corner against the extraction, as sign-off extracts
+# it (the C_UNIT of its SPEF)
+set ::corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# A copy of a SPEF with the corner's capacitance unit, in CHECK_SPEF_DIR
+proc corner_spef {path} {
+  set corner [setting CHECK_CORNER]
+  if {![dict exists $::corner_cap_scale $corner]} {
+    error "$::log_tag: no capacitance scale for the corner $corner"
+  }
+  set scale [dict get $::corner_cap_scale $corner]
+  set folder [file join [setting CHECK_SPEF_DIR] $corner]
+  file mkdir $folder
+  set copy [file join $folder [string map {/ _} [string trimleft $path ./]]]
+  exec sed "1,60s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $path > $copy
+  set head [open $copy]
+  set text [read $head 4000]
+  close $head
+  if {![regexp "\\*C_UNIT $scale PF" $text]} {
+    error "$::log_tag: $path has no C_UNIT of 1 PF to scale"
+  }
+  return $copy
+}
+
 # Read both levels with their parasitics and the mode's constraints, and
 # return the plane instances. The caller sets log_tag, which starts every
 # message and error.
@@ -34,12 +58,13 @@ proc read_flat_design {} {
   if {$planes ne {u_plane0 u_plane1 u_plane2 u_plane3}} {
     error "$log_tag: expected u_plane0 to u_plane3, found $planes"
   }
+  set plane_spef [corner_spef [setting CHECK_PLANE_SPEF]]
   foreach plane $planes {
     puts "$log_tag: parasitics of $plane"
-    read_spef -path $plane [setting CHECK_PLANE_SPEF]
+    read_spef -path $plane $plane_spef
   }
   puts "$log_tag: parasitics of the top"
-  read_spef [setting CHECK_TOP_SPEF]
+  read_spef [corner_spef [setting CHECK_TOP_SPEF]]
 
   # Stop on a net without parasitics, since a wrong -path or a stale SPEF
   # leaves nets unannotated without an error. An output that drives nothing

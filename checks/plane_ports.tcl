@@ -11,7 +11,7 @@ foreach lib [setting CHECK_LIBS] {
   read_liberty $lib
 }
 read_db [setting CHECK_ODB]
-read_spef [setting CHECK_SPEF]
+read_spef [corner_spef [setting CHECK_SPEF]]
 set ::clock_tree_built 1
 foreach sdc [setting CHECK_SDC] {
   read_sdc $sdc
