@@ -70,6 +70,7 @@ proc read_libraries {{corners ""}} {
     set corners $::CORNERS
   }
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     foreach lib $::LIB_FILES($corner) {
       read_liberty -corner $corner $lib
@@ -134,9 +135,53 @@ proc read_constraints {{sdc ""}} {
 
   source $::SETRC_FILE
   restore_via_resistance
+  scale_corner_capacitance
   set_dont_use $::DONT_USE_CELLS
   if {[info exists ::MAX_TRANSITION]} {
     set_max_transition $::MAX_TRANSITION [current_design]
+  }
+}
+
+# Scale the layers' capacitance at each corner of CORNER_CAP_SCALE, as
+# sign-off extracts its slow corner with 1.12 times the capacitance and its
+# fast corner with 0.88 times. Estimated at 1.0, the flow read setup up to
+# 0.33 ns better than sign-off and hold better too.
+proc scale_corner_capacitance {} {
+  if {![info exists ::CORNER_CAP_SCALE]} {
+    return
+  }
+  set input [open $::SETRC_FILE]
+  set lines [split [read $input] \n]
+  close $input
+  foreach {corner scale} $::CORNER_CAP_SCALE {
+    if {![info exists ::loaded_corners] || $corner ni $::loaded_corners} {
+      continue
+    }
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner -fitted
+      } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+        set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+      }
+    }
+  }
+}
+
+# Read an extracted SPEF for each corner, with the corner's capacitance
+# unit of CORNER_CAP_SCALE in a copy beside it
+proc read_corner_spef {spef {corners {}}} {
+  if {[llength $corners] == 0} {
+    set corners $::CORNERS
+  }
+  foreach corner $corners {
+    set scale 1.0
+    if {[info exists ::CORNER_CAP_SCALE] && [dict exists $::CORNER_CAP_SCALE $corner]} {
+      set scale [dict get $::CORNER_CAP_SCALE $corner]
+    }
+    set copy [file rootname $spef]_$corner.spef
+    exec sed "1,60s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    read_spef -corner $corner $copy
+    file delete $copy
   }
 }
 

@@ -24,8 +24,8 @@ if {$view eq "lef"} {
   close $output
   read_constraints_with_tree $sdc
 
-  set_extraction_rules_file $RCX_RULES
-  extract_parasitics -for_timing
+  # time from the routed layout's parasitics at the corner's capacitance
+  read_corner_spef [file join $BUILD_DIR final.spef] [list $view]
   set lib [file join $BUILD_DIR ${DESIGN_NAME}_$view.lib]
   write_timing_model -corner $view -library_name ${DESIGN_NAME}_$view $lib
   puts "wrote $lib"

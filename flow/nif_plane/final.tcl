@@ -21,6 +21,6 @@ write_verilog [file join $BUILD_DIR final.v]
 extract_parasitics -ext_model_file $RCX_RULES
 set spef [file join $BUILD_DIR final.spef]
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef
 report_timing_summary final
 stage_end

@@ -26,6 +26,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $RCX_RULES
 set spef [file join $BUILD_DIR final.spef]
 write_spef $spef
-read_spef $spef
+read_corner_spef $spef
 report_timing_summary final
 stage_end

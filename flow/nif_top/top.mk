@@ -73,6 +73,11 @@ TOP_LAYOUT_ENV += ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_HOLD_LISTS="$(TOP_E
     ECO_LINK_LIST=$(TOP_ECO_DIR)/links.tsv
 # The plane's south links and their budget, as the flat timing check reads them
 TOP_ECO_LINK_GUARD ?= 0.05
+# The flat setup margin that the ECO sizes top paths to, and the slew at a
+# plane pin over which it sizes up the pin's driver: the planes' views
+# limit their inputs to 0.63 ns
+TOP_ECO_SETUP_TARGET ?= 0.15
+TOP_ECO_PLANE_PIN_SLEW ?= 0.60
 top_eco_budgets = $(shell $(PYTHON) checks/port_budgets.py signoff/nif_plane.toml --tcl | tr '\n' ' ')
 
 $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/drt.odb flow/nif_top/eco_extract.tcl $(TOP_LAYOUT_SCRIPTS)
@@ -81,7 +86,8 @@ $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/drt.odb flow/n
 $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
     flow/nif_top/eco_flat.tcl checks/flat_design.tcl signoff/nif_top.toml
 	@echo "top: flat hold paths of $* at the fast corner, log in $(TOP_ECO_DIR)/flat_$*.log"
-	@CHECK_LIBS="$(CHECK_LIBS_fast)" CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
+	@CHECK_LIBS="$(CHECK_LIBS_fast)" CHECK_CORNER=fast CHECK_SPEF_DIR=$(TOP_ECO_DIR)/spef \
+	    CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
 	    CHECK_PLANE_SPEF=$(TOP_LAYOUT_PLANE_DIR)/final.spef CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/drt.v \
 	    CHECK_TOP_SPEF=$(TOP_ECO_DIR)/drt.spef CHECK_SDC="$(call check_mode_sdc,$*)" ECO_MODE=$* \
 	    ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_OUT=$@ \
@@ -92,11 +98,13 @@ $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_EC
 $(TOP_ECO_DIR)/links.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
     flow/nif_top/eco_links.tcl checks/flat_design.tcl checks/port_budgets.py signoff/nif_top.toml signoff/nif_plane.toml
 	@echo "top: flat south links at the slow corner, log in $(TOP_ECO_DIR)/links.log"
-	@CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
+	@CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_CORNER=slow CHECK_SPEF_DIR=$(TOP_ECO_DIR)/spef \
+	    CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
 	    CHECK_PLANE_SPEF=$(TOP_LAYOUT_PLANE_DIR)/final.spef CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/drt.v \
 	    CHECK_TOP_SPEF=$(TOP_ECO_DIR)/drt.spef CHECK_SDC="$(call check_mode_sdc,func)" \
 	    ECO_LINK_BUDGETS="$(top_eco_budgets)" ECO_LINK_GUARD=$(TOP_ECO_LINK_GUARD) \
 	    ECO_SOUTH_PORTS="$(CHECK_SOUTH_PORTS)" ECO_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) ECO_OUT=$@ \
+	    ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) ECO_PLANE_PIN_SLEW=$(TOP_ECO_PLANE_PIN_SLEW) \
 	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit flow/nif_top/eco_links.tcl \
 	    > $(TOP_ECO_DIR)/links.log 2>&1 || { tail -n 20 $(TOP_ECO_DIR)/links.log; exit 1; }
 	@grep '^eco:.*south links' $(TOP_ECO_DIR)/links.log
