@@ -88,4 +88,36 @@ measure: measure-plane measure-top measure-bad
 	@$(MEASURE) record --run '$(MEASURE_RUN)' --title '$(MEASURE_TITLE)' --commit $(MEASURE_COMMIT) \
 	    --bad $(MEASURE_DIR)/bad.txt --out $(MEASURE_RECORD) $(MEASURE_DIR)/nif_plane.rst $(MEASURE_DIR)/nif_top.rst
 
-.PHONY: measure measure-plane measure-top measure-bad
+# Reach of each level's spare groups: the farthest logic cell that a group
+# serves and the delay of a spare's net to it at the slow corner
+SPARE_REACH_DIR ?= $(MEASURE_DIR)/spare_reach
+SPARE_REACH_PLANE_ODB ?= $(PLANE_LAYOUT_DIR)/final.odb
+SPARE_REACH_TOP_ODB ?= $(TOP_LAYOUT_DIR)/final.odb
+SPARE_REACH_SETRC ?= $(PLATFORM_DIR)/setRC.tcl
+SPARE_REACH_THREADS ?= 4
+SPARE_REACH_CELL_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_REACH_PLANE_LIBS ?= $(SPARE_REACH_CELL_LIB) \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+SPARE_REACH_TOP_LIBS ?= $(SPARE_REACH_CELL_LIB) $(PLANE_LAYOUT_DIR)/nif_plane_slow.lib
+
+# One level: name, database, libraries
+define spare_reach_level
+	@rm -f $(SPARE_REACH_DIR)/$(1).rpt
+	@test -f $(2) || { echo "spare_reach: no database $(2)"; exit 1; }
+	@echo "spare_reach: $(1) from $(2), log in $(SPARE_REACH_DIR)/$(1).log"
+	@SPARE_REACH_ODB=$(2) SPARE_REACH_LIBS="$(3)" SPARE_REACH_SETRC=$(SPARE_REACH_SETRC) \
+	    SPARE_REACH_REPORT=$(SPARE_REACH_DIR)/$(1).rpt \
+	    $(PNR) -threads $(SPARE_REACH_THREADS) -no_splash -exit flow/common/spare_reach.tcl \
+	    > $(SPARE_REACH_DIR)/$(1).log 2>&1 || { tail -n 15 $(SPARE_REACH_DIR)/$(1).log; exit 1; }
+	@grep -q '^spare_reach: report in' $(SPARE_REACH_DIR)/$(1).log && [ -f $(SPARE_REACH_DIR)/$(1).rpt ] || \
+	    { echo "spare_reach: the $(1) run did not finish"; tail -n 15 $(SPARE_REACH_DIR)/$(1).log; exit 1; }
+	@sed -n '/^ *median /,/^$$/p' $(SPARE_REACH_DIR)/$(1).rpt
+
+endef
+
+spare-reach: flow/common/spare_reach.tcl
+	@mkdir -p $(SPARE_REACH_DIR)
+	$(call spare_reach_level,nif_plane,$(SPARE_REACH_PLANE_ODB),$(SPARE_REACH_PLANE_LIBS))
+	$(call spare_reach_level,nif_top,$(SPARE_REACH_TOP_ODB),$(SPARE_REACH_TOP_LIBS))
+
+.PHONY: measure measure-plane measure-top measure-bad spare-reach

@@ -1,16 +1,23 @@
 # Spare cells
 
-# One group of spares: master and count
+# One group of spares: master and count. The drive-2 NAND and NOR and the
+# drive-4 buffer are for new nets to the far side of a group's tile, where a
+# drive-1 gate at the slow corner is 1.6 to 1.8 times as slow as its drive-2
+# version (make spare-reach). A drive-2 NOR with one input left on its tie
+# works as a drive-2 inverter.
 set ::spare_group {
   sg13g2_sdfrbpq_1 4
   sg13g2_inv_1 4
   sg13g2_buf_2 3
+  sg13g2_buf_4 1
   sg13g2_a22oi_1 2
   sg13g2_a221oi_1 1
   sg13g2_o21ai_1 1
   sg13g2_nor2_1 2
+  sg13g2_nor2_2 1
   sg13g2_or2_1 1
   sg13g2_nand2_1 1
+  sg13g2_nand2_2 1
   sg13g2_mux2_1 1
 }
 
@@ -76,6 +83,19 @@ proc make_spares {count clock_net halo {regions {}}} {
     incr left -$share
   }
   lappend shares $left
+
+  # Give every region that holds cells a group at least, taken from the
+  # region with the most, since a region left without one is served from
+  # a millimetre away.
+  foreach weight $weights index [lsearch -all $weights *] {
+    if {$weight > 0 && [lindex $shares $index] == 0} {
+      set most [lsearch -exact $shares [tcl::mathfunc::max {*}$shares]]
+      if {[lindex $shares $most] > 1} {
+        lset shares $most [expr {[lindex $shares $most] - 1}]
+        lset shares $index 1
+      }
+    }
+  }
 
   # spread each region's groups over rows of about square tiles
   set points {}

@@ -49,8 +49,9 @@ top_scan_stitch_chains
 global_connect
 top_check_constraints
 
-# Make the spares among the placed logic: the center, and the south
-# channel below the clamp fences on either side of it. Then share the ties.
+# Make the spares among the placed logic: the center, the south channel
+# below the clamp fences on either side of it, and the north rows. Then
+# share the ties.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set planes [top_planes]
@@ -63,7 +64,11 @@ set fence_low [expr {[[[lindex $planes 0] getBBox] yMin] / double($dbu) - \
 set spare_regions [list \
   [list $center_low $core_low $center_high $core_high] \
   [list [expr {[$core xMin] / double($dbu)}] $core_low $center_low $fence_low] \
-  [list $center_high $core_low [expr {[$core xMax] / double($dbu)}] $fence_low]]
+  [list $center_high $core_low [expr {[$core xMax] / double($dbu)}] $fence_low] \
+  [list [expr {[$core xMin] / double($dbu)}] [expr {[[[lindex $planes 0] getBBox] yMax] / double($dbu)}] \
+    $center_low $core_high] \
+  [list $center_high [expr {[[[lindex $planes 0] getBBox] yMax] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] $core_high]]
 make_spares $SPARE_GROUPS clk [lindex $MACRO_PLACE_HALO 0] $spare_regions
 share_ties $TIE_RADIUS $TIE_MAX_LOADS
 tool_step keep_shared_ties
