@@ -505,14 +505,14 @@ proc top_output_hold_margin {patterns margin} {
 # in the north rows did not route. The inputs that the planes' control
 # logic reads (the ready and busy flags) are left out: padded, their flat
 # setup fell to +0.048 ns.
-proc top_north_hold_margin {input_patterns output_patterns margin} {
+proc top_north_hold_margin {input_patterns output_patterns margin output_margin} {
   set core [at_mean_arrival clk]
   set inputs [get_ports $input_patterns -filter "direction == input"]
   set outputs [get_ports $output_patterns -filter "direction == output"]
   set_input_delay {*}$core -min [expr {-$margin}] $inputs
-  set_output_delay {*}$core -min [expr {-$margin}] $outputs
-  puts [format "hold: %d north inputs and %d outputs repaired to a margin of %.3f ns" \
-    [llength $inputs] [llength $outputs] $margin]
+  set_output_delay {*}$core -min [expr {-$output_margin}] $outputs
+  puts [format "hold: %d north inputs repaired to a margin of %.3f ns and %d outputs to %.3f ns" \
+    [llength $inputs] $margin [llength $outputs] $output_margin]
 }
 
 # Registers and clock gates below a clock buffer of the tree
@@ -656,12 +656,17 @@ proc top_clock_late_sinks {core_clock late_ns reach_um pad_cell max_loads} {
       lappend late [get_full_name $pin]
     }
   }
+  set kept 0
   foreach name $late {
-    top_clock_from_tree $name $core_clock $mean $reach_um $pad_cell "late register [file dirname $name]" \
-      $max_loads clkbuf_late
+    # leave a register that no tree point within reach can clock earlier
+    if {[catch {top_clock_from_tree $name $core_clock $mean $reach_um $pad_cell "late register [file dirname $name]" \
+        $max_loads clkbuf_late} message]} {
+      puts "clock: late register [file dirname $name] kept: $message"
+      incr kept
+    }
   }
-  puts [format "clock: %d of %d registers more than %.3f ns after the mean of %.3f ns moved" \
-    [llength $late] $count $late_ns $mean]
+  puts [format "clock: %d of %d registers more than %.3f ns after the mean of %.3f ns moved, %d kept" \
+    [expr {[llength $late] - $kept}] $count $late_ns $mean $kept]
   top_remove_idle_clock_buffers
   return [llength $late]
 }
@@ -773,4 +778,26 @@ proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label {ma
   }
   puts [format "clock: %s moved from %.3f ns to %s at %.3f ns and %d buffers, %.3f ns, target %.3f ns" \
     $label $before [$best getName] $best_arrival $pads [get_property [get_pins $pin_name] arrival_max_rise] $target]
+}
+
+# Hold the buffers at the given input ports through hold repair, so that
+# the delay goes on the short branches behind them. Resized into delay
+# cells, they had slowed every path from their port, and the CA and DQ
+# inputs' long paths missed flat setup by 0.08 to 0.15 ns.
+proc top_hold_input_buffers {patterns hold} {
+  set held 0
+  foreach port [get_ports $patterns -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer]} {
+        if {$hold} {
+          set_dont_touch $cell
+        } else {
+          unset_dont_touch $cell
+        }
+        incr held
+      }
+    }
+  }
+  return $held
 }

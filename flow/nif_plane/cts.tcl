@@ -189,6 +189,33 @@ report_cts > [report_file cts_tree.rpt]
 
 read_constraints_with_tree
 estimate_parasitics -placement
+
+# Clock each bank ahead of the registers that capture its read data, from
+# an earlier point of the tree. The read takes 5.5 ns of the 6.666 ns
+# period, and the bank's clock came 0.03 ns after its capture registers',
+# where its inputs keep over 1.5 ns of setup slack.
+set capture_pins [get_pins $BANK_CAPTURE_CLOCK_PINS]
+lassign [top_register_mean $capture_pins] capture_mean capture_count
+puts [format "clock: %d bank capture registers at %.3f ns" $capture_count $capture_mean]
+if {$capture_count == 0} {
+  error "no bank capture registers $BANK_CAPTURE_CLOCK_PINS"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $BANK_CELL} {
+    top_clock_from_tree [$inst getName]/A_CLK clk [expr {$capture_mean - $BANK_CLOCK_LEAD - $BANK_CLOCK_BUFFER_DELAY}] \
+      $BANK_CLOCK_REACH $BANK_CLOCK_PAD "bank [$inst getName]" 0 clkbuf_bank_delay
+    # Give the bank a buffer of its own, so that its clock pin's load slows
+    # no register on the tree point that now drives it
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    insert_buffer -buffer_cell $BANK_CLOCK_PAD -load_pins [get_pins [$inst getName]/A_CLK] \
+      -buffer_name clkbuf_bank_own -net_name clknet_bank_own \
+      -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+  }
+}
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
 hold_spare_flops 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN

@@ -9,7 +9,7 @@ PLANE_LAYOUT_DIR ?= build/nif_plane
 PLANE_LAYOUT_NETLIST ?= $(or $(PLANE_SYNTH_DIR),build/synth/nif_plane)/synth.v
 PLANE_LAYOUT_SDC ?= constraints/nif_plane/nif_plane.sdc
 PLANE_FLOW = flow/nif_plane
-PLANE_SCRIPTS = $(addprefix flow/common/,flow.tcl checks.tcl scan.tcl ties.tcl spares.tcl) $(PLANE_FLOW)/settings.tcl $(LAYOUT_TOOL_HOOKS)
+PLANE_SCRIPTS = $(addprefix flow/common/,flow.tcl checks.tcl scan.tcl ties.tcl spares.tcl top_planes.tcl) $(PLANE_FLOW)/settings.tcl $(LAYOUT_TOOL_HOOKS)
 PLANE_STAGES = floorplan pdn place cts grt drt final
 PLANE_CORNERS = slow fast typ
 

@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. common flow.tcl]
+# the clock tree's moves of single sinks, which the top uses too
+source [file join $flow_dir .. common top_planes.tcl]
 
 # design
 set DESIGN_NAME nif_plane
@@ -30,6 +32,9 @@ set LIB_FILES(typ) [list \
   $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $BANK_LIB_DIR/${BANK_CELL}_typ_1p20V_25C.lib]
 set SETRC_FILE $PLATFORM_DIR/setRC.tcl
+# Capacitance of each corner against the extraction rules, as sign-off
+# extracts it (C_UNIT of its SPEF): slow 1.12, fast 0.88
+set CORNER_CAP_SCALE {slow 1.12 fast 0.88}
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 set PLACE_SITE CoreSite
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -46,27 +51,29 @@ set SUPPLY_PINS {
 # timing
 set SETUP_CORNER slow
 set HOLD_CORNER fast
-# A placed WNS within 5% of the 7.5 ns period.
-set PLACE_WNS_LIMIT -0.375
+# A placed WNS within 5% of the 6.666 ns period.
+set PLACE_WNS_LIMIT -0.333
 # Keep edges within a tenth of the period, far below Liberty's 2.5 ns,
 # so that repair drives long wires with strong cells.
-set MAX_TRANSITION 0.75
+set MAX_TRANSITION 0.666
 
 # floorplan
 # The core is derived in floorplan.tcl from the netlist's cell area at
 # CORE_UTILIZATION, and its two sides together so that the block around the
 # four planes is BLOCK_ASPECT to 1. CELL_GROWTH allows for the clock tree,
-# repair and spare cells still to come.
+# repair and spare cells still to come: at 6.666 ns the routed plane's cells
+# came to 1.291 times the synthesized and scan cells (293,481 against
+# 227,318 um2), where 1.26 had been measured at 7.5 ns.
 set CORE_UTILIZATION 52
-set CELL_GROWTH 1.26
+set CELL_GROWTH 1.29
 set BLOCK_ASPECT 5.0
 # The block around the planes, as the top's floorplan makes it: its center
 # from the top's own cell area, the channels, the south bus channel and the
 # north rows.
-set BLOCK_CENTER_WIDTH 431.04
+set BLOCK_CENTER_WIDTH 432.96
 set BLOCK_CHANNEL 39.84
 set BLOCK_SOUTH 162.54
-set BLOCK_NORTH 30.24
+set BLOCK_NORTH 41.58
 set CORE_MARGIN {4.8 3.78}
 set TRACK_PITCH {0.48 0.42}
 set MACRO_PLACE_HALO {10 10}
@@ -121,8 +128,8 @@ set CAP_MARGIN 27
 # average within 40 um and of 7.6 within 60 um, against 8 at best.
 set TIE_RADIUS 60
 set TIE_MAX_LOADS 8
-# Groups of 20 spare cells, about 1.5% of the placed cells
-set SPARE_GROUPS 10
+# Groups of 23 spare cells, 1.5% of the 16,700 placed cells
+set SPARE_GROUPS 11
 
 # clock tree
 set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -141,12 +148,24 @@ set CTS_BUF_DISTANCE 100
 set CTS_TAP_GAP 15.0
 # gated branches across a bank pass two of these at the taps
 set CTS_CROSS_BUF sg13g2_buf_8
+# Each bank is clocked this much ahead of the mean of its read data's
+# capture registers, from a tree point within the reach, padded with the
+# pad cell (see cts.tcl)
+set BANK_CAPTURE_CLOCK_PINS {u_cache.capture*/CLK}
+set BANK_CLOCK_LEAD 0.25
+set BANK_CLOCK_REACH 300
+set BANK_CLOCK_PAD sg13g2_buf_4
+# The bank's own buffer behind that point, whose delay the target allows
+# for. Hung on the tree point itself, a bank's clock pin delayed the
+# bank_wdata registers on it and spread the plane's registers over 0.229 ns.
+set BANK_CLOCK_BUFFER_DELAY 0.12
 # Repair aims at the sign-off targets of 0.15 ns of setup and 0.05 ns of
 # hold plus the 0.30 ns by which sign-off read the plane's setup slack
-# below the flow's in release 1.1, and the 0.025 ns of hold that routing and
-# sign-off took from the gated plane's global-route figure.
+# below the flow's in release 1.1, and the 0.056 ns of hold that routing
+# took from the global-route figure at the banks' data inputs once the banks
+# were clocked from earlier tree points (0.093 to 0.037 ns).
 set SETUP_SLACK_MARGIN 0.45
-set HOLD_SLACK_MARGIN 0.08
+set HOLD_SLACK_MARGIN 0.11
 
 # global route
 # Keep back 0.65 of Metal2 and 0.5 of Metal3 for the detailed router. The

@@ -11,7 +11,9 @@ clock_tree_synthesis {*}[tool_options clock_tree_synthesis] -root_buf $CTS_ROOT_
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -distance_between_buffers $CTS_BUF_DISTANCE
-top_delay_register_branch $CTS_REGISTER_DELAY_CELLS
+if {[llength $CTS_REGISTER_DELAY_CELLS] > 0} {
+  top_delay_register_branch $CTS_REGISTER_DELAY_CELLS
+}
 detailed_placement
 global_connect
 report_cts > [report_file cts_tree.rpt]
@@ -33,8 +35,11 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 top_output_hold_margin $OUTPUT_HOLD_PORTS $OUTPUT_HOLD_MARGIN
-top_north_hold_margin $NORTH_HOLD_INPUTS $NORTH_HOLD_OUTPUTS $NORTH_HOLD_MARGIN
+top_north_hold_margin $NORTH_HOLD_INPUTS $NORTH_HOLD_OUTPUTS $NORTH_HOLD_MARGIN $NORTH_HOLD_OUTPUT_MARGIN
+set held [top_hold_input_buffers $HOLD_KEEP_INPUTS 1]
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+top_hold_input_buffers $HOLD_KEEP_INPUTS 0
+puts "hold: $held input buffers kept as they are"
 hold_spare_flops 0
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE

@@ -51,7 +51,9 @@ proc eco_slack {loads side} {
 # timing of the link has gained what the flat timing asked for
 proc eco_link_metric {pin direction} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  if {$direction eq "input"} {
+  if {$direction eq "setup"} {
+    set value [get_property $pin slack_max]
+  } elseif {$direction eq "input"} {
     set value [expr {-[get_property $pin arrival_max]}]
   } else {
     set value [get_property $pin slack_max]
@@ -99,9 +101,33 @@ if {[lindex [split [lindex $lines end] \t] 0] ne "finished"} {
 }
 set link_unmet 0
 estimate_parasitics -placement
+set slew_sized 0
 foreach line [lrange $lines 1 end-1] {
   lassign [split $line \t] plane direction port link need cells
-  set pin [eco_object pin $plane/$port]
+
+  # a plane pin over its slew limit: its driver two sizes up at most
+  if {$direction eq "slew"} {
+    foreach step {1 2} {
+      if {$cells eq "" || ![eco_sizable $cells]} {
+        break
+      }
+      set inst [get_cells [string map {[ \\[ ] \\] * \\* ? \\?} $cells]]
+      set stronger [eco_stronger [get_property $inst ref_name]]
+      if {$stronger ne ""} {
+        puts $link_report "top\t$port\tslew\t$link\t$need\t0\t0\t$cells:[get_property $inst ref_name]>$stronger"
+        replace_cell $inst $stronger
+        dict set resized $cells 1
+        incr slew_sized
+      }
+    }
+    continue
+  }
+
+  if {$direction eq "setup"} {
+    set pin [eco_object [expr {[string first / $port] < 0 ? "port" : "pin"}] $port]
+  } else {
+    set pin [eco_object pin $plane/$port]
+  }
   set start [eco_link_metric $pin $direction]
   set hold_floor [expr {min($ECO_LINK_HOLD_FLOOR, [eco_slack [list $pin] min])}]
   set gain 0.0
@@ -144,7 +170,7 @@ foreach line [lrange $lines 1 end-1] {
   puts $link_report [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f\t%s" $plane $port $direction $link $need $gain $hold_after [join $changes " "]]
 }
 close $link_report
-puts "eco: [expr {[llength $lines] - 2}] south links, [dict size $resized] cells sized up, $link_unmet short of their need (report eco_links.rpt)"
+puts "eco: [expr {[llength $lines] - 2}] south links, setup endpoints and plane pins, [dict size $resized] cells sized up, $link_unmet short of their need, $slew_sized sizings for slew (report eco_links.rpt)"
 
 # Merge the lists of every mode: each load's worst slack, grouped by driver
 set needs {}

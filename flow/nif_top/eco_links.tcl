@@ -102,7 +102,59 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
     incr over
   }
 }
+puts "eco: $over south links within $guard ns of their group's budget or over it"
+
+# Setup paths that end in the top under the flat margin, with the guard
+set setup_target [setting ECO_SETUP_TARGET]
+set setup_rows 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_target + $guard}]] {
+  set end [get_property $path endpoint]
+  set name [get_full_name $end]
+  if {[string match u_plane?/* $name]} {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[top_cell $pin]} {
+      set cell [lindex [split [get_full_name $pin] /] 0]
+      if {$cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+  }
+  set slack [get_property $path slack]
+  puts $output [format "top\tsetup\t%s\t%.4f\t%.4f\t%s" $name $slack \
+    [expr {$setup_target + $guard - $slack}] [join $cells " "]]
+  incr over
+  incr setup_rows
+}
+puts "eco: $setup_rows setup endpoints of the top within $guard ns of the flat margin of $setup_target ns or under it"
+
+# Plane pins whose slew the flat timing reads over the planes' views'
+# limit, less a guard, with the top cell that drives them
+set limit [setting ECO_PLANE_PIN_SLEW]
+set slew_rows 0
+foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
+  foreach pin [get_pins -of_objects [get_cells $plane] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set driver ""
+    foreach leaf [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "output" && [top_cell $leaf]} {
+        set driver [lindex [split [get_full_name $leaf] /] 0]
+      }
+    }
+    puts $output [format "top\tslew\t%s\t%.4f\t%.4f\t%s" [get_full_name $pin] $slew $limit $driver]
+    incr over
+    incr slew_rows
+  }
+}
+puts "eco: $slew_rows plane pins over their slew limit"
+
 puts $output "finished\t$over"
 close $output
 file rename -force $out_file.new $out_file
-puts "eco: $over south links within $guard ns of their group's budget or over it"

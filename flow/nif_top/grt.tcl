@@ -34,8 +34,11 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 top_output_hold_margin $OUTPUT_HOLD_PORTS $OUTPUT_HOLD_MARGIN
-top_north_hold_margin $NORTH_HOLD_INPUTS $NORTH_HOLD_OUTPUTS $NORTH_HOLD_MARGIN
+top_north_hold_margin $NORTH_HOLD_INPUTS $NORTH_HOLD_OUTPUTS $NORTH_HOLD_MARGIN $NORTH_HOLD_OUTPUT_MARGIN
+set held [top_hold_input_buffers $HOLD_KEEP_INPUTS 1]
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+top_hold_input_buffers $HOLD_KEEP_INPUTS 0
+puts "hold: $held input buffers kept as they are"
 hold_spare_flops 0
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE

@@ -32,6 +32,9 @@ set LIB_FILES(slow) [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 set LIB_FILES(fast) [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $PLANE_LIBS(fast)]
 set LIB_FILES(typ) [list $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib $PLANE_LIBS(typ)]
 set SETRC_FILE $PLATFORM_DIR/setRC.tcl
+# Capacitance of each corner against the extraction rules, as sign-off
+# extracts it (C_UNIT of its SPEF): slow 1.12, fast 0.88
+set CORNER_CAP_SCALE {slow 1.12 fast 0.88}
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 set PLACE_SITE CoreSite
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -53,12 +56,12 @@ set PLANE_SUPPLY_PINS {
 # timing
 set SETUP_CORNER slow
 set HOLD_CORNER fast
-# A placed WNS within 5% of the 7.5 ns period.
-set PLACE_WNS_LIMIT -0.375
+# A placed WNS within 5% of the 6.666 ns period.
+set PLACE_WNS_LIMIT -0.333
 # Keep edges within a tenth of the period, as in the plane, so that repair
 # drives the long links with strong cells. Routed and extracted at the slow
 # corner, such wires carry about 30% more capacitance than the estimates.
-set MAX_TRANSITION 0.75
+set MAX_TRANSITION 0.666
 
 # floorplan
 # The strip is derived in floorplan.tcl from the plane abstract: four
@@ -72,10 +75,14 @@ set CELL_GROWTH 1.20
 # Widest channel between two planes, rounded down to whole sites
 set PLANE_CHANNEL 40
 set SOUTH_CHANNEL_MIN 160
-# Eight north rows, because the clamps, buffers and hold cells of 169 ports
-# a plane overflowed global routing along the edge with four, and with
-# seven once the planes' pin spans narrowed to about 290 um.
-set NORTH_ROWS 8
+# Eleven north rows. The clamps, buffers and hold cells of 169 ports a
+# plane overflowed global routing along the edge with four, and with seven
+# once the planes' pin spans narrowed to about 290 um. At 6.666 ns hold
+# repair put 598 and then 857 cells on the north nets, where it had put 468
+# at 7.5 ns. Eight rows overflowed 337 gcells on Metal3 and Metal5 at the
+# ends of the pin spans of planes 0, 1 and 3, and nine rows 698 gcells, up
+# to 251% over plane 3's pins (GRT-0232).
+set NORTH_ROWS 11
 set EDGE_ROWS 1
 set PLANE_ORIENT {R0 R0 MY MY}
 set TRACK_PITCH {0.48 0.42}
@@ -149,7 +156,7 @@ set MAX_WIRE_LENGTH 600
 # free core), so the plane's 60 um grows by the square root of that ratio.
 set TIE_RADIUS 80
 set TIE_MAX_LOADS 8
-# Groups of 20 spare cells, about 1.5% of the placed cells
+# Groups of 23 spare cells, about 1.5% of the 19,000 placed cells
 set SPARE_GROUPS 13
 
 # clock tree
@@ -159,11 +166,12 @@ set CTS_CLUSTER_SIZE 8
 # Leaf clusters of up to 8 registers over 100 um, as in the plane
 set CTS_CLUSTER_DIAMETER 100
 set CTS_BUF_DISTANCE 100
-# Two cells ahead of the top registers' branch. Without them flat timing
-# found the planes' registers 0.10 to 0.13 ns later than the top's at the
-# slow corner; with one buf_8 alone the sequencer's pointer registers by
-# plane 2 still ran 0.222 ns behind the queue's head registers.
-set CTS_REGISTER_DELAY_CELLS {sg13g2_buf_8 sg13g2_buf_16}
+# Cells ahead of the largest branch of top registers, to align it with the
+# planes' registers. At 6.666 ns the tree reaches that branch's 470
+# registers with the planes without them: with a buf_8 and a buf_16 there
+# they came 0.30 ns after the planes' mean of 5.70 ns at the slow corner,
+# and the other top registers within 0.05 ns of it.
+set CTS_REGISTER_DELAY_CELLS {}
 set AXI_DIVIDER_CLOCK_PIN {u_clock_div.divider_q*/CLK}
 set AXI_MUX_TEST_PIN u_clock_div.u_clock_mux/A1
 # In shift the AXI inputs count from the core registers' mean with no
@@ -182,17 +190,28 @@ set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
 set HOLD_SLACK_MARGIN 0.05
 # The PHY strip's outputs, launched by the center's registers, keep 0.15 ns
 # more for the block's mean clock arrival (see top_output_hold_margin):
-# flat timing read their hold 0.15 ns worse than the top alone.
-set OUTPUT_HOLD_PORTS {ca_* dqi_* dqo_*}
+# flat timing read their hold 0.15 ns worse than the top alone. The power
+# controller's outputs and the scan outputs, also launched by top
+# registers, read +0.025 to +0.034 ns flat without it at 6.666 ns.
+set OUTPUT_HOLD_PORTS {ca_* dqi_* dqo_* pb*_flush pwr_sw_req scan_out*}
 set OUTPUT_HOLD_MARGIN 0.15
 # The north ports' paths, into the planes' page buffers and out of their
 # isolation cells, keep more for the same reason (see top_north_hold_margin):
 # the worst flat shortfall against the ECO's 0.07 ns target (0.093 ns) and
 # its 0.02 ns for routed wires, rounded up. At 0.08 ns the ECO still added
-# 174 delay cells, and their routing did not converge.
-set NORTH_HOLD_INPUTS {pb*_rx_*}
-set NORTH_HOLD_OUTPUTS {pb* ac*}
+# 174 delay cells, and their routing did not converge. The valid inputs are
+# left out: the planes' handshake logic reads them, and their two delay
+# cells took flat setup to -0.114 ns at 6.666 ns.
+set NORTH_HOLD_INPUTS {pb*_rx_data* pb*_rx_kind*}
+set NORTH_HOLD_OUTPUTS {pb*_tx_* pb*_rx_ready ac*}
 set NORTH_HOLD_MARGIN 0.12
+# The outputs take less: at 0.12 ns flat timing read them at +0.114 ns of
+# hold at least, while their delay cells behind the clamps took the
+# isolation enable's setup to +0.022 ns.
+set NORTH_HOLD_OUTPUT_MARGIN 0.07
+# Input buffers that hold repair leaves as they are: every input but the
+# clock and the asynchronous ones
+set HOLD_KEEP_INPUTS {ca_* dqi_* dqo_* pb* ac* axi_* test_mode scan_*}
 # Setup repair aims at the sign-off target of 0.15 ns plus the 0.22 ns by
 # which sign-off read the top's setup slack below the flow's on the first
 # gated layout.
