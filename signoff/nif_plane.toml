@@ -88,8 +88,8 @@ min = 0.15
 figure = "hold_slack_ns"
 min = 0.05
 
-# The outline derived for release 1.2 (1,133.28 x 816.48 um), below the
+# The outline derived for release 2.0 (1,146.72 x 820.26 um), below the
 # locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 925304
+max = 940609

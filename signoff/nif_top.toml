@@ -80,9 +80,9 @@ to_ns = "power_to_ns"
 # Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
 # and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
 # (python3 flow/common/ir_sources.py build/nif_top/final.def)
-sources.VDD_AON = [["TopMetal2", 504.672, 24.420], ["TopMetal2", 1514.016, 24.420], ["TopMetal2", 2523.360, 24.420], ["TopMetal2", 3532.704, 24.420], ["TopMetal2", 4542.048, 24.420]]
-sources.VSS = [["TopMetal2", 504.672, 34.420], ["TopMetal2", 1514.016, 34.420], ["TopMetal2", 2523.360, 34.420], ["TopMetal2", 3532.704, 34.420], ["TopMetal2", 4542.048, 34.420]]
-sources.VDD_PL = [["TopMetal2", 504.672, 974.420], ["TopMetal2", 1514.016, 974.420], ["TopMetal2", 2523.360, 974.420], ["TopMetal2", 3532.704, 974.420], ["TopMetal2", 4542.048, 974.420]]
+sources.VDD_AON = [["TopMetal2", 509.568, 28.200], ["TopMetal2", 1528.704, 28.200], ["TopMetal2", 2547.840, 28.200], ["TopMetal2", 3566.976, 28.200], ["TopMetal2", 4586.112, 28.200]]
+sources.VSS = [["TopMetal2", 509.568, 38.200], ["TopMetal2", 1528.704, 38.200], ["TopMetal2", 2547.840, 38.200], ["TopMetal2", 3566.976, 38.200], ["TopMetal2", 4586.112, 38.200]]
+sources.VDD_PL = [["TopMetal2", 509.568, 978.200], ["TopMetal2", 1528.704, 978.200], ["TopMetal2", 2547.840, 978.200], ["TopMetal2", 3566.976, 978.200], ["TopMetal2", 4586.112, 978.200]]
 
 # The specification's margins over the sign-off bars
 [[goal]]
@@ -93,8 +93,8 @@ min = 0.15
 figure = "hold_slack_ns"
 min = 0.05
 
-# The outline derived for release 1.2 (5,046.72 x 1,009.26 um), below the
+# The outline derived for release 2.0 (5,095.68 x 1,024.38 um), below the
 # locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 5093453
+max = 5219915

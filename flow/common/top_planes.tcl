@@ -706,7 +706,8 @@ proc top_remove_idle_clock_buffers {} {
 # Move a clock pin to the latest buffer of the ungated core tree within
 # reach that arrives before the target, then pad it with clock buffers up
 # to the target.
-proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label {max_loads 0} {pad_name clkbuf_axi_delay}} {
+proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label {max_loads 0} {pad_name clkbuf_axi_delay}
+    {max_pads 24}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst [file dirname $pin_name]]
@@ -771,7 +772,7 @@ proc top_clock_from_tree {pin_name core_clock target reach_um pad_cell label {ma
   lassign [$inst getLocation] x y
   set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set pads 0
-  while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - 0.06 && $pads < 24} {
+  while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - 0.06 && $pads < $max_pads} {
     insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $pin_name] -buffer_name $pad_name -location $place
     estimate_parasitics -placement
     incr pads

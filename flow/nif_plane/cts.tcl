@@ -203,7 +203,7 @@ if {$capture_count == 0} {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $BANK_CELL} {
     top_clock_from_tree [$inst getName]/A_CLK clk [expr {$capture_mean - $BANK_CLOCK_LEAD - $BANK_CLOCK_BUFFER_DELAY}] \
-      $BANK_CLOCK_REACH $BANK_CLOCK_PAD "bank [$inst getName]" 0 clkbuf_bank_delay
+      $BANK_CLOCK_REACH $BANK_CLOCK_PAD "bank [$inst getName]" 0 clkbuf_bank_delay 0
     # Give the bank a buffer of its own, so that its clock pin's load slows
     # no register on the tree point that now drives it
     set pin_box [[$inst findITerm A_CLK] getBBox]

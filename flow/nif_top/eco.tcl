@@ -243,7 +243,14 @@ foreach driver [lsort [dict keys $needs]] {
   set chosen ""
   set gain 0
   set setup_after ""
-  foreach cell $ECO_DELAY_CELLS {
+  # A plane pin's load hides a wire inside the plane, so its cell starts
+  # at a stronger buffer: a drive-1 buffer on plane 2's scan_in[1] left a
+  # slew of 0.74 ns at sign-off, against the planes' views' 0.63 ns.
+  set cells $ECO_DELAY_CELLS
+  if {$kind eq "plane"} {
+    set cells [lreplace $cells 0 0 $ECO_PLANE_FIRST_CELL]
+  }
+  foreach cell $cells {
     if {$inst eq ""} {
       if {$kind eq "port"} {
         set inst [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
@@ -259,9 +266,9 @@ foreach driver [lsort [dict keys $needs]] {
     set gain [expr {[eco_slack $loads min] - $hold_before}]
     set setup_after [eco_slack $loads max]
     set chosen $cell
-    if {$setup_after < $floor && $cell ne [lindex $ECO_DELAY_CELLS 0]} {
+    if {$setup_after < $floor && $cell ne [lindex $cells 0]} {
       # step back to the cell before, which kept setup
-      set chosen [lindex $ECO_DELAY_CELLS [expr {[lsearch $ECO_DELAY_CELLS $cell] - 1}]]
+      set chosen [lindex $cells [expr {[lsearch $cells $cell] - 1}]]
       replace_cell $inst $chosen
       estimate_parasitics -placement
       set gain [expr {[eco_slack $loads min] - $hold_before}]

@@ -250,6 +250,8 @@ set ECO_HOLD_TARGET [flow_env ECO_HOLD_TARGET 0.07]
 set ECO_HOLD_LISTS [flow_env ECO_HOLD_LISTS ""]
 # smallest first; the first whose gain in the top's own timing covers the need
 set ECO_DELAY_CELLS {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# the first cell at a plane pin
+set ECO_PLANE_FIRST_CELL sg13g2_buf_2
 # no delay cell takes a load's setup slack below the aim of setup repair
 set ECO_SETUP_FLOOR $SETUP_SLACK_MARGIN
 # The plane's south links, timed the same way at the slow corner against
