@@ -66,8 +66,7 @@
       "tb/page_buffer_model.sv",
       "tb/power_switch_model.sv",
       "tb/stream_checker.sv",
-      "tb/nif_top_tb.sv",
-      "tb/iso_check.sv"
+      "tb/nif_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -9,8 +9,7 @@ BENCH_PERIOD_NS = 6.666
 BENCH_RUNS = workload readstream latency hazards remap failcount registers \
              reset_core reset_axi reset_por power_cycle random
 BENCH_FILES = tb/nif_bench_pkg.sv tb/ref_model.sv tb/axi_master.sv tb/array_model.sv \
-              tb/page_buffer_model.sv tb/power_switch_model.sv tb/stream_checker.sv tb/nif_top_tb.sv \
-              tb/iso_check.sv
+              tb/page_buffer_model.sv tb/power_switch_model.sv tb/stream_checker.sv tb/nif_top_tb.sv
 BENCH_DATA = tests/cases/hazards.txt $(foreach n,01 02 03 04 05 06 07 08 09,tests/cases/ordering_$(n).txt)
 BENCH_RTL = $(call design_files,nif_top)
 

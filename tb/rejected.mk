@@ -79,9 +79,9 @@ ISO_BAD_VARIANT = iso_before_drain
 bench-iso-bad: $(REJECTED_DIR)/$(ISO_BAD_VARIANT)/obj/$(BENCH_TOP)
 	@log=$(REJECTED_DIR)/$(ISO_BAD_VARIANT)/power_cycle.log; \
 	$(REJECTED_DIR)/$(ISO_BAD_VARIANT)/obj/$(BENCH_TOP) +test=power_cycle +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	if grep -q 'Error.*iso_check: clamp enable' $$log; then \
+	if grep -q 'isolation check: clamp enable' $$log; then \
 	  echo "rejected: $(ISO_BAD_VARIANT) fails the isolation check as it must"; \
-	  grep -m1 'iso_check: clamp enable' $$log; \
+	  grep -m1 'isolation check: clamp enable' $$log; \
 	else \
 	  echo "rejected: $(ISO_BAD_VARIANT) passed the isolation check, see $$log"; exit 1; \
 	fi

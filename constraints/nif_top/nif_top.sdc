@@ -68,8 +68,8 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out* pwr_sw_req}]
 # The clamps' enable changes only while its plane is drained or held in
 # reset, so in the cycle after it changes every qualifier that the plane
 # drives stands at its clamped value and no transfer into the plane is
-# offered, which the testbench's isolation check asserts in every run
-# (tb/iso_check.sv). Its paths through the clamps take two cycles.
+# offered, which the isolation check of nif_top asserts in every testbench
+# run. Its paths through the clamps take two cycles.
 set iso_registers [get_cells u_power_ctrl.iso_q*]
 set clamp_enables [get_pins {u_iso*.u_cell/A u_iso*_sts_idle.g_bit*.u_cell/B}]
 set_multicycle_path 2 -setup -from $iso_registers -through $clamp_enables

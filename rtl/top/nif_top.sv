@@ -536,6 +536,37 @@ module nif_top
     .iso_en(iso_en)
   );
 
+  // Isolation enable check
+  // The top's constraints give the paths from the isolation registers
+  // through the clamps two cycles. That holds while a clamp enable changes
+  // only with its plane quiet: in the cycle after a change, outside a core
+  // reset, no qualifier that the plane drives is active and no transfer
+  // into it is offered, so no receiver acts on a clamped output that is
+  // still settling.
+  logic [3:0] plane_active;
+  logic [3:0] plane_offered;
+
+  assign plane_active = {
+    plane3_xr_valid | plane3_ptr_drain_active | plane3_ptr_array_busy | plane3_ptr_done_valid |
+      plane3_reg_rvalid | plane3_pb_tx_valid | plane3_ac_valid | !plane3_sts_idle,
+    plane2_xr_valid | plane2_ptr_drain_active | plane2_ptr_array_busy | plane2_ptr_done_valid |
+      plane2_reg_rvalid | plane2_pb_tx_valid | plane2_ac_valid | !plane2_sts_idle,
+    plane1_xr_valid | plane1_ptr_drain_active | plane1_ptr_array_busy | plane1_ptr_done_valid |
+      plane1_reg_rvalid | plane1_pb_tx_valid | plane1_ac_valid | !plane1_sts_idle,
+    plane0_xr_valid | plane0_ptr_drain_active | plane0_ptr_array_busy | plane0_ptr_done_valid |
+      plane0_reg_rvalid | plane0_pb_tx_valid | plane0_ac_valid | !plane0_sts_idle};
+  assign plane_offered = cmd_valid | xw_valid | {pb3_rx_valid, pb2_rx_valid, pb1_rx_valid, pb0_rx_valid};
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && $past(core_rst_n)) begin
+      for (int p = 0; p < 4; p++) begin
+        if (iso_en[p] != $past(iso_en[p]))
+          assert (!plane_active[p] && !plane_offered[p])
+            else $error("isolation check: clamp enable of plane %0d changed with the plane active or a transfer offered", p);
+      end
+    end
+  end
+
   // top scan chains are stitched after synthesis
   assign scan_out[3:0] = '0;
 
