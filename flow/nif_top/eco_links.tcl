@@ -104,17 +104,18 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
 }
 puts "eco: $over south links within $guard ns of their group's budget or over it"
 
-# Setup paths that end in the top under the flat margin, with the guard
+# Setup paths under the flat margin, with the guard, that end in the top
+# or pass the top's cells into a plane. A path into a plane is judged at the
+# plane pin where it enters, which the top's own timing sees through the
+# plane's view, and each pin is listed once, at its worst path.
 set setup_target [setting ECO_SETUP_TARGET]
 set setup_rows 0
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+set setup_seen {}
+foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
     -slack_max [expr {$setup_target + $guard}]] {
-  set end [get_property $path endpoint]
-  set name [get_full_name $end]
-  if {[string match u_plane?/* $name]} {
-    continue
-  }
+  set name [get_full_name [get_property $path endpoint]]
   set cells {}
+  set entry ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[top_cell $pin]} {
@@ -122,15 +123,27 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
       if {$cell ni $cells} {
         lappend cells $cell
       }
+    } elseif {$entry eq "" && [llength $cells] > 0 && [regexp {^u_plane[0-3]/} [get_full_name $pin]]} {
+      set entry [get_full_name [get_nets -of_objects $pin]]
     }
   }
+  if {[string match u_plane?/* $name]} {
+    if {$entry eq "" || ![regexp {^u_plane[0-3]/[A-Za-z_]+(\[[0-9]+\])?$} $entry]} {
+      continue
+    }
+    set name $entry
+  }
+  if {$name in $setup_seen || [llength $cells] == 0} {
+    continue
+  }
+  lappend setup_seen $name
   set slack [get_property $path slack]
   puts $output [format "top\tsetup\t%s\t%.4f\t%.4f\t%s" $name $slack \
     [expr {$setup_target + $guard - $slack}] [join $cells " "]]
   incr over
   incr setup_rows
 }
-puts "eco: $setup_rows setup endpoints of the top within $guard ns of the flat margin of $setup_target ns or under it"
+puts "eco: $setup_rows setup endpoints and plane pins within $guard ns of the flat margin of $setup_target ns or under it"
 
 # Plane pins whose slew the flat timing reads over the planes' views'
 # limit, less a guard, with the top cell that drives them
