@@ -74,20 +74,31 @@ proc make_spares {count clock_net halo {regions {}}} {
       incr index
     }
   }
+  # Share the groups by cells, largest remainder first, then give every
+  # region that holds cells a group at least, taken from the region with
+  # the most, since a region left without one is served from a millimetre
+  # away.
   set total [tcl::mathfunc::max 1 [expr [join $weights +]]]
   set shares {}
-  set left $count
-  foreach weight [lrange $weights 0 end-1] {
-    set share [expr {round(double($count) * $weight / $total)}]
-    lappend shares $share
-    incr left -$share
+  set remainders {}
+  set index 0
+  foreach weight $weights {
+    set exact [expr {double($count) * $weight / $total}]
+    lappend shares [expr {int(floor($exact))}]
+    lappend remainders [list $index [expr {$exact - floor($exact)}]]
+    incr index
   }
-  lappend shares $left
-
-  # Give every region that holds cells a group at least, taken from the
-  # region with the most, since a region left without one is served from
-  # a millimetre away.
-  foreach weight $weights index [lsearch -all $weights *] {
+  set left [expr {$count - [tcl::mathop::+ {*}$shares]}]
+  foreach pair [lsort -real -decreasing -index 1 $remainders] {
+    if {$left <= 0} {
+      break
+    }
+    set index [lindex $pair 0]
+    lset shares $index [expr {[lindex $shares $index] + 1}]
+    incr left -1
+  }
+  set index 0
+  foreach weight $weights {
     if {$weight > 0 && [lindex $shares $index] == 0} {
       set most [lsearch -exact $shares [tcl::mathfunc::max {*}$shares]]
       if {[lindex $shares $most] > 1} {
@@ -95,6 +106,7 @@ proc make_spares {count clock_net halo {regions {}}} {
         lset shares $index 1
       }
     }
+    incr index
   }
 
   # spread each region's groups over rows of about square tiles
