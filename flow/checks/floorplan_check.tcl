@@ -99,6 +99,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 judge utilization [expr {$utilization <= $target_utilization}] \
   [format "%.1f%% of a %.1f x %.1f um core, target %d%%" $utilization [um [$core dx]] [um [$core dy]] $target_utilization]
 
+# the same with the growth still to come after placement, in the band
+set routed [expr {100.0 * ($cell_area * $PLACE_GROWTH_TO_COME + $macro_area) / $core_area}]
+judge utilization_to_come [expr {abs($routed - $target_utilization) <= 1.0}] \
+  [format "%.1f%% with the cells grown by %.3f, target %d%% +- 1 point" $routed $PLACE_GROWTH_TO_COME $target_utilization]
+
 # banks: two, stacked on the west edge, bank 0 above
 set banks [lmap entry [lsort -dictionary -index 0 $macros] {lindex $entry 1}]
 judge bank_count [expr {[llength $banks] == 2}] "[llength $banks] macros"

@@ -66,6 +66,9 @@ set MAX_TRANSITION 0.666
 # 227,318 um2), where 1.26 had been measured at 7.5 ns.
 set CORE_UTILIZATION 52
 set CELL_GROWTH 1.29
+# Growth of the cells from placement to the routed plane, which the
+# floorplan check at placement allows for (263,119 to 296,344 um2 on P-32)
+set PLACE_GROWTH_TO_COME 1.126
 set BLOCK_ASPECT 5.0
 # The block around the planes, as the top's floorplan makes it: its center
 # from the top's own cell area, the channels, the south bus channel and the
