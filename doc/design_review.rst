@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run, and DR-54 to DR-56 from the layout runs of release 1.2.2. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). A sixth set (DR-57 to DR-63) comes from the plan of release 1.3 (ECO 2), a metal-only change on release 1.2.2's layouts: DR-57 to DR-60 are the faults that one reviewer, who had no part in the plan and had the requirements, the plan and the design of record, found by working cases through it (its rows RR-06 to RR-09), and DR-61 to DR-63 are cases of the metal-only change itself. Every fix is in the Kasama-NIF specification, and DR-57's firmware procedure is also in the interface document. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each fault below was shown by a failing case worked through the plan. A second set of cases (DR-13 to DR-18) came later from a reading of the plan and the requirements, a third (DR-19 to DR-27) from the closure runs of the layout, a fourth (DR-28 to DR-32) from the change of release 1.1 (ECO 1), which judges every verify against a fail-bit limit, and a fifth (DR-33 to DR-52) from the plan of release 1.2, which recovers area and power on a new base. DR-53 came from the flat timing of release 1.2's first clean run, and DR-54 to DR-56 from the layout runs of release 1.2.2. DR-33 to DR-37 are the faults that the plan's first review found (its rows RR-01 to RR-05), DR-38 to DR-51 came from a second review by one reviewer who had no part in the plan and had only the requirements and the plan, and DR-52 holds a case that the release asks the table to cover, beside DR-34 (a gated group read in the first cycle after each reset), DR-41 (a plane link against its budget) and DR-50 (a clock gate in shift and at the change to capture). A sixth set (DR-57 to DR-63) comes from the plan of release 1.3 (ECO 2), a metal-only change on release 1.2.2's layouts: DR-57 to DR-60 are the faults that one reviewer, who had no part in the plan and had the requirements, the plan and the design of record, found by working cases through it (its rows RR-06 to RR-09), and DR-61 to DR-63 are cases of the metal-only change itself. A seventh set (DR-64 to DR-76) comes from release 2.0, the 1,200 MT/s grade at a 6.666 ns core clock: DR-64 to DR-70 are the rows of the plan's review (RR-10 to RR-16), and DR-71 to DR-76 are the project's own findings on the trial layouts P-22, T-33, P-23 and T-34 at 6.666 ns. Release 2.0's rows stand in a table of their own after the first. Every fix is in the Kasama-NIF specification, and DR-57's firmware procedure is also in the interface document. The last column names the testbench run (``+test=NAME``), model or flow run that covers the row, and its state.
 
 ======= ============================================ ======== =============================================== ==================================== ==========
 ID      Failing case                                 Severity Fix                                             Covered by                           State
@@ -257,8 +257,8 @@ DR-60   A spare flip-flop picked by distance alone   medium   A spare flip-flop 
         joins new register pairs (hold_ready_q and            clock arrival at the slow and fast corners,     and flat timing check on the ECO
         the register engine's request into CA_ERROR           within the pair limit less a margin against     layouts, S-24 and S-25 sign-off
         bit 2, the bit into the read data register).          every register that it joins, and only then by  clocks
-        The top's registers arrive from 3.99 to 4.40          distance to its fan-in (Release 1.3 metal-only
-        ns at the slow corner, so a spare on a 4.30           change)
+        The top's registers arrive from 3.99 to 4.40          distance to its fan-in (Metal-only changes)
+        ns at the slow corner, so a spare on a 4.30
         ns leaf fed from a register at 4.00 ns makes
         a 0.30 ns pair against the 0.22 ns limit,
         and the frozen clock tree offers no later
@@ -267,7 +267,7 @@ DR-61   A spare input moved off its shared tie net:  high     Only the needed in
         a tie cell drives up to eight loads, so an            tie keeps its other loads, and every unneeded   and equivalence with the patched
         edit that deletes the tie net or wires the            input of a used spare stays tied. An antenna    RTL, the strict antenna reading of
         logic onto it leaves the reset pins and               violation on a changed net is repaired by a     the top's GDS, the four-state reset
-        spare inputs on that tie floating or driven           change of layer (Release 1.3 metal-only change) netlist simulation on the ECO
+        spare inputs on that tie floating or driven           change of layer (Metal-only changes)            netlist simulation on the ECO
         by the new logic, and a needed input left on                                                          layouts
         neither net floats. A new net of up to 300
         um on a spare's gate can break the antenna
@@ -277,7 +277,7 @@ DR-62   The new flip-flops are scan cells that stay  medium   SCE and SCD of the
         off the chains, with SCE and SCD tied low,            on their ties and no chain is touched, so the   through every chain on both ECO
         so scan test loses the two VERIFY_ENDS                chains and chain files stay those of release    layouts, with each chain's length
         registers of each plane and CA_ERROR bit 2            1.2.2. The registers that scan test does not    and order as in release 1.2.2, S-24
-        of the top. An edit that stitched them into           cover are named (Release 1.3 metal-only change) and S-25 sign-off shift mode
+        of the top. An edit that stitched them into           cover are named (Metal-only changes)            and S-25 sign-off shift mode
         the nearest chain, as ECO 1's flow did with
         its new registers, would change a chain's
         length and order, and release 1.2.2's chain
@@ -293,10 +293,133 @@ DR-63   Hold of the new nets at the fast corner: the medium   Hold of every new 
         hold repair uses
 ======= ============================================ ======== =============================================== ==================================== ==========
 
-The state is that of the runs named in the README. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
+The state of DR-01 to DR-63 is that of the runs named here. Each testbench run passes at both levels, the ordering models pass and each of their counterexamples is a passing test case, the scan shift and off/on netlist simulations pass, and the top's sign-off passes the electrical, slack and crossings checks. DR-11's flat timing passes at both corners in every mode, and both levels pass their whole sign-off runs (S-05 and S-06 in the runs table). DR-25 is closed by E-03, in which the top's DRC with the extra rules passed with the planes kept as black boxes. DR-27 stays open as a listed weakness. DR-28 to DR-32 are closed by their directed cases in the testbench's ``failcount``, ``registers`` and ``reset_core`` runs, which pass on the RTL of ECO 1 in the bench, gatesim, coverage and mutants checks of S-09 and S-10. The cases were seen failing on 18 copies of the first form of the patched RTL, each with one planted fault, among them a verify judged against the new limit at its end, a reset that leaves VERIFY_FAIL set, another FAIL_LIMIT reset value and a narrower limit register. On the form that ships, ``failcount`` fails when a verify is judged against a FAIL_LIMIT write that takes effect on its judging edge (a copy that forwards the write's data to the compare), and the sign-off command's mutants of it are caught as in release 1.0.
 
-DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-16 and S-17. DR-42 stays open, because both levels' cell area stays above its goal, as the README lists with the best figures and causes. DR-54 to DR-56 are closed by release 1.2.2's clean run (S-20 and S-21) and the project's checks in its build; DR-55's row names no state column of its own beyond that, since the ECO's routing is a stage of the flow.
+DR-33 to DR-52 are closed by the sign-off runs of release 1.2 (S-13 and S-14) and the project's checks on the same layouts, except DR-41 and DR-42. DR-27, DR-41 and DR-53 are closed by the top's hold and link ECO of release 1.2.1, whose flat timing passes on the layouts of S-16 and S-17. DR-42 stayed open through release 1.3, because both levels' cell area stayed above its goal, as release 1.3's README lists with the best figures and causes. Release 2.0 does not carry release 1.2's area goals over, so the row is left as it stood. DR-54 to DR-56 are closed by release 1.2.2's clean run (S-20 and S-21) and the project's checks in its build; DR-55's row names no state column of its own beyond that, since the ECO's routing is a stage of the flow.
 
 DR-57 to DR-63 are closed by release 1.3's clean run: the ECO 2 testbench cases, each seen failing on release 1.2.2's RTL, pass in the bench and gate-level runs of S-24 and S-25; sign-off's LVS, antenna, equivalence, frozen, slack and clocks checks pass there; the release runs R-13 and R-14 ran on the same layouts; and the project's checks, the new register pairs and the netlist simulations pass on the ECO layouts. DR-60's pick is the edit step's (worst pair at the pick +0.134 ns at the top and +0.040 ns in a plane, slow corner), and DR-63 needed no hold repair: the hold slack of both levels is that of release 1.2.2.
+
+Release 2.0's rows follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-64
+     - A rule that a spare reach the logic that its group serves within 0.1 ns cannot hold at about 1.5% of spares. On an earlier layout of release 2.0 the plane's groups served cells up to 340 um away, where a net from an ``sg13g2_nand2_1`` takes 0.62 ns at the slow corner and one from an ``sg13g2_buf_4`` 0.29 ns, and groups of drive-1 gates leave a metal-only change at 6.666 ns with slow long nets (plan review RR-10)
+     - medium
+     - The 0.1 ns rule is dropped. Spares stay at about 1.5%, in groups of 23 that add a drive-2 NAND and NOR and a drive-4 buffer, and the specification gives the measured delay of a net from a group's spare to the farthest logic cell that the group serves (Spare cells, Reach)
+     - the cell-kind table with the spare counts (``make cell-kinds``) and the specification's reach figure from ``make spare-reach`` on the placed layouts of record, P-32 and T-50
+     - closed
+   * - DR-65
+     - A gate's latch closes at the gate's own clock pin, which the tree reaches ahead of its registers. An enable that met 7.5 ns can miss at 6.666 ns, the top's queue entries behind the decoder's column range adder first, and the tree built behind the gate cannot give the time back (RR-11)
+     - high
+     - Every gate is screened before the tree against the period less the setup uncertainty, the 0.15 ns margin, its early clock and the latch's setup. A group over the bound takes its enable from a register where the RTL has the term a cycle early, or stays ungated (Clock gating)
+     - the gating slack of every gate at placement and routed in the trial record (at least +0.167 ns on T-33 and +0.193 ns on T-34, no group changed), and sign-off's gating slack at both levels in S-26 and S-27
+     - closed
+   * - DR-66
+     - Taken from release 1.3's delays at 7.5 ns, the plane's south links miss 6.666 ns by a predicted -0.53 ns. A new split of the 3.6 ns budget between the levels only picks which level fails (RR-12)
+     - high
+     - Each link gets a budget by stage, and only cuts that change no cycle are made, proven at placement first. A pointer link near the worst is budgeted together with the hazard check (Port budgets)
+     - the trial record with the links by stage (T-34), the flat timing check against the new south budgets at placement and at sign-off in S-26 and S-27, and ``make model`` if a pointer delay changes
+     - closed
+   * - DR-67
+     - The plan took the data-out latency from the specification's table of 10 steps, while the RTL takes 11 cycles with the start compare's cycle and the locked testbench checks exactly 11. A stage moved to meet 6.666 ns changes the count and fails the locked testbench (RR-13)
+     - medium
+     - The specification gives 11 cycles beside its table of 10 steps, with the reason, and the RTL is kept stage for stage (Data-out latency)
+     - the locked testbench's ``latency`` run in S-26 and S-27
+     - closed
+   * - DR-68
+     - No integer divide of 150 MHz gives the 66.7 MHz of earlier releases. Divided by two, ``axi_clk`` runs at 75 MHz, 12.5% faster, and an AXI fabric closed at 66.7 MHz behind the forwarded clock fails on the die while nothing in the block's documents says so (RR-14)
+     - high
+     - The AXI clock stays ``clk`` divided by two (13.332 ns), with its budgets of 7.5 ns from the ``axi_clk`` pin, and the interface and integration notes state 75 MHz and the faster fabric (Clocks)
+     - sign-off timing of the AXI ports against 13.332 ns in S-26 and S-27, and the integration notes (Clocks and port budgets)
+     - closed
+   * - DR-69
+     - The testbench runs at 7.5 ns unless it is given ``+period_ns``, so a sign-off workload, a netlist simulation or a rejected-design run without it simulates release 1.3's clock, and the power window in ns and the power at sign-off are those of 133.3 MHz (RR-15)
+     - medium
+     - Sign-off adds ``+period_ns`` from the level's design file, and the project's netlist simulations and rejected-design runs set it in their make files (Testbench, Runs)
+     - the bench logs' clock period line at 6.666 ns, and the power window in ns of the sign-off workload (22,878 to 115,022 ns)
+     - closed
+   * - DR-70
+     - At placement the floorplan check accepted a plane under 52% with the clock tree and repair still to come. A plane that grows by 1.29 from its synthesized and scan cells passes there, in CI, and overfills its core once routed (RR-16)
+     - medium
+     - The outline is derived with the growth of 1.29 measured at 6.666 ns, and the check judges utilization at placement with the growth still to come and again on the routed plane (Floorplan)
+     - the floorplan check at placement in CI and on the routed plane in P-32 and T-50
+     - closed
+   * - DR-71
+     - With the south budget scaled with the period to 3.2 ns, the top's side of a link on T-34 ran to 3.345 ns behind ``cmd_col`` and 3.500 ns on the ports that meet a register alone, over the budget, while the plane's side was 2.911 ns behind ``cmd_col``, 2.548 ns behind the handshake inputs and 1.493 ns behind the rest
+     - medium
+     - Budgets by group instead of cuts: 3.35 ns for ``cmd_col``, 3.6 ns for ``cmd_valid``, ``xw_valid`` and ``xr_ready`` and 4.4 ns for every other south port, each leaving the plane at least +0.15 ns on its own side. The flat timing check holds each port's link against its group's budget, and the top's link ECO takes the same budgets from the plane's sign-off configuration (Port budgets)
+     - the trial record (T-34), and the flat timing check of the links by group in S-26 and S-27
+     - closed
+   * - DR-72
+     - The north ports' 0.12 ns hold margin also covered the page buffers' valid inputs, which the planes' handshake logic reads. Hold repair put two delay cells on each, and flat setup fell to -0.114 ns
+     - high
+     - The margin covers the data and kind inputs (``pbN_rx_data``, ``pbN_rx_kind``) and the ``pbN_`` and ``acN_`` outputs, and the valid, ready and busy inputs are left out (Clock trees)
+     - the flat timing check at the slow corner and the north classes of ``make path-classes`` in S-26 and S-27
+     - closed
+   * - DR-73
+     - Release 1.2's ``sg13g2_buf_8`` and ``sg13g2_buf_16`` ahead of the largest branch of top registers overshoot at 6.666 ns. On the trial they put its 470 registers 0.30 ns after the planes' mean of 5.70 ns at the slow corner, past the 0.22 ns pair limit, while the other top registers came within 0.05 ns of that mean
+     - medium
+     - The two cells are removed, and the tree reaches that branch with the planes' registers (Clock trees)
+     - the clock skew check (top and plane-top pairs) in S-26 and S-27
+     - closed
+   * - DR-74
+     - At 6.666 ns hold repair put 598 and then 857 cells on the north nets, against 468 at 7.5 ns. With eight north rows global routing overflowed by 337 gcells on Metal3 and Metal5 at the ends of the pin spans of planes 0, 1 and 3 (T-33), and with nine rows by 698 gcells, up to 251% over plane 3's pins (GRT-0232)
+     - high
+     - Eleven north rows (41.58 um), with the plane's outline derived for them (Floorplan)
+     - the top's global route with no overflow before detailed routing, and the floorplan check, in P-32 and T-50
+     - closed
+   * - DR-75
+     - Each ``iso_q`` register drives about 230 clamps round its plane through a tree of about 20 cells, and the north ports' hold margin had turned the north outputs' buffers into delay cells (``sg13g2_dlygate4sd3_1``, 0.77 ns at the slow corner). On T-34 flat setup from ``u_power_ctrl.iso_q[0]`` to ``scan_out[7]`` was -0.440 ns, with 46 endpoints under 0
+     - high
+     - The enable changes only while its plane is drained or held in reset, so its paths through the clamps take two cycles, and an assertion in ``nif_top`` checks in every testbench run that in the cycle after a change no qualifier of the plane is active and no transfer into it is offered (``make bench-iso-bad`` shows it failing). The north outputs take 0.07 ns of hold margin, not 0.12 ns (Isolation enable, Clock trees)
+     - the flat timing check and the isolation-enable class of ``make path-classes`` in S-26 and S-27
+     - closed
+   * - DR-76
+     - Synthesis keeps no margin of its own. Built for the full 6.666 ns, the deepest paths of both levels (the plane's register answer, the top's register file and output list) met the clock by synthesis's estimate and missed it after layout by up to 0.55 ns in flat timing
+     - medium
+     - Synthesis aims at 0.9 of the period, which keeps 0.53 ns in the plane's estimate for 0.5% more cell area (Synthesis target)
+     - synthesis's estimate at both levels, and the flat timing check in S-26 and S-27
+     - closed
+   * - DR-77
+     - Sign-off extracts the slow corner with 1.12 times the rules' capacitance and the fast corner with 0.88 times, while the flows estimated and timed every corner at 1.0. On T-41 the top's own final timing read +0.168 ns and sign-off -0.159 ns on one path, and the flat checks read hold better than sign-off too
+     - high
+     - The flows scale the capacitance of their estimates at each corner, and their final timing, the planes' timing views, the top's ECO and the project's flat checks read the extracted parasitics with sign-off's unit (Layout repair)
+     - the flows' final slack beside sign-off's at both levels in S-26 and S-27
+     - closed
+   * - DR-78
+     - Hold repair resized the top's port input buffers into delay cells, which slowed every path from the port (``dqi_valid`` behind 0.63 ns, CA and DQ flat setup -0.151 ns on T-36)
+     - medium
+     - The input buffers are kept through hold repair, so that the delay goes on the short branches behind them (Clock trees)
+     - the CA and DQ class of ``make path-classes`` and the flat timing check in S-26 and S-27
+     - closed
+   * - DR-79
+     - A bank moved to an earlier tree point hangs its clock pin's load on that point, which delayed the ``bank_wdata`` registers on it and spread the plane's registers over 0.229 ns, and a pad placed at the bank's corner, far from its clock pin, went 0.4 ns past its target
+     - medium
+     - Each bank takes its clock through an ``sg13g2_buf_4`` of its own beside its clock pin, with no pads (Clock trees)
+     - the bank read class and the plane spread of the clock skew check in S-26 and S-27
+     - closed
+   * - DR-80
+     - Plane 0's scan chain ends on a register that also drives a bank input, and the plane's hold repair turns the buffer ahead of that fork into a delay cell of 0.73 ns, so the functional mode's path to ``scan_out[6]`` misses the flat setup bound at -0.109 ns under the remaining ports' 40% budget
+     - low
+     - Not in the release: the scan outputs carry nothing in the functional mode. P-33 keeps the scan outputs' buffers out of hold repair and loses the delay cell, but the top rebuilt on its views (T-51) got a tree 0.45 ns longer and missed elsewhere (closure record, After the run of record; README, Open)
+     - the flat timing check in S-26 and S-27
+     - open
+   * - DR-81
+     - The planes' registers spread over 0.248 ns against 0.20 ns and pairs joined by a path reach 0.267 ns across the plane edge and 0.308 ns at the top, against 0.22 ns, at the slow corner
+     - medium
+     - Three trees for the top were tried (the tree builder's own bound, no skew, a bound of 0.15 ns), and the first was kept because the others failed setup (closure record)
+     - the clock skew check in S-26 and S-27
+     - open
+
+DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and closed by its clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``). DR-80 and DR-81 stay open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
 
 Not changed by the review: the targets, the limits and the levels.

@@ -1,12 +1,12 @@
 Integrating nif_top
 ===================
 
-``nif_top`` is the command-address interface strip of the die, in IHP SG13G2 at 133.3 MHz. It holds the always-on command path, DQ crossbar, registers and power controller on VDD_AON, and four hardened ``nif_plane`` partitions (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. VSS is common to both. This guide is for you if you place the block on the die, connect its supplies and time it with the chip. The block's behaviour, ports and registers are given in the Kasama-NIF specification and the Kasama-NIF interface.
+``nif_top`` is the command-address interface strip of the die, in IHP SG13G2 at 150 MHz, the 1,200 MT/s speed grade of release 2.0. It holds the always-on command path, DQ crossbar, registers and power controller on VDD_AON, and four hardened ``nif_plane`` partitions (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. VSS is common to both. This guide is for you if you place the block on the die, connect its supplies and time it with the chip. The block's behaviour, ports and registers are given in the Kasama-NIF specification and the Kasama-NIF interface.
 
 Hand-off views
 --------------
 
-``make handoff`` (also reached from ``make``) builds both levels of release 1.3 from the repository, release 1.2.2's layouts with ECO 2 on them, and writes their views into ``build/handoff/eco2/nif_top`` and ``build/handoff/eco2/nif_plane``. ``make handoff-1.2.2`` writes release 1.2.2's own views into ``build/handoff`` (``HANDOFF_DIR`` moves them). Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
+``make handoff`` (also reached from ``make``) builds both levels of release 2.0 from the repository and writes their views into ``build/handoff/nif_top`` and ``build/handoff/nif_plane`` (``HANDOFF_DIR`` moves them). An earlier release's views are built from its own commit. Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
 
 =================== ============================================ ==============================================
 View                ``nif_top``                                  ``nif_plane``
@@ -45,29 +45,29 @@ Each Liberty view was written in a session of its own for its corner, because a 
 
 Each constraint file stands alone. The block's committed constraints count the port budgets from the mean clock arrival at the registers with a helper of the sign-off tool. In the hand-off files, the helper's result is replaced by the clock arrival at the register nearest the mean, early and late, as numbers for that corner (``core_early`` and ``core_late``), and every port delay adds or subtracts them. The arrival differs by corner, so there is one file for each mode and corner. Each file was timed again without the helper on the routed layout with the parasitics of its corner, and it gave the same worst setup and hold slack at every port as the committed constraints, within 1 ps. The files keep the driving cell (``sg13g2_buf_4``) and the loads of the sign-off. Remove the ``set_driving_cell`` lines where your own cells drive the ports.
 
-The resolved arrivals of the top, from the layouts of the clean sign-off run S-05/S-06, are:
+The resolved arrivals of the top, from the layouts of record of release 2.0, are:
 
-====== ================ ================
-Corner ``core_early``   ``core_late``
-====== ================ ================
-slow   3.651 ns         4.036 ns
-typ    2.278 ns         2.517 ns
-fast   1.542 ns         1.704 ns
-====== ================ ================
+====== ============================================================ ============================================================
+Corner ``core_early``                                               ``core_late``
+====== ============================================================ ============================================================
+slow   4.2938        4.7458
+typ    2.6916     2.9749
+fast   1.8275        2.0199
+====== ============================================================ ============================================================
 
 Placing the block
 -----------------
 
-The block is 5,187.84 x 1,031.94 um. Its south edge faces the I/O and PHY strip and carries ``ca_``, ``dqi_``, ``dqo_``, ``axi_``, ``pwr_``, the clock, the resets and the scan ports, all within the 550 um wide center. Its north edge faces the page buffers. Each plane's ``pbN_`` and ``acN_`` ports stand over that plane, on its center side. The planes are placed as follows, in um from the block's lower left corner:
+The block is 5,095.68 x 1,024.38 um. Its south edge faces the I/O and PHY strip and carries ``ca_``, ``dqi_``, ``dqo_``, ``axi_``, ``pwr_``, the clock, the resets and the scan ports, all within the top's center between planes 1 and 2. Between the planes and the north edge lie 11 rows (41.58 um) of the top, with the north clamps and buffers. Its north edge faces the page buffers. Each plane's ``pbN_`` and ``acN_`` ports stand over that plane, on its center side. The planes are placed as follows, in um from the block's lower left corner:
 
-============ ===================== ============================
-Instance     Origin                Orientation
-============ ===================== ============================
-``u_plane0`` 0, 162.54             as drawn
-``u_plane1`` 1,179.36, 162.54      as drawn
-``u_plane2`` 2,868.96, 162.54      mirrored about the vertical
-``u_plane3`` 4,048.32, 162.54      mirrored about the vertical
-============ ===================== ============================
+============ ============================================== ============================
+Instance     Origin                                         Orientation
+============ ============================================== ============================
+``u_plane0`` (0.00, 162.54) as drawn
+``u_plane1`` (1,186.56, 162.54) as drawn
+``u_plane2`` (2,762.40, 162.54) mirrored about the vertical
+``u_plane3`` (3,948.96, 162.54) mirrored about the vertical
+============ ============================================== ============================
 
 Signals use Metal1 to Metal5. The top's grid covers the strip with TopMetal1 straps 6 um wide every 37.8 um (VDD_AON and VSS) and TopMetal2 straps 7 um wide, in groups of VDD_PL, VDD_AON and VSS every 30 um. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so your router will not cross the block.
 
@@ -82,32 +82,34 @@ VSS         every cell               five on the south edge, TopMetal2
 VDD_PL      the four planes          five on the north edge, TopMetal2
 =========== ======================== ==========================================
 
-Each tap is a 7 x 7 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or northernmost strap (VDD_PL). The taps are centred at x = 518.785, 1,556.350, 2,593.920, 3,631.490 and 4,669.055 um:
+Each tap is a 7 x 7 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 509.568, 1,528.704, 2,547.840, 3,566.976, 4,586.112 um:
 
-=========== ============= ==================
-Net         Centre y (um) Pin y range (um)
-=========== ============= ==================
-VDD_AON     20.880        17.38 to 24.38
-VSS         30.880        27.38 to 34.38
-VDD_PL      1,000.880     997.38 to 1,004.38
-=========== ============= ==================
+=========== ================================================= =================================================
+Net         Centre y (um)                                     Pin y range (um)
+=========== ================================================= =================================================
+VDD_AON     28.200         24.700 to 31.700
+VSS         38.200             34.700 to 41.700
+VDD_PL      978.200          974.700 to 981.700
+=========== ================================================= =================================================
 
-Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. The block draws 107.1 mW in the program stream at the typical corner, 20.1 mW of it in each plane.
+Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 64.21 mW in the block, 10.82 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
 
-``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of S-05/S-06 give:
+``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of release 2.0 give:
 
-=========== ================ ==================================================
-Net         Worst drop       Place
-=========== ================ ==================================================
-VDD_AON     3.59 mV          top logic near the center, 763 um from the south edge
-VDD_PL      11.04 mV         inside ``u_plane1``, 9.86 mV of it in the top's grid
-VSS         13.89 mV         inside ``u_plane0``, 12.50 mV of it in the top's grid
-=========== ================ ==================================================
+======= ============================================== ========================================================================================
+Net     Worst drop                                     Place
+======= ============================================== ========================================================================================
+VDD_AON 3.52 mV                                        ``clkbuf_30_13_0_clk`` at (3770.95, 990.08), the top's grid alone
+VDD_PL  6.22 mV                                        ``u_plane1/clkbuf_2_0_0_clk_tap_channel`` at (1976.60, 571.23), 5.16 mV of it in the top
+VSS     8.78 mV (9.14 mV with the levels' worst added) ``u_plane0/_09127_`` at (822.61, 574.81), 7.61 mV of it in the top
+======= ============================================== ========================================================================================
 
 Clocks and port budgets
 -----------------------
 
-Drive ``clk`` at 133.3 MHz (7.5 ns). The block returns ``axi_clk`` at half that rate, rising with ``clk``, and the AXI4-Lite fabric must time its side of the port from the ``axi_clk`` pin.
+Drive ``clk`` at 150 MHz (6.666 ns), with DQ at 1,200 MT/s, and at 25 MHz in scan shift. The block returns ``axi_clk`` at half that rate, 75 MHz (13.332 ns), rising with ``clk``, and the AXI4-Lite fabric must time its side of the port from the ``axi_clk`` pin. No integer divide of 150 MHz gives the 66.7 MHz of earlier releases, so ``axi_clk`` and the fabric behind it run 12.5% faster than in release 1.3. A fabric closed at 66.7 MHz must be timed again at 75 MHz before it is joined to this release.
+
+The outside budgets keep their values in ns from release 1.3. The 40% budgets follow the period.
 
 The block assumes the following of the PHY strip and the page buffers. A budget is the time that the logic outside the block may take, counted from the mean clock arrival at the block's registers (the ``core_early`` and ``core_late`` numbers above) unless the table says otherwise. The minimum of every budget is 0 ns, so the outside logic must hold each input until the mean arrival.
 
@@ -117,12 +119,12 @@ Ports                                          Input      Output     Counted fro
 ``ca_``, ``dqi_``, ``dqo_``                    3.0 ns     3.0 ns     mean clock arrival
 ``pbN_``, ``acN_``                             3.4 ns     3.4 ns     mean clock arrival
 ``axi_`` (``axi_clk`` and ``axi_rst_n`` aside) 7.5 ns     7.5 ns     the ``axi_clk`` pin
-``test_mode``, ``scan_en``, ``scan_in``,       3.0 ns     3.0 ns     mean clock arrival (40% of the period)
+``test_mode``, ``scan_en``, ``scan_in``,       2.666 ns   2.666 ns   mean clock arrival (40% of the period)
 ``scan_out``, ``pwr_sw_req``
 every port in scan shift                       16.0 ns    16.0 ns    mean clock arrival (40% of 40 ns)
 ============================================== ========== ========== ========================================
 
-Each input is driven by an ``sg13g2_buf_4`` in the views' constraints. Each output drives 20 fF, and each ``axi_`` output 50 fF. ``por_n``, ``rst_n``, ``axi_rst_n`` and ``pwr_sw_ack`` are asynchronous. Each enters a synchronizer or an asynchronous clear, and its path inside the block is bounded to one core period (7.5 ns) with no hold check.
+Each input is driven by an ``sg13g2_buf_4`` in the views' constraints. Each output drives 20 fF, and each ``axi_`` output 50 fF. ``por_n``, ``rst_n``, ``axi_rst_n`` and ``pwr_sw_ack`` are asynchronous. Each enters a synchronizer or an asynchronous clear, and its path inside the block is bounded to one core period (6.666 ns) with no hold check.
 
 Power manager
 -------------
@@ -141,7 +143,7 @@ The power-up sequence runs while PWR_CTRL.ON is 1 and the state is off:
 1. ``pwr_sw_req`` rises, and the block waits for the synchronized ``pwr_sw_ack`` high.
 2. The plane clocks run for 16 cycles with the plane reset and ``pbN_flush`` held.
 3. ``iso_en`` falls one cycle before the end of these 16 cycles, while the reset is still held, so that each plane drives its reset values through the open clamps.
-4. The plane reset and ``pbN_flush`` are released. The state is then on, about 20 cycles (150 ns) after ``pwr_sw_ack`` rises.
+4. The plane reset and ``pbN_flush`` are released. The state is then on, about 20 cycles (133 ns) after ``pwr_sw_ack`` rises.
 
 The power-down sequence runs while PWR_CTRL.ON is 0 and the state is on:
 
@@ -198,23 +200,27 @@ Each plane's page buffer must answer read and verify requests in request order, 
 Scan test
 ---------
 
-With ``test_mode`` high the block holds ``pwr_sw_req`` at 1 and the clamps open, and the internal resets come straight from the reset ports, so a scan test never removes VDD_PL. Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high, every register on ``clk`` and every clock gate open. There are 20 chains, each within one rail:
+With ``test_mode`` high the block holds ``pwr_sw_req`` at 1 and the clamps open, and the internal resets come straight from the reset ports, so a scan test never removes VDD_PL. Scan shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high, every register on ``clk`` and every clock gate open. There are 20 chains, each within one rail, and every register of the RTL is on one: 2,601 at the top and 2,336 in each plane, VERIFY_ENDS and CA_ERROR bit 2 among them. Only the spare flip-flops are on no chain.
 
-================ ================================================ ======================
-Chains           Ports                                            Registers
-================ ================================================ ======================
-top              ``scan_in[3:0]``, ``scan_out[3:0]``              650 each
-plane p (0 to 3) ``scan_in[4p+7:4p+4]``, ``scan_out[4p+7:4p+4]``  571, 571, 571 and 570
-================ ================================================ ======================
+================ =============================================== ========================================================
+Chains           Ports                                           Registers
+================ =============================================== ========================================================
+top              ``scan_in[3:0]``, ``scan_out[3:0]``             651, 650, 650 and 650
+plane p (0 to 3) ``scan_in[4p+7:4p+4]``, ``scan_out[4p+7:4p+4]`` 584
+================ =============================================== ========================================================
 
 The plane chains pass through the planes' clamps and come out true. The chain files list every register in shift order, from the register next to the scan input, with the plane registers named inside their instance (``u_plane1/...``).
 
 Spare cells
 -----------
 
-Both levels carry spare cells for a metal-only change after tape-out. They stand in groups of 20 (four scan flip-flops, inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer), 10 groups spread over each plane's core and 13 over the top's center and the south channel on either side of it. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. The Spare cells section of the Kasama-NIF specification lists the cells of a group.
+Both levels carry spare cells for a metal-only change after tape-out. They stand in groups of 23, each with four scan flip-flops and gates of the kinds that ECO 1 and ECO 2 used (inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer), plus a drive-2 NAND, a drive-2 NOR and a drive-4 buffer for long new nets. A drive-2 NOR with one input left on its tie serves as a drive-2 inverter. The Spare cells section of the Kasama-NIF specification lists the cells of a group.
+
+Each plane holds 11 groups (253 spares) spread over its core. The top holds 13 groups (299 spares) over five regions: its center, the south channel on either side of it and the north rows on either side of it, and every region that holds logic has at least one group. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. Every spare of release 2.0 is free.
 
 A spare's inputs are tied, ``RESET_B`` high and every other input low, through tie cells that it shares with up to seven other loads nearby. Its outputs are open. A spare flip-flop is a sink of the clock tree like any register, on its region's tap inside a plane and on the core tree at the top, so it runs on ``clk`` and needs no clock change when you use it. It is not scanned. Its ``SCD`` and ``SCE`` are tied low, its ``D`` low and its ``RESET_B`` high, and it is on no scan chain, so a spare flip-flop that you use stays out of the chain files and the scan test.
+
+Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 347.6 um away in a plane and 1287.5 um at the top. At the slow corner a net to it takes 0.632 ns from an ``sg13g2_nand2_1`` and 0.398 ns from an ``sg13g2_nand2_2`` in a plane, and 1.896 ns and 1.133 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
 
 To use a spare in a metal-only change:
 
@@ -222,51 +228,16 @@ To use a spare in a metal-only change:
 2. Wire the input to the logic, and the output to its new loads.
 3. Reroute the changed nets.
 
-No cell is added, moved or resized, so the base layers stay as they are. An input that you do not use stays on its tie.
+No cell is added, moved or resized, so the base layers stay as they are. An input that you do not use stays on its tie. The project's flow for such a change, from patches to the RTL and testbench to the signed-off layouts, is described in its Metal-only ECO notes (``flow/eco/README.rst``).
 
 The plane's spares are inside the hardened partition, which is placed four times. A change to a plane is therefore made once, in the plane's layout, and holds for all four planes.
 
-Release 1.3 (ECO 2) uses the spares below. Every other spare is as release 1.2 placed it, with its inputs tied. The used flip-flops keep ``SCD`` and ``SCE`` tied low and stay off the scan chains, so scan test does not cover VERIFY_ENDS of each plane or CA_ERROR bit 2. Places are the cells' origins in the level's own coordinates, and the plane's hold for all four copies.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 18 60
-
-   * - Level
-     - Group
-     - Spares used
-     - Function
-   * - ``nif_plane``
-     - 6
-     - ``spare_6_sdfrbpq_1_2``, ``_3``, ``spare_6_inv_1_0`` to ``_3``, ``spare_6_a221oi_1_0``, ``spare_6_nand2_1_0``, ``spare_6_a22oi_1_0``
-     - VERIFY_ENDS bits 1 and 0 (at 975.36 and 992.16, 408.24 um), their increment and bit 0's next state, and bit 6's read term
-   * - ``nif_plane``
-     - 9
-     - ``spare_9_a221oi_1_0``
-     - VERIFY_ENDS bit 1's next state
-   * - ``nif_plane``
-     - 3
-     - ``spare_3_inv_1_0`` to ``_3``, ``spare_3_nor2_1_0``, ``spare_3_a22oi_1_0``, ``_1``
-     - the PLANE_STATUS read select and the read terms of bits 4 to 6
-   * - ``nif_top``
-     - 2
-     - ``spare_2_sdfrbpq_1_1``, ``spare_2_inv_1_2``, ``_3``, ``spare_2_nand2_1_0``, ``spare_2_a221oi_1_0``
-     - CA_ERROR bit 2 (at 2,649.60, 102.06 um), reset by the core reset of CA_ERROR, and its read term
-   * - ``nif_top``
-     - 1
-     - ``spare_1_nand2_1_0``, ``spare_1_inv_1_1``, ``spare_1_a221oi_1_0``
-     - CA_ERROR bit 2's set and write-1 clear
-   * - ``nif_top``
-     - 4
-     - ``spare_4_inv_1_0``
-     - PLANE_READY bit 2's read term, merged with CA_ERROR's
-
-``build/eco2/LEVEL/reports/eco_spares.txt`` lists each spare with its use and place, and ``eco_nets.txt`` the nets that the change rewired.
+Release 1.3 (ECO 2) used 17 spares in each plane and 9 at the top of release 1.2.2's layouts. Release 2.0 has that function in its RTL and its own new layouts, so those places no longer apply.
 
 Known limits
 ------------
 
-- DRC and LVS of the top treat the planes as black boxes, and those of each plane treat the kit's SRAM banks as black boxes. The plane passed the kit's main and extra rules, and the top its main rules in every sign-off run and its extra rules once, on the layout of this hand-off (run E-01).
+- DRC and LVS of the top treat the planes as black boxes, and those of each plane treat the kit's SRAM banks as black boxes. The plane's sign-off runs the kit's main and extra rules, and the top's its main rules. The top's extra rules ran once on the merged GDS of this hand-off (run E-10, no marker).
 - Density rules were not checked and no metal fill is placed. Fill and density are left to the chip.
 - Power and IR drop are figures of the typical corner alone, at the program stream's activity without glitches. The IR drop is static, and current density is not judged.
 - The Liberty views are written in the functional mode only, with the layout tool's nominal extraction at every corner. The mode with VDD_PL off and scan shift are in the constraint files alone.

@@ -1,7 +1,7 @@
 Kasama-NIF interface
 ====================
 
-This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone. It describes release 1.2.2. Release 1.3 adds fields to PLANE_STATUS and CA_ERROR in a metal-only change, and what it adds is marked "from release 1.3".
+This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone. It describes release 2.0, the 1,200 MT/s speed grade, which has the function of release 1.3 at 150 MHz. The fields that release 1.3 added to PLANE_STATUS and CA_ERROR are marked "from release 1.3".
 
 Conventions
 -----------
@@ -18,7 +18,7 @@ South edge, clocks, resets and test:
 ================== ===== ======= =======================================================
 Port               Dir   Width   Function
 ================== ===== ======= =======================================================
-clk                in    1       core clock, 133.3 MHz
+clk                in    1       core clock, 150 MHz (6.666 ns)
 por_n              in    1       power-on reset, asynchronous, resets every domain
 rst_n              in    1       core reset (assertion and release synchronized to clk)
 test_mode          in    1       scan test mode
@@ -44,7 +44,7 @@ dqo_data           out   64      read data word
 South edge, AXI4-Lite (on ``axi_clk``) and power handshake:
 
 ================== ===== ======= =======================================================
-axi_clk            out   1       ``clk`` divided by two, rising with a rising ``clk`` edge
+axi_clk            out   1       ``clk`` divided by two (75 MHz), rising with a rising ``clk`` edge
 axi_rst_n          in    1       AXI reset (assertion and release synchronized)
 axi_awvalid        in    1
 axi_awready        out   1
@@ -68,6 +68,10 @@ axi_rresp          out   2
 pwr_sw_req         out   1       request for VDD_PL on, to the die's power manager
 pwr_sw_ack         in    1       VDD_PL is on, asynchronous
 ================== ===== ======= =======================================================
+
+DQ moves one 64-bit word per ``clk`` cycle in each direction, which the PHY carries on the x8 bus at 1,200 MT/s (9.6 Gb/s).
+
+``axi_clk`` runs at 75 MHz, 12.5% faster than the 66.7 MHz of release 1.3, because no integer divide of 150 MHz gives 66.7 MHz. The AXI4-Lite master and the fabric behind it must meet 75 MHz. The AXI channels keep their cycle behaviour.
 
 The block grants no access by protection level, so the prot inputs are left unread.
 

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the commit tagged ``v2.0``. Its layouts and sign-off of record come from the clean run of 76b9416 (runs S-26 and S-27). The later commits change documents, run records and the floorplan check at placement, which judges the plane's utilization with the growth still to come and leaves the layouts unchanged. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock (6.666 ns, rounded down), with the same cycle behaviour at every port and register. It is a new base, built again from the RTL with every layer new, not an ECO.
+
+- The core clock is 6.666 ns in every functional mode and at the slow and fast corners, and DQ carries one 64-bit beat a cycle, 9.6 Gb/s. The AXI clock is divided by two as before, which now gives 75 MHz (13.332 ns). No integer divide of 150 MHz gives 66.7 MHz, so ``axi_clk`` and the AXI fabric behind it run 12.5% faster than in release 1.3. The outside port budgets keep their values in ns.
+- ECO 2's patches are applied in the RTL and testbench, so VERIFY_ENDS, PLANE_STATUS bit 6 and CA_ERROR bit 2 are ordinary registers on the scan chains. The testbench is release 1.3's with ECO 2's tests, locked for this release, and it checks a data-out latency of exactly 11 cycles, as before.
+- The plane's south budget of 3.6 ns is split by what stands behind each port: 3.35 ns for ``cmd_col``, 3.6 ns for ``cmd_valid``, ``xw_valid`` and ``xr_ready``, and 4.4 ns for every other south port. No link was cut.
+- Each bank is clocked 0.25 ns ahead of its capture registers, through a buffer of its own. The flows estimate and time each corner at sign-off's capacitance, and the isolation enable's paths through the clamps take two cycles, with an assertion in ``nif_top`` that checks it in every testbench run. The top's tree drops the two cells that release 1.2 put ahead of its largest register branch, and the AXI divider's pairs are a written exception of the clock skew check.
+- The top has 11 north rows (8 before), the plane's outline is derived with a cell growth of 1.29 (1.26 before), and the plane's utilization is also judged at placement with the growth still to come.
+- Synthesis aims at 0.9 of the period. The plane's hold repair margin is 0.11 ns (0.08 ns before), the slew limit 0.666 ns (0.75 ns before), and the north valid inputs are left out of the north ports' hold margin.
+- Spare groups hold 23 cells with a drive-2 NAND and NOR and a drive-4 buffer, 11 in each plane and 13 at the top over five regions. ``make spare-reach`` gives the delay of a net from a group to the farthest logic that it serves.
+- Release 1.2's cell area and power goals are not carried over. The area is held by the outline's 52% utilization under the specification's ceilings, and the power is reported beside release 1.3's.
+
+=========================== ================= ================================================================
+Figure                      Release 1.3       Release 2.0
+=========================== ================= ================================================================
+core clock                  7.5 ns            6.666 ns
+AXI clock                   15 ns             13.332 ns
+plane setup / hold          +0.587 / +0.063   +0.468 / +0.076 ns
+top setup / hold            +0.471 / +0.077   +0.363 / +0.093 ns
+flat setup / hold           +0.302 / +0.067   -0.109 / +0.067 ns
+plane / top power           9.23 / 55.30 mW   10.82 / 64.21 mW
+plane / top cell area       282,932 /         296,344 / 335,287 um2
+                            323,792 um2
+block outline               5,046.72 x        5,095.68 x 1,024.38 um
+                            1,009.26 um
+placed cells of the block   80,595            88,228
+spares, plane / top         200 / 260         253 / 299
+=========================== ================= ================================================================
+
+Open items at sign-off: none, and ``tb/pending`` is empty. Two of the project's own checks stay open: flat setup, at -0.109 ns on the functional mode's path from plane 0's scan chain end to ``scan_out[6]``, and clock skew, with the planes' registers spread over 0.248 ns and pairs joined by a path up to 0.308 ns apart at the slow corner. The README lists both with the attempts made and their causes, beside the known weaknesses.
+
 Release 1.3
 -----------
 
@@ -25,7 +58,7 @@ plane / top power           9.23 / 55.29 mW   9.23 / 55.30 mW
 cells, added to resized     none              0, 0, 0, 0
 =========================== ================= =================
 
-The plane's setup slack falls by 0.105 ns on the path from ``rst_n`` through the FAIL_LIMIT read's enable into answer bit 6, whose new terms sit in spare groups up to 230 um from it. Release 1.2.2's open items stay open with their figures unchanged, as the README lists.
+The plane's setup slack falls by 0.105 ns on the path from ``rst_n`` through the FAIL_LIMIT read's enable into answer bit 6, whose new terms sit in spare groups up to 230 um from it. Release 1.2.2's open items stay open with their figures unchanged, as that release's README lists.
 
 Release 1.2.2
 -------------
@@ -51,7 +84,7 @@ plane-top pairs, worst      +0.345 ns         +0.269 ns
 placed cells of the block   80,471            80,595
 =========================== ================= =================
 
-The top's cell area moves 4,271 um2 further from its goal. The cell area of both levels and the skew of the plane-top pairs of planes 2 and 3 stay open, as the README lists.
+The top's cell area moves 4,271 um2 further from its goal. The cell area of both levels and the skew of the plane-top pairs of planes 2 and 3 stay open, as that release's README lists.
 
 Release 1.2.1
 -------------
@@ -69,7 +102,7 @@ longest south link          3.837 ns          3.491 ns
 placed cells of the block   80,164            80,471
 =========================== ================= =================
 
-The top's cell area moves 2,484 um2 further from its goal. The cell area of both levels and the clock skew limits stay open, as the README lists.
+The top's cell area moves 2,484 um2 further from its goal. The cell area of both levels and the clock skew limits stay open, as that release's README lists.
 
 Release 1.2
 -----------
@@ -92,14 +125,14 @@ block outline               5,187.84 x        5,046.72 x
                             1,031.94 um       1,009.26 um
 =========================== ================= =================
 
-The cell area of both levels stays above its goal of 10% below release 1.1, and the plane's south links, the flat hold bound and the clock skew limits are missed; the README lists each with the attempts made and their causes. Releases 1.0 and 1.1 are rebuilt from their commits (d2d6e49 and bdb6745): check out the commit and run ``make`` there.
+The cell area of both levels stays above its goal of 10% below release 1.1, and the plane's south links, the flat hold bound and the clock skew limits are missed; that release's README lists each with the attempts made and their causes. Releases 1.0 and 1.1 are rebuilt from their commits (d2d6e49 and bdb6745): check out the commit and run ``make`` there.
 
 Release 1.1
 -----------
 
 Release 1.1 is commit bdb6745, tagged ``v1.1``. It gives the die's firmware a pass or fail for every verify: each plane judges the page's fail-bit count against a new register, FAIL_LIMIT (offset 0x410 of each plane window, 0xFFFFF after a plane reset), and reports the result as VERIFY_FAIL in FAIL_PAGE bit 30. Software that does not write FAIL_LIMIT sees release 1.0's behaviour, except that offset 0x410 completes OKAY instead of SLVERR. No port changes at either level. The rules are in the Fail-bit count section of the specification and the registers and the requests that meet them in the interface.
 
-The change is made as an ECO on the routed layouts of release 1.0 (``eco/README.rst``). The frozen RTL, testbench and layout scripts of release 1.0 stay as they were, the RTL and testbench changes are patches that make applies to a copy, and ``flow/eco/`` derives the changed plane from P-04 in six steps, each saving its database. The plane gained 259 cells and lost one, no start cell moved, and the ports, pins and outline stayed. The top keeps T-07's database and takes the changed plane's GDS and timing views. At that commit ``make`` built release 1.1, and ``make release-1.0`` built release 1.0 byte for byte.
+The change is made as an ECO on the routed layouts of release 1.0, as the ECO notes at that commit describe. The frozen RTL, testbench and layout scripts of release 1.0 stay as they were, the RTL and testbench changes are patches that make applies to a copy, and ``flow/eco/`` derives the changed plane from P-04 in six steps, each saving its database. The plane gained 259 cells and lost one, no start cell moved, and the ports, pins and outline stayed. The top keeps T-07's database and takes the changed plane's GDS and timing views. At that commit ``make`` built release 1.1, and ``make release-1.0`` built release 1.0 byte for byte.
 
 Size of the change
 ^^^^^^^^^^^^^^^^^^
@@ -146,7 +179,7 @@ Known weaknesses
 Release 1.0
 -----------
 
-Release 1.0 is commit d2d6e49, tagged ``v1.0``. It is the Kasama-NIF block at full size, with SIGNOFF PASS at both levels: the always-on top ``nif_top`` with its four ``nif_plane`` partitions on the switched supply VDD_PL, in IHP SG13G2 at 133.3 MHz. It holds the RTL frozen at commit 9faa30a, the testbench and reference model, the ordering models, the constraints of every mode, UPF, the layout flow of both levels and the project's own checks. ``make`` rebuilds every hand-off view from the repository: GDS, LEF, Liberty at the slow, typical and fast corners, routed and synthesized netlists, SPEF for each RC corner, a stand-alone SDC for each mode and corner, scan chains, UPF and IR reports with voltage maps. ``doc/integration.rst`` tells you how to use them.
+Release 1.0 is commit d2d6e49, tagged ``v1.0``. It is the Kasama-NIF block at full size, with SIGNOFF PASS at both levels: the always-on top ``nif_top`` with its four ``nif_plane`` partitions on the switched supply VDD_PL, in IHP SG13G2 at 133.3 MHz. It holds the RTL frozen at commit 9faa30a, the testbench and reference model, the ordering models, the constraints of every mode, UPF, the layout flow of both levels and the project's own checks. ``make`` rebuilds every hand-off view from the repository: GDS, LEF, Liberty at the slow, typical and fast corners, routed and synthesized netlists, SPEF for each RC corner, a stand-alone SDC for each mode and corner, scan chains, UPF and IR reports with voltage maps. The integration notes tell you how to use them.
 
 Sign-off
 ^^^^^^^^
@@ -167,7 +200,7 @@ S-05 and S-06 come from one ``make signoff`` on a fresh clone of commit 02ddb44 
 Open item at release
 ^^^^^^^^^^^^^^^^^^^^
 
-At release, one item of the closure issue stayed open. The top's DRC with the kit's extra rules (E-01) ended with no marker in any part of the extra rules, but read the planes flat and failed the main rule ``metal1_pin_Offgrid`` 8,192 times, every time on a Metal1 pin shape of the kit's SRAM banks, whose own GDS holds such shapes off the 5 nm grid. A second run with the planes as black boxes (E-02) had not ended. The item stood in ``signoff/pending`` as ``drc_extra_top``. The sign-off of record (S-05, S-06, R-01 and R-02) passes.
+At release, one item stayed open. The top's DRC with the kit's extra rules (E-01) ended with no marker in any part of the extra rules, but read the planes flat and failed the main rule ``metal1_pin_Offgrid`` 8,192 times, every time on a Metal1 pin shape of the kit's SRAM banks, whose own GDS holds such shapes off the 5 nm grid. A second run with the planes as black boxes (E-02) had not ended. The item stood in ``signoff/pending`` as ``drc_extra_top``. The sign-off of record (S-05, S-06, R-01 and R-02) passes.
 
 After the release, the black-box run was repeated on the release layouts (E-03) and passed, so the item is closed and ``signoff/pending`` is empty. Its one marker lies inside plane 1, where the command does not count it, on a Metal4 rectangle that merges with two via enclosures of the plane into a polygon that meets the rule. ``make signoff-drc-extra`` now stops unless the plane's passing run matches the plane's GDS, since the command reads the planes flat without one.
 

@@ -1,11 +1,11 @@
 Kasama-NIF specification
 ========================
 
-This page describes the design of release 1.2.2: release 1.2, which has the function of release 1.1 and is built again from its RTL as a new base, with the layout changes of releases 1.2.1 and 1.2.2. Release 1.3 adds a count of ended verifies to each plane and a sticky flag for a head held by a ready bit to the top, made in the metal layers of release 1.2.2's layouts from its spare cells. Its function is marked "from release 1.3" where it is described, and the section Release 1.3 metal-only change gives how it is made. The Kasama-NIF release notes give the history of the releases.
-
-Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 133.3 MHz (7.5 ns). It sits in a strip between the I/O and PHY strip to the south and the four planes' page buffers to the north. Program data arrives on an x8 DQ bus at 1,066 MT/s, which the PHY hands over as one 64-bit word per core cycle, and read data leaves the same way. Commands arrive on the command-address bus as one 16-bit word per cycle. Registers sit behind a 32-bit AXI4-Lite port.
+Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAND die, in IHP SG13G2 at 150 MHz (a 6.666 ns period, rounded down). It sits in a strip between the I/O and PHY strip to the south and the four planes' page buffers to the north. Program data arrives on an x8 DQ bus at 1,200 MT/s, which the PHY hands over as one 64-bit word per core cycle, and read data leaves the same way. Commands arrive on the command-address bus as one 16-bit word per cycle. Registers sit behind a 32-bit AXI4-Lite port.
 
 The block has two levels. The top, ``nif_top``, holds the command path, the DQ crossbar, the registers and the power controller, and is always on (VDD_AON). The plane partition, ``nif_plane``, is hardened once and placed four times (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. Ports and registers are given in the Kasama-NIF interface document. This page gives the behaviour behind them, the timing and power plan, and the floorplan.
+
+This page describes release 2.0, the 1,200 MT/s speed grade. It has the function of release 1.3, with the same cycle behaviour at every port and register, and is built again from the RTL as a new base with every layer new. Release 1.3 added a count of ended verifies to each plane and a sticky flag for a head held by a ready bit to the top, as a metal-only change on release 1.2.2's spare cells. In release 2.0 that function is ordinary RTL, and it is marked "from release 1.3" where it is described. The Kasama-NIF release notes give the history of the releases.
 
 Data flow
 ---------
@@ -92,7 +92,7 @@ Column cache
 
 Each plane holds a column cache of two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks, 512 words in all, used as one circular buffer. Word ``a`` of the buffer sits in bank ``a[0]`` at address ``a[8:1]``, so bank 0 holds the even words and bank 1 the odd words, and each bank holds one 2 KB half of the 4 KB segment in flight. In every cycle one bank takes a word from the fill side while the other gives a word to the drain side. A one-word holding register takes a fill word whose bank the drain side is reading in that cycle and writes it in the next cycle, when the parities differ. A bypass serves a drain read of a word that is still in the holding register or is being written. Both sides therefore run at one word per cycle, a stall on either side is absorbed by up to a whole segment, and a read drains its first word one cycle after it arrives.
 
-Each bank output goes straight into a capture register beside the macro, because the slow-corner clock-to-output is 5.2 to 5.4 ns of the 7.5 ns period. The plane issues a page-buffer read or verify request only when a cache word is reserved for its answer, so an answer is never refused for lack of space.
+Each bank output goes straight into a capture register beside the macro, because a read takes about 5.5 ns of the 6.666 ns period at the slow corner (the macro's clock-to-output is 5.2 to 5.4 ns). Each bank is also clocked ahead of its capture registers (Clock trees). The plane issues a page-buffer read or verify request only when a cache word is reserved for its answer, so an answer is never refused for lack of space.
 
 Bad-column skip
 ---------------
@@ -119,9 +119,9 @@ Verify ends (from release 1.3)
 
 Firmware needs a sign that a verify has ended before it takes VERIFY_FAIL. The plane's idle bit cannot give it. The top holds a verify at the queue head, or behind a command held there, for as long as a hazard or a clear ready bit of any plane lasts (a remap table takes about 1,000 cycles to load), and the plane reads idle meanwhile with the previous verify's result. Even without a hold the plane reads idle for the first cycles after the verify's last CA word. FAIL_PAGE bit 31 cannot give it either, because it is set when the plane takes a verify, not when the verify ends.
 
-From release 1.3, ``fail_counter`` therefore keeps VERIFY_ENDS, a two-bit count that steps on every edge that writes VERIFY_FAIL, that is at the end of each cycle in which the registered verify end is high. A verify steps it once, at its end. The plane reset clears the count with ``verify_end`` and the counter's pipeline, so a verify cut short by a reset is never counted. The reset is synchronous and reaches the count through its ``D`` input, since the flip-flops' asynchronous ``RESET_B`` stays tied high (Release 1.3 metal-only change).
+From release 1.3, ``fail_counter`` therefore keeps VERIFY_ENDS, a two-bit count that steps on every edge that writes VERIFY_FAIL, that is at the end of each cycle in which the registered verify end is high. A verify steps it once, at its end. The plane reset clears the count with ``verify_end`` and the counter's pipeline, so a verify cut short by a reset is never counted. Like every reset of the plane, it acts synchronously.
 
-PLANE_STATUS answers the count in bits [5:4] and VERIFY_FAIL in bit 6. Both come from the answer register that already answers FAIL_LIMIT and VERIFY_FAIL and is ORed onto ``reg_rdata`` after the other answer registers, so the read path of release 1.2.2's fields does not change. The register loads 0 unless a read answers, so a write to PLANE_STATUS changes nothing and answers 0 like any write. The count and the result are taken in the same cycle as the rest of the read, so a read taken in the cycle in which a verify ends shows neither the new count nor the new result, and a read taken in the next cycle shows both. The interface gives the reads around a verify's end and the firmware's procedure (Verify ends, Reading a verify's result).
+PLANE_STATUS answers the count in bits [5:4] and VERIFY_FAIL in bit 6. Both come from the answer register that also answers FAIL_LIMIT and VERIFY_FAIL and is ORed onto ``reg_rdata`` after the other answer registers, so they add nothing to the read path of the older fields. The register loads 0 unless a read answers, so a write to PLANE_STATUS changes nothing and answers 0 like any write. The count and the result are taken in the same cycle as the rest of the read, so a read taken in the cycle in which a verify ends shows neither the new count nor the new result, and a read taken in the next cycle shows both. The interface gives the reads around a verify's end and the firmware's procedure (Verify ends, Reading a verify's result).
 
 Data-out latency
 ----------------
@@ -144,12 +144,12 @@ Cycle   Step
 10      first ``dqo_`` beat valid
 ======= ==============================================
 
-The target is at most 12 cycles. The RTL takes 11, one cycle more than this budget, because the plane makes its start compare as the command enters its command buffer and sends the first read request in the cycle after (cycle 6), so every later step moves one cycle on. The testbench's latency run measures it.
+The target is at most 12 cycles. The RTL takes 11, one cycle more than this table, because the plane makes its start compare as the command enters its command buffer and sends the first read request in the cycle after (cycle 6), so every later step moves one cycle on. Release 2.0 keeps the RTL stage for stage, so the latency stays 11 cycles (73.3 ns at 6.666 ns). The testbench's latency run checks exactly 11, and a change of any stage fails it.
 
 Throughput
 ----------
 
-DQ carries one 64-bit beat per cycle (8.5 Gb/s) in both directions, sustained across plane switches. A data in to the next plane is issued while the current one streams, so the crossbar switches planes without a gap. A data out to the next plane starts its page-buffer reads at issue and holds up to a segment in its cache, so its first word waits in the plane's link buffer when the crossbar turns to it. The throughput does not depend on ``REMAP_ENTRIES``.
+DQ carries one 64-bit beat per cycle (9.6 Gb/s at 150 MHz) in both directions, sustained across plane switches. A data in to the next plane is issued while the current one streams, so the crossbar switches planes without a gap. A data out to the next plane starts its page-buffer reads at issue and holds up to a segment in its cache, so its first word waits in the plane's link buffer when the crossbar turns to it. The throughput does not depend on ``REMAP_ENTRIES``.
 
 Register bus
 ------------
@@ -162,11 +162,13 @@ Clocks
 ============ ============================================== ========= =====================
 Clock        Source                                         Period    Setup / hold margin
 ============ ============================================== ========= =====================
-``clk``      port ``clk``                                   7.5 ns    0.22 / 0.05 ns
-``axi_clk``  ``clk`` divided by two in ``clock_div``,       15 ns     0.45 / 0.05 ns
+``clk``      port ``clk``                                   6.666 ns  0.22 / 0.05 ns
+``axi_clk``  ``clk`` divided by two in ``clock_div``,       13.332 ns 0.45 / 0.05 ns
              forwarded on port ``axi_clk``
 shift        port ``clk`` in scan shift                     40 ns     0.22 / 0.05 ns
 ============ ============================================== ========= =====================
+
+The core period holds in every functional mode (``func`` and ``pl_off``) and at the slow and fast corners. The AXI clock stays synchronous to ``clk`` at half its rate, 75 MHz. No integer divide of 150 MHz gives the 66.7 MHz of earlier releases, so ``axi_clk`` and the AXI fabric behind it run 12.5% faster than in release 1.3.
 
 The generated clock is defined on a gate after the divider register, never on the register's output. The AXI port is timed from the forwarded clock at its pin. The planes run on ``clk`` through one clock gate each in ``power_ctrl``, placed beside the plane's clock pin. The top's clock tree reaches each plane's clock pin early by that plane's own insertion delay, so the registers of both levels share one mean arrival and the plane's port budgets hold at the top. In test mode ``axi_clk`` is replaced by ``clk``. The divider and its phase are reset by ``por_n`` only, so ``axi_clk`` runs without a break through a core reset.
 
@@ -177,13 +179,24 @@ Inside a plane the clock enters at the south pin and is split just east of the b
 
 Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. A gated net whose registers lie across a bank from its gate takes a branch of its own round the banks' east end, through one ``sg13g2_buf_8`` at the taps in the gate's region and one in the registers' region, and that branch's tree is built before the gated subtrees. Without it, ``u_cache.u_gate_hold`` drove 9 registers in the bank channel and 64 north of the upper bank through one subtree, the router took two of its nets round the bank (1,250 um of wire for 155 um of span), and those 64 registers came 0.235 ns late at the slow corner, which spread the plane's registers over 0.348 ns. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
 
-At the top, two cells (``sg13g2_buf_8`` and ``sg13g2_buf_16``) stand ahead of the top registers' branch. Without them the top's registers would arrive 0.10 to 0.13 ns ahead of the planes' at the slow corner, because the tree builder reaches the plane pins short of the planes' insertion delay. The PHY strip's outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does. For the same reason the north ports are repaired to 0.12 ns more: every north output, and the page-buffer inputs ``pbN_rx_`` into the planes. The ready and busy inputs, which the planes' control logic reads, are left out, because padded, their flat setup fell to +0.048 ns.
+The tree builder spends no skew on purpose in the plane. One move follows it, because of the shorter period:
 
-The AXI clock's divider takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay from the divider through the clock mux and the AXI tree to the AXI registers. The AXI registers then arrive at the core registers' mean. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives with the divider's output, so the AXI registers keep that place in shift. A divider on the core registers' branch sits behind the cells that align the top's registers with the planes'. In release 1.1 it did, and the AXI registers ran 1.8 ns late, which gave the top's worst path (AXI to core, +0.208 ns) and 3.3 ns of hold cells on the paths back.
+- Each bank is clocked 0.25 ns ahead of the mean of its read data's capture registers, from an earlier point of the plane's tree within 300 um, through an ``sg13g2_buf_4`` of its own beside its clock pin. The read takes about 5.5 ns of the period, and the bank's inputs, with over 1.5 ns of setup slack, can give up the lead. On the trial T-34 the bank's clock came 0.03 ns after its capture registers, and with the 5% derate on the unshared part of the tree the bank read kept only +0.062 ns. Hung on the tree point itself, a bank's clock pin delayed the ``bank_wdata`` registers on that point and spread the plane's registers over 0.229 ns, hence the buffer.
 
-A top register that the tree reaches more than 0.25 ns after the top registers' mean, half the sign-off's 0.5 ns for port registers, is clocked from the latest tree buffer within 300 um that arrives by the mean and drives fewer than 8 pins, padded with ``sg13g2_buf_4`` up to the mean, and the tree buffers left driving nothing are removed. The tree builder keeps its buffers out of the planes' north fences, so a branch to the power controller's isolation register in the north rows between planes 0 and 1 ran four times across plane 1's fence, 450 um each way, and clocked that register 0.53 ns after the mean at sign-off (run S-19). Three registers are moved so on this release's layout.
+At the top, the tree builder reaches the largest branch of top registers together with the planes' registers, and no cell stands ahead of it. Release 1.2 put an ``sg13g2_buf_8`` and an ``sg13g2_buf_16`` there, because at 7.5 ns the top's registers would otherwise have arrived 0.10 to 0.13 ns ahead of the planes'. At 6.666 ns the tree reaches the top's registers with the planes' without them: the other top registers came within 0.05 ns of the planes' mean of 5.70 ns at the slow corner, while the two cells put that branch's 470 registers 0.30 ns after it.
+
+The PHY strip's outputs, the power controller's outputs (``pwr_sw_req``, ``pbN_flush``) and the scan outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does. For the same reason the page-buffer data and kind inputs (``pbN_rx_data``, ``pbN_rx_kind``) are repaired to 0.12 ns more, and the other north outputs to 0.07 ns more. The ready, busy and valid inputs are left out, because the planes' control and handshake logic reads them. Padded, the ready and busy inputs took flat setup to +0.048 ns at 7.5 ns, and the two delay cells on each valid input took it to -0.114 ns at 6.666 ns. At 0.12 ns the north outputs' buffers became delay cells of up to 0.77 ns, while flat timing read their hold at +0.114 ns at least. Hold repair leaves the buffers at the top's input ports as they are, so that the delay goes on the short branches behind them, since resized into delay cells they slowed every path from their port (``dqi_valid`` behind 0.63 ns).
+
+The AXI clock's divider takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay from the divider through the clock mux and the AXI tree to the AXI registers. The AXI registers then arrive at the core registers' mean. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives with the divider's output, so the AXI registers keep that place in shift. In release 1.1 the divider sat on the top registers' branch behind the cells that then aligned it with the planes', and the AXI registers ran 1.8 ns late, which gave the top's worst path (AXI to core, +0.208 ns) and 3.3 ns of hold cells on the paths back. The divider is clocked early on purpose, so the project's clock skew check states its pairs as a written exception with that reason and judges every other pair.
+
+A top register that the tree reaches more than 0.25 ns after the top registers' mean, half the sign-off's 0.5 ns for port registers, is clocked from the latest tree buffer within 300 um that arrives by the mean and drives fewer than 8 pins, padded with ``sg13g2_buf_4`` up to the mean, and the tree buffers left driving nothing are removed. A register that no tree point within reach can clock earlier keeps its place on the tree, and the flow names it in its log. The tree builder keeps its buffers out of the planes' north fences, so a branch to the power controller's isolation register in the north rows between planes 0 and 1 ran four times across plane 1's fence, 450 um each way, and clocked that register 0.53 ns after the mean at sign-off (run S-19). On the layout of record no top register came more than 0.25 ns after the mean, so none was moved.
 
 The divider now clocks ahead of its neighbour on the scan chain, so a delay cell (``sg13g2_dlygate4sd3_1``) stands ahead of that neighbour's scan input. Without it, hold repair would pad the divider's output, which also starts the AXI clock.
+
+Isolation enable
+^^^^^^^^^^^^^^^^
+
+Each plane's clamp enable is launched by one register of the power controller (``u_power_ctrl.iso_q``) and reaches about 230 clamps round its plane, on its north and south edges. Its paths through the clamps take two cycles for setup, with hold at the launching edge. The enable changes only while its plane is drained (``S_DOWN_DRAIN`` with every idle flag set) or held in reset (the tail of a power-up), so in the cycle after a change no qualifier that the plane drives is active (``xr_valid``, ``ptr_drain_active``, ``ptr_array_busy``, ``ptr_done_valid``, ``reg_rvalid``, ``pb_tx_valid``, ``ac_valid``, and ``sts_idle`` is set) and no transfer into the plane is offered (``cmd_valid``, ``xw_valid``, ``pbN_rx_valid``). No receiver then acts on a clamped output that is still settling. The isolation check, an assertion in ``nif_top`` that synthesis leaves out, holds this in every testbench run, and it fails a design that clamps a plane before its drain (``make bench-iso-bad``). A change that a core reset forces is timed as the reset. In one cycle the paths to the north ports missed by up to 0.52 ns at sign-off's capacitance: the tree from the register to the far clamps is about 20 cells, and the register's own input comes from the central sequence through 16 cells.
 
 Clock gating
 ------------
@@ -195,14 +208,16 @@ Every gate is an instance of the ``clock_gate`` wrapper, which places the kit's 
 A gated group keeps to these rules:
 
 - The test enable is the level's ``scan_en``, so every gate is open in shift and every register shifts at every edge of ``clk``. The ``func`` and ``pl_off`` modes hold ``scan_en`` low.
-- The enable comes from a register, a decode of registers, or a port's valid or ready combined with one register. The latch closes at the rising edge at the gate's own clock pin, which the tree reaches earlier than the registers behind it by the gate and its subtree, so a long enable path loses that difference. The top's queue entries are the exception, because ``write_valid`` passes the decoder's 11-bit column range adder, and their gates have the least gating slack (0.87 ns on the synthesized netlist at the slow corner with ideal clocks).
+- The enable comes from a register, a decode of registers, or a port's valid or ready combined with one register. The latch closes at the rising edge at the gate's own clock pin, which the tree reaches earlier than the registers behind it by the gate and its subtree, so a long enable path loses that difference. The top's queue entries are the exception, because ``write_valid`` passes the decoder's 11-bit column range adder, and in release 1.2 their gates had the least gating slack (0.87 ns on the synthesized netlist at 7.5 ns, at the slow corner with ideal clocks).
 - The gated always block holds no load condition, only ``q <= d`` or the reset and ``q <= d``. The gate is then the only enable.
 - A group with a synchronous reset takes load or reset as its enable, and the reset stays inside the gated block, so it acts in every cycle in which it is asserted. FAIL_LIMIT therefore reads 0xFFFFF in the first cycle after a plane reset, and the remap table is empty after power-up. A group with an asynchronous reset also opens its gate in reset (ISSUE_COUNT), because a simulation that starts with the reset already asserted brings no edge, and behind a closed gate the register would keep its power-up value. A group whose reset cannot join its enable stays ungated.
+
+Every gate is screened before the clock tree is built. Its enable must arrive within the period less the setup uncertainty, the 0.15 ns setup margin, the lead of the gate's own clock pin over its registers and the latch's setup time. A group that misses this bound takes its enable from a register where the RTL already has the term a cycle early, or stays ungated. ``make path-classes`` lists the gating slack of every gate. At 6.666 ns no group needed either: on the trial layouts every one of the block's 330 gates kept at least +0.167 ns of gating slack at placement (T-33) and +0.193 ns routed (T-34), the least at plane 3's transmit gate behind ``pb_tx_ready``.
 
 Gated groups of the plane
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A plane has 75 gates, which clock 1,771 of its 2,334 registers. A gate named with ``g_...[i]`` stands once for each entry. Each removed multiplexer is the ``sg13g2_a22oi_1`` and inverter that held one bit.
+A plane has 75 gates, which clock 1,771 of its 2,336 registers. A gate named with ``g_...[i]`` stands once for each entry. Each removed multiplexer is the ``sg13g2_a22oi_1`` and inverter that held one bit.
 
 .. list-table::
    :header-rows: 1
@@ -353,12 +368,12 @@ A plane has 75 gates, which clock 1,771 of its 2,334 registers. A gate named wit
      - 1,771
      - 5,445
 
-The drain queue's enable includes the drain's take, which depends on ``pb_tx_ready`` and ``xr_ready`` through the transmit arbitration. It is the longest enable path of the plane and kept 2.27 ns of gating slack on the synthesized netlist. The page-buffer request and read data gates are open whenever their link is idle and close only under back-pressure, so they save area but no power.
+The drain queue's enable includes the drain's take, which depends on ``pb_tx_ready`` and ``xr_ready`` through the transmit arbitration. It is the longest enable path of the plane and kept 2.27 ns of gating slack on release 1.2's synthesized netlist at 7.5 ns. The page-buffer request and read data gates are open whenever their link is idle and close only under back-pressure, so they save area but no power.
 
 Gated groups of the top
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The top has 26 gates besides the four partition gates, which clock 1,374 of its 2,600 registers. No gated group has a synchronous reset. Each removed multiplexer is the hold path of one bit, and synthesis had merged some of these paths with other selects.
+The top has 26 gates besides the four partition gates, which clock 1,374 of its 2,601 registers. No gated group has a synchronous reset. Each removed multiplexer is the hold path of one bit, and synthesis had merged some of these paths with other selects.
 
 .. list-table::
    :header-rows: 1
@@ -466,11 +481,11 @@ The read buffers are the same ``link_buffer`` as the plane's link buffers and ar
 Clock power saved
 ^^^^^^^^^^^^^^^^^
 
-The saving counts the internal energy of the registers' clock pins and of the gate cells, at the typical corner (1.20 V, 25 C) and 133.3 MHz. An ``sg13g2_dfrbpq_1`` that keeps its value takes about 26.2 fJ a cycle on its clock pin, the mean of D and Q both high and both low, or 3.49 uW. A gate takes 14.6 fJ (1.95 uW) on its own clock pin in every cycle and 14.9 fJ (1.99 uW) more in each cycle in which it is open. A group of N bits behind one gate whose enable is on in a fraction a of the cycles therefore saves N x 3.49 uW x (1 - a) - 1.95 uW - 1.99 uW x a.
+The savings in the tables above are release 1.2's estimate at 133.3 MHz. They count the internal energy of the registers' clock pins and of the gate cells, at the typical corner (1.20 V, 25 C). The energy of a cycle does not depend on the clock, so at 150 MHz each saving grows by 150 / 133.3, about 12.5%. An ``sg13g2_dfrbpq_1`` that keeps its value takes about 26.2 fJ a cycle on its clock pin, the mean of D and Q both high and both low, or 3.49 uW. A gate takes 14.6 fJ (1.95 uW) on its own clock pin in every cycle and 14.9 fJ (1.99 uW) more in each cycle in which it is open. A group of N bits behind one gate whose enable is on in a fraction a of the cycles therefore saves N x 3.49 uW x (1 - a) - 1.95 uW - 1.99 uW x a.
 
-The fractions were counted at every edge of ``clk`` in the power window of the workload run (25,740 to 129,412.5 ns, 13,823 cycles), on ``u_plane0`` and on the top. In that window a data-in stream runs, the commands are already queued and no data out moves. In the plane the remap table, the register access, FAIL_LIMIT and the fail counter stay closed, the program data buffer is closed in 92.6% of the cycles and the drain queue in 96.3%. At the top each skid slot loads in 50% of the cycles, the write data of sides 0 and 1 in 44% and 56%, ISSUE_COUNT in 8 cycles, and the other enables stay off.
+The fractions were counted at every edge of ``clk`` in the power window of the workload run at 7.5 ns (25,740 to 129,412.5 ns, 13,823 cycles), on ``u_plane0`` and on the top. In that window a data-in stream runs, the commands are already queued and no data out moves. In the plane the remap table, the register access, FAIL_LIMIT and the fail counter stay closed, the program data buffer is closed in 92.6% of the cycles and the drain queue in 96.3%. At the top each skid slot loads in 50% of the cycles, the write data of sides 0 and 1 in 44% and 56%, ISSUE_COUNT in 8 cycles, and the other enables stay off.
 
-The estimate is about 5.4 mW for each plane and 4.4 mW for the top. It leaves out the clock wires and tree buffers behind each gate, which the gate also stops, and the buffers of the gated subtrees, which run only while their gate is open. The power of the routed layout at sign-off gives the real figure.
+The estimate is about 5.4 mW for each plane and 4.4 mW for the top at 133.3 MHz. It leaves out the clock wires and tree buffers behind each gate, which the gate also stops, and the buffers of the gated subtrees, which run only while their gate is open. The power of the routed layout at sign-off gives the real figure. The testbench runs at the period of the level's design file, so at 6.666 ns the sign-off workload's power window runs 22,878 to 115,022 ns.
 
 Groups left ungated
 ^^^^^^^^^^^^^^^^^^^
@@ -566,7 +581,7 @@ These groups keep their clock. Groups under 8 bits stay ungated at both levels, 
      - 30
      - groups of 1 to 4 bits
 
-The first four groups of the top load on the issue decision, which comes late in the cycle after the hazard check. Trial gates on them had -0.05 to +0.70 ns of slack at their enable pins on the synthesized netlist with ideal clocks, and a gate's clock pin comes ahead of its registers once the tree is built. Their enables are on in at most 8 of the 13,823 cycles of the workload window, so gating them would save about 2.2 mW more, but that needs the issue decision a cycle earlier, which changes the timing at the ports.
+The first four groups of the top load on the issue decision, which comes late in the cycle after the hazard check. In release 1.2, trial gates on them had -0.05 to +0.70 ns of slack at their enable pins on the synthesized netlist at 7.5 ns with ideal clocks, and a gate's clock pin comes ahead of its registers once the tree is built. Their enables are on in at most 8 of the 13,823 cycles of the workload window, so gating them would save about 2.2 mW more at 133.3 MHz, but that needs the issue decision a cycle earlier, which changes the timing at the ports.
 
 Resets
 ------
@@ -634,7 +649,7 @@ The remap tables are lost while off and come back empty, and FAIL_LIMIT comes ba
 Test mode
 ---------
 
-With ``test_mode`` high, ``pwr_sw_req`` is forced to 1 and ``iso_en`` to 0 after their registers, and the internal resets come straight from the reset ports, so a scan shift can neither cut VDD_PL nor clamp the plane chains. In shift (``scan_en`` and ``test_mode`` high) every register runs on ``clk`` at 25 MHz and every clock gate is open. Scan chains stay within one rail: four in each plane and four in the top. Plane scan outputs pass through clamps like any other plane output. The registers that release 1.3 makes from spare flip-flops are on no chain (Release 1.3 metal-only change).
+With ``test_mode`` high, ``pwr_sw_req`` is forced to 1 and ``iso_en`` to 0 after their registers, and the internal resets come straight from the reset ports, so a scan shift can neither cut VDD_PL nor clamp the plane chains. In shift (``scan_en`` and ``test_mode`` high) every register runs on ``clk`` at 25 MHz and every clock gate is open. Scan chains stay within one rail: four in each plane and four in the top. Plane scan outputs pass through clamps like any other plane output. Every register of the RTL is on a chain, VERIFY_ENDS and CA_ERROR bit 2 included, and only the spare flip-flops are on none (Spare cells).
 
 Power intent
 ------------
@@ -658,20 +673,22 @@ orientation                     planes 0 and 1 as drawn, planes 2 and 3 mirrored
 channels                        39.84 um, the widest on the site grid within the limit of 40 um
 south channel                   162.54 um under the planes, owned by the top, with the clamps beside
                                 each plane's south pins
-north rows                      eight rows of the top (30.24 um) above the planes, with the north
+north rows                      eleven rows of the top (41.58 um) above the planes, with the north
                                 clamps and buffers, fenced with the repair cells of their nets
 =============================== ==================================================================
 
-The partition outline comes from 52% utilization, counted as standard cells plus macros over the core area of the final routed partition. The plane's core area A is derived from the synthesized netlist: its standard cells S with the scan cells swapped in, grown by 1.26 for the clock tree, repair and spare cells still to come, and the two banks B (186,361 um2). Its two sides w and h are solved together, so that the block is 5:1 wide. The block is four plane dies (the core and margins of 4.8 um on each side across and 3.78 um up and down), two channels and the top's center C wide, and a plane die, the south channel and the north rows tall:
+Release 1.3 had eight north rows. At 6.666 ns hold repair put 598 and then 857 cells on the north nets, against 468 at 7.5 ns, and with eight and then nine rows global routing overflowed by 337 and 698 gcells at the ends of the planes' north pin spans (GRT-0232). The top therefore has eleven.
+
+The partition outline comes from 52% utilization, counted as standard cells plus macros over the core area of the final routed partition. The plane's core area A is derived from the synthesized netlist: its standard cells S with the scan cells swapped in, grown by 1.29 for the clock tree, repair and spare cells still to come, and the two banks B (186,361 um2). The growth was measured at 6.666 ns, where the routed plane's cells came to 1.291 times its synthesized and scan cells (1.26 at 7.5 ns). Its two sides w and h are solved together, so that the block is 5:1 wide. The block is four plane dies (the core and margins of 4.8 um on each side across and 3.78 um up and down), two channels and the top's center C wide, and a plane die, the south channel and the north rows tall:
 
 ::
 
-    A = (S x 1.26 + B) / 0.52,   w h = A
+    A = (S x 1.29 + B) / 0.52,   w h = A
     W = 4 (w + 9.6) + 2 x 39.84 + C
-    H = (h + 7.56) + 162.54 + 30.24
-    W = 5 H   gives   5 h^2 + (883.62 - C) h - 4 A = 0
+    H = (h + 7.56) + 162.54 + 41.58
+    W = 5 H   gives   5 h^2 + (940.32 - C) h - 4 A = 0
 
-The height h is the positive root, rounded up to whole rows (3.78 um), and the width w = A / h is rounded up to whole sites (0.48 um). The center side is what w leaves beside the bank (784.48 um) and its 10 um halo, about 300 um (335 um in release 1.1).
+The height h is the positive root, rounded up to whole rows (3.78 um), and the width w = A / h is rounded up to whole sites (0.48 um). The center side is what w leaves beside the bank (784.48 um) and its 10 um halo.
 
 The top's center holds 75% of the top's cells at 46.7%, the share of the cell area and the density at which the center routed in release 1.1. The top's own standard cells S_top, with the scan cells swapped in, are grown by 1.20, and the center takes the top's core height H_core (the die less one row at the north and south edges):
 
@@ -681,7 +698,9 @@ The top's center holds 75% of the top's cells at 46.7%, the share of the cell ar
 
 C is rounded up to whole sites. The plane takes C as the top's derivation gives it, and the top then builds the strip from the plane's abstract.
 
-The plane's die is PLANE_DIE um, with a center side of CENTER_SIDE um. The top's center is TOP_CENTER um wide, and the top's die is TOP_DIE um. The floorplan check accepts the block's aspect within 5% of 5:1. The locked outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change.
+The plane's die is 1,146.72 x 820.26 um, with a center side of 342.64 um. The top's center is 429.12 um wide, and the top's die is 5,095.68 x 1,024.38 um.
+
+The floorplan check accepts the block's aspect within 5% of 5:1 and channels of at most 40 um. The specification's outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change. The check judges the plane's utilization twice: at placement, with the growth still to come counted on the placed cells, and on the routed plane. At placement the clock tree and repair are not yet in, so the placed cells alone read well under 52% on a plane that will fill its core once routed.
 
 The plane's pins keep their sides and their order, spread over the center side of the south and north edges less 10 um at each corner. The banks form a stack against the plane's edge away from the center, bank 0 above with its pins down and bank 1 mirrored below with its pins up, facing each other across an 80 um channel. That channel holds only the read capture registers, ties and the hold cells that the bank inputs need. The write-data and address registers sit on the center side, where the banks' input setup is negative. The center side stays free of macros from the south pins to the north pins. Signals route on Metal1 to Metal5. Metal1 to Metal4 are blocked over the banks, so horizontal nets that cross them use Metal5 between the power straps.
 
@@ -699,15 +718,38 @@ Ports                           Input        Output       Reason
 top ``ca_``, ``dqi_``, ``dqo_`` 3.0 ns       3.0 ns       the specification's
 top ``pbN_``, ``acN_``          3.4 ns       3.4 ns       the specification's
 top ``axi_``                    7.5 ns       7.5 ns       from the ``axi_clk`` pin
-other top ports                 40%          40%          of the clock
-plane south ports               3.6 ns       3.6 ns       the top's longest link in release 1.1 (3.56 ns),
-                                                          rounded up
+other top ports                 40%          40%          of the clock (2.666 ns)
+plane ``cmd_col``               3.35 ns      3.35 ns      the start compare, the remap table's compare of the
+                                                          arriving column
+plane ``cmd_valid``,            3.6 ns       3.6 ns       the handshake logic
+``xw_valid``, ``xr_ready``
+other plane south ports         4.4 ns       4.4 ns       a register alone
 plane ``pb_``, ``ac_``          3.8 ns       3.8 ns       the top's 3.4 ns and 0.4 ns for the clamp, the
                                                           buffer and the top rows
-other plane ports               40%          40%          of the clock
+other plane ports               40%          40%          of the clock (2.666 ns)
 =============================== ============ ============ ===================================================
 
-Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. A plane's south port has a top register at the other end, up to 1.4 mm away. The project's flat timing check measures each plane's longest south input and output link at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds it against the plane's south budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included. The top's flow closes the links to the budget in its hold and link ECO (Layout repair), because the top alone times them only against the planes' timing views, which pass with the links well over 3.6 ns. A plane closed to 4.5 ns instead grew by 13,600 um2 of repair.
+Each budget is the largest delay that the logic at the other end may take, counted from the mean clock arrival at the level's registers. The least delay of every budget is 0 ns. The outside budgets keep their values in ns from release 1.3, because they are the neighbours' clock-to-output and wire times, which a shorter period does not shorten. The other plane south ports are ``cmd_op``, ``cmd_tag``, ``cmd_page``, ``cmd_count``, ``cmd_ready``, ``xw_data``, ``xw_ready``, ``xr_valid``, ``xr_data`` and every ``ptr_``, ``sts_`` and ``reg_`` port.
+
+A plane's south port has a top register at the other end, up to 1.4 mm away. The south budgets are split by what stands behind the port in the plane, so that each level keeps the +0.15 ns setup margin on its own side of the link. They were derived on the trial T-34 at 6.666 ns, where the plane's side of a link is the path from the port to its register, or from the register to the port, with setup, and the top's side is the flat path from the planes' mean clock arrival, clamps and repeaters included:
+
+================================ ======== ============= ============= =============
+Ports                            Budget   Plane's side  Plane's slack Top's side
+================================ ======== ============= ============= =============
+``cmd_col``                      3.35 ns  2.911 ns      +0.185 ns     3.345 ns
+``cmd_valid``, ``xw_valid``,     3.6 ns   2.548 ns      +0.298 ns     3.090 ns
+``xr_ready``
+other south ports                4.4 ns   1.493 ns      +0.553 ns     3.500 ns
+================================ ======== ============= ============= =============
+
+The plane's slack is the cycle less the setup uncertainty, the budget and the plane's side, for example 6.666 - 0.22 - 3.35 - 2.911 = +0.185 ns. The top's side of each group is within its budget. No cut of a link was needed, and none that changes a cycle was made. A single south budget cannot serve at 6.666 ns: release 1.3's 3.6 ns scaled with the period (3.2 ns) leaves the top's side over budget behind ``cmd_col`` and the other south ports, and one long enough for the top (3.5 ns) leaves the plane +0.035 ns behind ``cmd_col``.
+
+The project's flat timing check measures the link of every plane south port at the slow corner in the functional mode, from the mean clock arrival at that plane's registers, and holds each against its group's budget. An input link runs up to the plane's input buffer, and an output link is what the top's path takes beyond the plane's output buffer, setup included. The top's flow closes the links to the same budgets, read from the plane's sign-off configuration, in its hold and link ECO (Layout repair), because the top alone times them only against the planes' timing views.
+
+Synthesis target
+----------------
+
+Synthesis aims at 0.9 of the period (6.0 ns) at both levels, because it keeps no margin of its own. Built for the full 6.666 ns, the deepest paths of both levels (the plane's register answer, the top's register file and output list) met the clock by synthesis's estimate and missed it after layout by up to 0.55 ns in flat timing. At 0.9 the plane's estimate keeps 0.53 ns in hand, for 0.5% more cell area.
 
 Layout repair
 -------------
@@ -720,15 +762,15 @@ Setting                             ``nif_plane``  ``nif_top``
 slew and capacitance margin         27%            18%
 fanout limit                        8              8
 setup repair margin                 0.45 ns        0.37 ns
-hold repair margin                  0.08 ns        0.05 ns
+hold repair margin                  0.11 ns        0.05 ns
 tie cell reach, loads               60 um, 8       80 um, 8
 =================================== ============== ==============
 
 Timing-driven global placement weights nets by slack but keeps none of the buffers that it inserts, because it sizes them for slack that the level already has in hand. In release 1.1 it kept 3,066 buffers in each plane and 4,239 at the top.
 
-The slew and capacitance margins cover the detours of the routed nets. One in ten of the nets whose pins span more than 100 um was routed at least 1.36 times its pins' bounding box in the plane and 1.22 times at the top, so an estimate from the placement may read 1 - 1/1.36 = 27% and 1 - 1/1.22 = 18% low. The constraints keep a slew limit of 0.75 ns, a tenth of the period, so that long wires are driven by strong cells. The kit's fanout limit of 8 is used without a margin.
+The slew and capacitance margins cover the detours of the routed nets. One in ten of the nets whose pins span more than 100 um was routed at least 1.36 times its pins' bounding box in the plane and 1.22 times at the top, so an estimate from the placement may read 1 - 1/1.36 = 27% and 1 - 1/1.22 = 18% low. The constraints keep a slew limit of 0.666 ns, a tenth of the period, so that long wires are driven by strong cells. The kit's fanout limit of 8 is used without a margin.
 
-Setup repair aims at the sign-off target of +0.15 ns plus each level's measured gap between the flow's final slack and sign-off's, 0.30 ns in the plane and 0.22 ns at the top. Hold repair aims at the target of +0.05 ns plus the measured gap, which is 0.025 ns in the plane (the margin is rounded up to 0.08 ns) and nothing at the top. The top repairs setup in the functional mode, with ``test_mode`` and ``scan_en`` held low, and hold with both free, so that shift paths get hold cells too.
+Every corner is estimated and timed at sign-off's capacitance: sign-off extracts the slow corner with 1.12 times the rules' capacitance and the fast corner with 0.88 times, so the flows scale the layer and wire capacitance of their estimates by the same factors, and their final timing, the planes' timing views, the top's ECO and the project's flat checks read the extracted parasitics with sign-off's unit. At 1.0 the top's flow had read setup 0.33 ns better than sign-off on one path (T-41). Setup repair aims at the sign-off target of +0.15 ns plus each level's gap between the flow's final slack and sign-off's measured before the scaling, 0.30 ns in the plane and 0.22 ns at the top. Hold repair aims at the target of +0.05 ns plus the measured gap, which is nothing at the top. In the plane, routing took 0.056 ns of hold at the banks' data inputs (from 0.093 to 0.037 ns) once the banks were clocked from earlier tree points, so the margin is 0.11 ns, rounded up (0.08 ns at 7.5 ns). The top repairs setup in the functional mode, with ``test_mode`` and ``scan_en`` held low, and hold with both free, so that shift paths get hold cells too.
 
 Each constant pin first gets a tie cell of its own. After global placement the pins tied to the same value are grouped by distance from the group's first pin, and each group of up to 8 pins within the reach shares one tie cell at the pins' center. Grouped this way, the plane's 3,257 tied pins filled groups of 6.4 on average within 40 um and 7.6 within 60 um, against 8 at best, so the plane's reach is 60 um. The top's tied pins lie about half as dense (2.0 against 4.5 for every 1,000 um2 of free core), so its reach grows by about the square root of that ratio. Each macro pin keeps a tie cell of its own, as repair asks, because a shared tie net's edge at the banks' BIST pins broke their slew limit of 0.38 ns at the fast corner.
 
@@ -737,17 +779,20 @@ Every port that switches keeps one ``sg13g2_buf_2``, which sign-off's electrical
 Hold and link ECO
 ^^^^^^^^^^^^^^^^^
 
-The top alone times its ports against a top register near its own mean clock arrival and the plane links against the planes' timing views. Flat timing of both levels times the ports against the block's mean, which a plane register sets and which shares less of the tree with the launching registers, so it reads the hold of the ports and plane links 0.03 to 0.19 ns lower than the top alone. It also reads the south links from each plane's own mean arrival, against the plane's budget. The top's flow therefore ends its routing with an ECO stage that times the routed top flat with the planes' final netlists and parasitics:
+The top alone times its ports against a top register near its own mean clock arrival and the plane links against the planes' timing views. Flat timing of both levels times the ports against the block's mean, which a plane register sets and which shares less of the tree with the launching registers, so it reads the hold of the ports and plane links 0.03 to 0.19 ns lower than the top alone. It also reads the south links from each plane's own mean arrival, each against its group's budget (Port budgets). The top's flow therefore ends its routing with an ECO stage that times the routed top flat with the planes' final netlists and parasitics:
 
 - Every hold path under 0.07 ns at the fast corner, in each mode, gets a delay cell ahead of its load in the top, the smallest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` whose gain in the top's own timing covers the shortfall, as long as the load's setup slack stays at 0.37 ns or what it was. The target is the bound of 0.05 ns and 0.02 ns for the difference between the estimated and the routed wires of the new cells.
-- Every south link within 0.05 ns of its budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares and hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns.
+- Every south link within 0.05 ns of its group's budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares and hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns.
 
-Only the new and sized cells are placed again, and only their nets are routed again. On the layouts of release 1.2.2 the ECO adds 116 delay cells and sizes up 16 cells (307 and 28 in release 1.2.1).
+- Every setup path that ends in the top within 0.05 ns of the flat margin of +0.15 ns has the top's cells on it sized up in the same way, until the top's own slack at its endpoint has gained the shortfall and the guard.
+- The top cell that drives a plane pin whose flat slew is over 0.60 ns is sized up two steps at most, below the planes' views' limit of 0.63 ns. A delay cell at a plane pin starts at ``sg13g2_buf_2``, because a plane pin's load hides a wire inside the plane: a drive-1 buffer on plane 2's ``scan_in[1]`` left a slew of 0.74 ns at sign-off.
+
+Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 245 delay cells and sizes up 22 cells (116 and 16 in release 1.2.2).
 
 Spare cells
 -----------
 
-Spare cells stand in groups of 20, in the kinds that ECO 1 used (flip-flops, inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer):
+Spare cells stand in groups of 23. A group holds the kinds that ECO 1 and ECO 2 used (flip-flops, inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer) and three cells of higher drive for long new nets:
 
 ==================== ==========
 Cell                 In a group
@@ -755,60 +800,101 @@ Cell                 In a group
 ``sg13g2_sdfrbpq_1`` 4
 ``sg13g2_inv_1``     4
 ``sg13g2_buf_2``     3
+``sg13g2_buf_4``     1
 ``sg13g2_a22oi_1``   2
 ``sg13g2_a221oi_1``  1
 ``sg13g2_o21ai_1``   1
 ``sg13g2_nor2_1``    2
+``sg13g2_nor2_2``    1
 ``sg13g2_or2_1``     1
 ``sg13g2_nand2_1``   1
+``sg13g2_nand2_2``   1
 ``sg13g2_mux2_1``    1
 ==================== ==========
 
-Each plane holds 10 groups and the top 13, about 1.5% of each level's placed cells. The groups are made after global placement, on a grid of about square tiles over the level's logic, one group at the center of each tile, and a group that would fall on a macro or its halo steps out to its nearest edge. The plane's groups cover its core. The top's cover its center and the south channel on either side of it, shared out by the cells placed in each. A spare is named ``spare_<group>_<cell>_<index>``, for example ``spare_3_nand2_1_0``, with the cell name without the kit's prefix.
+On a net to the far side of a group's tile a drive-1 gate is 1.6 to 1.8 times as slow as its drive-2 version at the slow corner, which matters at 6.666 ns. An ``sg13g2_nor2_2`` with one input left on its tie works as a drive-2 inverter. The kit has no drive-2 a22oi, a221oi or o21ai.
+
+Each plane holds 11 groups (253 spares) and the top 13 (299), about 1.5% of each level's placed cells. The groups are made after global placement, on a grid of about square tiles over the level's logic, one group at the center of each tile, and a group that would fall on a macro or its halo steps out to its nearest edge. The plane's groups cover its core. The top's cover five regions: its center, the south channel on either side of it and the north rows on either side of it, shared out by the cells placed in each, the groups left over going to the largest remainders (9, 1, 1, 1 and 1). Every region that holds cells gets at least one group, taken from the region with the most, because logic in a region without one would be served from a millimetre away. A spare is named ``spare_<group>_<cell>_<index>``, for example ``spare_3_nand2_1_0``, with the cell name without the kit's prefix.
 
 Every spare input is tied by the shared ties of the level, ``RESET_B`` high and every other input low, and every output is left open. The combinational spares are placed FIXED and set dont_touch. The spare flip-flops are placed FIXED and are clock sinks like any register, in the plane on their region's tap, so the tree builder balances them with the other leaves. They are not set dont_touch, because a dont_touch register stops the tree builder. Repair holds them only while it runs, so that it never sizes or moves them. They are not stitched into a scan chain.
 
-Release 1.3 metal-only change
------------------------------
+Reach
+^^^^^
 
-Release 1.3 (ECO 2) is made on the routed layouts of release 1.2.2. Every cell, its master, place and orientation, the fill and the tie cells stay as they are, and only wires and vias on Metal1 to Metal5 change. The grids on TopMetal1 and TopMetal2, the pins, the outline and the clock tree stay too. The new logic is made only from the spare cells (Spare cells), by moving their inputs off the shared tie nets and wiring them in. The RTL change is a patch that make applies to a copy of the RTL, and the patched copy is synthesized only as the reference netlist for the equivalence checker.
+Each logic cell is served by the group nearest to it by Manhattan distance. ``make spare-reach`` measures, on the placed layout, the delay at the slow corner of a net from a group's spare to the farthest logic cell that the group serves, for the drive-1 and drive-2 kinds, with the wire on Metal3 across and Metal2 along. On the layouts of record it gives, as the median over the groups and for the group whose farthest cell lies farthest:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 32 17 17 17 17
 
-   * - Level
-     - Logic
-     - Joined registers
-   * - ``nif_plane``
-     - VERIFY_ENDS in two spare flip-flops on their region's tap, a two-bit increment on ``verify_end`` made of two AOI cells, a NAND and four inverters, with the plane reset as the AOIs' third term into ``D``. Three terms into the ``D`` inputs of the answer register's bits 4 to 6, each an AOI and an inverter, selected by a NOR of the read enable and the PLANE_STATUS decode
-     - ``verify_end`` into the count, the count, ``verify_fail`` and the access registers into ``added_rdata``
-   * - ``nif_top``
-     - CA_ERROR bit 2 in one spare flip-flop on the core tree, its ``RESET_B`` moved from the tie to the core reset net of CA_ERROR, ``D`` from an AOI that keeps the bit unless a write of 1 clears it and sets it on a hold. One term into the response's bit 2, a NAND of CA_ERROR's read select and the top read enable merged into PLANE_READY's term by an AOI
-     - ``hold_ready_q``, the register engine's state and the AXI port's request registers into the bit, the bit into ``rsp_rdata_q``
+   * - Figure
+     - ``nif_plane`` median
+     - ``nif_plane`` largest
+     - ``nif_top`` median
+     - ``nif_top`` largest
+   * - farthest logic cell served, um
+     - 272.9
+     - 347.6
+     - 713.4
+     - 1287.5
+   * - net from ``sg13g2_nand2_1``, ns
+     - 0.528
+     - 0.632
+     - 1.121
+     - 1.896
+   * - net from ``sg13g2_nand2_2``, ns
+     - 0.339
+     - 0.398
+     - 0.667
+     - 1.133
+   * - net from ``sg13g2_nor2_1``, ns
+     - 0.651
+     - 0.784
+     - 1.424
+     - 2.423
+   * - net from ``sg13g2_nor2_2``, ns
+     - 0.387
+     - 0.462
+     - 0.806
+     - 1.373
+   * - net from ``sg13g2_buf_2``, ns
+     - 0.287
+     - 0.328
+     - 0.507
+     - 0.848
+   * - net from ``sg13g2_buf_4``, ns
+     - 0.267
+     - 0.290
+     - 0.402
+     - 0.652
 
-The plane's change uses 17 spares and the top's 9 (integration notes, Spare cells). The plane's change is made once in the plane's layout and holds for all four copies. The plane's LEF and pins do not change. Its Liberty views are written again from the changed layout, because the register read path changes.
+The report lists every group. The top's groups in the south channel and the north rows each serve a strip over 2 mm long, so a net from one of them to the far end of its strip takes well over a nanosecond from a drive-1 gate, and an ECO there should take the drive-2 gates or the ``sg13g2_buf_4``, or a group of the center.
 
-The clock tree is frozen, so a spare flip-flop is picked first by its routed clock arrival at the slow and fast corners. Every pair that it joins must stay within the 0.22 ns pair limit less a margin, and only among the spares that meet that is the one nearest its fan-in taken. At the top, registers arrive from 3.99 to 4.40 ns at the slow corner, so the nearest spare can make a pair that no later step can mend. A gate takes the free spare of the right kind nearest its fan-in.
+Metal-only changes
+------------------
+
+A change of function after tape-out can be made in the metal layers alone on the spare cells, with the flow in ``flow/eco/``. Every cell, its master, place and orientation, the fill and the tie cells stay as they are, and only wires and vias on Metal1 to Metal5 change. The grids on TopMetal1 and TopMetal2, the pins, the outline and the clock tree stay too. The RTL change is a patch that make applies to a copy of the RTL, and the patched copy is synthesized only as the reference netlist for equivalence. The plane's change is made once in the plane's layout and holds for all four copies.
+
+The clock tree is frozen, so a spare flip-flop is picked first by its routed clock arrival at the slow and fast corners. Every pair that it joins must stay within the 0.22 ns pair limit less a margin of 0.05 ns, and only among the spares that meet that is the one nearest its fan-in taken. A gate takes the free spare of the right kind nearest its fan-in.
 
 The edit follows these rules:
 
 - Only the inputs that the logic needs leave their tie nets. A tie cell drives up to eight loads, and it keeps driving the others, among them the reset pins of registers without a reset and the inputs of other spares.
 - Every input of a used spare that the logic does not need stays on its tie, so no input is left open.
-- ``SCE`` and ``SCD`` of the used spare flip-flops stay tied low, and no scan chain is touched.
-- The changed nets are routed incrementally from the routed database. A new net can run up to about 300 um, since the spare groups are tiles of about 200 to 375 um on a side. An antenna violation on such a net is repaired by a change of layer, because no diode can be added.
+- ``SCE`` and ``SCD`` of the used spare flip-flops stay tied low, and no scan chain is touched. Scan test does not cover a register made from a spare.
+- The changed nets are routed incrementally from the routed database. A new net can run as far as a group's reach (Reach). An antenna violation on such a net is repaired by a change of layer, because no diode can be added.
 - Hold and slew are repaired only with spare buffers and inverters (an inverter pair where the polarity must stay).
 
-At 7.5 ns a new net of 300 um costs setup nothing. Hold is the risk, because a new path from a register next to the spare can be shorter than the clock difference of the pair, and it is judged at the fast corner in every mode like any other path.
+At 6.666 ns a new net across a group's reach costs setup, since a drive-1 gate at its far end takes about 0.6 ns, so a long net takes a drive-2 kind. Hold is also a risk, because a new path from a register next to the spare can be shorter than the clock difference of the pair, and it is judged at the fast corner in every mode like any other path.
 
-Scan test does not cover the new registers: the two VERIFY_ENDS registers of each plane and CA_ERROR bit 2 of the top. The chains and chain files stay those of release 1.2.2.
+Each level of a metal-only change has a sign-off configuration of its own, with the specification's limits. Its frozen start is that level's routed layout of the release, with the base layers, ports, pins, pin order, outline and clock tree kept and TopMetal1 and TopMetal2 among the frozen layers. The project's checks (flat timing, clock skew with the new pairs, clamps, IR drop and floorplan) and the netlist simulations (four-state reset, off/on and scan shift) run on the changed layouts.
 
-Each level has a sign-off configuration of its own for release 1.3, with the same locked limits. Its frozen start is that level's routed layout of release 1.2.2, with the base layers, ports, pins, pin order, outline and clock tree kept and TopMetal1 and TopMetal2 among the frozen layers. Its goals are setup slack of at least +0.15 ns and hold slack of at least +0.05 ns. Release 1.2's area and power goals are not repeated, since a metal-only change cannot move cell area. The project's checks (flat timing, clock skew with the new pairs, clamps, IR drop and floorplan) and the netlist simulations (four-state reset, off/on and scan shift) run on the ECO layouts.
+Release 1.3 (ECO 2) was made this way on release 1.2.2's layouts, with 17 spares in each plane and 9 at the top, and its three new registers stayed off the scan chains. Release 2.0 has that function in its RTL, with those registers on the chains, and every spare is free.
 
 Sizes
 -----
 
-The plan estimates 14,000 cells for each plane and 15,000 for the top. The remap table moves the plane's size most, by about 147 cells an entry, so ``REMAP_ENTRIES`` was set from the first synthesis at the slow corner (``make synth-plane`` with the entry count overridden for the trial). The two banks add 186,361 um2 to every plane.
+The plan estimates 14,000 cells for each plane and 15,000 for the top. The remap table moves the plane's size most, by about 147 cells an entry, so ``REMAP_ENTRIES`` was set for release 1.0 from the first synthesis at the slow corner (``make synth-plane`` with the entry count overridden for the trial). The two banks add 186,361 um2 to every plane.
 
 =============== ======== ========================== =========== ===============
 REMAP_ENTRIES   Cells    Without buffers and ties   Registers   Cell area um2
@@ -822,26 +908,63 @@ REMAP_ENTRIES   Cells    Without buffers and ties   Registers   Cell area um2
 96              20,194   19,325                     2,916       300,070
 =============== ======== ========================== =========== ===============
 
-``REMAP_ENTRIES`` is 54, the value whose count comes nearest 14,000 cells. The top synthesizes to 12,281 cells (11,535 without buffers and ties, 2,600 registers, 212,060 um2) against the estimate of 15,000. The throughput does not depend on the entry count.
+``REMAP_ENTRIES`` is 54, the value whose count came nearest 14,000 cells. In release 1.0 the top synthesized to 12,281 cells (11,535 without buffers and ties, 2,600 registers, 212,060 um2) against the estimate of 15,000. The throughput does not depend on the entry count.
 
-``REMAP_ENTRIES`` stays 54 in release 1.2, since the table is part of the function. With the clock gates the plane synthesizes to 10,395 cells and the top to 9,250, because the feedback multiplexers of the gated registers are gone.
+``REMAP_ENTRIES`` stays 54, since the table is part of the function. With the clock gates of release 1.2 the plane synthesized to 10,395 cells and the top to 9,250, because the feedback multiplexers of the gated registers are gone. Release 2.0 adds the three registers of release 1.3's function (2,336 registers in a plane and 2,601 at the top) and synthesizes at 0.9 of the period (Synthesis target), to 10,479 cells in the plane and 9,288 at the top.
 
-Layout adds cells that synthesis does not count. The table gives the placed standard cells of each level by kind (``make cell-kinds``, from the final layouts of the clean run of release 1.2.2, S-20 and S-21). Logic from synthesis is what remains of the synthesized netlist after repair has removed or merged some of its buffers and ties. Setup and design repair is mostly the buffering of fan-outs over the kit's limit of 8 in the plane and the repeaters of the links of about 2 mm from the outer planes to the center at the top. The top's antenna diodes stand beside every plane input and beside the plane outputs whose wires inside the plane run long below the driver's diffusion.
+Layout adds cells that synthesis does not count. The table gives the placed standard cells of each level by kind (``make cell-kinds``, from the final layouts of record). Logic from synthesis is what remains of the synthesized netlist after repair has removed or merged some of its buffers and ties. Setup and design repair is mostly the buffering of fan-outs over the kit's limit of 8 in the plane and the repeaters of the links of about 2 mm from the outer planes to the center at the top. The top's antenna diodes stand beside every plane input and beside the plane outputs whose wires inside the plane run long below the driver's diffusion. The block counts four planes and the top.
 
-=============================== ============== ============== ==============
-Kind                            ``nif_plane``  ``nif_top``    Block
-=============================== ============== ============== ==============
-logic from synthesis            9,850          8,120          47,520
-tie cells                       786            411            3,555
-clock tree buffers              740            982            3,942
-clock gates                     75             30             330
-isolation clamps                0              920            920
-setup and design repair         2,915          4,545          16,205
-hold repair and ECO             410            1,192          2,832
-port buffers                    450            971            2,771
-antenna diodes                  89             1,104          1,460
-spare cells                     200            260            1,060
-placed standard cells           15,515         18,535         80,595
-=============================== ============== ============== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-The block therefore places 80,595 standard cells and eight banks, of which 50,830 cells come from synthesis (10,395 in each plane and 9,250 at the top), against the plan's about 71,000. Release 1.1 placed 99,321. Release 1.3 places the same cells: its spare cells include the 17 of each plane and the 9 of the top that ECO 2 wires in, so that 183 spares stay free in each plane and 251 at the top. The patched RTL synthesizes to 10,369 cells in the plane and 9,243 at the top, as the reference netlists for equivalence only. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
+   * - Kind
+     - ``nif_plane``
+     - ``nif_top``
+     - Block
+   * - logic from synthesis
+     - 9,286
+     - 8,332
+     - 45,476
+   * - tie cells
+     - 801
+     - 423
+     - 3,627
+   * - clock tree buffers
+     - 901
+     - 974
+     - 4,578
+   * - clock gates
+     - 75
+     - 30
+     - 330
+   * - isolation clamps
+     - 0
+     - 920
+     - 920
+   * - setup and design repair
+     - 4,951
+     - 4,926
+     - 24,730
+   * - hold repair and ECO
+     - 389
+     - 1,626
+     - 3,182
+   * - port buffers
+     - 444
+     - 984
+     - 2,760
+   * - antenna diodes
+     - 58
+     - 1,082
+     - 1,314
+   * - spare cells
+     - 253
+     - 299
+     - 1,311
+   * - placed standard cells
+     - 17,158
+     - 19,596
+     - 88,228
+
+Release 1.3, like release 1.2.2, placed 80,595 standard cells and eight banks, of which 50,830 came from synthesis, against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).

@@ -69,6 +69,38 @@ S-22   nif_plane  ae30c78  sign-off    0 (+0.692)   0          +0.063         28
 S-23   nif_top    ae30c78  sign-off    0 (+0.471)   0          +0.077         0          0             323,792 (OPEN: goals, levels)
 S-24   nif_plane  ae30c78  sign-off    0 (+0.587)   0          +0.063         2          0             282,932 (PASS)
 S-25   nif_top    ae30c78  sign-off    0 (+0.471)   0          +0.077         26         0             323,792 (PASS)
+P-22   nif_plane  (work)   final       0 (+0.106)   0          +0.074         2,485      0             293,481 (trial at 6.666 ns)
+T-33   nif_top    (work)   grt         n/a          n/a        n/a            GRT-0232   n/a           trial, eight north rows (337)
+T-34   nif_top    (work)   final       -0.239       -0.380     +0.096         0          0             326,681 (trial, nine north rows)
+P-24   nif_plane  (work)   final       0 (+0.236)   0          +0.037         998        0             291,425 (banks 0.25 ns ahead)
+T-35   nif_top    (work)   grt         n/a          n/a        n/a            GRT-0232   n/a           nine north rows (698)
+P-25   nif_plane  (work)   final       0 (+0.491)   0          +0.095         692        0             290,763
+T-36   nif_top    (work)   final       0 (+0.021)   0          +0.113         14         0             328,689 (11 north rows)
+P-26   nif_plane  (work)   final       0 (+0.332)   0          +0.086         1,108      0             296,794 (spares of 23)
+T-37   nif_top    (work)   final       -0.138       -1.379     +0.097         0          0             330,341 (tree without skew)
+T-38   nif_top    (work)   final       -0.377       -5.833     +0.105         0          0             341,207 (tree skew 0.15 ns)
+P-27   nif_plane  (work)   final       0 (+0.254)   0          +0.090         820        0             296,007 (access gate early)
+T-39   nif_top    (work)   final       -0.419       -6.026     +0.090         0          0             336,105
+P-28   nif_plane  (work)   final       0 (+0.512)   0          +0.094         446        0             292,352 (synthesis aim 0.9)
+T-40   nif_top    (work)   final       0 (+0.088)   0          +0.088         0          0             336,624
+T-41   nif_top    (work)   final       0 (+0.168)   0          +0.095         0          0             338,242 (input buffers kept)
+P-29   nif_plane  (work)   final       0 (+0.467)   0          +0.096         431        0             292,418
+T-42   nif_top    (work)   final       -0.068       -0.095     +0.055         3          0             330,874 (top aim 0.8)
+P-30   nif_plane  (work)   final       0 (+0.381)   0          +0.096         351        0             296,076 (sign-off capacitance)
+T-43   nif_top    (work)   final       -0.518       -23.651    +0.096         0          0             337,569 (sign-off capacitance)
+T-44   nif_top    (work)   final       0 (+0.260)   0          +0.097         0          0             335,112 (isolation over two cycles)
+T-45   nif_top    (work)   final       0 (+0.260)   0          +0.097         0          0             335,132 (ECO on setup and slew)
+P-32   nif_plane  (work)   final       0 (+0.434)   0          +0.079         276        0             296,344 (banks' own buffers)
+T-47   nif_top    (work)   final       -0.013       -0.013     +0.090         0          0             335,038
+T-48   nif_top    (work)   final       -0.013       -0.013     +0.090         0          0             335,045 (ECO's drive-2 cells at plane pins)
+T-49   nif_top    (work)   final       0 (+0.171)   0          +0.090         0          0             (ECO on paths into the planes)
+T-50   nif_top    (work)   final       0 (+0.115)   0          +0.093         0          0             (spare shares by largest remainder)
+S-26   nif_plane  76b9416  sign-off    0 (+0.468)   0          +0.076         276        0             296,344 (PASS)
+S-27   nif_top    76b9416  sign-off    0 (+0.363)   0          +0.093         0          0             335,287 (PASS)
+P-33   nif_plane  (work)   final       0 (+0.442)   0          +0.080         280        0             295,286 (scan outputs' paths kept in hold repair)
+T-51   nif_top    (work)   final       0 (+0.099)   0          +0.077         0          0             335,686 (on P-33)
 ====== ========== ======== =========== ============ ========== ============== ========== ============= =============================
 
 The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 and S-03 on P-03, S-02 on T-05, S-04 on T-06, and S-05 and S-06 on P-04 and T-07, with the command's own worst slack over all corners and its verdict after the area. S-07 and S-08 come from a second clean ``make signoff`` (record ``s07_s08_clean_signoff.rst``), whose layouts equal P-04 and T-07 byte for byte. P-04, T-07, S-05 and S-06 come from one ``make signoff`` on a fresh clone with an empty build folder (record ``s05_s06_clean_signoff.rst``), where the release runs R-01 and R-02 also ran. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip and grid in the top flow's README are those of T-06, which T-07 keeps. The top's extra-rule DRC runs E-01 to E-04 and the strict antenna reading A-01, all on T-07, are recorded in ``e01_a01_decks.rst``. P-05, T-08, S-09 and S-10 are release 1.1 (record ``s09_s10_release_1_1.rst``): P-05 is the plane's ECO on P-04, routed incrementally, so it has no global-route overflow of its own, and T-08 is T-07's database unchanged, with the GDS and timing views of P-05. The release runs R-05 and R-06 and the strict antenna reading A-02 ran on the same layouts. P-06 to P-19 and T-09 to T-20 are the closure of release 1.2 (record ``p06_t19_release_1_2_closure.rst``); the table keeps the runs that decided something. S-11 and S-12 are the first clean run, on P-14 and T-15, whose plane failed its gate-level runs; P-14 and T-20 are the layouts that ship, rebuilt byte for byte in the clean run of S-13 and S-14 (record ``s13_s14_release_1_2.rst``), where the release runs R-07 and R-08, the top's extra-rule DRC E-05 and the strict antenna reading A-03 also ran. E-06 is the extra-rule DRC again, on a rebuild from 981defa with the same DEFs. T-21 is T-20 with the top's hold and link ECO (release 1.2.1): S-15 is a sign-off of its first build, whose record check failed only on the new wire length, and S-16 and S-17 are the clean run of b1e7dfe, which rebuilt P-14 byte for byte (record ``s16_s17_release_1_2_1.rst``), where the release runs R-09 and R-10, the top's extra-rule DRC E-07 and the strict antenna reading A-04 also ran. P-20 is a plane whose gated registers across a bank from their gate take a branch round the banks (``p20_clock_branch.patch`` against ff9a6ed), and T-22 and T-23 the top on it, whose ECO routing did not converge, so P-20 is not in release 1.2.1. T-24 to T-30 are the work on the top over P-20 that led to release 1.2.2 (record ``s20_s21_release_1_2_2.rst``): T-24 and T-25 changed the ECO's routing alone, T-26 fenced the north rows' repair cells, T-27 to T-29 added the north ports' hold margin, and T-30 set the ungated top registers late. S-18 and S-19 are a clean run of 51805f4, which rebuilt P-20 and T-29 and whose top failed sign-off's port skew. P-20 and T-31 ship in release 1.2.2, built in the clean run of db3eaf7 with its sign-off runs S-20 and S-21, where the release runs R-11 and R-12, the top's extra-rule DRC E-08 and the strict antenna reading A-05 also ran. P-21 and T-32 are release 1.3: ECO 2 made on the spare cells of P-20 and T-31 in the metal layers alone (record ``s24_s25_release_1_3.rst``). Their overflow is that of the ECO's incremental global route of the changed nets, all with free tracks. They come from the clean run of ae30c78, which rebuilt P-20 and T-31 byte for byte and signed them off again with release 1.2.2's configurations (S-22 and S-23), and signed off P-21 and T-32 with release 1.3's (S-24 and S-25). The release runs R-13 and R-14, the top's extra-rule DRC E-09 and the strict antenna reading A-06 ran on the same layouts.
+
+P-22 to P-32 and T-33 to T-50 are the trial and closure of release 2.0 at 6.666 ns (records ``t34_release_2_0_trial.rst`` and ``p32_t50_release_2_0_closure.rst``). P-23 is the plane inside T-34 (trial record), and P-31 and T-46 were stopped (closure record). P-32 and T-50 ship in release 2.0, built in the clean run of 76b9416 with its sign-off runs S-26 and S-27 (record ``s26_s27_release_2_0.rst``), where the release runs R-15 and R-16, the top's extra-rule DRC E-10 and the strict antenna reading A-07 also ran. P-33 and T-51 came after that run: P-33 kept the size of the cells on the plane's scan output paths through hold repair (``p33_scan_output_keep.patch`` against 76b9416), and T-51 is the top rebuilt on its views. Neither is in release 2.0 (closure record, After the run of record).
