@@ -216,9 +216,51 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_connect
 estimate_parasitics -placement
+# The buffers and inverters between the scan chains' last registers and the
+# scan output ports, walked back from each port to the register.
+proc scan_output_path_insts {} {
+  set found {}
+  foreach bterm [port_bits $::SCAN_OUT] {
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          break
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set inputs [signal_iterms $inst INPUT]
+      if {[llength $inputs] != 1 || [[$inst getMaster] isSequential] || $inst in $found} {
+        break
+      }
+      lappend found $inst
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return $found
+}
+
 hold_spare_flops 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+# Keep the size of the cells between the chains' last registers and the scan
+# outputs through hold repair. A chain can end on a register that also
+# drives a bank input, and hold repair had turned the buffer ahead of that
+# fork into a 0.73 ns delay cell, which the scan output then paid in the
+# functional mode's flat timing.
+set scan_output_cells [scan_output_path_insts]
+puts "hold: [llength $scan_output_cells] cells on the scan outputs' paths keep their size"
+foreach inst $scan_output_cells {
+  $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+foreach inst $scan_output_cells {
+  $inst setDoNotTouch 0
+}
 hold_spare_flops 0
 detailed_placement
 global_connect
