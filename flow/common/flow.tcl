@@ -134,6 +134,10 @@ proc read_constraints {{sdc ""}} {
   puts "read $sdc"
 
   source $::SETRC_FILE
+  if {[info exists ::CLOCK_WIRE_RC]} {
+    lassign $::CLOCK_WIRE_RC ohms farads
+    set_wire_rc -clock -resistance $ohms -capacitance $farads
+  }
   restore_via_resistance
   scale_corner_capacitance
   set_dont_use $::DONT_USE_CELLS
@@ -161,6 +165,9 @@ proc scale_corner_capacitance {} {
       if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
         set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner -fitted
       } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+        if {$kind eq "clock" && [info exists ::CLOCK_WIRE_RC]} {
+          lassign $::CLOCK_WIRE_RC ohms farads
+        }
         set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
       }
     }

@@ -35,6 +35,14 @@ set SETRC_FILE $PLATFORM_DIR/setRC.tcl
 # Capacitance of each corner against the extraction rules, as sign-off
 # extracts it (C_UNIT of its SPEF): slow 1.12, fast 0.88
 set CORNER_CAP_SCALE {slow 1.12 fast 0.88}
+# Clock wires are estimated with the resistance and capacitance per um of
+# the layers that the routed clock nets take: on release 2.0's routed
+# layouts, Metal2 17 to 18%, Metal3 15 to 20%, Metal4 28 to 37% and Metal5
+# 29 to 35% of their length at either level, 1.14 ohm and 0.146 fF per um,
+# where the platform's estimate takes 2.49 ohm. With that, the top's tree
+# reached its registers 0.21 ns later at the tree stage than on the routed
+# layout, and trees balanced on the estimate came apart after routing.
+set CLOCK_WIRE_RC {1.14E-03 1.46E-04}
 set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
 set PLACE_SITE CoreSite
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
