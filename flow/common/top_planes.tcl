@@ -650,9 +650,16 @@ proc top_register_mean {pins} {
 proc top_clock_late_sinks {core_clock late_ns reach_um pad_cell max_loads} {
   lassign [top_register_mean [all_registers -clock $core_clock -clock_pins]] mean count
   set late {}
+  set block [ord::get_db_block]
   foreach pin [all_registers -clock $core_clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival > $mean + $late_ns} {
+      # a register behind a clock gate keeps its gate: its branch is moved
+      # by top_clock_late_gates
+      set inst [$block findInst [file dirname [get_full_name $pin]]]
+      if {$inst ne "NULL" && [top_clock_gate_of [$inst findITerm [file tail [get_full_name $pin]]]] ne ""} {
+        continue
+      }
       lappend late [get_full_name $pin]
     }
   }
@@ -669,6 +676,119 @@ proc top_clock_late_sinks {core_clock late_ns reach_um pad_cell max_loads} {
     [expr {[llength $late] - $kept}] $count $late_ns $mean $kept]
   top_remove_idle_clock_buffers
   return [llength $late]
+}
+
+# The clock gate above a clock pin through the tree's buffers, or ""
+proc top_clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Clock each clock gate whose registers arrive on average more than the
+# tolerance after the top registers' mean from an earlier tree point, so
+# that its branch lands on the mean. The tree builder balances gated
+# against free branches coarsely: on release 2.0's layouts the branches
+# behind the crossbar's gates came 0.15 to 0.20 ns after the mean, and
+# pairs from a free register into them missed the skew limit.
+proc top_clock_late_gates {core_clock tolerance reach_um} {
+  set block [ord::get_db_block]
+  lassign [top_register_mean [all_registers -clock $core_clock -clock_pins]] mean count
+  set branches [dict create]
+  foreach pin [all_registers -clock $core_clock -clock_pins] {
+    set name [get_full_name $pin]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || ![string match sg13g2_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [top_clock_gate_of [$inst findITerm [file tail $name]]]
+    if {$gate ne ""} {
+      dict lappend branches [$gate getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  set moved 0
+  set kept 0
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  dict for {gate arrivals} $branches {
+    set branch [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set excess [expr {$branch - $mean}]
+    if {$excess <= $tolerance} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set iterm [$inst findITerm CLK]
+    set pin_box [$iterm getBBox]
+    set original [$iterm getNet]
+    set before [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set target [expr {$before - $excess}]
+    # ungated tree points within reach that arrive before the pin does now
+    set candidates {}
+    foreach candidate [$block getInsts] {
+      set name [$candidate getName]
+      if {![string match clkbuf* $name] || [top_clock_gate_of [$candidate findITerm A]] ne "" ||
+          ![string match sg13g2_buf* [[$candidate getMaster] getName]]} {
+        continue
+      }
+      set box [$candidate getBBox]
+      if {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter]) > $reach} {
+        continue
+      }
+      set arrival [get_property [get_pins $name/X] arrival_max_rise]
+      if {$arrival < $before - 0.02} {
+        lappend candidates [list $arrival $candidate]
+      }
+    }
+    # try the latest eight and keep the one that lands nearest the target
+    set best ""
+    set best_error [expr {abs($before - $target)}]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $candidates] 0 7] {
+      set candidate [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect [[$candidate findITerm X] getNet]
+      estimate_parasitics -placement
+      set error [expr {abs([get_property [get_pins $gate/CLK] arrival_max_rise] - $target)}]
+      if {$error < $best_error - 0.01} {
+        set best $candidate
+        set best_error $error
+      }
+      $iterm disconnect
+      $iterm connect $original
+    }
+    set label [format "clock gate %s (%d registers, %.3f ns late)" $gate [llength $arrivals] $excess]
+    if {$best eq ""} {
+      estimate_parasitics -placement
+      puts "clock: $label kept: no tree point within $reach_um um lands it nearer its target"
+      incr kept
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    estimate_parasitics -placement
+    puts [format "clock: %s moved from %.3f ns to %s, %.3f ns, target %.3f ns" $label $before [$best getName] \
+      [get_property [get_pins $gate/CLK] arrival_max_rise] $target]
+    incr moved
+  }
+  puts [format "clock: %d of %d clock gates more than %.3f ns late moved, %d kept" $moved [dict size $branches] $tolerance $kept]
+  return $moved
 }
 
 # Remove the tree buffers that drive nothing, and then those that only

@@ -30,6 +30,9 @@ estimate_parasitics -placement
 top_clock_late_sinks clk $CTS_LATE_SINK $AXI_DIVIDER_REACH $AXI_DIVIDER_PAD $CTS_CLUSTER_SIZE
 detailed_placement
 estimate_parasitics -placement
+top_clock_late_gates clk $GATE_CLOCK_TOLERANCE $GATE_CLOCK_REACH
+detailed_placement
+estimate_parasitics -placement
 hold_spare_flops 1
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

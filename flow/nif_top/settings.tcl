@@ -192,6 +192,10 @@ set AXI_DIVIDER_REACH 300
 # from an earlier tree point: half the sign-off's 0.5 ns for port registers
 set CTS_LATE_SINK 0.25
 set AXI_DIVIDER_PAD sg13g2_buf_4
+# A clock gate is clocked from another tree point within the reach where
+# its registers arrive more than the tolerance after the mean
+set GATE_CLOCK_TOLERANCE 0.06
+set GATE_CLOCK_REACH 300
 set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
 # Hold repair aims at the sign-off target of 0.05 ns, because sign-off read
 # the top's hold slack no worse than the flow did in release 1.1.
