@@ -79,14 +79,17 @@ proc eco_stronger {master} {
 }
 
 # Cells that the ECO leaves at their size: registers, whose clock wires it
-# would have to route again, clamps, clock gates, spares, hold cells, and
-# any dont_touch cell
+# would have to route again, clamps, clock gates, spares, delay cells, the
+# ECO's own hold cells, and any dont_touch cell. A buffer that hold repair
+# added may be sized up: each trial keeps the hold slack of the pin at or
+# above its floor, and on a north input such a buffer can hold 0.27 ns of a
+# path with more than 0.28 ns of hold to spare.
 proc eco_sizable {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} {
     return 0
   }
-  return [expr {![regexp {^(u_iso|spare_|hold|eco_hold)} $name] &&
+  return [expr {![regexp {^(u_iso|spare_|eco_hold)} $name] &&
                 ![regexp {lgcp|_df|_dl|_sdf} [[$inst getMaster] getName]]}]
 }
 

@@ -66,7 +66,10 @@ endef
 # for each mode of the top at the fast corner, and the ECO stage delays the
 # loads that these sessions list.
 TOP_ECO_DIR = $(TOP_LAYOUT_DIR)/eco
-TOP_ECO_HOLD_TARGET ?= 0.07
+# The target leaves 0.04 ns over the flat bound of 0.05 ns: after the ECO's
+# routing, flat timing read a shift-mode output up to 0.03 ns below the
+# routed layout's list.
+TOP_ECO_HOLD_TARGET ?= 0.09
 TOP_ECO_LISTS = $(foreach mode,func shift pl_off,$(TOP_ECO_DIR)/hold_$(mode).tsv)
 TOP_ECO_PLANE_FILES = $(TOP_LAYOUT_PLANE_DIR)/final.v $(TOP_LAYOUT_PLANE_DIR)/final.spef
 TOP_LAYOUT_ENV += ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_HOLD_LISTS="$(TOP_ECO_LISTS)" \
@@ -84,7 +87,7 @@ $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/drt.odb flow/n
 	$(call top_stage,eco_extract)
 
 $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
-    flow/nif_top/eco_flat.tcl checks/flat_design.tcl signoff/nif_top.toml
+    flow/nif_top/eco_flat.tcl checks/flat_design.tcl signoff/nif_top.toml $(CHECK_LIBS_fast) flow/nif_top/top.mk
 	@echo "top: flat hold paths of $* at the fast corner, log in $(TOP_ECO_DIR)/flat_$*.log"
 	@CHECK_LIBS="$(CHECK_LIBS_fast)" CHECK_CORNER=fast CHECK_SPEF_DIR=$(TOP_ECO_DIR)/spef \
 	    CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
@@ -96,7 +99,8 @@ $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_EC
 	@grep '^eco:.*hold paths' $(TOP_ECO_DIR)/flat_$*.log
 
 $(TOP_ECO_DIR)/links.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
-    flow/nif_top/eco_links.tcl checks/flat_design.tcl checks/port_budgets.py signoff/nif_top.toml signoff/nif_plane.toml
+    flow/nif_top/eco_links.tcl checks/flat_design.tcl checks/port_budgets.py signoff/nif_top.toml signoff/nif_plane.toml \
+    $(CHECK_LIBS_slow)
 	@echo "top: flat south links at the slow corner, log in $(TOP_ECO_DIR)/links.log"
 	@CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_CORNER=slow CHECK_SPEF_DIR=$(TOP_ECO_DIR)/spef \
 	    CHECK_PLANE_NETLIST=$(TOP_LAYOUT_PLANE_DIR)/final.v \
