@@ -9,6 +9,7 @@ ECO_DIR ?= build/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 
 include tools/tools.mk
+include checks/views.mk
 include flow/nif_plane/plane.mk
 include flow/nif_top/top.mk
 include model/model.mk

@@ -16,12 +16,7 @@ CHECK_CASES = tests/cases
 # no bytecode folders in the work tree
 CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 
-# Kit views of each corner, and the cells' functions for the netlist checks
-CHECK_CORNERS ?= slow fast
-CHECK_LIBS_slow = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
-CHECK_LIBS_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+# Timing views of each corner: checks/views.mk
 CHECK_CELL_LIB = $(firstword $(CHECK_LIBS_slow))
 CHECK_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(KIT_REF)/sg13g2_sram/lef/$(SRAM_CELL).lef $(CHECK_PLANE_DIR)/nif_plane.lef
