@@ -408,18 +408,30 @@ Release 2.0's rows follow.
      - the bank read class and the plane spread of the clock skew check in S-26 and S-27
      - closed
    * - DR-80
-     - Plane 0's scan chain ends on a register that also drives a bank input, and the plane's hold repair turns the buffer ahead of that fork into a delay cell of 0.73 ns, so the functional mode's path to ``scan_out[6]`` misses the flat setup bound at -0.109 ns under the remaining ports' 40% budget
+     - Plane 0's scan chain ends on a register that also drives a bank input, and the plane's hold repair turned the buffer ahead of that fork into a delay cell of 0.73 ns, so the functional mode's path to ``scan_out[6]`` missed the flat setup bound at -0.109 ns under the remaining ports' 40% budget (S-26, S-27)
      - low
-     - Not in the release: the scan outputs carry nothing in the functional mode. P-33 keeps the scan outputs' buffers out of hold repair and loses the delay cell, but the top rebuilt on its views (T-51) got a tree 0.45 ns longer and missed elsewhere (closure record, After the run of record; README, Open)
-     - the flat timing check in S-26 and S-27
-     - open
+     - The plane's hold repair leaves the cells from each chain's last register to its scan output at their size, so the delay goes on the bank's branch (Layout repair)
+     - the flat timing check in S-28 and S-29 (setup +0.163 ns)
+     - closed
    * - DR-81
-     - The planes' registers spread over 0.248 ns against 0.20 ns and pairs joined by a path reach 0.267 ns across the plane edge and 0.308 ns at the top, against 0.22 ns, at the slow corner
+     - The planes' registers spread over 0.248 ns against 0.20 ns and pairs joined by a path reached 0.267 ns across the plane edge and 0.308 ns at the top, against 0.22 ns, at the slow corner (S-26, S-27)
      - medium
-     - Three trees for the top were tried (the tree builder's own bound, no skew, a bound of 0.15 ns), and the first was kept because the others failed setup (closure record)
-     - the clock skew check in S-26 and S-27
+     - Three trees for the top were tried (the tree builder's own bound, kept; no skew; a bound of 0.15 ns). Clock wires are now estimated at the routed layers' resistance, and the top's late clock gates are clocked from earlier tree points (Clock trees). The spread and the pairs of planes 0 to 2 pass; plane 3's pairs (+0.246 ns) and one top pair (+0.225 ns) do not, and a move of the planes' clock pins on the tree stage's estimates made nothing better (closure record)
+     - the clock skew check in S-28 and S-29
      - open
+   * - DR-82
+     - The project's flat timing, clock skew and path class checks and the top's ECO lists read the kit's libs.ref timing views (revision 0.1.4 of the standard cells), while the flows and the sign-off command read the flow's copy (0.1.3); 0.1.4 reads the plane's deepest paths about 0.15 ns slower, so the checks judged other views than sign-off
+     - medium
+     - The checks read the views that the flows and sign-off read (``checks/views.mk``), and the README lists the flat figures on 0.1.4 as a weakness
+     - the flat timing check in S-28 and S-29, and a reading of the same layouts with 0.1.4 (setup +0.008 ns, hold +0.037 ns)
+     - closed
+   * - DR-83
+     - After the top's ECO routed its own changes, flat timing read a shift-mode output's hold up to 0.03 ns below the routed layout's list, and the ECO, aiming at 0.07 ns, left it at +0.049 ns (T-58)
+     - low
+     - The ECO aims hold at 0.09 ns, and its lists depend on their views and settings (Hold and link ECO)
+     - the flat timing check in S-28 and S-29 (hold +0.085 ns)
+     - closed
 
-DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and closed by its clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``). DR-80 and DR-81 stay open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
+DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and were closed by its first clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``); their runs S-26 and S-27 are repeated in S-28 and S-29 with the same results. DR-80, DR-82 and DR-83 are closed by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), and DR-81 stays open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
 
 Not changed by the review: the targets, the limits and the levels.

@@ -50,9 +50,9 @@ The resolved arrivals of the top, from the layouts of record of release 2.0, are
 ====== ============================================================ ============================================================
 Corner ``core_early``                                               ``core_late``
 ====== ============================================================ ============================================================
-slow   4.2938        4.7458
-typ    2.6916     2.9749
-fast   1.8275        2.0199
+slow   4.1624        4.6005
+typ    2.6133     2.8884
+fast   1.7776        1.9647
 ====== ============================================================ ============================================================
 
 Placing the block
@@ -92,16 +92,16 @@ VSS         38.200             34.700 to 41.700
 VDD_PL      978.200          974.700 to 981.700
 =========== ================================================= =================================================
 
-Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 64.21 mW in the block, 10.82 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
+Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 64.69 mW in the block, 10.89 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
 
 ``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of release 2.0 give:
 
 ======= ============================================== ========================================================================================
 Net     Worst drop                                     Place
 ======= ============================================== ========================================================================================
-VDD_AON 3.52 mV                                        ``clkbuf_30_13_0_clk`` at (3770.95, 990.08), the top's grid alone
-VDD_PL  6.22 mV                                        ``u_plane1/clkbuf_2_0_0_clk_tap_channel`` at (1976.60, 571.23), 5.16 mV of it in the top
-VSS     8.78 mV (9.14 mV with the levels' worst added) ``u_plane0/_09127_`` at (822.61, 574.81), 7.61 mV of it in the top
+VDD_AON 3.51 mV                                        ``u_dq_xbar.u_out_list.entry_q\[79\]$_DFFE_PP_`` at (2717.81, 680.89), the top's grid alone
+VDD_PL  6.60 mV                                        ``u_plane1/_14239_`` at (1965.12, 570.36), 5.20 mV of it in the top
+VSS     8.97 mV (9.28 mV with the levels' worst added) ``u_plane0/clkbuf_0_clk_cross_1_channel`` at (803.88, 566.62), 7.66 mV of it in the top
 ======= ============================================== ========================================================================================
 
 Clocks and port budgets
@@ -220,7 +220,7 @@ Each plane holds 11 groups (253 spares) spread over its core. The top holds 13 g
 
 A spare's inputs are tied, ``RESET_B`` high and every other input low, through tie cells that it shares with up to seven other loads nearby. Its outputs are open. A spare flip-flop is a sink of the clock tree like any register, on its region's tap inside a plane and on the core tree at the top, so it runs on ``clk`` and needs no clock change when you use it. It is not scanned. Its ``SCD`` and ``SCE`` are tied low, its ``D`` low and its ``RESET_B`` high, and it is on no scan chain, so a spare flip-flop that you use stays out of the chain files and the scan test.
 
-Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 347.6 um away in a plane and 1287.5 um at the top. At the slow corner a net to it takes 0.632 ns from an ``sg13g2_nand2_1`` and 0.398 ns from an ``sg13g2_nand2_2`` in a plane, and 1.896 ns and 1.133 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
+Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 343.6 um away in a plane and 1284.8 um at the top. At the slow corner a net to it takes 0.648 ns from an ``sg13g2_nand2_1`` and 0.408 ns from an ``sg13g2_nand2_2`` in a plane, and 1.893 ns and 1.131 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
 
 To use a spare in a metal-only change:
 
@@ -237,7 +237,7 @@ Release 1.3 (ECO 2) used 17 spares in each plane and 9 at the top of release 1.2
 Known limits
 ------------
 
-- DRC and LVS of the top treat the planes as black boxes, and those of each plane treat the kit's SRAM banks as black boxes. The plane's sign-off runs the kit's main and extra rules, and the top's its main rules. The top's extra rules ran once on the merged GDS of this hand-off (run E-10, no marker).
+- DRC and LVS of the top treat the planes as black boxes, and those of each plane treat the kit's SRAM banks as black boxes. The plane's sign-off runs the kit's main and extra rules, and the top's its main rules. The top's extra rules ran once on the merged GDS of this hand-off (run E-11, no marker).
 - Density rules were not checked and no metal fill is placed. Fill and density are left to the chip.
 - Power and IR drop are figures of the typical corner alone, at the program stream's activity without glitches. The IR drop is static, and current density is not judged.
 - The Liberty views are written in the functional mode only, with the layout tool's nominal extraction at every corner. The mode with VDD_PL off and scan shift are in the constraint files alone.

@@ -4,7 +4,7 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is commit d6471bd, tagged ``v2.0``. Its layouts and sign-off of record come from the clean run of 76b9416 (runs S-26 and S-27). The later commits change documents, run records and the floorplan check at placement, which judges the plane's utilization with the growth still to come and leaves the layouts unchanged. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock (6.666 ns, rounded down), with the same cycle behaviour at every port and register. It is a new base, built again from the RTL with every layer new, not an ECO.
+Release 2.0 is the commit tagged ``v2.0``. Its layouts and sign-off of record come from the clean run of d117e3a (runs S-28 and S-29), and the later commits change documents, run records and a comment in ``checks/views.mk`` alone. A first run of record, of 76b9416 (S-26 and S-27), was replaced after the changes in its last five items below. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock (6.666 ns, rounded down), with the same cycle behaviour at every port and register. It is a new base, built again from the RTL with every layer new, not an ECO.
 
 - The core clock is 6.666 ns in every functional mode and at the slow and fast corners, and DQ carries one 64-bit beat a cycle, 9.6 Gb/s. The AXI clock is divided by two as before, which now gives 75 MHz (13.332 ns). No integer divide of 150 MHz gives 66.7 MHz, so ``axi_clk`` and the AXI fabric behind it run 12.5% faster than in release 1.3. The outside port budgets keep their values in ns.
 - ECO 2's patches are applied in the RTL and testbench, so VERIFY_ENDS, PLANE_STATUS bit 6 and CA_ERROR bit 2 are ordinary registers on the scan chains. The testbench is release 1.3's with ECO 2's tests, locked for this release, and it checks a data-out latency of exactly 11 cycles, as before.
@@ -13,6 +13,10 @@ Release 2.0 is commit d6471bd, tagged ``v2.0``. Its layouts and sign-off of reco
 - The top has 11 north rows (8 before), the plane's outline is derived with a cell growth of 1.29 (1.26 before), and the plane's utilization is also judged at placement with the growth still to come.
 - Synthesis aims at 0.9 of the period. The plane's hold repair margin is 0.11 ns (0.08 ns before), the slew limit 0.666 ns (0.75 ns before), and the north valid inputs are left out of the north ports' hold margin.
 - Spare groups hold 23 cells with a drive-2 NAND and NOR and a drive-4 buffer, 11 in each plane and 13 at the top over five regions. ``make spare-reach`` gives the delay of a net from a group to the farthest logic that it serves.
+- Clock wires are estimated at the routed clock layers' resistance, 1.14 ohm per um (2.49 before), and the top's late clock gates are clocked from earlier tree points.
+- The plane's hold repair leaves the scan outputs' buffers at their size, which had put a 0.73 ns delay cell on a scan output.
+- The top's ECO may size up buffers that hold repair added on setup paths, and aims hold at 0.09 ns (0.07 ns before).
+- The project's timing checks read the timing views that the flows and sign-off read (revision 0.1.3 of the standard cells), not the kit's libs.ref (0.1.4).
 - Release 1.2's cell area and power goals are not carried over. The area is held by the outline's 52% utilization under the specification's ceilings, and the power is reported beside release 1.3's.
 
 =========================== ================= ================================================================
@@ -20,19 +24,19 @@ Figure                      Release 1.3       Release 2.0
 =========================== ================= ================================================================
 core clock                  7.5 ns            6.666 ns
 AXI clock                   15 ns             13.332 ns
-plane setup / hold          +0.587 / +0.063   +0.468 / +0.076 ns
-top setup / hold            +0.471 / +0.077   +0.363 / +0.093 ns
-flat setup / hold           +0.302 / +0.067   -0.109 / +0.067 ns
-plane / top power           9.23 / 55.30 mW   10.82 / 64.21 mW
-plane / top cell area       282,932 /         296,344 / 335,287 um2
+plane setup / hold          +0.587 / +0.063   +0.232 / +0.089 ns
+top setup / hold            +0.471 / +0.077   +0.440 / +0.063 ns
+flat setup / hold           +0.302 / +0.067   +0.163 / +0.085 ns
+plane / top power           9.23 / 55.30 mW   10.89 / 64.69 mW
+plane / top cell area       282,932 /         295,891 / 334,309 um2
                             323,792 um2
 block outline               5,046.72 x        5,095.68 x 1,024.38 um
                             1,009.26 um
-placed cells of the block   80,595            88,228
+placed cells of the block   80,595            86,234
 spares, plane / top         200 / 260         253 / 299
 =========================== ================= ================================================================
 
-Open items at sign-off: none, and ``tb/pending`` is empty. Two of the project's own checks stay open: flat setup, at -0.109 ns on the functional mode's path from plane 0's scan chain end to ``scan_out[6]``, and clock skew, with the planes' registers spread over 0.248 ns and pairs joined by a path up to 0.308 ns apart at the slow corner. The README lists both with the attempts made and their causes, beside the known weaknesses.
+Open items at sign-off: none, and ``tb/pending`` is empty. One of the project's own checks stays open: clock skew, on two of its items at the slow corner, the pairs across plane 3's edge at +0.246 ns and one pair of top registers at +0.225 ns against 0.22 ns. The README lists it with the attempts made and their causes, beside the known weaknesses.
 
 Release 1.3
 -----------

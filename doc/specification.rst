@@ -179,6 +179,8 @@ Inside a plane the clock enters at the south pin and is split just east of the b
 
 Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. A gated net whose registers lie across a bank from its gate takes a branch of its own round the banks' east end, through one ``sg13g2_buf_8`` at the taps in the gate's region and one in the registers' region, and that branch's tree is built before the gated subtrees. Without it, ``u_cache.u_gate_hold`` drove 9 registers in the bank channel and 64 north of the upper bank through one subtree, the router took two of its nets round the bank (1,250 um of wire for 155 um of span), and those 64 registers came 0.235 ns late at the slow corner, which spread the plane's registers over 0.348 ns. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
 
+Both levels estimate clock wires, before routing, at 1.14 ohm and 0.146 fF per um: the resistance and capacitance of the layers that the routed clock nets take, Metal2 17 to 18%, Metal3 15 to 20%, Metal4 28 to 37% and Metal5 29 to 35% of their length. The platform's estimate takes 2.49 ohm per um, and trees balanced on it came apart when routed: the plane's trees, balanced to 20 ps on the estimate, spread its registers over 0.258 ns at the slow corner (0.160 ns with the routed layers' figure), and the top's tree reached its registers 0.21 ns later on the estimate than on the routed layout.
+
 The tree builder spends no skew on purpose in the plane. One move follows it, because of the shorter period:
 
 - Each bank is clocked 0.25 ns ahead of the mean of its read data's capture registers, from an earlier point of the plane's tree within 300 um, through an ``sg13g2_buf_4`` of its own beside its clock pin. The read takes about 5.5 ns of the period, and the bank's inputs, with over 1.5 ns of setup slack, can give up the lead. On the trial T-34 the bank's clock came 0.03 ns after its capture registers, and with the 5% derate on the unshared part of the tree the bank read kept only +0.062 ns. Hung on the tree point itself, a bank's clock pin delayed the ``bank_wdata`` registers on that point and spread the plane's registers over 0.229 ns, hence the buffer.
@@ -189,7 +191,11 @@ The PHY strip's outputs, the power controller's outputs (``pwr_sw_req``, ``pbN_f
 
 The AXI clock's divider takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay from the divider through the clock mux and the AXI tree to the AXI registers. The AXI registers then arrive at the core registers' mean. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives with the divider's output, so the AXI registers keep that place in shift. In release 1.1 the divider sat on the top registers' branch behind the cells that then aligned it with the planes', and the AXI registers ran 1.8 ns late, which gave the top's worst path (AXI to core, +0.208 ns) and 3.3 ns of hold cells on the paths back. The divider is clocked early on purpose, so the project's clock skew check states its pairs as a written exception with that reason and judges every other pair.
 
-A top register that the tree reaches more than 0.25 ns after the top registers' mean, half the sign-off's 0.5 ns for port registers, is clocked from the latest tree buffer within 300 um that arrives by the mean and drives fewer than 8 pins, padded with ``sg13g2_buf_4`` up to the mean, and the tree buffers left driving nothing are removed. A register that no tree point within reach can clock earlier keeps its place on the tree, and the flow names it in its log. The tree builder keeps its buffers out of the planes' north fences, so a branch to the power controller's isolation register in the north rows between planes 0 and 1 ran four times across plane 1's fence, 450 um each way, and clocked that register 0.53 ns after the mean at sign-off (run S-19). On the layout of record no top register came more than 0.25 ns after the mean, so none was moved.
+A top register that the tree reaches more than 0.25 ns after the top registers' mean, half the sign-off's 0.5 ns for port registers, is clocked from the latest tree buffer within 300 um that arrives by the mean and drives fewer than 8 pins, padded with ``sg13g2_buf_4`` up to the mean, and the tree buffers left driving nothing are removed. A register that no tree point within reach can clock earlier keeps its place on the tree, and the flow names it in its log. The tree builder keeps its buffers out of the planes' north fences, so a branch to the power controller's isolation register in the north rows between planes 0 and 1 ran four times across plane 1's fence, 450 um each way, and clocked that register 0.53 ns after the mean at sign-off (run S-19). A register behind a clock gate is left to the next move, which keeps it on its gate. On the layout of record no top register came more than 0.25 ns after the mean, so none was moved.
+
+A top clock gate whose registers arrive on average more than 0.06 ns after the top registers' mean is clocked from another point of the ungated tree within 300 um: of the eight latest points that arrive before its clock pin does now, the one that lands the pin nearest its target, earlier by the excess, is kept, and the gate stays where no point brings it nearer. The tree builder balances gated against free branches coarsely, and the crossbar's gated branches came 0.07 to 0.12 ns late. On the layout of record 3 of 26 gates were moved and one kept.
+
+The planes' clock pins are not moved. The top's tree stage estimates them up to 0.07 ns earlier than the routed layout gives them, so a move there made nothing better, and plane 3's registers come 0.10 ns after the top's on the layout of record (README, Open).
 
 The divider now clocks ahead of its neighbour on the scan chain, so a delay cell (``sg13g2_dlygate4sd3_1``) stands ahead of that neighbour's scan input. Without it, hold repair would pad the divider's output, which also starts the AXI clock.
 
@@ -770,7 +776,7 @@ Timing-driven global placement weights nets by slack but keeps none of the buffe
 
 The slew and capacitance margins cover the detours of the routed nets. One in ten of the nets whose pins span more than 100 um was routed at least 1.36 times its pins' bounding box in the plane and 1.22 times at the top, so an estimate from the placement may read 1 - 1/1.36 = 27% and 1 - 1/1.22 = 18% low. The constraints keep a slew limit of 0.666 ns, a tenth of the period, so that long wires are driven by strong cells. The kit's fanout limit of 8 is used without a margin.
 
-Every corner is estimated and timed at sign-off's capacitance: sign-off extracts the slow corner with 1.12 times the rules' capacitance and the fast corner with 0.88 times, so the flows scale the layer and wire capacitance of their estimates by the same factors, and their final timing, the planes' timing views, the top's ECO and the project's flat checks read the extracted parasitics with sign-off's unit. At 1.0 the top's flow had read setup 0.33 ns better than sign-off on one path (T-41). Setup repair aims at the sign-off target of +0.15 ns plus each level's gap between the flow's final slack and sign-off's measured before the scaling, 0.30 ns in the plane and 0.22 ns at the top. Hold repair aims at the target of +0.05 ns plus the measured gap, which is nothing at the top. In the plane, routing took 0.056 ns of hold at the banks' data inputs (from 0.093 to 0.037 ns) once the banks were clocked from earlier tree points, so the margin is 0.11 ns, rounded up (0.08 ns at 7.5 ns). The top repairs setup in the functional mode, with ``test_mode`` and ``scan_en`` held low, and hold with both free, so that shift paths get hold cells too.
+Every corner is estimated and timed at sign-off's capacitance: sign-off extracts the slow corner with 1.12 times the rules' capacitance and the fast corner with 0.88 times, so the flows scale the layer and wire capacitance of their estimates by the same factors, and their final timing, the planes' timing views, the top's ECO and the project's flat checks read the extracted parasitics with sign-off's unit. At 1.0 the top's flow had read setup 0.33 ns better than sign-off on one path (T-41). Setup repair aims at the sign-off target of +0.15 ns plus each level's gap between the flow's final slack and sign-off's measured before the scaling, 0.30 ns in the plane and 0.22 ns at the top. Hold repair aims at the target of +0.05 ns plus the measured gap, which is nothing at the top. In the plane, routing took 0.056 ns of hold at the banks' data inputs (from 0.093 to 0.037 ns) once the banks were clocked from earlier tree points, so the margin is 0.11 ns, rounded up (0.08 ns at 7.5 ns). The top repairs setup in the functional mode, with ``test_mode`` and ``scan_en`` held low, and hold with both free, so that shift paths get hold cells too. The plane's hold repair leaves the buffers and inverters from each scan chain's last register to its scan output at their size: a chain can end on a register that also drives a bank input, and hold repair had turned the buffer ahead of that fork into a delay cell of 0.73 ns for the bank's hold, which the scan output paid in flat setup (-0.109 ns on ``scan_out[6]``, P-32 and T-50).
 
 Each constant pin first gets a tie cell of its own. After global placement the pins tied to the same value are grouped by distance from the group's first pin, and each group of up to 8 pins within the reach shares one tie cell at the pins' center. Grouped this way, the plane's 3,257 tied pins filled groups of 6.4 on average within 40 um and 7.6 within 60 um, against 8 at best, so the plane's reach is 60 um. The top's tied pins lie about half as dense (2.0 against 4.5 for every 1,000 um2 of free core), so its reach grows by about the square root of that ratio. Each macro pin keeps a tie cell of its own, as repair asks, because a shared tie net's edge at the banks' BIST pins broke their slew limit of 0.38 ns at the fast corner.
 
@@ -781,13 +787,13 @@ Hold and link ECO
 
 The top alone times its ports against a top register near its own mean clock arrival and the plane links against the planes' timing views. Flat timing of both levels times the ports against the block's mean, which a plane register sets and which shares less of the tree with the launching registers, so it reads the hold of the ports and plane links 0.03 to 0.19 ns lower than the top alone. It also reads the south links from each plane's own mean arrival, each against its group's budget (Port budgets). The top's flow therefore ends its routing with an ECO stage that times the routed top flat with the planes' final netlists and parasitics:
 
-- Every hold path under 0.07 ns at the fast corner, in each mode, gets a delay cell ahead of its load in the top, the smallest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` whose gain in the top's own timing covers the shortfall, as long as the load's setup slack stays at 0.37 ns or what it was. The target is the bound of 0.05 ns and 0.02 ns for the difference between the estimated and the routed wires of the new cells.
-- Every south link within 0.05 ns of its group's budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares and hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns.
+- Every hold path under 0.09 ns at the fast corner, in each mode, gets a delay cell ahead of its load in the top, the smallest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` whose gain in the top's own timing covers the shortfall, as long as the load's setup slack stays at 0.37 ns or what it was. The target is the bound of 0.05 ns and 0.04 ns for the difference between the routed layout's list and the layout after the ECO's own routing, which read a shift-mode output up to 0.03 ns lower (0.07 ns in the first run of record).
+- Every south link within 0.05 ns of its group's budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares, delay cells and the ECO's own hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns. A buffer that hold repair added may be sized up under that floor: on a north ready input one held 0.27 ns of a path with 0.28 ns of hold to spare (T-51).
 
 - Every setup path that ends in the top within 0.05 ns of the flat margin of +0.15 ns has the top's cells on it sized up in the same way, until the top's own slack at its endpoint has gained the shortfall and the guard.
 - The top cell that drives a plane pin whose flat slew is over 0.60 ns is sized up two steps at most, below the planes' views' limit of 0.63 ns. A delay cell at a plane pin starts at ``sg13g2_buf_2``, because a plane pin's load hides a wire inside the plane: a drive-1 buffer on plane 2's ``scan_in[1]`` left a slew of 0.74 ns at sign-off.
 
-Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 245 delay cells and sizes up 22 cells (116 and 16 in release 1.2.2).
+Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 23 delay cells and sizes up 8 cells (245 and 22 in the first run of record, 116 and 16 in release 1.2.2).
 
 Spare cells
 -----------
@@ -833,40 +839,40 @@ Each logic cell is served by the group nearest to it by Manhattan distance. ``ma
      - ``nif_top`` median
      - ``nif_top`` largest
    * - farthest logic cell served, um
-     - 272.9
-     - 347.6
-     - 713.4
-     - 1287.5
+     - 272.4
+     - 343.6
+     - 705.8
+     - 1284.8
    * - net from ``sg13g2_nand2_1``, ns
-     - 0.528
-     - 0.632
-     - 1.121
-     - 1.896
+     - 0.517
+     - 0.648
+     - 1.084
+     - 1.893
    * - net from ``sg13g2_nand2_2``, ns
      - 0.339
-     - 0.398
-     - 0.667
-     - 1.133
+     - 0.408
+     - 0.644
+     - 1.131
    * - net from ``sg13g2_nor2_1``, ns
-     - 0.651
-     - 0.784
-     - 1.424
-     - 2.423
-   * - net from ``sg13g2_nor2_2``, ns
-     - 0.387
-     - 0.462
+     - 0.636
      - 0.806
-     - 1.373
+     - 1.385
+     - 2.419
+   * - net from ``sg13g2_nor2_2``, ns
+     - 0.393
+     - 0.474
+     - 0.788
+     - 1.371
    * - net from ``sg13g2_buf_2``, ns
-     - 0.287
-     - 0.328
-     - 0.507
-     - 0.848
+     - 0.291
+     - 0.335
+     - 0.502
+     - 0.847
    * - net from ``sg13g2_buf_4``, ns
-     - 0.267
-     - 0.290
-     - 0.402
-     - 0.652
+     - 0.268
+     - 0.295
+     - 0.396
+     - 0.651
 
 The report lists every group. The top's groups in the south channel and the north rows each serve a strip over 2 mm long, so a net from one of them to the far end of its strip takes well over a nanosecond from a drive-1 gate, and an ECO there should take the drive-2 gates or the ``sg13g2_buf_4``, or a group of the center.
 
@@ -925,7 +931,7 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
    * - logic from synthesis
      - 9,286
      - 8,332
-     - 45,476
+     - 46,192
    * - tie cells
      - 801
      - 423
@@ -945,7 +951,7 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
    * - setup and design repair
      - 4,951
      - 4,926
-     - 24,730
+     - 22,188
    * - hold repair and ECO
      - 389
      - 1,626
@@ -963,8 +969,8 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - 299
      - 1,311
    * - placed standard cells
-     - 17,158
-     - 19,596
-     - 88,228
+     - 16,806
+     - 19,010
+     - 86,234
 
 Release 1.3, like release 1.2.2, placed 80,595 standard cells and eight banks, of which 50,830 came from synthesis, against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).

@@ -1,5 +1,5 @@
-Release 2.0 closure at 6.666 ns (P-24 to P-32, T-35 to T-50)
-==============================================================
+Release 2.0 closure at 6.666 ns (P-24 to P-34, T-35 to T-61)
+============================================================
 
 The trial (``runs/t34_release_2_0_trial.rst``) left five classes short of the margins at 6.666 ns: the isolation enable, the top's clock tree, the bank read, the hold cells on the north and CA inputs, and the deep logic of both levels. Each class was fixed at its cause and judged on a routed build of both levels, which takes about nine minutes here, with ``make path-classes`` and the flat timing and clock skew checks. The sign-off command's ``slack``, ``clocks`` and ``electrical`` groups were run on the layouts that looked closed.
 
@@ -71,10 +71,10 @@ What stayed open on T-50
 - Clock skew: the planes' registers spread over 0.248 ns against 0.20 ns, pairs across the plane edge reach 0.267 ns and top pairs 0.308 ns against 0.22 ns, after the three trees above.
 - The top's spare groups in the south channel and the north rows each serve a strip over 2 mm long (specification, Spare cells).
 
-The figures of the layouts of record and the sign-off come from the clean run, in ``runs/s26_s27_release_2_0.rst``.
+The figures of T-50 and its sign-off come from the first clean run of record, in ``runs/s26_s27_release_2_0.rst``.
 
-After the run of record (P-33, T-51)
-------------------------------------
+After the first run of record (P-33 to T-61)
+--------------------------------------------
 
 P-33 keeps the size of the buffers and inverters between the chains' last registers and the scan outputs through the plane's hold repair (``runs/p33_scan_output_keep.patch`` against 76b9416, a change to the plane's clock tree stage alone). Its placement equals P-32's. Hold repair then put its delay on the bank's branch, and the scan output's path lost the delay cell: ``scan_out`` is no longer among the worst flat paths. The top rebuilt on P-33's timing views (T-51), whose clock tree stage then built a tree 0.45 ns longer (the planes' clock pins at 2.58 ns against 2.24 ns on T-50, the top's registers' mean at 5.40 ns against 4.89 ns), with the same placement rules and settings. The derate on the longer tree moved the flat misses elsewhere:
 
@@ -85,5 +85,33 @@ P-33 keeps the size of the buffers and inverters between the chains' last regist
     FAIL top/slow: 339617 pairs of top registers joined by a path, worst -0.403 ns (capture less launch)
     FAIL plane/u_plane0/slow: 2380 registers from 4.869 to 5.126 ns, spread 0.258 ns against 0.200 ns
 
-The setup miss is the north ready input ``pb1_tx_ready`` into plane 1's cache (``u_cache.reserved[7]``), whose input budget starts 5.267 ns into the tree at the late derate, and the hold miss ``pb2_flush`` in the shift mode. P-33 and T-51 are therefore not in release 2.0: the change is sound in the plane, but on this flow any change of the plane's views rebuilds the top's tree, which moves by tenths of a nanosecond. A release with it needs the top's tree held to a set insertion delay first. The checks' logs of this run are not committed; its figures are in the table of ``runs/runs.rst``.
+The setup miss is the north ready input ``pb1_tx_ready`` into plane 1's cache (``u_cache.reserved[7]``), whose input budget starts 5.267 ns into the tree at the late derate, and the hold miss ``pb2_flush`` in the shift mode. The change is sound in the plane, and it is kept. What the longer tree showed led to the runs below, each on P-33's placement.
 
+======= ============================================================== ==================================================================
+Run     Change                                                         Result
+======= ============================================================== ==================================================================
+T-52    the top's ECO may size up buffers that hold repair added, with flat setup +0.131 ns (``dqo_ready`` into the output list), shift
+        each trial keeping the pin's hold above its floor              hold +0.026 ns
+T-53    each plane's clock pin moved at the tree stage where it came   no pin moved: on the placement's estimate every pin led by more
+        later than the top registers' mean less the view's insertion   than the insertion, 2.67 ns where the routed layout gave 2.43 ns
+T-54    the same at global routing, on the global routes' estimate     no pin moved; results as T-52
+P-34,   clock wires estimated at the routed clock layers' resistance,  plane spread 0.161 ns (from 0.258), plane-top pairs +0.191,
+T-55    1.14 ohm per um where the platform's estimate takes 2.49       -0.192, -0.215, +0.249 ns, top pairs +0.236 ns; flat setup
+                                                                       +0.008 ns on the plane's fill pointer with the kit's libs.ref
+                                                                       views, +0.163 ns with the views the flows and sign-off read
+T-56    the planes' pins balanced against a mean register insertion    stopped: no tree point within 300 um before the target; the
+        that the plane's view would state                              pins' estimate at the tree stage lay up to 0.07 ns before the
+                                                                       routed arrival, so the approach was dropped
+T-57    clock gates whose registers come more than 0.06 ns late on     3 of 26 gates moved, top pairs +0.225 ns
+        average clocked from an earlier tree point
+T-58    the checks and the top's ECO lists read the views that the     flat setup +0.163 ns and every hold but shift +0.049 ns pass
+        flows and sign-off read (revision 0.1.3, not libs.ref's 0.1.4)
+T-59    the top's ECO aims hold at 0.09 ns, as its routing took up to  flat timing passes (hold +0.085 ns); skew fails on the top pair
+        0.03 ns off the routed layout's list                           +0.225 ns and plane 3's pairs +0.246 ns
+T-60    gate tolerance 0.04 ns                                         no further gate moved; results as T-59, not kept
+T-61    T-59's settings in the clean run of d117e3a                    as T-59 (S-28, S-29)
+======= ============================================================== ==================================================================
+
+The figures are those of the project's checks on each build; the flows' own figures of T-52 to T-60 were not kept, since each run was built over the last. The library revision is the largest single finding: the kit's libs.ref and the flow's copy of it differ in revision (0.1.4 and 0.1.3), the flows and the sign-off command read 0.1.3, and the project's checks had read 0.1.4, which reads the plane's deepest paths about 0.15 ns slower. The checks now read what sign-off reads, and the README lists the difference as a weakness with the flat figures on 0.1.4.
+
+What stays open on T-61 is the clock skew check's top pair (+0.225 ns, a free sequencer register 0.10 ns before the mean to a gated crossbar register 0.13 ns after it) and plane 3's pairs (+0.246 ns, the plane's registers 0.10 ns after the top's). Plane 3's clock pin arrives up to 0.07 ns later on the routed layout than the tree stage estimates, so a balance of the planes' pins belongs on the routed layout, as a step of the top's ECO, which was not made.

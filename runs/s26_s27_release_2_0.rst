@@ -1,5 +1,7 @@
-Release 2.0 at 150 MHz (S-26, S-27)
-===================================
+Release 2.0 at 150 MHz, first run of record (S-26, S-27)
+========================================================
+
+This run was replaced as release 2.0's record by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), after the changes in the closure record's section After the first run of record. Its checks read the kit's libs.ref timing views then.
 
 Release 2.0 is release 1.3's function at a 6.666 ns core clock, built again from the RTL with ECO 2's patches applied. The run of record is one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of 76b9416 with an empty build folder and the lock present. It rebuilt the work tree's P-32 and T-50 byte for byte (DEF MD5 21979c73 and 2db414ef), signed both levels off (S-26 and S-27), and ran the project's checks, the netlist simulations and the hand-off views on them. The release runs R-15 and R-16, the top's extra-rule DRC E-10 and the strict antenna reading A-07 ran on the same layouts. The trial and the closure are in ``runs/t34_release_2_0_trial.rst`` and ``runs/p32_t50_release_2_0_closure.rst``.
 
@@ -13,7 +15,7 @@ Sign-off
     SIGNOFF PASS nif_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (R-15, --release)
     SIGNOFF PASS nif_top: 31 passed; not applicable: frozen, rebuilt, faults   (R-16, --release)
 
-Excerpts of the logs are in ``runs/``: ``signoff_s26_s27.txt`` (the clean run and the project's checks), ``release_nif_plane_2_0.txt`` and ``release_nif_top_2_0.txt`` (R-15, R-16), ``drc_extra_nif_top_2_0.txt`` (E-10) and ``antenna_strict_2_0.txt`` (A-07).
+Excerpts of the logs are in ``runs/``: ``signoff_s26_s27.txt`` (the clean run and the project's checks), ``release_nif_plane_2_0_first.txt`` and ``release_nif_top_2_0_first.txt`` (R-15, R-16), ``drc_extra_nif_top_2_0_first.txt`` (E-10) and ``antenna_strict_2_0_first.txt`` (A-07).
 
 The project's checks passed the clamps (920 of 920), the UPF, the IR total and the floorplan, and failed two:
 

@@ -3,18 +3,18 @@ nif_plane,bench_dq_beats_per_cycle,1
 nif_plane,bench_power_from_ns,22877.7
 nif_plane,bench_power_to_ns,115022
 nif_plane,bench_read_latency_cycles,11
-nif_plane,cell_area_um2,296344
+nif_plane,cell_area_um2,295891
 nif_plane,core_area_um2,924137
 nif_plane,die_area_um2,940609
 nif_plane,excepted_endpoints,0
 nif_plane,exceptions,2
-nif_plane,hold_slack_ns,0.075995
+nif_plane,hold_slack_ns,0.089236
 nif_plane,period_ns,6.666
-nif_plane,power_mw,10.8154
-nif_plane,setup_slack_ns,0.467669
+nif_plane,power_mw,10.893
+nif_plane,setup_slack_ns,0.232334
 nif_plane,synth_cells,10479
 nif_plane,timed_endpoints,10232
-nif_plane,wire_length_um,1.33771e+06
+nif_plane,wire_length_um,1.3173e+06
 nif_plane-eco1,bench_dq_beats_per_cycle,1
 nif_plane-eco1,bench_power_from_ns,25740
 nif_plane-eco1,bench_power_to_ns,129412
@@ -51,20 +51,20 @@ nif_top,bench_dq_beats_per_cycle,1
 nif_top,bench_power_from_ns,22877.7
 nif_top,bench_power_to_ns,115022
 nif_top,bench_read_latency_cycles,11
-nif_top,cell_area_um2,335287
+nif_top,cell_area_um2,334309
 nif_top,core_area_um2,5.18139e+06
 nif_top,die_area_um2,5.21991e+06
 nif_top,excepted_endpoints,2936
 nif_top,exceptions,14
-nif_top,hold_slack_ns,0.092983
+nif_top,hold_slack_ns,0.06316
 nif_top,max_delays_ns,6.666
 nif_top,multicycles,3
 nif_top,period_ns,6.666
-nif_top,power_mw,64.2133
-nif_top,setup_slack_ns,0.362915
+nif_top,power_mw,64.6852
+nif_top,setup_slack_ns,0.440443
 nif_top,synth_cells,9288
 nif_top,timed_endpoints,17990
-nif_top,wire_length_um,2.2624e+06
+nif_top,wire_length_um,2.2436e+06
 nif_top-eco1,bench_dq_beats_per_cycle,1
 nif_top-eco1,bench_power_from_ns,25740
 nif_top-eco1,bench_power_to_ns,129412
