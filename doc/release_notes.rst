@@ -4,7 +4,7 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is the commit tagged ``v2.0``. Its layouts and sign-off of record come from the clean run of d117e3a (runs S-28 and S-29), and the later commits change documents, run records and a comment in ``checks/views.mk`` alone. A first run of record, of 76b9416 (S-26 and S-27), was replaced after the changes in its last five items below. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock (6.666 ns, rounded down), with the same cycle behaviour at every port and register. It is a new base, built again from the RTL with every layer new, not an ECO.
+Release 2.0 is commit ac4b5a6, tagged ``v2.0``. Its layouts and sign-off of record come from the clean run of d117e3a (runs S-28 and S-29), and the later commits change documents, run records and a comment in ``checks/views.mk`` alone. A first run of record, of 76b9416 (S-26 and S-27), was replaced after the changes in its last five items below. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock (6.666 ns, rounded down), with the same cycle behaviour at every port and register. It is a new base, built again from the RTL with every layer new, not an ECO.
 
 - The core clock is 6.666 ns in every functional mode and at the slow and fast corners, and DQ carries one 64-bit beat a cycle, 9.6 Gb/s. The AXI clock is divided by two as before, which now gives 75 MHz (13.332 ns). No integer divide of 150 MHz gives 66.7 MHz, so ``axi_clk`` and the AXI fabric behind it run 12.5% faster than in release 1.3. The outside port budgets keep their values in ns.
 - ECO 2's patches are applied in the RTL and testbench, so VERIFY_ENDS, PLANE_STATUS bit 6 and CA_ERROR bit 2 are ordinary registers on the scan chains. The testbench is release 1.3's with ECO 2's tests, locked for this release, and it checks a data-out latency of exactly 11 cycles, as before.

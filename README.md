@@ -8,7 +8,7 @@ The block is 5,095.68 x 1,024.38 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 2.0 is the commit tagged `v2.0`. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock, with the same cycle behaviour at every port and register, built again from the RTL as a new base with every layer new. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of d117e3a with an empty build folder (records `runs/s28_s29_release_2_0.rst` and `runs/p32_t50_release_2_0_closure.rst`). The later commits change documents, run records and a comment in `checks/views.mk` alone, and every figure here comes from that run unless a row names another. A first run of record, of 76b9416 (S-26 and S-27, `runs/s26_s27_release_2_0.rst`), signed both levels off too but left flat setup at -0.109 ns and the planes' register spread at 0.248 ns; the five changes after it are listed below. The trial that set its budgets and fixes is recorded in `runs/t34_release_2_0_trial.rst` (P-22, T-33, P-23 and T-34).
+Release 2.0 is commit ac4b5a6, tagged `v2.0`. It is the 1,200 MT/s speed grade: the function of release 1.3 at a 150 MHz core clock, with the same cycle behaviour at every port and register, built again from the RTL as a new base with every layer new. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of d117e3a with an empty build folder (records `runs/s28_s29_release_2_0.rst` and `runs/p32_t50_release_2_0_closure.rst`). The later commits change documents, run records and a comment in `checks/views.mk` alone, and every figure here comes from that run unless a row names another. Commits after ac4b5a6 change only the text that names it. A first run of record, of 76b9416 (S-26 and S-27, `runs/s26_s27_release_2_0.rst`), signed both levels off too but left flat setup at -0.109 ns and the planes' register spread at 0.248 ns; the five changes after it are listed below. The trial that set its budgets and fixes is recorded in `runs/t34_release_2_0_trial.rst` (P-22, T-33, P-23 and T-34).
 
 - The core clock is 6.666 ns (150 MHz, rounded down) in every functional mode at the slow and fast corners, and scan shift stays at 40 ns. DQ moves one 64-bit beat a cycle, 9.6 Gb/s. The AXI clock is still `clk` divided by two, now 13.332 ns (75 MHz). No integer divide of 150 MHz gives the 66.7 MHz of earlier releases, so the forwarded `axi_clk` and the AXI fabric behind it run 12.5% faster than in release 1.3 (integration notes, Clocks and port budgets).
 - Release 1.3's change of function (VERIFY_ENDS and VERIFY_FAIL in PLANE_STATUS, CA_ERROR bit 2) is now ordinary RTL, so its registers are on the scan chains. The testbench is release 1.3's with ECO 2's tests, and it is locked for this release.
