@@ -108,6 +108,7 @@ module nif_plane
   logic [11:0]                   table_read_column;
   logic [INDEX_W-1:0]            table_count;
   logic                          plane_idle;
+  logic                          array_busy;
 
   // pointers
   logic                          start;
@@ -316,6 +317,7 @@ module nif_plane
     .ptr_drain_tag     (ptr_drain_tag),
     .ptr_drain_col     (ptr_drain_col),
     .ptr_array_busy    (ptr_array_busy),
+    .array_busy        (array_busy),
     .ptr_array_tag     (ptr_array_tag),
     .ptr_done_valid    (ptr_done_valid),
     .ptr_done_tag      (ptr_done_tag),
@@ -377,7 +379,7 @@ module nif_plane
     .sts_idle          (sts_idle),
     .filling           (filling),
     .draining          (draining),
-    .array_busy        (ptr_array_busy)
+    .array_busy        (array_busy)
   );
 
 endmodule

@@ -82,6 +82,7 @@ module plane_ctrl
   output logic [COL_W-1:0]    ptr_drain_col,
   output logic                ptr_array_busy,
   output logic [TAG_W-1:0]    ptr_array_tag,
+  output logic                array_busy,
   output logic                ptr_done_valid,
   output logic [TAG_W-1:0]    ptr_done_tag,
   output logic                sts_idle,
@@ -119,6 +120,7 @@ module plane_ctrl
   logic [PAGE_W-1:0]   array_page;
   logic [TAG_W-1:0]    array_tag;
   logic                busy_seen;
+  logic                ac_busy_q;
 
   // output side
   logic                tx_last;
@@ -172,7 +174,7 @@ module plane_ctrl
   end
 
   // take commands in order, dropping the opcodes that carry no work
-  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release) && !array_valid && !ptr_array_busy;
+  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release) && !array_valid && !array_busy;
   assign take_array = head_valid && head_array && !array_valid;
   assign head_pop = take_transfer || take_array || (head_valid && !head_transfer && !head_array);
   assign start = take_transfer;
@@ -422,6 +424,15 @@ module plane_ctrl
     end
   end
 
+  // The plane reset does not reach the array controller, so an operation
+  // sent before it keeps ac_busy high afterwards. Register ac_busy and count
+  // it as array busy too, so that no transfer starts under that operation.
+  always_ff @(posedge clk) begin
+    ac_busy_q <= ac_busy;
+  end
+
+  assign array_busy = ptr_array_busy || ac_busy_q;
+
   // drain pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,7 +467,7 @@ module plane_ctrl
   end
 
   // status
-  assign plane_idle = !head_valid && !fill_active && !drain_active && !array_valid && !ptr_array_busy;
+  assign plane_idle = !head_valid && !fill_active && !drain_active && !array_valid && !array_busy;
   assign filling = fill_active;
   assign draining = drain_active;
 
