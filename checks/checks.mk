@@ -118,8 +118,8 @@ CHECK_SKEW_TOP_NS ?= 0.22
 CHECK_SKEW_CROSSING_NS ?= 0.22
 # Top pairs left out of the top's limit, with the reason that the check prints
 CHECK_SKEW_EXCEPTION ?= u_clock_div.divider_q*/CLK
-CHECK_SKEW_EXCEPTION_REASON ?= the divider is clocked early on purpose so that the AXI registers behind it \
-    arrive at the core registers' mean, and its pairs are timed by the sign-off and flat timing checks
+CHECK_SKEW_EXCEPTION_REASON ?= the divider is clocked early on purpose so that the forwarded clock at the axi_clk \
+    port leaves with the AXI clock gate's edge, and its pairs are timed by the sign-off and flat timing checks
 
 # Measure one corner: mode, corner, output folder, constraint files
 define check_skew_session

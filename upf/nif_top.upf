@@ -41,14 +41,15 @@ add_pst_state PL_OFF -pst nif_modes -state {ON OFF GND}
 # Every plane output already has its own clamp cell in the RTL, in the
 # wrapper instance u_iso<plane>_<port>: iso_clamp_and clamps to 0 and
 # iso_clamp_or to 1. The strategies name those wrappers, so no tool adds a
-# second clamp. The enable of plane p is u_power_ctrl/iso_en[p], driven from
-# the always-on power controller.
+# second clamp. The enables of plane p come from the always-on power
+# controller: u_power_ctrl/iso_north_en[p] for the outputs to the north
+# ports and u_power_ctrl/iso_en[p] for the rest.
 set clamp_low_ports {
     cmd_ready xw_ready xr_valid xr_data
     ptr_drain_active ptr_drain_tag ptr_drain_col ptr_array_busy ptr_array_tag ptr_done_valid ptr_done_tag
     reg_rvalid reg_rerr reg_rtag reg_rdata scan_out
-    pb_tx_valid pb_tx_kind pb_tx_col pb_tx_data pb_rx_ready ac_valid ac_op ac_page
 }
+set clamp_north_ports {pb_tx_valid pb_tx_kind pb_tx_col pb_tx_data pb_rx_ready ac_valid ac_op ac_page}
 set clamp_high_ports {sts_idle}
 
 foreach plane $planes {
@@ -59,6 +60,14 @@ foreach plane $planes {
         -isolation_power_net VDD_AON -isolation_ground_net VSS \
         -isolation_signal "u_power_ctrl/iso_en\[$plane\]" -isolation_sense high \
         -location parent -instance $low_cells
+
+    set north_elements [lmap port $clamp_north_ports {string cat u_plane$plane/ $port}]
+    set north_cells [lmap port $clamp_north_ports {list u_iso${plane}_$port data_out}]
+    set_isolation iso_plane${plane}_north -domain u_plane$plane/PD_PLANE \
+        -elements $north_elements -clamp_value 0 \
+        -isolation_power_net VDD_AON -isolation_ground_net VSS \
+        -isolation_signal "u_power_ctrl/iso_north_en\[$plane\]" -isolation_sense high \
+        -location parent -instance $north_cells
 
     set high_elements [lmap port $clamp_high_ports {string cat u_plane$plane/ $port}]
     set high_cells [lmap port $clamp_high_ports {list u_iso${plane}_$port data_out}]

@@ -12,13 +12,14 @@ set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AXI clock
-set axi_root [get_pins u_clock_div.u_clock_mux/X]
-# Define the divided clock on the clock mux after the divider register, because
-# the tree builder fails on a generated clock at a register's own output.
-create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 $axi_root
-# Define the forwarded copy on the axi_clk port, since the AXI fabric times its
+# The AXI registers run on clk through a clock gate that passes every other
+# rising edge, so their clock is high for half a core period.
+set axi_root [get_pins u_clock_div.u_gate_axi.u_cell/GCLK]
+create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $axi_root
+# The axi_clk port carries the divider register's output, with even duty.
+# Define the forwarded clock on the port, since the AXI fabric times its
 # ports from that pin.
-create_generated_clock -name axi_clk_pin -source $axi_root -master_clock axi_clk -divide_by 1 [get_ports axi_clk]
+create_generated_clock -name axi_clk_pin -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 set_clock_uncertainty -setup 0.45 [get_clocks {axi_clk axi_clk_pin}]
 set_clock_uncertainty -hold 0.05 [get_clocks {axi_clk axi_clk_pin}]
 
@@ -65,11 +66,14 @@ set_output_delay {*}$core -max $other [get_ports {scan_out* pwr_sw_req}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out* pwr_sw_req}]
 
 # Isolation enable
-# The clamps' enable changes only while its plane is drained or held in
-# reset, so in the cycle after it changes every qualifier that the plane
-# drives stands at its clamped value and no transfer into the plane is
-# offered, which the isolation check of nif_top asserts in every testbench
-# run. Its paths through the clamps take two cycles.
+# The enable of the clamps into the top changes only while its plane is
+# drained, which the isolation check of nif_top asserts in every testbench
+# run, or when a core reset presets it, which clears every valid and state
+# register behind those clamps at the same time. So in the cycle after it
+# changes no register that is used takes a clamped output, and its paths
+# through the clamps take two cycles.
+# The north ports have clamps of their own, on registers set on a clock
+# edge, and are timed in one cycle.
 set iso_registers [get_cells u_power_ctrl.iso_q*]
 set clamp_enables [get_pins {u_iso*.u_cell/A u_iso*_sts_idle.g_bit*.u_cell/B}]
 set_multicycle_path 2 -setup -from $iso_registers -through $clamp_enables

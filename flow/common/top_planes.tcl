@@ -579,39 +579,50 @@ proc top_delay_register_branch {cells} {
   return $largest
 }
 
-# Clock the AXI clock's divider from the point of the core tree at which
-# the AXI registers, behind the divider, its clock mux and their own tree,
-# come out at the core registers' mean arrival. Built as a sink of the
-# core registers' branch, the divider took the delay that aligns those
-# registers with the planes, and the AXI registers ran 1.8 ns late.
-proc top_align_axi_divider {divider_pin mux_test_pin test_lead axi_clock core_clock reach_um pad_cell delay_cell} {
+# Clock the AXI clock gate from the point of the core tree at which the
+# AXI registers, behind the gate and their own tree, come out at the core
+# registers' mean arrival. Built as a sink of the core registers' branch,
+# the gate would take the delay that aligns those registers with the
+# planes, and the AXI registers would run late.
+proc top_align_axi_clock {gate_pin divider_pin mux_test_pin test_lead axi_clock core_clock reach_um pad_cell
+    delay_cell} {
   set block [ord::get_db_block]
+  set gate [get_pins $gate_pin]
   set divider [get_pins $divider_pin]
-  if {[llength $divider] != 1} {
-    error "no single divider clock pin $divider_pin"
+  if {[llength $gate] != 1 || [llength $divider] != 1} {
+    error "no single AXI clock gate pin $gate_pin or divider clock pin $divider_pin"
   }
+  set gate_name [get_full_name $gate]
   set divider_name [get_full_name $divider]
   lassign [top_register_mean [all_registers -clock $axi_clock -clock_pins]] axi_mean axi_count
   lassign [top_register_mean [all_registers -clock $core_clock -clock_pins]] core_mean core_count
-  set divider_arrival [get_property $divider arrival_max_rise]
-  set behind [expr {$axi_mean - $divider_arrival}]
-  set target [expr {$core_mean - $behind}]
-  puts [format "clock: %d AXI registers at %.3f ns, %.3f ns behind the divider; %d core registers at %.3f ns" \
+  set behind [expr {$axi_mean - [get_property $gate arrival_max_rise]}]
+  puts [format "clock: %d AXI registers at %.3f ns, %.3f ns behind the gate; %d core registers at %.3f ns" \
     $axi_count $axi_mean $behind $core_count $core_mean]
-  top_clock_from_tree $divider_name $core_clock $target $reach_um $pad_cell divider
+  top_clock_from_tree $gate_name $core_clock [expr {$core_mean - $behind}] $reach_um $pad_cell "AXI clock gate"
+  estimate_parasitics -placement
+
+  # The divider only makes the forwarded clock at the axi_clk port. Clock
+  # it so that the clock mux gives its edge with the gate's, as if one clock
+  # served the port and the AXI registers. Left in the tree, the port
+  # clock comes about 1.2 ns after the AXI registers' edge, and their
+  # outputs miss hold by up to 1.15 ns.
+  set gate_out [get_property [get_pins [file dirname $gate_name]/GCLK] arrival_max_rise]
+  set mux_inst [file dirname $mux_test_pin]
+  set through [expr {[get_property [get_pins $mux_inst/X] arrival_max_rise] - [get_property $divider arrival_max_rise]}]
+  top_clock_from_tree $divider_name $core_clock [expr {$gate_out - $through}] $reach_um $pad_cell divider
+  estimate_parasitics -placement
 
   # In test mode the clock mux passes the core clock on A1 in place of the
   # divider's output on A0. Give A1 the arrival that A0 now has, less the
-  # lead, so that the AXI registers keep their place in shift too.
-  estimate_parasitics -placement
-  set mux_inst [file dirname $mux_test_pin]
+  # lead, so that the forwarded clock keeps its place in shift too.
   set divided [get_property [get_pins $mux_inst/A0] arrival_max_rise]
   top_clock_from_tree $mux_test_pin $core_clock [expr {$divided - $test_lead}] $reach_um $pad_cell \
     "clock mux test input"
 
   # Put a delay cell ahead of the next register's scan input. The divider
   # now clocks that far ahead of its chain neighbour, and hold repair would
-  # pad the divider's output, which also starts the AXI clock.
+  # pad the divider's output, which also starts the forwarded clock.
   set flop [$block findInst [file dirname $divider_name]]
   set scan_pins {}
   foreach load [[[$flop findITerm Q] getNet] getITerms] {

@@ -23,11 +23,11 @@ report_cts > [report_file cts_tree.rpt]
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 estimate_parasitics -placement
-top_align_axi_divider $AXI_DIVIDER_CLOCK_PIN $AXI_MUX_TEST_PIN $AXI_MUX_TEST_LEAD axi_clk clk $AXI_DIVIDER_REACH \
-  $AXI_DIVIDER_PAD $AXI_DIVIDER_SCAN_DELAY
+top_align_axi_clock $AXI_GATE_CLOCK_PIN $AXI_DIVIDER_CLOCK_PIN $AXI_MUX_TEST_PIN $AXI_MUX_TEST_LEAD axi_clk clk \
+  $AXI_CLOCK_REACH $AXI_CLOCK_PAD $AXI_DIVIDER_SCAN_DELAY
 detailed_placement
 estimate_parasitics -placement
-top_clock_late_sinks clk $CTS_LATE_SINK $AXI_DIVIDER_REACH $AXI_DIVIDER_PAD $CTS_CLUSTER_SIZE
+top_clock_late_sinks clk $CTS_LATE_SINK $AXI_CLOCK_REACH $AXI_CLOCK_PAD $CTS_CLUSTER_SIZE
 detailed_placement
 estimate_parasitics -placement
 top_clock_late_gates clk $GATE_CLOCK_TOLERANCE $GATE_CLOCK_REACH

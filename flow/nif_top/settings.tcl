@@ -180,6 +180,7 @@ set CTS_BUF_DISTANCE 100
 # they came 0.30 ns after the planes' mean of 5.70 ns at the slow corner,
 # and the other top registers within 0.05 ns of it.
 set CTS_REGISTER_DELAY_CELLS {}
+set AXI_GATE_CLOCK_PIN u_clock_div.u_gate_axi.u_cell/CLK
 set AXI_DIVIDER_CLOCK_PIN {u_clock_div.divider_q*/CLK}
 set AXI_MUX_TEST_PIN u_clock_div.u_clock_mux/A1
 # In shift the AXI inputs count from the core registers' mean with no
@@ -187,11 +188,11 @@ set AXI_MUX_TEST_PIN u_clock_div.u_clock_mux/A1
 # the test input leads the divided clock by this much (hold slack -0.025 ns
 # at the AXI inputs with no lead).
 set AXI_MUX_TEST_LEAD 0.15
-set AXI_DIVIDER_REACH 300
+set AXI_CLOCK_REACH 300
 # A top register that the tree reaches this much after the mean is clocked
 # from an earlier tree point: half the sign-off's 0.5 ns for port registers
 set CTS_LATE_SINK 0.25
-set AXI_DIVIDER_PAD sg13g2_buf_4
+set AXI_CLOCK_PAD sg13g2_buf_4
 # A clock gate is clocked from another tree point within the reach where
 # its registers arrive more than the tolerance after the mean
 set GATE_CLOCK_TOLERANCE 0.06

@@ -3,6 +3,7 @@
 module axi_port (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        core_rst_n,
 
   // AXI4-Lite
@@ -78,6 +79,7 @@ module axi_port (
   logic        accept_open;
   logic        active_q;
   logic        ready_rst_n;
+  logic        core_reset_q;
 
   assign aw_take = axi_awvalid & awready_q;
   assign w_take = axi_wvalid & wready_q;
@@ -87,10 +89,10 @@ module axi_port (
   assign write_go = (state_q == A_IDLE) & aw_held_q & w_held_q & engine_idle;
   assign read_go = (state_q == A_IDLE) & ar_held_q & ~aw_held_q & ~w_held_q & engine_idle;
 
-  // answer from the engine, or SLVERR once the core domain is in reset
-  assign answer = (state_q == A_WAIT) & ~req_valid_q & (rsp_valid | ~core_active);
-  assign answer_resp = rsp_valid ? rsp_resp : RESP_SLVERR;
-  assign answer_data = rsp_valid ? rsp_rdata : '0;
+  // answer from the engine, or SLVERR once the core domain has been reset
+  assign answer = (state_q == A_WAIT) & ~req_valid_q & (rsp_valid | ~core_active | core_reset_q);
+  assign answer_resp = (rsp_valid & ~core_reset_q) ? rsp_resp : RESP_SLVERR;
+  assign answer_data = (rsp_valid & ~core_reset_q) ? rsp_rdata : '0;
 
   assign write_done = bvalid_q & axi_bready;
   assign read_done = rvalid_q & axi_rready;
@@ -125,29 +127,45 @@ module axi_port (
     if (ar_take) ar_addr_q <= axi_araddr;
   end
 
-  always_ff @(posedge axi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       state_q <= A_IDLE;
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
       ar_held_q <= 1'b0;
-      req_valid_q <= 1'b0;
-      req_write_q <= 1'b0;
-      active_q <= 1'b0;
     end else begin
       state_q <= state_next;
       aw_held_q <= aw_held_next;
       w_held_q <= w_held_next;
       ar_held_q <= ar_held_next;
+    end
+  end
+
+  // request to the engine
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+      req_write_q <= 1'b0;
+      active_q <= 1'b0;
+    end else begin
       req_valid_q <= write_go | read_go;
       if (write_go | read_go) req_write_q <= write_go;
       active_q <= 1'b1;
     end
   end
 
+  // Note a core reset of any width at once. A pulse between two axi_clk
+  // edges, or while the request is still offered, leaves core_active high
+  // at every edge, so the access would otherwise wait for an answer that the
+  // engine never gives.
+  always_ff @(posedge axi_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_reset_q <= 1'b1;
+    else core_reset_q <= core_reset_q & (state_next == A_WAIT);
+  end
+
   // The ready flops also clear on the core reset itself, because a
   // registered ready would otherwise take one more beat after it asserts.
-  assign ready_rst_n = rst_n & core_rst_n;
+  assign ready_rst_n = port_rst_n & core_rst_n;
 
   always_ff @(posedge axi_clk or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
@@ -162,8 +180,8 @@ module axi_port (
   end
 
   // drive the response channels
-  always_ff @(posedge axi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
       bresp_q <= '0;

@@ -5,6 +5,7 @@ module axi_regs (
   input  logic             core_rst_n,
   input  logic             axi_clk,
   input  logic             axi_rst_n,
+  input  logic             axi_port_rst_n,
   input  logic             axi_phase,
   input  logic             scan_en,
 
@@ -75,6 +76,7 @@ module axi_regs (
   axi_port u_axi_port (
     .axi_clk(axi_clk),
     .rst_n(axi_rst_n),
+    .port_rst_n(axi_port_rst_n),
     .core_rst_n(core_rst_n),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),

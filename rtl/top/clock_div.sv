@@ -5,6 +5,7 @@ module clock_div (
   input  logic por_rst_n,
   input  logic test_mode,
   output logic axi_clk,
+  output logic axi_domain_clk,
   output logic axi_phase
 );
 
@@ -20,8 +21,9 @@ module clock_div (
     end
   end
 
-  // The generated clock is defined on this cell's output, so it keeps a
-  // fixed instance name. Test mode runs the AXI domain on clk.
+  // Forward the divided clock to the axi_clk port alone. The forwarded clock
+  // is defined on this cell's output, so it keeps a fixed instance name.
+  // Test mode forwards clk.
   sg13g2_mux2_1 u_clock_mux (
     .X(axi_clk),
     .A0(divider_q),
@@ -41,5 +43,16 @@ module clock_div (
   end
 
   assign axi_phase = ~phase_q | test_mode;
+
+  // Clock the AXI registers through a gate on clk that opens in the cycle
+  // ending on each rising axi_clk edge. A clock taken from a register output
+  // would rise after the core registers have taken their new values, in
+  // simulation as in a netlist without delays. Test mode opens the gate.
+  clock_gate u_gate_axi (
+    .clk         (clk),
+    .enable      (~phase_q),
+    .test_enable (test_mode),
+    .gated_clk   (axi_domain_clk)
+  );
 
 endmodule

@@ -124,6 +124,8 @@ module nif_top
   logic                      core_test_rst_n;
   logic                      axi_test_rst_n;
   logic                      axi_phase;
+  logic                      axi_domain_clk;
+  logic                      axi_port_rst_n;
 
   // command path
   logic                      write_valid;
@@ -188,6 +190,7 @@ module nif_top
   logic [3:0]                plane_rst_n;
   logic [3:0]                flush;
   logic [3:0]                iso_en;
+  logic [3:0]                iso_north_en;
 
   // plane outputs after their clamps
   logic [3:0]                cmd_ready;
@@ -336,17 +339,24 @@ module nif_top
     .por_rst_n(por_rst_n),
     .test_mode(test_mode),
     .axi_clk(axi_clk),
+    .axi_domain_clk(axi_domain_clk),
     .axi_phase(axi_phase)
   );
 
   reset_sync u_axi_sync (
-    .clk(axi_clk),
+    .clk(axi_domain_clk),
     .clear_n(por_rst_n),
     .reset_in_n(axi_rst_n),
     .test_mode(test_mode),
     .test_reset_n(axi_test_rst_n),
     .reset_out_n(axi_domain_rst_n)
   );
+
+  // Clear the AXI port's handshake and response registers as soon as
+  // axi_rst_n falls, because a reset over a single axi_clk edge ends before
+  // the synchronized one asserts. Registers read by the core domain keep the
+  // synchronized reset.
+  assign axi_port_rst_n = axi_domain_rst_n & axi_rst_n;
 
   // command path
   ca_decoder u_ca_decoder (
@@ -460,8 +470,9 @@ module nif_top
   axi_regs u_axi_regs (
     .clk(clk),
     .core_rst_n(core_rst_n),
-    .axi_clk(axi_clk),
+    .axi_clk(axi_domain_clk),
     .axi_rst_n(axi_domain_rst_n),
+    .axi_port_rst_n(axi_port_rst_n),
     .axi_phase(axi_phase),
     .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
@@ -533,7 +544,8 @@ module nif_top
     .plane_clk(plane_clk),
     .plane_rst_n(plane_rst_n),
     .flush(flush),
-    .iso_en(iso_en)
+    .iso_en(iso_en),
+    .iso_north_en(iso_north_en)
   );
 
   // Isolation enable check
@@ -727,49 +739,49 @@ module nif_top
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso0_pb_tx_valid (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_pb_tx_valid),
     .data_out(pb0_tx_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso0_pb_tx_kind (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_pb_tx_kind),
     .data_out(pb0_tx_kind)
   );
 
   iso_clamp_and #(.WIDTH(PCOL_W)) u_iso0_pb_tx_col (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_pb_tx_col),
     .data_out(pb0_tx_col)
   );
 
   iso_clamp_and #(.WIDTH(WORD_W)) u_iso0_pb_tx_data (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_pb_tx_data),
     .data_out(pb0_tx_data)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso0_pb_rx_ready (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_pb_rx_ready),
     .data_out(pb0_rx_ready)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso0_ac_valid (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_ac_valid),
     .data_out(ac0_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso0_ac_op (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_ac_op),
     .data_out(ac0_op)
   );
 
   iso_clamp_and #(.WIDTH(PAGE_W)) u_iso0_ac_page (
-    .iso_en(iso_en[0]),
+    .iso_en(iso_north_en[0]),
     .data_in(plane0_ac_page),
     .data_out(ac0_page)
   );
@@ -933,49 +945,49 @@ module nif_top
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso1_pb_tx_valid (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_pb_tx_valid),
     .data_out(pb1_tx_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso1_pb_tx_kind (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_pb_tx_kind),
     .data_out(pb1_tx_kind)
   );
 
   iso_clamp_and #(.WIDTH(PCOL_W)) u_iso1_pb_tx_col (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_pb_tx_col),
     .data_out(pb1_tx_col)
   );
 
   iso_clamp_and #(.WIDTH(WORD_W)) u_iso1_pb_tx_data (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_pb_tx_data),
     .data_out(pb1_tx_data)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso1_pb_rx_ready (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_pb_rx_ready),
     .data_out(pb1_rx_ready)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso1_ac_valid (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_ac_valid),
     .data_out(ac1_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso1_ac_op (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_ac_op),
     .data_out(ac1_op)
   );
 
   iso_clamp_and #(.WIDTH(PAGE_W)) u_iso1_ac_page (
-    .iso_en(iso_en[1]),
+    .iso_en(iso_north_en[1]),
     .data_in(plane1_ac_page),
     .data_out(ac1_page)
   );
@@ -1139,49 +1151,49 @@ module nif_top
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso2_pb_tx_valid (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_pb_tx_valid),
     .data_out(pb2_tx_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso2_pb_tx_kind (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_pb_tx_kind),
     .data_out(pb2_tx_kind)
   );
 
   iso_clamp_and #(.WIDTH(PCOL_W)) u_iso2_pb_tx_col (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_pb_tx_col),
     .data_out(pb2_tx_col)
   );
 
   iso_clamp_and #(.WIDTH(WORD_W)) u_iso2_pb_tx_data (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_pb_tx_data),
     .data_out(pb2_tx_data)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso2_pb_rx_ready (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_pb_rx_ready),
     .data_out(pb2_rx_ready)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso2_ac_valid (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_ac_valid),
     .data_out(ac2_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso2_ac_op (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_ac_op),
     .data_out(ac2_op)
   );
 
   iso_clamp_and #(.WIDTH(PAGE_W)) u_iso2_ac_page (
-    .iso_en(iso_en[2]),
+    .iso_en(iso_north_en[2]),
     .data_in(plane2_ac_page),
     .data_out(ac2_page)
   );
@@ -1345,49 +1357,49 @@ module nif_top
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso3_pb_tx_valid (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_pb_tx_valid),
     .data_out(pb3_tx_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso3_pb_tx_kind (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_pb_tx_kind),
     .data_out(pb3_tx_kind)
   );
 
   iso_clamp_and #(.WIDTH(PCOL_W)) u_iso3_pb_tx_col (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_pb_tx_col),
     .data_out(pb3_tx_col)
   );
 
   iso_clamp_and #(.WIDTH(WORD_W)) u_iso3_pb_tx_data (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_pb_tx_data),
     .data_out(pb3_tx_data)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso3_pb_rx_ready (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_pb_rx_ready),
     .data_out(pb3_rx_ready)
   );
 
   iso_clamp_and #(.WIDTH(1)) u_iso3_ac_valid (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_ac_valid),
     .data_out(ac3_valid)
   );
 
   iso_clamp_and #(.WIDTH(2)) u_iso3_ac_op (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_ac_op),
     .data_out(ac3_op)
   );
 
   iso_clamp_and #(.WIDTH(PAGE_W)) u_iso3_ac_page (
-    .iso_en(iso_en[3]),
+    .iso_en(iso_north_en[3]),
     .data_in(plane3_ac_page),
     .data_out(ac3_page)
   );

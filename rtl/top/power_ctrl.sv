@@ -33,7 +33,8 @@ module power_ctrl (
   output logic [3:0] plane_clk,
   output logic [3:0] plane_rst_n,
   output logic [3:0] flush,
-  output logic [3:0] iso_en
+  output logic [3:0] iso_en,
+  output logic [3:0] iso_north_en
 );
 
   // PWR_STATUS code in bits [1:0]
@@ -60,6 +61,7 @@ module power_ctrl (
   logic       flush_next;
   logic       clock_enable_next;
   logic [3:0] iso_q;
+  logic [3:0] iso_north_q;
   logic [3:0] plane_rst_n_q;
   logic [3:0] flush_q;
   logic [3:0] clock_enable_q;
@@ -192,15 +194,26 @@ module power_ctrl (
       tail_q <= '0;
       iso_q <= '1;
       plane_rst_n_q <= '0;
-      flush_q <= '1;
       clock_enable_q <= '1;
     end else begin
       state_q <= state_next;
       tail_q <= tail_next;
       iso_q <= {4{iso_next}};
       plane_rst_n_q <= {4{plane_rst_n_next}};
-      flush_q <= {4{flush_next}};
       clock_enable_q <= {4{clock_enable_next}};
+    end
+  end
+
+  // Set the north clamps and the flush on the first edge of a core reset,
+  // the edge on which the plane reset acts, and not through the preset.
+  // Their change then reaches the north ports on a timed one-cycle path.
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      iso_north_q <= '1;
+      flush_q <= '1;
+    end else begin
+      iso_north_q <= {4{iso_next | ~rst_n}};
+      flush_q <= {4{flush_next | ~rst_n}};
     end
   end
 
@@ -264,6 +277,30 @@ module power_ctrl (
     .Y(iso_en[3]),
     .A(test_mode),
     .B_N(iso_q[3])
+  );
+
+  sg13g2_nor2b_1 u_iso_force_north0 (
+    .Y(iso_north_en[0]),
+    .A(test_mode),
+    .B_N(iso_north_q[0])
+  );
+
+  sg13g2_nor2b_1 u_iso_force_north1 (
+    .Y(iso_north_en[1]),
+    .A(test_mode),
+    .B_N(iso_north_q[1])
+  );
+
+  sg13g2_nor2b_1 u_iso_force_north2 (
+    .Y(iso_north_en[2]),
+    .A(test_mode),
+    .B_N(iso_north_q[2])
+  );
+
+  sg13g2_nor2b_1 u_iso_force_north3 (
+    .Y(iso_north_en[3]),
+    .A(test_mode),
+    .B_N(iso_north_q[3])
   );
 
   assign requested_on = requested_q;
