@@ -93,3 +93,17 @@ min = 0.05
 [[goal]]
 figure = "die_area_um2"
 max = 940609
+
+# The extra bench runs the cases of the release 2.0 repairs around the plane
+# inside the top, as the main bench does; the main bench is locked
+[[extra_bench]]
+top = "nif_top_extra_tb"
+files = ["rtl/lib/reset_sync.sv", "rtl/lib/sync_2ff.sv", "rtl/top/axi_port.sv", "rtl/top/axi_regs.sv",
+         "rtl/top/ca_decoder.sv", "rtl/top/clock_div.sv", "rtl/top/cmd_queue.sv", "rtl/top/dq_xbar.sv",
+         "rtl/top/hazard_check.sv", "rtl/top/iso_clamp_and.sv", "rtl/top/iso_clamp_or.sv", "rtl/top/nif_top.sv",
+         "rtl/top/order_list.sv", "rtl/top/power_ctrl.sv", "rtl/top/reg_file.sv", "rtl/top/sequencer.sv",
+         "tb/nif_bench_pkg.sv", "tb/array_model.sv", "tb/page_buffer_model.sv", "tb/power_switch_model.sv",
+         "tb/stream_checker.sv", "tb/nif_top_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=array_busy", "+test=core_reset_pulse", "+test=axi_reset_edge", "+test=one_plane_stream",
+            "+test=answer_timing"]

@@ -51,6 +51,13 @@ modes = ["func", "pl_off"]
 reason = "core reset from outside, synchronized to clk in assertion and release"
 
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_regs.u_axi_port.*"]
+modes = ["func", "pl_off"]
+reason = "AXI reset, which also clears the AXI port's handshake and response registers at once through an AND with the synchronized reset, so that they release with it; a reset over a single axi_clk edge ends before the synchronized one asserts"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["axi_rst_n"]
 modes = ["func", "pl_off"]
@@ -98,3 +105,12 @@ min = 0.05
 [[goal]]
 figure = "die_area_um2"
 max = 5219915
+
+# The extra bench runs the cases of the release 2.0 repairs; the main bench is locked
+[[extra_bench]]
+top = "nif_top_extra_tb"
+files = ["tb/nif_bench_pkg.sv", "tb/array_model.sv", "tb/page_buffer_model.sv", "tb/power_switch_model.sv",
+         "tb/stream_checker.sv", "tb/nif_top_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=array_busy", "+test=core_reset_pulse", "+test=axi_reset_edge", "+test=one_plane_stream",
+            "+test=answer_timing"]

@@ -62,3 +62,36 @@ bench-4state: $(BENCH_DIR)/files.f $(BENCH_DATA)
 	$(call bench_runs,run4,$(SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) $(BENCH_WORDS))
 
 .PHONY: bench bench-build bench-4state
+
+# Extra bench of the same top, for the tests that the locked bench can't
+# hold. The sign-off runs it in the mutants and coverage checks, not in a
+# release run. bench-extra and bench-extra-4state run it as bench does, with
+# logs in build/bench_extra/.
+BENCH_EXTRA_DIR ?= build/bench_extra
+BENCH_EXTRA_TOP = nif_top_extra_tb
+BENCH_EXTRA_RUNS = array_busy core_reset_pulse axi_reset_edge one_plane_stream answer_timing
+BENCH_EXTRA_FILES = tb/nif_bench_pkg.sv tb/array_model.sv tb/page_buffer_model.sv tb/power_switch_model.sv \
+                    tb/stream_checker.sv tb/nif_top_extra_tb.sv
+
+$(BENCH_EXTRA_DIR)/files.f: BENCH_FILES = $(BENCH_EXTRA_FILES)
+$(BENCH_EXTRA_DIR)/files.f: designs/nif_top.json tb/bench.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call bench_file_list,$(BENCH_RTL)) > $@
+
+$(BENCH_EXTRA_DIR)/obj/$(BENCH_EXTRA_TOP): BENCH_TOP = $(BENCH_EXTRA_TOP)
+$(BENCH_EXTRA_DIR)/obj/$(BENCH_EXTRA_TOP): $(BENCH_EXTRA_DIR)/files.f $(BENCH_RTL) $(BENCH_EXTRA_FILES)
+	@echo "bench: building $(BENCH_TOP) in $(@D)"
+	@rm -rf $(@D)
+	@$(call bench_build,$(@D),$<) > $(BENCH_EXTRA_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_EXTRA_DIR)/build.log; exit 1; }
+
+# the run loop of bench, on the extra runs and in the extra folder
+bench-extra bench-extra-4state: override BENCH_DIR = $(BENCH_EXTRA_DIR)
+bench-extra bench-extra-4state: BENCH_RUNS = $(BENCH_EXTRA_RUNS)
+
+bench-extra: $(BENCH_EXTRA_DIR)/obj/$(BENCH_EXTRA_TOP)
+	$(call bench_runs,run,$(BENCH_EXTRA_DIR)/obj/$(BENCH_EXTRA_TOP))
+
+bench-extra-4state: $(BENCH_EXTRA_DIR)/files.f
+	$(call bench_runs,run4,$(SIM) -f $(BENCH_EXTRA_DIR)/files.f --top $(BENCH_EXTRA_TOP) $(BENCH_WORDS))
+
+.PHONY: bench-extra bench-extra-4state
