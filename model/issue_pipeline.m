@@ -82,6 +82,8 @@ type
     col: phys_t;
     value: value_t;
     last: boolean;
+    tag: tag_t;
+    logical: col_t;
   end;
 
   bundle_t: record
@@ -375,6 +377,28 @@ begin
   return 2;
 end;
 
+-- answers come in request order, so each goes to the oldest transfer that is owed one
+function answer_index(p: plane_t): 0..2;
+begin
+  for i: 0..1 do
+    if i < plane[p].transfers then
+      if plane[p].transfer[i].answered < plane[p].transfer[i].fill then
+        return i;
+      end;
+    end;
+  end;
+  return 2;
+end;
+
+-- a data in's last write waits in the pb_tx register after its transfer has left the drain side
+function ending(p: plane_t): boolean;
+begin
+  if isundefined(plane[p].request.col) then
+    return false;
+  end;
+  return plane[p].request.write & plane[p].request.last;
+end;
+
 function bundle(p: plane_t): bundle_t;
 var b: bundle_t;
 begin
@@ -382,7 +406,19 @@ begin
   alias pl: plane[p] do
     -- only data-in entries are compared with the drain pointer
     b.drain_active := pl.transfers > 0 & pl.transfer[0].command.op = DATA_IN;
-    if b.drain_active then
+    if ending(p) then
+      -- the pointer stays on the ending transfer's last column until its last write leaves
+      b.drain_active := true;
+      b.drain_col := pl.request.logical;
+      if PHYSICAL_POINTER then
+        b.drain_col := physical(b.drain_col);
+      end;
+      if ONE_TAG & pl.transfers > 0 then
+        b.drain_tag := pl.transfer[pl.transfers - 1].command.tag;
+      else
+        b.drain_tag := pl.request.tag;
+      end;
+    elsif b.drain_active then
       -- after its last word the pointer stays on the last column until done
       if pl.transfer[0].drain <= pl.transfer[0].command.last then
         b.drain_col := pl.transfer[0].drain;
@@ -543,6 +579,7 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
       contended: array [plane_t] of boolean;
       accept: array [plane_t] of boolean;
       ended: array [plane_t] of boolean;
+      left: array [plane_t] of boolean;
       ended_tag: array [plane_t] of tag_t;
       f: 0..2;
       drain_wants: boolean;
@@ -585,13 +622,16 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
           if is_array(pl.buffer[0].op) then
             start_array[p] := isundefined(pl.array_register.op);
           else
+            -- a data out behind a data out takes the fill side once the last read has left
             start_transfer[p] := isundefined(pl.array_register.op) & !pl.array_busy &
               (pl.transfers = 0 |
-               (pl.transfers = 1 & pl.transfer[0].answered > pl.transfer[0].command.last));
+               (pl.transfers = 1 & pl.transfer[0].answered > pl.transfer[0].command.last) |
+               (pl.transfers = 1 & pl.transfer[0].command.op = DATA_OUT & pl.buffer[0].op = DATA_OUT &
+                pl.transfer[0].fill > pl.transfer[0].command.last));
           end;
         end;
 
-        ac_move[p] := !isundefined(pl.array_register.op) & pl.transfers = 0 & !pl.ac_busy;
+        ac_move[p] := !isundefined(pl.array_register.op) & pl.transfers = 0 & !ending(p) & !pl.ac_busy;
         busy_clear[p] := pl.array_busy & !pl.ac_busy;
 
         -- page-buffer port: drain and fill take turns, drain first
@@ -631,9 +671,18 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
           dq_in[p] := write_order[0].plane = p & pl.transfer[f].command.op = DATA_IN &
                       pl.words < CACHE;
         end;
+        -- a data in behind a data in takes the fill side with the last word
+        if dq_in[p] & pl.buffered > 0 & pl.transfers = 1 then
+          if pl.buffer[0].op = DATA_IN & pl.transfer[0].command.op = DATA_IN &
+             pl.transfer[0].fill = pl.transfer[0].command.last &
+             isundefined(pl.array_register.op) & !pl.array_busy then
+            start_transfer[p] := true;
+          end;
+        end;
         dq_out[p] := false;
         count[p] := false;
-        if pl.transfers > 0 & pl.words > 0 then
+        -- a drain of another kind waits until the last write of a data in has left
+        if pl.transfers > 0 & pl.words > 0 & !ending(p) then
           if pl.cache[0].state = FULL then
             if pl.transfer[0].command.op = DATA_OUT & reads > 0 then
               dq_out[p] := read_order[0].plane = p;
@@ -721,8 +770,8 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
           pl.cache[slot].state := FULL;
           pl.cache[slot].value := pl.answer;
           undefine pl.answer;
-          f := fill_index(p);
-          assert f < 2 "page-buffer answer with no transfer filling";
+          f := answer_index(p);
+          assert f < 2 "page-buffer answer with no transfer owed one";
           pl.transfer[f].answered := pl.transfer[f].answered + 1;
         end;
       end;
@@ -737,9 +786,8 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
           if pl.request.write then
             pl.page_buffer[pl.request.col] := pl.request.value;
             if pl.request.last then
-              assert pl.transfers > 0 & pl.transfer[0].command.op = DATA_IN "last data-in word without its transfer";
               ended[p] := true;
-              ended_tag[p] := pl.transfer[0].command.tag;
+              ended_tag[p] := pl.request.tag;
             end;
           else
             pl.answer := pl.page_buffer[pl.request.col];
@@ -752,6 +800,7 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
     -- plane: drain side
     for p: plane_t do
       alias pl: plane[p] do
+        left[p] := false;
         if grant[p] = DRAIN | dq_out[p] | count[p] then
           alias d: pl.transfer[0] do
             assert pl.cache[0].owner = d.command.tag "drain reads a cache word it does not own";
@@ -760,6 +809,10 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
               pl.request.col := physical(d.drain);
               pl.request.value := pl.cache[0].value;
               pl.request.last := d.drain = d.command.last;
+              if pl.request.last then
+                pl.request.tag := d.command.tag;
+                pl.request.logical := d.drain;
+              end;
             end;
             if dq_out[p] then
               assert read_order[0].serial = d.command.serial "DQ takes a word of another data out";
@@ -776,12 +829,15 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
             undefine pl.cache[CACHE - 1];
             pl.words := pl.words - 1;
             d.drain := d.drain + 1;
-            if d.drain > d.command.last & d.command.op != DATA_IN then
-              ended[p] := true;
-              ended_tag[p] := d.command.tag;
+            if d.drain > d.command.last then
+              left[p] := true;
+              if d.command.op != DATA_IN then
+                ended[p] := true;
+                ended_tag[p] := d.command.tag;
+              end;
             end;
           end;
-          if ended[p] & dq_out[p] then
+          if left[p] & dq_out[p] then
             for i: 0..TAGS-2 do
               read_order[i] := read_order[i + 1];
             end;
@@ -789,7 +845,8 @@ ruleset arrive: boolean; stall_0: boolean; stall_1: boolean; end_0: boolean; end
             reads := reads - 1;
           end;
         end;
-        if ended[p] then
+        -- the next transfer drains from the cycle after the last word of this one
+        if left[p] then
           pl.transfer[0] := pl.transfer[1];
           undefine pl.transfer[1];
           pl.transfers := pl.transfers - 1;

@@ -642,6 +642,9 @@ ruleset p: plane_t do
     publish(p);
   end;
 
+  -- The fill side passes on after the last page-buffer request or DQ word of
+  -- the transfer before. Answers still owed land in their reserved words, in
+  -- order, and the next drain follows the last word of the drain before it.
   rule "transfer starts its fill"
     plane[p].buffered > 0 & !is_array(plane[p].buffer[0].op) &
     isundefined(plane[p].array_register.op) & !plane[p].array_busy &

@@ -232,7 +232,7 @@ module col_cache (
       assert (!(fill_hold && hold_valid && !hold_write));
       assert (!(reserve && !fill_space));
       assert (!(drain_take && !drain_valid));
-      assert (!(drain_start && issue_wanted));
+      assert (!(drain_start && issue_left != 12'(issue)));
     end
   end
 

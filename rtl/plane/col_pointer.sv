@@ -18,6 +18,7 @@ module col_pointer #(
 
   // fill side page-buffer requests
   input  logic                     start,
+  input  logic                     walker_load,
   input  logic                     fill_first,
   input  logic                     fill_advance,
   output logic [11:0]              fill_physical,
@@ -82,7 +83,7 @@ module col_pointer #(
     .entry_key    (entry_key),
     .entry_valid  (entry_valid),
     .entry_run    (entry_run),
-    .load         (start),
+    .load         (walker_load),
     .load_col     (fill_load_col),
     .load_index   (head_index),
     .load_pending (fill_first),

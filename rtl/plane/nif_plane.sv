@@ -112,6 +112,7 @@ module nif_plane
 
   // pointers
   logic                          start;
+  logic                          walker_load;
   logic                          fill_first;
   logic                          fill_advance;
   logic [PCOL_W-1:0]             fill_physical;
@@ -231,6 +232,7 @@ module nif_plane
     .head_hits      (head_hits),
     .head_physical  (head_physical),
     .start          (start),
+    .walker_load    (walker_load),
     .fill_first     (fill_first),
     .fill_advance   (fill_advance),
     .fill_physical  (fill_physical),
@@ -276,6 +278,7 @@ module nif_plane
     .answer_kind       (answer_kind),
     .answer_word       (answer_word),
     .start             (start),
+    .walker_load       (walker_load),
     .fill_first        (fill_first),
     .fill_advance      (fill_advance),
     .fill_physical     (fill_physical),

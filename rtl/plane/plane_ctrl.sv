@@ -28,6 +28,7 @@ module plane_ctrl
 
   // column pointers
   output logic                start,
+  output logic                walker_load,
   output logic                fill_first,
   output logic                fill_advance,
   input  logic [PCOL_W-1:0]   fill_physical,
@@ -104,8 +105,9 @@ module plane_ctrl
   logic                request_busy;
   logic [COUNT_W-1:0]  request_left;
   logic                word_busy;
-  logic [COUNT_W-1:0]  word_left;
+  logic [COUNT_W:0]    word_left;
   logic                drain_started;
+  logic                primed;
 
   // drain side
   logic                drain_active;
@@ -133,6 +135,8 @@ module plane_ctrl
   logic                head_array;
   logic [1:0]          head_kind;
   logic                fill_release;
+  logic                fill_handoff;
+  logic                prime;
   logic                take_transfer;
   logic                take_array;
   logic                reads_from_head;
@@ -152,8 +156,10 @@ module plane_ctrl
   logic                answer_fill;
   logic                answer_count;
   logic                word_step;
+  logic                drain_next;
   logic                drain_begin;
   logic                drain_end;
+  logic                end_hold;
   logic                array_send;
   logic                tx_clk;
   logic                xr_clk;
@@ -173,15 +179,33 @@ module plane_ctrl
     else fill_release = fill_active && !word_busy && drain_started;
   end
 
+  // Hand the fill side to a data out behind a data out once the last read
+  // has left, and to a data in behind a data in with the last word, so that
+  // one plane streams without a gap. Answers still owed stay in word_left.
+  always_comb begin
+    if (fill_kind == KIND_OUT) fill_handoff = !request_busy && head_op == OP_DATA_OUT[2:0];
+    else if (fill_kind == KIND_IN) fill_handoff = data_take && word_left == '0 && head_op == OP_DATA_IN[2:0];
+    else fill_handoff = 1'b0;
+  end
+
   // take commands in order, dropping the opcodes that carry no work
-  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release) && !array_valid && !array_busy;
+  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release || (fill_handoff && drain_started))
+                         && !array_valid && !array_busy;
   assign take_array = head_valid && head_array && !array_valid;
   assign head_pop = take_transfer || take_array || (head_valid && !head_transfer && !head_array);
   assign start = take_transfer;
 
+  // Load the fill walker with the next data out as the last read of the
+  // current one leaves, so that its first read follows without the walker's
+  // idle cycle. The walker then holds that column until the take, which
+  // keeps it as it is.
+  assign prime = head_valid && head_op == OP_DATA_OUT[2:0] && fill_kind == KIND_OUT && request_busy && request_left == '0;
+  assign walker_load = (take_transfer && !primed) || (prime && fill_advance);
+
   // page-buffer requests of the fill side, the first one straight from the head
-  assign reads_from_head = take_transfer && head_kind != KIND_IN && (head_kind == KIND_VERIFY || cache_space);
-  assign reads_from_walker = fill_active && request_busy && fill_ready && (fill_kind == KIND_VERIFY || cache_space);
+  assign reads_from_head = take_transfer && !primed && head_kind != KIND_IN && (head_kind == KIND_VERIFY || cache_space);
+  assign reads_from_walker = fill_ready && ((fill_active && request_busy && (fill_kind == KIND_VERIFY || cache_space))
+                                           || (take_transfer && primed && cache_space));
   assign read_kind = take_transfer ? head_kind : fill_kind;
   assign want_fill = reads_from_head || reads_from_walker;
 
@@ -285,7 +309,7 @@ module plane_ctrl
       drain_started <= 1'b0;
     end else if (take_transfer) begin
       fill_active <= 1'b1;
-      request_busy <= head_kind != KIND_IN && !(fill_first && head_count == '0);
+      request_busy <= head_kind != KIND_IN && !(send_fill && head_count == '0);
       word_busy <= 1'b1;
       drain_started <= 1'b0;
     end else begin
@@ -324,16 +348,25 @@ module plane_ctrl
       request_left <= '0;
       word_left <= '0;
     end else if (take_transfer) begin
-      request_left <= head_count - COUNT_W'(fill_first);
-      word_left <= head_count;
+      request_left <= head_count - COUNT_W'(send_fill);
+      word_left <= (word_busy ? word_left + COUNT_W'(!word_step) : '0) + (COUNT_W + 1)'(head_count);
     end else begin
       if (fill_advance) request_left <= request_left - 1'b1;
       if (word_step) word_left <= word_left - 1'b1;
     end
   end
 
-  // drain side starts when its transfer is filling and the drain before it has ended
-  assign drain_begin = !drain_active && fill_active && fill_kind != KIND_VERIFY && !drain_started;
+  always_ff @(posedge clk) begin
+    if (!rst_n) primed <= 1'b0;
+    else if (take_transfer) primed <= 1'b0;
+    else if (prime && fill_advance) primed <= 1'b1;
+  end
+
+  // Drain side starts when its transfer is filling and the drain before it
+  // has ended, or behind one of its own kind as that one takes its last word.
+  assign drain_next = fill_active && fill_kind != KIND_VERIFY && !drain_started;
+  assign drain_begin = drain_next && (!drain_active
+                                      || (drain_kind == fill_kind && (!take_busy || (take && take_left == '0))));
   assign drain_end = (pb_tx_valid && pb_tx_ready && tx_last) || (xr_valid && xr_ready && xr_last);
   assign drain_load = drain_begin;
   assign drain_skip = (drain_kind == KIND_IN);
@@ -348,7 +381,7 @@ module plane_ctrl
       drain_active <= 1'b1;
       take_busy <= 1'b1;
     end else begin
-      if (drain_end) drain_active <= 1'b0;
+      if (drain_end && !take_busy) drain_active <= 1'b0;
       if (take) take_busy <= (take_left != '0);
     end
   end
@@ -433,7 +466,11 @@ module plane_ctrl
 
   assign array_busy = ptr_array_busy || ac_busy_q;
 
-  // drain pointer
+  // Keep the drain pointer on a transfer's last column until its last word
+  // has moved, also when the next drain has begun behind it, so that the
+  // pointer and the done report carry that transfer's tag.
+  assign end_hold = (pb_tx_valid && tx_last && !pb_tx_ready) || (xr_valid && xr_last && !xr_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ptr_drain_active <= 1'b0;
@@ -441,8 +478,10 @@ module plane_ctrl
       ptr_drain_col <= '0;
     end else begin
       ptr_drain_active <= drain_active;
-      ptr_drain_tag <= drain_tag;
-      ptr_drain_col <= drain_col;
+      if (!end_hold) begin
+        ptr_drain_tag <= drain_tag;
+        ptr_drain_col <= drain_col;
+      end
     end
   end
 
@@ -457,10 +496,10 @@ module plane_ctrl
       ptr_done_valid <= 1'b1;
       ptr_done_tag <= done_pending_tag;
       done_pending <= drain_end || verify_done;
-      done_pending_tag <= drain_end ? drain_tag : fill_tag;
+      done_pending_tag <= drain_end ? ptr_drain_tag : fill_tag;
     end else begin
       ptr_done_valid <= drain_end || verify_done;
-      ptr_done_tag <= drain_end ? drain_tag : fill_tag;
+      ptr_done_tag <= drain_end ? ptr_drain_tag : fill_tag;
       done_pending <= drain_end && verify_done;
       done_pending_tag <= fill_tag;
     end
