@@ -143,7 +143,7 @@ The power-up sequence runs while PWR_CTRL.ON is 1 and the state is off:
 1. ``pwr_sw_req`` rises, and the block waits for the synchronized ``pwr_sw_ack`` high.
 2. The plane clocks run for 16 cycles with the plane reset and ``pbN_flush`` held.
 3. ``iso_en`` falls one cycle before the end of these 16 cycles, while the reset is still held, so that each plane drives its reset values through the open clamps.
-4. The plane reset and ``pbN_flush`` are released. The state is then on, about 20 cycles (133 ns) after ``pwr_sw_ack`` rises.
+4. The plane reset and ``pbN_flush`` are released. The state is then on, 17 cycles after the first cycle in which the synchronized acknowledge (PWR_STATUS bit 4) reads 1, which is 19 to 20 cycles after ``pwr_sw_ack`` rises.
 
 The power-down sequence runs while PWR_CTRL.ON is 0 and the state is on:
 
@@ -179,7 +179,7 @@ Bring the block up in this order:
 3. Release ``rst_n`` and ``axi_rst_n``, in either order.
 4. Power the planes up through the registers, as below.
 
-``rst_n`` and ``axi_rst_n`` may be asserted alone at any time. Neither changes the requested power state, and the AXI clock runs through both. A core reset while the planes are on resets them and empties their remap tables, and the tail of the power-up runs again on release.
+``rst_n`` and ``axi_rst_n`` may be asserted alone at any time. Neither changes the requested power state, and the AXI clock runs through both. A core reset while the planes are on resets them and empties their remap tables, and the tail of the power-up runs again on release. A core reset does not reach the array controllers. An operation that one of them runs, or takes on the edge on which the plane reset acts, runs to its end, and the plane reads array busy and not idle while ``acN_busy`` is high. A REMAP or REMAP_COUNT write to that plane is therefore refused until the operation ends, so after a core reset wait for PLANE_STATUS bit 3 to read 0 before you load the table.
 
 Software bring-up
 -----------------

@@ -45,7 +45,7 @@ South edge, AXI4-Lite (on ``axi_clk``) and power handshake:
 
 ================== ===== ======= =======================================================
 axi_clk            out   1       ``clk`` divided by two (75 MHz), rising with a rising ``clk`` edge
-axi_rst_n          in    1       AXI reset (assertion and release synchronized)
+axi_rst_n          in    1       AXI reset (synchronized; clears the port's handshake at once)
 axi_awvalid        in    1
 axi_awready        out   1
 axi_awaddr         in    16      byte address
@@ -142,7 +142,7 @@ reg_rdata          out   32      read data (0 for a write)
 
 North edge: ``pb_tx_*``, ``pb_rx_*`` and ``ac_*`` as the top's ``pbN_`` and ``acN_`` groups, without ``flush``, which the top drives.
 
-Every ``ptr_`` output is a register updated each cycle. ``ptr_done_valid`` is high for exactly one cycle per transfer. A data-in ends when its last word has been accepted on ``pb_tx``; a data-out ends when its last word has moved on ``xr``; a verify ends when its last verify word has been counted.
+Every ``ptr_`` output is a register updated each cycle. ``ptr_done_valid`` is high for exactly one cycle per transfer. It is high in the cycle after a data in's last ``pb_tx`` handshake, a data out's last ``xr`` handshake, or in the cycle in which a verify ends, and one cycle later for each report still waiting ahead of it. ``ptr_array_busy`` is high from the cycle after the ``ac_`` handshake up to and including the first cycle in which ``ac_busy`` is low after it has been high.
 
 Links between the levels
 ------------------------
@@ -164,7 +164,7 @@ Bits        Field
 [9:0]       reserved, ignored
 =========== ============================================
 
-The words that follow carry the page address (bits [15:0]), the first logical column (bits [10:0]) and the column count minus one (bits [10:0]), in that order, as the opcode needs them:
+The words that follow carry the page address (bits [15:0]), the first logical column (bits [10:0]) and the column count minus one (bits [10:0]), in that order, as the opcode needs them. Bits [15:11] of the column and count words are ignored.
 
 ====== ============== ======= ================================================
 Opcode Command        Words   Action
@@ -184,7 +184,7 @@ A no operation is consumed by the decoder and never reaches the queue, so ISSUE_
 Top registers
 -------------
 
-The AXI4-Lite port has one transaction at a time. When a read and a write are both pending, or either beat of a write is waiting, the write is served first. A write needs both its address and data beats, which may arrive in either order. Addresses with bits [15:12] of 0 select the top's registers and 1 to 4 the windows of planes 0 to 3. Other addresses complete with DECERR, and so do unused offsets and unaligned addresses of the top. An unaligned address in a plane window completes with SLVERR without reaching the plane. A write to a read-only top register completes OKAY and changes nothing.
+The AXI4-Lite port has one transaction at a time. When a read and a write are both pending, or either beat of a write is waiting, the write is served first. A write needs both its address and data beats, which may arrive in either order. Addresses with bits [15:12] of 0 select the top's registers and 1 to 4 the windows of planes 0 to 3. Other addresses complete with DECERR, and so do unused offsets and unaligned addresses of the top. An unaligned address in a plane window completes with SLVERR without reaching the plane. A write to a read-only top register completes OKAY and changes nothing. With BREADY and RREADY high, the response moves on the fifth ``axi_clk`` edge after the edge that accepts the access for a top register or an access refused at acceptance, the seventh for a plane access and the ninth for a plane write with partial strobes.
 
 ======= ============== ====== ===========================================================
 Offset  Name           Access Fields
@@ -200,6 +200,8 @@ Offset  Name           Access Fields
                               bit 2 HELD_NOT_READY (from release 1.3). Reset by rst_n
 0x018   ISSUE_COUNT    RO     commands issued since the core reset, modulo 2^32
 ======= ============== ====== ===========================================================
+
+In this table and in the plane registers, bits that no field names read 0, and writes to them are ignored.
 
 A write of 1 to a PLANE_READY bit takes effect only while PWR_STATUS reads on; otherwise that bit stays 0 and the write completes OKAY. The bits are cleared when a power-down starts and by a core reset.
 
@@ -233,13 +235,13 @@ Offset          Name           Access Fields
 0x410           FAIL_LIMIT     RW     [19:0] largest fail-bit count that passes a verify
 =============== ============== ====== ===========================================================
 
-Other offsets complete with SLVERR. A write to a read-only register completes OKAY and changes nothing. A plane answers two cycles after ``reg_valid``, and a read returns the values held in the cycle in which the plane takes it. The plane bus has no byte strobes, so the top performs a plane write with partial strobes as a read, a merge and a full write.
+Other offsets complete with SLVERR. A write to a read-only register completes OKAY and changes nothing. A plane answers two cycles after ``reg_valid``, and a read returns the values held in the cycle in which the plane takes it. The plane bus has no byte strobes, so the top performs a plane write with partial strobes as a read, a merge and a full write. A plane write with no strobe set goes the same way, so it changes nothing and is refused wherever a full write would be.
 
-The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle, or in a cycle in which a command arrives at the plane, completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR.
+The valid REMAP entries must hold strictly ascending physical columns below 2,176. Logical column L is then stored in the L-th good physical column, counting from 0. A write to REMAP or REMAP_COUNT while the plane is not idle, or that the plane takes in a cycle in which ``cmd_valid`` is high, completes with SLVERR and changes nothing, so a table never changes under a walking pointer. A REMAP_COUNT above REMAP_ENTRIES also completes with SLVERR.
 
-FAIL_COUNT stops at 2^20 - 1. A FAIL_LIMIT write completes OKAY at any time, also while the plane is busy. Bits [31:20] of the write are ignored and read back as 0. VERIFY_FAIL is 1 when the last verify's count was above FAIL_LIMIT, by the rules in the Fail-bit count section of the Kasama-NIF specification. A verify ends in the cycle after its last word is counted, and VERIFY_FAIL changes at the end of that cycle. That is the cycle of the verify's ``ptr_done_valid``, unless the plane reports the end of a drain in the same cycle, in which case the verify's report follows one cycle later.
+FAIL_COUNT stops at 2^20 - 1. A FAIL_LIMIT write completes OKAY at any time, also while the plane is busy. VERIFY_FAIL is 1 when the last verify's count was above FAIL_LIMIT, by the rules in the Fail-bit count section of the Kasama-NIF specification. A verify ends in the cycle after its last word is counted, and VERIFY_FAIL changes at the end of that cycle.
 
-After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0, FAIL_PAGE bits 30 and 31 are clear and FAIL_LIMIT is 0xFFFFF. From release 1.3, PLANE_STATUS bits [6:4] also read 0. The REMAP entries themselves are not reset and read back undefined until written.
+After a plane reset the table is empty (REMAP_COUNT 0), FAIL_COUNT is 0, FAIL_PAGE reads 0 and FAIL_LIMIT is 0xFFFFF. From release 1.3, PLANE_STATUS bits [6:4] also read 0. The REMAP entries themselves are not reset and read back undefined until written.
 
 Verify ends (from release 1.3)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -106,13 +106,13 @@ Workload Commands (plane, page, columns)
 Results
 -------
 
-Both models find no error. The figures are from ``make model`` with two threads, and the times vary by about 10% with the load of the machine.
+Both models find no error. The figures are from ``make model`` with two threads, and the memory from a second run of the same verifier under ``/usr/bin/time``. The times vary by about 10% with the load of the machine.
 
 ================== ========== =========== ====== ====== ===============================
 Model              States     Rules fired Time   Memory Deadlock check
 ================== ========== =========== ====== ====== ===============================
-``messages``       2,247,733  6,096,520   58 s   320 MB a state without a successor
-``issue_pipeline`` 2,951,347  5,213,335   97 s   420 MB a state that no input changes
+``messages``       2,247,733  6,096,520   38 s   315 MB a state without a successor
+``issue_pipeline`` 3,110,673  5,494,500   79 s   446 MB a state that no input changes
 ================== ========== =========== ====== ====== ===============================
 
 The message model has no cycles, because every step uses up a command, a word or a snapshot, so a state without a successor that is not the end of the workload is a deadlock. Every cycle of the issue-pipeline model has a successor, and none of its inputs counts, so a stuck pipeline repeats one state and is reported when no input changes it. Its end state toggles a flag to stay apart from that case.
@@ -143,7 +143,12 @@ Delay of ``sts_idle``               ``sts_idle`` reaches the top with the delay 
                                     read idle.
 End of a data out's fill            A data out or verify ends its fill when its last answer
                                     is in the cache, so that the cache takes one fill word
-                                    per cycle when the next transfer starts.
+                                    per cycle when the next transfer starts. A data out
+                                    behind a data out, and a data in behind a data in, take
+                                    the fill side once the last read has been sent or with
+                                    the last DQ word, and each answer goes to the oldest
+                                    transfer still owed one. A data in's last write keeps
+                                    its tag and column in the pointer until it is accepted.
 Turns on ``pb_tx``                  In every cycle in which the request register can take a
                                     request and both sides want it, the side whose turn it
                                     is goes first. The turn passes to the fill side after

@@ -73,17 +73,17 @@ The ordering of commands against live pointers was model-checked before the RTL 
 - A tag that a plane still reports as draining or array-busy is not reused. The next array command may reach ``ac_`` in the cycle in which the busy flag of the previous one clears, so ``ptr_array_busy`` can stay high across two tags, and an array command retires on the level of that flag with its tag.
 - ``sts_idle`` reaches the top with the pointer delay, so a power-down also waits for an empty in-flight table.
 - The page buffer applies requests in the order it accepts them, and an array command sees every write accepted before it.
-- When the drain side and the fill side both want ``pb_tx``, the drain side goes first. After it wins, the turn passes to the fill side and then back, and a stall keeps the turn where it is.
+- When the drain side and the fill side both want ``pb_tx``, the drain side goes first. After it wins, the turn passes to the fill side and then back, and a stall keeps the turn where it is. Where a transfer's first request waits for its turn or for ``pb_tx_ready``, the cycle in which the walker's idle cycle falls is free.
 
 Plane execution
 ---------------
 
 ``plane_ctrl`` takes commands from the plane's command buffer in order. It holds at most one transfer on each cache side and one array command.
 
-- A transfer starts its fill when the previous transfer's fill has ended, every transfer before that one has drained, the array command register is empty and the array is idle.
-- A transfer starts its drain when its fill has started and the previous transfer's drain has ended.
+- A transfer starts its fill when the previous transfer's fill has ended, every transfer before that one has drained, the array command register is empty and the array is idle. The array is busy from the cycle after an array command moves on ``ac_`` until ``ptr_array_busy`` clears, and in every cycle after one in which ``ac_busy`` is high, so an operation that a plane reset has cut from ``ptr_array_busy`` still holds the transfers back. ``sts_idle`` and PLANE_STATUS bit 3 read the same array busy.
+- Behind a transfer of the same kind whose drain has started, a data out starts its fill once the last read of the data out before it has been sent, and a data in starts its fill in the cycle in which the last DQ word of the data in before it is taken. The answers still owed to the earlier data out go into the cache in order ahead of the new ones. When a data out waits at the head as the last read of the one before it is sent, the fill walker is loaded with its first column in that cycle, so its reads follow with no idle cycle. Every other pair keeps the first rule.
+- A transfer starts its drain when its fill has started and the previous transfer's drain has ended. Behind a transfer of the same kind, it starts in the cycle in which that transfer takes its last word from the cache. The drain pointer and the done report keep the earlier transfer's tag and last column until its last word has moved on ``pb_tx`` or ``xr``.
 - An array command moves into the one-entry array command register when that register is empty. It is sent on ``ac_`` when no transfer is active on either side and ``ac_ready`` is high. A program therefore waits there until the data in before it has drained, while the top goes on issuing to other planes.
-- ``ptr_array_busy`` is set when the command moves on ``ac_`` and is cleared in the first cycle in which ``ac_busy`` is low after it has been high.
 
 When the fill side of a data out or verify and the drain side of a data in both want ``pb_tx_`` in the same cycle, they take turns, starting with the drain side.
 
@@ -97,7 +97,7 @@ Each bank output goes straight into a capture register beside the macro, because
 Bad-column skip
 ---------------
 
-``col_remap`` holds ``REMAP_ENTRIES`` entries (32 to 96, chosen after the first synthesis) of bad physical columns in ascending order. Logical column L lives in the L-th good physical column. ``col_pointer`` keeps two walkers, one for the page-buffer side of each cache side. A walker is loaded with the physical column of a transfer's first logical column, found by comparing L against every valid entry in parallel: the physical column is L + k, where k is the number of entries i with REMAP[i] - i not above L. The start compare is made on the command as it arrives at the plane, so the first page-buffer request leaves one cycle after the command. The walker takes over the cycle after that request, which leaves one idle cycle before the second request, and then gives one physical column per cycle. The cache holds the data out's words ahead of DQ, so the idle cycle never reaches ``dqo_``. Each entry stores REMAP[i] - i and a flag that marks the next entry as the adjacent column, which gives the walker a window of three entries.
+``col_remap`` holds ``REMAP_ENTRIES`` entries (32 to 96, chosen after the first synthesis) of bad physical columns in ascending order. Logical column L lives in the L-th good physical column. ``col_pointer`` keeps two walkers, one for the page-buffer side of each cache side. A walker is loaded with the physical column of a transfer's first logical column, found by comparing L against every valid entry in parallel: the physical column is L + k, where k is the number of entries i with REMAP[i] - i not above L. The start compare is made on the command as it arrives at the plane, so the first page-buffer request is valid on ``pb_tx`` two cycles after the cycle in which the command moves on ``cmd``. The walker takes over the cycle after that request, which leaves one idle cycle before the second request, and then gives one physical column per cycle. A data out that starts while DQ is idle gives its first word, the idle cycle and then one word a cycle. Behind a data out of the same plane its walker is loaded as the last read of that data out leaves (Plane execution), so no idle cycle falls, and behind a data out of another plane its words wait in the cache, so the idle cycle does not reach ``dqo_``. Each entry stores REMAP[i] - i and a flag that marks the next entry as the adjacent column, which gives the walker a window of three entries.
 
 A run of up to two consecutive bad columns is skipped without a bubble. A longer run of n bad columns costs at most n - 2 cycles on that walker. A table that is not in ascending order gives undefined columns.
 
@@ -106,7 +106,7 @@ Fail-bit count
 
 A verify requests the verify word of each column in its range. It reserves no cache word, because its answers go to the counter, which never stalls, and it holds the fill side until its last word is counted. ``fail_counter`` adds the population count of each verify word in a pipeline of three stages. The count accumulates over verify commands on the same page. A verify on another page restarts it at zero. FAIL_COUNT and FAIL_PAGE give the result.
 
-The plane judges every verify against a limit that software sets in FAIL_LIMIT, so that the die's firmware can read a pass or fail without reading and comparing FAIL_COUNT. A verify ends in the cycle after the edge that counts its last verify word, which is the cycle in which the plane reports it done on ``ptr_done_valid``. At the end of that cycle VERIFY_FAIL is written with 1 if FAIL_COUNT, which then holds the count after the last word, is above FAIL_LIMIT, and with 0 otherwise. The compare is made on the registered count one cycle after the count, so that it does not follow the counter's adder in the same cycle. Because the count accumulates over verifies on the same page, a verify is judged on the page's total. When the plane reports the end of a drain in the cycle in which a verify ends, the verify's done report follows one cycle later, because ``ptr_done_valid`` carries one end a cycle. VERIFY_FAIL is still written at the end of the cycle in which the verify ends.
+The plane judges every verify against a limit that software sets in FAIL_LIMIT, so that the die's firmware can read a pass or fail without reading and comparing FAIL_COUNT. A verify ends in the cycle after the edge that counts its last verify word, four cycles after the cycle in which that word is accepted on ``pb_rx``. At the end of that cycle VERIFY_FAIL is written with 1 if FAIL_COUNT, which then holds the count after the last word, is above FAIL_LIMIT, and with 0 otherwise. The compare is made on the registered count one cycle after the count, so that it does not follow the counter's adder in the same cycle. Because the count accumulates over verifies on the same page, a verify is judged on the page's total.
 
 VERIFY_FAIL holds between verifies, and the start of a verify does not clear it. While a verify runs, FAIL_PAGE therefore already names the new page and VERIFY_FAIL still gives the result of the verify before it, so you must read VERIFY_FAIL only after the verify has ended. PLANE_STATUS idle does not show that, because a verify still held at the top leaves the plane idle. From release 1.3 a change of VERIFY_ENDS shows it. A verify on a new page after a failing one restarts FAIL_COUNT at zero and writes VERIFY_FAIL again at its own end.
 
@@ -149,7 +149,7 @@ The target is at most 12 cycles. The RTL takes 11, one cycle more than this tabl
 Throughput
 ----------
 
-DQ carries one 64-bit beat per cycle (9.6 Gb/s at 150 MHz) in both directions, sustained across plane switches. A data in to the next plane is issued while the current one streams, so the crossbar switches planes without a gap. A data out to the next plane starts its page-buffer reads at issue and holds up to a segment in its cache, so its first word waits in the plane's link buffer when the crossbar turns to it. The throughput does not depend on ``REMAP_ENTRIES``.
+DQ carries one 64-bit beat per cycle (9.6 Gb/s at 150 MHz) in both directions, sustained across plane switches and across back-to-back transfers to one plane. A data in to the next plane is issued while the current one streams, so the crossbar switches planes without a gap. A data out to the next plane starts its page-buffer reads at issue and holds up to a segment in its cache, so its first word waits in the plane's link buffer when the crossbar turns to it. The throughput does not depend on ``REMAP_ENTRIES``.
 
 Register bus
 ------------
@@ -163,14 +163,14 @@ Clocks
 Clock        Source                                         Period    Setup / hold margin
 ============ ============================================== ========= =====================
 ``clk``      port ``clk``                                   6.666 ns  0.22 / 0.05 ns
-``axi_clk``  ``clk`` divided by two in ``clock_div``,       13.332 ns 0.45 / 0.05 ns
-             forwarded on port ``axi_clk``
+``axi_clk``  ``clk`` through a gate in ``clock_div`` that   13.332 ns 0.45 / 0.05 ns
+             passes every other edge
 shift        port ``clk`` in scan shift                     40 ns     0.22 / 0.05 ns
 ============ ============================================== ========= =====================
 
 The core period holds in every functional mode (``func`` and ``pl_off``) and at the slow and fast corners. The AXI clock stays synchronous to ``clk`` at half its rate, 75 MHz. No integer divide of 150 MHz gives the 66.7 MHz of earlier releases, so ``axi_clk`` and the AXI fabric behind it run 12.5% faster than in release 1.3.
 
-The generated clock is defined on a gate after the divider register, never on the register's output. The AXI port is timed from the forwarded clock at its pin. The planes run on ``clk`` through one clock gate each in ``power_ctrl``, placed beside the plane's clock pin. The top's clock tree reaches each plane's clock pin early by that plane's own insertion delay, so the registers of both levels share one mean arrival and the plane's port budgets hold at the top. In test mode ``axi_clk`` is replaced by ``clk``. The divider and its phase are reset by ``por_n`` only, so ``axi_clk`` runs without a break through a core reset.
+The AXI registers run on ``clk`` through the clock gate ``u_clock_div.u_gate_axi``, which is open in every other cycle, so their edges are edges of ``clk`` and their clock is high for half a core period. The generated clock ``axi_clk`` is defined on the gate's output. A divider register in ``clock_div`` makes the clock at the ``axi_clk`` port, with even duty, through a clock mux. It clocks no register of the block, and the forwarded clock ``axi_clk_pin`` is defined on the port. The AXI port is timed from the forwarded clock at its pin. The planes run on ``clk`` through one clock gate each in ``power_ctrl``, placed beside the plane's clock pin. The top's clock tree reaches each plane's clock pin early by that plane's own insertion delay, so the registers of both levels share one mean arrival and the plane's port budgets hold at the top. In test mode the gate is open and the mux forwards ``clk``. The divider and its phase are reset by ``por_n`` only, so ``axi_clk`` runs without a break through a core reset.
 
 Clock trees
 ^^^^^^^^^^^
@@ -189,7 +189,7 @@ At the top, the tree builder reaches the largest branch of top registers togethe
 
 The PHY strip's outputs, the power controller's outputs (``pwr_sw_req``, ``pbN_flush``) and the scan outputs are repaired to 0.15 ns more hold margin than the rest, because their budgets count from the block's mean arrival, which the planes' registers dominate and which shares less of the tree with the launching registers than the top's own mean does. For the same reason the page-buffer data and kind inputs (``pbN_rx_data``, ``pbN_rx_kind``) are repaired to 0.12 ns more, and the other north outputs to 0.07 ns more. The ready, busy and valid inputs are left out, because the planes' control and handshake logic reads them. Padded, the ready and busy inputs took flat setup to +0.048 ns at 7.5 ns, and the two delay cells on each valid input took it to -0.114 ns at 6.666 ns. At 0.12 ns the north outputs' buffers became delay cells of up to 0.77 ns, while flat timing read their hold at +0.114 ns at least. Hold repair leaves the buffers at the top's input ports as they are, so that the delay goes on the short branches behind them, since resized into delay cells they slowed every path from their port (``dqi_valid`` behind 0.63 ns).
 
-The AXI clock's divider takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay from the divider through the clock mux and the AXI tree to the AXI registers. The AXI registers then arrive at the core registers' mean. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives with the divider's output, so the AXI registers keep that place in shift. In release 1.1 the divider sat on the top registers' branch behind the cells that then aligned it with the planes', and the AXI registers ran 1.8 ns late, which gave the top's worst path (AXI to core, +0.208 ns) and 3.3 ns of hold cells on the paths back. The divider is clocked early on purpose, so the project's clock skew check states its pairs as a written exception with that reason and judges every other pair.
+The AXI clock gate takes its clock from the core tree, not from the top registers' branch. Its clock pin is moved to the output of the nearby tree buffer that arrives latest but no later than the core registers' mean arrival less the delay through the gate and the AXI tree to the AXI registers, so the AXI registers arrive at the core registers' mean. On the top registers' branch they would run late by the delay of the cells that align that branch with the planes. The divider is then clocked so that the clock mux's output rises with the gate's output, as if one clock served the port and the AXI registers. Left in the tree, the forwarded clock comes about 1.2 ns after the AXI registers' edge, and their outputs miss hold by up to 1.15 ns. The clock mux's test input, which passes ``clk`` in test mode, is moved to the tree point that arrives 0.15 ns before the divider's output, so the forwarded clock keeps that place in shift.
 
 A top register that the tree reaches more than 0.25 ns after the top registers' mean, half the sign-off's 0.5 ns for port registers, is clocked from the latest tree buffer within 300 um that arrives by the mean and drives fewer than 8 pins, padded with ``sg13g2_buf_4`` up to the mean, and the tree buffers left driving nothing are removed. A register that no tree point within reach can clock earlier keeps its place on the tree, and the flow names it in its log. The tree builder keeps its buffers out of the planes' north fences, so a branch to the power controller's isolation register in the north rows between planes 0 and 1 ran four times across plane 1's fence, 450 um each way, and clocked that register 0.53 ns after the mean at sign-off (run S-19). A register behind a clock gate is left to the next move, which keeps it on its gate. On the layout of record no top register came more than 0.25 ns after the mean, so none was moved.
 
@@ -202,18 +202,22 @@ The divider now clocks ahead of its neighbour on the scan chain, so a delay cell
 Isolation enable
 ^^^^^^^^^^^^^^^^
 
-Each plane's clamp enable is launched by one register of the power controller (``u_power_ctrl.iso_q``) and reaches about 230 clamps round its plane, on its north and south edges. Its paths through the clamps take two cycles for setup, with hold at the launching edge. The enable changes only while its plane is drained (``S_DOWN_DRAIN`` with every idle flag set) or held in reset (the tail of a power-up), so in the cycle after a change no qualifier that the plane drives is active (``xr_valid``, ``ptr_drain_active``, ``ptr_array_busy``, ``ptr_done_valid``, ``reg_rvalid``, ``pb_tx_valid``, ``ac_valid``, and ``sts_idle`` is set) and no transfer into the plane is offered (``cmd_valid``, ``xw_valid``, ``pbN_rx_valid``). No receiver then acts on a clamped output that is still settling. The isolation check, an assertion in ``nif_top`` that synthesis leaves out, holds this in every testbench run, and it fails a design that clamps a plane before its drain (``make bench-iso-bad``). A change that a core reset forces is timed as the reset. In one cycle the paths to the north ports missed by up to 0.52 ns at sign-off's capacitance: the tree from the register to the far clamps is about 20 cells, and the register's own input comes from the central sequence through 16 cells.
+Each plane has 230 clamps. The 99 clamps of its north outputs (``pbN_tx_valid``, ``pbN_tx_kind``, ``pbN_tx_col``, ``pbN_tx_data``, ``pbN_rx_ready``, ``acN_valid``, ``acN_op``, ``acN_page``) take their enable from a register of their own (``u_power_ctrl.iso_north_q``), and the 131 clamps into the top take theirs from ``u_power_ctrl.iso_q``. Both registers load the same value, so their enables change together, except on a core reset.
+
+The paths from ``iso_q`` through the clamps into the top take two cycles for setup, with hold at the launching edge. That enable changes only while its plane is drained (``S_DOWN_DRAIN`` with every idle flag set) or held in reset (the tail of a power-up), so in the cycle after a change no qualifier that the plane drives is active (``xr_valid``, ``ptr_drain_active``, ``ptr_array_busy``, ``ptr_done_valid``, ``reg_rvalid``, ``pb_tx_valid``, ``ac_valid``, and ``sts_idle`` is set) and no transfer into the plane is offered (``cmd_valid``, ``xw_valid``, ``pbN_rx_valid``). The isolation check, an assertion in ``nif_top`` that synthesis leaves out, holds this in every testbench run, and it fails a design that clamps a plane before its drain (``make bench-iso-bad``). A core reset presets ``iso_q`` at once, and clears in the same moment every valid and state register behind those clamps, so no register that is used takes a clamped output that is still settling.
+
+The north ports are timed in one cycle against their budget, with no exception. ``iso_north_q`` and the flush register (``pbN_flush``) have no preset from the core reset. A core reset sets them through their data input on its first edge, which is the edge on which the plane reset acts, so the change reaches the north ports on an ordinary timed path. The power-on reset presets them.
 
 Clock gating
 ------------
 
-Each register group that loads on an enable of its own runs on a gated clock. Its registers take their data at every edge of the gated clock, with no feedback multiplexer, and the gate closes in every cycle in which the group holds. Gating changes no register's next state and no behaviour at the ports. The four partition gates in ``power_ctrl`` (``u_power_ctrl.u_clock_gate0`` to ``u_clock_gate3``) stay as they are, and their names match the case analysis of the ``pl_off`` mode. Nothing on ``axi_clk`` or in the clock divider is gated.
+Each register group that loads on an enable of its own runs on a gated clock. Its registers take their data at every edge of the gated clock, with no feedback multiplexer, and the gate closes in every cycle in which the group holds. Gating changes no register's next state and no behaviour at the ports. The four partition gates in ``power_ctrl`` (``u_power_ctrl.u_clock_gate0`` to ``u_clock_gate3``) stay as they are, and their names match the case analysis of the ``pl_off`` mode. The AXI clock gate (``u_clock_div.u_gate_axi``) makes the AXI registers' clock (Clocks), and its test enable is ``test_mode``, so that the AXI registers run at every edge of ``clk`` in test mode.
 
 Every gate is an instance of the ``clock_gate`` wrapper, which places the kit's ``sg13g2_slgcp_1``, a latch that is open while the clock is low followed by an AND gate. The cell is marked dont_use in the kit, so synthesis never infers one. It is placed only through the wrapper, synthesis keeps it as placed, and layout repair never adds one. A gate is named ``u_gate_<group>``. A group with one gate for each entry uses a generate block in the plane (``u_remap.g_key[i].u_gate_entry``) and an instance array at the top (``u_cmd_queue.u_gate_entry[3]``), so the pattern ``*u_gate_*`` finds every gate. Synthesis does not keep the RTL's net names, so you find a gated net on the cell's ``GCLK`` pin.
 
 A gated group keeps to these rules:
 
-- The test enable is the level's ``scan_en``, so every gate is open in shift and every register shifts at every edge of ``clk``. The ``func`` and ``pl_off`` modes hold ``scan_en`` low.
+- The test enable is the level's ``scan_en`` (``test_mode`` for the AXI clock gate), so every gate is open in shift and every register shifts at every edge of ``clk``. The ``func`` and ``pl_off`` modes hold ``scan_en`` low.
 - The enable comes from a register, a decode of registers, or a port's valid or ready combined with one register. The latch closes at the rising edge at the gate's own clock pin, which the tree reaches earlier than the registers behind it by the gate and its subtree, so a long enable path loses that difference. The top's queue entries are the exception, because ``write_valid`` passes the decoder's 11-bit column range adder, and in release 1.2 their gates had the least gating slack (0.87 ns on the synthesized netlist at 7.5 ns, at the slow corner with ideal clocks).
 - The gated always block holds no load condition, only ``q <= d`` or the reset and ``q <= d``. The gate is then the only enable.
 - A group with a synchronous reset takes load or reset as its enable, and the reset stays inside the gated block, so it acts in every cycle in which it is asserted. FAIL_LIMIT therefore reads 0xFFFFF in the first cycle after a plane reset, and the remap table is empty after power-up. A group with an asynchronous reset also opens its gate in reset (ISSUE_COUNT), because a simulation that starts with the reset already asserted brings no edge, and behind a closed gate the register would keep its power-up value. A group whose reset cannot join its enable stays ungated.
@@ -592,7 +596,7 @@ The first four groups of the top load on the issue decision, which comes late in
 Resets
 ------
 
-``por_n`` is asserted asynchronously and released through a synchronizer. ``rst_n`` and ``axi_rst_n`` are synchronized in both assertion and release, to ``clk`` and ``axi_clk``, so that a domain never sees some of its bits cleared before others while the other domain runs. The planes take a synchronous reset from ``power_ctrl``. A transfer accepted in the two cycles between the assertion of ``rst_n`` and its synchronized assertion is discarded by the reset.
+``por_n`` is asserted asynchronously and released through a synchronizer. ``rst_n`` and ``axi_rst_n`` are synchronized in both assertion and release, to ``clk`` and ``axi_clk``, so that a domain never sees some of its bits cleared before others while the other domain runs. The AXI port's handshake and response registers, which the core domain does not read, also clear as soon as ``axi_rst_n`` falls, and release with the synchronized reset. A reset that is low at a single ``axi_clk`` edge therefore drops the outstanding access, and no response for it follows the release. The planes take a synchronous reset from ``power_ctrl``. A transfer accepted in the two cycles between the assertion of ``rst_n`` and its synchronized assertion is discarded by the reset. On the next edge the plane reset acts, and the north clamps and ``pbN_flush`` are set. A page-buffer request that moves on that edge is discarded under the flush. An array command that moves on that edge runs to its end, and the plane holds back its transfers while ``acN_busy`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +607,7 @@ Resets
      - Power sequence running
      - VDD_PL on
    * - ``por_n``
-     - everything resets: requested state off, ``pwr_sw_req`` 0, ``iso_en`` 1, plane reset and flush asserted
+     - everything resets: requested state off, ``pwr_sw_req`` 0, ``iso_en`` 1, plane reset and flush asserted; on release the controller decides as after a core reset, with ``pwr_sw_req`` 0
      - as when off
      - as when off
    * - ``rst_n``
@@ -630,7 +634,7 @@ While the core reset is asserted, ``iso_en`` is high, the plane reset and flush 
 0               0                off
 =============== ================ ====================================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI port accepts nothing while the core domain is in reset, and a plane access outstanding when that reset asserts completes with SLVERR on the AXI side.
+No port accepts a transfer while the logic behind it is in reset. The AXI port accepts nothing while the core domain is in reset. It notes a core reset of any width as it asserts, and every access outstanding when the core reset asserts completes with SLVERR. A write among them may already have acted, and PWR_CTRL keeps what it took, so software writes it again.
 
 Power sequences
 ---------------
@@ -708,7 +712,7 @@ The plane's die is 1,146.72 x 820.26 um, with a center side of 342.64 um. The to
 
 The floorplan check accepts the block's aspect within 5% of 5:1 and channels of at most 40 um. The specification's outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change. The check judges the plane's utilization twice: at placement, with the growth still to come counted on the placed cells, and on the routed plane. At placement the clock tree and repair are not yet in, so the placed cells alone read well under 52% on a plane that will fill its core once routed.
 
-The plane's pins keep their sides and their order, spread over the center side of the south and north edges less 10 um at each corner. The banks form a stack against the plane's edge away from the center, bank 0 above with its pins down and bank 1 mirrored below with its pins up, facing each other across an 80 um channel. That channel holds only the read capture registers, ties and the hold cells that the bank inputs need. The write-data and address registers sit on the center side, where the banks' input setup is negative. The center side stays free of macros from the south pins to the north pins. Signals route on Metal1 to Metal5. Metal1 to Metal4 are blocked over the banks, so horizontal nets that cross them use Metal5 between the power straps.
+The plane's pins keep their sides and their order, spread over the center side of the south and north edges less 10 um at each corner. The banks form a stack against the plane's edge away from the center, bank 0 above with its pins down and bank 1 mirrored below with its pins up, facing each other across a channel of 96 um (at 80 um the global router found 263 tracks across the channel's mouth for 428 nets of the cache's data path). The channel holds the read capture registers, most of the write-data registers and the cache's data-path logic between them and the banks, with ties and hold cells. The center side stays free of macros from the south pins to the north pins. Signals route on Metal1 to Metal5. Metal1 to Metal4 are blocked over the banks, so horizontal nets that cross them use Metal5 between the power straps.
 
 Power grid and IR drop
 ----------------------
