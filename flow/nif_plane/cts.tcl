@@ -216,14 +216,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_connect
 estimate_parasitics -placement
-
-# Clock each ungated register that the tree reaches more than
-# PLANE_LATE_SINK after the mean from an earlier tree point within reach.
-top_clock_late_sinks clk $PLANE_LATE_SINK $BANK_CLOCK_REACH $BANK_CLOCK_PAD $CTS_CLUSTER_SIZE
-detailed_placement
-global_connect
-estimate_parasitics -placement
-
 # The buffers and inverters between the scan chains' last registers and the
 # scan output ports, walked back from each port to the register.
 proc scan_output_path_insts {} {

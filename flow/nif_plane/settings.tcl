@@ -167,12 +167,6 @@ set CTS_CROSS_BUF sg13g2_buf_8
 set BANK_CAPTURE_CLOCK_PINS {u_cache.capture*/CLK}
 set BANK_CLOCK_LEAD 0.25
 set BANK_CLOCK_REACH 300
-# An ungated register that the tree reaches this much after the plane's
-# mean is clocked from an earlier tree point. With 96 um between the banks,
-# 14 registers at the lower bank's east corner sat on two leaves of the
-# south region's tree, 0.14 ns after the mean at the tree stage and 0.41 ns
-# after it once routed.
-set PLANE_LATE_SINK 0.08
 set BANK_CLOCK_PAD sg13g2_buf_4
 # The bank's own buffer behind that point, whose delay the target allows
 # for. Hung on the tree point itself, a bank's clock pin delayed the
