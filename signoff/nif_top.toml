@@ -87,9 +87,9 @@ to_ns = "power_to_ns"
 # Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
 # and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
 # (python3 flow/common/ir_sources.py build/nif_top/final.def)
-sources.VDD_AON = [["TopMetal2", 509.568, 28.200], ["TopMetal2", 1528.704, 28.200], ["TopMetal2", 2547.840, 28.200], ["TopMetal2", 3566.976, 28.200], ["TopMetal2", 4586.112, 28.200]]
-sources.VSS = [["TopMetal2", 509.568, 38.200], ["TopMetal2", 1528.704, 38.200], ["TopMetal2", 2547.840, 38.200], ["TopMetal2", 3566.976, 38.200], ["TopMetal2", 4586.112, 38.200]]
-sources.VDD_PL = [["TopMetal2", 509.568, 978.200], ["TopMetal2", 1528.704, 978.200], ["TopMetal2", 2547.840, 978.200], ["TopMetal2", 3566.976, 978.200], ["TopMetal2", 4586.112, 978.200]]
+sources.VDD_AON = [["TopMetal2", 510.144, 31.980], ["TopMetal2", 1530.432, 31.980], ["TopMetal2", 2550.720, 31.980], ["TopMetal2", 3571.008, 31.980], ["TopMetal2", 4591.296, 31.980]]
+sources.VSS = [["TopMetal2", 510.144, 41.980], ["TopMetal2", 1530.432, 41.980], ["TopMetal2", 2550.720, 41.980], ["TopMetal2", 3571.008, 41.980], ["TopMetal2", 4591.296, 41.980]]
+sources.VDD_PL = [["TopMetal2", 510.144, 981.980], ["TopMetal2", 1530.432, 981.980], ["TopMetal2", 2550.720, 981.980], ["TopMetal2", 3571.008, 981.980], ["TopMetal2", 4591.296, 981.980]]
 
 # The specification's margins over the sign-off bars
 [[goal]]
@@ -100,11 +100,11 @@ min = 0.15
 figure = "hold_slack_ns"
 min = 0.05
 
-# The outline derived for release 2.0 (5,095.68 x 1,024.38 um), below the
-# locked ceiling
+# The outline derived from the plane's outline (5,101.44 x 1,028.16 um),
+# below the locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 5219915
+max = 5245097
 
 # The extra bench runs the cases of the release 2.0 repairs; the main bench is locked
 [[extra_bench]]
