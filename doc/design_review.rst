@@ -431,7 +431,57 @@ Release 2.0's rows follow.
      - The ECO aims hold at 0.09 ns, and its lists depend on their views and settings (Hold and link ECO)
      - the flat timing check in S-28 and S-29 (hold +0.085 ns)
      - closed
+   * - DR-84
+     - After a core reset during a program or erase, the plane read idle and array not busy while ``acN_busy`` was still high, took a data in onto the page buffer under the operation, and a power-down did not wait for it
+     - high
+     - The plane registers ``ac_busy`` and counts it as array busy in the transfer start, ``sts_idle`` and PLANE_STATUS bit 3 (Plane execution)
+     - the extra bench's ``array_busy`` run, failing on release 2.0's RTL, in S-30 and S-31
+     - closed
+   * - DR-85
+     - A core reset of 1 to 3 cycles just after the AXI port accepted an access left the access unanswered and the port closed until an AXI reset
+     - high
+     - The port sets ``core_reset_q`` as the core reset asserts and answers a waiting access SLVERR (Resets)
+     - the extra bench's ``core_reset_pulse`` run in S-30 and S-31
+     - closed
+   * - DR-86
+     - ``axi_rst_n`` low over a single ``axi_clk`` edge gave a response after the release for the access that the reset dropped
+     - medium
+     - The port's handshake and response registers also clear as ``axi_rst_n`` falls and release with the synchronized reset; the crossings check lists that input into the port with its reason (Resets)
+     - the extra bench's ``axi_reset_edge`` run and sign-off's crossings check in S-30 and S-31
+     - closed
+   * - DR-87
+     - Back-to-back transfers to one plane lost 3 to 4 DQ cycles at every data-out boundary and one at every data-in boundary
+     - medium
+     - A transfer of the same kind takes the fill side at the last read or DQ word of the one before, with the walker loaded in that cycle, and its drain begins at the last take (Plane execution); the ordering models follow
+     - the extra bench's ``one_plane_stream`` run, ``make model`` and ``make model-variants``
+     - closed
+   * - DR-88
+     - ``axi_clk`` came from a register output, so simulations of the RTL and of netlists without delays clocked the AXI registers after the core registers had changed and showed every answer one ``axi_clk`` cycle early
+     - medium
+     - The AXI registers run on ``clk`` through a clock gate open in every other cycle; the divider drives only the ``axi_clk`` port (Clocks, Clock trees)
+     - the extra bench's ``answer_timing`` run, and sign-off's bench and gate-level checks in S-30 and S-31
+     - closed
+   * - DR-89
+     - A core reset changed the north clamps' enable through its preset, on no timed path, while the plane still drove a live valid
+     - medium
+     - The north clamps and ``pbN_flush`` have registers of their own, set by the core reset through their data input, and the north ports are timed in one cycle (Isolation enable)
+     - sign-off's slack check and the flat timing check in S-30 and S-31
+     - closed
+   * - DR-90
+     - With the streaming change, the plane's global route failed at the mouth of its 80 um bank channel (263 tracks for 428 nets)
+     - medium
+     - The banks stand 96 um apart (Floorplan)
+     - the plane's routing in P-39 and sign-off's routing check in S-30
+     - closed
+   * - DR-91
+     - With the banks 96 um apart the planes' registers spread over 0.440 ns at the slow corner, the pairs across the plane edge reach +0.398 ns and the top's pairs -0.372 ns (S-30, S-31)
+     - medium
+     - A step that clocked late ungated plane registers from earlier tree points closed 0.06 ns of the spread and cost flat setup elsewhere, and was dropped (record ``runs/s30_s31_release_2_0_1.rst``)
+     - the clock skew check in S-30 and S-31
+     - open
 
 DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and were closed by its first clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``); their runs S-26 and S-27 are repeated in S-28 and S-29 with the same results. DR-80, DR-82 and DR-83 are closed by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), and DR-81 stays open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
+
+DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 and DR-91 stay open.
 
 Not changed by the review: the targets, the limits and the levels.

@@ -1,12 +1,12 @@
 Integrating nif_top
 ===================
 
-``nif_top`` is the command-address interface strip of the die, in IHP SG13G2 at 150 MHz, the 1,200 MT/s speed grade of release 2.0. It holds the always-on command path, DQ crossbar, registers and power controller on VDD_AON, and four hardened ``nif_plane`` partitions (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. VSS is common to both. This guide is for you if you place the block on the die, connect its supplies and time it with the chip. The block's behaviour, ports and registers are given in the Kasama-NIF specification and the Kasama-NIF interface.
+``nif_top`` is the command-address interface strip of the die, in IHP SG13G2 at 150 MHz, the 1,200 MT/s speed grade of release 2.0.1. It holds the always-on command path, DQ crossbar, registers and power controller on VDD_AON, and four hardened ``nif_plane`` partitions (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. VSS is common to both. This guide is for you if you place the block on the die, connect its supplies and time it with the chip. The block's behaviour, ports and registers are given in the Kasama-NIF specification and the Kasama-NIF interface.
 
 Hand-off views
 --------------
 
-``make handoff`` (also reached from ``make``) builds both levels of release 2.0 from the repository and writes their views into ``build/handoff/nif_top`` and ``build/handoff/nif_plane`` (``HANDOFF_DIR`` moves them). An earlier release's views are built from its own commit. Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
+``make handoff`` (also reached from ``make``) builds both levels of release 2.0.1 from the repository and writes their views into ``build/handoff/nif_top`` and ``build/handoff/nif_plane`` (``HANDOFF_DIR`` moves them). An earlier release's views are built from its own commit. Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
 
 =================== ============================================ ==============================================
 View                ``nif_top``                                  ``nif_plane``
@@ -45,28 +45,28 @@ Each Liberty view was written in a session of its own for its corner, because a 
 
 Each constraint file stands alone. The block's committed constraints count the port budgets from the mean clock arrival at the registers with a helper of the sign-off tool. In the hand-off files, the helper's result is replaced by the clock arrival at the register nearest the mean, early and late, as numbers for that corner (``core_early`` and ``core_late``), and every port delay adds or subtracts them. The arrival differs by corner, so there is one file for each mode and corner. Each file was timed again without the helper on the routed layout with the parasitics of its corner, and it gave the same worst setup and hold slack at every port as the committed constraints, within 1 ps. The files keep the driving cell (``sg13g2_buf_4``) and the loads of the sign-off. Remove the ``set_driving_cell`` lines where your own cells drive the ports.
 
-The resolved arrivals of the top, from the layouts of record of release 2.0, are:
+The resolved arrivals of the top, from the layouts of record of release 2.0.1, are:
 
 ====== ============================================================ ============================================================
 Corner ``core_early``                                               ``core_late``
 ====== ============================================================ ============================================================
-slow   4.1624        4.6005
-typ    2.6133     2.8884
-fast   1.7776        1.9647
+slow   4.3099        4.7636
+typ    2.7028        2.9873
+fast   1.8357        2.0289
 ====== ============================================================ ============================================================
 
 Placing the block
 -----------------
 
-The block is 5,095.68 x 1,024.38 um. Its south edge faces the I/O and PHY strip and carries ``ca_``, ``dqi_``, ``dqo_``, ``axi_``, ``pwr_``, the clock, the resets and the scan ports, all within the top's center between planes 1 and 2. Between the planes and the north edge lie 11 rows (41.58 um) of the top, with the north clamps and buffers. Its north edge faces the page buffers. Each plane's ``pbN_`` and ``acN_`` ports stand over that plane, on its center side. The planes are placed as follows, in um from the block's lower left corner:
+The block is 5,101.44 x 1,028.16 um. Its south edge faces the I/O and PHY strip and carries ``ca_``, ``dqi_``, ``dqo_``, ``axi_``, ``pwr_``, the clock, the resets and the scan ports, all within the top's center between planes 1 and 2. Between the planes and the north edge lie 11 rows (41.58 um) of the top, with the north clamps and buffers. Its north edge faces the page buffers. Each plane's ``pbN_`` and ``acN_`` ports stand over that plane, on its center side. The planes are placed as follows, in um from the block's lower left corner:
 
 ============ ============================================== ============================
 Instance     Origin                                         Orientation
 ============ ============================================== ============================
 ``u_plane0`` (0.00, 162.54) as drawn
-``u_plane1`` (1,186.56, 162.54) as drawn
-``u_plane2`` (2,762.40, 162.54) mirrored about the vertical
-``u_plane3`` (3,948.96, 162.54) mirrored about the vertical
+``u_plane1`` (1,187.52, 162.54) as drawn
+``u_plane2`` (2,766.24, 162.54) mirrored about the vertical
+``u_plane3`` (3,953.76, 162.54) mirrored about the vertical
 ============ ============================================== ============================
 
 Signals use Metal1 to Metal5. The top's grid covers the strip with TopMetal1 straps 6 um wide every 37.8 um (VDD_AON and VSS) and TopMetal2 straps 7 um wide, in groups of VDD_PL, VDD_AON and VSS every 30 um. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so your router will not cross the block.
@@ -82,27 +82,27 @@ VSS         every cell               five on the south edge, TopMetal2
 VDD_PL      the four planes          five on the north edge, TopMetal2
 =========== ======================== ==========================================
 
-Each tap is a 7 x 7 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 509.568, 1,528.704, 2,547.840, 3,566.976, 4,586.112 um:
+Each tap is a 7 x 7 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 510.144, 1,530.432, 2,550.720, 3,571.008, 4,591.296 um:
 
 =========== ================================================= =================================================
 Net         Centre y (um)                                     Pin y range (um)
 =========== ================================================= =================================================
-VDD_AON     28.200         24.700 to 31.700
-VSS         38.200             34.700 to 41.700
-VDD_PL      978.200          974.700 to 981.700
+VDD_AON     31.980         28.480 to 35.480
+VSS         41.980         38.480 to 45.480
+VDD_PL      981.980        978.480 to 985.480
 =========== ================================================= =================================================
 
-Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 64.69 mW in the block, 10.89 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
+Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 65.00 mW in the block, 11.07 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
 
-``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of release 2.0 give:
+``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of release 2.0.1 give:
 
-======= ============================================== ========================================================================================
-Net     Worst drop                                     Place
-======= ============================================== ========================================================================================
-VDD_AON 3.51 mV                                        ``u_dq_xbar.u_out_list.entry_q\[79\]$_DFFE_PP_`` at (2717.81, 680.89), the top's grid alone
-VDD_PL  6.60 mV                                        ``u_plane1/_14239_`` at (1965.12, 570.36), 5.20 mV of it in the top
-VSS     8.97 mV (9.28 mV with the levels' worst added) ``u_plane0/clkbuf_0_clk_cross_1_channel`` at (803.88, 566.62), 7.66 mV of it in the top
-======= ============================================== ========================================================================================
+======= ================================================ ========================================================================================
+Net     Worst drop                                       Place
+======= ================================================ ========================================================================================
+VDD_AON 3.34 mV                                          ``_11646_`` at (2352.48, 679.98), the top's grid alone
+VDD_PL  6.19 mV                                          ``u_plane1/_12848_`` at (1423.68, 577.92), 5.30 mV of it in the top
+VSS     10.09 mV (10.25 mV with the levels' worst added) ``u_plane3/clkbuf_leaf_9__00132_`` at (4291.72, 400.38), 9.18 mV of it in the top
+======= ================================================ ========================================================================================
 
 Clocks and port budgets
 -----------------------
@@ -216,11 +216,11 @@ Spare cells
 
 Both levels carry spare cells for a metal-only change after tape-out. They stand in groups of 23, each with four scan flip-flops and gates of the kinds that ECO 1 and ECO 2 used (inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer), plus a drive-2 NAND, a drive-2 NOR and a drive-4 buffer for long new nets. A drive-2 NOR with one input left on its tie serves as a drive-2 inverter. The Spare cells section of the Kasama-NIF specification lists the cells of a group.
 
-Each plane holds 11 groups (253 spares) spread over its core. The top holds 13 groups (299 spares) over five regions: its center, the south channel on either side of it and the north rows on either side of it, and every region that holds logic has at least one group. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. Every spare of release 2.0 is free.
+Each plane holds 11 groups (253 spares) spread over its core. The top holds 13 groups (299 spares) over five regions: its center, the south channel on either side of it and the north rows on either side of it, and every region that holds logic has at least one group. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. Every spare of release 2.0.1 is free.
 
 A spare's inputs are tied, ``RESET_B`` high and every other input low, through tie cells that it shares with up to seven other loads nearby. Its outputs are open. A spare flip-flop is a sink of the clock tree like any register, on its region's tap inside a plane and on the core tree at the top, so it runs on ``clk`` and needs no clock change when you use it. It is not scanned. Its ``SCD`` and ``SCE`` are tied low, its ``D`` low and its ``RESET_B`` high, and it is on no scan chain, so a spare flip-flop that you use stays out of the chain files and the scan test.
 
-Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 343.6 um away in a plane and 1284.8 um at the top. At the slow corner a net to it takes 0.648 ns from an ``sg13g2_nand2_1`` and 0.408 ns from an ``sg13g2_nand2_2`` in a plane, and 1.893 ns and 1.131 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
+Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 335.6 um away in a plane and 1293.5 um at the top. At the slow corner a net to it takes 0.643 ns from an ``sg13g2_nand2_1`` and 0.403 ns from an ``sg13g2_nand2_2`` in a plane, and 1.904 ns and 1.133 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
 
 To use a spare in a metal-only change:
 

@@ -1,7 +1,7 @@
 Kasama-NIF interface
 ====================
 
-This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone. It describes release 2.0, the 1,200 MT/s speed grade, which has the function of release 1.3 at 150 MHz. The fields that release 1.3 added to PLANE_STATUS and CA_ERROR are marked "from release 1.3".
+This page gives every port and register of the block, at both levels, and the outcome wherever two requests meet on one address or resource. You can verify the block from this page and the specification alone. It describes release 2.0.1, the 1,200 MT/s speed grade, which has the function of release 1.3 at 150 MHz with the repairs of release 2.0.1. The fields that release 1.3 added to PLANE_STATUS and CA_ERROR are marked "from release 1.3".
 
 Conventions
 -----------

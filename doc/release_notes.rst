@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with six faults mended in the RTL, the constraints and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 421fc5b (runs S-30 and S-31, record ``runs/s30_s31_release_2_0_1.rst``). Each fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+
+- A plane counts the array controller's ``acN_busy``, registered, as array busy, so after a core reset a transfer no longer starts under a running program or read page, the plane reads array busy and not idle, and a power-down waits for the operation.
+- The AXI port notes a core reset of any width as it asserts and answers a waiting access SLVERR. Release 2.0 hung on a pulse of 1 to 3 cycles just after it had accepted an access.
+- The AXI port's handshake and response registers clear as soon as ``axi_rst_n`` falls and release with the synchronized reset, so a reset over a single ``axi_clk`` edge gives no response for the access it dropped.
+- Back-to-back data outs, and back-to-back data ins, to one plane move one DQ beat per cycle across their boundary (0.945 and 0.988 of a beat per cycle before).
+- The AXI registers run on ``clk`` through the clock gate ``u_clock_div.u_gate_axi``, and the divider only makes the clock at the ``axi_clk`` port. Simulations of the RTL and of the netlists now show the AXI port as built: a response moves on the fifth ``axi_clk`` edge after acceptance for a top register, the seventh for a plane access and the ninth for a partial plane write, one ``axi_clk`` cycle later than release 2.0's RTL showed.
+- The north clamps and ``pbN_flush`` are set by a core reset on the edge on which the plane reset acts, through the data input of their own registers, and the north ports are timed in one cycle with no exception. A request or an array command can therefore still move on that edge. The page buffer discards such a request under the flush, and such an array command runs to its end under array busy.
+- The banks of a plane stand 96 um apart (80 before), so the plane's outline is 1,147.68 x 824.04 um and the block's 5,101.44 x 1,028.16 um.
+- The specification, the interface and the integration notes give fourteen rules that they left open or stated wrongly, among them the unnamed register bits, the cycles of ``ptr_done_valid`` and of a verify's end, and the answer to every access that a core reset meets.
+
+================================== ================================================ ================================================
+Figure                             Release 2.0 (S-28, S-29)                         Release 2.0.1 (S-30, S-31)
+================================== ================================================ ================================================
+plane setup / hold at sign-off     +0.232 / +0.089 ns                               +0.299 / +0.093 ns
+top setup / hold at sign-off       +0.440 / +0.063 ns                               +0.181 / +0.091 ns
+flat setup, slow                   +0.163 ns                                        +0.200 ns
+flat hold, func / pl_off / shift   +0.092 / +0.089 / +0.085 ns                      +0.088 / +0.090 / +0.088 ns
+hazard check                       +1.333 ns                                        +0.702 ns
+south links, least room            in +0.231, out +0.141 ns                         in +0.229 ns (xw_data[23], plane 3), out +0.248 ns
+plane register spread, slow / fast 0.160 / 0.075 ns                                 0.440 / 0.147 ns
+plane-top pairs, planes 0 to 3     +0.189, -0.181, +0.194, +0.246 ns                -0.288, +0.354, +0.333, +0.398 ns
+top pairs                          +0.225 ns                                        -0.372 ns
+DQ beats per cycle, one plane      0.945 (data out), 0.988 (data in)                1.000, 1.000
+AXI answer, top register           4th ``axi_clk`` edge in RTL simulation           5th, as in silicon
+cells placed, plane / top          16,806 / 19,010                                  17,502 / 19,195
+cell area, plane / top             295,891 / 334,309 um2                            303,242 / 338,957 um2
+plane utilization, routed          52.18%                                           52.7%
+outline, plane / block             1,146.72 x 820.26 / 5,095.68 x 1,024.38 um       1,147.68 x 824.04 / 5,101.44 x 1,028.16 um
+wire length, plane / top           1,317,300 / 2,243,597 um                         1,356,960 / 2,097,690 um
+global-route overflow              plane 369, top 0                                 plane 1,582, top 0 (all with free tracks)
+power, plane / top                 10.89 / 64.69 mW                                 11.07 / 65.00 mW
+IR, VSS / VDD_PL / VDD_AON         9.28 / 6.60 / 3.51 mV                            10.25 / 6.19 / 3.34 mV
+antenna, strict reading            491 items, 194.4 and 191.6 (A-08)                497 items, 148.5 and 178.8 (A-09)
+top extra-rule DRC                 no marker (E-11)                                 no marker (E-12)
+mutants, plane / top               29 of 30, 20 of 20 each                          29 of 30, 20 of 20; 30 of 30, 20 of 20
+coverage, plane / top              100.0% and 99.4%; 99.4% and 99.3%                the same
+================================== ================================================ ================================================
+
 Release 2.0
 -----------
 

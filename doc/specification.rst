@@ -5,7 +5,7 @@ Kasama-NIF is the separate command-address NAND interface of a four-plane 3D NAN
 
 The block has two levels. The top, ``nif_top``, holds the command path, the DQ crossbar, the registers and the power controller, and is always on (VDD_AON). The plane partition, ``nif_plane``, is hardened once and placed four times (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. Ports and registers are given in the Kasama-NIF interface document. This page gives the behaviour behind them, the timing and power plan, and the floorplan.
 
-This page describes release 2.0, the 1,200 MT/s speed grade. It has the function of release 1.3, with the same cycle behaviour at every port and register, and is built again from the RTL as a new base with every layer new. Release 1.3 added a count of ended verifies to each plane and a sticky flag for a head held by a ready bit to the top, as a metal-only change on release 1.2.2's spare cells. In release 2.0 that function is ordinary RTL, and it is marked "from release 1.3" where it is described. The Kasama-NIF release notes give the history of the releases.
+This page describes release 2.0.1, the 1,200 MT/s speed grade. Release 2.0 has the function of release 1.3 at 150 MHz and is built again from the RTL as a new base with every layer new. Release 2.0.1 mends six faults of release 2.0, so a plane holds its transfers while its array controller is busy, streams back-to-back transfers without a gap, and the AXI port answers every access that a reset meets as these pages state. Release 1.3 added a count of ended verifies to each plane and a sticky flag for a head held by a ready bit to the top, as a metal-only change on release 1.2.2's spare cells. In release 2.0 that function is ordinary RTL, and it is marked "from release 1.3" where it is described. The Kasama-NIF release notes give the history of the releases.
 
 Data flow
 ---------
@@ -193,9 +193,9 @@ The AXI clock gate takes its clock from the core tree, not from the top register
 
 A top register that the tree reaches more than 0.25 ns after the top registers' mean, half the sign-off's 0.5 ns for port registers, is clocked from the latest tree buffer within 300 um that arrives by the mean and drives fewer than 8 pins, padded with ``sg13g2_buf_4`` up to the mean, and the tree buffers left driving nothing are removed. A register that no tree point within reach can clock earlier keeps its place on the tree, and the flow names it in its log. The tree builder keeps its buffers out of the planes' north fences, so a branch to the power controller's isolation register in the north rows between planes 0 and 1 ran four times across plane 1's fence, 450 um each way, and clocked that register 0.53 ns after the mean at sign-off (run S-19). A register behind a clock gate is left to the next move, which keeps it on its gate. On the layout of record no top register came more than 0.25 ns after the mean, so none was moved.
 
-A top clock gate whose registers arrive on average more than 0.06 ns after the top registers' mean is clocked from another point of the ungated tree within 300 um: of the eight latest points that arrive before its clock pin does now, the one that lands the pin nearest its target, earlier by the excess, is kept, and the gate stays where no point brings it nearer. The tree builder balances gated against free branches coarsely, and the crossbar's gated branches came 0.07 to 0.12 ns late. On the layout of record 3 of 26 gates were moved and one kept.
+A top clock gate whose registers arrive on average more than 0.06 ns after the top registers' mean is clocked from another point of the ungated tree within 300 um: of the eight latest points that arrive before its clock pin does now, the one that lands the pin nearest its target, earlier by the excess, is kept, and the gate stays where no point brings it nearer. The tree builder balances gated against free branches coarsely, and the crossbar's gated branches came 0.07 to 0.16 ns late. On the layout of record 5 of 27 gates were moved and none kept.
 
-The planes' clock pins are not moved. The top's tree stage estimates them up to 0.07 ns earlier than the routed layout gives them, so a move there made nothing better, and plane 3's registers come 0.10 ns after the top's on the layout of record (README, Open).
+The planes' clock pins are not moved. The top's tree stage estimates them up to 0.07 ns earlier than the routed layout gives them, so a move there made nothing better, and the pairs across the planes' edges reach +0.398 ns at the slow corner on the layout of record (README, Open).
 
 The divider now clocks ahead of its neighbour on the scan chain, so a delay cell (``sg13g2_dlygate4sd3_1``) stands ahead of that neighbour's scan input. Without it, hold repair would pad the divider's output, which also starts the AXI clock.
 
@@ -708,7 +708,7 @@ The top's center holds 75% of the top's cells at 46.7%, the share of the cell ar
 
 C is rounded up to whole sites. The plane takes C as the top's derivation gives it, and the top then builds the strip from the plane's abstract.
 
-The plane's die is 1,146.72 x 820.26 um, with a center side of 342.64 um. The top's center is 429.12 um wide, and the top's die is 5,095.68 x 1,024.38 um.
+The plane's die is 1,147.68 x 824.04 um, with a center side of 343.60 um. The top's center is 431.04 um wide, and the top's die is 5,101.44 x 1,028.16 um.
 
 The floorplan check accepts the block's aspect within 5% of 5:1 and channels of at most 40 um. The specification's outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change. The check judges the plane's utilization twice: at placement, with the growth still to come counted on the placed cells, and on the routed plane. At placement the clock tree and repair are not yet in, so the placed cells alone read well under 52% on a plane that will fill its core once routed.
 
@@ -797,7 +797,7 @@ The top alone times its ports against a top register near its own mean clock arr
 - Every setup path that ends in the top within 0.05 ns of the flat margin of +0.15 ns has the top's cells on it sized up in the same way, until the top's own slack at its endpoint has gained the shortfall and the guard.
 - The top cell that drives a plane pin whose flat slew is over 0.60 ns is sized up two steps at most, below the planes' views' limit of 0.63 ns. A delay cell at a plane pin starts at ``sg13g2_buf_2``, because a plane pin's load hides a wire inside the plane: a drive-1 buffer on plane 2's ``scan_in[1]`` left a slew of 0.74 ns at sign-off.
 
-Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 23 delay cells and sizes up 8 cells (245 and 22 in the first run of record, 116 and 16 in release 1.2.2).
+Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 34 delay cells and sizes up 8 cells (23 and 8 in release 2.0, 116 and 16 in release 1.2.2).
 
 Spare cells
 -----------
@@ -843,40 +843,40 @@ Each logic cell is served by the group nearest to it by Manhattan distance. ``ma
      - ``nif_top`` median
      - ``nif_top`` largest
    * - farthest logic cell served, um
-     - 272.4
-     - 343.6
-     - 705.8
-     - 1284.8
+     - 274.6
+     - 335.6
+     - 706.9
+     - 1293.5
    * - net from ``sg13g2_nand2_1``, ns
-     - 0.517
-     - 0.648
-     - 1.084
-     - 1.893
+     - 0.465
+     - 0.643
+     - 1.102
+     - 1.904
    * - net from ``sg13g2_nand2_2``, ns
-     - 0.339
-     - 0.408
-     - 0.644
-     - 1.131
+     - 0.300
+     - 0.403
+     - 0.654
+     - 1.133
    * - net from ``sg13g2_nor2_1``, ns
-     - 0.636
-     - 0.806
-     - 1.385
-     - 2.419
+     - 0.591
+     - 0.790
+     - 1.405
+     - 2.438
    * - net from ``sg13g2_nor2_2``, ns
-     - 0.393
-     - 0.474
-     - 0.788
-     - 1.371
+     - 0.359
+     - 0.472
+     - 0.792
+     - 1.379
    * - net from ``sg13g2_buf_2``, ns
-     - 0.291
-     - 0.335
-     - 0.502
-     - 0.847
+     - 0.284
+     - 0.329
+     - 0.496
+     - 0.849
    * - net from ``sg13g2_buf_4``, ns
-     - 0.268
-     - 0.295
-     - 0.396
-     - 0.651
+     - 0.259
+     - 0.289
+     - 0.390
+     - 0.649
 
 The report lists every group. The top's groups in the south channel and the north rows each serve a strip over 2 mm long, so a net from one of them to the far end of its strip takes well over a nanosecond from a drive-1 gate, and an ECO there should take the drive-2 gates or the ``sg13g2_buf_4``, or a group of the center.
 
@@ -933,48 +933,48 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - ``nif_top``
      - Block
    * - logic from synthesis
-     - 9,286
-     - 8,332
-     - 46,192
+     - 9,665
+     - 8,442
+     - 47,102
    * - tie cells
-     - 801
-     - 423
-     - 3,627
+     - 803
+     - 429
+     - 3,641
    * - clock tree buffers
-     - 901
-     - 974
-     - 4,578
+     - 857
+     - 867
+     - 4,295
    * - clock gates
      - 75
-     - 30
-     - 330
+     - 31
+     - 331
    * - isolation clamps
      - 0
      - 920
      - 920
    * - setup and design repair
-     - 4,951
-     - 4,926
-     - 22,188
+     - 4,356
+     - 5,163
+     - 22,587
    * - hold repair and ECO
-     - 389
-     - 1,626
-     - 3,182
+     - 974
+     - 969
+     - 4,865
    * - port buffers
-     - 444
+     - 449
      - 984
-     - 2,760
+     - 2,780
    * - antenna diodes
-     - 58
-     - 1,082
-     - 1,314
+     - 70
+     - 1,091
+     - 1,371
    * - spare cells
      - 253
      - 299
      - 1,311
    * - placed standard cells
-     - 16,806
-     - 19,010
-     - 86,234
+     - 17,502
+     - 19,195
+     - 89,203
 
 Release 1.3, like release 1.2.2, placed 80,595 standard cells and eight banks, of which 50,830 came from synthesis, against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).

@@ -1,20 +1,20 @@
 name,figure,value
 nif_plane,bench_dq_beats_per_cycle,1
-nif_plane,bench_power_from_ns,22877.7
-nif_plane,bench_power_to_ns,115022
+nif_plane,bench_power_from_ns,23930.9
+nif_plane,bench_power_to_ns,116075
 nif_plane,bench_read_latency_cycles,11
-nif_plane,cell_area_um2,295891
-nif_plane,core_area_um2,924137
-nif_plane,die_area_um2,940609
+nif_plane,cell_area_um2,303242
+nif_plane,core_area_um2,929220
+nif_plane,die_area_um2,945734
 nif_plane,excepted_endpoints,0
 nif_plane,exceptions,2
-nif_plane,hold_slack_ns,0.089236
+nif_plane,hold_slack_ns,0.092754
 nif_plane,period_ns,6.666
-nif_plane,power_mw,10.893
-nif_plane,setup_slack_ns,0.232334
-nif_plane,synth_cells,10479
-nif_plane,timed_endpoints,10232
-nif_plane,wire_length_um,1.3173e+06
+nif_plane,power_mw,11.0712
+nif_plane,setup_slack_ns,0.299054
+nif_plane,synth_cells,10661
+nif_plane,timed_endpoints,10244
+nif_plane,wire_length_um,1.35696e+06
 nif_plane-eco1,bench_dq_beats_per_cycle,1
 nif_plane-eco1,bench_power_from_ns,25740
 nif_plane-eco1,bench_power_to_ns,129412
@@ -48,23 +48,23 @@ nif_plane-eco2,synth_cells,10369
 nif_plane-eco2,timed_endpoints,10228
 nif_plane-eco2,wire_length_um,1.29228e+06
 nif_top,bench_dq_beats_per_cycle,1
-nif_top,bench_power_from_ns,22877.7
-nif_top,bench_power_to_ns,115022
+nif_top,bench_power_from_ns,23930.9
+nif_top,bench_power_to_ns,116075
 nif_top,bench_read_latency_cycles,11
-nif_top,cell_area_um2,334309
-nif_top,core_area_um2,5.18139e+06
-nif_top,die_area_um2,5.21991e+06
-nif_top,excepted_endpoints,2936
+nif_top,cell_area_um2,338957
+nif_top,core_area_um2,5.20653e+06
+nif_top,die_area_um2,5.2451e+06
+nif_top,excepted_endpoints,2362
 nif_top,exceptions,14
-nif_top,hold_slack_ns,0.06316
+nif_top,hold_slack_ns,0.091303
 nif_top,max_delays_ns,6.666
 nif_top,multicycles,3
 nif_top,period_ns,6.666
-nif_top,power_mw,64.6852
-nif_top,setup_slack_ns,0.440443
-nif_top,synth_cells,9288
-nif_top,timed_endpoints,17990
-nif_top,wire_length_um,2.2436e+06
+nif_top,power_mw,65.0042
+nif_top,setup_slack_ns,0.180842
+nif_top,synth_cells,9399
+nif_top,timed_endpoints,18060
+nif_top,wire_length_um,2.09769e+06
 nif_top-eco1,bench_dq_beats_per_cycle,1
 nif_top-eco1,bench_power_from_ns,25740
 nif_top-eco1,bench_power_to_ns,129412
