@@ -4,7 +4,7 @@ Release notes
 Release 2.0.1
 -------------
 
-Release 2.0.1 is release 2.0 with six faults mended in the RTL, the constraints and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 421fc5b (runs S-30 and S-31, record ``runs/s30_s31_release_2_0_1.rst``). Each fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+Release 2.0.1 is commit b668cb8, tagged ``v2.0.1``. It is release 2.0 with six faults mended in the RTL, the constraints and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 421fc5b (runs S-30 and S-31, record ``runs/s30_s31_release_2_0_1.rst``). Each fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
 
 - A plane counts the array controller's ``acN_busy``, registered, as array busy, so after a core reset a transfer no longer starts under a running program or read page, the plane reads array busy and not idle, and a power-down waits for the operation.
 - The AXI port notes a core reset of any width as it asserts and answers a waiting access SLVERR. Release 2.0 hung on a pulse of 1 to 3 cycles just after it had accepted an access.

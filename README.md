@@ -8,7 +8,7 @@ The block is 5,101.44 x 1,028.16 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 2.0.1 is release 2.0 with six faults mended and laid out again at both levels. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 421fc5b with an empty build folder, which took 29 minutes (records `runs/s30_s31_release_2_0_1.rst` and `runs/extra_bench_before_after.txt`). Every figure here comes from that run unless a row names another. The commits after 421fc5b change documents and run records alone. Both levels are signed off (S-30, S-31). The project's checks pass but for the clock skew check, which fails further than in release 2.0 (Open).
+Release 2.0.1 is commit b668cb8, tagged `v2.0.1`: release 2.0 with six faults mended and laid out again at both levels. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 421fc5b with an empty build folder, which took 29 minutes (records `runs/s30_s31_release_2_0_1.rst` and `runs/extra_bench_before_after.txt`). Every figure here comes from that run unless a row names another. The commits after 421fc5b change documents and run records alone, and those after b668cb8 only the text that names it. Both levels are signed off (S-30, S-31). The project's checks pass but for the clock skew check, which fails further than in release 2.0 (Open).
 
 The repairs, each with a run of the extra bench `nif_top_extra_tb` that fails on release 2.0's RTL and passes here (`tb/README.rst`):
 
