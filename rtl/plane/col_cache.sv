@@ -25,7 +25,7 @@ module col_cache (
   logic [9:0]       fill_ptr;
   logic [9:0]       drain_ptr;
   logic [9:0]       reserved;
-  logic [11:0]      issue_left;
+  logic [12:0]      issue_left;
 
   // holding register
   logic             hold_valid;
@@ -162,8 +162,7 @@ module col_cache (
       fill_ptr <= fill_ptr + 10'(fill_valid);
       drain_ptr <= drain_ptr + 10'(issue);
       reserved <= reserved + 10'(reserve) - 10'(issue);
-      if (drain_start) issue_left <= {1'b0, drain_count} + 12'd1;
-      else issue_left <= issue_left - 12'(issue);
+      issue_left <= issue_left - 13'(issue) + (drain_start ? {2'b0, drain_count} + 13'd1 : 13'd0);
     end
   end
 
@@ -232,7 +231,8 @@ module col_cache (
       assert (!(fill_hold && hold_valid && !hold_write));
       assert (!(reserve && !fill_space));
       assert (!(drain_take && !drain_valid));
-      assert (!(drain_start && issue_left != 12'(issue)));
+      // a drain start adds one transfer's words behind at most one other's
+      assert (!(drain_start && issue_left > 13'd2048));
     end
   end
 

@@ -159,6 +159,8 @@ module plane_ctrl
   logic                drain_next;
   logic                drain_begin;
   logic                drain_end;
+  logic                cache_ahead;
+  logic                cache_started;
   logic                end_hold;
   logic                array_send;
   logic                tx_clk;
@@ -370,8 +372,21 @@ module plane_ctrl
   assign drain_end = (pb_tx_valid && pb_tx_ready && tx_last) || (xr_valid && xr_ready && xr_last);
   assign drain_load = drain_begin;
   assign drain_skip = (drain_kind == KIND_IN);
-  assign cache_drain_start = drain_begin;
   assign cache_drain_count = fill_count;
+
+  // Count the words of the transfer on the fill side into the cache's reads
+  // while the drain before it still runs. The cache reads them in order
+  // behind that drain's words as they are written, so that its first words
+  // wait in the drain queue when its drain begins and the cache's read
+  // latency falls inside the drain before it.
+  assign cache_ahead = drain_next && drain_active && !drain_begin && !cache_started;
+  assign cache_drain_start = (drain_begin && !cache_started) || cache_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) cache_started <= 1'b0;
+    else if (drain_begin) cache_started <= 1'b0;
+    else if (cache_ahead) cache_started <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
