@@ -78,7 +78,6 @@ module axi_port (
   logic        read_done;
   logic        accept_open;
   logic        active_q;
-  logic        ready_rst_n;
   logic        core_reset_q;
 
   assign aw_take = axi_awvalid & awready_q;
@@ -163,12 +162,12 @@ module axi_port (
     else core_reset_q <= core_reset_q & (state_next == A_WAIT);
   end
 
-  // The ready flops also clear on the core reset itself, because a
-  // registered ready would otherwise take one more beat after it asserts.
-  assign ready_rst_n = port_rst_n & core_rst_n;
-
-  always_ff @(posedge axi_clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // The readies change on axi_clk edges alone. A core reset clears them
+  // through core_active on the first axi_clk edge after it asserts, so a beat
+  // that they take on that edge waits in the held registers for the end of
+  // the reset and then runs.
+  always_ff @(posedge axi_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
