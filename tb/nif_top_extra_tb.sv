@@ -1219,6 +1219,133 @@ module nif_top_extra_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // in_stream: back-to-back short data ins to one plane
+
+  // Groups of data ins of one size to plane 0, back to back on CA, each with
+  // its words on DQ as soon as dqi_ready allows. From the first word of the
+  // second data in of a group, DQ must take one word a cycle. A data out of
+  // the group's columns then reads the words back.
+  localparam int STREAM_SIZES [4] = '{8, 16, 32, 64};
+  localparam int STREAM_WORDS = 192;
+  localparam int STREAM_BASE = 256;
+
+  task automatic test_in_stream();
+    int size;
+    int count;
+    int first;
+    int words;
+    int base;
+    logic [63:0] want;
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 1;
+    end
+    power_up();
+    reg_expect(plane_addr(0, REG_REMAP_COUNT), 32'h0, 32'h7F, "REMAP_COUNT after the power-up");
+    reg_write(REG_PLANE_READY, 32'hF, "PLANE_READY");
+    for (int g = 0; g < 4; g++) begin
+      size = STREAM_SIZES[g];
+      count = STREAM_WORDS / size;
+      base = STREAM_BASE + STREAM_WORDS * g;
+      first = dqi_cycle.size();
+      words = dqo_cycle.size();
+      note($sformatf("%0d data ins of %0d columns to plane 0", count, size));
+      for (int t = 0; t < count; t++) send(OP_DATA_IN, 0, 16'h0040, base + size * t, size - 1, size * t);
+      wait_dq(words, $sformatf("data ins of %0d", size));
+      check_one_per_cycle(dqi_cycle, first + size, first + STREAM_WORDS - 1, size,
+                          $sformatf("dqi of %0d-word data ins from the second", size));
+      send(OP_DATA_OUT, 0, 16'h0040, base, STREAM_WORDS - 1);
+      wait_dq(words + STREAM_WORDS, $sformatf("data out of the %0d-word data ins", size));
+      for (int i = 0; i < STREAM_WORDS; i++) begin
+        want = program_word(size * (i / size) + seed, i % size, FILL_MIXED);
+        if (dqo_word[words + i] !== want) begin
+          fail($sformatf("data out of the %0d-word data ins: word %0d reads %h, expected %h", size, i,
+                         dqo_word[words + i], want));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // axi_ready_edges: AXI outputs across core resets at random phases
+
+  // Every AXI output of the port may change on a rising axi_clk edge alone,
+  // or while axi_rst_n or por_n is low. Each rising clk edge compares the
+  // outputs a quarter cycle after it with those after the edge before.
+  bit          edge_watch = 1'b0;
+  int          edge_changes = 0;
+  logic [71:0] axi_out_last;
+
+  always @(posedge clk) begin
+    logic [71:0] now;
+    bit reset_low;
+    reset_low = (axi_rst_n !== 1'b1) || (por_n !== 1'b1);
+    #(period_ns / 4.0);
+    now = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata};
+    if (edge_watch && !reset_low && axi_rst_n === 1'b1 && por_n === 1'b1 && axi_clk !== 1'b1
+        && now !== axi_out_last) begin
+      edge_changes++;
+      if (edge_changes <= 5)
+        fail($sformatf("AXI outputs change on the clk edge of cycle %0d, which is no axi_clk edge: %h to %h",
+                       cycle, axi_out_last, now));
+    end
+    axi_out_last = now;
+  end
+
+  localparam int READY_RESETS = 16;
+
+  // draws of the run, from its seed
+  int unsigned draw_state = 0;
+
+  function automatic int draw(int low, int high);
+    if (draw_state == 0) draw_state = 32'(seed) * 32'd2654435761 + 32'd1;
+    draw_state = draw_state * 32'd1103515245 + 32'd12345;
+    return low + int'((draw_state >> 8) % 32'(high - low + 1));
+  endfunction
+
+  task automatic test_axi_ready_edges();
+    int ids [$];
+    int phase;
+    int width;
+    bit answered;
+    logic [31:0] count;
+    power_up();
+    edge_watch = 1;
+    for (int r = 0; r < READY_RESETS; r++) begin
+      // the port idle with its readies high, then rst_n falls at a random phase
+      wait_cycles(20);
+      phase = draw(0, 7);
+      width = draw(1, 6);
+      repeat (phase) @(posedge clk);
+      fork
+        core_pulse_here(width);
+        begin
+          // a top register read and a write started around the reset
+          repeat (draw(0, 3)) @(posedge clk);
+          ids.push_back(queue_access(0, REG_ISSUE_COUNT));
+          ids.push_back(queue_access(1, REG_CA_ERROR, 32'h7));
+        end
+      join
+      foreach (ids[i]) begin
+        wait_access(ids[i], 200, answered);
+        if (!answered) begin
+          fail($sformatf("access %0d started around core reset %0d gets no answer", ids[i], r));
+          give_up();
+        end
+        if (result_resp[ids[i]] != RESP_OKAY && result_resp[ids[i]] != RESP_SLVERR)
+          fail($sformatf("access %0d around core reset %0d answered %s", ids[i], r, resp_name(result_resp[ids[i]])));
+      end
+      ids.delete();
+      wait_power(PWR_ON, $sformatf("power up after core reset %0d", r));
+    end
+    reg_read(REG_ISSUE_COUNT, count, "ISSUE_COUNT after the resets");
+    note($sformatf("%0d core resets, %0d clk edges off axi_clk on which the AXI outputs changed", READY_RESETS,
+                   edge_changes));
+    edge_watch = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // answer_timing: the axi_clk edge on which each response moves
 
   // Edges from the one that takes the access (the later beat of a write) to
@@ -1356,6 +1483,8 @@ module nif_top_extra_tb;
       "core_reset_pulse": test_core_reset_pulse();
       "axi_reset_edge": test_axi_reset_edge();
       "one_plane_stream": test_one_plane_stream();
+      "in_stream": test_in_stream();
+      "axi_ready_edges": test_axi_ready_edges();
       "answer_timing": test_answer_timing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
