@@ -1306,12 +1306,15 @@ module nif_top_extra_tb;
 
   task automatic test_axi_ready_edges();
     int ids [$];
+    int fall_edges;
+    int late_taken;
     int phase;
     int width;
     bit answered;
     logic [31:0] count;
     power_up();
     edge_watch = 1;
+    late_taken = 0;
     for (int r = 0; r < READY_RESETS; r++) begin
       // the port idle with its readies high, then rst_n falls at a random phase
       wait_cycles(20);
@@ -1320,6 +1323,11 @@ module nif_top_extra_tb;
       repeat (phase) @(posedge clk);
       fork
         core_pulse_here(width);
+        begin
+          // the axi_clk edges up to rst_n's fall, a quarter cycle after this clk edge
+          #(period_ns / 4.0);
+          fall_edges = axi_edges + ((axi_clk === 1'b1) ? 1 : 0);
+        end
         begin
           // a top register read and a write started around the reset
           repeat (draw(0, 3)) @(posedge clk);
@@ -1335,13 +1343,19 @@ module nif_top_extra_tb;
         end
         if (result_resp[ids[i]] != RESP_OKAY && result_resp[ids[i]] != RESP_SLVERR)
           fail($sformatf("access %0d around core reset %0d answered %s", ids[i], r, resp_name(result_resp[ids[i]])));
+        // a top register access taken after rst_n fell waits for the reset and runs
+        else if (result_accept[ids[i]] > fall_edges && result_resp[ids[i]] != RESP_OKAY)
+          fail($sformatf("access %0d taken %0d axi_clk edges after rst_n fell in core reset %0d answered %s", ids[i],
+                         result_accept[ids[i]] - fall_edges, r, resp_name(result_resp[ids[i]])));
+        else if (result_accept[ids[i]] > fall_edges)
+          late_taken++;
       end
       ids.delete();
       wait_power(PWR_ON, $sformatf("power up after core reset %0d", r));
     end
     reg_read(REG_ISSUE_COUNT, count, "ISSUE_COUNT after the resets");
-    note($sformatf("%0d core resets, %0d clk edges off axi_clk on which the AXI outputs changed", READY_RESETS,
-                   edge_changes));
+    note($sformatf("%0d core resets, %0d accesses taken after rst_n fell, %0d clk edges off axi_clk on which the AXI outputs changed",
+                   READY_RESETS, late_taken, edge_changes));
     edge_watch = 0;
   endtask
 
