@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 stage_begin final
 
-open_checkpoint drt
+open_checkpoint skew
 read_constraints_with_tree
 
 # fill cells alone, since decap cells break Metal1 spacing on this kit

@@ -10,11 +10,11 @@ PLANE_LAYOUT_NETLIST ?= $(or $(PLANE_SYNTH_DIR),build/synth/nif_plane)/synth.v
 PLANE_LAYOUT_SDC ?= constraints/nif_plane/nif_plane.sdc
 PLANE_FLOW = flow/nif_plane
 PLANE_SCRIPTS = $(addprefix flow/common/,flow.tcl checks.tcl scan.tcl ties.tcl spares.tcl top_planes.tcl) $(PLANE_FLOW)/settings.tcl $(LAYOUT_TOOL_HOOKS)
-PLANE_STAGES = floorplan pdn place cts grt drt final
+PLANE_STAGES = floorplan pdn place cts grt drt skew final
 PLANE_CORNERS = slow fast typ
 
 plane_env = LAYOUT_DIR=$(PLANE_LAYOUT_DIR) LAYOUT_NETLIST=$(PLANE_LAYOUT_NETLIST) \
-    LAYOUT_SDC=$(PLANE_LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+    LAYOUT_SDC=$(PLANE_LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SKEW_THREADS=$(PNR_THREADS)
 plane_sum = $(PLANE_LAYOUT_DIR)/sums/$(1).md5
 plane_log = $(PLANE_LAYOUT_DIR)/logs/$(1).log
 
@@ -25,7 +25,8 @@ plane_inputs_place = $(PLANE_LAYOUT_DIR)/pdn.odb $(PLANE_LAYOUT_SDC)
 plane_inputs_cts = $(PLANE_LAYOUT_DIR)/place.odb $(PLANE_LAYOUT_SDC)
 plane_inputs_grt = $(PLANE_LAYOUT_DIR)/cts.odb $(PLANE_LAYOUT_SDC)
 plane_inputs_drt = $(PLANE_LAYOUT_DIR)/grt.odb $(PLANE_LAYOUT_SDC)
-plane_inputs_final = $(PLANE_LAYOUT_DIR)/drt.odb $(PLANE_LAYOUT_SDC)
+plane_inputs_skew = $(PLANE_LAYOUT_DIR)/drt.odb $(PLANE_LAYOUT_SDC) $(PLANE_FLOW)/skew_pass.tcl flow/common/skew_trim.tcl
+plane_inputs_final = $(PLANE_LAYOUT_DIR)/skew.odb $(PLANE_LAYOUT_SDC)
 plane_inputs_gds = $(PLANE_LAYOUT_DIR)/final.odb flow/common/def2gds.py
 plane_inputs_view = $(PLANE_LAYOUT_DIR)/final.odb $(PLANE_LAYOUT_SDC) $(PLANE_FLOW)/abstract.tcl $(PLANE_SCRIPTS)
 
@@ -38,7 +39,7 @@ $(call plane_sum,$(1)): $(2) plane-inputs
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "layout: $(1) inputs changed"; fi
 endef
 
-PLANE_PROGRESS = '^== \|^outline\|^bank\|^pins:\|^scan:\|^constraints:\|^macros:\|^supplies:\|^placement:\|^routing:\|^[a-z]*: die\|setup at\|hold at\|Error\|ERROR'
+PLANE_PROGRESS = '^pass \|^== \|^outline\|^bank\|^pins:\|^scan:\|^constraints:\|^macros:\|^supplies:\|^placement:\|^routing:\|^[a-z]*: die\|setup at\|hold at\|Error\|ERROR'
 
 define plane_stage
 $(PLANE_LAYOUT_DIR)/$(1).odb: SHELL := /bin/bash

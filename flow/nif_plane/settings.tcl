@@ -196,5 +196,24 @@ set PORT_ANTENNA_MARGIN 15
 # detailed route
 set DETAILED_ROUTE_ITERATIONS 64
 
+# clock skew trim on the routed layout (skew.tcl, flow/common/skew_trim.tcl):
+# each sink within the window of its target at the setup corner, by moving
+# branches to tree points within the reach that take no more than the
+# fanout limit's loads, or by pads of about the pad delay each; a point
+# serves where it comes within half the shift of the wanted arrival, with
+# the wire delay per um as the estimate of the route to it
+set SKEW_PASSES 8
+set SKEW_THREADS [flow_env SKEW_THREADS 4]
+set SKEW_WINDOW 0.06
+set SKEW_REACH 150
+set SKEW_MAX_LOADS 8
+set SKEW_WIRE_DELAY 0.0004
+set SKEW_POINT_GAIN 0.5
+set SKEW_PAD_CELL sg13g2_buf_2
+set SKEW_PAD_DELAY 0.10
+set SKEW_BUFFER_PATTERN sg13g2_buf_*
+set SKEW_GATE_PATTERN sg13g2_slgcp*
+set SKEW_ANTENNA_MARGIN $PORT_ANTENNA_MARGIN
+
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
