@@ -149,20 +149,51 @@ proc skew_descendants {name} {
   return $found
 }
 
+# Whether the box between two points meets a macro: a wire between them
+# would have to go round it, far beyond the estimate
+proc skew_across_macro {x y px py} {
+  if {![info exists ::skew_macros]} {
+    set ::skew_macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::skew_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set x0 [expr {min($x, $px)}]
+  set x1 [expr {max($x, $px)}]
+  set y0 [expr {min($y, $py)}]
+  set y1 [expr {max($y, $py)}]
+  foreach box $::skew_macros {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The tree point from which a branch's input reaches the wanted arrival:
 # a buffer of the same domain, outside the branch, within reach, with room
-# for one more load, and whose net drives no sink without a target
-proc skew_best_point {name wanted} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
+# for one more load, with no macro between, and whose net drives no sink
+# without a target
+proc skew_best_point {name wanted {reach ""}} {
+  set inst [[ord::get_db_block] findInst $name]
   lassign [skew_location $inst] x y
-  set dbu [$block getDbUnitsPerMicron]
-  set domain [skew_domain $name]
-  set inside {}
-  foreach below [skew_descendants $name] {
-    dict set inside $below 1
+  return [skew_best_point_at $x $y [skew_domain $name] [skew_descendants $name] $::skew_parent($name) $wanted $reach]
+}
+
+proc skew_best_point_at {x y domain below current wanted {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::SKEW_REACH
   }
-  set current $::skew_parent($name)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inside {}
+  foreach name $below {
+    dict set inside $name 1
+  }
   set best ""
   set best_miss 1e9
   foreach candidate [array names ::skew_input] {
@@ -188,7 +219,7 @@ proc skew_best_point {name wanted} {
     }
     lassign [skew_location $point] px py
     set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
-    if {$distance > $::SKEW_REACH} {
+    if {$distance > $reach || [skew_across_macro $x $y $px $py]} {
       continue
     }
     set out [get_pins "$candidate/[[[skew_driver_iterm $point] getMTerm] getName]"]
@@ -224,6 +255,12 @@ proc skew_plan_shift {name shift} {
   }
   set wanted [expr {$now + $shift}]
   lassign [skew_best_point $name $wanted] point miss
+  # a branch that no near point serves may take a longer wire, where it
+  # drives no more than a few loads
+  if {($point eq "" || $miss >= $::SKEW_POINT_GAIN * abs($shift)) && $::SKEW_FAR_REACH > $::SKEW_REACH
+      && [llength [skew_descendants $name]] <= $::SKEW_FAR_CELLS} {
+    lassign [skew_best_point $name $wanted $::SKEW_FAR_REACH] point miss
+  }
   if {$point ne "" && $miss < $::SKEW_POINT_GAIN * abs($shift)} {
     dict set ::skew_touched $point 1
     dict set ::skew_touched $::skew_parent($name) 1
@@ -255,7 +292,16 @@ proc skew_visit {name} {
   }
   set leaf [expr {[llength $::skew_children($name)] == 0}]
   if {!$::skew_sub_fixed($name) && $::skew_parent($name) ne "" && ($high - $low <= 2 * $::SKEW_WINDOW || $leaf)} {
-    set plan [skew_plan_shift $name [expr {-($low + $high) / 2.0}]]
+    # the least shift that brings a branch into the inner half of the
+    # window, where it fits there, so that the hold margins left by the
+    # tree move as little as they can; a wider branch is centred
+    set half [expr {$::SKEW_WINDOW / 2.0}]
+    if {$high - $low <= 2 * $half} {
+      set shift [expr {$low < -$half ? -$half - $low : $half - $high}]
+    } else {
+      set shift [expr {-($low + $high) / 2.0}]
+    }
+    set plan [skew_plan_shift $name $shift]
     if {[llength $plan] > 0} {
       lappend ::skew_plan {*}$plan
       return
@@ -403,11 +449,18 @@ proc skew_route {changed net_names report_prefix} {
       lappend held $inst
     }
   }
+  # a level may fence or hold cells of its own first
+  if {[info procs ::skew_before_placement] ne ""} {
+    skew_before_placement
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   global_connect
+  if {[info procs ::skew_after_placement] ne ""} {
+    skew_after_placement
+  }
   check_placed
   set cleared 0
   foreach name $net_names {
@@ -432,6 +485,9 @@ proc skew_route {changed net_names report_prefix} {
   if {$antennas > 0} {
     repair_antennas $::ANTENNA_CELL -ratio_margin $::SKEW_ANTENNA_MARGIN -diode_only
     global_connect
+    if {[info procs ::skew_after_placement] ne ""} {
+      skew_after_placement
+    }
     check_placed
     detailed_route {*}$route_args
   }

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 stage_begin eco
 
-open_checkpoint drt
+open_checkpoint skew
 read_constraints_with_tree
 read_constraints $FUNC_SDC_FILE
 # hold is timed with test_mode and scan_en free, as hold repair times it

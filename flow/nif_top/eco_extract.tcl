@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 stage_begin eco_extract
 
-open_checkpoint drt [list $HOLD_CORNER]
+open_checkpoint skew [list $HOLD_CORNER]
 set eco_dir [file join $BUILD_DIR eco]
 file mkdir $eco_dir
 write_verilog [file join $eco_dir drt.v]

@@ -198,6 +198,30 @@ set AXI_CLOCK_PAD sg13g2_buf_4
 set GATE_CLOCK_TOLERANCE 0.06
 set GATE_CLOCK_REACH 300
 set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
+# Clock skew trim on the routed layout (skew.tcl, flow/common/skew_trim.tcl;
+# the plane's settings say what each does). The clock divider's registers
+# keep their early clock. The plane's own timing reads its registers'
+# median insertion 0.056 ns longer than the top's timing of a plane clock
+# pin's branch (2.725 against 2.669 ns on the layouts of ebb9d49).
+set SKEW_PASSES 8
+set SKEW_THREADS [flow_env SKEW_THREADS 4]
+set SKEW_WINDOW 0.06
+set SKEW_REACH 150
+# a branch of up to three tree cells, such as a plane's clock gate, its
+# buffer and the plane's clock pin, may take a point up to this far: the
+# trunk to the outer planes is a chain of buffers 150 um apart
+set SKEW_FAR_REACH 600
+set SKEW_FAR_CELLS 3
+set SKEW_MAX_LOADS 8
+set SKEW_WIRE_DELAY 0.0004
+set SKEW_POINT_GAIN 0.5
+set SKEW_PAD_CELL sg13g2_buf_2
+set SKEW_PAD_DELAY 0.10
+set SKEW_BUFFER_PATTERN sg13g2_buf_*
+set SKEW_GATE_PATTERN sg13g2_slgcp*
+set SKEW_FIXED_PATTERN u_clock_div.*
+set SKEW_PLANE_INSERTION_FILE [flow_env TOP_LAYOUT_PLANE_INSERTION build/nif_plane/skew_insertion.txt]
+set SKEW_PLANE_INSERTION_OFFSET -0.056
 # Hold repair aims at the sign-off target of 0.05 ns, because sign-off read
 # the top's hold slack no worse than the flow did in release 1.1.
 set HOLD_SLACK_MARGIN 0.05
@@ -250,6 +274,8 @@ set EXPOSED_OUTPUT_AREA 7.2
 set DETAILED_ROUTE_ITERATIONS 64
 set ANTENNA_ROUNDS 3
 set ANTENNA_MARGIN 10
+# the skew trim mends antennas on its routes with the same margin
+set SKEW_ANTENNA_MARGIN $ANTENNA_MARGIN
 
 # hold ECO on the routed layout
 # Flat timing of both levels reads the hold of the top's ports and plane

@@ -20,7 +20,8 @@ TOP_LAYOUT_ENV = TOP_LAYOUT_DIR=$(TOP_LAYOUT_DIR) TOP_LAYOUT_NETLIST=$(TOP_LAYOU
     TOP_LAYOUT_FUNC_SDC=$(TOP_LAYOUT_FUNC_SDC) \
     TOP_LAYOUT_PLANE_LEF=$(TOP_LAYOUT_PLANE_DIR)/nif_plane.lef \
     TOP_LAYOUT_PLANE_LIB_SLOW=$(TOP_LAYOUT_PLANE_DIR)/nif_plane_slow.lib \
-    TOP_LAYOUT_PLANE_LIB_FAST=$(TOP_LAYOUT_PLANE_DIR)/nif_plane_fast.lib
+    TOP_LAYOUT_PLANE_LIB_FAST=$(TOP_LAYOUT_PLANE_DIR)/nif_plane_fast.lib \
+    TOP_LAYOUT_PLANE_INSERTION=$(TOP_LAYOUT_PLANE_DIR)/skew_insertion.txt SKEW_THREADS=$(TOP_LAYOUT_THREADS)
 TOP_LAYOUT_SCRIPTS = $(LAYOUT_TOOL_HOOKS) flow/nif_top/settings.tcl flow/common/flow.tcl flow/common/checks.tcl \
     flow/common/scan.tcl flow/common/ties.tcl flow/common/spares.tcl flow/common/top_planes.tcl flow/common/top_scan.tcl flow/common/top_checks.tcl
 
@@ -30,7 +31,7 @@ define top_stage
 	@echo "top: $(1), log in $(TOP_LAYOUT_DIR)/logs/$(1).log"
 	@$(TOP_LAYOUT_ENV) $(PNR) -threads $(TOP_LAYOUT_THREADS) -exit flow/nif_top/$(1).tcl \
 	    > $(TOP_LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_LAYOUT_DIR)/logs/$(1).log; exit 1; }
-	@grep -h '^eco:\|^strip:\|^plane \|^pins:\|^scan:\|^taps:\|^planes:\|^center:\|^clamps:\|^routing:\|clock pin at\|setup at\|hold at\|utilization' \
+	@grep -h '^pass \|^eco:\|^strip:\|^plane \|^pins:\|^scan:\|^taps:\|^planes:\|^center:\|^clamps:\|^routing:\|clock pin at\|setup at\|hold at\|utilization' \
 	    $(TOP_LAYOUT_DIR)/logs/$(1).log || true
 endef
 
@@ -39,14 +40,15 @@ $(addprefix $(TOP_LAYOUT_DIR)/placeholder/nif_plane,.lef _slow.lib _typ.lib _fas
 	$(PYTHON) flow/nif_top/placeholder.py $(TOP_LAYOUT_DIR)/placeholder
 
 # Inputs of each stage beyond its own script and the shared ones
-TOP_LAYOUT_STAGES = floorplan pdn place cts grt drt eco final
+TOP_LAYOUT_STAGES = floorplan pdn place cts grt drt skew eco final
 top_inputs_floorplan = $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) $(TOP_LAYOUT_FUNC_SDC) $(TOP_LAYOUT_PLANE_FILES)
 top_inputs_pdn = $(TOP_LAYOUT_DIR)/floorplan.odb
 top_inputs_place = $(TOP_LAYOUT_DIR)/pdn.odb
 top_inputs_cts = $(TOP_LAYOUT_DIR)/place.odb
 top_inputs_grt = $(TOP_LAYOUT_DIR)/cts.odb
 top_inputs_drt = $(TOP_LAYOUT_DIR)/grt.odb
-top_inputs_eco = $(TOP_LAYOUT_DIR)/drt.odb $(TOP_ECO_LISTS) $(TOP_ECO_DIR)/links.tsv
+top_inputs_skew = $(TOP_LAYOUT_DIR)/drt.odb $(TOP_LAYOUT_PLANE_DIR)/skew_insertion.txt flow/nif_top/skew_pass.tcl flow/common/skew_trim.tcl
+top_inputs_eco = $(TOP_LAYOUT_DIR)/skew.odb $(TOP_ECO_LISTS) $(TOP_ECO_DIR)/links.tsv
 top_inputs_final = $(TOP_LAYOUT_DIR)/eco.odb
 
 # A stage depends on a sum of its inputs' content, rewritten only when the
@@ -83,7 +85,7 @@ TOP_ECO_SETUP_TARGET ?= 0.15
 TOP_ECO_PLANE_PIN_SLEW ?= 0.60
 top_eco_budgets = $(shell $(PYTHON) checks/port_budgets.py signoff/nif_plane.toml --tcl | tr '\n' ' ')
 
-$(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/drt.odb flow/nif_top/eco_extract.tcl $(TOP_LAYOUT_SCRIPTS)
+$(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/skew.odb flow/nif_top/eco_extract.tcl $(TOP_LAYOUT_SCRIPTS)
 	$(call top_stage,eco_extract)
 
 $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
@@ -145,12 +147,13 @@ top-place: $(TOP_LAYOUT_DIR)/place.odb
 top-cts: $(TOP_LAYOUT_DIR)/cts.odb
 top-grt: $(TOP_LAYOUT_DIR)/grt.odb
 top-drt: $(TOP_LAYOUT_DIR)/drt.odb
+top-skew: $(TOP_LAYOUT_DIR)/skew.odb
 top-eco: $(TOP_LAYOUT_DIR)/eco.odb
 top-final: $(TOP_LAYOUT_DIR)/final.odb
 top-gds: $(TOP_LAYOUT_DIR)/final.gds
 top-picture: $(TOP_LAYOUT_DIR)/place.png
 
-.PHONY: top-inputs top-floorplan top-pdn top-place top-cts top-grt top-drt top-eco top-final top-gds top-picture
+.PHONY: top-inputs top-floorplan top-pdn top-place top-cts top-grt top-drt top-skew top-eco top-final top-gds top-picture
 
 # Views of the block for chip integration: the abstract, and one timing
 # view for each corner, each written in a session of its own
