@@ -87,7 +87,7 @@ def kind_of(name, master, synth_names, clamp_pattern):
         return "clock_gate"
     if clamp_pattern and clamp_pattern.search(name):
         return "clamp"
-    if name.startswith("clkbuf") or name.startswith("clkload") or name.startswith("clkinv"):
+    if name.startswith(("clkbuf", "clkload", "clkinv", "skew_pad")):
         return "clock"
     if name.startswith(("hold", "scan_delay", "eco_hold")):
         return "hold"

@@ -52,7 +52,7 @@ REASONS = [
     ("tie", ()),
     ("port", ("input", "output", "scan_in_buffer", "scan_out_buffer")),
     ("antenna", ()),
-    ("clock tree", ("clkbuf", "clkload", "clkinv")),
+    ("clock tree", ("clkbuf", "clkload", "clkinv", "skew_pad")),
     ("reason not in the name", ()),
 ]
 CLOCK_TREE_NET = re.compile(r"^clkbuf_(?:leaf_\d+_|\d+(?:_\d+)*_(?:_f_)?)(.+)$")
