@@ -82,7 +82,7 @@ Plane execution
 
 - A transfer starts its fill when the previous transfer's fill has ended, every transfer before that one has drained, the array command register is empty and the array is idle. The array is busy from the cycle after an array command moves on ``ac_`` until ``ptr_array_busy`` clears, and in every cycle after one in which ``ac_busy`` is high, so an operation that a plane reset has cut from ``ptr_array_busy`` still holds the transfers back. ``sts_idle`` and PLANE_STATUS bit 3 read the same array busy.
 - Behind a transfer of the same kind whose drain has started, a data out starts its fill once the last read of the data out before it has been sent, and a data in starts its fill in the cycle in which the last DQ word of the data in before it is taken. The answers still owed to the earlier data out go into the cache in order ahead of the new ones. When a data out waits at the head as the last read of the one before it is sent, the fill walker is loaded with its first column in that cycle, so its reads follow with no idle cycle. Every other pair keeps the first rule.
-- A transfer starts its drain when its fill has started and the previous transfer's drain has ended. Behind a transfer of the same kind, it starts in the cycle in which that transfer takes its last word from the cache. The drain pointer and the done report keep the earlier transfer's tag and last column until its last word has moved on ``pb_tx`` or ``xr``.
+- A transfer starts its drain when its fill has started and the previous transfer's drain has ended. Behind a transfer of the same kind, it starts in the cycle in which that transfer takes its last word from the cache. Once the transfer that drains next has started its fill while the drain before it runs, the cache counts its words into the reads it owes and reads them, in order behind the running drain's words, as they are written, so its first words already wait in the drain queue when its drain starts and the cache's read latency falls inside the drain before it. The drain pointer and the done report keep the earlier transfer's tag and last column until its last word has moved on ``pb_tx`` or ``xr``.
 - An array command moves into the one-entry array command register when that register is empty. It is sent on ``ac_`` when no transfer is active on either side and ``ac_ready`` is high. A program therefore waits there until the data in before it has drained, while the top goes on issuing to other planes.
 
 When the fill side of a data out or verify and the drain side of a data in both want ``pb_tx_`` in the same cycle, they take turns, starting with the drain side.
@@ -184,6 +184,8 @@ Both levels estimate clock wires, before routing, at 1.14 ohm and 0.146 fF per u
 The tree builder spends no skew on purpose in the plane. One move follows it, because of the shorter period:
 
 - Each bank is clocked 0.25 ns ahead of the mean of its read data's capture registers, from an earlier point of the plane's tree within 300 um, through an ``sg13g2_buf_4`` of its own beside its clock pin. The read takes about 5.5 ns of the period, and the bank's inputs, with over 1.5 ns of setup slack, can give up the lead. On the trial T-34 the bank's clock came 0.03 ns after its capture registers, and with the 5% derate on the unshared part of the tree the bank read kept only +0.062 ns. Hung on the tree point itself, a bank's clock pin delayed the ``bank_wdata`` registers on that point and spread the plane's registers over 0.229 ns, hence the buffer.
+
+After detailed routing, a skew trim stage at each level times the routed layout with extracted parasitics at the slow corner and moves branches of the tree that come early or late. Every register of the plane aims at the plane registers' median arrival and each bank 0.25 ns ahead of it. Every top register but the clock divider's aims at the top registers' median, and each plane's clock pin at that median less the plane's median insertion, as the plane's own trim measured it, less 0.056 ns, by which the top's timing reads that insertion shorter. Working down from the clock pin, the trim takes the highest branch whose sinks all lie outside a window of 0.06 ns round their target and fit into it together, and shifts it by the least amount that brings it into the inner half of the window, or centres it where it is wider. It reconnects the branch's input to the tree buffer of the same gate domain, within 150 um (600 um at the top for a branch of up to three cells, such as a plane's clock gate and its buffer) and with no macro between, whose arrival comes nearest the wanted one, or pads it with ``sg13g2_buf_2`` cells of about 0.1 ns each where it must come later and no point serves. A point takes one new load in a pass, up to the fanout limit of 8, and a branch whose driver changes load waits for the next pass. Only the changed nets are routed again. Each pass runs in a session of its own, because extraction drops the router's patches, and the stage keeps the pass with the least spread, of the plane's registers in the plane and of the top's registers with the planes' registers as their clock pins place them at the top.
 
 At the top, the tree builder reaches the largest branch of top registers together with the planes' registers, and no cell stands ahead of it. Release 1.2 put an ``sg13g2_buf_8`` and an ``sg13g2_buf_16`` there, because at 7.5 ns the top's registers would otherwise have arrived 0.10 to 0.13 ns ahead of the planes'. At 6.666 ns the tree reaches the top's registers with the planes' without them: the other top registers came within 0.05 ns of the planes' mean of 5.70 ns at the slow corner, while the two cells put that branch's 470 registers 0.30 ns after it.
 
@@ -634,7 +636,7 @@ While the core reset is asserted, ``iso_en`` is high, the plane reset and flush 
 0               0                off
 =============== ================ ====================================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI port accepts nothing while the core domain is in reset. It notes a core reset of any width as it asserts, and every access outstanding when the core reset asserts completes with SLVERR. A write among them may already have acted, and PWR_CTRL keeps what it took, so software writes it again.
+No port accepts a transfer while the logic behind it is in reset. The AXI port's outputs change only on rising edges of ``axi_clk``, also across a core reset. Its AWREADY, WREADY and ARREADY registers are cleared by the AXI reset alone, and a core reset lowers them on the first ``axi_clk`` edge after it asserts in the ``clk`` domain. The port takes no beat from the next ``axi_clk`` edge on, until the core reset has ended. It notes a core reset of any width as it asserts. Every access that it accepted before ``rst_n`` fell and that is outstanding when the core reset asserts completes with SLVERR. A write among them may already have acted, and PWR_CTRL keeps what it took, so software writes it again. An access that it accepts after ``rst_n`` falls, before the core domain is in reset or on the edge on which its readies fall, waits for the end of the reset and then runs, so a top register access among them completes as usual and a plane access with SLVERR.
 
 Power sequences
 ---------------
@@ -708,7 +710,7 @@ The top's center holds 75% of the top's cells at 46.7%, the share of the cell ar
 
 C is rounded up to whole sites. The plane takes C as the top's derivation gives it, and the top then builds the strip from the plane's abstract.
 
-The plane's die is 1,147.68 x 824.04 um, with a center side of 343.60 um. The top's center is 431.04 um wide, and the top's die is 5,101.44 x 1,028.16 um.
+The plane's die is 1,150.56 x 824.04 um, with a center side of 346.48 um. The top's center is 428.64 um wide, and the top's die is 5,110.56 x 1,028.16 um.
 
 The floorplan check accepts the block's aspect within 5% of 5:1 and channels of at most 40 um. The specification's outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change. The check judges the plane's utilization twice: at placement, with the growth still to come counted on the placed cells, and on the routed plane. At placement the clock tree and repair are not yet in, so the placed cells alone read well under 52% on a plane that will fill its core once routed.
 
@@ -785,6 +787,8 @@ Every corner is estimated and timed at sign-off's capacitance: sign-off extracts
 Each constant pin first gets a tie cell of its own. After global placement the pins tied to the same value are grouped by distance from the group's first pin, and each group of up to 8 pins within the reach shares one tie cell at the pins' center. Grouped this way, the plane's 3,257 tied pins filled groups of 6.4 on average within 40 um and 7.6 within 60 um, against 8 at best, so the plane's reach is 60 um. The top's tied pins lie about half as dense (2.0 against 4.5 for every 1,000 um2 of free core), so its reach grows by about the square root of that ratio. Each macro pin keeps a tie cell of its own, as repair asks, because a shared tie net's edge at the banks' BIST pins broke their slew limit of 0.38 ns at the fast corner.
 
 Every port that switches keeps one ``sg13g2_buf_2``, which sign-off's electrical check asks for.
+
+The plane's abstract gives each pin's gate area on every layer up to the one at which the plane's own wire reaches the gate, and not on that layer alone as the abstract writer gives it. Sign-off's antenna check at the top counts a plane pin's gate area on every layer of the top's wire, so the top's antenna repair must see it there too: with the area on Metal5 alone, the top's repair let through a Metal3 wire to ``u_plane1/pb_rx_data[60]`` that sign-off read at a ratio of 212.92 against 200.
 
 Hold and link ECO
 ^^^^^^^^^^^^^^^^^
