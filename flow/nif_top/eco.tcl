@@ -51,15 +51,41 @@ proc eco_slack {loads side} {
 # timing of the link has gained what the flat timing asked for
 proc eco_link_metric {pin direction} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  if {$direction eq "setup"} {
+  if {$direction eq "setup_off"} {
+    eco_off_cases 1
+  }
+  if {$direction in {setup setup_off}} {
     set value [get_property $pin slack_max]
   } elseif {$direction eq "input"} {
     set value [expr {-[get_property $pin arrival_max]}]
   } else {
     set value [get_property $pin slack_max]
   }
+  if {$direction eq "setup_off"} {
+    eco_off_cases 0
+  }
   unset_case_analysis [get_ports {test_mode scan_en}]
   return $value
+}
+
+# Set or take away the constant values that the constraints of the modes
+# with VDD_PL off add (their set_case_analysis lines), for a setup row whose
+# worst flat path lies in such a mode
+proc eco_off_cases {on} {
+  foreach sdc $::ECO_OFF_SDC {
+    set input [open $sdc]
+    set lines [split [read $input] \n]
+    close $input
+    foreach line $lines {
+      if {[regexp {^\s*set_case_analysis\s+(\S+)\s+(.+)$} $line -> value objects]} {
+        if {$on} {
+          eval [list set_case_analysis $value] [list [uplevel #0 [list subst $objects]]]
+        } else {
+          eval [list unset_case_analysis] [list [uplevel #0 [list subst $objects]]]
+        }
+      }
+    }
+  }
 }
 
 # The next stronger cell of the same function, or nothing
@@ -91,6 +117,22 @@ proc eco_sizable {name} {
   }
   return [expr {![regexp {^(u_iso|spare_|eco_hold)} $name] &&
                 ![regexp {lgcp|_df|_dl|_sdf} [[$inst getMaster] getName]]}]
+}
+
+# A delay cell that hold repair put on a path before the clock trees were
+# trimmed, where the hold slack through it has since grown: the ECO may
+# swap it for a shorter delay cell or a buffer on a setup path, where the
+# hold slack at its output stays at the floor or above after the swap. On the layouts of 4d65ea4 a
+# 0.90 ns sg13g2_dlygate4sd2_1 on the sequencer's array_tag_q[1] kept
+# 0.50 ns of hold through it, and its path read +0.140 ns of flat setup
+# with VDD_PL off.
+proc eco_delay_swappable {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return 0
+  }
+  return [expr {![regexp {^(u_iso|spare_|eco_hold)} $name] &&
+                [regexp $::ECO_DELAY_SWAP_PATTERN [[$inst getMaster] getName]]}]
 }
 
 set resized {}
@@ -126,7 +168,7 @@ foreach line [lrange $lines 1 end-1] {
     continue
   }
 
-  if {$direction eq "setup"} {
+  if {$direction in {setup setup_off}} {
     set pin [eco_object [expr {[string first / $port] < 0 ? "port" : "pin"}] $port]
   } else {
     set pin [eco_object pin $plane/$port]
@@ -138,22 +180,29 @@ foreach line [lrange $lines 1 end-1] {
   for {set step 0} {$step < $ECO_LINK_STEPS && $gain < $need} {incr step} {
     set best ""
     foreach name [split $cells " "] {
-      if {![eco_sizable $name]} {
+      set swap [expr {$direction in {setup setup_off} && [eco_delay_swappable $name]}]
+      if {![eco_sizable $name] && !$swap} {
         continue
       }
       set inst [get_cells [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
       set master [get_property $inst ref_name]
-      set stronger [eco_stronger $master]
-      if {$stronger eq ""} {
-        continue
+      if {$swap} {
+        set choices [lsearch -all -inline -not -exact $ECO_DELAY_SWAP_CELLS $master]
+      } else {
+        set choices [eco_stronger $master]
       }
-      replace_cell $inst $stronger
-      estimate_parasitics -placement
-      set trial [expr {[eco_link_metric $pin $direction] - $start}]
-      set hold [eco_slack [list $pin] min]
-      replace_cell $inst $master
-      if {$hold >= $hold_floor && $trial > $gain + 0.002 && ($best eq "" || $trial > [lindex $best 2])} {
-        set best [list $name $stronger $trial]
+      foreach stronger $choices {
+        replace_cell $inst $stronger
+        estimate_parasitics -placement
+        set trial [expr {[eco_link_metric $pin $direction] - $start}]
+        set hold [eco_slack [list $pin] min]
+        if {$swap} {
+          set hold [expr {min($hold, [eco_slack [get_pins -of_objects $inst -filter "direction == output"] min] - $ECO_DELAY_SWAP_HOLD + $hold_floor)}]
+        }
+        replace_cell $inst $master
+        if {$hold >= $hold_floor && $trial > $gain + 0.002 && ($best eq "" || $trial > [lindex $best 2])} {
+          set best [list $name $stronger $trial]
+        }
       }
     }
     if {$best eq ""} {

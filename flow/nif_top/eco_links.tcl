@@ -110,39 +110,46 @@ puts "eco: $over south links within $guard ns of their group's budget or over it
 # plane's view, and each pin is listed once, at its worst path.
 set setup_target [setting ECO_SETUP_TARGET]
 set setup_rows 0
-set setup_seen {}
-foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
-    -slack_max [expr {$setup_target + $guard}]] {
-  set name [get_full_name [get_property $path endpoint]]
-  set cells {}
-  set entry ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[top_cell $pin]} {
-      set cell [lindex [split [get_full_name $pin] /] 0]
-      if {$cell ni $cells} {
-        lappend cells $cell
+set setup_seen [dict create]
+proc setup_rows {direction} {
+  global setup_target guard setup_seen setup_rows
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max [expr {$setup_target + $guard}]] {
+    set name [get_full_name [get_property $path endpoint]]
+    set cells {}
+    set entry ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[top_cell $pin]} {
+        set cell [lindex [split [get_full_name $pin] /] 0]
+        if {$cell ni $cells} {
+          lappend cells $cell
+        }
+      } elseif {$entry eq "" && [llength $cells] > 0 && [regexp {^u_plane[0-3]/} [get_full_name $pin]]} {
+        set entry [get_full_name [get_nets -of_objects $pin]]
       }
-    } elseif {$entry eq "" && [llength $cells] > 0 && [regexp {^u_plane[0-3]/} [get_full_name $pin]]} {
-      set entry [get_full_name [get_nets -of_objects $pin]]
     }
-  }
-  if {[string match u_plane?/* $name]} {
-    if {$entry eq "" || ![regexp {^u_plane[0-3]/[A-Za-z_]+(\[[0-9]+\])?$} $entry]} {
+    if {[string match u_plane?/* $name]} {
+      if {$entry eq "" || ![regexp {^u_plane[0-3]/[A-Za-z_]+(\[[0-9]+\])?$} $entry]} {
+        continue
+      }
+      set name $entry
+    }
+    if {[llength $cells] == 0} {
       continue
     }
-    set name $entry
+    # an endpoint keeps its worst path over the modes
+    set slack [get_property $path slack]
+    if {[dict exists $setup_seen $name] && [lindex [dict get $setup_seen $name] 0] <= $slack} {
+      continue
+    }
+    if {![dict exists $setup_seen $name]} {
+      incr setup_rows
+    }
+    dict set setup_seen $name [list $slack $cells $direction]
   }
-  if {$name in $setup_seen || [llength $cells] == 0} {
-    continue
-  }
-  lappend setup_seen $name
-  set slack [get_property $path slack]
-  puts $output [format "top\tsetup\t%s\t%.4f\t%.4f\t%s" $name $slack \
-    [expr {$setup_target + $guard - $slack}] [join $cells " "]]
-  incr over
-  incr setup_rows
 }
+setup_rows setup
 puts "eco: $setup_rows setup endpoints and plane pins within $guard ns of the flat margin of $setup_target ns or under it"
 
 # Plane pins whose slew the flat timing reads over the planes' views'
@@ -167,6 +174,25 @@ foreach plane {u_plane0 u_plane1 u_plane2 u_plane3} {
   }
 }
 puts "eco: $slew_rows plane pins over their slew limit"
+
+# The setup rows again in the modes with VDD_PL off, whose constraints add
+# the closed clamps and stopped plane clocks to the functional mode's: the
+# clamps hold the planes' outputs constant, which leaves other paths the
+# latest (the sequencer's array_tag_q to blocked_q read +0.141 ns there,
+# flat, on the layouts of 4d65ea4, and above the margin in the functional
+# mode)
+set off_rows $setup_rows
+foreach sdc [setting ECO_OFF_SDC] {
+  read_sdc $sdc
+}
+setup_rows setup_off
+puts "eco: [expr {$setup_rows - $off_rows}] more setup endpoints within $guard ns of the flat margin with VDD_PL off"
+dict for {name row} $setup_seen {
+  lassign $row slack cells direction
+  puts $output [format "top\t%s\t%s\t%.4f\t%.4f\t%s" $direction $name $slack \
+    [expr {$setup_target + $guard - $slack}] [join $cells " "]]
+  incr over
+}
 
 puts $output "finished\t$over"
 close $output

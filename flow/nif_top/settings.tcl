@@ -299,8 +299,18 @@ set ECO_SETUP_FLOOR $SETUP_SLACK_MARGIN
 # slack at the plane's pin stays at least 0.15 ns in the top's own timing,
 # which read up to 0.06 ns more than the flat timing on the plane links.
 set ECO_LINK_LIST [flow_env ECO_LINK_LIST ""]
+# The constraints that the modes with VDD_PL off add to the functional
+# mode's, whose constant values the ECO sets to time a setup row of theirs
+set ECO_OFF_SDC [flow_env ECO_OFF_SDC ""]
 set ECO_LINK_HOLD_FLOOR 0.15
 set ECO_LINK_STEPS 12
+# A delay cell on a setup path may become one of these cells where the
+# hold slack at its output stays at this floor or above in the top's own
+# timing, which read the hold through such a cell 0.17 ns lower than the
+# flat timing (0.33 against 0.50 ns)
+set ECO_DELAY_SWAP_PATTERN {^sg13g2_dlygate}
+set ECO_DELAY_SWAP_CELLS {sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set ECO_DELAY_SWAP_HOLD 0.20
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -48,7 +48,7 @@ top_inputs_cts = $(TOP_LAYOUT_DIR)/place.odb
 top_inputs_grt = $(TOP_LAYOUT_DIR)/cts.odb
 top_inputs_drt = $(TOP_LAYOUT_DIR)/grt.odb
 top_inputs_skew = $(TOP_LAYOUT_DIR)/drt.odb $(TOP_LAYOUT_PLANE_DIR)/skew_insertion.txt flow/nif_top/skew_pass.tcl flow/common/skew_trim.tcl
-top_inputs_eco = $(TOP_LAYOUT_DIR)/skew.odb $(TOP_ECO_LISTS) $(TOP_ECO_DIR)/links.tsv
+top_inputs_eco = $(TOP_LAYOUT_DIR)/skew.odb $(TOP_ECO_OFF_SDC) $(TOP_ECO_LISTS) $(TOP_ECO_DIR)/links.tsv
 top_inputs_final = $(TOP_LAYOUT_DIR)/eco.odb
 
 # A stage depends on a sum of its inputs' content, rewritten only when the
@@ -74,7 +74,7 @@ TOP_ECO_DIR = $(TOP_LAYOUT_DIR)/eco
 TOP_ECO_HOLD_TARGET ?= 0.09
 TOP_ECO_LISTS = $(foreach mode,func shift pl_off,$(TOP_ECO_DIR)/hold_$(mode).tsv)
 TOP_ECO_PLANE_FILES = $(TOP_LAYOUT_PLANE_DIR)/final.v $(TOP_LAYOUT_PLANE_DIR)/final.spef
-TOP_LAYOUT_ENV += ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_HOLD_LISTS="$(TOP_ECO_LISTS)" \
+TOP_LAYOUT_ENV += ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_HOLD_LISTS="$(TOP_ECO_LISTS)" ECO_OFF_SDC="$(TOP_ECO_OFF_SDC)" \
     ECO_LINK_LIST=$(TOP_ECO_DIR)/links.tsv
 # The plane's south links and their budget, as the flat timing check reads them
 TOP_ECO_LINK_GUARD ?= 0.05
@@ -83,6 +83,9 @@ TOP_ECO_LINK_GUARD ?= 0.05
 # limit their inputs to 0.63 ns
 TOP_ECO_SETUP_TARGET ?= 0.15
 TOP_ECO_PLANE_PIN_SLEW ?= 0.60
+# The constraints that the mode with VDD_PL off adds to the functional
+# mode's, for the setup rows of that mode
+TOP_ECO_OFF_SDC ?= $(filter-out $(call check_mode_sdc,func),$(call check_mode_sdc,pl_off))
 top_eco_budgets = $(shell $(PYTHON) checks/port_budgets.py signoff/nif_plane.toml --tcl | tr '\n' ' ')
 
 $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef &: $(TOP_LAYOUT_DIR)/skew.odb flow/nif_top/eco_extract.tcl $(TOP_LAYOUT_SCRIPTS)
@@ -102,6 +105,7 @@ $(TOP_ECO_DIR)/hold_%.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_EC
 
 $(TOP_ECO_DIR)/links.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO_PLANE_FILES) \
     flow/nif_top/eco_links.tcl checks/flat_design.tcl checks/port_budgets.py signoff/nif_top.toml signoff/nif_plane.toml \
+    $(TOP_ECO_OFF_SDC) \
     $(CHECK_LIBS_slow)
 	@echo "top: flat south links at the slow corner, log in $(TOP_ECO_DIR)/links.log"
 	@CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_CORNER=slow CHECK_SPEF_DIR=$(TOP_ECO_DIR)/spef \
@@ -111,6 +115,7 @@ $(TOP_ECO_DIR)/links.tsv: $(TOP_ECO_DIR)/drt.v $(TOP_ECO_DIR)/drt.spef $(TOP_ECO
 	    ECO_LINK_BUDGETS="$(top_eco_budgets)" ECO_LINK_GUARD=$(TOP_ECO_LINK_GUARD) \
 	    ECO_SOUTH_PORTS="$(CHECK_SOUTH_PORTS)" ECO_SETUP_UNCERTAINTY=$(CHECK_SETUP_UNCERTAINTY) ECO_OUT=$@ \
 	    ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) ECO_PLANE_PIN_SLEW=$(TOP_ECO_PLANE_PIN_SLEW) \
+	    ECO_OFF_SDC="$(TOP_ECO_OFF_SDC)" \
 	    $(PNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit flow/nif_top/eco_links.tcl \
 	    > $(TOP_ECO_DIR)/links.log 2>&1 || { tail -n 20 $(TOP_ECO_DIR)/links.log; exit 1; }
 	@grep '^eco:.*south links' $(TOP_ECO_DIR)/links.log
