@@ -477,23 +477,23 @@ Release 2.0's rows follow.
      - With the banks 96 um apart the planes' registers spread over 0.440 ns at the slow corner, the pairs across the plane edge reach +0.398 ns and the top's pairs -0.372 ns (S-30, S-31)
      - medium
      - A clock skew trim stage on each level's routed layout moves late and early branches of the tree, timed with extracted parasitics, into 0.06 ns of their target, the planes' clock pins ahead of the top's registers by the plane's insertion (Clock trees)
-     - the clock skew check on the layouts of record
-     - see the README
+     - the clock skew check in S-32 and S-33, 20 of 20 items
+     - closed
    * - DR-92
      - A long stream of data ins to one plane moved 0.76 of a DQ beat per cycle with 8-word transfers: the cache's read latency fell between two transfers, since the drain side read the cache only as its drain began
      - medium
      - The cache counts the words of the transfer that drains next into its reads while the drain before it runs (Plane execution)
-     - the extra bench's ``in_stream`` run, failing on release 2.0.1's RTL
+     - the extra bench's ``in_stream`` run, failing on release 2.0.1's RTL, in S-32 and S-33
      - closed
    * - DR-93
      - A core reset lowered AWREADY, WREADY and ARREADY through an asynchronous clear on a ``clk`` edge that was no ``axi_clk`` edge, so a master could count a beat that the port had not taken
      - high
      - The ready registers are cleared by the AXI reset alone and fall through ``core_active`` on the first ``axi_clk`` edge after the core reset asserts; a beat taken on that edge waits for the end of the reset (Resets)
-     - the extra bench's ``axi_ready_edges`` run, failing on release 2.0.1's RTL
+     - the extra bench's ``axi_ready_edges`` run, failing on release 2.0.1's RTL, in S-32 and S-33
      - closed
 
 DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and were closed by its first clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``); their runs S-26 and S-27 are repeated in S-28 and S-29 with the same results. DR-80, DR-82 and DR-83 are closed by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), and DR-81 stays open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
 
-DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2; the README gives the state of DR-91 with the run that measured it.
+DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``).
 
 Not changed by the review: the targets, the limits and the levels.

@@ -1,15 +1,50 @@
 Release notes
 =============
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 is release 2.0.1 with three faults mended in the RTL and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 617c557 (runs S-32 and S-33, record ``runs/s32_s33_release_2_0_2.rst``). Each RTL fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.1's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+
+- A stream of data ins to one plane moves one DQ beat per cycle: the cache reads the words of the transfer that drains next behind the running drain's, so its read latency no longer falls between two data ins. Release 2.0.1 moved 184 beats in 241 cycles with 8-column data ins and 176 in 189 with 16-column ones.
+- The AXI port's AWREADY, WREADY and ARREADY change only on ``axi_clk`` edges. A core reset lowers them on the first ``axi_clk`` edge after it asserts, and a beat taken on that edge runs after the reset; release 2.0.1 cleared them on the ``clk`` edge on which the synchronized core reset asserted.
+- A skew trim stage after detailed routing at both levels brings the planes' register spread to 0.156 ns and every pair within 0.22 ns at the slow corner, where release 2.0.1 read 0.440 ns and pairs up to +0.398 ns.
+- The plane's abstract gives each pin's gate area on every layer up to its own, so that the top's antenna repair counts a plane pin's gate as sign-off does. The top's ECO also sizes setup paths of the mode with VDD_PL off, timed in that mode, and may shorten a delay cell of hold repair on a setup path that kept hold to spare.
+- The plane is 1,150.56 x 824.04 um and the block 5,110.56 x 1,028.16 um, from the mended netlist.
+- The specification states the answer to an access accepted as the core reset asserts, and the port's readies across a core reset (Resets).
+
+================================== ================================================ ================================================
+Figure                             Release 2.0.1 (S-30, S-31)                       Release 2.0.2 (S-32, S-33)
+================================== ================================================ ================================================
+plane setup / hold at sign-off     +0.299 / +0.093 ns                               +0.401 / +0.075 ns
+top setup / hold at sign-off       +0.181 / +0.091 ns                               +0.256 / +0.090 ns
+flat setup, slow                   +0.200 ns                                        +0.219 ns (func), +0.221 ns (VDD_PL off)
+flat hold, func / pl_off / shift   +0.088 / +0.090 / +0.088 ns                      +0.083 / +0.093 / +0.068 ns
+hazard check                       +0.702 ns                                        +1.026 ns
+south links, least room            in +0.229, out +0.248 ns                         in +0.176 ns (``cmd_col[2]``, plane 3), out +0.497 ns
+plane register spread, slow / fast 0.440 / 0.147 ns                                 0.156 / 0.096 ns
+plane-top pairs, planes 0 to 3     -0.288, +0.354, +0.333, +0.398 ns                +0.176, -0.138, +0.131, +0.179 ns
+top pairs                          -0.372 ns                                        -0.206 ns
+DQ beats per cycle, one plane      1.000 out, 0.76 in with 8-column data ins        1.000, 1.000
+AXI readies on a core reset        10 changes off ``axi_clk`` in 16 resets          on ``axi_clk`` edges only
+cells placed, plane / top          17,502 / 19,195                                  16,997 / 19,667
+cell area, plane / top             303,242 / 338,957 um2                            298,456 / 335,114 um2
+plane utilization, routed          52.7%                                            52.04%
+outline, plane / block             1,147.68 x 824.04 / 5,101.44 x 1,028.16 um       1,150.56 x 824.04 / 5,110.56 x 1,028.16 um
+wire length, plane / top           1,356,960 / 2,097,690 um                         1,317,127 / 2,152,436 um
+power, plane / top                 11.07 / 65.00 mW                                 10.57 / 63.83 mW
+antennas, strict reading           497 items, 148.5 and 178.8                       521 items, 183.3 and 180.3
+================================== ================================================ ================================================
+
 Release 2.0.1
 -------------
 
 Release 2.0.1 is commit b668cb8, tagged ``v2.0.1``. It is release 2.0 with six faults mended in the RTL, the constraints and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 421fc5b (runs S-30 and S-31, record ``runs/s30_s31_release_2_0_1.rst``). Each fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
 
 - A plane counts the array controller's ``acN_busy``, registered, as array busy, so after a core reset a transfer no longer starts under a running program or read page, the plane reads array busy and not idle, and a power-down waits for the operation.
-- The AXI port notes a core reset of any width as it asserts and answers a waiting access SLVERR. Release 2.0 hung on a pulse of 1 to 3 cycles just after it had accepted an access.
+- The AXI port notes a core reset of any width as it asserts and answers an access that it accepted before ``rst_n`` fell SLVERR. Release 2.0 hung on a pulse of 1 to 3 cycles just after it had accepted an access.
 - The AXI port's handshake and response registers clear as soon as ``axi_rst_n`` falls and release with the synchronized reset, so a reset over a single ``axi_clk`` edge gives no response for the access it dropped.
-- Back-to-back data outs, and back-to-back data ins, to one plane move one DQ beat per cycle across their boundary (0.945 and 0.988 of a beat per cycle before).
+- Back-to-back data outs to one plane move one DQ beat per cycle across their boundary (0.945 of a beat per cycle before), and so do two back-to-back data ins (0.988 before). A longer stream of short data ins still lost cycles to the cache's read latency, which release 2.0.2 mends.
 - The AXI registers run on ``clk`` through the clock gate ``u_clock_div.u_gate_axi``, and the divider only makes the clock at the ``axi_clk`` port. Simulations of the RTL and of the netlists now show the AXI port as built: a response moves on the fifth ``axi_clk`` edge after acceptance for a top register, the seventh for a plane access and the ninth for a partial plane write, one ``axi_clk`` cycle later than release 2.0's RTL showed.
 - The north clamps and ``pbN_flush`` are set by a core reset on the edge on which the plane reset acts, through the data input of their own registers, and the north ports are timed in one cycle with no exception. A request or an array command can therefore still move on that edge. The page buffer discards such a request under the flush, and such an array command runs to its end under array busy.
 - The banks of a plane stand 96 um apart (80 before), so the plane's outline is 1,147.68 x 824.04 um and the block's 5,101.44 x 1,028.16 um.
@@ -27,7 +62,7 @@ south links, least room            in +0.231, out +0.141 ns                     
 plane register spread, slow / fast 0.160 / 0.075 ns                                 0.440 / 0.147 ns
 plane-top pairs, planes 0 to 3     +0.189, -0.181, +0.194, +0.246 ns                -0.288, +0.354, +0.333, +0.398 ns
 top pairs                          +0.225 ns                                        -0.372 ns
-DQ beats per cycle, one plane      0.945 (data out), 0.988 (data in)                1.000, 1.000
+DQ beats per cycle, one plane      0.945 (data out), 0.988 (data in)                1.000, 1.000 (``one_plane_stream``)
 AXI answer, top register           4th ``axi_clk`` edge in RTL simulation           5th, as in silicon
 cells placed, plane / top          16,806 / 19,010                                  17,502 / 19,195
 cell area, plane / top             295,891 / 334,309 um2                            303,242 / 338,957 um2

@@ -798,7 +798,7 @@ The top alone times its ports against a top register near its own mean clock arr
 - Every hold path under 0.09 ns at the fast corner, in each mode, gets a delay cell ahead of its load in the top, the smallest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` whose gain in the top's own timing covers the shortfall, as long as the load's setup slack stays at 0.37 ns or what it was. The target is the bound of 0.05 ns and 0.04 ns for the difference between the routed layout's list and the layout after the ECO's own routing, which read a shift-mode output up to 0.03 ns lower (0.07 ns in the first run of record).
 - Every south link within 0.05 ns of its group's budget at the slow corner has the top's cells on its worst path sized up, one step at a time and the step that gains most first, until the top's own timing of the link has gained the excess and the guard. Registers, clamps, clock gates, spares, delay cells and the ECO's own hold cells keep their size, and the hold slack at the plane pin must stay at least 0.15 ns. A buffer that hold repair added may be sized up under that floor: on a north ready input one held 0.27 ns of a path with 0.28 ns of hold to spare (T-51).
 
-- Every setup path that ends in the top within 0.05 ns of the flat margin of +0.15 ns has the top's cells on it sized up in the same way, until the top's own slack at its endpoint has gained the shortfall and the guard.
+- Every setup path that ends in the top within 0.05 ns of the flat margin of +0.15 ns, in the functional mode or with VDD_PL off, has the top's cells on it sized up in the same way, until the top's own slack at its endpoint, timed in the mode of its worst path, has gained the shortfall and the guard. On such a path a delay cell that the ECO did not add may become an ``sg13g2_dlygate4sd1_1`` or an ``sg13g2_buf_4`` where the hold slack at its output stays at 0.20 ns or above in the top's own timing, which reads it about 0.17 ns below the flat timing: hold repair puts such cells in before the skew trim, which can leave them with hold to spare and on a path that the trim has made longer (a 0.90 ns cell on the sequencer's ``array_tag_q[1]``, whose path to ``blocked_q[3]`` read +0.141 ns flat with VDD_PL off).
 - The top cell that drives a plane pin whose flat slew is over 0.60 ns is sized up two steps at most, below the planes' views' limit of 0.63 ns. A delay cell at a plane pin starts at ``sg13g2_buf_2``, because a plane pin's load hides a wire inside the plane: a drive-1 buffer on plane 2's ``scan_in[1]`` left a slew of 0.74 ns at sign-off.
 
 Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 34 delay cells and sizes up 8 cells (23 and 8 in release 2.0, 116 and 16 in release 1.2.2).
