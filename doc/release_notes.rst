@@ -4,7 +4,7 @@ Release notes
 Release 2.0.2
 -------------
 
-Release 2.0.2 is release 2.0.1 with three faults mended in the RTL and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 617c557 (runs S-32 and S-33, record ``runs/s32_s33_release_2_0_2.rst``). Each RTL fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.1's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+Release 2.0.2 is commit 08d6d63, tagged ``v2.0.2``. It is release 2.0.1 with three faults mended in the RTL and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 617c557 (runs S-32 and S-33, record ``runs/s32_s33_release_2_0_2.rst``). Each RTL fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.1's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
 
 - A stream of data ins to one plane moves one DQ beat per cycle: the cache reads the words of the transfer that drains next behind the running drain's, so its read latency no longer falls between two data ins. Release 2.0.1 moved 184 beats in 241 cycles with 8-column data ins and 176 in 189 with 16-column ones.
 - The AXI port's AWREADY, WREADY and ARREADY change only on ``axi_clk`` edges. A core reset lowers them on the first ``axi_clk`` edge after it asserts, and a beat taken on that edge runs after the reset; release 2.0.1 cleared them on the ``clk`` edge on which the synchronized core reset asserted.
