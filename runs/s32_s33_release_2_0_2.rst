@@ -41,8 +41,8 @@ P-40 T-69 the mended RTL on 2.0.1's flow (9f664d1)                         plane
                                                                            -0.487 ns (skew of 0.41 ns in the register file)
 P-41      plane skew trim, three passes, each branch centred               plane spread 0.384, 0.293, 0.258, 0.225 ns: a move's own load and
                                                                            slew shifted it past its aim, and moves to one point clashed
-P-42      eight passes, one new load per point and a branch whose driver  spread 0.114 ns in all four planes (clock skew check); plane hold
-          changes load waits; the best pass kept                           +0.047 ns at the fast corner (was +0.088) on ``pb_rx_data``
+P-42      eight passes, one new load per point, a branch whose driver      spread 0.114 ns in all four planes (clock skew check); plane hold
+          changes load waits, and the best pass kept                       +0.047 ns at the fast corner (was +0.088) on ``pb_rx_data``
 T-70      top skew trim on P-42 (ebb9d49's plane)                          top final setup +0.087 ns; planes 0 and 3's clock pins stay up to
                                                                            0.17 ns late behind the 150 um reach
 T-71      a branch of up to three cells may take a point 600 um away       plane pins within +-0.06 ns of their aim; a point across a plane
