@@ -8,7 +8,7 @@ The block is 5,110.56 x 1,028.16 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 2.0.2 is commit 08d6d63, tagged `v2.0.2`: release 2.0.1 with three faults mended and laid out again at both levels. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 617c557 with an empty build folder and the lock present, which took 36 minutes (records `runs/s32_s33_release_2_0_2.rst` and `runs/extra_bench_before_after_2_0_2.txt`). Every figure here comes from that run unless a row names another. The commits after 617c557 change documents and run records alone, and those after 08d6d63 only the text that names it. Both levels are signed off (S-32, S-33; SIGNOFF PASS, and PASS in the release runs R-21 and R-22), and every project check passes, the clock skew check among them (Open).
+Release 2.0.2 is commit 08d6d63, tagged `v2.0.2`: release 2.0.1 with three faults mended and laid out again at both levels. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 617c557 with an empty build folder and the lock present, which took 36 minutes (records `runs/s32_s33_release_2_0_2.rst` and `runs/extra_bench_before_after_2_0_2.txt`). Every figure here comes from that run unless a row names another. The commits after 617c557 change documents and run records alone, and those after 08d6d63 only the text that names it and the line breaks of one table in its run record. Both levels are signed off (S-32, S-33; SIGNOFF PASS, and PASS in the release runs R-21 and R-22), and every project check passes, the clock skew check among them (Open).
 
 The repairs, each with a test that fails on release 2.0.1 and passes here:
 
