@@ -1225,7 +1225,7 @@ module nif_top_extra_tb;
   // its words on DQ as soon as dqi_ready allows. From the first word of the
   // second data in of a group, DQ must take one word a cycle. A data out of
   // the group's columns then reads the words back.
-  localparam int STREAM_SIZES [4] = '{8, 16, 32, 64};
+  localparam int STREAM_SIZES [5] = '{4, 8, 16, 32, 64};
   localparam int STREAM_WORDS = 192;
   localparam int STREAM_BASE = 256;
 
@@ -1243,7 +1243,7 @@ module nif_top_extra_tb;
     power_up();
     reg_expect(plane_addr(0, REG_REMAP_COUNT), 32'h0, 32'h7F, "REMAP_COUNT after the power-up");
     reg_write(REG_PLANE_READY, 32'hF, "PLANE_READY");
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < 5; g++) begin
       size = STREAM_SIZES[g];
       count = STREAM_WORDS / size;
       base = STREAM_BASE + STREAM_WORDS * g;
