@@ -136,6 +136,8 @@ module plane_ctrl
   logic [1:0]          head_kind;
   logic                fill_release;
   logic                fill_handoff;
+  logic                handoff_take;
+  logic                handoff_drain;
   logic                prime;
   logic                take_transfer;
   logic                take_array;
@@ -190,8 +192,17 @@ module plane_ctrl
     else fill_handoff = 1'b0;
   end
 
+  // The drain of the transfer on the fill side has started, or starts in this
+  // cycle. A transfer that hands the fill side on sends no read of its own in
+  // that cycle, so the drain side's take here needs no turn against the fill
+  // side, and the term does not depend on the take of the next command.
+  assign handoff_take = (tx_open && want_drain) || send_xr;
+  assign handoff_drain = drain_started
+                         || (drain_next && (!drain_active || (drain_kind == fill_kind
+                                                              && (!take_busy || (handoff_take && take_left == '0)))));
+
   // take commands in order, dropping the opcodes that carry no work
-  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release || (fill_handoff && drain_started))
+  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release || (fill_handoff && handoff_drain))
                          && !array_valid && !array_busy;
   assign take_array = head_valid && head_array && !array_valid;
   assign head_pop = take_transfer || take_array || (head_valid && !head_transfer && !head_array);
@@ -537,6 +548,7 @@ module plane_ctrl
       assert (!(reads_from_head && reads_from_walker));
       assert (!(fill_advance && !fill_ready));
       assert (!(take && drain_kind == KIND_IN && !drain_ready));
+      assert (!(fill_handoff && handoff_drain != (drain_started || drain_begin)));
     end
   end
 
