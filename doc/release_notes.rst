@@ -11,7 +11,7 @@ Release 2.0.2 is commit 08d6d63, tagged ``v2.0.2``. It is release 2.0.1 with thr
 - A skew trim stage after detailed routing at both levels brings the planes' register spread to 0.156 ns and every pair within 0.22 ns at the slow corner, where release 2.0.1 read 0.440 ns and pairs up to +0.398 ns.
 - The plane's abstract gives each pin's gate area on every layer up to its own, so that the top's antenna repair counts a plane pin's gate as sign-off does. The top's ECO also sizes setup paths of the mode with VDD_PL off, timed in that mode, and may shorten a delay cell of hold repair on a setup path that kept hold to spare.
 - The plane is 1,150.56 x 824.04 um and the block 5,110.56 x 1,028.16 um, from the mended netlist.
-- The specification states the answer to an access accepted as the core reset asserts, and the port's readies across a core reset (Resets).
+- The specification states the answer to each access that the port holds or accepts as the core reset asserts, and the port's readies across a core reset (Resets).
 
 ================================== ================================================ ================================================
 Figure                             Release 2.0.1 (S-30, S-31)                       Release 2.0.2 (S-32, S-33)
@@ -42,7 +42,7 @@ Release 2.0.1
 Release 2.0.1 is commit b668cb8, tagged ``v2.0.1``. It is release 2.0 with six faults mended in the RTL, the constraints and the flow, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 421fc5b (runs S-30 and S-31, record ``runs/s30_s31_release_2_0_1.rst``). Each fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
 
 - A plane counts the array controller's ``acN_busy``, registered, as array busy, so after a core reset a transfer no longer starts under a running program or read page, the plane reads array busy and not idle, and a power-down waits for the operation.
-- The AXI port notes a core reset of any width as it asserts and answers an access that it accepted before ``rst_n`` fell SLVERR. Release 2.0 hung on a pulse of 1 to 3 cycles just after it had accepted an access.
+- The AXI port notes a core reset of any width as it asserts and answers the accesses that it holds then as the specification states (Resets). Release 2.0 hung on a pulse of 1 to 3 cycles just after it had accepted an access.
 - The AXI port's handshake and response registers clear as soon as ``axi_rst_n`` falls and release with the synchronized reset, so a reset over a single ``axi_clk`` edge gives no response for the access it dropped.
 - Back-to-back data outs to one plane move one DQ beat per cycle across their boundary (0.945 of a beat per cycle before), and so do two back-to-back data ins (0.988 before). A longer stream of short data ins still lost cycles to the cache's read latency, which release 2.0.2 mends.
 - The AXI registers run on ``clk`` through the clock gate ``u_clock_div.u_gate_axi``, and the divider only makes the clock at the ``axi_clk`` port. Simulations of the RTL and of the netlists now show the AXI port as built: a response moves on the fifth ``axi_clk`` edge after acceptance for a top register, the seventh for a plane access and the ninth for a partial plane write, one ``axi_clk`` cycle later than release 2.0's RTL showed.

@@ -636,7 +636,7 @@ While the core reset is asserted, ``iso_en`` is high, the plane reset and flush 
 0               0                off
 =============== ================ ====================================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI port's outputs change only on rising edges of ``axi_clk``, also across a core reset. Its AWREADY, WREADY and ARREADY registers are cleared by the AXI reset alone, and a core reset lowers them on the first ``axi_clk`` edge after it asserts in the ``clk`` domain. The port takes no beat from the next ``axi_clk`` edge on, until the core reset has ended. It notes a core reset of any width as it asserts. Every access that it accepted before ``rst_n`` fell and that is outstanding when the core reset asserts completes with SLVERR. A write among them may already have acted, and PWR_CTRL keeps what it took, so software writes it again. An access that it accepts after ``rst_n`` falls, before the core domain is in reset or on the edge on which its readies fall, waits for the end of the reset and then runs, so a top register access among them completes as usual and a plane access with SLVERR.
+No port accepts a transfer while the logic behind it is in reset. The AXI port's outputs change only on rising edges of ``axi_clk``, also across a core reset. Its AWREADY, WREADY and ARREADY registers are cleared by the AXI reset alone, and a core reset lowers them on the first ``axi_clk`` edge after it asserts in the ``clk`` domain. The port takes no beat from the next ``axi_clk`` edge on, until the core reset has ended. It notes a core reset of any width as it asserts. The access that it is serving when the core reset asserts, if it accepted that access before ``rst_n`` fell, completes with SLVERR. A write may then already have acted, and PWR_CTRL keeps what it took, so software writes it again. An access that it holds then behind the one it serves, or that it accepts after ``rst_n`` falls, before the core domain is in reset or on the edge on which its readies fall, waits for the end of the reset and then runs, so a top register access among them completes as usual and a plane access with SLVERR.
 
 Power sequences
 ---------------
