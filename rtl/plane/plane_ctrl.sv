@@ -136,8 +136,9 @@ module plane_ctrl
   logic [1:0]          head_kind;
   logic                fill_release;
   logic                fill_handoff;
-  logic                handoff_take;
-  logic                handoff_drain;
+  logic                in_drain_begin;
+  logic                take_in_handoff;
+  logic                take_other;
   logic                prime;
   logic                take_transfer;
   logic                take_array;
@@ -192,18 +193,22 @@ module plane_ctrl
     else fill_handoff = 1'b0;
   end
 
-  // The drain of the transfer on the fill side has started, or starts in this
-  // cycle. A transfer that hands the fill side on sends no read of its own in
-  // that cycle, so the drain side's take here needs no turn against the fill
+  // A data in behind a data in also takes the fill side in the cycle in which
+  // the drain of the data in on the fill side begins. Neither makes a
+  // page-buffer read, so that drain's take needs no turn against the fill
   // side, and the term does not depend on the take of the next command.
-  assign handoff_take = (tx_open && want_drain) || send_xr;
-  assign handoff_drain = drain_started
-                         || (drain_next && (!drain_active || (drain_kind == fill_kind
-                                                              && (!take_busy || (handoff_take && take_left == '0)))));
+  // A data out behind a data out waits for drain_started: the same term would
+  // put xr_ready before its first read, and CA sends no data outs short
+  // enough for the cycle to reach DQ.
+  assign in_drain_begin = drain_next && (!drain_active || (drain_kind == KIND_IN
+                                                           && (!take_busy || (tx_open && want_drain && take_left == '0))));
+  assign take_in_handoff = head_valid && fill_kind == KIND_IN && fill_handoff && in_drain_begin
+                           && !array_valid && !array_busy;
 
   // take commands in order, dropping the opcodes that carry no work
-  assign take_transfer = head_valid && head_transfer && (!fill_active || fill_release || (fill_handoff && handoff_drain))
-                         && !array_valid && !array_busy;
+  assign take_other = head_valid && head_transfer && (!fill_active || fill_release || (fill_handoff && drain_started))
+                      && !array_valid && !array_busy;
+  assign take_transfer = take_other || take_in_handoff;
   assign take_array = head_valid && head_array && !array_valid;
   assign head_pop = take_transfer || take_array || (head_valid && !head_transfer && !head_array);
   assign start = take_transfer;
@@ -215,11 +220,14 @@ module plane_ctrl
   assign prime = head_valid && head_op == OP_DATA_OUT[2:0] && fill_kind == KIND_OUT && request_busy && request_left == '0;
   assign walker_load = (take_transfer && !primed) || (prime && fill_advance);
 
-  // page-buffer requests of the fill side, the first one straight from the head
-  assign reads_from_head = take_transfer && !primed && head_kind != KIND_IN && (head_kind == KIND_VERIFY || cache_space);
+  // Page-buffer requests of the fill side, the first one straight from the
+  // head. A data in taken through take_in_handoff reads nothing, finds the
+  // walker unprimed and has the kind of the fill side, so these terms leave
+  // it out and pb_tx_ready does not reach them through it.
+  assign reads_from_head = take_other && !primed && head_kind != KIND_IN && (head_kind == KIND_VERIFY || cache_space);
   assign reads_from_walker = fill_ready && ((fill_active && request_busy && (fill_kind == KIND_VERIFY || cache_space))
-                                           || (take_transfer && primed && cache_space));
-  assign read_kind = take_transfer ? head_kind : fill_kind;
+                                           || (take_other && primed && cache_space));
+  assign read_kind = take_other ? head_kind : fill_kind;
   assign want_fill = reads_from_head || reads_from_walker;
 
   // page-buffer writes of the drain side
@@ -548,7 +556,7 @@ module plane_ctrl
       assert (!(reads_from_head && reads_from_walker));
       assert (!(fill_advance && !fill_ready));
       assert (!(take && drain_kind == KIND_IN && !drain_ready));
-      assert (!(fill_handoff && handoff_drain != (drain_started || drain_begin)));
+      assert (!(fill_handoff && fill_kind == KIND_IN && in_drain_begin != drain_begin));
     end
   end
 
