@@ -174,14 +174,53 @@ proc skew_across_macro {x y px py} {
   return 0
 }
 
+# Drive of a tree buffer, the number that ends its cell's name
+proc skew_drive {inst} {
+  if {[regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive] && $drive > 0} {
+    return $drive
+  }
+  return 1
+}
+
 # The tree point from which a branch's input reaches the wanted arrival:
 # a buffer of the same domain, outside the branch, within reach, with room
 # for one more load, with no macro between, and whose net drives no sink
-# without a target
+# without a target. The wire to the branch loads the point, so the point's
+# own sinks and the branch come later by about the load delay per um over
+# the point's drive: a point whose other sinks would shift by more than the
+# point shift, or past the window, serves no branch.
 proc skew_best_point {name wanted {reach ""}} {
   set inst [[ord::get_db_block] findInst $name]
   lassign [skew_location $inst] x y
   return [skew_best_point_at $x $y [skew_domain $name] [skew_descendants $name] $::skew_parent($name) $wanted $reach]
+}
+
+# Errors of the target sinks under a tree cell but outside a branch (a
+# dict of its cells), which a point above the branch keeps: those of the
+# cell's own sinks, and the latest of each subtree beside the branch
+proc skew_errors_outside {name inside} {
+  if {[dict exists $inside $name]} {
+    return {}
+  }
+  set errors {}
+  foreach pin $::skew_sinks($name) {
+    if {[dict exists $::skew_error $pin]} {
+      lappend errors [dict get $::skew_error $pin]
+    }
+  }
+  foreach child $::skew_children($name) {
+    if {[dict exists $inside $child]} {
+      continue
+    }
+    if {![info exists ::skew_above($child)]} {
+      if {[llength $::skew_sub_errors($child)] > 0} {
+        lappend errors [tcl::mathfunc::max {*}$::skew_sub_errors($child)]
+      }
+    } else {
+      lappend errors {*}[skew_errors_outside $child $inside]
+    }
+  }
+  return $errors
 }
 
 proc skew_best_point_at {x y domain below current wanted {reach ""}} {
@@ -193,6 +232,12 @@ proc skew_best_point_at {x y domain below current wanted {reach ""}} {
   set inside {}
   foreach name $below {
     dict set inside $name 1
+  }
+  array unset ::skew_above
+  set up $current
+  while {$up ne ""} {
+    set ::skew_above($up) 1
+    set up $::skew_parent($up)
   }
   set best ""
   set best_miss 1e9
@@ -222,12 +267,20 @@ proc skew_best_point_at {x y domain below current wanted {reach ""}} {
     if {$distance > $reach || [skew_across_macro $x $y $px $py]} {
       continue
     }
+    set load_delay [expr {$::SKEW_LOAD_DELAY * $distance / [skew_drive $point]}]
+    if {$load_delay > $::SKEW_POINT_SHIFT} {
+      continue
+    }
+    set others [skew_errors_outside $candidate $inside]
+    if {[llength $others] > 0 && [tcl::mathfunc::max {*}$others] + $load_delay > $::SKEW_WINDOW} {
+      continue
+    }
     set out [get_pins "$candidate/[[[skew_driver_iterm $point] getMTerm] getName]"]
     set arrival [skew_arrival $out]
     if {$arrival eq ""} {
       continue
     }
-    set predicted [expr {$arrival + $::SKEW_WIRE_DELAY * $distance}]
+    set predicted [expr {$arrival + $load_delay + $::SKEW_WIRE_DELAY * $distance}]
     set miss [expr {abs($predicted - $wanted)}]
     if {$miss < $best_miss} {
       set best $candidate
@@ -291,13 +344,21 @@ proc skew_visit {name} {
     return
   }
   set leaf [expr {[llength $::skew_children($name)] == 0}]
-  if {!$::skew_sub_fixed($name) && $::skew_parent($name) ne "" && ($high - $low <= 2 * $::SKEW_WINDOW || $leaf)} {
+  # A wide branch with no sink early past the window but some late past it
+  # moves as a whole, since a point within its own domain, such as below
+  # its clock gate, is no earlier than it: its latest sinks come into the
+  # inner half of the window, and pads bring its early branches back in
+  # the passes after.
+  set late [expr {$low >= -$::SKEW_WINDOW && $high > $::SKEW_WINDOW}]
+  if {!$::skew_sub_fixed($name) && $::skew_parent($name) ne "" && ($high - $low <= 2 * $::SKEW_WINDOW || $leaf || $late)} {
     # the least shift that brings a branch into the inner half of the
     # window, where it fits there, so that the hold margins left by the
     # tree move as little as they can; a wider branch is centred
     set half [expr {$::SKEW_WINDOW / 2.0}]
     if {$high - $low <= 2 * $half} {
       set shift [expr {$low < -$half ? -$half - $low : $half - $high}]
+    } elseif {$late && !$leaf} {
+      set shift [expr {$half - $high}]
     } else {
       set shift [expr {-($low + $high) / 2.0}]
     }

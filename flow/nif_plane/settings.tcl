@@ -210,6 +210,14 @@ set SKEW_FAR_REACH 0
 set SKEW_FAR_CELLS 0
 set SKEW_MAX_LOADS 8
 set SKEW_WIRE_DELAY 0.0004
+# A branch moved to a point loads it with its wire: about 0.0012 ns per um
+# over the point's drive, as the point's other sinks came later on the
+# top's layout of a97f795 (0.036 to 0.080 ns behind a buf_2 for 58 to
+# 120 um). The plane keeps its wire delay per um, with which its passes,
+# all within 150 um, converge. A point shifts its other sinks by at most
+# the window, and none of them past it.
+set SKEW_LOAD_DELAY 0.0012
+set SKEW_POINT_SHIFT 0.06
 set SKEW_POINT_GAIN 0.5
 set SKEW_PAD_CELL sg13g2_buf_2
 set SKEW_PAD_DELAY 0.10

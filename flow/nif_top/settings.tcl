@@ -206,14 +206,27 @@ set AXI_DIVIDER_SCAN_DELAY sg13g2_dlygate4sd3_1
 set SKEW_PASSES 8
 set SKEW_THREADS [flow_env SKEW_THREADS 4]
 set SKEW_WINDOW 0.06
-set SKEW_REACH 150
+# The top's tree puts its levels 150 to 360 um apart, so a point one or two
+# levels above a branch often lies beyond 150 um; the load delay keeps
+# such a wire to a strong point.
+set SKEW_REACH 300
 # a branch of up to three tree cells, such as a plane's clock gate, its
 # buffer and the plane's clock pin, may take a point up to this far: the
 # trunk to the outer planes is a chain of buffers 150 um apart
 set SKEW_FAR_REACH 600
 set SKEW_FAR_CELLS 3
 set SKEW_MAX_LOADS 8
-set SKEW_WIRE_DELAY 0.0004
+# A branch moved to a point loads it with its wire, about 0.001 ns per um
+# over the point's drive, and takes the point's arrival with that delay
+# and no more: on the top's layout of a97f795 the point's other sinks came
+# 0.036 to 0.080 ns later behind a buf_2 for 58 to 120 um and 0.16 ns
+# behind a buf_4 for 528 um, and 19 moved branches came within 0.03 ns
+# (rms) of the point's arrival with that load delay, with no term for the
+# wire's own length. A point shifts its other sinks by at most the window,
+# and none of them past it.
+set SKEW_WIRE_DELAY 0.0
+set SKEW_LOAD_DELAY 0.001
+set SKEW_POINT_SHIFT 0.06
 set SKEW_POINT_GAIN 0.5
 set SKEW_PAD_CELL sg13g2_buf_2
 set SKEW_PAD_DELAY 0.10
