@@ -1221,10 +1221,11 @@ module nif_top_extra_tb;
   // ---------------------------------------------------------------------------
   // in_stream: back-to-back short data ins to one plane
 
-  // Groups of data ins of one size to plane 0, back to back on CA, each with
-  // its words on DQ as soon as dqi_ready allows. From the first word of the
-  // second data in of a group, DQ must take one word a cycle. A data out of
-  // the group's columns then reads the words back.
+  // Groups of data ins of one size to one plane, back to back on CA, each
+  // with its words on DQ as soon as dqi_ready allows, every size on each
+  // plane in turn. From the first word of the second data in of a group, DQ
+  // must take one word a cycle. A data out of the group's columns then reads
+  // the words back.
   localparam int STREAM_SIZES [5] = '{4, 8, 16, 32, 64};
   localparam int STREAM_WORDS = 192;
   localparam int STREAM_BASE = 256;
@@ -1243,28 +1244,29 @@ module nif_top_extra_tb;
     power_up();
     reg_expect(plane_addr(0, REG_REMAP_COUNT), 32'h0, 32'h7F, "REMAP_COUNT after the power-up");
     reg_write(REG_PLANE_READY, 32'hF, "PLANE_READY");
-    for (int g = 0; g < 5; g++) begin
-      size = STREAM_SIZES[g];
-      count = STREAM_WORDS / size;
-      base = STREAM_BASE + STREAM_WORDS * g;
-      first = dqi_cycle.size();
-      words = dqo_cycle.size();
-      note($sformatf("%0d data ins of %0d columns to plane 0", count, size));
-      for (int t = 0; t < count; t++) send(OP_DATA_IN, 0, 16'h0040, base + size * t, size - 1, size * t);
-      wait_dq(words, $sformatf("data ins of %0d", size));
-      check_one_per_cycle(dqi_cycle, first + size, first + STREAM_WORDS - 1, size,
-                          $sformatf("dqi of %0d-word data ins from the second", size));
-      send(OP_DATA_OUT, 0, 16'h0040, base, STREAM_WORDS - 1);
-      wait_dq(words + STREAM_WORDS, $sformatf("data out of the %0d-word data ins", size));
-      for (int i = 0; i < STREAM_WORDS; i++) begin
-        want = program_word(size * (i / size) + seed, i % size, FILL_MIXED);
-        if (dqo_word[words + i] !== want) begin
-          fail($sformatf("data out of the %0d-word data ins: word %0d reads %h, expected %h", size, i,
-                         dqo_word[words + i], want));
-          break;
+    for (int p = 0; p < PLANES; p++)
+      for (int g = 0; g < 5; g++) begin
+        size = STREAM_SIZES[g];
+        count = STREAM_WORDS / size;
+        base = STREAM_BASE + STREAM_WORDS * g;
+        first = dqi_cycle.size();
+        words = dqo_cycle.size();
+        note($sformatf("%0d data ins of %0d columns to plane %0d", count, size, p));
+        for (int t = 0; t < count; t++) send(OP_DATA_IN, p, 16'h0040, base + size * t, size - 1, size * t);
+        wait_dq(words, $sformatf("data ins of %0d to plane %0d", size, p));
+        check_one_per_cycle(dqi_cycle, first + size, first + STREAM_WORDS - 1, size,
+                            $sformatf("dqi of %0d-word data ins to plane %0d from the second", size, p));
+        send(OP_DATA_OUT, p, 16'h0040, base, STREAM_WORDS - 1);
+        wait_dq(words + STREAM_WORDS, $sformatf("data out of the %0d-word data ins to plane %0d", size, p));
+        for (int i = 0; i < STREAM_WORDS; i++) begin
+          want = program_word(size * (i / size) + seed, i % size, FILL_MIXED);
+          if (dqo_word[words + i] !== want) begin
+            fail($sformatf("data out of the %0d-word data ins to plane %0d: word %0d reads %h, expected %h", size, p,
+                           i, dqo_word[words + i], want));
+            break;
+          end
         end
       end
-    end
   endtask
 
   // ---------------------------------------------------------------------------
