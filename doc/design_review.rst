@@ -491,9 +491,27 @@ Release 2.0's rows follow.
      - The ready registers are cleared by the AXI reset alone and fall through ``core_active`` on the first ``axi_clk`` edge after the core reset asserts; a beat taken on that edge waits for the end of the reset (Resets)
      - the extra bench's ``axi_ready_edges`` run, failing on release 2.0.1's RTL, in S-32 and S-33
      - closed
+   * - DR-94
+     - A stream of 4-column data ins to one plane lost one DQ cycle in every two transfers: the fill side passed to the next data in only once the register of the drain's start was set, a cycle late where the drain began with the last DQ word
+     - medium
+     - A data in behind a data in also takes the fill side in the cycle in which the drain of the one before begins, kept off the fill side's read terms (Plane execution)
+     - the extra bench's ``in_stream`` run, failing on release 2.0.2's RTL, in S-34 and S-35
+     - closed
+   * - DR-95
+     - On the mended netlist the top's skew trim did not converge: its moves put long wires on weak tree points, which came later with all their other sinks, and it estimated a moved branch 0.0004 ns per um after its point (top pairs +0.315 ns, T-76)
+     - medium
+     - A point serves a branch only where the branch's wire load, per um over the point's drive, keeps its other sinks within the window; a late branch that fits no point within its gate domain moves whole; the top's estimate has no wire term and a reach of 300 um (Clock trees)
+     - the clock skew check in S-34 and S-35, 20 of 20 items
+     - closed
+   * - DR-96
+     - The specification answered SLVERR to every access accepted before ``rst_n`` fell and outstanding at a core reset, where the port holds a second access behind the one it serves and runs it after the reset
+     - low
+     - Resets states the answer of the access served and of the one held
+     - a reading of ``axi_port`` and ``reg_file`` against the section: the core-reset note clears as the served access leaves its wait, and a held access starts only once the engine is idle, which waits for the end of the core reset
+     - closed
 
 DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and were closed by its first clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``); their runs S-26 and S-27 are repeated in S-28 and S-29 with the same results. DR-80, DR-82 and DR-83 are closed by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), and DR-81 stays open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
 
-DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``).
+DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``). DR-94 to DR-96 are the faults of release 2.0.2 mended in release 2.0.3 and are closed by its clean run (record ``runs/s34_s35_release_2_0_3.rst``).
 
 Not changed by the review: the targets, the limits and the levels.

@@ -185,7 +185,7 @@ The tree builder spends no skew on purpose in the plane. One move follows it, be
 
 - Each bank is clocked 0.25 ns ahead of the mean of its read data's capture registers, from an earlier point of the plane's tree within 300 um, through an ``sg13g2_buf_4`` of its own beside its clock pin. The read takes about 5.5 ns of the period, and the bank's inputs, with over 1.5 ns of setup slack, can give up the lead. On the trial T-34 the bank's clock came 0.03 ns after its capture registers, and with the 5% derate on the unshared part of the tree the bank read kept only +0.062 ns. Hung on the tree point itself, a bank's clock pin delayed the ``bank_wdata`` registers on that point and spread the plane's registers over 0.229 ns, hence the buffer.
 
-After detailed routing, a skew trim stage at each level times the routed layout with extracted parasitics at the slow corner and moves branches of the tree that come early or late. Every register of the plane aims at the plane registers' median arrival and each bank 0.25 ns ahead of it. Every top register but the clock divider's aims at the top registers' median, and each plane's clock pin at that median less the plane's median insertion, as the plane's own trim measured it, less 0.056 ns, by which the top's timing reads that insertion shorter. Working down from the clock pin, the trim takes the highest branch whose sinks all lie outside a window of 0.06 ns round their target and fit into it together, and shifts it by the least amount that brings it into the inner half of the window, or centres it where it is wider. It reconnects the branch's input to the tree buffer of the same gate domain, within 150 um (600 um at the top for a branch of up to three cells, such as a plane's clock gate and its buffer) and with no macro between, whose arrival comes nearest the wanted one, or pads it with ``sg13g2_buf_2`` cells of about 0.1 ns each where it must come later and no point serves. A point takes one new load in a pass, up to the fanout limit of 8, and a branch whose driver changes load waits for the next pass. Only the changed nets are routed again. Each pass runs in a session of its own, because extraction drops the router's patches, and the stage keeps the pass with the least spread, of the plane's registers in the plane and of the top's registers with the planes' registers as their clock pins place them at the top.
+After detailed routing, a skew trim stage at each level times the routed layout with extracted parasitics at the slow corner and moves branches of the tree that come early or late. Every register of the plane aims at the plane registers' median arrival and each bank 0.25 ns ahead of it. Every top register but the clock divider's aims at the top registers' median, and each plane's clock pin at that median less the plane's median insertion, as the plane's own trim measured it, less 0.056 ns, by which the top's timing reads that insertion shorter. Working down from the clock pin, the trim takes the highest branch whose sinks all lie outside a window of 0.06 ns round their target and fit into it together, and shifts it by the least amount that brings it into the inner half of the window, or centres it where it is wider. A wider branch whose sinks are late past the window and none early past it moves as a whole until its latest sinks lie in the inner half, since no point within its own gate domain comes earlier than it, and its early branches are padded in the passes after. It reconnects the branch's input to the tree buffer of the same gate domain, within 150 um in a plane and 300 um at the top (600 um at the top for a branch of up to three cells, such as a plane's clock gate and its buffer) and with no macro between, whose arrival comes nearest the wanted one, or pads it with ``sg13g2_buf_2`` cells of about 0.1 ns each where it must come later and no point serves. The branch's wire loads the point, which comes later by about 0.001 ns per um at the top and 0.0012 ns per um in the plane, over the point's drive (1 for an ``sg13g2_buf_1``, 8 for an ``sg13g2_buf_8``). The branch is predicted at the point's arrival plus that delay, and in the plane 0.0004 ns per um more for the wire itself. A point serves no branch where that delay would exceed 0.06 ns or bring one of its other sinks past the window. A point takes one new load in a pass, up to the fanout limit of 8, and a branch whose driver changes load waits for the next pass. Only the changed nets are routed again. Each pass runs in a session of its own, because extraction drops the router's patches, and the stage keeps the pass with the least spread, of the plane's registers in the plane and of the top's registers with the planes' registers as their clock pins place them at the top.
 
 At the top, the tree builder reaches the largest branch of top registers together with the planes' registers, and no cell stands ahead of it. Release 1.2 put an ``sg13g2_buf_8`` and an ``sg13g2_buf_16`` there, because at 7.5 ns the top's registers would otherwise have arrived 0.10 to 0.13 ns ahead of the planes'. At 6.666 ns the tree reaches the top's registers with the planes' without them: the other top registers came within 0.05 ns of the planes' mean of 5.70 ns at the slow corner, while the two cells put that branch's 470 registers 0.30 ns after it.
 
@@ -197,7 +197,7 @@ A top register that the tree reaches more than 0.25 ns after the top registers' 
 
 A top clock gate whose registers arrive on average more than 0.06 ns after the top registers' mean is clocked from another point of the ungated tree within 300 um: of the eight latest points that arrive before its clock pin does now, the one that lands the pin nearest its target, earlier by the excess, is kept, and the gate stays where no point brings it nearer. The tree builder balances gated against free branches coarsely, and the crossbar's gated branches came 0.07 to 0.16 ns late. On the layout of record 5 of 27 gates were moved and none kept.
 
-The planes' clock pins are not moved. The top's tree stage estimates them up to 0.07 ns earlier than the routed layout gives them, so a move there made nothing better, and the pairs across the planes' edges reach +0.398 ns at the slow corner on the layout of record (README, Open).
+The tree stage does not move the planes' clock pins: it estimates them up to 0.07 ns earlier than the routed layout gives them, so a move there made nothing better. The skew trim aims them on the routed layout (above).
 
 The divider now clocks ahead of its neighbour on the scan chain, so a delay cell (``sg13g2_dlygate4sd3_1``) stands ahead of that neighbour's scan input. Without it, hold repair would pad the divider's output, which also starts the AXI clock.
 
@@ -710,7 +710,7 @@ The top's center holds 75% of the top's cells at 46.7%, the share of the cell ar
 
 C is rounded up to whole sites. The plane takes C as the top's derivation gives it, and the top then builds the strip from the plane's abstract.
 
-The plane's die is 1,150.56 x 824.04 um, with a center side of 346.48 um. The top's center is 428.64 um wide, and the top's die is 5,110.56 x 1,028.16 um.
+The plane's die is 1,151.04 x 824.04 um, with a center side of 346.96 um. The top's center is 428.64 um wide, and the top's die is 5,112.48 x 1,028.16 um.
 
 The floorplan check accepts the block's aspect within 5% of 5:1 and channels of at most 40 um. The specification's outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change. The check judges the plane's utilization twice: at placement, with the growth still to come counted on the placed cells, and on the routed plane. At placement the clock tree and repair are not yet in, so the placed cells alone read well under 52% on a plane that will fill its core once routed.
 
@@ -801,7 +801,7 @@ The top alone times its ports against a top register near its own mean clock arr
 - Every setup path that ends in the top within 0.05 ns of the flat margin of +0.15 ns, in the functional mode or with VDD_PL off, has the top's cells on it sized up in the same way, until the top's own slack at its endpoint, timed in the mode of its worst path, has gained the shortfall and the guard. On such a path a delay cell that the ECO did not add may become an ``sg13g2_dlygate4sd1_1`` or an ``sg13g2_buf_4`` where the hold slack at its output stays at 0.20 ns or above in the top's own timing, which reads it about 0.17 ns below the flat timing: hold repair puts such cells in before the skew trim, which can leave them with hold to spare and on a path that the trim has made longer (a 0.90 ns cell on the sequencer's ``array_tag_q[1]``, whose path to ``blocked_q[3]`` read +0.141 ns flat with VDD_PL off).
 - The top cell that drives a plane pin whose flat slew is over 0.60 ns is sized up two steps at most, below the planes' views' limit of 0.63 ns. A delay cell at a plane pin starts at ``sg13g2_buf_2``, because a plane pin's load hides a wire inside the plane: a drive-1 buffer on plane 2's ``scan_in[1]`` left a slew of 0.74 ns at sign-off.
 
-Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 34 delay cells and sizes up 8 cells (23 and 8 in release 2.0, 116 and 16 in release 1.2.2).
+Only the new and sized cells are placed again, and only their nets are routed again. On the layout of record the ECO adds 22 delay cells and sizes up 74 cells.
 
 Spare cells
 -----------
@@ -847,40 +847,40 @@ Each logic cell is served by the group nearest to it by Manhattan distance. ``ma
      - ``nif_top`` median
      - ``nif_top`` largest
    * - farthest logic cell served, um
-     - 274.6
-     - 335.6
-     - 706.9
-     - 1293.5
+     - 269.3
+     - 322.1
+     - 715.8
+     - 1299.5
    * - net from ``sg13g2_nand2_1``, ns
      - 0.465
-     - 0.643
-     - 1.102
-     - 1.904
+     - 0.594
+     - 1.095
+     - 1.914
    * - net from ``sg13g2_nand2_2``, ns
      - 0.300
-     - 0.403
-     - 0.654
-     - 1.133
+     - 0.380
+     - 0.644
+     - 1.142
    * - net from ``sg13g2_nor2_1``, ns
-     - 0.591
-     - 0.790
-     - 1.405
-     - 2.438
+     - 0.595
+     - 0.729
+     - 1.398
+     - 2.444
    * - net from ``sg13g2_nor2_2``, ns
-     - 0.359
-     - 0.472
-     - 0.792
-     - 1.379
+     - 0.358
+     - 0.432
+     - 0.774
+     - 1.386
    * - net from ``sg13g2_buf_2``, ns
-     - 0.284
-     - 0.329
-     - 0.496
-     - 0.849
+     - 0.283
+     - 0.314
+     - 0.499
+     - 0.856
    * - net from ``sg13g2_buf_4``, ns
      - 0.259
-     - 0.289
-     - 0.390
-     - 0.649
+     - 0.282
+     - 0.401
+     - 0.658
 
 The report lists every group. The top's groups in the south channel and the north rows each serve a strip over 2 mm long, so a net from one of them to the far end of its strip takes well over a nanosecond from a drive-1 gate, and an ECO there should take the drive-2 gates or the ``sg13g2_buf_4``, or a group of the center.
 
@@ -937,17 +937,17 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - ``nif_top``
      - Block
    * - logic from synthesis
-     - 9,665
-     - 8,442
-     - 47,102
+     - 9,672
+     - 8,378
+     - 47,066
    * - tie cells
-     - 803
-     - 429
-     - 3,641
+     - 807
+     - 428
+     - 3,656
    * - clock tree buffers
-     - 857
-     - 867
-     - 4,295
+     - 771
+     - 909
+     - 3,993
    * - clock gates
      - 75
      - 31
@@ -957,28 +957,28 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - 920
      - 920
    * - setup and design repair
-     - 4,356
-     - 5,163
-     - 22,587
+     - 4,591
+     - 4,974
+     - 23,338
    * - hold repair and ECO
-     - 974
-     - 969
-     - 4,865
+     - 576
+     - 895
+     - 3,199
    * - port buffers
-     - 449
+     - 444
      - 984
-     - 2,780
+     - 2,760
    * - antenna diodes
-     - 70
-     - 1,091
-     - 1,371
+     - 65
+     - 1,065
+     - 1,325
    * - spare cells
      - 253
      - 299
      - 1,311
    * - placed standard cells
-     - 17,502
-     - 19,195
-     - 89,203
+     - 17,254
+     - 18,883
+     - 87,899
 
 Release 1.3, like release 1.2.2, placed 80,595 standard cells and eight banks, of which 50,830 came from synthesis, against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).
