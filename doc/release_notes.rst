@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 2.0.3
+-------------
+
+Release 2.0.3 is commit @REL@, tagged ``v2.0.3``. It is release 2.0.2 with one fault mended in the RTL, laid out again at both levels. Its layouts and sign-off of record come from the clean run of d171ae4 (runs S-34 and S-35, record ``runs/s34_s35_release_2_0_3.rst``). The fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.2's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+
+- A stream of 4-column data ins to one plane moves one DQ beat per cycle: a data in behind a data in also takes the fill side in the cycle in which the drain of the one before begins (specification, Plane execution). Release 2.0.2 moved 188 beats in 210 cycles; data ins of 5 columns and more, data outs and streams across planes already moved one a cycle.
+- The skew trim counts the load that a moved branch's wire puts on its tree point and keeps the point's other sinks within the window, and moves a late branch whole where no point of its gate domain serves it (specification, Clock trees). On the new netlist the trim of release 2.0.2 left pairs of top registers 0.315 ns apart.
+- The plane is 1,151.04 x 824.04 um and the block 5,112.48 x 1,028.16 um, from the mended netlist; the supply taps stand at the tenths of the new width (integration notes, Supplies).
+- The specification's Resets section states the answer of an AXI access that the port holds behind the one it serves as the core reset asserts.
+
+================================== ================================================ ================================================
+Figure                             Release 2.0.2 (S-32, S-33)                       Release 2.0.3 (S-34, S-35)
+================================== ================================================ ================================================
+plane setup / hold at sign-off     +0.401 / +0.075 ns                               +0.345 / +0.064 ns
+top setup / hold at sign-off       +0.256 / +0.090 ns                               +0.238 / +0.089 ns
+flat setup, slow                   +0.219 ns (func), +0.221 ns (VDD_PL off)         +0.231 ns (func), +0.444 ns (VDD_PL off)
+flat hold, func / pl_off / shift   +0.083 / +0.093 / +0.068 ns                      +0.065 / +0.094 / +0.065 ns
+plane register spread, slow / fast 0.156 / 0.096 ns                                 0.139 / 0.069 ns
+plane-top pairs, planes 0 to 3     +0.176, -0.138, +0.131, +0.179 ns                -0.148, -0.106, -0.102, -0.119 ns
+top pairs                          -0.206 ns                                        +0.147 ns
+DQ beats per cycle, one plane      1.000 out, 0.895 in with 4-column data ins       1.000, 1.000
+cells placed, plane / top          16,997 / 19,667                                  17,254 / 18,883
+cell area, plane / top             298,456 / 335,114 um2                            298,485 / 328,421 um2
+outline, plane / block             1,150.56 x 824.04 / 5,110.56 x 1,028.16 um       1,151.04 x 824.04 / 5,112.48 x 1,028.16 um
+power, plane / top                 10.57 / 63.83 mW                                 10.75 / 63.46 mW
+antennas, strict reading           521 items, 183.3 and 180.3                       554 items, 179.6 and 182.2
+================================== ================================================ ================================================
+
 Release 2.0.2
 -------------
 
@@ -11,7 +39,7 @@ Release 2.0.2 is commit 08d6d63, tagged ``v2.0.2``. It is release 2.0.1 with thr
 - A skew trim stage after detailed routing at both levels brings the planes' register spread to 0.156 ns and every pair within 0.22 ns at the slow corner, where release 2.0.1 read 0.440 ns and pairs up to +0.398 ns.
 - The plane's abstract gives each pin's gate area on every layer up to its own, so that the top's antenna repair counts a plane pin's gate as sign-off does. The top's ECO also sizes setup paths of the mode with VDD_PL off, timed in that mode, and may shorten a delay cell of hold repair on a setup path that kept hold to spare.
 - The plane is 1,150.56 x 824.04 um and the block 5,110.56 x 1,028.16 um, from the mended netlist.
-- The specification states the answer to each access that the port holds or accepts as the core reset asserts, and the port's readies across a core reset (Resets).
+- The specification states the port's readies across a core reset and the answer of the accesses that the core reset meets (Resets).
 
 ================================== ================================================ ================================================
 Figure                             Release 2.0.1 (S-30, S-31)                       Release 2.0.2 (S-32, S-33)
