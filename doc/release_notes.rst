@@ -4,7 +4,7 @@ Release notes
 Release 2.0.3
 -------------
 
-Release 2.0.3 is commit @REL@, tagged ``v2.0.3``. It is release 2.0.2 with one fault mended in the RTL, laid out again at both levels. Its layouts and sign-off of record come from the clean run of d171ae4 (runs S-34 and S-35, record ``runs/s34_s35_release_2_0_3.rst``). The fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.2's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+Release 2.0.3 is commit 377a172, tagged ``v2.0.3``. It is release 2.0.2 with one fault mended in the RTL, laid out again at both levels. Its layouts and sign-off of record come from the clean run of d171ae4 (runs S-34 and S-35, record ``runs/s34_s35_release_2_0_3.rst``). The fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.2's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
 
 - A stream of 4-column data ins to one plane moves one DQ beat per cycle: a data in behind a data in also takes the fill side in the cycle in which the drain of the one before begins (specification, Plane execution). Release 2.0.2 moved 188 beats in 210 cycles; data ins of 5 columns and more, data outs and streams across planes already moved one a cycle.
 - The skew trim counts the load that a moved branch's wire puts on its tree point and keeps the point's other sinks within the window, and moves a late branch whole where no point of its gate domain serves it (specification, Clock trees). On the new netlist the trim of release 2.0.2 left pairs of top registers 0.315 ns apart.

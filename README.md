@@ -8,7 +8,7 @@ The block is 5,112.48 x 1,028.16 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 2.0.3 is commit @REL@, tagged `v2.0.3`: release 2.0.2 with one fault mended and laid out again at both levels. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of d171ae4 with an empty build folder and the lock present, which took 27 minutes (records `runs/s34_s35_release_2_0_3.rst` and `runs/extra_bench_before_after_2_0_3.txt`). Every figure here comes from that run unless a row names another. The commits after d171ae4 change documents and run records alone. Both levels are signed off (S-34, S-35; SIGNOFF PASS, and PASS in the release runs R-23 and R-24), and every project check passes.
+Release 2.0.3 is commit 377a172, tagged `v2.0.3`: release 2.0.2 with one fault mended and laid out again at both levels. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of d171ae4 with an empty build folder and the lock present, which took 27 minutes (records `runs/s34_s35_release_2_0_3.rst` and `runs/extra_bench_before_after_2_0_3.txt`). Every figure here comes from that run unless a row names another. The commits after d171ae4 change documents and run records alone, and the one after 377a172 only the text that names it and the extra-rule DRC row's figure. Both levels are signed off (S-34, S-35; SIGNOFF PASS, and PASS in the release runs R-23 and R-24), and every project check passes.
 
 The repair, with a test that fails on release 2.0.2 and passes here:
 
@@ -40,7 +40,7 @@ Release 2.0.2 is commit 08d6d63, tagged `v2.0.2` (record `runs/s32_s33_release_2
 | Global-route overflow before detailed routing | none, or a written reason | plane 1,449 gcells over the adjusted capacity by 2,820 tracks, and no router violation; top 0 | plane 503 gcells over the adjusted capacity by 722 tracks, none short of free tracks, and no router violation; top 0 | P-48, T-79 |
 | Static IR drop, both levels added | at most 24 mV at 1.25 x workload power | VSS 10.68 mV, VDD_PL 6.43 mV, VDD_AON 3.23 mV | VSS 10.92 mV, VDD_PL 6.12 mV, VDD_AON 3.49 mV | checks of S-34, S-35 |
 | Antennas | no violation; across the plane edge at most 220 (rule 200) | sign-off's antenna check passes at both levels; strict reading 554 items passed, highest on a plane pin 179.6 (gate at the top) and 182.2 (gate in a plane) (A-11) | sign-off's antenna check passes at both levels; strict reading 521 items passed, highest on a plane pin 183.3 (gate at the top) and 180.3 (gate in a plane) (A-10) | S-34, S-35, A-11 (`make check-antenna-strict`) |
-| Top DRC with the kit's extra rules | no marker | @E14@ | no marker (E-13) | E-14 (`make signoff-drc-extra`) |
+| Top DRC with the kit's extra rules | no marker | no marker (E-14) | no marker (E-13) | E-14 (`make signoff-drc-extra`) |
 | Clamped VDD_PL outputs | every one | 920 of 920, 99 of each plane's on the north enable | 920 of 920, 99 of each plane's on the north enable | checks of S-34, S-35 |
 | Off/on cycle, four states | no unknown past a clamp, traffic resumes | passes on the layouts of record | passes on the layouts of record | netsim of S-34, S-35 |
 | Scan shift | every chain, every register of the RTL on a chain | 20 chains, 652, 652, 651 and 651 at the top and 586, 585, 585 and 585 in a plane; shift passes | 20 chains, 652, 652, 651 and 651 at the top and 586, 585, 585 and 585 in a plane; shift passes | netsim of S-34, S-35 |
