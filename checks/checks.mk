@@ -217,8 +217,31 @@ check-floorplan-bad: checks/floorplan.py $(CHECK_CASES)/static_floorplan_bad_pla
 	$(call check_must_fail,floorplan,$(call check_floorplan,$(CHECK_CASES)/static_floorplan_bad_plane.def,\
 	    $(CHECK_CASES)/static_floorplan_bad_top.def))
 
+# TopMetal2 space beside wide lines (the kit's rule TM2.bR) in the top's
+# GDS, with the planes merged; the plane draws no TopMetal2. The kit's
+# deck, run by its own runner with the recommended rules on, reports no
+# marker of this rule on the bad case below, which breaks it, so this check
+# stands in.
+CHECK_KIT_RULE_TABLE = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+check_wide_space = $(CHECK_PYTHON) checks/wide_space.py check --kit-rules $(CHECK_KIT_RULE_TABLE) --out-dir $(1) \
+    $(foreach level,$(2),--gds $(word 1,$(subst :, ,$(level))) --top $(word 2,$(subst :, ,$(level))) \
+    --name $(word 3,$(subst :, ,$(level))))
+
+check-wide-space: checks/wide_space.py checks/verdict.py
+	@mkdir -p $(CHECK_DIR)/wide_space
+	@$(call check_wide_space,$(CHECK_DIR)/wide_space,$(CHECK_TOP_DIR)/final.gds:nif_top:nif_top) \
+	    | tee $(CHECK_DIR)/wide_space.log; exit $${PIPESTATUS[0]}
+
+check-wide-space-bad: checks/wide_space.py checks/verdict.py $(CHECK_CASES)/static_wide_space_bad.expected
+	@mkdir -p $(CHECK_DIR)/bad
+	@$(CHECK_PYTHON) checks/wide_space.py bad --out $(CHECK_DIR)/bad/wide_space_bad.gds
+	$(call check_must_fail,wide_space,$(call check_wide_space,$(CHECK_DIR)/bad/wide_space,\
+	    $(CHECK_DIR)/bad/wide_space_bad.gds:wide_space_bad:bad))
+	@test "$$(grep -c '^[0-9]' $(CHECK_DIR)/bad/wide_space/bad.txt)" = 1 || \
+	    { echo "checks: wide_space did not find the one marker of the bad case"; exit 1; }
+
 # Every check, going on past a failure, then the bad inputs
-CHECK_TARGETS = check-flat-timing check-clock-skew check-clamps check-upf check-ir check-floorplan
+CHECK_TARGETS = check-flat-timing check-clock-skew check-clamps check-upf check-ir check-floorplan check-wide-space
 
 checks:
 	@failed=""; for target in $(CHECK_TARGETS); do \
