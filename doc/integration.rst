@@ -69,7 +69,7 @@ Instance     Origin                                         Orientation
 ``u_plane3`` (3,961.44, 162.54) mirrored about the vertical
 ============ ============================================== ============================
 
-Signals use Metal1 to Metal5. The top's grid covers the strip with TopMetal1 straps 6 um wide every 37.8 um (VDD_AON and VSS) and TopMetal2 straps 7 um wide, in groups of VDD_PL, VDD_AON and VSS every 30 um. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so your router will not cross the block.
+Signals use Metal1 to Metal5. The top's grid covers the strip with TopMetal1 straps 6 um wide every 37.8 um (VDD_AON and VSS) and TopMetal2 straps 4.8 um wide and 3.2 um apart, in groups of VDD_PL, VDD_AON and VSS every 24 um. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so your router will not cross the block.
 
 Supplies
 --------
@@ -82,14 +82,14 @@ VSS         every cell               five on the south edge, TopMetal2
 VDD_PL      the four planes          five on the north edge, TopMetal2
 =========== ======================== ==========================================
 
-Each tap is a 7 x 7 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 511.248, 1,533.744, 2,556.240, 3,578.736, 4,601.232 um:
+Each tap is a 4.8 x 4.8 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 511.248, 1,533.744, 2,556.240, 3,578.736, 4,601.232 um:
 
 =========== ================================================= =================================================
 Net         Centre y (um)                                     Pin y range (um)
 =========== ================================================= =================================================
-VDD_AON     31.980         28.480 to 35.480
-VSS         41.980         38.480 to 45.480
-VDD_PL      981.980        978.480 to 985.480
+VDD_AON     29.980         27.580 to 32.380
+VSS         37.980         35.580 to 40.380
+VDD_PL      981.980        979.580 to 984.380
 =========== ================================================= =================================================
 
 Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 63.46 mW in the block, 10.75 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.

@@ -719,7 +719,7 @@ The plane's pins keep their sides and their order, spread over the center side o
 Power grid and IR drop
 ----------------------
 
-The plane grid uses Metal5 (horizontal, crossing the banks' Metal4 supply pins) and TopMetal1 (vertical, the plane's supply pins). The top grid adds TopMetal2 over the whole strip. VDD_AON and VSS enter at five taps each on the south edge, and VDD_PL at five taps on the north edge. The IR target is 24 mV (2%) at 1.25 times the power of the four-plane interleaved program stream. The drop scales with power, so the limit is 1.6% at the workload's power, shared as 0.6% in the plane and 1.0% at the top, because the drops of the two levels add.
+The plane grid uses Metal5 (horizontal, crossing the banks' Metal4 supply pins) and TopMetal1 (vertical, the plane's supply pins). The top grid adds TopMetal2 over the whole strip, in straps no wider than 5 um, so that the kit's recommended space beside wide TopMetal2 lines (rule TM2.bR: 5 um beside a line wider than 5 um over a run of more than 50 um) holds wherever two straps run side by side; the project's wide-space check judges the rule on the merged GDS. VDD_AON and VSS enter at five taps each on the south edge, and VDD_PL at five taps on the north edge. The IR target is 24 mV (2%) at 1.25 times the power of the four-plane interleaved program stream. The drop scales with power, so the limit is 1.6% at the workload's power, shared as 0.6% in the plane and 1.0% at the top, because the drops of the two levels add.
 
 Port budgets
 ------------

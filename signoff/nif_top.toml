@@ -87,8 +87,8 @@ to_ns = "power_to_ns"
 # Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
 # and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
 # (python3 flow/common/ir_sources.py build/nif_top/final.def)
-sources.VDD_AON = [["TopMetal2", 511.248, 31.980], ["TopMetal2", 1533.744, 31.980], ["TopMetal2", 2556.240, 31.980], ["TopMetal2", 3578.736, 31.980], ["TopMetal2", 4601.232, 31.980]]
-sources.VSS = [["TopMetal2", 511.248, 41.980], ["TopMetal2", 1533.744, 41.980], ["TopMetal2", 2556.240, 41.980], ["TopMetal2", 3578.736, 41.980], ["TopMetal2", 4601.232, 41.980]]
+sources.VDD_AON = [["TopMetal2", 511.248, 29.980], ["TopMetal2", 1533.744, 29.980], ["TopMetal2", 2556.240, 29.980], ["TopMetal2", 3578.736, 29.980], ["TopMetal2", 4601.232, 29.980]]
+sources.VSS = [["TopMetal2", 511.248, 37.980], ["TopMetal2", 1533.744, 37.980], ["TopMetal2", 2556.240, 37.980], ["TopMetal2", 3578.736, 37.980], ["TopMetal2", 4601.232, 37.980]]
 sources.VDD_PL = [["TopMetal2", 511.248, 981.980], ["TopMetal2", 1533.744, 981.980], ["TopMetal2", 2556.240, 981.980], ["TopMetal2", 3578.736, 981.980], ["TopMetal2", 4601.232, 981.980]]
 
 # The specification's margins over the sign-off bars

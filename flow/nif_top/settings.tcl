@@ -144,15 +144,19 @@ set SCAN_BAND 40
 # wider and twice as dense for the north to south current, TopMetal2 wider
 # for the run along the edge to a tap, and the stacks down to Metal1 stay
 # two cuts wide so that they take no more routing tracks than before.
+# No TopMetal2 strap is wider than 5 um, since the kit's rule TM2.bR asks
+# 5 um of space beside a wider line over a run of more than 50 um; the
+# straps are 4.8 um wide and 3.2 um apart, so that the groups come every
+# 24 um and TopMetal2 covers 60% of the strip (the rule TM2.d allows 70%).
 set PDN_RAIL_WIDTH 0.44
 set PDN_TOP1_WIDTH 6.0
 set PDN_TOP1_PITCH 37.8
 set PDN_TOP1_OFFSET 13.6
 set PDN_RAIL_STACK_COLUMNS 2
 set PDN_TOP2_NETS {VDD_PL VDD_AON VSS}
-set PDN_TOP2_WIDTH 7.0
-set PDN_TOP2_SPACING 3.0
-set PDN_TOP2_PITCH 30.0
+set PDN_TOP2_WIDTH 4.8
+set PDN_TOP2_SPACING 3.2
+set PDN_TOP2_PITCH 24.0
 set PDN_TOP2_PLANE_GAP 4.6
 set SUPPLY_TAPS 5
 
