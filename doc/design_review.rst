@@ -509,9 +509,15 @@ Release 2.0's rows follow.
      - Resets states the answer of the access served and of the one held
      - a reading of ``axi_port`` and ``reg_file`` against the section: the core-reset note clears as the served access leaves its wait, and a held access starts only once the engine is idle, which waits for the end of the core reset
      - closed
+   * - DR-97
+     - The top's TopMetal2 straps were 7 um wide and 3 um apart over the whole strip, which broke the kit's recommended rule TM2.bR (5 um of space beside a line wider than 5 um over a run of more than 50 um) at 89 places; the sign-off's DRC reported none, and no project check judged the rule
+     - medium
+     - No TopMetal2 strap is wider than 5 um: 4.8 um straps 3.2 um apart, in groups every 24 um (Power grid and IR drop); the project's wide-space check judges TM2.bR on the top's merged GDS, with a bad case that the kit's deck does not mark
+     - ``make check-wide-space``: 89 markers on release 2.0.3's top GDS, none on release 2.0.4's, in the checks of S-36 and S-37
+     - closed
 
 DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and were closed by its first clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``); their runs S-26 and S-27 are repeated in S-28 and S-29 with the same results. DR-80, DR-82 and DR-83 are closed by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), and DR-81 stays open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
 
-DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``). DR-94 to DR-96 are the faults of release 2.0.2 mended in release 2.0.3 and are closed by its clean run (record ``runs/s34_s35_release_2_0_3.rst``).
+DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``). DR-94 to DR-96 are the faults of release 2.0.2 mended in release 2.0.3 and are closed by its clean run (record ``runs/s34_s35_release_2_0_3.rst``). DR-97 is the fault of release 2.0.3 mended in release 2.0.4 and is closed by its clean run (record ``runs/s36_s37_release_2_0_4.rst``).
 
 Not changed by the review: the targets, the limits and the levels.

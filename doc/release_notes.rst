@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 2.0.4
+-------------
+
+Release 2.0.4 is the commit tagged ``v2.0.4``. It is release 2.0.3 with one fault of the top's power grid mended and the top laid out again; the plane's netlist and GDS are unchanged. Its layouts and sign-off of record come from the clean run of 01da0da (runs S-36 and S-37, record ``runs/s36_s37_release_2_0_4.rst``). The fault has a project check that fails on release 2.0.3's top GDS and passes here. The RTL, the locked testbench and the constraints are those of release 2.0.3.
+
+- No TopMetal2 strap of the top is wider than 5 um: the straps are 4.8 um wide and 3.2 um apart, in groups of VDD_PL, VDD_AON and VSS every 24 um, so that the kit's recommended rule TM2.bR (5 um of space beside a line wider than 5 um over a run of more than 50 um) holds (specification, Power grid and IR drop). Release 2.0.3's straps were 7 um wide and 3 um apart and broke the rule at 89 places.
+- ``make check-wide-space``, part of ``make checks``, judges TM2.bR on the top's merged GDS with the values of the kit's rule table, since the sign-off's DRC reports no marker of it; ``make check-wide-space-bad`` must find exactly the one marker of a small bad case.
+- The supply taps of the IR check and the supply pins of the top stand on the new straps: VDD_AON at y 29.98 um and VSS at y 37.98 um on the south edge, VDD_PL at y 981.98 um on the north edge (integration notes, Supplies).
+
+================================== ================================================ ================================================
+Figure                             Release 2.0.3 (S-34, S-35)                       Release 2.0.4 (S-36, S-37)
+================================== ================================================ ================================================
+TM2.bR markers, top                89                                               0
+plane setup / hold at sign-off     +0.345 / +0.064 ns                               +0.345 / +0.064 ns
+top setup / hold at sign-off       +0.238 / +0.089 ns                               +0.295 / +0.090 ns
+flat setup, slow                   +0.231 ns (func), +0.444 ns (VDD_PL off)         +0.227 ns (func), +0.354 ns (VDD_PL off)
+flat hold, func / pl_off / shift   +0.065 / +0.094 / +0.065 ns                      +0.065 / +0.103 / +0.065 ns
+plane-top pairs, planes 0 to 3     -0.148, -0.106, -0.102, -0.119 ns                +0.150, +0.122, -0.142, -0.150 ns
+top pairs                          +0.147 ns                                        -0.162 ns
+IR total, VSS / VDD_PL / VDD_AON   10.68 / 6.43 / 3.23 mV                           10.18 / 7.94 / 3.65 mV
+cells placed, plane / top          17,254 / 18,883                                  17,254 / 18,620
+cell area, plane / top             298,485 / 328,421 um2                            298,485 / 324,331 um2
+power, plane / top                 10.75 / 63.46 mW                                 10.75 / 63.54 mW
+antennas, strict reading           554 items, 179.6 and 182.2                       533 items, 175.5 and 171.4
+================================== ================================================ ================================================
+
 Release 2.0.3
 -------------
 

@@ -849,38 +849,38 @@ Each logic cell is served by the group nearest to it by Manhattan distance. ``ma
    * - farthest logic cell served, um
      - 269.3
      - 322.1
-     - 715.8
-     - 1299.5
+     - 712.7
+     - 1291.9
    * - net from ``sg13g2_nand2_1``, ns
      - 0.465
      - 0.594
-     - 1.095
-     - 1.914
+     - 1.092
+     - 1.907
    * - net from ``sg13g2_nand2_2``, ns
      - 0.300
      - 0.380
-     - 0.644
-     - 1.142
+     - 0.643
+     - 1.138
    * - net from ``sg13g2_nor2_1``, ns
      - 0.595
      - 0.729
-     - 1.398
-     - 2.444
+     - 1.393
+     - 2.436
    * - net from ``sg13g2_nor2_2``, ns
      - 0.358
      - 0.432
-     - 0.774
-     - 1.386
+     - 0.772
+     - 1.381
    * - net from ``sg13g2_buf_2``, ns
      - 0.283
      - 0.314
-     - 0.499
-     - 0.856
+     - 0.498
+     - 0.853
    * - net from ``sg13g2_buf_4``, ns
      - 0.259
      - 0.282
      - 0.401
-     - 0.658
+     - 0.656
 
 The report lists every group. The top's groups in the south channel and the north rows each serve a strip over 2 mm long, so a net from one of them to the far end of its strip takes well over a nanosecond from a drive-1 gate, and an ECO there should take the drive-2 gates or the ``sg13g2_buf_4``, or a group of the center.
 
@@ -946,8 +946,8 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - 3,656
    * - clock tree buffers
      - 771
-     - 909
-     - 3,993
+     - 862
+     - 3,946
    * - clock gates
      - 75
      - 31
@@ -958,27 +958,27 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - 920
    * - setup and design repair
      - 4,591
-     - 4,974
-     - 23,338
+     - 4,812
+     - 23,176
    * - hold repair and ECO
      - 576
-     - 895
-     - 3,199
+     - 835
+     - 3,139
    * - port buffers
      - 444
      - 984
      - 2,760
    * - antenna diodes
      - 65
-     - 1,065
-     - 1,325
+     - 1,071
+     - 1,331
    * - spare cells
      - 253
      - 299
      - 1,311
    * - placed standard cells
      - 17,254
-     - 18,883
-     - 87,899
+     - 18,620
+     - 87,636
 
 Release 1.3, like release 1.2.2, placed 80,595 standard cells and eight banks, of which 50,830 came from synthesis, against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).

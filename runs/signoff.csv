@@ -51,20 +51,20 @@ nif_top,bench_dq_beats_per_cycle,1
 nif_top,bench_power_from_ns,23930.9
 nif_top,bench_power_to_ns,116075
 nif_top,bench_read_latency_cycles,11
-nif_top,cell_area_um2,328421
+nif_top,cell_area_um2,324331
 nif_top,core_area_um2,5.2178e+06
 nif_top,die_area_um2,5.25645e+06
 nif_top,excepted_endpoints,2366
 nif_top,exceptions,14
-nif_top,hold_slack_ns,0.088867
+nif_top,hold_slack_ns,0.089959
 nif_top,max_delays_ns,6.666
 nif_top,multicycles,3
 nif_top,period_ns,6.666
-nif_top,power_mw,63.4581
-nif_top,setup_slack_ns,0.237862
+nif_top,power_mw,63.5399
+nif_top,setup_slack_ns,0.295365
 nif_top,synth_cells,9335
 nif_top,timed_endpoints,18053
-nif_top,wire_length_um,2.21812e+06
+nif_top,wire_length_um,2.21079e+06
 nif_top-eco1,bench_dq_beats_per_cycle,1
 nif_top-eco1,bench_power_from_ns,25740
 nif_top-eco1,bench_power_to_ns,129412
