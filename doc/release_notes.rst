@@ -4,7 +4,7 @@ Release notes
 Release 2.0.4
 -------------
 
-Release 2.0.4 is the commit tagged ``v2.0.4``. It is release 2.0.3 with one fault of the top's power grid mended and the top laid out again; the plane's netlist and GDS are unchanged. Its layouts and sign-off of record come from the clean run of 01da0da (runs S-36 and S-37, record ``runs/s36_s37_release_2_0_4.rst``). The fault has a project check that fails on release 2.0.3's top GDS and passes here. The RTL, the locked testbench and the constraints are those of release 2.0.3.
+Release 2.0.4 is commit 7d67b4d, tagged ``v2.0.4``. It is release 2.0.3 with one fault of the top's power grid mended and the top laid out again; the plane's netlist and GDS are unchanged. Its layouts and sign-off of record come from the clean run of 01da0da (runs S-36 and S-37, record ``runs/s36_s37_release_2_0_4.rst``). The fault has a project check that fails on release 2.0.3's top GDS and passes here. The RTL, the locked testbench and the constraints are those of release 2.0.3.
 
 - No TopMetal2 strap of the top is wider than 5 um: the straps are 4.8 um wide and 3.2 um apart, in groups of VDD_PL, VDD_AON and VSS every 24 um, so that the kit's recommended rule TM2.bR (5 um of space beside a line wider than 5 um over a run of more than 50 um) holds (specification, Power grid and IR drop). Release 2.0.3's straps were 7 um wide and 3 um apart and broke the rule at 89 places.
 - ``make check-wide-space``, part of ``make checks``, judges TM2.bR on the top's merged GDS with the values of the kit's rule table, since the sign-off's DRC reports no marker of it; ``make check-wide-space-bad`` must find exactly the one marker of a small bad case.

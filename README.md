@@ -8,7 +8,7 @@ The block is 5,112.48 x 1,028.16 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 2.0.4 is the commit tagged `v2.0.4`: release 2.0.3 with one fault of the top's power grid mended and the top laid out again; the plane is unchanged. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 01da0da with an empty build folder and the lock present, which took 24 minutes (records `runs/s36_s37_release_2_0_4.rst` and `runs/wide_space_2_0_4.txt`). Every figure here comes from that run unless a row names another. The commits after 01da0da change documents and run records alone. Both levels are signed off (S-36, S-37; SIGNOFF PASS, and PASS in the release runs R-25 and R-26), and every project check passes.
+Release 2.0.4 is commit 7d67b4d, tagged `v2.0.4`: release 2.0.3 with one fault of the top's power grid mended and the top laid out again; the plane is unchanged. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 01da0da with an empty build folder and the lock present, which took 24 minutes (records `runs/s36_s37_release_2_0_4.rst` and `runs/wide_space_2_0_4.txt`). Every figure here comes from that run unless a row names another. The commits after 01da0da change documents and run records alone, and the one after 7d67b4d only the text that names it. Both levels are signed off (S-36, S-37; SIGNOFF PASS, and PASS in the release runs R-25 and R-26), and every project check passes.
 
 The repair, with a check that fails on release 2.0.3 and passes here:
 
