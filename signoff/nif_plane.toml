@@ -106,4 +106,4 @@ files = ["rtl/lib/reset_sync.sv", "rtl/lib/sync_2ff.sv", "rtl/top/axi_port.sv", 
          "tb/stream_checker.sv", "tb/nif_top_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=array_busy", "+test=core_reset_pulse", "+test=axi_reset_edge", "+test=one_plane_stream",
-            "+test=answer_timing", "+test=in_stream", "+test=axi_ready_edges"]
+            "+test=answer_timing", "+test=in_stream", "+test=in_stream_loss", "+test=axi_ready_edges"]

@@ -70,7 +70,7 @@ bench-4state: $(BENCH_DIR)/files.f $(BENCH_DATA)
 BENCH_EXTRA_DIR ?= build/bench_extra
 BENCH_EXTRA_TOP = nif_top_extra_tb
 BENCH_EXTRA_RUNS = array_busy core_reset_pulse axi_reset_edge one_plane_stream answer_timing in_stream \
-                   axi_ready_edges
+                   in_stream_loss axi_ready_edges
 BENCH_EXTRA_FILES = tb/nif_bench_pkg.sv tb/array_model.sv tb/page_buffer_model.sv tb/power_switch_model.sv \
                     tb/stream_checker.sv tb/nif_top_extra_tb.sv
 

@@ -1270,6 +1270,128 @@ module nif_top_extra_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // in_stream_loss: bad-column runs and page-buffer stalls in a stream of
+  // 4-column data ins to one plane
+
+  // 40 data ins of 4 columns to one plane at columns 0, 4, ... 156, back to
+  // back on CA, each with its words on DQ as soon as dqi_ready allows. A case
+  // either loads the plane's table with a run of three bad columns, which the
+  // stream crosses inside or at the start of its 21st data in, or holds the
+  // plane's pb_tx_ready low for one or two cycles while that data in drains.
+  // From the first word of the second data in, DQ may lose at most one cycle
+  // for the run (Bad-column skip: n - 2 cycles for a run of n) and no more
+  // cycles than the stall holds the page buffer's ready low. A data out of
+  // the 160 columns then reads the words back.
+  localparam int LOSS_INS = 40;
+  localparam int LOSS_SIZE = 4;
+  localparam int LOSS_WORDS = LOSS_INS * LOSS_SIZE;
+
+  // a stall of pb_tx_ready: armed for a plane, it starts after the page
+  // buffer takes the write to a physical column and lasts a number of cycles
+  int stall_plane = -1;
+  int stall_col = 0;
+  int stall_cycles = 0;
+  int stalls_done = 0;
+
+  always @(posedge clk) begin
+    int p;
+    if (stall_plane >= 0) begin
+      p = stall_plane;
+      if (pb_tx_valid[p] === 1'b1 && pb_tx_ready[p] === 1'b1 && pb_tx_kind[p] === KIND_WRITE
+          && pb_tx_col[p] === 12'(stall_col)) begin
+        stall_plane = -1;
+        pb_ready_pct[p] = 0;
+        repeat (stall_cycles) @(posedge clk);
+        pb_ready_pct[p] = 100;
+        stalls_done++;
+      end
+    end
+  end
+
+  // DQ beats from a first index to a last may lose at most a number of cycles
+  task automatic check_loss(ref longint beats [$], input int first, input int last, input int allowed,
+                            input string what);
+    longint span;
+    int lost;
+    span = beats[last] - beats[first] + 1;
+    lost = int'(span) - (last - first + 1);
+    note($sformatf("%s: %0d beats in %0d cycles", what, last - first + 1, span));
+    if (lost > allowed) begin
+      fail($sformatf("%s: %0d beats in %0d cycles, %0d cycles lost where at most %0d may be", what, last - first + 1,
+                     span, lost, allowed));
+      for (int i = first + 1; i <= last; i++)
+        if (beats[i] != beats[i - 1] + 1)
+          note($sformatf("%s: %0d idle cycles before word %0d of data in %0d (cycle %0d)", what,
+                         beats[i] - beats[i - 1] - 1, i % LOSS_SIZE, i / LOSS_SIZE, beats[i]));
+    end
+  endtask
+
+  // one stream to a plane, with the table or the stall already set up
+  task automatic loss_stream(int p, int serial, int allowed, string what);
+    int first;
+    int words;
+    logic [63:0] want;
+    first = dqi_cycle.size();
+    words = dqo_cycle.size();
+    for (int t = 0; t < LOSS_INS; t++)
+      send(OP_DATA_IN, p, 16'h0040, LOSS_SIZE * t, LOSS_SIZE - 1, serial + LOSS_SIZE * t);
+    wait_dq(words, what);
+    check_loss(dqi_cycle, first + LOSS_SIZE, first + LOSS_WORDS - 1, allowed,
+               $sformatf("dqi of %s from the second data in", what));
+    send(OP_DATA_OUT, p, 16'h0040, 0, LOSS_WORDS - 1);
+    wait_dq(words + LOSS_WORDS, $sformatf("data out of %s", what));
+    for (int i = 0; i < LOSS_WORDS; i++) begin
+      want = program_word(serial + LOSS_SIZE * (i / LOSS_SIZE) + seed, i % LOSS_SIZE, FILL_MIXED);
+      if (dqo_word[words + i] !== want) begin
+        fail($sformatf("data out of %s: word %0d reads %h, expected %h", what, i, dqo_word[words + i], want));
+        break;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic test_in_stream_loss();
+    int serial;
+    int done;
+    string what;
+    for (int p = 0; p < PLANES; p++) begin
+      pb_latency_min[p] = 1;
+      pb_latency_max[p] = 1;
+    end
+    power_up();
+    reg_write(REG_PLANE_READY, 32'hF, "PLANE_READY");
+    serial = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      // a run of three bad columns before word 0, 1, 2 or 3 of the 21st data in
+      for (int w = 0; w < LOSS_SIZE; w++) begin
+        for (int i = 0; i < 3; i++)
+          reg_write(plane_addr(p, REG_REMAP + 12'(4 * i)), 32'(80 + w + i), $sformatf("REMAP[%0d]", i));
+        reg_write(plane_addr(p, REG_REMAP_COUNT), 32'd3, "REMAP_COUNT");
+        what = $sformatf("plane %0d with bad columns %0d to %0d", p, 80 + w, 82 + w);
+        note($sformatf("%0d data ins of %0d columns to %s", LOSS_INS, LOSS_SIZE, what));
+        loss_stream(p, serial, 1, what);
+        serial += LOSS_WORDS;
+        reg_write(plane_addr(p, REG_REMAP_COUNT), 32'd0, "REMAP_COUNT");
+      end
+      // pb_tx_ready low for one or two cycles after the write of column 80, 81 or 82
+      for (int c = 0; c < 3; c++)
+        for (int k = 1; k <= 2; k++) begin
+          done = stalls_done;
+          stall_col = 80 + c;
+          stall_cycles = k;
+          stall_plane = p;
+          what = $sformatf("plane %0d with pb_tx_ready low for %0d cycle%s after column %0d", p, k,
+                           (k == 1) ? "" : "s", 80 + c);
+          note($sformatf("%0d data ins of %0d columns to %s", LOSS_INS, LOSS_SIZE, what));
+          loss_stream(p, serial, k, what);
+          serial += LOSS_WORDS;
+          if (stalls_done != done + 1) fail($sformatf("%s: the stall did not happen", what));
+          stall_plane = -1;
+        end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // axi_ready_edges: AXI outputs across core resets at random phases
 
   // Every AXI output of the port may change on a rising axi_clk edge alone,
@@ -1500,6 +1622,7 @@ module nif_top_extra_tb;
       "axi_reset_edge": test_axi_reset_edge();
       "one_plane_stream": test_one_plane_stream();
       "in_stream": test_in_stream();
+      "in_stream_loss": test_in_stream_loss();
       "axi_ready_edges": test_axi_ready_edges();
       "answer_timing": test_answer_timing();
       default: fail($sformatf("no run named %s", test_name));
