@@ -81,7 +81,7 @@ Plane execution
 ``plane_ctrl`` takes commands from the plane's command buffer in order. It holds at most one transfer on each cache side and one array command.
 
 - A transfer starts its fill when the previous transfer's fill has ended, every transfer before that one has drained, the array command register is empty and the array is idle. The array is busy from the cycle after an array command moves on ``ac_`` until ``ptr_array_busy`` clears, and in every cycle after one in which ``ac_busy`` is high, so an operation that a plane reset has cut from ``ptr_array_busy`` still holds the transfers back. ``sts_idle`` and PLANE_STATUS bit 3 read the same array busy.
-- Behind a transfer of the same kind, a data out starts its fill once the last read of the data out before it has been sent and that data out's drain has started, and a data in starts its fill in the cycle in which the last DQ word of the data in before it is taken, once that data in's drain has started or starts in that cycle. The answers still owed to the earlier data out go into the cache in order ahead of the new ones. When a data out waits at the head as the last read of the one before it is sent, the fill walker is loaded with its first column in that cycle, so its reads follow with no idle cycle. Every other pair keeps the first rule.
+- Behind a transfer of the same kind, a data out starts its fill once the last read of the data out before it has been sent and that data out's drain has started, and a data in starts its fill in the cycle in which the last DQ word of the data in before it is taken, once that data in's drain has started or starts in that cycle, or else in the cycle in which that drain starts. The answers still owed to the earlier data out go into the cache in order ahead of the new ones. When a data out waits at the head as the last read of the one before it is sent, the fill walker is loaded with its first column in that cycle, so its reads follow with no idle cycle. Every other pair keeps the first rule.
 - A transfer starts its drain when its fill has started and the previous transfer's drain has ended. Behind a transfer of the same kind, it starts in the cycle in which that transfer takes its last word from the cache. Once the transfer that drains next has started its fill while the drain before it runs, the cache counts its words into the reads it owes and reads them, in order behind the running drain's words, as they are written, so its first words already wait in the drain queue when its drain starts and the cache's read latency falls inside the drain before it. The drain pointer and the done report keep the earlier transfer's tag and last column until its last word has moved on ``pb_tx`` or ``xr``.
 - An array command moves into the one-entry array command register when that register is empty. It is sent on ``ac_`` when no transfer is active on either side and ``ac_ready`` is high. A program therefore waits there until the data in before it has drained, while the top goes on issuing to other planes.
 

@@ -137,6 +137,7 @@ module plane_ctrl
   logic                fill_release;
   logic                fill_handoff;
   logic                in_drain_begin;
+  logic                in_words_done;
   logic                take_in_handoff;
   logic                take_other;
   logic                prime;
@@ -194,15 +195,17 @@ module plane_ctrl
   end
 
   // A data in behind a data in also takes the fill side in the cycle in which
-  // the drain of the data in on the fill side begins. Neither makes a
-  // page-buffer read, so that drain's take needs no turn against the fill
+  // the drain of the data in on the fill side begins: the cycle of its last
+  // DQ word, or a later one when the drain before it ends late. Neither makes
+  // a page-buffer read, so that drain's take needs no turn against the fill
   // side, and the term does not depend on the take of the next command.
   // A data out behind a data out waits for drain_started: the same term would
   // put xr_ready before its first read, and CA sends no data outs short
   // enough for the cycle to reach DQ.
   assign in_drain_begin = drain_next && (!drain_active || (drain_kind == KIND_IN
                                                            && (!take_busy || (tx_open && want_drain && take_left == '0))));
-  assign take_in_handoff = head_valid && fill_kind == KIND_IN && fill_handoff && in_drain_begin
+  assign in_words_done = fill_handoff || (fill_active && !word_busy && head_op == OP_DATA_IN[2:0]);
+  assign take_in_handoff = head_valid && fill_kind == KIND_IN && in_words_done && in_drain_begin
                            && !array_valid && !array_busy;
 
   // take commands in order, dropping the opcodes that carry no work
@@ -556,7 +559,7 @@ module plane_ctrl
       assert (!(reads_from_head && reads_from_walker));
       assert (!(fill_advance && !fill_ready));
       assert (!(take && drain_kind == KIND_IN && !drain_ready));
-      assert (!(fill_handoff && fill_kind == KIND_IN && in_drain_begin != drain_begin));
+      assert (!(in_words_done && fill_kind == KIND_IN && in_drain_begin != drain_begin));
     end
   end
 
