@@ -177,7 +177,7 @@ Clock trees
 
 Inside a plane the clock enters at the south pin and is split just east of the banks into four taps: one for the rows north of the banks, one for the bank channel with both banks' clock pins, one for the rows south of the banks and one for the center side. Each tap's tree is built on its own and the trunk from the pin is balanced against them, so no clock net joins sinks on both sides of a bank, where the banks block Metal1 to Metal4.
 
-Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. A gated net whose registers lie across a bank from its gate takes a branch of its own round the banks' east end, through one ``sg13g2_buf_8`` at the taps in the gate's region and one in the registers' region, and that branch's tree is built before the gated subtrees. Without it, ``u_cache.u_gate_hold`` drove 9 registers in the bank channel and 64 north of the upper bank through one subtree, the router took two of its nets round the bank (1,250 um of wire for 155 um of span), and those 64 registers came 0.235 ns late at the slow corner, which spread the plane's registers over 0.348 ns. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
+Every gated net of a plane gets a subtree of its own, because one gate drives 8 to 98 registers and the kit's fanout limit is 8. The gated subtrees are built first. Each starts from an ``sg13g2_buf_4``, since the gate cell has a single drive strength, and uses buffers up to ``sg13g2_buf_8``. The four region trees are built next and take each gate's clock pin as a sink that arrives as late as the gate and its subtree, so the tree builder balances the gated leaves against the ungated ones. The gated subtrees are held unchanged while the region trees and the trunk are built. Before the trees are built, a gate whose registers all lie in one region other than its own, north, south or in the bank channel, is moved to their mean position, so that its clock pin is a sink of that region's tap and no branch behind it goes round the banks: such a branch puts the gate's clock pin far ahead of the registers' mean arrival, from which the port budgets count, and takes that time from the gate's enable. Placement can put the drain queue's four gates south of the banks with their registers north of them, and their enables come from ``pb_tx_ready``. A gated net that keeps registers across a bank from its gate takes a branch of its own round the banks' east end, through one ``sg13g2_buf_8`` at the taps in the gate's region and one in the registers' region, and that branch's tree is built before the gated subtrees. Without it, ``u_cache.u_gate_hold`` drove 9 registers in the bank channel and 64 north of the upper bank through one subtree, the router took two of its nets round the bank (1,250 um of wire for 155 um of span), and those 64 registers came 0.235 ns late at the slow corner, which spread the plane's registers over 0.348 ns. At both levels a leaf cluster holds up to 8 registers within 100 um. The registers of a plane must arrive within 0.20 ns of each other at the slow corner, and two registers joined by a path, at either level or across the plane edge, within 0.22 ns.
 
 Both levels estimate clock wires, before routing, at 1.14 ohm and 0.146 fF per um: the resistance and capacitance of the layers that the routed clock nets take, Metal2 17 to 18%, Metal3 15 to 20%, Metal4 28 to 37% and Metal5 29 to 35% of their length. The platform's estimate takes 2.49 ohm per um, and trees balanced on it came apart when routed: the plane's trees, balanced to 20 ps on the estimate, spread its registers over 0.258 ns at the slow corner (0.160 ns with the routed layers' figure), and the top's tree reached its registers 0.21 ns later on the estimate than on the routed layout.
 

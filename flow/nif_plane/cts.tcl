@@ -61,6 +61,55 @@ proc clock_region {inst} {
   return channel
 }
 
+# Move each clock gate whose gated sinks all lie in one other region to
+# their mean position, so that the tree reaches the gate in its sinks'
+# region and no branch behind the gate goes round the banks. Such a branch
+# puts the gate's clock pin far ahead of the registers' mean arrival, which
+# the port budgets count from, and takes that time from the gate's enable.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set home [clock_region $inst]
+  if {$gated_net eq "NULL" || $home eq "center"} {
+    continue
+  }
+  set regions {}
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set box [$sink getBBox]
+    dict incr regions [clock_region $sink]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0 || [dict size $regions] != 1} {
+    continue
+  }
+  set region [lindex [dict keys $regions] 0]
+  if {$region eq $home || $region eq "center"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+  $inst setLocation $x $y
+  puts [format "clock: gate %s moved from the %s rows to its %d sinks in the %s rows at (%.2f, %.2f) um" \
+          [$inst getName] $home $count $region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr gates_moved
+}
+if {$gates_moved > 0} {
+  detailed_placement
+}
+
 # move each sink to its region's tap
 set sinks {}
 foreach iterm [$clock_net getITerms] {
