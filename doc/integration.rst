@@ -58,15 +58,15 @@ fast   1.6271        1.7984
 Placing the block
 -----------------
 
-The block is 5,112.48 x 1,028.16 um. Its south edge faces the I/O and PHY strip and carries ``ca_``, ``dqi_``, ``dqo_``, ``axi_``, ``pwr_``, the clock, the resets and the scan ports, all within the top's center between planes 1 and 2. Between the planes and the north edge lie 11 rows (41.58 um) of the top, with the north clamps and buffers. Its north edge faces the page buffers. Each plane's ``pbN_`` and ``acN_`` ports stand over that plane, on its center side. The planes are placed as follows, in um from the block's lower left corner:
+The block is 5,110.56 x 1,028.16 um. Its south edge faces the I/O and PHY strip and carries ``ca_``, ``dqi_``, ``dqo_``, ``axi_``, ``pwr_``, the clock, the resets and the scan ports, all within the top's center between planes 1 and 2. Between the planes and the north edge lie 11 rows (41.58 um) of the top, with the north clamps and buffers. Its north edge faces the page buffers. Each plane's ``pbN_`` and ``acN_`` ports stand over that plane, on its center side. The planes are placed as follows, in um from the block's lower left corner:
 
 ============ ============================================== ============================
 Instance     Origin                                         Orientation
 ============ ============================================== ============================
 ``u_plane0`` (0.00, 162.54) as drawn
-``u_plane1`` (1,190.88, 162.54) as drawn
-``u_plane2`` (2,770.56, 162.54) mirrored about the vertical
-``u_plane3`` (3,961.44, 162.54) mirrored about the vertical
+``u_plane1`` (1,190.40, 162.54) as drawn
+``u_plane2`` (2,769.60, 162.54) mirrored about the vertical
+``u_plane3`` (3,960.00, 162.54) mirrored about the vertical
 ============ ============================================== ============================
 
 Signals use Metal1 to Metal5. The top's grid covers the strip with TopMetal1 straps 6 um wide every 37.8 um (VDD_AON and VSS) and TopMetal2 straps 4.8 um wide and 3.2 um apart, in groups of VDD_PL, VDD_AON and VSS every 24 um. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so your router will not cross the block.
@@ -82,7 +82,7 @@ VSS         every cell               five on the south edge, TopMetal2
 VDD_PL      the four planes          five on the north edge, TopMetal2
 =========== ======================== ==========================================
 
-Each tap is a 4.8 x 4.8 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 511.248, 1,533.744, 2,556.240, 3,578.736, 4,601.232 um:
+Each tap is a 4.8 x 4.8 um pin on TopMetal2, the only supply pins of the abstract. It lies on the net's southernmost strap (VDD_AON and VSS) or on its northernmost strap over the planes (VDD_PL), at a tenth, three tenths, half, seven tenths and nine tenths of the block's width. The taps are centred at x = 511.056, 1,533.168, 2,555.280, 3,577.392, 4,599.504 um:
 
 =========== ================================================= =================================================
 Net         Centre y (um)                                     Pin y range (um)

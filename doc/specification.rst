@@ -710,7 +710,7 @@ The top's center holds 75% of the top's cells at 46.7%, the share of the cell ar
 
 C is rounded up to whole sites. The plane takes C as the top's derivation gives it, and the top then builds the strip from the plane's abstract.
 
-The plane's die is 1,151.04 x 824.04 um, with a center side of 346.96 um. The top's center is 428.64 um wide, and the top's die is 5,112.48 x 1,028.16 um.
+The plane's die is 1,150.56 x 824.04 um, with a center side of 346.48 um. The top's center is 428.64 um wide, and the top's die is 5,110.56 x 1,028.16 um.
 
 The floorplan check accepts the block's aspect within 5% of 5:1 and channels of at most 40 um. The specification's outline limits cap the plane's die at 973,000 um2 and the top's at 5,420,000 um2, and a change that grows either past that is a fault of the change. The check judges the plane's utilization twice: at placement, with the growth still to come counted on the placed cells, and on the routed plane. At placement the clock tree and repair are not yet in, so the placed cells alone read well under 52% on a plane that will fill its core once routed.
 

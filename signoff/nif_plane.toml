@@ -88,11 +88,11 @@ min = 0.15
 figure = "hold_slack_ns"
 min = 0.05
 
-# The outline derived from the synthesized netlist (1,151.04 x 824.04 um),
+# The outline derived from the synthesized netlist (1,150.56 x 824.04 um),
 # below the locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 948504
+max = 948108
 
 # The extra bench runs the cases of the release 2.0 repairs around the plane
 # inside the top, as the main bench does; the main bench is locked

@@ -87,9 +87,9 @@ to_ns = "power_to_ns"
 # Five taps a net, at a tenth, three tenths and so on of the width: VDD_AON
 # and VSS on their southernmost TopMetal2 straps, VDD_PL on its northernmost
 # (python3 flow/common/ir_sources.py build/nif_top/final.def)
-sources.VDD_AON = [["TopMetal2", 511.248, 29.980], ["TopMetal2", 1533.744, 29.980], ["TopMetal2", 2556.240, 29.980], ["TopMetal2", 3578.736, 29.980], ["TopMetal2", 4601.232, 29.980]]
-sources.VSS = [["TopMetal2", 511.248, 37.980], ["TopMetal2", 1533.744, 37.980], ["TopMetal2", 2556.240, 37.980], ["TopMetal2", 3578.736, 37.980], ["TopMetal2", 4601.232, 37.980]]
-sources.VDD_PL = [["TopMetal2", 511.248, 981.980], ["TopMetal2", 1533.744, 981.980], ["TopMetal2", 2556.240, 981.980], ["TopMetal2", 3578.736, 981.980], ["TopMetal2", 4601.232, 981.980]]
+sources.VDD_AON = [["TopMetal2", 511.056, 29.980], ["TopMetal2", 1533.168, 29.980], ["TopMetal2", 2555.280, 29.980], ["TopMetal2", 3577.392, 29.980], ["TopMetal2", 4599.504, 29.980]]
+sources.VSS = [["TopMetal2", 511.056, 37.980], ["TopMetal2", 1533.168, 37.980], ["TopMetal2", 2555.280, 37.980], ["TopMetal2", 3577.392, 37.980], ["TopMetal2", 4599.504, 37.980]]
+sources.VDD_PL = [["TopMetal2", 511.056, 981.980], ["TopMetal2", 1533.168, 981.980], ["TopMetal2", 2555.280, 981.980], ["TopMetal2", 3577.392, 981.980], ["TopMetal2", 4599.504, 981.980]]
 
 # The specification's margins over the sign-off bars
 [[goal]]
@@ -100,11 +100,11 @@ min = 0.15
 figure = "hold_slack_ns"
 min = 0.05
 
-# The outline derived from the plane's outline (5,112.48 x 1,028.16 um),
+# The outline derived from the plane's outline (5,110.56 x 1,028.16 um),
 # below the locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 5256448
+max = 5254474
 
 # The extra bench runs the cases of the release 2.0 repairs; the main bench is locked
 [[extra_bench]]
