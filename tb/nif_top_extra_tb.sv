@@ -1380,8 +1380,8 @@ module nif_top_extra_tb;
           stall_col = 80 + c;
           stall_cycles = k;
           stall_plane = p;
-          what = $sformatf("plane %0d with pb_tx_ready low for %0d cycle%s after column %0d", p, k,
-                           (k == 1) ? "" : "s", 80 + c);
+          if (k == 1) what = $sformatf("plane %0d with pb_tx_ready low for 1 cycle after column %0d", p, 80 + c);
+          else what = $sformatf("plane %0d with pb_tx_ready low for %0d cycles after column %0d", p, k, 80 + c);
           note($sformatf("%0d data ins of %0d columns to %s", LOSS_INS, LOSS_SIZE, what));
           loss_stream(p, serial, k, what);
           serial += LOSS_WORDS;
