@@ -515,9 +515,21 @@ Release 2.0's rows follow.
      - No TopMetal2 strap is wider than 5 um: 4.8 um straps 3.2 um apart, in groups every 24 um (Power grid and IR drop); the project's wide-space check judges TM2.bR on the top's merged GDS, with a bad case that the kit's deck does not mark
      - ``make check-wide-space``: 89 markers on release 2.0.3's top GDS, none on release 2.0.4's, in the checks of S-36 and S-37
      - closed
+   * - DR-98
+     - A stream of 4-column data ins to one plane lost two DQ cycles for a run of three bad columns crossed inside a data in, where the specification allows one, and k + 1 for a stall of ``pb_tx_ready`` of k cycles: where the drain of the data in on the fill side began after its last DQ word, because the drain before it ended late, the next data in took the fill side only through the release that waits for the register of the drain's start
+     - medium
+     - A data in behind a data in also takes the fill side in the cycle in which that drain begins when the fill side's words are all in, kept off the fill side's read terms (Plane execution)
+     - the extra bench's ``in_stream_loss`` run, failing on release 2.0.4's RTL, in S-38 and S-39
+     - closed
+   * - DR-99
+     - On the mended netlist placement put the plane's four drain queue gates south of the banks with their registers north of them; the branches round the banks behind the gates put their clock pins 1.8 ns ahead of the registers' mean arrival, and the enables from ``pb_tx_ready`` missed the gating check by 0.130 ns
+     - medium
+     - The plane's tree stage moves a gate whose registers all lie in one other region to them before the trees are built (Clock trees)
+     - the plane's slack check in S-38
+     - closed
 
 DR-64 to DR-79 are fixed in the flow, the constraints, the RTL's isolation check and the documents of release 2.0 and were closed by its first clean run (records ``runs/p32_t50_release_2_0_closure.rst`` and ``runs/s26_s27_release_2_0.rst``); their runs S-26 and S-27 are repeated in S-28 and S-29 with the same results. DR-80, DR-82 and DR-83 are closed by S-28 and S-29 (``runs/s28_s29_release_2_0.rst``), and DR-81 stays open. The trial figures in them are those of ``runs/t34_release_2_0_trial.rst``.
 
-DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``). DR-94 to DR-96 are the faults of release 2.0.2 mended in release 2.0.3 and are closed by its clean run (record ``runs/s34_s35_release_2_0_3.rst``). DR-97 is the fault of release 2.0.3 mended in release 2.0.4 and is closed by its clean run (record ``runs/s36_s37_release_2_0_4.rst``).
+DR-84 to DR-90 are the faults mended in release 2.0.1 and are closed by its clean run (record ``runs/s30_s31_release_2_0_1.rst``). DR-81 stays open. DR-91 to DR-93 are the faults of release 2.0.1 mended in release 2.0.2 and are closed by its clean run (record ``runs/s32_s33_release_2_0_2.rst``). DR-94 to DR-96 are the faults of release 2.0.2 mended in release 2.0.3 and are closed by its clean run (record ``runs/s34_s35_release_2_0_3.rst``). DR-97 is the fault of release 2.0.3 mended in release 2.0.4 and is closed by its clean run (record ``runs/s36_s37_release_2_0_4.rst``). DR-98 is the fault of release 2.0.4 mended in release 2.0.5, and DR-99 the fault of the first layout of that mend; both are closed by release 2.0.5's clean run (record ``runs/s38_s39_release_2_0_5.rst``).
 
 Not changed by the review: the targets, the limits and the levels.

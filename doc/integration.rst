@@ -1,12 +1,12 @@
 Integrating nif_top
 ===================
 
-``nif_top`` is the command-address interface strip of the die, in IHP SG13G2 at 150 MHz, the 1,200 MT/s speed grade of release 2.0.4. It holds the always-on command path, DQ crossbar, registers and power controller on VDD_AON, and four hardened ``nif_plane`` partitions (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. VSS is common to both. This guide is for you if you place the block on the die, connect its supplies and time it with the chip. The block's behaviour, ports and registers are given in the Kasama-NIF specification and the Kasama-NIF interface.
+``nif_top`` is the command-address interface strip of the die, in IHP SG13G2 at 150 MHz, the 1,200 MT/s speed grade of release 2.0.5. It holds the always-on command path, DQ crossbar, registers and power controller on VDD_AON, and four hardened ``nif_plane`` partitions (``u_plane0`` to ``u_plane3``) on the switched supply VDD_PL. VSS is common to both. This guide is for you if you place the block on the die, connect its supplies and time it with the chip. The block's behaviour, ports and registers are given in the Kasama-NIF specification and the Kasama-NIF interface.
 
 Hand-off views
 --------------
 
-``make handoff`` (also reached from ``make``) builds both levels of release 2.0.4 from the repository and writes their views into ``build/handoff/nif_top`` and ``build/handoff/nif_plane`` (``HANDOFF_DIR`` moves them). An earlier release's views are built from its own commit. Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
+``make handoff`` (also reached from ``make``) builds both levels of release 2.0.5 from the repository and writes their views into ``build/handoff/nif_top`` and ``build/handoff/nif_plane`` (``HANDOFF_DIR`` moves them). An earlier release's views are built from its own commit. Each folder holds a generated ``manifest.rst`` that names every file, its corner or mode and the commit (``git describe``) that made it. You need the ``nif_plane`` folder only to look inside a plane, because the top's views already contain the planes.
 
 =================== ============================================ ==============================================
 View                ``nif_top``                                  ``nif_plane``
@@ -45,14 +45,14 @@ Each Liberty view was written in a session of its own for its corner, because a 
 
 Each constraint file stands alone. The block's committed constraints count the port budgets from the mean clock arrival at the registers with a helper of the sign-off tool. In the hand-off files, the helper's result is replaced by the clock arrival at the register nearest the mean, early and late, as numbers for that corner (``core_early`` and ``core_late``), and every port delay adds or subtracts them. The arrival differs by corner, so there is one file for each mode and corner. Each file was timed again without the helper on the routed layout with the parasitics of its corner, and it gave the same worst setup and hold slack at every port as the committed constraints, within 1 ps. The files keep the driving cell (``sg13g2_buf_4``) and the loads of the sign-off. Remove the ``set_driving_cell`` lines where your own cells drive the ports.
 
-The resolved arrivals of the top, from the layouts of record of release 2.0.4, are:
+The resolved arrivals of the top, from the layouts of record of release 2.0.5, are:
 
 ====== ============================================================ ============================================================
 Corner ``core_early``                                               ``core_late``
 ====== ============================================================ ============================================================
-slow   3.7693        4.1660
-typ    2.3783        2.6286
-fast   1.6271        1.7984
+slow   4.0294        4.4536
+typ    2.5233        2.7889
+fast   1.7005        1.8795
 ====== ============================================================ ============================================================
 
 Placing the block
@@ -92,16 +92,16 @@ VSS         37.980         35.580 to 40.380
 VDD_PL      981.980        979.580 to 984.380
 =========== ================================================= =================================================
 
-Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 63.54 mW in the block, 10.75 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
+Connect each net at all five of its taps and nowhere else. The IR-drop budget of 24 mV (2%) at 1.25 times the power of the program stream is shared as 0.6% in a plane and 1.0% in the top's grid at the stream's power, and it assumes ideal supplies at these taps. The drop in your own grid up to the taps comes on top of it. At the slow corner the sign-off workload draws 64.72 mW in the block, 10.97 mW of it in each plane, at 150 MHz. The power at the typical corner by group and unit was last measured on release 1.2, at 133.3 MHz.
 
-``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of release 2.0.4 give:
+``make handoff`` adds the drops of both levels, at 1.25 times the stream's power, into ``ir/ir_drop.txt``, with the worst place of each net and a voltage map for each. The views of release 2.0.5 give:
 
 ======= ================================================ ========================================================================================
 Net     Worst drop                                       Place
 ======= ================================================ ========================================================================================
-VDD_AON 3.65 mV                                          ``u_sequencer.entry_first_q[12]`` at (2711.57, 536.27), the top's grid alone
-VDD_PL  7.93 mV                                          ``u_plane1/clkbuf_cross_1_south`` at (1993.40, 283.95), 6.64 mV of it in the top
-VSS     10.17 mV (10.17 mV with the levels' worst added) ``u_plane3/clkbuf_3_3__f__00201_`` at (4303.24, 287.58), 9.07 mV of it in the top
+VDD_AON 3.71 mV                                          ``clkbuf_29_24_0_clk`` at (1200.07, 1005.20), the top's grid alone
+VDD_PL  7.77 mV                                          ``u_plane1/_16771_`` at (2037.70, 547.93), 6.79 mV of it in the top
+VSS     10.25 mV (10.85 mV with the levels' worst added) ``u_plane3/clkbuf_2_0_0_clk_tap_channel`` at (4676.20, 574.26), 9.25 mV of it in the top
 ======= ================================================ ========================================================================================
 
 Clocks and port budgets
@@ -216,11 +216,11 @@ Spare cells
 
 Both levels carry spare cells for a metal-only change after tape-out. They stand in groups of 23, each with four scan flip-flops and gates of the kinds that ECO 1 and ECO 2 used (inverters, buffers, AOI, OAI, NOR, OR and NAND cells and a multiplexer), plus a drive-2 NAND, a drive-2 NOR and a drive-4 buffer for long new nets. A drive-2 NOR with one input left on its tie serves as a drive-2 inverter. The Spare cells section of the Kasama-NIF specification lists the cells of a group.
 
-Each plane holds 11 groups (253 spares) spread over its core. The top holds 13 groups (299 spares) over five regions: its center, the south channel on either side of it and the north rows on either side of it, and every region that holds logic has at least one group. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. Every spare of release 2.0.4 is free.
+Each plane holds 11 groups (253 spares) spread over its core. The top holds 13 groups (299 spares) over five regions: its center, the south channel on either side of it and the north rows on either side of it, and every region that holds logic has at least one group. Every spare is named ``spare_<group>_<cell>_<index>`` (``spare_4_nand2_1_0`` is the first NAND of group 4), so a script finds them all in the routed netlist or the layout by the pattern ``spare_*``. Each is placed FIXED, and the combinational ones are dont_touch. Every spare of release 2.0.5 is free.
 
 A spare's inputs are tied, ``RESET_B`` high and every other input low, through tie cells that it shares with up to seven other loads nearby. Its outputs are open. A spare flip-flop is a sink of the clock tree like any register, on its region's tap inside a plane and on the core tree at the top, so it runs on ``clk`` and needs no clock change when you use it. It is not scanned. Its ``SCD`` and ``SCE`` are tied low, its ``D`` low and its ``RESET_B`` high, and it is on no scan chain, so a spare flip-flop that you use stays out of the chain files and the scan test.
 
-Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 322.1 um away in a plane and 1291.9 um at the top. At the slow corner a net to it takes 0.594 ns from an ``sg13g2_nand2_1`` and 0.380 ns from an ``sg13g2_nand2_2`` in a plane, and 1.907 ns and 1.138 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
+Each logic cell is served by its nearest group. On the layouts of record the farthest logic cell that a group serves is 317.4 um away in a plane and 1267.9 um at the top. At the slow corner a net to it takes 0.611 ns from an ``sg13g2_nand2_1`` and 0.393 ns from an ``sg13g2_nand2_2`` in a plane, and 1.916 ns and 1.141 ns at the top. The specification (Spare cells, Reach) gives every kind, and ``make spare-reach`` measures them again on a layout. At 150 MHz a long new net should start from a drive-2 kind.
 
 To use a spare in a metal-only change:
 

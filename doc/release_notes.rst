@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Release 2.0.5
+-------------
+
+Release 2.0.5 is the commit tagged ``v2.0.5``. It is release 2.0.4 with one fault of the plane's control mended in the RTL, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 9676a2f (runs S-38 and S-39, record ``runs/s38_s39_release_2_0_5.rst``). The fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.4's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+
+- In a stream of 4-column data ins to one plane, a run of three bad columns crossed inside a data in costs DQ one cycle, the walker's, and a stall of ``pb_tx_ready`` no more cycles than it lasts: a data in behind a data in also takes the fill side in the cycle in which the drain of the one before begins when that drain begins after the last DQ word (specification, Plane execution). Release 2.0.4 moved 156 beats in 158 cycles across such a run and lost k + 1 cycles for a stall of k. The extra bench's ``in_stream_loss`` run checks every position of such a run in the data in and stalls of one and two cycles, on each plane.
+- The plane's tree stage moves a clock gate whose registers all lie in one other region, across the banks, to them before the trees are built (specification, Clock trees). On the mended netlist placement put the drain queue's four gates south of the banks with their registers north of them, and their enables from ``pb_tx_ready`` missed the gating check by 0.130 ns.
+- The plane is 1,150.56 x 824.04 um and the block 5,110.56 x 1,028.16 um, from the mended netlist; the supply taps stand at the tenths of the new width (integration notes, Supplies).
+
+================================== ================================================ ================================================
+Figure                             Release 2.0.4 (S-36, S-37)                       Release 2.0.5 (S-38, S-39)
+================================== ================================================ ================================================
+DQ cycles lost, 3 bad columns      2                                                1
+inside a 4-column data in
+DQ cycles lost, ``pb_tx_ready``    2 / 3                                            1 / 2
+low 1 / 2 cycles
+plane setup / hold at sign-off     +0.345 / +0.064 ns                               +0.222 / +0.060 ns
+top setup / hold at sign-off       +0.295 / +0.090 ns                               +0.244 / +0.089 ns
+flat setup, slow                   +0.227 ns (func), +0.354 ns (VDD_PL off)         +0.219 ns (func), +0.312 ns (VDD_PL off)
+flat hold, func / pl_off / shift   +0.065 / +0.103 / +0.065 ns                      +0.070 / +0.094 / +0.070 ns
+plane-top pairs, planes 0 to 3     +0.150, +0.122, -0.142, -0.150 ns                +0.165, -0.146, -0.155, +0.140 ns
+top pairs                          -0.162 ns                                        -0.184 ns
+IR total, VSS / VDD_PL / VDD_AON   10.18 / 7.94 / 3.65 mV                           10.85 / 7.76 / 3.71 mV
+cells placed, plane / top          17,254 / 18,620                                  17,098 / 18,462
+cell area, plane / top             298,485 / 324,331 um2                            297,179 / 323,301 um2
+outline, plane / block             1,151.04 x 824.04 / 5,112.48 x 1,028.16 um       1,150.56 x 824.04 / 5,110.56 x 1,028.16 um
+power, plane / top                 10.75 / 63.54 mW                                 10.97 / 64.72 mW
+antennas, strict reading           533 items, 175.5 and 171.4                       503 items, 158.5 and 171.5
+================================== ================================================ ================================================
+
 Release 2.0.4
 -------------
 

@@ -847,40 +847,40 @@ Each logic cell is served by the group nearest to it by Manhattan distance. ``ma
      - ``nif_top`` median
      - ``nif_top`` largest
    * - farthest logic cell served, um
-     - 269.3
-     - 322.1
-     - 712.7
-     - 1291.9
+     - 274.1
+     - 317.4
+     - 382.0
+     - 1267.9
    * - net from ``sg13g2_nand2_1``, ns
-     - 0.465
-     - 0.594
-     - 1.092
-     - 1.907
+     - 0.446
+     - 0.611
+     - 0.726
+     - 1.916
    * - net from ``sg13g2_nand2_2``, ns
-     - 0.300
-     - 0.380
-     - 0.643
-     - 1.138
+     - 0.287
+     - 0.393
+     - 0.445
+     - 1.141
    * - net from ``sg13g2_nor2_1``, ns
-     - 0.595
-     - 0.729
-     - 1.393
-     - 2.436
+     - 0.568
+     - 0.767
+     - 0.909
+     - 2.425
    * - net from ``sg13g2_nor2_2``, ns
-     - 0.358
-     - 0.432
-     - 0.772
-     - 1.381
+     - 0.344
+     - 0.448
+     - 0.528
+     - 1.366
    * - net from ``sg13g2_buf_2``, ns
-     - 0.283
-     - 0.314
-     - 0.498
-     - 0.853
+     - 0.281
+     - 0.316
+     - 0.357
+     - 0.833
    * - net from ``sg13g2_buf_4``, ns
-     - 0.259
-     - 0.282
-     - 0.401
-     - 0.656
+     - 0.257
+     - 0.284
+     - 0.306
+     - 0.648
 
 The report lists every group. The top's groups in the south channel and the north rows each serve a strip over 2 mm long, so a net from one of them to the far end of its strip takes well over a nanosecond from a drive-1 gate, and an ECO there should take the drive-2 gates or the ``sg13g2_buf_4``, or a group of the center.
 
@@ -937,17 +937,17 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - ``nif_top``
      - Block
    * - logic from synthesis
-     - 9,672
+     - 9,720
      - 8,378
-     - 47,066
+     - 47,258
    * - tie cells
-     - 807
-     - 428
-     - 3,656
+     - 804
+     - 434
+     - 3,650
    * - clock tree buffers
-     - 771
-     - 862
-     - 3,946
+     - 810
+     - 963
+     - 4,203
    * - clock gates
      - 75
      - 31
@@ -957,28 +957,28 @@ Layout adds cells that synthesis does not count. The table gives the placed stan
      - 920
      - 920
    * - setup and design repair
-     - 4,591
-     - 4,812
-     - 23,176
+     - 4,220
+     - 4,880
+     - 21,760
    * - hold repair and ECO
-     - 576
-     - 835
-     - 3,139
+     - 726
+     - 562
+     - 3,466
    * - port buffers
-     - 444
+     - 437
      - 984
-     - 2,760
+     - 2,732
    * - antenna diodes
-     - 65
-     - 1,071
-     - 1,331
+     - 53
+     - 1,011
+     - 1,223
    * - spare cells
      - 253
      - 299
      - 1,311
    * - placed standard cells
-     - 17,254
-     - 18,620
-     - 87,636
+     - 17,098
+     - 18,462
+     - 86,854
 
 Release 1.3, like release 1.2.2, placed 80,595 standard cells and eight banks, of which 50,830 came from synthesis, against the plan's about 71,000. Release 1.1 placed 99,321. Each flop has a reset pin, and the registers without a reset tie it high through the shared tie cells (Layout repair).

@@ -145,6 +145,12 @@ P-49   nif_plane  01da0da  final       0 (+0.290)   0          +0.065         1,
 T-80   nif_top    01da0da  final       0 (+0.260)   0          +0.074         0          0             324,331 (TopMetal2 straps 4.8 um)
 S-36   nif_plane  01da0da  sign-off    0 (+0.345)   0          +0.064         1,449      0             298,485 (PASS)
 S-37   nif_top    01da0da  sign-off    0 (+0.295)   0          +0.090         0          0             324,331 (PASS)
+P-50   nif_plane  (work)   final       -0.130       -0.261     +0.055         1,035      0             299,302 (handoff after the last word)
+T-81   nif_top    (work)   final       -0.069       -0.097     +0.076         0          0             327,309 (on P-50)
+P-51   nif_plane  9676a2f  final       0 (+0.150)   0          +0.056         1,000      0             297,179 (gates moved to their registers)
+T-82   nif_top    9676a2f  final       0 (+0.230)   0          +0.074         0          0             323,301 (on P-51)
+S-38   nif_plane  9676a2f  sign-off    0 (+0.222)   0          +0.060         1,000      0             297,179 (PASS)
+S-39   nif_top    9676a2f  sign-off    0 (+0.244)   0          +0.089         0          0             323,301 (PASS)
 ====== ========== ======== =========== ============ ========== ============== ========== ============= =============================
 
 The worst setup slack is given in parentheses where WNS is 0. The S rows are whole runs of the sign-off command, S-01 and S-03 on P-03, S-02 on T-05, S-04 on T-06, and S-05 and S-06 on P-04 and T-07, with the command's own worst slack over all corners and its verdict after the area. S-07 and S-08 come from a second clean ``make signoff`` (record ``s07_s08_clean_signoff.rst``), whose layouts equal P-04 and T-07 byte for byte. P-04, T-07, S-05 and S-06 come from one ``make signoff`` on a fresh clone with an empty build folder (record ``s05_s06_clean_signoff.rst``), where the release runs R-01 and R-02 also ran. P-01 and T-01 ran on files that were not yet committed and are kept for their findings only. The final hold of T-02 was timed without wires (see T-03), and the figures of T-03 come from its final stage run again with the SPEF read back. The strip and grid in the top flow's README are those of T-06, which T-07 keeps. The top's extra-rule DRC runs E-01 to E-04 and the strict antenna reading A-01, all on T-07, are recorded in ``e01_a01_decks.rst``. P-05, T-08, S-09 and S-10 are release 1.1 (record ``s09_s10_release_1_1.rst``): P-05 is the plane's ECO on P-04, routed incrementally, so it has no global-route overflow of its own, and T-08 is T-07's database unchanged, with the GDS and timing views of P-05. The release runs R-05 and R-06 and the strict antenna reading A-02 ran on the same layouts. P-06 to P-19 and T-09 to T-20 are the closure of release 1.2 (record ``p06_t19_release_1_2_closure.rst``); the table keeps the runs that decided something. S-11 and S-12 are the first clean run, on P-14 and T-15, whose plane failed its gate-level runs; P-14 and T-20 are the layouts that ship, rebuilt byte for byte in the clean run of S-13 and S-14 (record ``s13_s14_release_1_2.rst``), where the release runs R-07 and R-08, the top's extra-rule DRC E-05 and the strict antenna reading A-03 also ran. E-06 is the extra-rule DRC again, on a rebuild from 981defa with the same DEFs. T-21 is T-20 with the top's hold and link ECO (release 1.2.1): S-15 is a sign-off of its first build, whose record check failed only on the new wire length, and S-16 and S-17 are the clean run of b1e7dfe, which rebuilt P-14 byte for byte (record ``s16_s17_release_1_2_1.rst``), where the release runs R-09 and R-10, the top's extra-rule DRC E-07 and the strict antenna reading A-04 also ran. P-20 is a plane whose gated registers across a bank from their gate take a branch round the banks (``p20_clock_branch.patch`` against ff9a6ed), and T-22 and T-23 the top on it, whose ECO routing did not converge, so P-20 is not in release 1.2.1. T-24 to T-30 are the work on the top over P-20 that led to release 1.2.2 (record ``s20_s21_release_1_2_2.rst``): T-24 and T-25 changed the ECO's routing alone, T-26 fenced the north rows' repair cells, T-27 to T-29 added the north ports' hold margin, and T-30 set the ungated top registers late. S-18 and S-19 are a clean run of 51805f4, which rebuilt P-20 and T-29 and whose top failed sign-off's port skew. P-20 and T-31 ship in release 1.2.2, built in the clean run of db3eaf7 with its sign-off runs S-20 and S-21, where the release runs R-11 and R-12, the top's extra-rule DRC E-08 and the strict antenna reading A-05 also ran. P-21 and T-32 are release 1.3: ECO 2 made on the spare cells of P-20 and T-31 in the metal layers alone (record ``s24_s25_release_1_3.rst``). Their overflow is that of the ECO's incremental global route of the changed nets, all with free tracks. They come from the clean run of ae30c78, which rebuilt P-20 and T-31 byte for byte and signed them off again with release 1.2.2's configurations (S-22 and S-23), and signed off P-21 and T-32 with release 1.3's (S-24 and S-25). The release runs R-13 and R-14, the top's extra-rule DRC E-09 and the strict antenna reading A-06 ran on the same layouts.
@@ -156,5 +162,7 @@ P-40 to P-44 and T-69 to T-74 are the layouts of release 2.0.2 (record ``s32_s33
 P-45 to P-48 and T-75 to T-79 are the layouts of release 2.0.3 (record ``s34_s35_release_2_0_3.rst``); P-48 and T-79 ship in it, built by the clean run of d171ae4, whose GDS of both levels equals P-47's and T-78's byte for byte. Two clean runs came before it: one of 5c23dbe, which failed only the sign-off's die area goals, still set to the outline of release 2.0.2, and one of fc6b87e, which passed but whose top mutants check let through a mutant of plane 3 that the extra bench of 0466846 catches; its GDS equals the record's byte for byte, and the strict antenna reading A-11 ran on it. The release runs R-23 and R-24 and the top's extra-rule DRC E-14 ran on the build of record.
 
 P-49 and T-80 are the layouts of release 2.0.4 (record ``s36_s37_release_2_0_4.rst``), built by the clean run of 01da0da with its sign-off runs S-36 and S-37, where the release runs R-25 and R-26, the top's extra-rule DRC E-15 and the strict antenna reading A-12 also ran. P-49's GDS equals P-48's byte for byte; T-80 is the top with TopMetal2 straps 4.8 um wide and 3.2 um apart, and the work tree's build of the same commit gave the same GDS of both levels.
+
+P-50, T-81, P-51 and T-82 are the layouts of release 2.0.5 (record ``s38_s39_release_2_0_5.rst``). P-50 and T-81 are the work tree's first layout of the mended RTL (672e7c8), whose plane missed a clock gate's enable check by 0.130 ns, since placement had put the drain queue's gates south of the banks and their registers north of them. P-51 and T-82 ship in release 2.0.5, built by the clean run of 9676a2f with its sign-off runs S-38 and S-39, where the release runs R-27 and R-28, the top's extra-rule DRC E-16 and the strict antenna reading A-13 also ran; the work tree's build of 8ad614d, whose layout scripts and netlists are the same, gave the same GDS of both levels byte for byte.
 
 P-22 to P-32 and T-33 to T-50 are the trial and closure of release 2.0 at 6.666 ns (records ``t34_release_2_0_trial.rst`` and ``p32_t50_release_2_0_closure.rst``). P-23 is the plane inside T-34 (trial record), and P-31 and T-46 were stopped (closure record). P-32 and T-50 ship in release 2.0, built in the clean run of 76b9416 with its sign-off runs S-26 and S-27 (record ``s26_s27_release_2_0.rst``), where the release runs R-15 and R-16, the top's extra-rule DRC E-10 and the strict antenna reading A-07 also ran. P-33 and T-51 came after that run: P-33 kept the size of the cells on the plane's scan output paths through hold repair (``p33_scan_output_keep.patch`` against 76b9416), and T-51 is the top rebuilt on its views. T-52 to T-60 are the top's runs that followed, built each over the last, with only their checks' figures kept (closure record, After the first run of record). P-34 and T-61 ship in release 2.0, built in the clean run of d117e3a with its sign-off runs S-28 and S-29 (record ``s28_s29_release_2_0.rst``), where the release runs R-17 and R-18, the top's extra-rule DRC E-11 and the strict antenna reading A-08 also ran. P-34 equals the work tree's last plane build byte for byte; T-61 differs from T-59 in one cell's drive.

@@ -3,18 +3,18 @@ nif_plane,bench_dq_beats_per_cycle,1
 nif_plane,bench_power_from_ns,23930.9
 nif_plane,bench_power_to_ns,116075
 nif_plane,bench_read_latency_cycles,11
-nif_plane,cell_area_um2,298485
-nif_plane,core_area_um2,931963
-nif_plane,die_area_um2,948503
+nif_plane,cell_area_um2,297179
+nif_plane,core_area_um2,931571
+nif_plane,die_area_um2,948107
 nif_plane,excepted_endpoints,0
 nif_plane,exceptions,2
-nif_plane,hold_slack_ns,0.063576
+nif_plane,hold_slack_ns,0.060084
 nif_plane,period_ns,6.666
-nif_plane,power_mw,10.7485
-nif_plane,setup_slack_ns,0.345179
-nif_plane,synth_cells,10754
+nif_plane,power_mw,10.9708
+nif_plane,setup_slack_ns,0.221862
+nif_plane,synth_cells,10729
 nif_plane,timed_endpoints,10252
-nif_plane,wire_length_um,1.30624e+06
+nif_plane,wire_length_um,1.20703e+06
 nif_plane-eco1,bench_dq_beats_per_cycle,1
 nif_plane-eco1,bench_power_from_ns,25740
 nif_plane-eco1,bench_power_to_ns,129412
@@ -51,20 +51,20 @@ nif_top,bench_dq_beats_per_cycle,1
 nif_top,bench_power_from_ns,23930.9
 nif_top,bench_power_to_ns,116075
 nif_top,bench_read_latency_cycles,11
-nif_top,cell_area_um2,324331
-nif_top,core_area_um2,5.2178e+06
-nif_top,die_area_um2,5.25645e+06
+nif_top,cell_area_um2,323301
+nif_top,core_area_um2,5.21584e+06
+nif_top,die_area_um2,5.25447e+06
 nif_top,excepted_endpoints,2366
 nif_top,exceptions,14
-nif_top,hold_slack_ns,0.089959
+nif_top,hold_slack_ns,0.089151
 nif_top,max_delays_ns,6.666
 nif_top,multicycles,3
 nif_top,period_ns,6.666
-nif_top,power_mw,63.5399
-nif_top,setup_slack_ns,0.295365
+nif_top,power_mw,64.7153
+nif_top,setup_slack_ns,0.243531
 nif_top,synth_cells,9335
-nif_top,timed_endpoints,18053
-nif_top,wire_length_um,2.21079e+06
+nif_top,timed_endpoints,18051
+nif_top,wire_length_um,2.11934e+06
 nif_top-eco1,bench_dq_beats_per_cycle,1
 nif_top-eco1,bench_power_from_ns,25740
 nif_top-eco1,bench_power_to_ns,129412
