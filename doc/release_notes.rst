@@ -4,7 +4,7 @@ Release notes
 Release 2.0.5
 -------------
 
-Release 2.0.5 is the commit tagged ``v2.0.5``. It is release 2.0.4 with one fault of the plane's control mended in the RTL, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 9676a2f (runs S-38 and S-39, record ``runs/s38_s39_release_2_0_5.rst``). The fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.4's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
+Release 2.0.5 is commit 0e4394e, tagged ``v2.0.5``. It is release 2.0.4 with one fault of the plane's control mended in the RTL, laid out again at both levels. Its layouts and sign-off of record come from the clean run of 9676a2f (runs S-38 and S-39, record ``runs/s38_s39_release_2_0_5.rst``). The fault has a run of the extra bench ``nif_top_extra_tb`` that fails on release 2.0.4's RTL and passes here. The locked testbench of release 2.0 passes unchanged.
 
 - In a stream of 4-column data ins to one plane, a run of three bad columns crossed inside a data in costs DQ one cycle, the walker's, and a stall of ``pb_tx_ready`` no more cycles than it lasts: a data in behind a data in also takes the fill side in the cycle in which the drain of the one before begins when that drain begins after the last DQ word (specification, Plane execution). Release 2.0.4 moved 156 beats in 158 cycles across such a run and lost k + 1 cycles for a stall of k. The extra bench's ``in_stream_loss`` run checks every position of such a run in the data in and stalls of one and two cycles, on each plane.
 - The plane's tree stage moves a clock gate whose registers all lie in one other region, across the banks, to them before the trees are built (specification, Clock trees). On the mended netlist placement put the drain queue's four gates south of the banks with their registers north of them, and their enables from ``pb_tx_ready`` missed the gating check by 0.130 ns.

@@ -8,7 +8,7 @@ The block is 5,110.56 x 1,028.16 um, with the four planes in a row and the top's
 
 ## Status
 
-Release 2.0.5 is the commit tagged `v2.0.5`: release 2.0.4 with one fault of the plane's control mended in the RTL and both levels laid out again. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 9676a2f with an empty build folder and the lock present, which took 27 minutes (record `runs/s38_s39_release_2_0_5.rst`). Every figure here comes from that run unless a row names another. The commits after 9676a2f change documents and run records alone. Both levels are signed off (S-38, S-39; SIGNOFF PASS, and PASS in the release runs R-27 and R-28), and every check of `make checks` passes. Two test targets fail as they did on release 2.0.4, `make bench-4state` and `make bench-rejected` (Open).
+Release 2.0.5 is commit 0e4394e, tagged `v2.0.5`: release 2.0.4 with one fault of the plane's control mended in the RTL and both levels laid out again. Its layouts and sign-off of record come from one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of 9676a2f with an empty build folder and the lock present, which took 27 minutes (record `runs/s38_s39_release_2_0_5.rst`). Every figure here comes from that run unless a row names another. The commits after 9676a2f change documents and run records alone, and the one after 0e4394e only the text that names it. Both levels are signed off (S-38, S-39; SIGNOFF PASS, and PASS in the release runs R-27 and R-28), and every check of `make checks` passes. Two test targets fail as they did on release 2.0.4, `make bench-4state` and `make bench-rejected` (Open).
 
 The repair, with a test that fails on release 2.0.4 and passes here:
 
